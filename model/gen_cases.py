@@ -355,6 +355,9 @@ def case_mbist():
 
 
 def main():
+    global CASE_ROOT
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        CASE_ROOT = pathlib.Path(sys.argv[2]).resolve()
     print("writing cases to %s" % CASE_ROOT)
     kernels = kernel_set()
     case_basic(kernels)

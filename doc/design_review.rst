@@ -1,0 +1,111 @@
+=============
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it:
+area and pins against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the hazards of the design itself. Every
+fault that a failing case could show was fixed in the specification, or the
+reason for leaving it is given. A second check of the fixed plan found five
+more cases (DR-13 to DR-17). DR-11 and DR-12 were not taken, and DR-18 records
+a departure from the plan.
+
+The table names the run or check that covers each case. Bench runs are named
+by their test (test=sensor and so on) and their case where one is fixed. The
+results are kept in the run records, not here, and a case marked open has no
+covering run yet.
+
+=====  ========  ================================  ==================================  ==========================
+ID     Severity  Failing case                      Fix or reason for none              Covered by
+=====  ========  ================================  ==================================  ==========================
+DR-1   high      Macros in columns along the 156   Two macro rows in pin-to-pin        Placed slice floorplan and
+                 um sides of a 104.5 x 156 um      pairs, five banks on the far edge   its picture, make
+                 slice. Three banks fit a side,    and four on the band edge west of   check-floorplan
+                 and the notch side takes one      the notch, the table in the logic
+                 bank and the table, so only 4 of  region. Width from the far row,
+                 9 banks fit.                      height from the cells at 54%.
+DR-2   high      The read side (about 552 cycles   Slot n starts only after every      test=sensor (a line every
+                 a line) is faster than the        slice has written line n, the       563 cycles, gaps near a
+                 sensor (562.5). Output line n     previous slot is done and the       line end),
+                 started while line n was still    kernels are loaded.                 test=backpressure
+                 arriving, and one single-port
+                 bank was read and written at
+                 once.
+DR-3   high      A reset of one domain alone       A side in reset loads its toggle    test=resets
+                 cleared its toggle, and after     from the other side. core_in_reset
+                 release the held access was       is synchronized into ahb_clk, core
+                 repeated (a BIST start            accesses answer ERROR and an
+                 overwrites every macro). No core  outstanding one is withdrawn.
+                 reset status existed on ahb_clk.  Minimum reset lengths cover the
+                                                   other domain.
+DR-4   high      An access in the three ahb_clk    Every transfer gets the two-cycle   test=resets (access in the
+                 edges after ahb_rst_n rose        ERROR while the bridge reset is     first cycle after each
+                 completed with OKAY and was       asserted.                           reset)
+                 lost.
+DR-5   high      One March stream over 256         Every macro acts only on addresses  test=mbist (all 80 fail
+                 addresses wraps the table         within its depth.                   bits clear),
+                 address, so address 128 reads                                         test=mbist_fault (only the
+                 word 0 after it was written and                                       injected macro flagged)
+                 every good table fails.
+DR-6   medium    A kernel takes four AHB writes,   The kernel is staged in the bridge  test=rewrite (case
+                 and a zone read in that time got  and both table words are written    rewrite)
+                 new taps 0 to 4 with old taps     in consecutive cycles between
+                 and scale.                        output lines.
+DR-7   medium    The fail bits and done crossed    bist_done is synchronized and       test=mbist (reads during
+                 untimed, so a read at the done    qualifies the held fail bits. Core  and after the run),
+                 edge could miss a far fail bit.   accesses answer ERROR in a core     crossing check open, not
+                                                   reset.                              run yet
+DR-8   medium    The 18 um top band of 8,100 um2   The top logic gets a region sized   make check-floorplan
+                 held 14,000 cells at only 19 to   at 56% around the hub, and the
+                 30% utilization, against 56%.     rest of the band is routing and
+                                                   repeaters.
+DR-9   medium    A free-running bank draws 3.0 mW  Bank clocks are gated to their      IR analysis, open, not run
+                 by its Liberty, and 1.5 mW added  access cycles (about 1.5 mW,        yet
+                 on top gave 4.7 mW, three times   estimate). Power is added only
+                 the assumed figure.               where a macro falls short. The
+                                                   drop is split 0.8% slice, 2.2%
+                                                   top.
+DR-10  low       With taps 0 to 4 in the first     A kernel is one 128-bit record      test=dense (case dense),
+                 word, the second word needs 68    with tap t in bits 12t+11 to 12t    make elab-taps (TAPS 6 and
+                 bits at TAPS = 10.                and the scale in bits 127 to 120.   10)
+DR-11  low       Cell ceilings at twice the        Not taken. The planned counts are   Open until the first
+                 planned size were judged too      estimates that synthesis settings   synthesis records the real
+                 loose.                            move by half, and the ceiling only  count
+                                                   catches a gross error.
+DR-12  none      The pixel links were judged       Not a fault. The slice pixel ports  Open, flat timing not run
+                 tight, about 220 ps for up to     still got 75% outside and a         yet
+                 440 um.                           register at the port, which leaves
+                                                   the top about 300 ps.
+DR-13  high      Motion samples were tied to       Exposure marks close every motion   test=stall
+                 pixel lines only by time, so a    line, and the records wait in a
+                 long pixel stall applied another  queue 8 deep that is paired with
+                 line's motion.                    pixel lines in order.
+DR-14  high      With a 3-bit phase, a second      A 4-bit phase over two lines with   test=vibration (case
+                 output due in one input line was  2 class bits. The second due line   vibration)
+                 dropped, so ordinary vibration    is carried into the next slot and
+                 deleted output lines.             only a third is dropped.
+DR-15  medium    No swath start existed, so a new  CTRL.swath_start. Output is         test=swath (cases swath_a
+                 swath was filtered with lines of  suppressed until eight lines of     and swath_b)
+                 the previous one.                 the swath are written, so the
+                                                   first TAPS-1 slots are empty.
+DR-16  medium    ahb_rst_n alone while a kernel    The core sees the bridge reset and  test=resets
+                 commit waited in the core left a  drops the waiting request,
+                 request that the bridge no        captures a kernel when it
+                 longer held.                      acknowledges, and core accesses
+                                                   answer ERROR until the toggles
+                                                   agree.
+DR-17  medium    A kernel written between lines    The slice reloads zone 0 after any  test=gap_rewrite
+                 after zone 0 of the next line     table write, and line_sync waits 8
+                 was loaded left zone 0 on the     cycles after a write before a
+                 old coefficients.                 yielding slot.
+DR-18  low       Departure from the plan. Motion   None possible. MOT_DROP counts      test=resets
+                 words in a core reset are         words before the first mark and
+                 dropped but cannot be counted,    records lost to overflow.
+                 because MOT_DROP is itself in
+                 reset.
+=====  ========  ================================  ==================================  ==========================
+
+Severity is high for a fault that loses or corrupts data in normal operation,
+or that makes the design unbuildable or untestable. It is medium for wrong
+results in a narrower case or a missed limit, and low for a fault that affects
+only a parameter value, a limit setting or a counter.

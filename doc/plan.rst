@@ -1,0 +1,741 @@
+=====================================
+Deconvolution resampler specification
+=====================================
+
+Design
+======
+
+The deconvolution resampler restores the image of an 8,192-column TDI sensor in
+a wafer-inspection image computer. Vibration of the stage smears each exposure
+line across its neighbours in the scan direction. The block undoes the smear
+with an inverse filter across consecutive lines, chooses the filter for every
+64-column zone from the measured motion, and resamples the swath to a uniform
+output line pitch. It is built in ASAP7 and runs on core_clk at 1.125 GHz
+(889 ps at the slow corner, 0.63 V and 100 C). Only the AHB-Lite register
+bridge runs on ahb_clk (250 MHz, asynchronous to core_clk).
+
+The top level (dcr_top) contains eight hardened partitions of dcr_slice
+(u_slice_0 to u_slice_7) and the logic that they share. Slice p owns columns
+1024p to 1024p+1023. It has one input and one output pixel link, each carrying
+two 16-bit pixels a cycle with valid, ready and a line start flag. The top has
+no logic on the links and only buffers them between its pins and the slice.
+
+==============  =============================================================================
+Top unit        Function
+==============  =============================================================================
+motion_fe       Decodes the motion words and builds one record per exposure line.
+resample_sched  Decides for every input line whether it yields an output line, and its phase.
+kernel_sel      Turns record, phase and summed slice metrics into one kernel index per zone.
+metric_sum      Adds the eight edge-energy metrics of an output line.
+line_sync       Starts slots in all slices at once, runs swath start, table writes and BIST start.
+ahb_bridge      AHB-Lite slave on ahb_clk, with the register handshake into core_clk.
+bist_seq        March C- on all 80 macros at once.
+==============  =============================================================================
+
+The filter length is the parameter TAPS, planned at 8 and accepted from 6 to
+10. A slice has TAPS+1 line banks and 2 x TAPS multipliers, and the throughput
+does not depend on TAPS. The figures you find here are for TAPS = 8 unless
+they are given as a formula in TAPS.
+
+Line flow
+---------
+
+Input line n of a swath is counted from the swath start and is the same line in
+every slice. Each slice writes it into bank n mod (TAPS+1), two transfers to a
+64-bit word, so a line fills addresses 0 to 255 of one bank. When all eight
+slices report line n written, line_sync pairs it with motion record n, and
+resample_sched decides slot n. A slot is either empty or yields one output line
+with a phase. For a yielding slot, kernel_sel sends the 16 zone indices of each
+slice, and each slice loads the coefficients of its zone 0. line_sync then
+starts the slot in all slices in the same cycle. A yielding slot reads lines n
+to n-7 from eight banks at the same address and sends the filtered line on the
+output link, while line n+1 is written into the ninth bank.
+
+Throughput and line period
+--------------------------
+
+A slice moves two pixels a cycle, so a line of 1,024 columns takes 512 cycles.
+That is 2.2 M lines/s, and 8 x 2 x 1.125 G = 18 Gpx/s for the block. The
+sensor's maximum of 2.0 M lines/s is one line every 1,125 / 2.0 = 562.5
+cycles. A yielding slot needs more than its 512 cycles of bank reads, because
+the next slot can start only after the kernel loop has run on the finished
+line's metric:
+
+==============================================================================  ==========
+Step of a yielding slot                                                         Cycles
+==============================================================================  ==========
+Bank reads, 256 words at one word every two cycles                              512
+Drain, last bank address to the final metric in the met\_ port register         about 14
+Final metric to the last zone index in the slice queue (section Kernel loop)    22
+krn_ready to the top, start decision, lin_go port register, first bank address  about 4
+Total                                                                           about 552
+==============================================================================  ==========
+
+This leaves about 10 cycles (1.8%) of the sensor period. The sustained rate
+must stay at or under 562 cycles per line. The testbench measures it as
+FIGURE line_cycles in test=workload, and you should check it after any change
+to the drain or the kernel loop. When the read side is faster than the
+sensor, slots wait for their input lines. When it is slower, for example under
+output back-pressure, the slice holds pxi_ready low at the next line start.
+
+Slice
+=====
+
+Read pipeline
+-------------
+
+Every tap bank is read at the same address once every two cycles. The 64-bit
+word serves two cycles, the low half first, and each half holds two pixels of
+one line. The pipeline has one register per step and does not stall, because a
+read is issued only when the output FIFO has room for its result.
+
+=====  ============  ========================================================================
+Stage  Register      Work
+=====  ============  ========================================================================
+1      bank address  One address for all tap banks, issued with credit.
+2      macro         The macro samples the address and registers the read data inside.
+3      macro output  Output register of each bank, shared with the BIST compare.
+4      crossbar      For each tap a 9:1 select of a 32-bit half word. The bank comes from the
+                     rotation pointer and the half from the cycle parity.
+5, 6   multiply      16 products, 16-bit unsigned pixel times 12-bit signed coefficient.
+7, 8   adder tree    One tree of eight products for each of the two pixels.
+9, 10  scale         Product with the 8-bit unsigned scale.
+11     round         Round half up and saturate to 0 to 65,535.
+12     output FIFO   16 entries of 34 bits (sol, two pixels, one spare). The head register
+                     drives pxo_valid, pxo_sol and pxo_data.
+=====  ============  ========================================================================
+
+Line banks and rotation
+-----------------------
+
+The nine banks u_bank_0 to u_bank_8 are single-port 256x64 macros. Input line n
+goes to bank n mod 9, and the rotation pointer holds n mod 9 for the newest
+line. In a slot for line n, tap t reads bank (n-t) mod 9, so eight banks are
+read and the ninth takes the incoming line. Transfer 2w of a line goes into
+bits 31:0 of word w and transfer 2w+1 into bits 63:32, and one bank write
+happens every second transfer.
+
+With W lines written and D slots done since the swath start, a new input line
+may start only when W <= D + 1. Line n+1 goes into the bank of line n-8, which
+slot n-1 reads as its last tap, so this interlock keeps a read and a write out
+of one single-port bank in the same line. The rule holds for every TAPS, since
+line n+1 then overwrites line n-TAPS.
+
+Arithmetic
+----------
+
+For output column c of a yielding slot n, with kernel k of the column's zone
+(z = c / 64 within the slice), the result is bit exact to these formulas:
+
+.. code-block:: text
+
+   x(t) = pixel of column c in line n-t, 16-bit unsigned, t = 0 .. TAPS-1
+   h(t) = kernel bits [12t+11:12t], signed 12-bit (Q2.10)
+   s    = kernel bits [127:120], unsigned 8-bit (Q1.7)
+   acc  = sum over t of x(t) * h(t)          signed, within 32 bits
+   y    = acc * s                            signed
+   out  = clamp((y + 2^16) >>> 17, 0, 65535)
+
+The shift is arithmetic, so the rounding is half up. Kernel bits that TAPS does
+not use are ignored. The largest accumulator at TAPS = 10 is
+10 x 65,535 x 2,048 = 1.34 x 10^9, below 2^31.
+
+Output FIFO and credits
+-----------------------
+
+A bank read produces two output transfers. A read is issued only if the FIFO
+occupancy plus the transfers in flight plus 2 is at most 16. With pxo_ready
+high the FIFO holds at most a few entries and about 11 transfers are in flight,
+so reads run at full rate. With pxo_ready low the reads stop, the slot takes
+longer, and nothing in the pipeline is lost. pxo_sol is set on the first
+transfer (columns 0 and 1) of every output line.
+
+Edge-energy metric
+------------------
+
+The metric of an output line is the sum of abs(out[c] - out[c-1]) over the
+slice's columns c = 1 to 1023. It is at most 1,023 x 65,535, which
+fits 26 bits. The metric is final after the last pair leaves the rounding
+stage. It is then sent on met_data with a met_valid pulse, in the same cycle as
+the lin_done of the yielding slot.
+
+Coefficient store
+-----------------
+
+The coefficient table u_ctab is a 1R1W 128x64 register file. It holds 64
+kernels, kernel k in word 2k (record bits 63:0) and word 2k+1 (bits 127:64).
+The top writes it through the ctab\_ port, both words of a kernel in two
+consecutive cycles, and not while a yielding slot runs. The slice keeps:
+
+* The zone queue holds the 16 kernel indices of the next yielding line, zone 0
+  first, as they arrive on krn_valid and krn_index.
+* The shadow registers hold the two words of the next zone.
+* The active registers feed the multipliers.
+
+The record layout and the way you load a kernel are given in the interface
+specification, section Kernels.
+
+As soon as the zone-0 index is in the queue, the slice reads that kernel's two
+words into the shadow registers. It raises krn_ready once zone 0 is in the
+shadow registers and all 16 indices are in the queue. At lin_go with
+lin_yield = 1 the shadow moves to the active registers and krn_ready falls. During zone z the slice reads zone z+1's words
+into the shadow, and the swap happens exactly when the first pixel pair of
+zone z+1 enters the first multiply stage. A zone is 64 columns, 32 cycles, so
+the two reads have ample time.
+
+After any table write, a slice that holds the zone-0 index of a line that has
+not started drops krn_ready and reads zone 0 again. When a line starts, the
+shadow registers therefore hold no word older than the last table write.
+line_sync adds a guard for the krn_ready round trip (section Line synchronizer).
+
+BIST collar and clock gating
+----------------------------
+
+Every macro has a collar. With bist_mode = 1 the collar takes address, data,
+enable and write enable from the bist\_ port registers, and the top keeps the
+functional side idle. A write stores {64{bist_data}} at bist_addr. A read
+compares the macro output register with {64{bist_data}} delayed to the same
+cycle and sets the macro's sticky fail bit on a mismatch. bist_clear clears the
+fail bits. An address beyond a macro's depth (128 and above for the table)
+causes no access and no compare in that macro. The latency from the slice port
+register to the compare is fixed.
+
+Each bank clock passes a dcr_clk_gate that is enabled only in cycles with a
+functional or BIST access, with its test enable tied to scan_en. The table
+clock does not need a gate.
+
+Slice registers
+---------------
+
+Every slice input is registered at the port, and every output comes from a
+flop. The pixel link valid, ready and data have their register right at the
+port (input and output skid), so there is no logic between a top pin and the
+slice register. No path runs from a slice input to a slice output without a
+register.
+
+=============================  ==============  =====================================
+Slice state                    Size            Reset and clear
+=============================  ==============  =====================================
+rotation pointer               4 bits          0 at reset and lin_clear
+lines written W, slots done D  counters        0 at reset and lin_clear
+zone queue                     16 x 6 bits     empty at reset and lin_clear
+shadow, active coefficients    2 x 128 bits    none, qualified by krn_ready
+output FIFO                    16 x 34 bits    empty at reset
+metric accumulator             26 bits         0 at the start of every yielding slot
+BIST fail bits                 TAPS+2 bits     0 at reset and bist_clear
+=============================  ==============  =====================================
+
+Top units
+=========
+
+Motion front end (motion_fe)
+----------------------------
+
+A motion word carries two scan-axis encoder positions (enc_a, enc_b), one
+accelerometer sample (accel) and a mark bit that flags an exposure line
+boundary. The word format is given in the interface specification, section
+Motion words. At most one word arrives per cycle, and the front end does not
+stall. From every word it derives:
+
+.. code-block:: text
+
+   pos    = (enc_a + enc_b) >> 1      sum on 21 bits, result 20 bits
+   yaw    = enc_a - enc_b             signed 20 bits, saturated to signed 16
+   jitter = (accel * accel) >> 12
+
+After reset or a swath start, words are dropped and counted in MOT_DROP until
+the first mark. That mark sets the start boundary to its pos and opens line 0,
+and its jitter term is not counted. Every later word adds its jitter term to
+the line's accumulator, which saturates at 2^24-1. A mark closes the current
+line, including its jitter term, opens the next line and clears the
+accumulator. The record of the closed line contains:
+
+============  ==========  ==============================================================
+Record field  Width       Value
+============  ==========  ==============================================================
+P             20          pos of the closing mark (line end boundary)
+v             signed 20   P minus the previous boundary
+verr          signed 20   v - NOMINAL as a signed 21-bit value, saturated to signed 20
+yaw           signed 16   yaw of the closing mark
+jitter        24          accumulator of the line
+============  ==========  ==============================================================
+
+Records enter a queue 8 deep. A mark that finds the queue full drops its
+record, counts it in MOT_DROP and sets mot_overflow, which stays set until the
+next swath start. Record and line alignment is then lost until that swath
+start. When all slices have written line n, the record at the head of the queue
+is popped and paired with it, and LINE_COUNT counts the pair. If the queue is
+empty, line_sync waits and wait_motion is set. Because records are paired in
+order rather than by time, a long stall of the pixel path does not move motion
+data onto the wrong line.
+
+Resample scheduler (resample_sched)
+-----------------------------------
+
+The scheduler runs once per input line in swath order. It keeps the position
+Q of the next output line (20 bits, wrapping) and uses OUT_PITCH (counts per
+output line) and PHASE_SCALE (round(8 x 65,536 / counts per input line)). For
+record n with end boundary P[n]:
+
+#. Slots 0 to TAPS-2 are empty, because fewer than TAPS lines of the swath are
+   written. At n = TAPS-2, Q is set to P[n] + OUT_PITCH.
+#. From n = TAPS-1, d = P[n] - Q is taken as a signed 20-bit value. If d < 0,
+   no output is due and the slot is empty.
+#. Otherwise p = (d x PHASE_SCALE) >> 16, the distance of Q back from the end
+   of line n in eighths of a line. If p <= 15 the slot yields with phase p[3:0],
+   and Q advances by OUT_PITCH.
+#. If p > 15 the output is dropped, DROP_COUNT increments (saturating at
+   0xFFFF), Q advances by OUT_PITCH and the slot is empty.
+
+A slot yields at most one line. A phase of 0 to 7 places the output in the
+newest line. A phase of 8 to 15 places it one line further back, which happens
+when two outputs fall due in one input line and the second is carried into the
+next slot. An output is dropped only when a third is due, so ordinary
+vibration around the nominal pitch deletes no lines. Dropping still advances Q,
+so the output pitch stays uniform.
+
+Kernel selector (kernel_sel)
+----------------------------
+
+The selector runs once before every yielding slot. Its inputs are record n
+(verr, yaw, jitter), the phase, and the metric sum S of the most recent
+yielding output line (0 after a swath start). For every global zone
+Z = 0 to 127 (slice Z / 16, local zone Z mod 16):
+
+.. code-block:: text
+
+   zoff  = 2Z - 127                                  signed
+   t_v   = abs(verr) >> vel_shift
+   t_y   = (abs(yaw) * abs(zoff)) >> yaw_shift
+   t_j   = jitter >> jit_shift
+   t_m   = S >> met_shift
+   smear = min(t_v + t_y + t_j + t_m, 2^24 - 1)
+   class = (smear >= TH0) + (smear >= TH1) + (smear >= TH2)
+   index = phase * 4 + class
+
+The shifts come from SHIFTS and the thresholds from TH0, TH1 and TH2. Every
+term except t_m is ready before the metric, so only the metric term and the
+compare sit inside the kernel loop. In cycle j of the delivery, local zone j is
+sent to all eight slices at once (krn_valid and each slice's krn_index), so a
+delivery takes 16 cycles.
+
+Metric sum (metric_sum)
+-----------------------
+
+S is the sum of the eight met_data values of one output line, 29 bits wide
+(8 x 2^26). It is updated at every yielding slot's last met_valid and cleared
+at the swath start.
+
+Line synchronizer (line_sync)
+-----------------------------
+
+line_sync starts slot n with lin_go and lin_yield to all eight slices in the
+same cycle when every condition holds:
+
+* every slice has written line n,
+* record n is paired and scheduled,
+* every slice has signalled lin_done for the previous slot,
+* for a yielding slot, every slice shows krn_ready and no table write happened
+  in the last 8 cycles.
+
+The guard of 8 cycles covers the krn_ready round trip after a write. The first
+ctab_we leaves the top's drive register in cycle 0 and is in the slice port
+register in cycle 1. krn_ready falls at the slice output in cycle 2 and at the
+top's input register in cycle 3, so a stale krn_ready can be seen for 3 cycles.
+
+OUT_COUNT counts the yielding slots started. SYNC_ERR adds the lin_sync_err
+pulses of all slices and saturates at 0xFFFF.
+
+A swath start (CTRL.swath_start) sets swath_pending and drops lin_in_en to all
+slices. When no slice shows lin_busy, no started slot is outstanding and no
+kernel waits for its table write, line_sync pulses lin_clear. It clears Q, S, the line counts, the record queue
+and the front end, which then drops words until the next mark, and clears
+mot_overflow and the counters. It then clears swath_pending and raises
+lin_in_en. A core reset has the same effect as a swath start. Output lines of
+the new swath start only when TAPS lines of it are written.
+
+A committed kernel waits in the core until no yielding slot runs. Both words
+are then written to every slice's table in two consecutive cycles (ctab_we,
+ctab_addr 2k and 2k+1), and kernel_write_pending clears. When the write and the
+start of a yielding slot are both possible in one cycle, the write goes first
+and the guard delays the slot.
+
+A BIST start holds the inputs and waits for idle like a swath start. bist_seq
+then runs with bist_mode = 1, and a swath start follows automatically. BIST
+overwrites every table and bank, so the kernels must be loaded again.
+
+AHB bridge (ahb_bridge)
+-----------------------
+
+The bridge is an AHB-Lite slave on ahb_clk. It accepts only 32-bit accesses to
+word-aligned offsets of the register map and answers anything else with a
+two-cycle ERROR. ID, STATUS, KDATA0 to KDATA3 and BIST_FAIL0 to BIST_FAIL2 are
+held in the bridge. Every other register is in the core and is reached through
+a toggle handshake (section Clock domain crossings). The bridge keeps one core
+request outstanding and stalls the bus until it completes. The register map and
+the bus behaviour are given in the interface specification.
+
+For KCOMMIT the bridge holds the 128 staged KDATA bits and the index with the
+request. The core acknowledges when it captures them into the core staging
+register, so the KDATA registers are free again as soon as the commit
+completes. If an earlier kernel still waits for its table write, the core
+delays the acknowledge.
+
+BIST sequencer (bist_seq)
+-------------------------
+
+The sequencer runs March C- on all 80 macros at once, one operation per cycle,
+with the commands broadcast to the slices at a fixed latency:
+
+.. code-block:: text
+
+   up(w0)  up(r0,w1)  up(r1,w0)  down(r0,w1)  down(r1,w0)  up(r0)
+
+Every element runs over addresses 0 to 255, and each macro acts only on the
+addresses within its depth. The table therefore sees a complete March C- over
+addresses 0 to 127 and does not read a word that an aliased address has
+already written. The sequencer issues
+bist_clear before the first element and signals done once the last compare has
+passed the collar. It then latches the fail bits into the top (bit 10p+m for
+slice p, m = 0 to 8 for the banks and 9 for the table) and sets bist_done.
+
+Line protocol and kernel loop
+=============================
+
+Line handshake
+--------------
+
+=================  ========================================================================
+Signal             Use
+=================  ========================================================================
+lin_in_en          Level from the top. The slice may accept the start of a new input line.
+lin_written        Pulse when all 256 words of an input line are in the bank.
+lin_go, lin_yield  Start of the next slot in all slices, yielding or empty.
+lin_done           Pulse when the slot is finished. A yielding slot is finished when the last
+                   pixel has left the rounding stage and the metric is final. An empty slot
+                   is retired within 4 cycles without bank reads.
+lin_busy           Level while an input line is partly written or a slot runs.
+lin_clear          Swath start pulse. Clears the line counts and the rotation pointer.
+lin_sync_err       Pulse for every framing error on the input link.
+=================  ========================================================================
+
+lin_written, the record pairing and lin_done form a barrier across the eight
+slices. Slot n starts only after every slice has all of line n, so tap 0 does
+not read a bank that is still being written. A slow slice, a stalled
+input link or a blocked output link holds all eight slices at the next slot
+start, and the input interlock then holds every link at its next line start.
+
+Kernel loop
+-----------
+
+Between two yielding lines the kernel of the next line depends on the metric
+of the last one. The limit from the farthest slice's final metric to the new
+coefficients in its shadow registers is 13 cycles, and the design uses 11:
+
+=======  =====  ================================================================
+Cycle    Place  Step
+=======  =====  ================================================================
+0        slice  Final metric in the met\_ port register.
+1        top    Captured at the hub, at most about 230 um away.
+2        top    Sum S of the eight metrics.
+3 to 5   top    Metric term, smear, class and index of zone 0 for each slice.
+6        top    Index in the krn\_ drive register.
+7        slice  Index in the krn\_ port register and the zone queue.
+8 to 10  slice  Table reads of the two words of zone 0.
+11       slice  Shadow registers complete with zone 0.
+22       slice  Index of zone 15 in the queue, krn_ready set in the next cycle.
+=======  =====  ================================================================
+
+Two cycles are in hand against the limit. The indices of zones 1 to 15 follow
+the zone-0 index in consecutive cycles, and krn_ready waits for the last of
+them, so the line period counts 22 cycles for the loop.
+
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+========  ========  ====================================================================
+Clock     Period    Use
+========  ========  ====================================================================
+core_clk  0.889 ns  Datapath, control and BIST. 10 ns in scan shift.
+ahb_clk   4.0 ns    AHB bridge only, asynchronous to core_clk. 10 ns in scan shift.
+========  ========  ====================================================================
+
+Every flop is rising-edge with a synchronous reset or none, because the ASAP7
+scan flops have no asynchronous reset. Clock gates, synchronizers and macros
+are used only through the wrappers dcr_clk_gate, dcr_sync, dcr_rst_sync,
+dcr_ram_256x64 and dcr_rf_128x64.
+
+Resets
+------
+
+core_rst_n and ahb_rst_n are active-low asynchronous inputs. Each passes a
+three-flop dcr_rst_sync in its own domain, and test_mode = 1 bypasses the
+synchronizer so that the pin drives the reset directly. Because the
+synchronizer flops have no asynchronous reset, the synchronized reset follows
+the pin by three clock edges on both assertion and release. The top sends a
+registered copy of the core reset to every slice, which uses it as a
+synchronous reset.
+
+==========  ============================================  ====================================
+Reset       Effect                                        Minimum length
+==========  ============================================  ====================================
+core_rst_n  Has the effect of a swath start, and also     32 core_clk cycles and 4 ahb_clk
+            clears the core registers, the output FIFOs   periods
+            and the BIST state. A captured kernel that
+            was not yet written is dropped. Line banks
+            and tables keep their contents.
+ahb_rst_n   Clears the bridge and KDATA0 to KDATA3. The   4 ahb_clk periods
+            core keeps running and drops a request that
+            it has not processed.
+==========  ============================================  ====================================
+
+Both resets can be asserted together. A core reset must be seen by the bridge,
+so it lasts at least the three edges of the core_in_reset synchronizer plus one
+edge for the unknown phase, which is 4 ahb_clk periods. The 32 core_clk cycles
+cover the reset synchronizer (3), the registered copy to the slices (1) and the
+12 stages of the read pipeline with margin, so that every data register without
+a reset is flushed before the valid flags behind it are released. A bridge
+reset of 4 ahb_clk periods covers the bridge synchronizer and is many core_clk
+cycles long, enough for the core to see it through its three-flop synchronizer.
+No port accepts a transfer while the logic behind it is in reset. pxi_ready and
+pxo_valid are low, motion words are dropped, and the bus answers as the
+interface specification, section Resets, gives.
+
+Clock domain crossings
+----------------------
+
+=====================  ===========  ============================================================
+Signal                 Direction    Scheme
+=====================  ===========  ============================================================
+req toggle             ahb to core  dcr_sync (3 flops). Address, write flag and write data, and
+                                    for KCOMMIT the 128 kernel bits and the index, are held from
+                                    the toggle until the acknowledge.
+ack toggle (req_seen)  core to ahb  dcr_sync. The read data is held in the core until the next
+                                    request.
+core_in_reset          core to ahb  dcr_sync of the synchronized core reset.
+bridge reset           ahb to core  dcr_sync of the bridge reset flop.
+bist_done              core to ahb  dcr_sync. The 80 fail bits are held data and read as 0 until
+                                    the synchronized bist_done is set.
+=====================  ===========  ============================================================
+
+The core processes a request when its synchronized req differs from req_seen,
+and then sets req_seen to acknowledge. The bridge completes the access when its
+synchronized ack equals req. Each side has a reload rule, so that a reset
+of one domain alone neither repeats nor creates a request:
+
+* In the core, while the core is in reset or the synchronized bridge reset is
+  asserted, req_seen follows the synchronized req, and a request that has not
+  been processed is dropped. In a core reset a captured kernel that has not been
+  written is dropped as well.
+* In the bridge, req is cleared by the bridge reset. An outstanding core access
+  is ended with ERROR when the synchronized core_in_reset rises. Core accesses
+  answer ERROR while core_in_reset is set, and while ack and req differ with no
+  access outstanding, which is the short time after a reset until the toggles
+  agree.
+
+Modes and test
+==============
+
+=====  =============================================================================
+Mode   Setup
+=====  =============================================================================
+func   core_clk 0.889 ns and ahb_clk 4.0 ns, scan_en = 0, bist_mode = 0.
+mbist  As func, with the collars selected (bist_mode = 1) and driven by bist_seq.
+shift  scan_en = 1, both clocks at 10 ns, test pins at half the shift period.
+=====  =============================================================================
+
+The functional and the BIST paths into every macro close at 889 ps. Their
+mutual exclusion is not used as a timing exception.
+
+Scan is stitched by a project script after placement, so you will find no
+scan chains in the RTL. Every slice has 8 chains on scan_in[7:0] and
+scan_out[7:0], which stay inside the slice. At the top, chains 8p to 8p+7
+belong to slice p. Chains 64 to 66 hold the top's core_clk flops and chain 67
+its ahb_clk flops. A chain holds flops of one clock only and at most 1,200
+flops, and the scan outputs are tied low until stitching. test_mode = 1
+bypasses the reset synchronizers, and the clock gates take scan_en as their
+test enable.
+
+Floorplan
+=========
+
+Die and arrangement
+-------------------
+
+The die is a rectangle of about 444 x 342 um (1.3:1). Two rows of four slices
+sit on either side of a horizontal top band, so that the hub at the centre of
+the band is close to every slice and every slice's control edge faces it. The
+north row holds u_slice_0 to u_slice_3 from west to east, placed R0 and MY
+alternately, and the south row holds u_slice_4 to u_slice_7, placed MX and R180
+alternately.
+
+===============  ======================================================================
+Dimension        Arithmetic
+===============  ======================================================================
+Width            4 slices x 103 + 3 channels x 8 + 2 edge gaps x 4 = 444 um
+Height           444 / 1.3 = 342 um = 2 slices x 156 + 2 edge channels x 8 + band 14
+Keep-out centre  x = W/4 = 111 um, y = 342 - 342/3 = 228 um from the south-west corner
+===============  ======================================================================
+
+The vertical channels between slices are 8 um, within the 12 um allowed for a
+plain channel. An edge channel of about 8 um along the north and along the
+south edge carries that row's pixel links from the west pins to the slices and
+from the slices to the east pins. The top logic is placed in a region of the
+band sized from its cell area at 56%, around the hub at the band's centre.
+With about 14,000 cells of about 0.14 um2 each, the region is about 3,500 um2
+(about 250 um of the 14 um band), an estimate until the first synthesis. The
+rest of the band carries routing and repeaters only.
+
+Slice outline
+-------------
+
+Every signal pin of both macros is on one vertical edge on M4 (42 um for a
+bank, 33.6 um for the table), so macros are never rotated and stand in pairs,
+pin edge to pin edge, across a channel of 5 to 8 um. Five banks form a row
+along the far edge and four form a row along the band edge west of the notch.
+The table stands in the logic region between the rows, beside the multiplier
+array, so the crossbar spans about 100 x 70 um.
+
+The slice derivation below uses the abstract macro views and the planned cell
+count, so its figures are estimates:
+
+=============  ==========================================================================
+Quantity       Arithmetic
+=============  ==========================================================================
+Width          5 banks x 16.72 = 83.6 um on the far edge, 3 pin channels x 5 = 15 um,
+               about 2 um of halo at each side, so about 103 um
+Band row       4 x 16.72 + 2 x 5 = 76.9 um, within the 103 - 23.5 = 79.5 um west of the notch
+Rows needed    26,000 cells x 0.14 um2 = 3,640 um2 of cells, at 54% about 6,740 um2 of rows
+Height         42 (far row) + 72 (logic region) + 42 (band row) = 156 um. The logic region
+               of 103 x 72 um, less the notch and the table with its halo, plus the rows
+               east of the band row, gives about 6,700 um2 of rows.
+=============  ==========================================================================
+
+Utilization is the standard-cell area over the row area, with macros, halos
+and the notch excluded. It is 54% in the slice and 56% in the top logic region.
+
+Monitor keep-out
+----------------
+
+The chip's process and voltage monitor needs 45 x 45 um plus a 5 um halo, a
+55 um square centred at W/4 and H/3 from the north edge. No cells and no
+metal below M8 may enter it. With an edge gap of half a channel, the channel
+between u_slice_0 and u_slice_1 is centred at x = 4 + 103 + 4 = 111 um, under
+the centre of the keep-out. Every slice therefore carries a notch on its east edge (in
+the R0 frame) that is (55 - 8) / 2 = 23.5 um deep and 55 um tall, from about
+23 to 78 um above its band edge. In the north row the band edge is at
+y = 8 + 156 + 14 = 178 um, so the notches span y = 201 to 256 um around the
+centre at 228 um. The two facing notches of u_slice_0 and u_slice_1 and the
+channel between them form the keep-out. The six other notches are unused,
+6 x 23.5 x 55 = 7,760 um2 in all, which is far less than a row arrangement that
+leaves a 55 um gap.
+
+Pins
+----
+
+================  =====================================================================
+Level and edge    Pins
+================  =====================================================================
+Top, west         pxi_valid, pxi_ready, pxi_sol, pxi_data
+Top, east         pxo_valid, pxo_ready, pxo_sol, pxo_data
+Top, north        mot\_ and ahb\_ pins, with the clocks and resets at the centre
+Top, south        scan_en, test_mode, scan_in, scan_out
+Slice, far edge   Pixel inputs on the west half, outputs on the east half (R0 frame)
+Slice, band edge  Control, clock, reset and scan pins
+================  =====================================================================
+
+Layers and power grid
+---------------------
+
+The slices route on M1 to M6 with their signal pins on M5 and M6. Signals from
+the pin channels reach the logic region on M5 and M6 over the macros. The top
+routes on M1 to M7 and uses M7 over the slices for north-south runs only. M8
+and M9 carry power.
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its power pins on
+M6. The top adds M7 straps onto them and an M8 and M9 mesh, with no M7 inside
+the keep-out. Power enters from the chip's bumps, VDD and VSS each on a 50 um
+square grid and offset from each other by half a pitch. Each bump is a source on
+the M9 straps under its pad, so a slice lies under about
+103 x 156 / 2,500 = 6 bumps of each net.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The slice takes 0.8% from its pins and the top 2.2% to
+the slice pins. The drop is analysed with at least 1.5 mW in each 256x64 bank
+and 1.0 mW in each 128x64 table. The bank Liberty charges 1.345 pJ per clock
+edge, about 3.0 mW with a free-running clock (two edges a cycle). Gated to its
+access cycles, one in two while lines run, a bank draws about 1.5 mW. Where a
+macro's Liberty figure falls short of 1.5 mW (bank) or 1.0 mW (table), the power
+configuration adds the difference. The macros then draw about
+72 x 1.5 + 8 x 1.0 = 116 mW. These power figures rest on the abstract SRAM
+models and are estimates.
+
+Clocking
+--------
+
+core_clk and ahb_clk enter at the north centre and run down to the hub. The
+top tree drives the clock pins on the band edges of the slices and the top
+registers. Each slice has a tree from its clock pin, and the bank clocks pass
+their clock gates. The registers on port paths stay within 30 ps of
+the mean clock arrival, at both levels. The balance between the slice port
+registers and the top registers is seen only in flat timing, which is the final
+check.
+
+Timing budgets
+==============
+
+Setup closes at the slow corner (0.63 V, 100 C) and hold at the slow and fast
+corners, with 5% derate on cells and nets, 10% on the macros, 27 ps of setup
+and 8 ps of hold uncertainty. The macros have one typical timing view, so
+their timing is an estimate.
+
+========================  ========  =========================================================
+Port group                Outside   Consequence
+========================  ========  =========================================================
+Slice pixel ports         75%       667 ps outside, 222 ps inside to the port register. The
+                                    top keeps 667 - 355 = 312 ps from the west pin to a slice
+                                    input and 667 - 400 = 267 ps from a slice output to the
+                                    east pin, for up to about 440 um of repeated wire.
+Slice control ports       55%       489 ps outside and 400 ps inside, in both directions.
+Top pixel inputs, west    355 ps
+Top pixel outputs, east   400 ps
+Top motion inputs, north  450 ps
+Top AHB pins, north       2.0 ns    On ahb_clk.
+Top test pins, south      5.0 ns    Half the shift period.
+========================  ========  =========================================================
+
+The budgets are the starting split. The top closes the slice pins within what
+the slices leave, and flat timing across both levels with extracted parasitics
+is the final word. For the Vt mix, LVT is used for flops and clock buffers, SLVT
+for at most 25% of the cells, and RVT wherever the slack allows.
+
+Sizes and margins
+=================
+
+=================================  =============================================  ==========================
+Quantity                           Arithmetic                                     Result
+=================================  =============================================  ==========================
+Cells (estimate)                   8 slices x 26,000 + 14,000 at the top          222,000
+Unique cells (estimate)            26,000 + 14,000                                40,000
+Macros                             8 x 9 banks + 8 tables                         72 + 8 = 80
+Flops per slice chain (estimate)   about 4,000 flops / 8 chains                   about 500, limit 1,200
+Top scan capacity                  3 core_clk chains and 1 ahb_clk chain x 1,200  3,600 and 1,200 flops
+Kernel record                      10 taps x 12 bits + 8-bit scale                128 bits, 2 words
+Table capacity                     64 kernels (16 phases x 4 classes) x 2 words   128 words, one 128x64
+MBIST cycles                       10 operations x 256 addresses, plus            about 2,600, limit 30,000
+                                   bist_clear, command pipeline and done
+                                   synchronizer
+Kernel loop                        section Kernel loop                            11 cycles, limit 13
+Line period                        section Throughput and line period             about 552, limit 562
+Metric sum                         8 x 26-bit metrics                             29 bits
+=================================  =============================================  ==========================
+
+The cell counts are planned figures, and the first synthesis records the real
+count of both levels. A change of one tap moves one bank per slice (10% of the
+macros) and two multipliers (about 6% of the slice's cells). TAPS stays at 8
+unless another value brings cells and macros together nearer the planned
+figures. If the count is still off, the planned size is corrected, never padded
+or cut.
