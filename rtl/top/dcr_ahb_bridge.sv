@@ -1,0 +1,222 @@
+// AHB-Lite register bridge
+module dcr_ahb_bridge #(
+  parameter int TAPS = 8
+) (
+  input  logic         ahb_clk,
+  input  logic         bridge_rst_n,
+
+  input  logic         ahb_hsel,
+  input  logic [31:0]  ahb_haddr,
+  input  logic [1:0]   ahb_htrans,
+  input  logic         ahb_hwrite,
+  input  logic [2:0]   ahb_hsize,
+  input  logic [31:0]  ahb_hwdata,
+  input  logic         ahb_hready,
+  output logic         ahb_hreadyout,
+  output logic         ahb_hresp,
+  output logic [31:0]  ahb_hrdata,
+
+  input  logic         core_in_reset,
+  input  logic         core_ack,
+  input  logic         bist_done,
+  input  logic [31:0]  core_rdata,
+  input  logic [79:0]  bist_fail,
+
+  output logic         req,
+  output logic [5:0]   req_addr,
+  output logic         req_write,
+  output logic [23:0]  req_wdata,
+  output logic [127:0] req_kdata
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4443_5200 + 32'(TAPS);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ERROR_WAIT,
+    ERROR_LAST,
+    LOCAL_READ,
+    CORE_ISSUE,
+    CORE_WAIT
+  } state_t;
+
+  state_t       state;
+  state_t       accept_state;
+  logic         bridge_rst;
+  logic         core_in_reset_s;
+  logic         ack_s;
+  logic         bist_done_s;
+  logic         transfer;
+  logic         accept;
+  logic         legal;
+  logic [5:0]   word;
+  logic         local_hit;
+  logic         core_hit;
+  logic         core_open;
+  logic [5:0]   local_word;
+  logic         write_pending;
+  logic [31:0]  kdata [4];
+  logic [31:0]  local_rdata;
+
+  assign bridge_rst = ~bridge_rst_n;
+
+  // Synchronize core flags
+  dcr_sync u_core_reset_sync (
+    .clk (ahb_clk),
+    .d   (core_in_reset),
+    .q   (core_in_reset_s)
+  );
+
+  dcr_sync u_ack_sync (
+    .clk (ahb_clk),
+    .d   (core_ack),
+    .q   (ack_s)
+  );
+
+  dcr_sync u_bist_done_sync (
+    .clk (ahb_clk),
+    .d   (bist_done),
+    .q   (bist_done_s)
+  );
+
+  // Decode the address phase
+  assign transfer = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign word = ahb_haddr[7:2];
+  assign legal = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00) & (ahb_haddr[11:8] == 4'h0);
+
+  always_comb begin
+    local_hit = 1'b0;
+    case (word)
+      6'd0, 6'd1, 6'd4, 6'd5, 6'd6, 6'd7, 6'd8, 6'd9, 6'd10: local_hit = 1'b1;
+      default: local_hit = 1'b0;
+    endcase
+  end
+
+  assign core_hit = (word >= 6'd16) & (word <= 6'd30);
+
+  // Admit core accesses only with the toggles at rest
+  assign core_open = ~core_in_reset_s & (ack_s == req);
+
+  always_comb begin
+    accept_state = ERROR_WAIT;
+    if (bridge_rst | ~legal) begin
+      accept_state = ERROR_WAIT;
+    end else if (local_hit) begin
+      accept_state = ahb_hwrite ? IDLE : LOCAL_READ;
+    end else if (core_hit & core_open) begin
+      accept_state = CORE_ISSUE;
+    end
+  end
+
+  // Step the response state
+  // The state has no reset term of its own. While the bridge reset is asserted every
+  // transfer still decodes to ERROR, so nothing is accepted and lost after ahb_rst_n rises.
+  always_ff @(posedge ahb_clk) begin
+    case (state)
+      IDLE, ERROR_LAST: begin
+        state <= transfer ? accept_state : IDLE;
+      end
+      ERROR_WAIT: begin
+        state <= ERROR_LAST;
+      end
+      LOCAL_READ: begin
+        state <= bridge_rst ? ERROR_WAIT : IDLE;
+      end
+      CORE_ISSUE: begin
+        state <= (bridge_rst | core_in_reset_s) ? ERROR_WAIT : CORE_WAIT;
+      end
+      CORE_WAIT: begin
+        if (bridge_rst | core_in_reset_s) begin
+          state <= ERROR_WAIT;
+        end else if (ack_s == req) begin
+          state <= IDLE;
+        end
+      end
+      default: begin
+        state <= IDLE;
+      end
+    endcase
+  end
+
+  assign ahb_hreadyout = (state == IDLE) | (state == ERROR_LAST);
+  assign ahb_hresp = (state == ERROR_WAIT) | (state == ERROR_LAST);
+  assign accept = transfer & ahb_hreadyout;
+
+  // Hold the local word for the data phase
+  always_ff @(posedge ahb_clk) begin
+    if (accept) begin
+      local_word <= word;
+    end
+  end
+
+  always_ff @(posedge ahb_clk) begin
+    if (bridge_rst) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= accept & (accept_state == IDLE);
+    end
+  end
+
+  // Write the staged kernel words
+  always_ff @(posedge ahb_clk) begin
+    if (bridge_rst) begin
+      for (int i = 0; i < 4; i++) begin
+        kdata[i] <= '0;
+      end
+    end else if (write_pending & (local_word[5:2] == 4'd1)) begin
+      kdata[local_word[1:0]] <= ahb_hwdata;
+    end
+  end
+
+  // Select local read data
+  always_comb begin
+    case (local_word)
+      6'd0:    local_rdata = ID_VALUE;
+      6'd1:    local_rdata = {29'd0, (ack_s != req), bist_done_s, core_in_reset_s};
+      6'd4:    local_rdata = kdata[0];
+      6'd5:    local_rdata = kdata[1];
+      6'd6:    local_rdata = kdata[2];
+      6'd7:    local_rdata = kdata[3];
+      6'd8:    local_rdata = bist_done_s ? bist_fail[31:0] : 32'd0;
+      6'd9:    local_rdata = bist_done_s ? bist_fail[63:32] : 32'd0;
+      6'd10:   local_rdata = bist_done_s ? {16'd0, bist_fail[79:64]} : 32'd0;
+      default: local_rdata = 32'd0;
+    endcase
+  end
+
+  // Load read data at the end of the wait state
+  always_ff @(posedge ahb_clk) begin
+    if (state == LOCAL_READ) begin
+      ahb_hrdata <= local_rdata;
+    end else if ((state == CORE_WAIT) & (ack_s == req) & ~req_write) begin
+      ahb_hrdata <= core_rdata;
+    end
+  end
+
+  // Launch a core request
+  always_ff @(posedge ahb_clk) begin
+    if (accept & (accept_state == CORE_ISSUE)) begin
+      req_addr <= word;
+      req_write <= ahb_hwrite;
+    end
+  end
+
+  always_ff @(posedge ahb_clk) begin
+    if (state == CORE_ISSUE) begin
+      req_wdata <= ahb_hwdata[23:0];
+      req_kdata <= {kdata[3], kdata[2], kdata[1], kdata[0]};
+    end
+  end
+
+  // Toggle the request
+  // The toggle resets one ahb_clk cycle after the bridge reset flag that the core samples,
+  // so the core always sees the flag before the toggle moves and never takes it as a request.
+  always_ff @(posedge ahb_clk) begin
+    if (bridge_rst) begin
+      req <= 1'b0;
+    end else if ((state == CORE_ISSUE) & ~core_in_reset_s) begin
+      req <= ~req;
+    end
+  end
+
+endmodule

@@ -1,0 +1,51 @@
+include = "signoff/dcr_top.limits.toml"
+design = "designs/dcr_top.json"
+patience = 8
+
+[files]
+synth = "build/dcr_top/1_synth.v"
+odb = "build/dcr_top/6_final.odb"
+gds = "build/dcr_top/6_final.gds"
+
+# Hardened slice
+[[macro]]
+name = "dcr_slice"
+lef = "build/dcr_slice/dcr_slice.lef"
+gds = "build/dcr_slice/6_final.gds"
+lib = { slow = "build/dcr_slice/dcr_slice_ss.lib", fast = "build/dcr_slice/dcr_slice_ff.lib" }
+
+# Line banks and coefficient tables
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/dcr_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dcr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dcr_top.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in before placement and stitched after it"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ahb_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous reset pins, each synchronized in its own clock domain"
