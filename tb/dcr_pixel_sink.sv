@@ -1,0 +1,121 @@
+// Pixel link sink and checker
+`timescale 1ns/1ps
+
+module dcr_pixel_sink (
+  input  logic         core_clk,
+  input  logic         restart,
+  input  int           ready_percent,
+  input  logic         stall,
+  input  logic [7:0]   pxo_valid,
+  input  logic [7:0]   pxo_sol,
+  input  logic [255:0] pxo_data,
+  output logic [7:0]   pxo_ready,
+  output int           lines_started,
+  output int           lines_done,
+  output int           transfers,
+  output logic         failed
+);
+
+  localparam int MAX_LINES = 96;
+  localparam int WORDS = 512;
+
+  logic [31:0] expected [0:MAX_LINES*8*WORDS-1];
+  int line_total = 0;
+  string reason = "";
+  logic reported = 1'b0;
+
+  int line [8];
+  int word [8];
+  int cycle = 0;
+  int start_cycle [MAX_LINES];
+
+  // Load one case
+  task automatic load(input string folder, input int lines);
+    $readmemh({folder, "/expect.hex"}, expected);
+    line_total = lines;
+  endtask
+
+  // Keep the first fault only
+  task automatic flag(input string text);
+    if (!reported) begin
+      reported = 1'b1;
+      reason = text;
+    end
+    failed <= 1'b1;
+  endtask
+
+  initial failed = 1'b0;
+
+  always @(posedge core_clk) begin
+    int fewest;
+    int accepted;
+    int index;
+    logic [31:0] value;
+
+    cycle <= cycle + 1;
+
+    // Drive ready for the next cycle
+    for (int p = 0; p < 8; p++) begin
+      if (stall)
+        pxo_ready[p] <= 1'b0;
+      else if (ready_percent >= 100)
+        pxo_ready[p] <= 1'b1;
+      else
+        pxo_ready[p] <= $urandom_range(99) < ready_percent;
+    end
+
+    // Return to output line 0
+    if (restart) begin
+      lines_started <= 0;
+      lines_done <= 0;
+      transfers <= 0;
+      for (int p = 0; p < 8; p++) begin
+        line[p] <= 0;
+        word[p] <= 0;
+      end
+    end else begin
+      fewest = line_total;
+      accepted = 0;
+
+      for (int p = 0; p < 8; p++) begin
+        if (pxo_valid[p] && pxo_ready[p]) begin
+          accepted++;
+          index = ((line[p] * 8) + p) * WORDS + word[p];
+          value = pxo_data[32*p +: 32];
+
+          // Compare one transfer
+          if (line[p] >= line_total)
+            flag($sformatf("extra output line %0d at slice %0d", line[p], p));
+          else if (pxo_sol[p] !== (word[p] == 0))
+            flag($sformatf("line %0d slice %0d transfer %0d: sol %b, expected %b", line[p], p, word[p], pxo_sol[p], word[p] == 0));
+          else if (value !== expected[index])
+            flag($sformatf("line %0d slice %0d transfer %0d: got %08h, expected %08h", line[p], p, word[p], value, expected[index]));
+
+          // Note line starts at slice 0
+          if (p == 0 && word[p] == 0) begin
+            if (line[p] < MAX_LINES)
+              start_cycle[line[p]] <= cycle;
+            lines_started <= lines_started + 1;
+          end
+
+          if (word[p] == WORDS - 1) begin
+            word[p] <= 0;
+            line[p] <= line[p] + 1;
+            if (line[p] + 1 < fewest)
+              fewest = line[p] + 1;
+          end else begin
+            word[p] <= word[p] + 1;
+            if (line[p] < fewest)
+              fewest = line[p];
+          end
+        end else if (line[p] < fewest) begin
+          fewest = line[p];
+        end
+      end
+
+      transfers <= transfers + accepted;
+      lines_done <= fewest;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1122 @@
+// Resampler top-level testbench
+`timescale 1ns/1ps
+
+module dcr_top_tb;
+
+  localparam int MAX_LINES = 96;
+  localparam int MAX_WRITES = 1024;
+  localparam int TAPS = 8;
+  localparam real AHB_PERIOD_NS = 4.0;
+  localparam real AHB_RESET_NS = 4 * AHB_PERIOD_NS;
+  localparam real RESET_SKEW_NS = 1.1;
+  localparam int RESET_SETTLE = 8;
+  localparam int PROGRESS_LIMIT = 20000;
+  localparam int LINE_LIMIT = 562;
+  localparam int MBIST_LIMIT = 30000;
+  localparam int COMMIT_LEAD = 47;
+  localparam int COMMIT_MARGIN = 24;
+
+  // Register offsets
+  localparam logic [31:0] REG_ID          = 32'h000;
+  localparam logic [31:0] REG_STATUS      = 32'h004;
+  localparam logic [31:0] REG_KDATA0      = 32'h010;
+  localparam logic [31:0] REG_BIST_FAIL0  = 32'h020;
+  localparam logic [31:0] REG_BIST_FAIL1  = 32'h024;
+  localparam logic [31:0] REG_BIST_FAIL2  = 32'h028;
+  localparam logic [31:0] REG_CTRL        = 32'h040;
+  localparam logic [31:0] REG_CORE_STATUS = 32'h044;
+  localparam logic [31:0] REG_NOMINAL     = 32'h048;
+  localparam logic [31:0] REG_OUT_PITCH   = 32'h04C;
+  localparam logic [31:0] REG_PHASE_SCALE = 32'h050;
+  localparam logic [31:0] REG_SHIFTS      = 32'h054;
+  localparam logic [31:0] REG_TH0         = 32'h058;
+  localparam logic [31:0] REG_TH1         = 32'h05C;
+  localparam logic [31:0] REG_TH2         = 32'h060;
+  localparam logic [31:0] REG_KCOMMIT     = 32'h064;
+  localparam logic [31:0] REG_DROP_COUNT  = 32'h068;
+  localparam logic [31:0] REG_MOT_DROP    = 32'h06C;
+  localparam logic [31:0] REG_LINE_COUNT  = 32'h070;
+  localparam logic [31:0] REG_OUT_COUNT   = 32'h074;
+  localparam logic [31:0] REG_SYNC_ERR    = 32'h078;
+
+  localparam logic [31:0] NOMINAL_RESET = 32'h0000_0100;
+  localparam string CASE_FILES [5] = '{"meta.hex", "setup.hex", "pixels.hex", "motion.hex", "expect.hex"};
+  localparam logic [31:0] END_OF_WRITES = 32'hFFFF_FFFF;
+
+  typedef enum int {RESP_OKAY, RESP_ERROR, RESP_ABORT} resp_t;
+
+  // Clocks and resets
+  logic core_clk = 1'b0;
+  logic ahb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ahb_rst_n = 1'b0;
+  real core_period_ns = 0.889;
+  real core_reset_ns;
+
+  // Pixel links
+  logic [7:0]   pxi_valid;
+  logic [7:0]   pxi_ready;
+  logic [7:0]   pxi_sol;
+  logic [255:0] pxi_data;
+  logic [7:0]   pxo_valid;
+  logic [7:0]   pxo_ready;
+  logic [7:0]   pxo_sol;
+  logic [255:0] pxo_data;
+
+  // Motion words
+  logic         mot_valid;
+  logic [63:0]  mot_data;
+
+  // AHB-Lite
+  logic         ahb_hsel = 1'b0;
+  logic [31:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = 2'b00;
+  logic         ahb_hwrite = 1'b0;
+  logic [2:0]   ahb_hsize = 3'b010;
+  logic [2:0]   ahb_hburst = 3'b000;
+  logic [3:0]   ahb_hprot = 4'b0011;
+  logic [31:0]  ahb_hwdata = '0;
+  logic         ahb_hready;
+  logic         ahb_hreadyout;
+  logic         ahb_hresp;
+  logic [31:0]  ahb_hrdata;
+
+  // Test pins
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [67:0]  scan_in = '0;
+  logic [67:0]  scan_out;
+
+  // Traffic control
+  logic traffic_restart = 1'b1;
+  logic traffic_run = 1'b0;
+  int   line_period = 0;
+  logic late_words = 1'b0;
+  logic framing = 1'b0;
+  int   sync_errors = 0;
+  int   ready_percent = 100;
+  logic stall = 1'b0;
+  logic dense = 1'b0;
+  logic lead = 1'b0;
+
+  int lines_started;
+  int lines_sent;
+  int out_started;
+  int out_done;
+  int out_transfers;
+  logic sink_failed;
+
+  // Bench state
+  string test_name = "";
+  string case_name = "";
+  string case_folder = "";
+  int cycle = 0;
+  int cycle_limit = 100000;
+  logic finished = 1'b0;
+  logic ahb_active = 1'b0;
+  logic ahb_was_active = 1'b0;
+  logic ahb_monitor = 1'b0;
+  int ahb_quiet = 0;
+  int data_phase_cycles = 0;
+  realtime release_ns = 0.0;
+  realtime address_ns = 0.0;
+  int address_cycle = 0;
+  int core_reset_cycles = 0;
+  int sent_seen = 0;
+  int started_seen = 0;
+  int input_done_cycle = 0;
+  int start_latency = 0;
+  int out_reported = 0;
+
+  logic [31:0] meta [0:7];
+  logic [63:0] setup_writes [0:MAX_WRITES-1];
+  logic [63:0] rewrite_writes [0:MAX_WRITES-1];
+
+  assign ahb_hready = ahb_hreadyout;
+
+  dcr_top dut (
+    .core_clk      (core_clk),
+    .ahb_clk       (ahb_clk),
+    .core_rst_n    (core_rst_n),
+    .ahb_rst_n     (ahb_rst_n),
+    .pxi_valid     (pxi_valid),
+    .pxi_ready     (pxi_ready),
+    .pxi_sol       (pxi_sol),
+    .pxi_data      (pxi_data),
+    .pxo_valid     (pxo_valid),
+    .pxo_ready     (pxo_ready),
+    .pxo_sol       (pxo_sol),
+    .pxo_data      (pxo_data),
+    .mot_valid     (mot_valid),
+    .mot_data      (mot_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  dcr_pixel_source u_source (
+    .core_clk      (core_clk),
+    .restart       (traffic_restart),
+    .run           (traffic_run),
+    .line_period   (line_period),
+    .late_words    (late_words),
+    .framing       (framing),
+    .pxi_ready     (pxi_ready),
+    .pxi_valid     (pxi_valid),
+    .pxi_sol       (pxi_sol),
+    .pxi_data      (pxi_data),
+    .lines_started (lines_started),
+    .lines_sent    (lines_sent)
+  );
+
+  dcr_pixel_sink u_sink (
+    .core_clk      (core_clk),
+    .restart       (traffic_restart),
+    .ready_percent (ready_percent),
+    .stall         (stall),
+    .pxo_valid     (pxo_valid),
+    .pxo_sol       (pxo_sol),
+    .pxo_data      (pxo_data),
+    .pxo_ready     (pxo_ready),
+    .lines_started (out_started),
+    .lines_done    (out_done),
+    .transfers     (out_transfers),
+    .failed        (sink_failed)
+  );
+
+  dcr_motion_source u_motion (
+    .core_clk      (core_clk),
+    .restart       (traffic_restart),
+    .run           (traffic_run),
+    .dense         (dense),
+    .lead          (lead),
+    .lines_started (lines_started),
+    .lines_sent    (lines_sent),
+    .mot_valid     (mot_valid),
+    .mot_data      (mot_data)
+  );
+
+  // Generate the core clock
+  initial begin
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    core_reset_ns = 32 * period_ps / 1000.0;
+    if (core_reset_ns < AHB_RESET_NS)
+      core_reset_ns = AHB_RESET_NS;
+    forever begin
+      #((period_ps - high_ps) / 1000.0);
+      core_clk = 1'b1;
+      #(high_ps / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  // Generate the AHB clock with an offset to the core clock
+  initial begin
+    #0.3;
+    forever begin
+      #(AHB_PERIOD_NS / 2);
+      ahb_clk = 1'b1;
+      #(AHB_PERIOD_NS / 2);
+      ahb_clk = 1'b0;
+    end
+  end
+
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  // Stop on a hang
+  always @(posedge core_clk)
+    if (cycle >= cycle_limit)
+      fail($sformatf("watchdog: %0d core cycles", cycle));
+
+  // Stop on a data fault
+  always @(posedge core_clk)
+    if (sink_failed)
+      fail(u_sink.reason);
+
+  // Report output lines as every slice completes them
+  always @(posedge core_clk) begin
+    out_reported <= out_done;
+    if (out_done > out_reported && !traffic_restart)
+      note($sformatf("output line %0d complete on every slice", out_done - 1));
+  end
+
+  // Measure from the last input line written to the next output line start
+  always @(posedge core_clk) begin
+    sent_seen <= lines_sent;
+    started_seen <= out_started;
+    if (lines_sent != sent_seen)
+      input_done_cycle <= cycle;
+    if (out_started != started_seen)
+      start_latency <= cycle - input_done_cycle;
+  end
+
+  // Check the pixel links while the core is in reset
+  always @(posedge core_clk) begin
+    if (core_rst_n)
+      core_reset_cycles <= 0;
+    else
+      core_reset_cycles <= core_reset_cycles + 1;
+    if (!core_rst_n && core_reset_cycles >= RESET_SETTLE) begin
+      if (pxi_ready !== 8'h00)
+        fail($sformatf("pxi_ready %02h while core_rst_n has been low for %0d cycles", pxi_ready, core_reset_cycles));
+      if (pxo_valid !== 8'h00)
+        fail($sformatf("pxo_valid %02h while core_rst_n has been low for %0d cycles", pxo_valid, core_reset_cycles));
+    end
+  end
+
+  // Check the idle AHB response
+  always @(negedge ahb_clk) begin
+    ahb_was_active <= ahb_active;
+    if (ahb_quiet > 0)
+      ahb_quiet <= ahb_quiet - 1;
+    else if (ahb_monitor && !ahb_active && !ahb_was_active && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      fail($sformatf("idle AHB bus answers hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+  end
+
+  task automatic fail(input string text);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s (core cycle %0d)", text, cycle);
+      $finish;
+    end
+  endtask
+
+  // Print progress, and nothing once a fault has ended the run
+  task automatic note(input string text);
+    if (!finished)
+      $display("[%0d] %s", cycle, text);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // One AHB transfer, aborted when ahb_rst_n falls
+  // Drive and sample on the falling edge, so that the bench never races the bridge on the rising edge.
+  task automatic ahb_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output resp_t resp);
+    int waits;
+    logic error_seen;
+    ahb_active = 1'b1;
+    rdata = '0;
+    resp = RESP_ABORT;
+
+    // Drive the address phase
+    @(negedge ahb_clk);
+    if (ahb_rst_n) begin
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = address;
+      ahb_hwrite = write;
+      ahb_hsize = size;
+    end
+    waits = 0;
+    while (ahb_rst_n && !ahb_hreadyout) begin
+      @(negedge ahb_clk);
+      waits++;
+      if (waits > 200)
+        fail($sformatf("AHB address phase at %03h never taken", address));
+    end
+
+    // Follow the data phase
+    if (ahb_rst_n) begin
+      address_ns = $realtime + AHB_PERIOD_NS / 2;
+      address_cycle = cycle;
+      waits = 0;
+      error_seen = 1'b0;
+      forever begin
+        @(negedge ahb_clk);
+        if (waits == 0) begin
+          ahb_hsel = 1'b0;
+          ahb_htrans = 2'b00;
+          ahb_hwdata = wdata;
+        end
+        waits++;
+        if (!ahb_rst_n)
+          break;
+        if (error_seen) begin
+          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+            fail($sformatf("ERROR response at %03h: second cycle hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
+          resp = RESP_ERROR;
+          break;
+        end
+        if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+          error_seen = 1'b1;
+        end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1) begin
+          fail($sformatf("ERROR response at %03h without its first cycle", address));
+        end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
+          resp = RESP_OKAY;
+          rdata = ahb_hrdata;
+          break;
+        end else if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) begin
+          fail($sformatf("AHB response at %03h: hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
+        end
+        if (waits > 400)
+          fail($sformatf("AHB data phase at %03h never completes", address));
+      end
+      data_phase_cycles = waits;
+    end
+
+    // Leave the bus idle
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_active = 1'b0;
+  endtask
+
+  function automatic string resp_text(input resp_t resp);
+    case (resp)
+      RESP_OKAY: return "OKAY";
+      RESP_ERROR: return "ERROR";
+      default: return "aborted by ahb_rst_n";
+    endcase
+  endfunction
+
+  task automatic write_reg(input logic [31:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    resp_t resp;
+    ahb_access(1'b1, address, value, 3'b010, unused, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("write %08h to %03h answered %s", value, address, resp_text(resp)));
+  endtask
+
+  task automatic read_reg(input logic [31:0] address, output logic [31:0] value);
+    resp_t resp;
+    ahb_access(1'b0, address, '0, 3'b010, value, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("read of %03h answered %s", address, resp_text(resp)));
+  endtask
+
+  task automatic expect_reg(input logic [31:0] address, input logic [31:0] mask, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    read_reg(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s reads %08h, expected %08h", name, data & mask, value & mask));
+  endtask
+
+  task automatic expect_error(input logic write, input logic [31:0] address, input logic [2:0] size, input string name);
+    logic [31:0] data;
+    resp_t resp;
+    ahb_access(write, address, 32'h0000_0001, size, data, resp);
+    if (resp != RESP_ERROR)
+      fail($sformatf("%s answered %s, expected ERROR", name, resp_text(resp)));
+  endtask
+
+  // Read until the masked value matches
+  task automatic poll_reg(input logic [31:0] address, input logic [31:0] mask, input logic [31:0] value,
+                          input int limit, input string name);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    forever begin
+      read_reg(address, data);
+      if ((data & mask) === (value & mask))
+        break;
+      if (cycle - start > limit)
+        fail($sformatf("%s stays %08h after %0d cycles, waiting for %08h", name, data & mask, cycle - start, value & mask));
+    end
+  endtask
+
+  // Wait until the bridge and the core are out of reset and idle
+  task automatic wait_bridge_ready();
+    repeat (4) @(posedge ahb_clk);
+    poll_reg(REG_STATUS, 32'h5, 32'h0, 4000, "STATUS core_in_reset/core_busy");
+  endtask
+
+  task automatic wait_core_idle();
+    poll_reg(REG_CORE_STATUS, 32'h13, 32'h0, 20000, "CORE_STATUS swath_pending/bist_busy/kernel_write_pending");
+  endtask
+
+  // Hold each requested reset low for its own minimum
+  task automatic pulse_resets(input logic core, input logic bridge);
+    if (bridge) begin
+      ahb_rst_n = 1'b0;
+      ahb_quiet = 6;
+    end
+    if (core)
+      core_rst_n = 1'b0;
+    fork
+      begin
+        if (bridge) begin
+          #(AHB_RESET_NS);
+          ahb_rst_n = 1'b1;
+          release_ns = $realtime;
+        end
+      end
+      begin
+        if (core) begin
+          #(core_reset_ns);
+          core_rst_n = 1'b1;
+          release_ns = $realtime;
+        end
+      end
+    join
+  endtask
+
+  // Start both domains from reset
+  task automatic power_on();
+    ahb_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (48) @(posedge core_clk);
+    #0.2;
+    ahb_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    note("resets released");
+    ahb_monitor = 1'b1;
+    wait_bridge_ready();
+    expect_reg(REG_ID, 32'hFFFF_FFFF, 32'h4443_5200 + TAPS, "ID");
+    wait_core_idle();
+    note("bridge and core ready");
+  endtask
+
+  function automatic logic file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // Load the files of one case
+  task automatic load_case(input string name);
+    string missing;
+    case_folder = {"tests/cases/", name};
+    missing = "";
+    foreach (CASE_FILES[i])
+      if (!file_exists({case_folder, "/", CASE_FILES[i]}))
+        missing = {missing, " ", CASE_FILES[i]};
+    if (missing != "") begin
+      fail($sformatf("case %s lacks%s", case_folder, missing));
+      return;
+    end
+    $readmemh({case_folder, "/meta.hex"}, meta);
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      setup_writes[i] = {END_OF_WRITES, 32'h0};
+      rewrite_writes[i] = {END_OF_WRITES, 32'h0};
+    end
+    $readmemh({case_folder, "/setup.hex"}, setup_writes);
+    if (meta[5] != 32'hFFFF_FFFF) begin
+      if (!file_exists({case_folder, "/rewrite.hex"})) begin
+        fail($sformatf("case %s lacks rewrite.hex", case_folder));
+        return;
+      end
+      $readmemh({case_folder, "/rewrite.hex"}, rewrite_writes);
+    end
+    if (meta[0] > MAX_LINES || meta[1] > MAX_LINES || meta[1] < 1) begin
+      fail($sformatf("case %s: %0d input and %0d output lines do not fit the bench", name, meta[0], meta[1]));
+      return;
+    end
+    u_source.load(case_folder, meta[0]);
+    u_sink.load(case_folder, meta[1]);
+    u_motion.load(case_folder, meta[0]);
+    note($sformatf("case %s: %0d input lines, %0d output lines, %0d motion words", name, meta[0], meta[1], u_motion.word_total));
+  endtask
+
+  // Apply the AHB writes of setup.hex or rewrite.hex
+  task automatic apply_writes(input logic rewrite);
+    logic [63:0] entry;
+    string kind;
+    int count;
+    kind = rewrite ? "rewrite" : "setup";
+    count = 0;
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      entry = rewrite ? rewrite_writes[i] : setup_writes[i];
+      if (entry[63:32] == END_OF_WRITES)
+        break;
+      write_reg(entry[63:32], entry[31:0]);
+      count++;
+    end
+    note($sformatf("%0d %s writes done", count, kind));
+  endtask
+
+  task automatic start_traffic();
+    traffic_run = 1'b0;
+    traffic_restart = 1'b1;
+    wait_cycles(3);
+    traffic_restart = 1'b0;
+    traffic_run = 1'b1;
+    note("traffic started");
+  endtask
+
+  task automatic stop_traffic();
+    traffic_run = 1'b0;
+    traffic_restart = 1'b1;
+    wait_cycles(3);
+    traffic_restart = 1'b0;
+  endtask
+
+  // Wait for output lines, failing when the links fall silent
+  task automatic wait_output(input int lines);
+    int last;
+    int quiet;
+    last = out_transfers;
+    quiet = 0;
+    while (out_done < lines) begin
+      @(posedge core_clk);
+      if (out_transfers != last) begin
+        last = out_transfers;
+        quiet = 0;
+      end else begin
+        quiet++;
+        if (quiet > PROGRESS_LIMIT)
+          fail($sformatf("output line %0d missing: no output transfer for %0d cycles (%0d input lines sent)", out_done, quiet, lines_sent));
+      end
+    end
+  endtask
+
+  task automatic wait_started(input int lines);
+    int start;
+    start = cycle;
+    while (out_started < lines) begin
+      @(posedge core_clk);
+      if (cycle - start > PROGRESS_LIMIT)
+        fail($sformatf("output line %0d never starts", lines - 1));
+    end
+  endtask
+
+  // Check the counters of a completed swath
+  task automatic check_counters();
+    expect_reg(REG_DROP_COUNT, 32'hFFFF, meta[2], "DROP_COUNT");
+    expect_reg(REG_LINE_COUNT, 32'hFFFF, meta[3], "LINE_COUNT");
+    expect_reg(REG_OUT_COUNT, 32'hFFFF, meta[4], "OUT_COUNT");
+    expect_reg(REG_MOT_DROP, 32'hFFFF, meta[6], "MOT_DROP");
+    expect_reg(REG_SYNC_ERR, 32'hFFFF, sync_errors, "SYNC_ERR");
+    expect_reg(REG_CORE_STATUS, 32'h4, 32'h0, "CORE_STATUS mot_overflow");
+    note($sformatf("counters match: DROP_COUNT %0d LINE_COUNT %0d OUT_COUNT %0d MOT_DROP %0d", meta[2], meta[3], meta[4], meta[6]));
+  endtask
+
+  // Apply rewrite.hex up to its KCOMMIT, and the KCOMMIT alone
+  task automatic apply_writes_until_commit();
+    logic [63:0] entry;
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      entry = rewrite_writes[i];
+      if (entry[63:32] == END_OF_WRITES || entry[43:32] == REG_KCOMMIT[11:0])
+        break;
+      write_reg(entry[63:32], entry[31:0]);
+    end
+  endtask
+
+  task automatic commit_rewrite();
+    logic [63:0] entry;
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      entry = rewrite_writes[i];
+      if (entry[63:32] == END_OF_WRITES)
+        break;
+      if (entry[43:32] == REG_KCOMMIT[11:0])
+        write_reg(entry[63:32], entry[31:0]);
+    end
+  endtask
+
+  // Commit the rewrite just before the next output line starts
+  // Zone 0 of a line can only be loaded after its input line is written and paired with its
+  // motion record, so the commit is timed from that write, using the start latency of the
+  // line before. Its address phase must still lead the output line by one AHB cycle, the
+  // request synchronizer and the read pipeline, which proves that the core held the commit
+  // before the line was issued.
+  task automatic commit_before_line_start();
+    int delay;
+    int lead;
+    delay = start_latency - COMMIT_LEAD;
+    if (delay < 0)
+      delay = 0;
+    wait (lines_sent != sent_seen);
+    wait_cycles(delay);
+    note($sformatf("input line %0d written %0d cycles ago, committing the rewrite", lines_sent - 1, delay));
+    commit_rewrite();
+    if (out_started != meta[5] + 1)
+      fail("bench: the output line after the rewrite point started before the KCOMMIT completed");
+    wait_started(meta[5] + 2);
+    lead = u_sink.start_cycle[meta[5] + 1] - address_cycle;
+    note($sformatf("KCOMMIT address phase %0d cycles before output line %0d started", lead, meta[5] + 1));
+    if (lead < COMMIT_MARGIN)
+      fail($sformatf("bench: KCOMMIT address phase only %0d cycles before the output line", lead));
+  endtask
+
+  // Commit the staged kernel again while the first commit still waits for its table write
+  task automatic check_delayed_commit();
+    logic [63:0] entry;
+    logic [31:0] index;
+    int waited;
+    index = '0;
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      entry = rewrite_writes[i];
+      if (entry[63:32] == END_OF_WRITES)
+        break;
+      if (entry[43:32] == REG_KCOMMIT[11:0])
+        index = entry[31:0];
+    end
+    expect_reg(REG_CORE_STATUS, 32'h10, 32'h10, "CORE_STATUS kernel_write_pending while a yielding line runs");
+    write_reg(REG_KCOMMIT, index);
+    waited = data_phase_cycles;
+    note($sformatf("second KCOMMIT acknowledged after %0d AHB cycles", waited));
+    if (waited < 20)
+      fail($sformatf("second KCOMMIT acknowledged after %0d AHB cycles while the first still waited for its table write", waited));
+  endtask
+
+  // Read back the configuration registers that setup.hex wrote
+  task automatic verify_setup();
+    logic [63:0] entry;
+    logic [31:0] value [logic [11:0]];
+    logic [31:0] mask;
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      entry = setup_writes[i];
+      if (entry[63:32] == END_OF_WRITES)
+        break;
+      if (entry[43:32] >= REG_NOMINAL[11:0] && entry[43:32] <= REG_TH2[11:0])
+        value[entry[43:32]] = entry[31:0];
+    end
+    foreach (value[address]) begin
+      if (address == REG_NOMINAL[11:0] || address == REG_OUT_PITCH[11:0])
+        mask = 32'hFFFFF;
+      else if (address == REG_PHASE_SCALE[11:0] || address == REG_SHIFTS[11:0])
+        mask = 32'hFFFF;
+      else
+        mask = 32'hFFFFFF;
+      expect_reg({20'h0, address}, mask, value[address], $sformatf("register %03h after setup", address));
+    end
+  endtask
+
+  // Run one case to its last output line
+  task automatic run_case(input string name);
+    load_case(name);
+    apply_writes(1'b0);
+    verify_setup();
+    wait_core_idle();
+    cycle_limit = cycle + 30000 + meta[0] * (line_period > 600 ? 2 * line_period : 1200);
+    start_traffic();
+
+    if (test_name == "rewrite") begin
+      wait_started(meta[5] + 1);
+      note($sformatf("output line %0d started, committing the rewrite", meta[5]));
+      apply_writes(1'b1);
+      check_delayed_commit();
+    end else if (test_name == "gap_rewrite") begin
+      wait_output(meta[5] + 1);
+      wait_cycles(300);
+      note($sformatf("output line %0d complete, started %0d cycles after its last input line; staging the rewrite", meta[5], start_latency));
+      apply_writes_until_commit();
+      commit_before_line_start();
+    end else if (test_name == "stall") begin
+      wait_started(3);
+      note("holding pxo_ready low for 2000 cycles");
+      stall = 1'b1;
+      wait_cycles(2000);
+      stall = 1'b0;
+      note($sformatf("pxo_ready released: %0d input lines sent, motion at segment %0d", lines_sent, u_motion.segment));
+    end
+
+    wait_output(meta[1]);
+    wait_cycles(1);
+    note($sformatf("all %0d output lines checked, watching for extra lines", meta[1]));
+    wait_cycles(1500);
+    traffic_run = 1'b0;
+    check_counters();
+  endtask
+
+  task automatic report_line_cycles();
+    int last;
+    int span;
+    int cycles;
+    last = meta[1] - 1;
+    if (last < 2) begin
+      fail($sformatf("case %s has too few output lines for line_cycles", case_name));
+      return;
+    end
+    span = last >= 8 ? 8 : last;
+    cycles = (u_sink.start_cycle[last] - u_sink.start_cycle[last - span] + span - 1) / span;
+    note($sformatf("output lines %0d to %0d start %0d cycles apart", last - span, last, cycles));
+    if (!finished)
+      $display("FIGURE line_cycles %0d", cycles);
+    if (cycles > LINE_LIMIT)
+      fail($sformatf("line_cycles %0d exceeds %0d", cycles, LINE_LIMIT));
+  endtask
+
+  // Check reset values and the ERROR cases of the bridge
+  task automatic check_register_map();
+    expect_reg(REG_NOMINAL, 32'hFFFFF, NOMINAL_RESET, "NOMINAL");
+    expect_reg(REG_OUT_PITCH, 32'hFFFFF, 32'h100, "OUT_PITCH");
+    expect_reg(REG_PHASE_SCALE, 32'hFFFF, 32'h800, "PHASE_SCALE");
+    expect_reg(REG_SHIFTS, 32'hFFFF, 32'h0, "SHIFTS");
+    expect_reg(REG_TH0, 32'hFFFFFF, 32'hFFFFFF, "TH0");
+    expect_reg(REG_TH1, 32'hFFFFFF, 32'hFFFFFF, "TH1");
+    expect_reg(REG_TH2, 32'hFFFFFF, 32'hFFFFFF, "TH2");
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL");
+    expect_reg(REG_KCOMMIT, 32'hFFFF_FFFF, 32'h0, "KCOMMIT");
+
+    // Write a read-only register and read a write-only one
+    write_reg(REG_LINE_COUNT, 32'h1234);
+    expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT after write");
+    write_reg(REG_ID, 32'h0);
+    expect_reg(REG_ID, 32'hFFFF_FFFF, 32'h4443_5200 + TAPS, "ID after write");
+
+    // Stage a kernel record and read it back
+    for (int i = 0; i < 4; i++)
+      write_reg(REG_KDATA0 + 4 * i, 32'h5A5A_0000 + i);
+    for (int i = 0; i < 4; i++)
+      expect_reg(REG_KDATA0 + 4 * i, 32'hFFFF_FFFF, 32'h5A5A_0000 + i, "KDATA");
+
+    // Try the transfers that must end in ERROR
+    expect_error(1'b0, 32'h030, 3'b010, "read of unmapped offset 0x030");
+    expect_error(1'b0, 32'h0FC, 3'b010, "read of unmapped offset 0x0FC");
+    expect_error(1'b1, 32'h07C, 3'b010, "write of unmapped offset 0x07C");
+    expect_error(1'b0, 32'h100, 3'b010, "read of offset 0x100");
+    expect_error(1'b0, 32'h049, 3'b010, "unaligned read of NOMINAL");
+    expect_error(1'b1, REG_NOMINAL, 3'b001, "halfword write of NOMINAL");
+    expect_error(1'b0, REG_ID, 3'b000, "byte read of ID");
+    expect_reg(REG_NOMINAL, 32'hFFFFF, NOMINAL_RESET, "NOMINAL after refused write");
+    expect_reg(32'hABCD_E048, 32'hFFFFF, NOMINAL_RESET, "NOMINAL through high address bits");
+    note("register map checked");
+  endtask
+
+  // Return the bit of the faulted macro named by +macro_fault
+  function automatic int fault_bit(input string suffix);
+    int slice;
+    int macro;
+    slice = -1;
+    macro = -1;
+    for (int i = 0; i < suffix.len(); i++) begin
+      if (i + 8 < suffix.len() && suffix.substr(i, i + 7) == "u_slice_")
+        slice = int'(suffix.getc(i + 8)) - 48;
+      if (i + 7 < suffix.len() && suffix.substr(i, i + 6) == "g_bank[")
+        macro = int'(suffix.getc(i + 7)) - 48;
+      if (i + 7 < suffix.len() && suffix.substr(i, i + 6) == "u_bank_")
+        macro = int'(suffix.getc(i + 7)) - 48;
+      if (i + 5 < suffix.len() && suffix.substr(i, i + 5) == "u_ctab")
+        macro = 9;
+    end
+    if (slice < 0 || slice > 7 || macro < 0 || macro > 9)
+      return -1;
+    return 10 * slice + macro;
+  endfunction
+
+  // Run the March test and check the fail bits
+  task automatic test_mbist(input int faulty);
+    logic [31:0] status;
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    logic [31:0] fail2;
+    logic [79:0] fails;
+    logic [79:0] expected;
+    int start;
+    int polls;
+
+    check_register_map();
+    expect_reg(REG_STATUS, 32'h2, 32'h0, "STATUS bist_done before the run");
+    expect_reg(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL0 before the run");
+    cycle_limit = cycle + 2 * MBIST_LIMIT;
+
+    write_reg(REG_CTRL, 32'h2);
+    start = cycle;
+    note("BIST started");
+    expect_reg(REG_CORE_STATUS, 32'h2, 32'h2, "CORE_STATUS bist_busy during the run");
+
+    // Read the fail registers until done shows
+    polls = 0;
+    forever begin
+      read_reg(REG_BIST_FAIL0, fail0);
+      read_reg(REG_BIST_FAIL1, fail1);
+      read_reg(REG_BIST_FAIL2, fail2);
+      read_reg(REG_STATUS, status);
+      if (status[1])
+        break;
+      if (fail0 !== 0 || fail1 !== 0 || fail2 !== 0)
+        fail($sformatf("BIST_FAIL reads %08h %08h %08h before bist_done", fail2, fail1, fail0));
+      polls++;
+      if (polls % 100 == 0)
+        note($sformatf("BIST running, %0d cycles", cycle - start));
+      if (cycle - start > MBIST_LIMIT)
+        fail($sformatf("BIST not done after %0d cycles", cycle - start));
+    end
+    note($sformatf("BIST done after %0d cycles, %0d polls", cycle - start, polls));
+    if (!finished)
+      $display("FIGURE mbist_cycles %0d", cycle - start);
+
+    // Compare the fail bits
+    read_reg(REG_BIST_FAIL0, fail0);
+    read_reg(REG_BIST_FAIL1, fail1);
+    read_reg(REG_BIST_FAIL2, fail2);
+    fails = {fail2[15:0], fail1, fail0};
+    expected = '0;
+    if (faulty >= 0)
+      expected[faulty] = 1'b1;
+    if (fail2[31:16] !== 16'h0)
+      fail($sformatf("BIST_FAIL2 unused bits read %04h", fail2[31:16]));
+    if (fails !== expected)
+      fail($sformatf("BIST fail bits %020h, expected %020h", fails, expected));
+    note($sformatf("BIST fail bits %020h as expected", fails));
+
+    // Wait for the automatic swath start
+    wait_core_idle();
+  endtask
+
+  // Setup values for the reset checks
+  logic [31:0] nominal_setup;
+  logic [31:0] nominal_now;
+  logic [127:0] kernel_record;
+  logic [5:0] kernel_index;
+  int reset_step = 0;
+
+  task automatic scan_setup();
+    logic [63:0] entry;
+    nominal_setup = NOMINAL_RESET;
+    kernel_index = 6'd0;
+    kernel_record = '0;
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      entry = setup_writes[i];
+      if (entry[63:32] == END_OF_WRITES)
+        break;
+      if (entry[43:32] == REG_NOMINAL[11:0])
+        nominal_setup = entry[31:0];
+      if (entry[43:32] >= REG_KDATA0[11:0] && entry[43:32] <= REG_KDATA0[11:0] + 12)
+        kernel_record[32 * ((entry[43:32] - REG_KDATA0[11:0]) / 4) +: 32] = entry[31:0];
+      if (entry[43:32] == REG_KCOMMIT[11:0]) begin
+        kernel_index = entry[5:0];
+        break;
+      end
+    end
+  endtask
+
+  // Make the first transfer after a reset, read back and prove one more write
+  task automatic after_reset(input logic core, input logic bridge, input logic [31:0] previous,
+                             input logic [31:0] target, input resp_t target_resp, input logic target_used);
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] first_address;
+    resp_t resp;
+
+    // Aim at a bridge-local register after a bridge reset alone with a kernel commit, else at NOMINAL
+    first = 32'h3C000 + reset_step;
+    first_address = bridge && !core && !target_used ? REG_KDATA0 + 12 : REG_NOMINAL;
+    ahb_access(1'b1, first_address, first, 3'b010, data, resp);
+    if (address_ns - release_ns > 2 * AHB_PERIOD_NS)
+      fail($sformatf("bench: first transfer after reset came %0.3f ns after the release", address_ns - release_ns));
+    if (resp != RESP_ERROR)
+      fail($sformatf("write to %03h in the first cycle after reset answered %s, expected ERROR", first_address, resp_text(resp)));
+    wait_bridge_ready();
+    if (first_address != REG_NOMINAL) begin
+      read_reg(first_address, data);
+      if (data == first)
+        fail($sformatf("write refused with ERROR after reset still reached %03h", first_address));
+    end
+
+    // Read back the register the transfers wrote
+    read_reg(REG_NOMINAL, data);
+    if (data == first)
+      fail("write refused with ERROR after reset still reached NOMINAL");
+    if (core && data !== NOMINAL_RESET)
+      fail($sformatf("NOMINAL %05h after core reset, expected reset value %05h", data, NOMINAL_RESET));
+    if (!core && target_used && target_resp == RESP_OKAY && data !== target)
+      fail($sformatf("write of %05h completed OKAY but NOMINAL reads %05h after bridge reset", target, data));
+    if (!core && target_used && target_resp == RESP_ERROR && data !== previous)
+      fail($sformatf("write of %05h answered ERROR but NOMINAL reads %05h", target, data));
+    if (!core && data !== previous && !(target_used && data === target))
+      fail($sformatf("NOMINAL %05h after bridge reset, expected %05h or %05h", data, previous, target));
+
+    // Prove that the next write lands once
+    nominal_now = 32'h21000 + reset_step;
+    write_reg(REG_NOMINAL, nominal_now);
+    expect_reg(REG_NOMINAL, 32'hFFFFF, nominal_now, "NOMINAL after reset and rewrite");
+  endtask
+
+  // Reset at a given AHB cycle of a core register write or a kernel commit
+  task automatic reset_in_transfer(input logic core, input logic bridge, input logic commit, input int offset);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] target;
+    string kind;
+    resp_t resp;
+
+    reset_step++;
+    previous = nominal_now;
+    target = commit ? {26'h0, kernel_index} : 32'h5A000 + reset_step;
+    if (commit)
+      for (int i = 0; i < 4; i++)
+        write_reg(REG_KDATA0 + 4 * i, ~kernel_record[32*i +: 32]);
+
+    @(negedge ahb_clk);
+    fork
+      ahb_access(1'b1, commit ? REG_KCOMMIT : REG_NOMINAL, target, 3'b010, data, resp);
+      begin
+        repeat (offset + 2) @(posedge ahb_clk);
+        #(RESET_SKEW_NS);
+        pulse_resets(core, bridge);
+      end
+    join
+
+    if (core && bridge)
+      kind = "core and bridge";
+    else if (core)
+      kind = "core";
+    else
+      kind = "bridge";
+    if (commit)
+      kind = {kind, " reset in KCOMMIT"};
+    else
+      kind = {kind, " reset in NOMINAL write"};
+    note($sformatf("%s at AHB cycle %0d: transfer %s", kind, offset, resp_text(resp)));
+    after_reset(core, bridge, previous, target, resp, !commit);
+    if (commit)
+      poll_reg(REG_CORE_STATUS, 32'h10, 32'h0, 4000, "CORE_STATUS kernel_write_pending after reset");
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] data;
+    resp_t resp;
+    int last_offset;
+
+    check_register_map();
+    cycle_limit = cycle + 150000;
+    load_case(case_name);
+    scan_setup();
+    apply_writes(1'b0);
+    wait_core_idle();
+    start_traffic();
+
+    // Reset the bridge alone in mid-traffic
+    wait_started(2);
+    note("ahb_rst_n alone in mid-traffic");
+    pulse_resets(1'b0, 1'b1);
+    ahb_access(1'b0, REG_ID, '0, 3'b010, data, resp);
+    if (address_ns - release_ns > 2 * AHB_PERIOD_NS)
+      fail($sformatf("bench: first transfer after reset came %0.3f ns after the release", address_ns - release_ns));
+    if (resp != RESP_ERROR)
+      fail($sformatf("read of ID in the first cycle after ahb_rst_n answered %s, expected ERROR", resp_text(resp)));
+    wait_bridge_ready();
+    expect_reg(REG_NOMINAL, 32'hFFFFF, nominal_setup, "NOMINAL after bridge reset in traffic");
+
+    // Reset the core alone in mid-traffic
+    wait_started(3);
+    wait_cycles(100);
+    note("core_rst_n alone in mid-traffic");
+    traffic_run = 1'b0;
+    fork
+      pulse_resets(1'b1, 1'b0);
+      begin
+        wait_cycles(RESET_SETTLE + 2);
+        stop_traffic();
+      end
+      begin
+        #15.7;
+        ahb_access(1'b0, REG_CORE_STATUS, '0, 3'b010, data, resp);
+        if (resp != RESP_ERROR)
+          fail($sformatf("core register read during core reset answered %s, expected ERROR", resp_text(resp)));
+      end
+    join
+    reset_step++;
+    after_reset(1'b1, 1'b0, nominal_setup, 32'h0, RESP_ABORT, 1'b0);
+
+    // Measure one core register write
+    write_reg(REG_NOMINAL, nominal_now);
+    last_offset = data_phase_cycles + 1;
+    note($sformatf("core register write takes %0d data phase cycles", data_phase_cycles));
+
+    // Sweep each reset over the cycles of a transfer
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int commit = 0; commit < 2; commit++) begin
+        for (int offset = (kind == 1 ? 0 : -1); offset <= last_offset; offset++)
+          reset_in_transfer(kind != 1, kind != 0, commit[0], offset);
+      end
+    end
+
+    // Restart a swath and check the first output lines
+    note("restarting the swath after the resets");
+    apply_writes(1'b0);
+    wait_core_idle();
+    start_traffic();
+    wait_output(3);
+    note("output lines 0 to 2 match after the resets");
+  endtask
+
+  initial begin
+    string fault;
+    int faulty;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    note($sformatf("test %s case %s", test_name, case_name));
+    power_on();
+    cycle_limit = cycle + 100000;
+
+    case (test_name)
+      "workload": begin
+        run_case(case_name);
+        report_line_cycles();
+      end
+      "sensor": begin
+        line_period = 563;
+        late_words = 1'b1;
+        framing = 1'b1;
+        sync_errors = 3;
+        note("link 5 sends two stray words before input line 2 and restarts that line at transfer 100");
+        run_case(case_name);
+      end
+      "backpressure": begin
+        ready_percent = 60;
+        run_case(case_name);
+      end
+      "vibration", "rewrite", "dense": begin
+        dense = test_name == "dense";
+        run_case(case_name);
+      end
+      "gap_rewrite": begin
+        line_period = 1125;
+        run_case(case_name);
+      end
+      "stall": begin
+        lead = 1'b1;
+        run_case(case_name);
+      end
+      "resets": begin
+        test_resets();
+      end
+      "swath": begin
+        run_case("swath_a");
+        write_reg(REG_CTRL, 32'h1);
+        note("swath start written");
+        poll_reg(REG_CORE_STATUS, 32'h1, 32'h0, 20000, "CORE_STATUS swath_pending");
+        run_case("swath_b");
+      end
+      "mbist": begin
+        test_mbist(-1);
+      end
+      "mbist_fault": begin
+        if (!$value$plusargs("macro_fault=%s", fault))
+          fail("mbist_fault needs +macro_fault=<instance suffix>");
+        faulty = fault_bit(fault);
+        if (faulty < 0)
+          fail($sformatf("macro_fault %s names no slice macro", fault));
+        note($sformatf("macro %s faulted, expecting fail bit %0d", fault, faulty));
+        test_mbist(faulty);
+      end
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+
+    if (!finished) begin
+      finished = 1'b1;
+      note("all checks passed");
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
