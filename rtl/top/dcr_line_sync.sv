@@ -234,10 +234,10 @@ module dcr_line_sync (
   end
 
   // Arbitrate the kernel path
-  // A table write may still start in the cycle a delivery starts. Its two words reach the
-  // table at least three cycles before the zone-0 index reaches the slice.
+  // A table write may land during or after an index delivery. The slices then fetch
+  // zone 0 again, and the guard holds lin_go until their krn_ready has fallen.
   assign deliver_allow = (state == RUN) & ~slot_running;
-  assign ctab_allow = ~(slot_running & running_yield) & ~kernel_committed & (state != BIST) & ~bist_run;
+  assign ctab_allow = ~(slot_running & running_yield) & (state != BIST) & ~bist_run;
 
   // Count framing errors
   always_ff @(posedge core_clk) begin
