@@ -24,3 +24,33 @@ check-cases:
 
 clean:
 	rm -rf build/*
+
+# Implementation flows
+include flow/flow.mk
+include flow/top.mk
+
+# RTL elaboration at the ends of the accepted TAPS range
+SLICE_ELAB_FILES = rtl/common/dcr_clk_gate.sv rtl/common/dcr_ram_256x64.sv rtl/common/dcr_rf_128x64.sv $(sort $(wildcard rtl/slice/*.sv))
+MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+CELL_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+elab-taps:
+	@for taps in 6 8 10; do \
+	    echo "elab-taps: dcr_slice at TAPS = $$taps"; \
+	    yosys -q -p "read_liberty -lib $(CELL_LIB); read_liberty -lib $(MACRO_LIBS); read_slang $(SLICE_ELAB_FILES) --top dcr_slice -G TAPS=$$taps; hierarchy -check -top dcr_slice; check -assert" || exit 1; \
+	done
+	@echo "elab-taps: all three elaborate"
+
+# Kernel loop measurement, with internal visibility
+KERNEL_LOOP_DIR = build/kernel_loop
+ICG_MODEL = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+kernel-loop:
+	mkdir -p $(KERNEL_LOOP_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+	    --top-module dcr_kernel_loop_tb -Mdir $(KERNEL_LOOP_DIR)/obj \
+	    tests/kernel_loop/dcr_kernel_loop_tb.sv tb/*.sv rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv rtl/models/*.v $(ICG_MODEL) \
+	    > $(KERNEL_LOOP_DIR)/build.log 2>&1 || (tail -20 $(KERNEL_LOOP_DIR)/build.log; false)
+	$(KERNEL_LOOP_DIR)/obj/Vdcr_kernel_loop_tb +test=workload +case=basic +period_ns=0.889 | tee $(KERNEL_LOOP_DIR)/run.log | grep -E "kernel loop|KERNEL LOOP|BENCH|FIGURE"
+	grep -q "^BENCH PASS" $(KERNEL_LOOP_DIR)/run.log
+	grep -q "^KERNEL LOOP PASS" $(KERNEL_LOOP_DIR)/run.log

@@ -42,6 +42,7 @@ module dcr_coef_store #(
   logic [2:0]               fetch_high;
   logic [2:0]               fetch_zone0;
   logic                     fetch_busy;
+  logic                     first_index;
   logic                     preload_start;
   logic                     zone_start;
   logic                     stale;
@@ -78,10 +79,11 @@ module dcr_coef_store #(
 
   // Start a table fetch
   //
-  // Zone 0 is fetched as soon as its index is queued, so the shadow is full
-  // well before the last index of the line arrives.
+  // Zone 0 is fetched straight from the port register in the cycle its index
+  // arrives, because the kernel loop has no cycle to spare for the queue.
   assign fetch_busy = (fetch_state != FETCH_IDLE) || (fetch_valid != 3'd0);
-  assign preload_start = !fetch_busy && !slot_running && !go_yield && !zone0_loaded && index_count != 5'd0;
+  assign first_index = krn_valid && index_count == 5'd0;
+  assign preload_start = !fetch_busy && !slot_running && !go_yield && !zone0_loaded && (index_count != 5'd0 || first_index);
   assign zone_start = zone_swap && zone != 4'd15;
 
   always_ff @(posedge clk) begin
@@ -106,7 +108,13 @@ module dcr_coef_store #(
 
   always_ff @(posedge clk) begin
     if (fetch_state == FETCH_IDLE) begin
-      fetch_index <= zone_start ? zone_index[zone + 4'd1] : zone_index[0];
+      if (zone_start) begin
+        fetch_index <= zone_index[zone + 4'd1];
+      end else if (first_index) begin
+        fetch_index <= krn_index;
+      end else begin
+        fetch_index <= zone_index[0];
+      end
       fetch_preload <= !zone_start;
     end
   end
