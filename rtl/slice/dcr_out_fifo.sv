@@ -14,31 +14,26 @@ module dcr_out_fifo (
   output logic        pop
 );
 
-  // Keep fifteen entries behind the head
-  localparam int STORE_DEPTH = 15;
-
-  logic [32:0] store [STORE_DEPTH];
+  // Keep sixteen entries behind the head
+  logic [32:0] store [16];
   logic [3:0]  write_pointer;
   logic [3:0]  read_pointer;
-  logic [3:0]  store_count;
+  logic [4:0]  store_count;
   logic        head_free;
-  logic        head_from_store;
-  logic        head_from_push;
-  logic        store_push;
+  logic        head_load;
 
-  // Steer the new entry
+  // Steer the head
   //
-  // Take pxo_ready straight into the head enable, because a registered
-  // ready would allow only one transfer every second cycle.
+  // Every new entry goes through the store, so that pxo_ready reaches only the
+  // head register and the read pointer. It arrives late, with three quarters of
+  // the period spent outside the slice.
   assign pop = pxo_valid && pxo_ready;
-  assign head_free = !pxo_valid || pop;
-  assign head_from_store = head_free && store_count != 4'd0;
-  assign head_from_push = head_free && store_count == 4'd0 && push;
-  assign store_push = push && !head_from_push;
+  assign head_free = !pxo_valid || pxo_ready;
+  assign head_load = head_free && store_count != 5'd0;
 
   // Write the store
   always_ff @(posedge clk) begin
-    if (store_push) begin
+    if (push) begin
       store[write_pointer] <= {push_sol, push_data};
     end
   end
@@ -47,15 +42,15 @@ module dcr_out_fifo (
     if (!rst_n) begin
       write_pointer <= 4'd0;
       read_pointer <= 4'd0;
-      store_count <= 4'd0;
+      store_count <= 5'd0;
     end else begin
-      if (store_push) begin
-        write_pointer <= (write_pointer == 4'(STORE_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+      if (push) begin
+        write_pointer <= write_pointer + 4'd1;
       end
-      if (head_from_store) begin
-        read_pointer <= (read_pointer == 4'(STORE_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+      if (head_load) begin
+        read_pointer <= read_pointer + 4'd1;
       end
-      store_count <= store_count + 4'(store_push) - 4'(head_from_store);
+      store_count <= store_count + 5'(push) - 5'(head_load);
     end
   end
 
@@ -64,15 +59,13 @@ module dcr_out_fifo (
     if (!rst_n) begin
       pxo_valid <= 1'b0;
     end else if (head_free) begin
-      pxo_valid <= head_from_store || head_from_push;
+      pxo_valid <= store_count != 5'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_from_store) begin
+    if (head_load) begin
       {pxo_sol, pxo_data} <= store[read_pointer];
-    end else if (head_from_push) begin
-      {pxo_sol, pxo_data} <= {push_sol, push_data};
     end
   end
 
