@@ -7,6 +7,7 @@ module dcr_motion_source (
   input  logic        run,
   input  logic        dense,
   input  logic        lead,
+  input  logic        hold,
   input  int          lines_started,
   input  int          lines_sent,
   output logic        mot_valid,
@@ -69,8 +70,10 @@ module dcr_motion_source (
     end
   endtask
 
-  // Gate segment s on its pixel line and on the depth of the record queue
+  // Gate segment s on the hold, its pixel line and the depth of the record queue
   function automatic logic segment_allowed(input int s);
+    if (hold)
+      return 1'b0;
     if (s > lines_written + QUEUE_DEPTH - 1)
       return 1'b0;
     if (lead)

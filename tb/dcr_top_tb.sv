@@ -13,6 +13,8 @@ module dcr_top_tb;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int LINE_LIMIT = 562;
   localparam int MBIST_LIMIT = 30000;
+  localparam int MARCH_CYCLES = 10 * 256;
+  localparam int QUEUE_DEPTH = 8;
   localparam int COMMIT_LEAD = 47;
   localparam int COMMIT_MARGIN = 24;
 
@@ -66,6 +68,10 @@ module dcr_top_tb;
   // Motion words
   logic         mot_valid;
   logic [63:0]  mot_data;
+  logic         source_valid;
+  logic [63:0]  source_data;
+  logic         inject_valid = 1'b0;
+  logic [63:0]  inject_data = '0;
 
   // AHB-Lite
   logic         ahb_hsel = 1'b0;
@@ -98,6 +104,7 @@ module dcr_top_tb;
   logic stall = 1'b0;
   logic dense = 1'b0;
   logic lead = 1'b0;
+  logic motion_hold = 1'b0;
 
   int lines_started;
   int lines_sent;
@@ -133,6 +140,10 @@ module dcr_top_tb;
   logic [63:0] rewrite_writes [0:MAX_WRITES-1];
 
   assign ahb_hready = ahb_hreadyout;
+
+  // Merge the case words with words sent by the test itself
+  assign mot_valid = source_valid | inject_valid;
+  assign mot_data = inject_valid ? inject_data : source_data;
 
   dcr_top dut (
     .core_clk      (core_clk),
@@ -203,10 +214,11 @@ module dcr_top_tb;
     .run           (traffic_run),
     .dense         (dense),
     .lead          (lead),
+    .hold          (motion_hold),
     .lines_started (lines_started),
     .lines_sent    (lines_sent),
-    .mot_valid     (mot_valid),
-    .mot_data      (mot_data)
+    .mot_valid     (source_valid),
+    .mot_data      (source_data)
   );
 
   // Generate the core clock
@@ -599,8 +611,79 @@ module dcr_top_tb;
     expect_reg(REG_OUT_COUNT, 32'hFFFF, meta[4], "OUT_COUNT");
     expect_reg(REG_MOT_DROP, 32'hFFFF, meta[6], "MOT_DROP");
     expect_reg(REG_SYNC_ERR, 32'hFFFF, sync_errors, "SYNC_ERR");
-    expect_reg(REG_CORE_STATUS, 32'h4, 32'h0, "CORE_STATUS mot_overflow");
+    expect_reg(REG_CORE_STATUS, 32'hC, 32'h0, "CORE_STATUS mot_overflow/wait_motion");
     note($sformatf("counters match: DROP_COUNT %0d LINE_COUNT %0d OUT_COUNT %0d MOT_DROP %0d", meta[2], meta[3], meta[4], meta[6]));
+  endtask
+
+  // Build a motion word with both encoders at one position
+  function automatic logic [63:0] motion_word(input logic [19:0] position, input logic mark);
+    return {mark, 7'h0, 16'h0, position, position};
+  endfunction
+
+  // Send one motion word beside the case words
+  task automatic send_motion_word(input logic [63:0] word);
+    @(posedge core_clk);
+    inject_valid <= 1'b1;
+    inject_data <= word;
+    @(posedge core_clk);
+    inject_valid <= 1'b0;
+  endtask
+
+  // Send stray words, a start mark and a number of closing marks
+  task automatic send_motion_lines(input logic [19:0] start, input int strays, input int marks);
+    for (int i = 0; i < strays; i++)
+      send_motion_word(motion_word(start - 20'd40 + 20'(i), 1'b0));
+    for (int i = 0; i <= marks; i++)
+      send_motion_word(motion_word(start + 20'(400 * i), 1'b1));
+  endtask
+
+  // Start a swath and wait until it runs
+  task automatic start_swath();
+    write_reg(REG_CTRL, 32'h1);
+    note("swath start written");
+    poll_reg(REG_CORE_STATUS, 32'h1, 32'h0, 20000, "CORE_STATUS swath_pending");
+  endtask
+
+  // Hold the motion words back until the first pixel lines wait for them
+  // With no slot done, the bank interlock lets lines 0 and 1 in, so line 2 must not complete
+  // while the motion is held. Its first transfer can still be taken into a port register.
+  task automatic check_wait_motion();
+    int start;
+    start = cycle;
+    while (lines_sent < 1) begin
+      @(posedge core_clk);
+      if (cycle - start > PROGRESS_LIMIT)
+        fail("input line 0 never completes while the motion is held");
+    end
+    poll_reg(REG_CORE_STATUS, 32'h8, 32'h8, 2000, "CORE_STATUS wait_motion with line 0 written and no motion");
+    note($sformatf("wait_motion set %0d cycles after the traffic started", cycle - start));
+    wait_cycles(1200);
+    if (lines_sent != 2)
+      fail($sformatf("%0d input lines complete with no slot done, expected 2", lines_sent));
+    note($sformatf("input lines 0 and 1 complete, link 0 has taken %0d transfers of line 2", u_source.word[0]));
+    expect_reg(REG_CORE_STATUS, 32'h8, 32'h8, "CORE_STATUS wait_motion while the motion is held");
+    expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT while the motion is held");
+    motion_hold = 1'b0;
+    note("motion released");
+  endtask
+
+  // Overrun the motion record queue with no pixel lines
+  task automatic overflow_motion_queue();
+    int marks;
+    marks = QUEUE_DEPTH + 3;
+    start_swath();
+    note($sformatf("sending 2 stray words, a start mark and %0d closing marks with no pixel lines", marks));
+    send_motion_lines(20'h4_0000, 2, marks);
+    wait_cycles(16);
+    expect_reg(REG_MOT_DROP, 32'hFFFF, 2 + marks - QUEUE_DEPTH, "MOT_DROP after the queue overflow");
+    expect_reg(REG_CORE_STATUS, 32'hC, 32'h4, "CORE_STATUS mot_overflow/wait_motion after the queue overflow");
+    expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT after the queue overflow");
+
+    // Clear the overflow with a swath start
+    start_swath();
+    expect_reg(REG_CORE_STATUS, 32'h4, 32'h0, "CORE_STATUS mot_overflow after the swath start");
+    expect_reg(REG_MOT_DROP, 32'hFFFF, 32'h0, "MOT_DROP after the swath start");
+    note("queue overflow counted and cleared");
   endtask
 
   // Apply rewrite.hex up to its KCOMMIT, and the KCOMMIT alone
@@ -702,6 +785,8 @@ module dcr_top_tb;
     wait_core_idle();
     cycle_limit = cycle + 30000 + meta[0] * (line_period > 600 ? 2 * line_period : 1200);
     start_traffic();
+    if (motion_hold)
+      check_wait_motion();
 
     if (test_name == "rewrite") begin
       wait_started(meta[5] + 1);
@@ -849,6 +934,10 @@ module dcr_top_tb;
     if (!finished)
       $display("FIGURE mbist_cycles %0d", cycle - start);
 
+    // Check that no March element was cut short
+    if (cycle - start < MARCH_CYCLES)
+      fail($sformatf("BIST done after %0d cycles, fewer than the %0d operations of March C-", cycle - start, MARCH_CYCLES));
+
     // Compare the fail bits
     read_reg(REG_BIST_FAIL0, fail0);
     read_reg(REG_BIST_FAIL1, fail1);
@@ -990,8 +1079,12 @@ module dcr_top_tb;
     wait_core_idle();
     start_traffic();
 
-    // Reset the bridge alone in mid-traffic
+    // Stage distinct kernel words for the bridge reset to clear
     wait_started(2);
+    for (int i = 0; i < 4; i++)
+      write_reg(REG_KDATA0 + 4 * i, 32'hA5C3_0F01 << i);
+
+    // Reset the bridge alone in mid-traffic
     note("ahb_rst_n alone in mid-traffic");
     pulse_resets(1'b0, 1'b1);
     ahb_access(1'b0, REG_ID, '0, 3'b010, data, resp);
@@ -1001,6 +1094,8 @@ module dcr_top_tb;
       fail($sformatf("read of ID in the first cycle after ahb_rst_n answered %s, expected ERROR", resp_text(resp)));
     wait_bridge_ready();
     expect_reg(REG_NOMINAL, 32'hFFFFF, nominal_setup, "NOMINAL after bridge reset in traffic");
+    for (int i = 0; i < 4; i++)
+      expect_reg(REG_KDATA0 + 4 * i, 32'hFFFF_FFFF, 32'h0, $sformatf("KDATA%0d after bridge reset", i));
 
     // Reset the core alone in mid-traffic
     wait_started(3);
@@ -1035,6 +1130,19 @@ module dcr_top_tb;
           reset_in_transfer(kind != 1, kind != 0, commit[0], offset);
       end
     end
+
+    // Hold the core in reset while motion words arrive
+    note("core_rst_n held low while motion words arrive");
+    core_rst_n = 1'b0;
+    poll_reg(REG_STATUS, 32'h1, 32'h1, 200, "STATUS core_in_reset during core reset");
+    expect_error(1'b0, REG_MOT_DROP, 3'b010, "read of MOT_DROP during core reset");
+    send_motion_lines(20'h8_0000, 2, QUEUE_DEPTH + 2);
+    wait_cycles(32);
+    core_rst_n = 1'b1;
+    wait_bridge_ready();
+    expect_reg(REG_MOT_DROP, 32'hFFFF, 32'h0, "MOT_DROP after motion words in core reset");
+    expect_reg(REG_CORE_STATUS, 32'hC, 32'h0, "CORE_STATUS mot_overflow/wait_motion after motion words in core reset");
+    note("motion words in core reset were dropped uncounted");
 
     // Restart a swath and check the first output lines
     note("restarting the swath after the resets");
@@ -1089,9 +1197,11 @@ module dcr_top_tb;
       end
       "swath": begin
         run_case("swath_a");
-        write_reg(REG_CTRL, 32'h1);
-        note("swath start written");
-        poll_reg(REG_CORE_STATUS, 32'h1, 32'h0, 20000, "CORE_STATUS swath_pending");
+        start_swath();
+        motion_hold = 1'b1;
+        run_case("swath_b");
+        overflow_motion_queue();
+        note("running swath_b again after the overflow");
         run_case("swath_b");
       end
       "mbist": begin
