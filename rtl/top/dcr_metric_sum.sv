@@ -12,6 +12,15 @@ module dcr_metric_sum (
 
   logic [25:0] captured [8];
   logic [7:0]  arrived;
+  logic [28:0] operand [8];
+  logic [28:0] level1_sum [2];
+  logic [28:0] level1_carry [2];
+  logic [28:0] level2_sum [2];
+  logic [28:0] level2_carry [2];
+  logic [28:0] level3_sum;
+  logic [28:0] level3_carry;
+  logic [28:0] level4_sum;
+  logic [28:0] level4_carry;
   logic [28:0] total;
 
   // Capture each final metric in loop cycle 1
@@ -32,12 +41,32 @@ module dcr_metric_sum (
   end
 
   // Add all eight in loop cycle 2
+  //
+  // The eight operands pass a carry-save tree of four levels and one carry
+  // propagate adder, because a chain of seven adders misses the cycle at SS.
   always_comb begin
-    total = '0;
     for (int p = 0; p < 8; p++) begin
-      total = total + {3'd0, captured[p]};
+      operand[p] = {3'd0, captured[p]};
     end
   end
+
+  assign level1_sum[0] = operand[0] ^ operand[1] ^ operand[2];
+  assign level1_carry[0] = ((operand[0] & operand[1]) | (operand[0] & operand[2]) | (operand[1] & operand[2])) << 1;
+  assign level1_sum[1] = operand[3] ^ operand[4] ^ operand[5];
+  assign level1_carry[1] = ((operand[3] & operand[4]) | (operand[3] & operand[5]) | (operand[4] & operand[5])) << 1;
+
+  assign level2_sum[0] = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
+  assign level2_carry[0] = ((level1_sum[0] & level1_carry[0]) | (level1_sum[0] & level1_sum[1]) | (level1_carry[0] & level1_sum[1])) << 1;
+  assign level2_sum[1] = level1_carry[1] ^ operand[6] ^ operand[7];
+  assign level2_carry[1] = ((level1_carry[1] & operand[6]) | (level1_carry[1] & operand[7]) | (operand[6] & operand[7])) << 1;
+
+  assign level3_sum = level2_sum[0] ^ level2_carry[0] ^ level2_sum[1];
+  assign level3_carry = ((level2_sum[0] & level2_carry[0]) | (level2_sum[0] & level2_sum[1]) | (level2_carry[0] & level2_sum[1])) << 1;
+
+  assign level4_sum = level3_sum ^ level3_carry ^ level2_carry[1];
+  assign level4_carry = ((level3_sum & level3_carry) | (level3_sum & level2_carry[1]) | (level3_carry & level2_carry[1])) << 1;
+
+  assign total = level4_sum + level4_carry;
 
   always_ff @(posedge core_clk) begin
     if (core_rst | clear) begin
