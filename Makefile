@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: all model-test cases check-cases lint elab-taps ci signoff clean
+.PHONY: all model-test cases check-cases elab-taps kernel-loop ci clean
 
 all: place-slice place-top
 
@@ -54,3 +54,7 @@ kernel-loop:
 	$(KERNEL_LOOP_DIR)/obj/Vdcr_kernel_loop_tb +test=workload +case=basic +period_ns=0.889 | tee $(KERNEL_LOOP_DIR)/run.log | grep -E "kernel loop|KERNEL LOOP|BENCH|FIGURE"
 	grep -q "^BENCH PASS" $(KERNEL_LOOP_DIR)/run.log
 	grep -q "^KERNEL LOOP PASS" $(KERNEL_LOOP_DIR)/run.log
+
+# Continuous integration
+ci:
+	tests/run_ci.sh

@@ -7,7 +7,8 @@ area and pins against the floorplan, timing budgets across boundaries and
 corners, the clock and power plans, and the hazards of the design itself. Every
 fault that a failing case could show was fixed in the specification, or the
 reason for leaving it is given. A second check of the fixed plan found five
-more cases (DR-13 to DR-17). DR-11 and DR-12 were not taken, and DR-18 records
+more cases (DR-13 to DR-17). DR-19 and DR-20 came from the first synthesis and the
+first kernel loop measurement. DR-11 and DR-12 were not taken, and DR-18 records
 a departure from the plan.
 
 The table names the run or check that covers each case. Bench runs are named
@@ -55,7 +56,7 @@ DR-7   medium    The fail bits and done crossed    bist_done is synchronized and
                  untimed, so a read at the done    qualifies the held fail bits. Core  and after the run),
                  edge could miss a far fail bit.   accesses answer ERROR in a core     crossing check open, not
                                                    reset.                              run yet
-DR-8   medium    The 18 um top band of 8,100 um2   The top logic gets a region sized   make check-floorplan
+DR-8   medium    The 18 um top band of 8,100 um2   The top logic gets a region sized   make check-floorplan-top
                  held 14,000 cells at only 19 to   at 56% around the hub, and the
                  30% utilization, against 56%.     rest of the band is routing and
                                                    repeaters.
@@ -68,9 +69,9 @@ DR-9   medium    A free-running bank draws 3.0 mW  Bank clocks are gated to thei
 DR-10  low       With taps 0 to 4 in the first     A kernel is one 128-bit record      test=dense (case dense),
                  word, the second word needs 68    with tap t in bits 12t+11 to 12t    make elab-taps (TAPS 6 and
                  bits at TAPS = 10.                and the scale in bits 127 to 120.   10)
-DR-11  low       Cell ceilings at twice the        Not taken. The planned counts are   Open until the first
-                 planned size were judged too      estimates that synthesis settings   synthesis records the real
-                 loose.                            move by half, and the ceiling only  count
+DR-11  low       Cell ceilings at twice the        Not taken. The planned counts are   Slice synthesis run
+                 planned size were judged too      estimates that synthesis settings   record (44,947 cells a
+                 loose.                            move by half, and the ceiling only  slice, 22,343 at the top)
                                                    catches a gross error.
 DR-12  none      The pixel links were judged       Not a fault. The slice pixel ports  Open, flat timing not run
                  tight, about 220 ps for up to     still got 75% outside and a         yet
@@ -103,6 +104,16 @@ DR-18  low       Departure from the plan. Motion   None possible. MOT_DROP count
                  dropped but cannot be counted,    records lost to overflow.
                  because MOT_DROP is itself in
                  reset.
+DR-19  high      With 44,947 cells the slice at    The slice width follows the die's   Slice placement run S4,
+                 the planned width is 188.7 um     aspect (4 w >= 2.6 h + 8 um),       top placement, make
+                 tall at 54%, and no channel up    which gives 113.2 x 170.6 um, a     check-floorplan-slice,
+                 to 12 um keeps the die at 1.3:1:  die of 493 x 379 um and 10 um       make check-floorplan-top
+                 the band height comes out at -20  channels. The notch stays h/3 -
+                 to -12 um.                        1.5 um above the band edge.
+DR-20  medium    The kernel loop measured 14       The first index starts the zone-0   make kernel-loop
+                 cycles against the limit of 13,   fetch from the krn port register. 
+                 because the zone-0 fetch waited   The loop is 13 cycles, with no
+                 a cycle for the index queue.      cycle in hand.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

@@ -440,15 +440,17 @@ Cycle    Place  Step
 2        top    Sum S of the eight metrics.
 3 to 5   top    Metric term, smear, class and index of zone 0 for each slice.
 6        top    Index in the krn\_ drive register.
-7        slice  Index in the krn\_ port register and the zone queue.
-8 to 10  slice  Table reads of the two words of zone 0.
-11       slice  Shadow registers complete with zone 0.
-22       slice  Index of zone 15 in the queue, krn_ready set in the next cycle.
+7        slice  Index in the krn\_ port register, which starts the zone-0 fetch.
+8 to 12  slice  Fetch request, table address, read and output register of both words.
+13       slice  Shadow registers complete with zone 0.
+24       slice  Index of zone 15 in the queue and zone 0 loaded, so krn_ready is set.
 =======  =====  ================================================================
 
-Two cycles are in hand against the limit. The indices of zones 1 to 15 follow
-the zone-0 index in consecutive cycles, and krn_ready waits for the last of
-them, so the line period counts 22 cycles for the loop.
+The loop takes exactly the 13 cycles allowed, with none in hand, because the
+table's address register and output register each take a cycle in the slice.
+The indices of zones 1 to 15 follow the zone-0 index in consecutive cycles, and
+krn_ready waits for the last of them, so the line period counts about 24 cycles
+for the loop. The bench measures 550 cycles a line against the limit of 562.
 
 Clocks, resets and crossings
 ============================
@@ -565,7 +567,7 @@ Floorplan
 Die and arrangement
 -------------------
 
-The die is a rectangle of about 444 x 342 um (1.3:1). Two rows of four slices
+The die is a rectangle of 493 x 379 um (1.3:1). Two rows of four slices
 sit on either side of a horizontal top band, so that the hub at the centre of
 the band is close to every slice and every slice's control edge faces it. The
 north row holds u_slice_0 to u_slice_3 from west to east, placed R0 and MY
@@ -575,19 +577,20 @@ alternately.
 ===============  ======================================================================
 Dimension        Arithmetic
 ===============  ======================================================================
-Width            4 slices x 103 + 3 channels x 8 + 2 edge gaps x 4 = 444 um
-Height           444 / 1.3 = 342 um = 2 slices x 156 + 2 edge channels x 8 + band 14
-Keep-out centre  x = W/4 = 111 um, y = 342 - 342/3 = 228 um from the south-west corner
+Width            4 slices x 113.2 + 3 channels x 10 + 2 edge gaps x 5 = 493 um
+Height           493 / 1.3 = 379 um = 2 slices x 170.6 + edge channels 11.1 and 8.1 + band 18.6
+Keep-out centre  x = W/4 = 123.3 um, y = 379 - 379/3 = 252.7 um from the south-west corner
 ===============  ======================================================================
 
-The vertical channels between slices are 8 um, within the 12 um allowed for a
-plain channel. An edge channel of about 8 um along the north and along the
+The vertical channels between slices are 10 um, within the 12 um allowed for a
+plain channel. They are widened from 8 um until the band holds the top logic
+region in two thirds of its width. An edge channel of about 8 to 11 um along the north and along the
 south edge carries that row's pixel links from the west pins to the slices and
 from the slices to the east pins. The top logic is placed in a region of the
 band sized from its cell area at 56%, around the hub at the band's centre.
-With about 14,000 cells of about 0.14 um2 each, the region is about 3,500 um2
-(about 250 um of the 14 um band), an estimate until the first synthesis. The
-rest of the band carries routing and repeaters only.
+The first synthesis gives 22,343 cells and 3,100 um2 of top logic, so the
+region is 315.5 x 17.6 um. The rest of the band carries routing and repeaters
+only.
 
 Slice outline
 -------------
@@ -599,19 +602,22 @@ along the far edge and four form a row along the band edge west of the notch.
 The table stands in the logic region between the rows, beside the multiplier
 array, so the crossbar spans about 100 x 70 um.
 
-The slice derivation below uses the abstract macro views and the planned cell
-count, so its figures are estimates:
+The slice derivation below uses the abstract macro views and the cell area of
+the first synthesis (44,947 cells, 5,749 um2 after the scan swap). The
+planned count of 26,000 cells would have given about 103 x 156 um. At the real
+count a slice of the far row's width would be 188.7 um tall, and the die could
+not be 1.3:1 with channels of at most 12 um. The width therefore follows from
+the die's aspect: four slices and their channels must be at least 1.3 times two
+slices, the band and the edge channels, which is 4 w >= 2.6 h + 8 um.
 
 =============  ==========================================================================
 Quantity       Arithmetic
 =============  ==========================================================================
-Width          5 banks x 16.72 = 83.6 um on the far edge, 3 pin channels x 5 = 15 um,
-               about 2 um of halo at each side, so about 103 um
-Band row       4 x 16.72 + 2 x 5 = 76.9 um, within the 103 - 23.5 = 79.5 um west of the notch
-Rows needed    26,000 cells x 0.14 um2 = 3,640 um2 of cells, at 54% about 6,740 um2 of rows
-Height         42 (far row) + 72 (logic region) + 42 (band row) = 156 um. The logic region
-               of 103 x 72 um, less the notch and the table with its halo, plus the rows
-               east of the band row, gives about 6,700 um2 of rows.
+Width          at least 5 banks x 16.72 + 3 pin channels x 6.26 = 102.4 um, widened in
+               steps of ten sites to 113.2 um for the die's aspect
+Band row       4 x 16.72 + 2 x 6.26 = 79.4 um, within the 113.2 - 23.5 = 89.7 um west of the notch
+Rows needed    5,749 um2 of cells at 54% = 10,647 um2 of rows
+Height         grown row by row until the rows hold the cells: 170.6 um, 10,656 um2 of rows
 =============  ==========================================================================
 
 Utilization is the standard-cell area over the row area, with macros, halos
@@ -623,12 +629,12 @@ Monitor keep-out
 The chip's process and voltage monitor needs 45 x 45 um plus a 5 um halo, a
 55 um square centred at W/4 and H/3 from the north edge. No cells and no
 metal below M8 may enter it. With an edge gap of half a channel, the channel
-between u_slice_0 and u_slice_1 is centred at x = 4 + 103 + 4 = 111 um, under
+between u_slice_0 and u_slice_1 is centred at x = 5 + 113.2 + 5 = 123.2 um, under
 the centre of the keep-out. Every slice therefore carries a notch on its east edge (in
 the R0 frame) that is (55 - 8) / 2 = 23.5 um deep and 55 um tall, from about
-23 to 78 um above its band edge. In the north row the band edge is at
-y = 8 + 156 + 14 = 178 um, so the notches span y = 201 to 256 um around the
-centre at 228 um. The two facing notches of u_slice_0 and u_slice_1 and the
+27.8 to 82.9 um above its band edge (h/3 - 1.5 um for its centre). In the
+north row the band edge is at y = 197.4 um, so the notches span y = 225.2 to
+280.3 um around the centre at 252.7 um. The two facing notches of u_slice_0 and u_slice_1 and the
 channel between them form the keep-out. The six other notches are unused,
 6 x 23.5 x 55 = 7,760 um2 in all, which is far less than a row arrangement that
 leaves a 55 um gap.
@@ -660,7 +666,7 @@ M6. The top adds M7 straps onto them and an M8 and M9 mesh, with no M7 inside
 the keep-out. Power enters from the chip's bumps, VDD and VSS each on a 50 um
 square grid and offset from each other by half a pitch. Each bump is a source on
 the M9 straps under its pad, so a slice lies under about
-103 x 156 / 2,500 = 6 bumps of each net.
+113.2 x 170.6 / 2,500 = 7.7 bumps of each net.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The slice takes 0.8% from its pins and the top 2.2% to
@@ -718,10 +724,11 @@ Sizes and margins
 =================================  =============================================  ==========================
 Quantity                           Arithmetic                                     Result
 =================================  =============================================  ==========================
-Cells (estimate)                   8 slices x 26,000 + 14,000 at the top          222,000
-Unique cells (estimate)            26,000 + 14,000                                40,000
+Cells, planned                     8 slices x 26,000 + 14,000 at the top          222,000
+Cells, first synthesis             8 slices x 44,947 + 22,343 at the top          382,000
+Unique cells, first synthesis      44,947 + 22,343                                67,290
 Macros                             8 x 9 banks + 8 tables                         72 + 8 = 80
-Flops per slice chain (estimate)   about 4,000 flops / 8 chains                   about 500, limit 1,200
+Flops per slice chain              4,039 flops / 8 chains                         505, limit 1,200
 Top scan capacity                  3 core_clk chains and 1 ahb_clk chain x 1,200  3,600 and 1,200 flops
 Kernel record                      10 taps x 12 bits + 8-bit scale                128 bits, 2 words
 Table capacity                     64 kernels (16 phases x 4 classes) x 2 words   128 words, one 128x64

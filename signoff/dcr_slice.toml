@@ -3,9 +3,33 @@ design = "designs/dcr_slice.json"
 patience = 4
 
 [files]
-synth = "build/dcr_slice/1_synth.v"
+synth = "build/dcr_slice/orfs/results/1_2_yosys.v"
 odb = "build/dcr_slice/6_final.odb"
 gds = "build/dcr_slice/6_final.gds"
+
+# Port budgets of the slice, from the mean clock arrival
+[[timing.port]]
+name = ["pxi_*", "pxo_*"]
+modes = ["func", "mbist"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["krn_*", "lin_*", "met_*", "ctab_*", "bist_*", "core_rst_n", "scan_*", "test_mode"]
+modes = ["func", "mbist"]
+input_pct = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 # Line banks and coefficient table
 [[macro]]

@@ -3,7 +3,7 @@ design = "designs/dcr_top.json"
 patience = 8
 
 [files]
-synth = "build/dcr_top/1_synth.v"
+synth = "build/dcr_top/orfs/results/1_2_yosys.v"
 odb = "build/dcr_top/6_final.odb"
 gds = "build/dcr_top/6_final.gds"
 
@@ -12,7 +12,7 @@ gds = "build/dcr_top/6_final.gds"
 name = "dcr_slice"
 lef = "build/dcr_slice/dcr_slice.lef"
 gds = "build/dcr_slice/6_final.gds"
-lib = { slow = "build/dcr_slice/dcr_slice_ss.lib", fast = "build/dcr_slice/dcr_slice_ff.lib" }
+lib = { slow = "build/dcr_slice/dcr_slice_ss.lib", typical = "build/dcr_slice/dcr_slice_tt.lib", fast = "build/dcr_slice/dcr_slice_ff.lib" }
 
 # Line banks and coefficient tables
 [[macro]]

@@ -1,0 +1,145 @@
+# dcr_top timing constraints
+
+# Select mode
+if {[info exists ::SIGNOFF_MODE] && $::SIGNOFF_MODE ne ""} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func mbist shift}} {
+  error "dcr_top.sdc: unknown mode $mode"
+}
+
+# Note that mbist is timed exactly like func here. The collars that BIST selects sit inside the
+# slices, and the top's BIST paths are ordinary core_clk paths in both modes.
+
+# Clocks
+if {$mode eq "shift"} {
+  set core_period 10000
+  set ahb_period 10000
+} else {
+  set core_period 889
+  set ahb_period 4000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ahb_clk -period $ahb_period [get_ports ahb_clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# Derate cells and nets
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Widen the derate on the SRAMs, whose Liberty is a single typical view. They are only seen when the
+# slices are read flat, so the lines apply only when the cells are loaded.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeregfile_128x64}]
+if {[llength $sram_cells]} {
+  set_timing_derate -early 0.90 -cell_delay $sram_cells
+  set_timing_derate -late 1.10 -cell_delay $sram_cells
+}
+
+# Hold the test pins by mode
+set scan_state [expr {$mode eq "shift" ? 1 : 0}]
+# Scan enable is constant within each mode: low in func and mbist, high in shift.
+set_case_analysis $scan_state [get_ports scan_en]
+# test_mode selects the raw reset pins over the synchronizers only in shift, so the bypass is never timed in func or mbist.
+set_case_analysis $scan_state [get_ports test_mode]
+
+# Drive and load every pin
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ahb [at_mean_arrival ahb_clk]
+
+# Group the pins
+set pixel_in [get_ports {pxi_valid[*] pxi_sol[*] pxi_data[*]}]
+set pixel_ready_out [get_ports {pxi_ready[*]}]
+set pixel_out [get_ports {pxo_valid[*] pxo_sol[*] pxo_data[*]}]
+set pixel_ready_in [get_ports {pxo_ready[*]}]
+set motion_in [get_ports {mot_valid mot_data[*]}]
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set resets [get_ports {core_rst_n ahb_rst_n}]
+set scan_ahb_in [get_ports {scan_in[67]}]
+set scan_ahb_out [get_ports {scan_out[67]}]
+set scan_core_in {}
+set scan_core_out {}
+for {set i 0} {$i < 67} {incr i} {
+  lappend scan_core_in [get_ports "scan_in\[$i\]"]
+  lappend scan_core_out [get_ports "scan_out\[$i\]"]
+}
+set test_in [get_ports {scan_en test_mode}]
+
+if {$mode eq "shift"} {
+  # Budget every pin at half the shift period
+  set half [expr {$core_period / 2.0}]
+  set core_in [concat $pixel_in $pixel_ready_in $motion_in $scan_core_in $test_in [get_ports core_rst_n]]
+  set core_out [concat $pixel_out $pixel_ready_out $scan_core_out]
+  set ahb_side_in [concat $ahb_in $scan_ahb_in [get_ports ahb_rst_n]]
+  set ahb_side_out [concat $ahb_out $scan_ahb_out]
+  set_input_delay {*}$core -max $half $core_in
+  set_input_delay {*}$core -min 0 $core_in
+  set_output_delay {*}$core -max $half $core_out
+  set_output_delay {*}$core -min 0 $core_out
+  set_input_delay {*}$ahb -max $half $ahb_side_in
+  set_input_delay {*}$ahb -min 0 $ahb_side_in
+  set_output_delay {*}$ahb -max $half $ahb_side_out
+  set_output_delay {*}$ahb -min 0 $ahb_side_out
+} else {
+  # Pixel input link, west edge
+  set_input_delay {*}$core -max 355 $pixel_in
+  set_input_delay {*}$core -min 0 $pixel_in
+  set_output_delay {*}$core -max 355 $pixel_ready_out
+  set_output_delay {*}$core -min 0 $pixel_ready_out
+
+  # Pixel output link, east edge
+  set_output_delay {*}$core -max 400 $pixel_out
+  set_output_delay {*}$core -min 0 $pixel_out
+  set_input_delay {*}$core -max 400 $pixel_ready_in
+  set_input_delay {*}$core -min 0 $pixel_ready_in
+
+  # Motion samples, north edge
+  set_input_delay {*}$core -max 450 $motion_in
+  set_input_delay {*}$core -min 0 $motion_in
+
+  # AHB-Lite slave, north edge
+  set_input_delay {*}$ahb -max 2000 $ahb_in
+  set_input_delay {*}$ahb -min 0 $ahb_in
+  set_output_delay {*}$ahb -max 2000 $ahb_out
+  set_output_delay {*}$ahb -min 0 $ahb_out
+
+  # Test pins, south edge
+  set_input_delay {*}$core -max [expr {$core_period / 2.0}] [concat $scan_core_in $test_in]
+  set_input_delay {*}$core -min 0 [concat $scan_core_in $test_in]
+  set_output_delay {*}$core -max [expr {$core_period / 2.0}] $scan_core_out
+  set_output_delay {*}$core -min 0 $scan_core_out
+  set_input_delay {*}$ahb -max [expr {$ahb_period / 2.0}] $scan_ahb_in
+  set_input_delay {*}$ahb -min 0 $scan_ahb_in
+  set_output_delay {*}$ahb -max [expr {$ahb_period / 2.0}] $scan_ahb_out
+  set_output_delay {*}$ahb -min 0 $scan_ahb_out
+
+  # Resets
+  set_input_delay {*}$core 0 [get_ports core_rst_n]
+  set_input_delay {*}$ahb 0 [get_ports ahb_rst_n]
+
+  # Bound each asynchronous reset pin to one core period. It is sampled only by the first flop of its own three-flop synchronizer.
+  set_max_delay $core_period -ignore_clock_latency -from $resets
+  # Drop the reset pins' hold check, since the synchronizer absorbs any arrival.
+  set_false_path -hold -from $resets
+}
+
+# Crossings between core_clk and ahb_clk
+# Bound core to bridge paths (read data, acknowledge toggle, core_in_reset, bist_done and fail bits) to one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+# Drop their hold check, since each bit is a synchronized flag or data held until its synchronized qualifier arrives.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+# Bound bridge to core paths (request toggle, held address, data and kernel record, bridge reset) to one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+# Drop their hold check for the same reason: the request toggle is synchronized and qualifies the held data.
+set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]

@@ -1,0 +1,82 @@
+# Top pins
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set middle [expr {$die_width / 2.0}]
+set north_channel [ord::dbu_to_microns [[[$block findInst u_slice_0] getBBox] yMax]]
+set south_channel [ord::dbu_to_microns [[[$block findInst u_slice_4] getBBox] yMin]]
+
+# Sort the pixel pins by link. Bit p of the control buses and bits 32p to 32p+31 of the
+# data buses belong to slice p.
+set west_north {}
+set west_south {}
+set east_north {}
+set east_south {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(pxi|pxo)_(valid|ready|sol|data)\[([0-9]+)\]$} $name -> link kind bit]} {
+        continue
+    }
+    set slice [expr {$kind eq "data" ? $bit / 32 : $bit}]
+    set row [expr {$slice < 4 ? "north" : "south"}]
+    set side [expr {$link eq "pxi" ? "west" : "east"}]
+    lappend ${side}_$row $name
+}
+
+# Bring each row's links in along its own edge channel, inputs from the west and outputs to the east
+set_io_pin_constraint -pin_names $west_north -region [format "left:%.3f-%.3f" $north_channel $die_height]
+set_io_pin_constraint -pin_names $west_south -region [format "left:0-%.3f" $south_channel]
+set_io_pin_constraint -pin_names $east_north -region [format "right:%.3f-%.3f" $north_channel $die_height]
+set_io_pin_constraint -pin_names $east_south -region [format "right:0-%.3f" $south_channel]
+
+# Put clocks and resets at the north centre, above the middle channel
+set clocks {core_clk ahb_clk core_rst_n ahb_rst_n}
+set_io_pin_constraint -pin_names $clocks -region [format "top:%.3f-%.3f" [expr {$middle - 4.0}] [expr {$middle + 4.0}]]
+
+# Put the motion samples west of them and the AHB east, clear of the monitor keep-out
+set motion {}
+set ahb {}
+set test {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    switch -regexp $name {
+        {^mot_} { lappend motion $name }
+        {^ahb_h} { lappend ahb $name }
+        {^(scan_|test_mode)} { lappend test $name }
+    }
+}
+set keepout_east [ord::dbu_to_microns [[[lindex [$block getObstructions] 0] getBBox] xMax]]
+set_io_pin_constraint -pin_names $motion -region [format "top:%.3f-%.3f" [expr {$keepout_east + 5.0}] [expr {$middle - 6.0}]]
+set_io_pin_constraint -pin_names $ahb -region [format "top:%.3f-%.3f" [expr {$middle + 6.0}] [expr {$die_width - $keepout_east - 5.0}]]
+
+# Spread the test pins along the south edge
+set_io_pin_constraint -pin_names $test -region "bottom:*"
+
+# Place them on the layers that leave each edge
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
+
+# Count pins by edge and layer
+set tally {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set edge [lindex [lsort -real -index 1 [list [list west $x] [list east [expr {$die_width - $x}]] \
+            [list south $y] [list north [expr {$die_height - $y}]]]] 0 0]
+        dict incr tally "$edge $layer"
+    }
+}
+dict for {key count} $tally {
+    puts "-- pins $key: $count"
+}
+
+write_db $::env(TOP_OUTPUT)

@@ -1,0 +1,83 @@
+# Top placement
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+read_sdc $::env(TOP_SDC)
+
+# Strip the synthesis buffers and buffer every port
+remove_buffers
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# Lift the keep-out's placement blockage for global placement. The placer charges every
+# blockage to each region's fixed area, which put the top logic region at 152% (GPL-0301).
+# The keep-out has no rows, so no cell can land there while it is lifted.
+set blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+}
+
+# Place timing-driven with both corners loaded
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
+foreach box $blockages {
+    odb::dbBlockage_create $block {*}$box
+}
+estimate_parasitics -placement
+puts [format "-- global placement: slow setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Repair slew, load and fanout, then setup
+# Repeat long nets every 80 um: a pixel link of slice 0 crosses the die from the east pins
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 80
+repair_timing -setup -setup_margin 0 -repair_tns 100
+puts [format "-- after repair: setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Add the repair buffers that land in the top logic region to its group. The legalizer
+# keeps every other cell out of a region, and could not move 540 of them that far (DPL-0036).
+proc join_region {block} {
+    set region [lindex [$block getRegions] 0]
+    set group [lindex [$region getGroups] 0]
+    set fence [lindex [$region getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "-- $joined repair buffers joined the top logic region"
+}
+join_region $block
+
+# Legalize, letting buffers that repair left over a slice move to the nearest channel
+detailed_placement -max_displacement {150 100}
+estimate_parasitics -placement
+puts [format "-- legalized: setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Repair setup again on legal positions, since legalizing moves repair buffers far
+repair_timing -setup -setup_margin 0 -repair_tns 100
+join_region $block
+detailed_placement -max_displacement {150 100}
+check_placement -verbose
+estimate_parasitics -placement
+
+# Connect the supply pins of the new cells
+global_connect
+
+# Report
+foreach corner {slow fast} {
+    puts [format "-- %s corner: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (ideal clocks)" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format end > reports/3_place_setup.rpt
+report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack \
+    -fields {slew cap fanout} -digits 1 >> reports/3_place_setup.rpt
+report_design_area
+
+write_db $::env(TOP_OUTPUT)

@@ -1,0 +1,8 @@
+# Top scan flop swap
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set scan_level top
+source [file join [file dirname [info script]] .. scan_swap_cells.tcl]
+
+write_db $::env(TOP_OUTPUT)
