@@ -89,7 +89,7 @@ DR-15  medium    No swath start existed, so a new  CTRL.swath_start. Output is  
                  swath was filtered with lines of  suppressed until eight lines of     and swath_b)
                  the previous one.                 the swath are written, so the
                                                    first TAPS-1 slots are empty.
-DR-16  medium    ahb_rst_n alone while a kernel    The core sees the bridge reset and  test=resets
+DR-16  medium    ahb_rst_n alone while a kernel    The core sees the bridge reset and  test=resets, test=rewrite
                  commit waited in the core left a  drops the waiting request,
                  request that the bridge no        captures a kernel when it
                  longer held.                      acknowledges, and core accesses

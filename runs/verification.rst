@@ -60,4 +60,24 @@ read_landed also set on writes                 a write reloads the value that th
 s4_zone bit 1 inverted (kernel_sel)            the count still reaches 15 on the 16th step
 =============================================  ===========================================================
 
-Not run yet: coverage, gate-level simulation and the mutants of the slice configuration.
+The slice configuration draws its own mutants from the slice RTL alone
+(`signoff run signoff/dcr_slice.toml --only mutants`, default seed). Its first run in CI caught 24 of
+30 over all modules, under the bar of 26, and the control draw passed. Nine survivors are listed
+by the tool: the slice's BIST address register (bit 0 inverted), the collar mode reset of two
+banks and of the table, the write-side bank pointer, lin_busy stuck at 0, one crossbar select bit,
+a bank collar enable and slot_running inverted. These need better bench runs (a swath start while
+a line is half written would show lin_busy, for example). The item stands in the pending list.
+
+Bridge reset with a waiting commit
+==================================
+
+The run test=rewrite now also commits a kernel while a yielding line runs, so that the commit waits
+in the core for the gap, and resets the bridge alone meanwhile. The bridge reset clears KDATA0..3,
+so a core that took the kernel's words from the bridge after the reset would write a zero kernel
+and fail the output check. The first core register read after the reset answered OKAY on its
+second access with the right value, and all seven output lines matched::
+
+    [11739] bridge reset alone while a kernel commit waits in the core
+    [11816] first read after the bridge reset: OKAY after 2 accesses, NOMINAL correct
+
+Not run yet: coverage and gate-level simulation.

@@ -754,6 +754,47 @@ module dcr_top_tb;
       fail($sformatf("second KCOMMIT acknowledged after %0d AHB cycles while the first still waited for its table write", waited));
   endtask
 
+  // Reset the bridge alone while a captured commit waits for its table write
+  //
+  // The bridge reset clears KDATA0..3, so a core that took the commit's words from
+  // the bridge after the reset would write a zero kernel and fail the output check.
+  task automatic bridge_reset_during_waiting_commit();
+    logic [63:0] entry;
+    logic [31:0] index;
+    logic [31:0] data;
+    logic [31:0] nominal_before;
+    resp_t resp;
+    int tries;
+    index = '0;
+    for (int i = 0; i < MAX_WRITES; i++) begin
+      entry = rewrite_writes[i];
+      if (entry[63:32] == END_OF_WRITES)
+        break;
+      if (entry[43:32] == REG_KCOMMIT[11:0])
+        index = entry[31:0];
+    end
+    wait_started(meta[5] + 2);
+    write_reg(REG_KCOMMIT, index);
+    expect_reg(REG_CORE_STATUS, 32'h10, 32'h10, "CORE_STATUS kernel_write_pending before the bridge reset");
+    read_reg(REG_NOMINAL, nominal_before);
+    note("bridge reset alone while a kernel commit waits in the core");
+    @(negedge ahb_clk);
+    pulse_resets(1'b0, 1'b1);
+    tries = 0;
+    resp = RESP_ERROR;
+    while (resp != RESP_OKAY) begin
+      @(negedge ahb_clk);
+      ahb_access(1'b0, REG_NOMINAL, '0, 3'b010, data, resp);
+      tries++;
+      if (tries > 40)
+        fail("NOMINAL still answers ERROR 40 accesses after a bridge reset");
+    end
+    if (data !== nominal_before)
+      fail($sformatf("NOMINAL reads %08h after a bridge reset, expected %08h", data, nominal_before));
+    note($sformatf("first read after the bridge reset: OKAY after %0d accesses, NOMINAL correct", tries));
+    expect_reg(REG_CORE_STATUS, 32'h10, 32'h10, "CORE_STATUS kernel_write_pending kept across a bridge reset");
+  endtask
+
   // Read back the configuration registers that setup.hex wrote
   task automatic verify_setup();
     logic [63:0] entry;
@@ -793,6 +834,7 @@ module dcr_top_tb;
       note($sformatf("output line %0d started, committing the rewrite", meta[5]));
       apply_writes(1'b1);
       check_delayed_commit();
+      bridge_reset_during_waiting_commit();
     end else if (test_name == "gap_rewrite") begin
       wait_output(meta[5] + 1);
       wait_cycles(300);

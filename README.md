@@ -14,7 +14,7 @@ The design is **not signed off**. Both levels are synthesized and placed at the 
 | Kernel update | at most 13 cycles, last final metric to zone 0 at the farthest slice | 13 cycles | `make kernel-loop` |
 | MBIST, 80 macros | within 30,000 cycles, per-macro pass/fail over AHB | 2,628 cycles, fault flagged on its own bit | bench `test=mbist`, `test=mbist_fault` |
 | Bench | twelve self-checking runs against the model | 12 of 12 pass | `signoff --only bench`, dcr_top |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 16 of 20 caught, 6 survivors explained | `signoff --only mutants`, dcr_top (runs/verification.rst) |
+| Mutants | 85% of 30, 70% of 20 in control | top draw: 28 of 30 and 16 of 20; slice draw: 24 of 30 (missed) | `signoff --only mutants` at both levels (runs/verification.rst) |
 | Slice setup at placement | within about 5% of 889 ps at SS (-45 ps) | -45.3 ps WNS, -18.5 ps hold at FF before repair | run S4, `make place-slice` |
 | Top setup at placement | within about 5% of 889 ps at SS (-45 ps) | -75.5 ps WNS (missed: pixel links across the die) | run T3, `make place-top` |
 | Slice cells | planned 26,000 | 44,947 after synthesis | run S1 (runs/slice_synthesis.rst) |
