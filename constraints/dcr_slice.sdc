@@ -2,11 +2,12 @@
 
 source /opt/signoff/sdc.tcl
 
-# Mode: func (default), mbist or shift
+# Mode: func (default), mbist or shift; the layout flow reads func with scan_en free
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set mode $::env(SIGNOFF_MODE)
 }
+set layout_flow [expr {[info exists ::env(DCR_LAYOUT_FLOW)] && $::env(DCR_LAYOUT_FLOW) eq "1"}]
 if {$mode ni {func mbist shift}} {
     error "dcr_slice.sdc: unknown mode '$mode'"
 }
@@ -38,6 +39,11 @@ set_load 10 [all_outputs]
 if {$mode eq "shift"} {
     # Hold scan_en high so that shift paths through SI are timed and capture paths are not.
     set_case_analysis 1 [get_ports scan_en]
+} elseif {$layout_flow} {
+    # Leave scan_en free in the layout flow, so that repair sees the shift paths through SI and fixes their hold.
+    set_case_analysis 0 [get_ports test_mode]
+    # Cut scan_en itself there: it changes only in shift, which sign-off times with scan_en held high.
+    set_false_path -from [get_ports scan_en]
 } else {
     # Hold scan_en and test_mode low: the scan muxes and the test bypasses are idle in func and mbist.
     set_case_analysis 0 [get_ports scan_en]

@@ -44,8 +44,15 @@ if {[llength $sram_cells]} {
 
 # Hold the test pins by mode
 set scan_state [expr {$mode eq "shift" ? 1 : 0}]
-# Scan enable is constant within each mode: low in func and mbist, high in shift.
-set_case_analysis $scan_state [get_ports scan_en]
+set layout_flow [expr {[info exists ::env(DCR_LAYOUT_FLOW)] && $::env(DCR_LAYOUT_FLOW) eq "1"}]
+if {$layout_flow} {
+  # Leave scan_en free in the layout flow, which reads func, so that repair sees the shift paths through SI and fixes their hold.
+  # Cut scan_en itself there: it changes only in shift, which sign-off times with scan_en held high.
+  set_false_path -from [get_ports scan_en]
+} else {
+  # Scan enable is constant within each mode: low in func and mbist, high in shift.
+  set_case_analysis $scan_state [get_ports scan_en]
+}
 # test_mode selects the raw reset pins over the synchronizers only in shift, so the bypass is never timed in func or mbist.
 set_case_analysis $scan_state [get_ports test_mode]
 

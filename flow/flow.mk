@@ -5,6 +5,7 @@ SLICE_BUILD := $(DCR_ROOT)/build/dcr_slice
 SLICE_ORFS  := $(SLICE_BUILD)/orfs
 SLICE_STAMP := $(SLICE_BUILD)/stamps
 FLOW_HOME   ?= /opt/orfs/flow
+PYTHON_EXE  ?= python3
 OPENROAD    ?= openroad
 OPENROAD_THREADS = 8
 
@@ -78,6 +79,15 @@ $(SLICE_PLATFORM): $(SLICE_STAMP)/settings.md5
 		| sed -n 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/p' > $@
 	@test $$(wc -l < $@) -eq $(words $(SLICE_PLATFORM_VARS))
 
+# Kit settings of the last stages
+SLICE_FINISH_VARS = FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH_FILE
+export SLICE_FINISH := $(SLICE_BUILD)/finish.tcl
+
+$(SLICE_FINISH): $(SLICE_STAMP)/settings.md5
+	$(SLICE_ORFS_MAKE) -s $(addprefix print-,$(SLICE_FINISH_VARS)) \
+		| sed -n 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/p' > $@
+	@test $$(wc -l < $@) -eq $(words $(SLICE_FINISH_VARS))
+
 # OpenROAD stages
 $(eval $(call slice_stage,1_synth,read_netlist,$(SLICE_NETLIST) $(SLICE_PLATFORM)))
 $(eval $(call slice_stage,2_1_scan,scan_swap,$(SLICE_BUILD)/1_synth.odb $(SLICE_SCRIPTS)/scan_swap_cells.tcl))
@@ -87,6 +97,29 @@ $(eval $(call slice_stage,2_4_pins,pin_place,$(SLICE_BUILD)/2_3_macros.odb))
 $(eval $(call slice_stage,2_5_tapcells,tapcell,$(SLICE_BUILD)/2_4_pins.odb))
 $(eval $(call slice_stage,2_floorplan,power_grid,$(SLICE_BUILD)/2_5_tapcells.odb))
 $(eval $(call slice_stage,3_place,place,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_SDC)))
+
+$(eval $(call slice_stage,3_1_stitch,stitch,$(SLICE_BUILD)/3_place.odb $(SLICE_SCRIPTS)/scan_stitch_chains.tcl))
+$(SLICE_BUILD)/reports/scan_chains.txt: $(SLICE_BUILD)/3_1_stitch.odb
+
+$(eval $(call slice_stage,4_cts,cts,$(SLICE_BUILD)/3_1_stitch.odb $(SLICE_SDC) $(SLICE_SCRIPTS)/clock_gates.tcl))
+$(eval $(call slice_stage,5_1_grt,grt,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC)))
+$(eval $(call slice_stage,5_2_route,route,$(SLICE_BUILD)/5_1_grt.odb))
+$(eval $(call slice_stage,6_final,final,$(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) $(SLICE_FINISH)))
+
+# GDS: the DEF merged with the cell layouts by KLayout. The macros are abstracts with no
+# layout, so their cells stay empty.
+$(SLICE_BUILD)/klayout.lyt: $(SLICE_FINISH)
+	. <(sed -n 's/^set ::env(\([A-Z_]*\)) {\(.*\)}$$/export \1="\2"/p' $(SLICE_PLATFORM) $(SLICE_FINISH)) && \
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $@ \
+		--lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(SLICE_BUILD)
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/klayout.lyt
+	@echo "== slice GDS"
+	. <(sed -n 's/^set ::env(\([A-Z_]*\)) {\(.*\)}$$/export \1="\2"/p' $(SLICE_FINISH)) && \
+	cd $(SLICE_BUILD) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dcr_slice \
+		-rd in_def=$(SLICE_BUILD)/6_final.def -rd in_files="$$GDS_FILES" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 || (tail -20 logs/6_gds.log; rm -f $@; false)
 
 # Checks at placement
 $(eval $(call slice_stamp,3_check,$(SLICE_BUILD)/3_place.odb $(SLICE_SCRIPTS)/check_place.tcl $(SLICE_SCRIPTS)/setup.tcl $(SLICE_SDC)))
@@ -109,7 +142,7 @@ $(SLICE_STAMP) $(SLICE_BUILD)/logs $(SLICE_BUILD)/reports:
 	mkdir -p $@
 
 # Targets
-.PHONY: FORCE synth-slice floorplan-slice place-slice check-floorplan-slice image-slice clean-slice
+.PHONY: FORCE synth-slice floorplan-slice place-slice route-slice gds-slice check-floorplan-slice image-slice clean-slice
 FORCE:
 
 synth-slice: $(SLICE_NETLIST) $(SLICE_PLATFORM)
@@ -118,6 +151,10 @@ floorplan-slice: $(SLICE_BUILD)/2_floorplan.odb
 	$(call slice_check_floorplan,$<,$(SLICE_CONFIG))
 
 place-slice: $(SLICE_BUILD)/reports/3_place.rpt check-floorplan-slice
+
+route-slice: $(SLICE_BUILD)/6_final.odb
+
+gds-slice: $(SLICE_BUILD)/6_final.gds
 
 check-floorplan-slice: $(SLICE_BUILD)/3_place.odb
 	$(call slice_check_floorplan,$<,$(SLICE_CONFIG))

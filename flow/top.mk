@@ -50,7 +50,7 @@ $(TOP_STAMP)/$(1).md5: $(2) FORCE | $(TOP_STAMP)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "-- top $(1): inputs changed"; fi
 endef
 
-top_stage_inputs = $(TOP_CONFIG) $(DCR_ROOT)/flow/top.mk $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/$(1).tcl $(2)
+top_stage_inputs = $(TOP_CONFIG) $(DCR_ROOT)/flow/top.mk $(TOP_SCRIPTS)/setup.tcl $(TOP_SCRIPTS)/$(1).tcl $(SLICE_VIEW_FILES) $(2)
 
 # One OpenROAD stage: name, script, inputs (the first is the database it reads)
 define top_stage
@@ -63,20 +63,27 @@ $(TOP_BUILD)/$(1).odb: $(TOP_STAMP)/$(1).md5 | $(TOP_BUILD)/logs $(TOP_BUILD)/re
 	@grep -h "^-- " $(TOP_BUILD)/logs/$(1).log || true
 endef
 
-# Slice views from the placed slice, one session a corner
-$(DCR_ROOT)/build/dcr_slice/dcr_slice_%.lib: $(DCR_ROOT)/build/dcr_slice/3_place.odb $(TOP_SCRIPTS)/slice_views.tcl $(DCR_ROOT)/constraints/dcr_slice.sdc
-	@echo "== slice timing model, $* corner"
-	cd $(DCR_ROOT)/build/dcr_slice && VIEW_CORNER=$* VIEW_INPUT=$< \
+# Slice views, one session a corner: from the routed slice with its extracted parasitics,
+# or from the placed one (SLICE_VIEW_SOURCE = 3_place) for a quick start
+SLICE_VIEW_SOURCE ?= 6_final
+SLICE_VIEW_DB = $(DCR_ROOT)/build/dcr_slice/$(SLICE_VIEW_SOURCE).odb
+SLICE_VIEW_INPUTS = $(SLICE_VIEW_DB) $(DCR_ROOT)/flow/scripts/views.tcl $(DCR_ROOT)/constraints/dcr_slice.sdc
+$(eval $(call top_stamp,views,$(SLICE_VIEW_INPUTS)))
+
+$(DCR_ROOT)/build/dcr_slice/dcr_slice_%.lib: $(TOP_STAMP)/views.md5
+	@echo "== slice timing model, $* corner, from $(SLICE_VIEW_SOURCE)"
+	cd $(DCR_ROOT)/build/dcr_slice && VIEW_CORNER=$* VIEW_INPUT=$(SLICE_VIEW_DB) \
 		VIEW_PLATFORM=$(DCR_ROOT)/build/dcr_slice/platform.tcl VIEW_SDC=$(DCR_ROOT)/constraints/dcr_slice.sdc \
-		$(TOP_OPENROAD) -log logs/views_$*.log $(TOP_SCRIPTS)/slice_views.tcl > /dev/null \
+		$(TOP_OPENROAD) -log logs/views_$*.log $(DCR_ROOT)/flow/scripts/views.tcl > /dev/null \
 		|| (tail -20 logs/views_$*.log; false)
 
-$(DCR_ROOT)/build/dcr_slice/dcr_slice.lef: $(DCR_ROOT)/build/dcr_slice/dcr_slice_ss.lib
+$(DCR_ROOT)/build/dcr_slice/dcr_slice.lef $(DCR_ROOT)/build/dcr_slice/dcr_slice_ss.latency: $(DCR_ROOT)/build/dcr_slice/dcr_slice_ss.lib
 
 # Synthesis
-$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(DCR_ROOT)/flow/top.mk $(SLICE_VIEW_FILES)))
+# The slice enters as a black box, so only its port list, in its RTL, can change the netlist.
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(DCR_ROOT)/rtl/slice/dcr_slice.sv))
 
-$(TOP_NETLIST): $(TOP_STAMP)/synth.md5
+$(TOP_NETLIST): $(TOP_STAMP)/synth.md5 | $(SLICE_VIEW_FILES)
 	@echo "== top synthesis: $(words $(TOP_RTL)) RTL files, slice views from $(TOP_SLICE_VIEWS)"
 	rm -rf $(TOP_ORFS)
 	TMPDIR=/tmp $(TOP_ORFS_MAKE) synth > /dev/null 2>&1 || (tail -30 $(TOP_ORFS)/logs/1_2_yosys.log; false)
@@ -86,6 +93,15 @@ $(TOP_PLATFORM): $(TOP_NETLIST)
 	$(TOP_ORFS_MAKE) -s $(addprefix print-,$(TOP_PLATFORM_VARS)) \
 		| sed -n 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/p' > $@
 	@test $$(wc -l < $@) -eq $(words $(TOP_PLATFORM_VARS))
+
+# Kit settings of the last stages
+TOP_FINISH_VARS = FILL_CELLS RCX_RULES GDS_FILES KLAYOUT_TECH_FILE
+export TOP_FINISH := $(TOP_BUILD)/finish.tcl
+
+$(TOP_FINISH): $(TOP_PLATFORM)
+	$(TOP_ORFS_MAKE) -s $(addprefix print-,$(TOP_FINISH_VARS)) \
+		| sed -n 's/^\([A-Z_]*\): \(.*\)$$/set ::env(\1) {\2}/p' > $@
+	@test $$(wc -l < $@) -eq $(words $(TOP_FINISH_VARS))
 
 # OpenROAD stages
 $(eval $(call top_stage,1_synth,read_netlist,$(TOP_NETLIST) $(TOP_PLATFORM)))
@@ -98,6 +114,26 @@ $(eval $(call top_stage,2_6_tapcells,tapcell,$(TOP_BUILD)/2_5_region.odb))
 $(eval $(call top_stage,2_7_power_grid,power_grid,$(TOP_BUILD)/2_6_tapcells.odb))
 $(eval $(call top_stage,2_floorplan,pin_place,$(TOP_BUILD)/2_7_power_grid.odb))
 $(eval $(call top_stage,3_place,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC)))
+
+$(eval $(call top_stage,3_1_stitch,stitch,$(TOP_BUILD)/3_place.odb $(DCR_ROOT)/flow/scripts/scan_stitch_chains.tcl $(TOP_SLICE_VIEWS)/reports/scan_chains.txt))
+$(eval $(call top_stage,4_cts,cts,$(TOP_BUILD)/3_1_stitch.odb $(TOP_SDC) $(TOP_SLICE_VIEWS)/dcr_slice_ss.latency $(DCR_ROOT)/flow/scripts/clock_gates.tcl))
+$(eval $(call top_stage,5_1_grt,grt,$(TOP_BUILD)/4_cts.odb $(TOP_SDC)))
+$(eval $(call top_stage,5_2_route,route,$(TOP_BUILD)/5_1_grt.odb))
+$(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC) $(TOP_FINISH)))
+
+# GDS: the DEF merged with the cell layouts and the routed slice's GDS
+$(TOP_BUILD)/klayout.lyt: $(TOP_FINISH)
+	. <(sed -n 's/^set ::env(\([A-Z_]*\)) {\(.*\)}$$/export \1="\2"/p' $(TOP_PLATFORM) $(TOP_FINISH)) && \
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $@ \
+		--lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_VIEWS)/6_final.gds
+	@echo "== top GDS"
+	. <(sed -n 's/^set ::env(\([A-Z_]*\)) {\(.*\)}$$/export \1="\2"/p' $(TOP_FINISH)) && \
+	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dcr_top \
+		-rd in_def=$(TOP_BUILD)/6_final.def -rd in_files="$$GDS_FILES $(TOP_SLICE_VIEWS)/6_final.gds" -rd seal_file="" \
+		-rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > logs/6_gds.log 2>&1 || (tail -20 logs/6_gds.log; rm -f $@; false)
 
 # Checks at placement
 $(eval $(call top_stamp,3_check,$(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/check_place.tcl $(TOP_SCRIPTS)/setup.tcl $(TOP_SDC)))
@@ -119,8 +155,37 @@ $(DCR_ROOT)/runs/dcr_top_place.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/save
 $(TOP_STAMP) $(TOP_BUILD)/logs $(TOP_BUILD)/reports:
 	mkdir -p $@
 
+# Top views from the routed top, one session a corner, on the routed slice's views
+$(TOP_BUILD)/dcr_top_%.lib: $(TOP_BUILD)/6_final.odb $(DCR_ROOT)/flow/scripts/views.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)/dcr_slice_%.lib
+	@echo "== top timing model, $* corner"
+	cd $(TOP_BUILD) && VIEW_CORNER=$* VIEW_INPUT=$< VIEW_DESIGN=dcr_top \
+		VIEW_LIBS="$(TOP_SLICE_VIEWS)/dcr_slice_CORNER.lib" \
+		VIEW_PLATFORM=$(TOP_PLATFORM) VIEW_SDC=$(TOP_SDC) \
+		$(TOP_OPENROAD) -log logs/views_$*.log $(DCR_ROOT)/flow/scripts/views.tcl > /dev/null \
+		|| (tail -20 logs/views_$*.log; false)
+
+$(TOP_BUILD)/dcr_top.lef: $(TOP_BUILD)/dcr_top_ss.lib
+
+# Hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
+HANDOFF = $(DCR_ROOT)/build/handoff
+HANDOFF_SLICE = $(addprefix $(DCR_ROOT)/build/dcr_slice/,6_final.gds dcr_slice.lef dcr_slice_ss.lib dcr_slice_tt.lib dcr_slice_ff.lib 6_final.v 6_final.spef)
+HANDOFF_TOP = $(addprefix $(TOP_BUILD)/,6_final.gds dcr_top.lef dcr_top_ss.lib dcr_top_tt.lib dcr_top_ff.lib 6_final.v 6_final.spef)
+
+handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/dcr_slice $(HANDOFF)/dcr_top
+	for level in dcr_slice dcr_top; do \
+		source=$(DCR_ROOT)/build/$$level; \
+		cp $$source/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+		cp $$source/6_final.v $(HANDOFF)/$$level/$$level.v; \
+		cp $$source/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+		cp $$source/$$level.lef $$source/$${level}_ss.lib $$source/$${level}_tt.lib $$source/$${level}_ff.lib $(HANDOFF)/$$level/; \
+		cp $(DCR_ROOT)/constraints/$$level.sdc $(HANDOFF)/$$level/; \
+	done
+	@ls -l $(HANDOFF)/*
+
 # Targets
-.PHONY: FORCE synth-top floorplan-top place-top check-floorplan-top image-top slice-views clean-top
+.PHONY: FORCE synth-top floorplan-top place-top route-top gds-top handoff check-floorplan-top image-top slice-views clean-top
 FORCE:
 
 synth-top: $(TOP_PLATFORM)
@@ -129,6 +194,10 @@ floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 	$(call top_check_floorplan,$<)
 
 place-top: $(TOP_BUILD)/reports/3_place.rpt check-floorplan-top
+
+route-top: $(TOP_BUILD)/6_final.odb
+
+gds-top: $(TOP_BUILD)/6_final.gds
 
 check-floorplan-top: $(TOP_BUILD)/3_place.odb
 	$(call top_check_floorplan,$<)

@@ -29,9 +29,9 @@ check() {
 # Run the flow in one chain beside the function checks
 flow_chain() {
     check place_slice make place-slice
-    check slice_views make slice-views
+    check slice_views make slice-views SLICE_VIEW_SOURCE=3_place
     check early_slice signoff run signoff/dcr_slice.toml --early build/dcr_slice/3_place.odb --out build/ci/signoff_slice_early
-    check synth_top make synth-top
+    check synth_top make synth-top SLICE_VIEW_SOURCE=3_place
     check early_top signoff run signoff/dcr_top.toml --early build/dcr_top/orfs/results/1_2_yosys.v --out build/ci/signoff_top_early
 }
 flow_chain &

@@ -24,21 +24,25 @@ module dcr_out_fifo (
   logic [4:0]  count_taken;
   logic        filled_kept;
   logic        filled_taken;
-  logic        head_free;
-  logic        head_load;
+  logic [3:0]  pointer_next;
+  logic        valid_waiting;
+  logic [4:0]  count_waiting;
+  logic        filled_waiting;
+  logic [3:0]  pointer_waiting;
 
-  // Keep the store read apart from the head enable, so that synthesis cannot
-  // fold the late pxo_ready into the sixteen-way read multiplexer.
+  // Keep the store read and both prepared heads apart, so that synthesis cannot
+  // fold the late pxo_ready back into the sixteen-way read multiplexer.
   (* keep *) logic [32:0] head_in;
+  (* keep *) logic [32:0] head_ready;
+  (* keep *) logic [32:0] head_waiting;
 
   // Steer the head
   //
   // Every new entry goes through the store, so that pxo_ready reaches only the
   // head register and the read pointer. It arrives late, with three quarters of
-  // the period spent outside the slice.
+  // the period spent outside the slice, so each register's next value is
+  // prepared for both values of pxo_ready and pxo_ready only selects between them.
   assign pop = pxo_valid && pxo_ready;
-  assign head_free = !pxo_valid || pxo_ready;
-  assign head_load = head_free && store_filled;
   assign head_in = store[read_pointer];
 
   // Prepare both next counts ahead of pxo_ready
@@ -46,6 +50,17 @@ module dcr_out_fifo (
   assign count_taken = store_count + 5'(push) - 5'd1;
   assign filled_kept = count_kept != 5'd0;
   assign filled_taken = count_taken != 5'd0;
+  assign pointer_next = read_pointer + 4'd1;
+
+  // Prepare the state for a waiting sink, where only an empty head can load
+  assign head_waiting = (!pxo_valid && store_filled) ? head_in : {pxo_sol, pxo_data};
+  assign valid_waiting = pxo_valid || store_filled;
+  assign count_waiting = (!pxo_valid && store_filled) ? count_taken : count_kept;
+  assign filled_waiting = (!pxo_valid && store_filled) ? filled_taken : filled_kept;
+  assign pointer_waiting = (!pxo_valid && store_filled) ? pointer_next : read_pointer;
+
+  // Prepare the state for a ready sink, where the head loads whenever the store holds an entry
+  assign head_ready = store_filled ? head_in : {pxo_sol, pxo_data};
 
   // Write the store
   always_ff @(posedge clk) begin
@@ -57,34 +72,33 @@ module dcr_out_fifo (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 4'd0;
+    end else if (push) begin
+      write_pointer <= write_pointer + 4'd1;
+    end
+  end
+
+  // Select the prepared state with pxo_ready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       read_pointer <= 4'd0;
       store_count <= 5'd0;
       store_filled <= 1'b0;
-    end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 4'd1;
-      end
-      if (head_load) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
-      store_count <= head_load ? count_taken : count_kept;
-      store_filled <= head_load ? filled_taken : filled_kept;
-    end
-  end
-
-  // Load the head register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       pxo_valid <= 1'b0;
-    end else if (head_free) begin
+    end else if (pxo_ready) begin
+      read_pointer <= store_filled ? pointer_next : read_pointer;
+      store_count <= store_filled ? count_taken : count_kept;
+      store_filled <= store_filled ? filled_taken : filled_kept;
       pxo_valid <= store_filled;
+    end else begin
+      read_pointer <= pointer_waiting;
+      store_count <= count_waiting;
+      store_filled <= filled_waiting;
+      pxo_valid <= valid_waiting;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      {pxo_sol, pxo_data} <= head_in;
-    end
+    {pxo_sol, pxo_data} <= pxo_ready ? head_ready : head_waiting;
   end
 
 endmodule

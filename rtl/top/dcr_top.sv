@@ -151,8 +151,9 @@ module dcr_top (
     slice_rst_n <= core_rst_n_sync;
   end
 
-  // Tie scan outputs low until stitching
-  assign scan_out = '0;
+  // Pass the slice chains out, and tie the top chains low until stitching
+  assign scan_out[63:0]  = slice_scan_out;
+  assign scan_out[67:64] = '0;
 
   // Decode AHB transfers
   dcr_ahb_bridge #(

@@ -33,25 +33,6 @@ repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 80
 repair_timing -setup -setup_margin 0 -repair_tns 100
 puts [format "-- after repair: setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
-# Add the repair buffers that land in the top logic region to its group. The legalizer
-# keeps every other cell out of a region, and could not move 540 of them that far (DPL-0036).
-proc join_region {block} {
-    set region [lindex [$block getRegions] 0]
-    set group [lindex [$region getGroups] 0]
-    set fence [lindex [$region getBoundaries] 0]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
-            $group addInst $inst
-            incr joined
-        }
-    }
-    puts "-- $joined repair buffers joined the top logic region"
-}
 join_region $block
 
 # Legalize, letting buffers that repair left over a slice move to the nearest channel

@@ -43,3 +43,23 @@ if {$slice_master ne "NULL"} {
 # Top logic region, sized at 56% and allowed to grow by repair
 set region_utilization 0.56
 set region_limit 0.65
+
+# Add the repair buffers that land in the top logic region to its group. The legalizer
+# keeps every other cell out of a region, and could not move 540 of them that far (DPL-0036).
+proc join_region {block} {
+    set region [lindex [$block getRegions] 0]
+    set group [lindex [$region getGroups] 0]
+    set fence [lindex [$region getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+            $group addInst $inst
+            incr joined
+        }
+    }
+    puts "-- $joined repair buffers joined the top logic region"
+}

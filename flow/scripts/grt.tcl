@@ -1,0 +1,42 @@
+# Global route
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Read the constraints against the built tree, with scan_en free as at the clock tree stage
+set ::env(DCR_LAYOUT_FLOW) 1
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(SLICE_DONT_USE)
+
+# Route signals on M2 to M6 and clocks on M4 to M6, and keep a quarter of each layer free
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+pin_access
+global_route -congestion_report_file reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "-- global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast]]
+
+# Repair on the routed estimates, then route the changed nets again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental -congestion_report_file reports/5_1_congestion_repair.rpt
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -global_routing
+puts [format "-- repaired at global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end > reports/5_1_grt_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end >> reports/5_1_grt_timing.rpt
+report_design_area
+
+write_db $::env(SLICE_OUTPUT)

@@ -1,0 +1,160 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::env(DCR_LAYOUT_FLOW) 1
+read_sdc $::env(TOP_SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Read the slice's mean register arrival behind its clock pin, at SS
+set source [open $::env(TOP_SLICE_VIEWS)/dcr_slice_ss.latency]
+set slice_latency [string trim [read $source]]
+close $source
+puts "-- slice mean register arrival behind its clock pin: $slice_latency ps at SS"
+
+# Split the core_clk port net into a trunk for the eight slice clock pins and a root for
+# the top's own registers, so that each gets a tree of its own and the two can be balanced
+set port_net [[$block findBTerm core_clk] getNet]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMin] - 2000}]
+set slice_net [odb::dbNet_create $block core_clk_slices]
+set register_net [odb::dbNet_create $block core_clk_registers]
+$slice_net setSigType CLOCK
+$register_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[[$inst getMaster] getName] eq "dcr_slice"} {
+        $iterm connect $slice_net
+    } else {
+        $iterm connect $register_net
+    }
+}
+set root_master [$db findMaster BUFx12_ASAP7_75t_L]
+foreach {name net} [list clk_slice_root $slice_net clk_register_root $register_net] {
+    set buffer [odb::dbInst_create $block $root_master $name]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+}
+join_region $block
+detailed_placement -max_displacement {150 100}
+
+# Build the three trees from LVT buffers
+set ahb_net [[$block findBTerm ahb_clk] getNet]
+clock_tree_synthesis -clk_nets [list core_clk_slices core_clk_registers [$ahb_net getName]] \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+join_region $block
+detailed_placement -max_displacement {150 100}
+estimate_parasitics -placement
+
+# Measure the mean arrival at the slice clock pins and at the top's registers
+proc slice_pin_arrival {} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    set count 0
+    foreach pin [get_pins u_slice_*/core_clk] {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set total [expr {$total + [dict get $arrivals core_clk slow]}]
+        incr count
+    }
+    return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
+}
+proc register_arrival {} {
+    return [mean_clock_arrival core_clk slow]
+}
+set pin_arrival [slice_pin_arrival]
+set register_arrival [register_arrival]
+puts [format "-- after the tree: slice pins %.1f ps, slice registers %.1f ps, top registers %.1f ps at SS" \
+    $pin_arrival [expr {$pin_arrival + $slice_latency}] $register_arrival]
+
+# Delay the earlier side's root with a chain of buffers until both sides' registers meet.
+# One buffer is timed first, and the rest of the chain follows from its delay.
+set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
+set added 0
+proc add_delay {block root count} {
+    global added chain_master
+    set root_inst [$block findInst $root]
+    lassign [$root_inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set input [$root_inst findITerm A]
+        set feed [$input getNet]
+        set stage_net [odb::dbNet_create $block "${root}_delay_$added"]
+        $stage_net setSigType CLOCK
+        set stage [odb::dbInst_create $block $chain_master "${root}_delay_$added"]
+        [$stage findITerm A] connect $feed
+        $input disconnect
+        $input connect $stage_net
+        [$stage findITerm Y] connect $stage_net
+        $stage setLocation $x $y
+        $stage setPlacementStatus PLACED
+        incr added
+    }
+    join_region $block
+    detailed_placement -max_displacement {150 100}
+    estimate_parasitics -placement
+}
+set gap [expr {$pin_arrival + $slice_latency - $register_arrival}]
+for {set round 0} {$round < 4 && abs($gap) > 6.0} {incr round} {
+    set root [expr {$gap > 0 ? "clk_register_root" : "clk_slice_root"}]
+    set before $gap
+    add_delay $block $root 1
+    set pin_arrival [slice_pin_arrival]
+    set register_arrival [register_arrival]
+    set gap [expr {$pin_arrival + $slice_latency - $register_arrival}]
+    set step [expr {abs($before - $gap)}]
+    if {$step < 1.0} {
+        error "a delay buffer moved the balance by only $step ps"
+    }
+    set more [expr {int(round(abs($gap) / $step))}]
+    if {$added + $more > 40} {
+        error [format "a gap of %.1f ps needs %d delay buffers: the slice views do not look like a routed slice" $gap [expr {$added + $more}]]
+    }
+    if {$more > 0 && ($gap > 0) == ($before > 0)} {
+        add_delay $block $root $more
+        set pin_arrival [slice_pin_arrival]
+        set register_arrival [register_arrival]
+        set gap [expr {$pin_arrival + $slice_latency - $register_arrival}]
+    }
+    puts [format "-- balance round %d: %d delay buffers, gap %.1f ps" $round $added $gap]
+}
+puts [format "-- balanced with %d delay buffers: slice registers %.1f ps, top registers %.1f ps at SS, gap %.1f ps" \
+    $added [expr {$pin_arrival + $slice_latency}] $register_arrival $gap]
+
+# Read the port budgets again against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "-- before repair: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
+report_clock_skew -setup -corner slow > reports/4_cts_skew.rpt
+report_clock_skew -hold -corner fast >> reports/4_cts_skew.rpt
+
+# Repair setup, then hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+join_region $block
+detailed_placement -max_displacement {150 100}
+check_placement -verbose
+global_connect
+
+# Report
+estimate_parasitics -placement
+puts [format "-- clock tree stage: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast]]
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end > reports/4_cts_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end >> reports/4_cts_timing.rpt
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> reports/4_cts_timing.rpt
+report_design_area
+
+write_db $::env(TOP_OUTPUT)

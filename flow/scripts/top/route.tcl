@@ -1,0 +1,31 @@
+# Top detailed route
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal M2-M7 \
+    -clock M4-M7
+if {![grt::have_routes]} {
+    error "the database holds no global routes"
+}
+
+# Route with a pinned seed, so that runs repeat
+detailed_route -output_drc reports/5_2_route_drc.rpt -drc_report_iter_step 10 \
+    -droute_end_iter 64 -or_seed 42 -verbose 1
+
+# Check antennas; the kit's technology LEF states no antenna rules
+check_antennas -report_file reports/5_2_antennas.rpt
+
+# Count the router's violations
+set markers 0
+if {[file exists reports/5_2_route_drc.rpt]} {
+    set report [open reports/5_2_route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $report
+}
+puts "-- detailed route: $markers violations left"
+
+write_db $::env(TOP_OUTPUT)
