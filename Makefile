@@ -4,9 +4,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: all model-test cases check-cases elab-taps kernel-loop ci clean
+.PHONY: all model-test cases check-cases elab-taps kernel-loop ci signoff clean
 
-all: place-slice place-top
+all: handoff
 
 # Reference model
 model-test:
@@ -28,6 +28,10 @@ clean:
 # Implementation flows
 include flow/flow.mk
 include flow/top.mk
+
+# The project's own checks of netlists and layouts
+include tests/physical/physical.mk
+include tests/netlist/netlist.mk
 
 # RTL elaboration at the ends of the accepted TAPS range
 SLICE_ELAB_FILES = rtl/common/dcr_clk_gate.sv rtl/common/dcr_ram_256x64.sv rtl/common/dcr_rf_128x64.sv $(sort $(wildcard rtl/slice/*.sv))
@@ -58,3 +62,7 @@ kernel-loop:
 # Continuous integration
 ci:
 	tests/run_ci.sh
+
+# Sign-off of both levels and the project's own checks, on the routed design
+signoff: route-slice gds-slice route-top gds-top handoff
+	tests/run_signoff.sh

@@ -210,7 +210,11 @@ Slice registers
 Every slice input is registered at the port, and every output comes from a
 flop. The pixel link valid, ready and data have their register right at the
 port (input and output skid), so there is no logic between a top pin and the
-slice register. No path runs from a slice input to a slice output without a
+slice register. The one exception is pxo_ready, which the output head must
+see in the cycle it arrives, or the output rate would halve. The FIFO
+therefore prepares the head's next state for both values of pxo_ready, and
+pxo_ready only selects between them at the head registers, the read pointer
+and the count. No path runs from a slice input to a slice output without a
 register.
 
 =============================  ==============  =====================================

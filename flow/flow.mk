@@ -104,7 +104,8 @@ $(SLICE_BUILD)/reports/scan_chains.txt: $(SLICE_BUILD)/3_1_stitch.odb
 $(eval $(call slice_stage,4_cts,cts,$(SLICE_BUILD)/3_1_stitch.odb $(SLICE_SDC) $(SLICE_SCRIPTS)/clock_gates.tcl))
 $(eval $(call slice_stage,5_1_grt,grt,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC)))
 $(eval $(call slice_stage,5_2_route,route,$(SLICE_BUILD)/5_1_grt.odb))
-$(eval $(call slice_stage,6_final,final,$(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) $(SLICE_FINISH)))
+$(eval $(call slice_stage,5_3_vt,vt_swap,$(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) $(SLICE_FINISH)))
+$(eval $(call slice_stage,6_final,final,$(SLICE_BUILD)/5_3_vt.odb $(SLICE_SDC) $(SLICE_FINISH)))
 
 # GDS: the DEF merged with the cell layouts by KLayout. The macros are abstracts with no
 # layout, so their cells stay empty.

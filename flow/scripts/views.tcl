@@ -38,20 +38,23 @@ foreach line [split $text "\n"] {
     }
 }
 close $target
-# Take the routed level with its built tree and extracted parasitics, or estimate a placed one
+
+# Take the routed level with its extracted parasitics, or estimate a placed one. The
+# parasitics go first, since the port budgets measure the clock arrival when read.
 set spef [file rootname $::env(VIEW_INPUT)].spef
 set routed [file exists $spef]
-set ::clock_tree_built $routed
-read_sdc $sdc
 if {$routed} {
-    set_propagated_clock [all_clocks]
     read_spef $spef
-    puts "-- views of the routed $design, parasitics from [file tail $spef]"
 } else {
     source $::env(SET_RC_TCL)
     estimate_parasitics -placement
-    puts "-- views of the placed $design, estimated parasitics"
 }
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+read_sdc $sdc
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+puts "-- views of $design from [file tail $::env(VIEW_INPUT)], extracted parasitics: $routed, clock tree: $::clock_tree_built"
 
 # Record the mean register arrival, to which the top balances its tree
 set latency [open ${design}_$corner.latency w]

@@ -41,7 +41,10 @@ module dcr_ahb_bridge #(
   } state_t;
 
   state_t       state;
+  state_t       state_next;
   state_t       accept_state;
+  logic         error_open;
+  logic         data_open;
   logic         bridge_rst;
   logic         core_in_reset_s;
   logic         ack_s;
@@ -109,33 +112,49 @@ module dcr_ahb_bridge #(
   end
 
   // Step the response state
-  // The state has no reset term of its own. While the bridge reset is asserted every
-  // transfer still decodes to ERROR, so nothing is accepted and lost after ahb_rst_n rises.
-  always_ff @(posedge ahb_clk) begin
+  always_comb begin
+    state_next = IDLE;
     case (state)
       IDLE, ERROR_LAST: begin
-        state <= transfer ? accept_state : IDLE;
+        state_next = transfer ? accept_state : IDLE;
       end
       ERROR_WAIT: begin
-        state <= ERROR_LAST;
+        state_next = ERROR_LAST;
       end
       LOCAL_READ: begin
-        state <= bridge_rst ? ERROR_WAIT : IDLE;
+        state_next = IDLE;
       end
       CORE_ISSUE: begin
-        state <= (bridge_rst | core_in_reset_s) ? ERROR_WAIT : CORE_WAIT;
+        state_next = core_in_reset_s ? ERROR_WAIT : CORE_WAIT;
       end
       CORE_WAIT: begin
-        if (bridge_rst | core_in_reset_s) begin
-          state <= ERROR_WAIT;
+        if (core_in_reset_s) begin
+          state_next = ERROR_WAIT;
         end else if (ack_s == req) begin
-          state <= IDLE;
+          state_next = IDLE;
+        end else begin
+          state_next = CORE_WAIT;
         end
       end
       default: begin
-        state <= IDLE;
+        state_next = IDLE;
       end
     endcase
+  end
+
+  // Answer ERROR to every transfer during the bridge reset, and end an open data phase
+  // with ERROR too. The reset branch reads two flags of its own instead of the state, so
+  // that the state is defined within three edges of the reset from any start.
+  always_ff @(posedge ahb_clk) begin
+    if (bridge_rst) begin
+      state <= error_open ? ERROR_LAST : ((data_open | transfer) ? ERROR_WAIT : IDLE);
+      error_open <= ~error_open & (data_open | transfer);
+      data_open <= 1'b0;
+    end else begin
+      state <= state_next;
+      error_open <= state_next == ERROR_WAIT;
+      data_open <= (state_next == LOCAL_READ) | (state_next == CORE_ISSUE) | (state_next == CORE_WAIT);
+    end
   end
 
   assign ahb_hreadyout = (state == IDLE) | (state == ERROR_LAST);

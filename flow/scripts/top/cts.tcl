@@ -41,12 +41,56 @@ foreach {name net} [list clk_slice_root $slice_net clk_register_root $register_n
     $buffer setLocation $port_x $port_y
     $buffer setPlacementStatus PLACED
 }
+
+# Drive the slice pins from a trunk laid by hand: down the middle channel from the port to
+# the centre of the band, then along the band in mirrored branches to one buffer a column,
+# which drives that column's north and south slices. Equal branches give equal arrivals.
+proc clock_buffer {name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $::root_master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+set centre_x [expr {([[[$block findInst u_slice_1] getBBox] xMax] + [[[$block findInst u_slice_2] getBBox] xMin]) / 2}]
+set band_y [expr {([[[$block findInst u_slice_0] getBBox] yMin] + [[[$block findInst u_slice_4] getBBox] yMax]) / 2}]
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+    set north [[[$block findInst u_slice_$column] findITerm core_clk] getBBox]
+    set south [[[$block findInst u_slice_[expr {$column + 4}]] findITerm core_clk] getBBox]
+    lappend columns [expr {([$north xMin] + [$north xMax] + [$south xMin] + [$south xMax]) / 4}]
+}
+set step 60000
+set net [[$block findInst clk_slice_root] findITerm Y]
+set net [$net getNet]
+set trunk_stages [expr {int(($port_y - $band_y) / $step)}]
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+    set net [clock_buffer clk_slice_trunk_$stage $net $centre_x [expr {$port_y - ($port_y - $band_y) * $stage / ($trunk_stages + 1.0)}]]
+}
+set centre_net [clock_buffer clk_slice_centre $net $centre_x $band_y]
+foreach side {west east} pair {{0 1} {2 3}} {
+    set pair_x [expr {([lindex $columns [lindex $pair 0]] + [lindex $columns [lindex $pair 1]]) / 2.0}]
+    set middle_net [clock_buffer clk_slice_${side}_middle $centre_net [expr {($centre_x + $pair_x) / 2.0}] $band_y]
+    set pair_net [clock_buffer clk_slice_${side}_pair $middle_net $pair_x $band_y]
+    foreach column $pair {
+        set column_net [clock_buffer clk_slice_column_$column $pair_net [lindex $columns $column] $band_y]
+        foreach slice [list $column [expr {$column + 4}]] {
+            set iterm [[$block findInst u_slice_$slice] findITerm core_clk]
+            $iterm disconnect
+            $iterm connect $column_net
+        }
+    }
+}
 join_region $block
 detailed_placement -max_displacement {150 100}
 
-# Build the three trees from LVT buffers
+# Build the trees of the top's registers and of ahb_clk from LVT buffers
 set ahb_net [[$block findBTerm ahb_clk] getNet]
-clock_tree_synthesis -clk_nets [list core_clk_slices core_clk_registers [$ahb_net getName]] \
+clock_tree_synthesis -clk_nets [list core_clk_registers [$ahb_net getName]] \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
     -repair_clock_nets

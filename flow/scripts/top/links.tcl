@@ -1,0 +1,189 @@
+# Top pixel link repeaters
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+read_sdc $::env(TOP_SDC)
+
+# A pixel link runs between its pins at the die's west or east edge and the slice's far
+# edge, which faces the same edge channel. The placer's repeaters land over the slices and
+# are legalized far off the line, so each link net is stripped of them and repeated here
+# along the middle of its edge channel, every 60 um.
+set spacing 60.0
+set repeater [$db findMaster BUFx12f_ASAP7_75t_L]
+set die [$block getDieArea]
+set north_channel_bottom [[[$block findInst u_slice_0] getBBox] yMax]
+set south_channel_top [[[$block findInst u_slice_4] getBBox] yMin]
+set north_y [expr {($north_channel_bottom + [$die yMax]) / 2}]
+set south_y [expr {$south_channel_top / 2}]
+
+# Find the single driver and the loads of a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# Collect the buffers between a port's own buffer and a slice pin, if the chain has no branch
+proc link_buffers {port_buffer slice_iterm direction} {
+    set found {}
+    if {$direction eq "in"} {
+        set net [[$port_buffer findITerm Y] getNet]
+        while {1} {
+            set loads [net_loads $net]
+            if {[llength $loads] != 1} {
+                return -code error "branch"
+            }
+            set load [lindex $loads 0]
+            if {$load eq $slice_iterm} {
+                return $found
+            }
+            set inst [$load getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} {
+                return -code error "branch"
+            }
+            lappend found $inst
+            set net [[$inst findITerm Y] getNet]
+        }
+    }
+    set net [[$port_buffer findITerm A] getNet]
+    while {1} {
+        if {[llength [net_loads $net]] != 1} {
+            return -code error "branch"
+        }
+        set driver [net_driver $net]
+        if {$driver eq $slice_iterm} {
+            return $found
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return -code error "branch"
+        }
+        lappend found $inst
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+# Find the centre of an instance pin or a port pin
+proc pin_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set links 0
+set repeaters 0
+set skipped {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![regexp {^(pxi|pxo)_(valid|ready|sol|data)\[([0-9]+)\]$} $name -> link kind bit]} {
+        continue
+    }
+    set slice [expr {$kind eq "data" ? $bit / 32 : $bit}]
+    set slice_inst [$block findInst u_slice_$slice]
+    set pin_name [expr {$kind eq "data" ? "${link}_data\[[expr {$bit % 32}]\]" : "${link}_$kind"}]
+    set slice_iterm [$slice_inst findITerm $pin_name]
+    if {$slice_iterm eq "NULL"} {
+        error "no pin $pin_name on u_slice_$slice"
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+
+    # Find the port's own buffer
+    set port_net [$bterm getNet]
+    if {$direction eq "in"} {
+        set loads [net_loads $port_net]
+        if {[llength $loads] != 1} {
+            lappend skipped $name
+            continue
+        }
+        set port_buffer [[lindex $loads 0] getInst]
+    } else {
+        set port_buffer [[net_driver $port_net] getInst]
+    }
+
+    # Strip the placer's repeaters
+    if {[catch {link_buffers $port_buffer $slice_iterm $direction} chain]} {
+        lappend skipped $name
+        continue
+    }
+    if {$direction eq "in"} {
+        set start_net [[$port_buffer findITerm Y] getNet]
+        $slice_iterm disconnect
+        $slice_iterm connect $start_net
+    } else {
+        set start_net [$slice_iterm getNet]
+        set input [$port_buffer findITerm A]
+        $input disconnect
+        $input connect $start_net
+    }
+    foreach inst $chain {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $start_net} {
+                lappend nets [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $nets {
+            if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+
+    # Repeat along the channel from the driving end
+    lassign [pin_centre [$port_buffer getBBox]] port_x port_y
+    lassign [pin_centre [$slice_iterm getBBox]] slice_x slice_y
+    set channel_y [expr {$slice < 4 ? $north_y : $south_y}]
+    set length [expr {abs($slice_x - $port_x) / 1000.0}]
+    set count [expr {int(floor($length / $spacing))}]
+    if {$direction eq "in"} {
+        set from_x $port_x
+        set to_x $slice_x
+    } else {
+        set from_x $slice_x
+        set to_x $port_x
+    }
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {int($from_x + ($to_x - $from_x) * $index / ($count + 1.0))}]
+        set buffer [odb::dbInst_create $block $repeater "link_${link}_${kind}_${bit}_$index"]
+        set new_net [odb::dbNet_create $block "link_${link}_${kind}_${bit}_$index"]
+        foreach load [net_loads $start_net] {
+            $load disconnect
+            $load connect $new_net
+        }
+        [$buffer findITerm A] connect $start_net
+        [$buffer findITerm Y] connect $new_net
+        $buffer setLocation $x $channel_y
+        $buffer setPlacementStatus PLACED
+        set start_net $new_net
+        incr repeaters
+    }
+    incr links
+}
+puts "-- links: $links nets repeated with $repeaters buffers every $spacing um, [llength $skipped] skipped"
+foreach name $skipped {
+    puts "   skipped $name"
+}
+
+# Legalize in the channels
+join_region $block
+detailed_placement -max_displacement {20 10}
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+puts [format "-- after the link repeaters: setup WNS %.1f ps at SS (ideal clocks)" [sta::worst_slack -max -corner slow]]
+
+write_db $::env(TOP_OUTPUT)
