@@ -114,6 +114,20 @@ DR-20  medium    The kernel loop measured 14       The first index starts the zo
                  cycles against the limit of 13,   fetch from the krn port register. 
                  because the zone-0 fetch waited   The loop is 13 cycles, with no
                  a cycle for the index queue.      cycle in hand.
+DR-21  medium    The bridge's response state had   The reset branch of the state       make netsim-reset
+                 no reset term, so after power-up  reads two flags of its own, which
+                 ahb_hreadyout and ahb_hresp were  are defined after one reset edge,
+                 unknown for one edge beyond the   so the state is defined within
+                 bridge reset.                     three edges from any start.
+DR-22  high      Open. A swath start written       None yet. The slice should drop a   Open: no test in the bench
+                 while input lines wait for their  held input transfer at a swath      yet. The case was reproduced
+                 motion records never completes.   start, or line_sync should pair     in a scratch copy of the
+                 With lines 0 and 1 written and    records outside the RUN state       bench (swath_pending stayed
+                 line 2's first transfer held in   while a swath start waits.          1 for 20,013 cycles).
+                 the slice's input register,
+                 lin_busy stays high and no slot
+                 can finish, since records are
+                 paired only in the RUN state.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

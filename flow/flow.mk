@@ -105,14 +105,18 @@ $(eval $(call slice_stage,4_cts,cts,$(SLICE_BUILD)/3_1_stitch.odb $(SLICE_SDC) $
 $(eval $(call slice_stage,5_1_grt,grt,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC)))
 $(eval $(call slice_stage,5_2_route,route,$(SLICE_BUILD)/5_1_grt.odb))
 $(eval $(call slice_stage,5_3_vt,vt_swap,$(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) $(SLICE_FINISH)))
-$(eval $(call slice_stage,6_final,final,$(SLICE_BUILD)/5_3_vt.odb $(SLICE_SDC) $(SLICE_FINISH)))
+$(eval $(call slice_stage,6_final,final,$(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/5_3_vt.odb $(SLICE_SDC) $(SLICE_FINISH)))
+$(SLICE_BUILD)/6_final.odb: export SLICE_SWAPS = $(SLICE_BUILD)/5_3_vt.swaps
 
-# GDS: the DEF merged with the cell layouts by KLayout. The macros are abstracts with no
+# GDS: the DEF merged with the cell layouts by KLayout. Wires are read as joined paths,
+# since KLayout otherwise drops the router's short end segments. The macros are abstracts with no
 # layout, so their cells stay empty.
 $(SLICE_BUILD)/klayout.lyt: $(SLICE_FINISH)
 	. <(sed -n 's/^set ::env(\([A-Z_]*\)) {\(.*\)}$$/export \1="\2"/p' $(SLICE_PLATFORM) $(SLICE_FINISH)) && \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $@ \
 		--lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(SLICE_BUILD)
+	sed -i 's|<produce-routing>true</produce-routing>|&<joined-paths>true</joined-paths>|' $@
+	grep -q '<joined-paths>true' $@
 
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/klayout.lyt
 	@echo "== slice GDS"

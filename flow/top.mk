@@ -122,11 +122,14 @@ $(eval $(call top_stage,5_1_grt,grt,$(TOP_BUILD)/4_cts.odb $(TOP_SDC)))
 $(eval $(call top_stage,5_2_route,route,$(TOP_BUILD)/5_1_grt.odb))
 $(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC) $(TOP_FINISH)))
 
-# GDS: the DEF merged with the cell layouts and the routed slice's GDS
+# GDS: the DEF merged with the cell layouts and the routed slice's GDS, wires read as
+# joined paths as for the slice
 $(TOP_BUILD)/klayout.lyt: $(TOP_FINISH)
 	. <(sed -n 's/^set ::env(\([A-Z_]*\)) {\(.*\)}$$/export \1="\2"/p' $(TOP_PLATFORM) $(TOP_FINISH)) && \
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $$KLAYOUT_TECH_FILE --output $@ \
 		--lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(TOP_BUILD)
+	sed -i 's|<produce-routing>true</produce-routing>|&<joined-paths>true</joined-paths>|' $@
+	grep -q '<joined-paths>true' $@
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_VIEWS)/6_final.gds
 	@echo "== top GDS"

@@ -44,6 +44,17 @@ def design_kernel(phase, kernel_class, strength=None):
     return model.pack_kernel(taps, scale)
 
 
+def spread_kernel(rng):
+    """Return a record with every tap nonzero, so that each tap's bank and crossbar path shows."""
+    weights = rng.uniform(0.04, 0.24, model.TAPS)
+    weights[int(rng.integers(model.TAPS))] *= -1.0
+    weights /= weights.sum()
+    taps = [int(np.round(value * 1024)) for value in weights]
+    if 0 in taps:
+        raise ValueError("spread kernel has a zero tap")
+    return model.pack_kernel(taps, int(rng.integers(110, 146)))
+
+
 def kernel_set():
     return {phase * 4 + kernel_class: design_kernel(phase, kernel_class)
             for phase in range(16) for kernel_class in range(4)}
@@ -344,6 +355,35 @@ def case_dense(kernels):
     return write_case("dense", lines, motion, setup, block, results)
 
 
+def case_taps():
+    rng = np.random.default_rng(606)
+    count = 20
+    kernels = {index: spread_kernel(rng) for index in range(model.KERNELS)}
+    image = wafer_image(rng, count, 0.12)
+
+    # Add heavy noise to a few lines, so that the metric sum of some outputs passes 2^24
+    noise = np.full(count, 150.0)
+    noise[3:5] = 9000.0
+    noise[11:14] = 2500.0
+    image = np.clip(np.round(image + rng.normal(0.0, 1.0, image.shape) * noise[:, None]), 0, 65535).astype(np.int64)
+
+    # An output pitch below the line pitch makes slots 7 to 19 yield, which covers all nine
+    # bank rotations and phases of 8 to 15. Line 15 steps back, and with NOMINAL at 0xFFFFF its
+    # velocity error saturates positive, while every other line saturates negative.
+    velocities = [400] * count
+    velocities[15] = -150
+    yaw = [12] * count
+    yaw[13] = -20000
+    yaw[16] = 20000
+    motion = motion_stream(rng, velocities, 300000, yaw, 4, [300.0] * count)
+
+    # Classify on the metric sum, the velocity error and the saturated yaw only
+    setup = register_writes(0xFFFFF, 330, 400, 0x0F00, [6000000, 11000000, 0xFFFFFF]) + kernel_load_writes(kernels)
+    lines = line_transfers(image)
+    block, results = run_case(lines, motion, setup)
+    return write_case("taps", lines, motion, setup, block, results)
+
+
 def case_mbist():
     folder = case_folder("mbist")
     print("case mbist")
@@ -366,6 +406,7 @@ def main():
     case_swaths(kernels)
     case_dense(kernels)
     case_mbist()
+    case_taps()
     print("done")
 
 

@@ -62,11 +62,47 @@ s4_zone bit 1 inverted (kernel_sel)            the count still reaches 15 on the
 
 The slice configuration draws its own mutants from the slice RTL alone
 (`signoff run signoff/dcr_slice.toml --only mutants`, default seed). Its first run in CI caught 24 of
-30 over all modules, under the bar of 26, and the control draw passed. Nine survivors are listed
-by the tool: the slice's BIST address register (bit 0 inverted), the collar mode reset of two
-banks and of the table, the write-side bank pointer, lin_busy stuck at 0, one crossbar select bit,
-a bank collar enable and slot_running inverted. These need better bench runs (a swath start while
-a line is half written would show lin_busy, for example). The item stands in the pending list.
+30 over all modules, under the bar of 26, with survivors in the BIST address register, the collar
+mode reset, the write-side bank pointer, lin_busy, a crossbar select bit, a collar enable and
+slot_running. The bench was then extended, and the draws were run again on the current RTL:
+
+==============================  ===============  ===============
+Draw                            All modules      Control logic
+==============================  ===============  ===============
+dcr_slice, before               24 of 30         17 of 20
+dcr_slice, after                28 of 30         20 of 20
+dcr_top, before                 28 of 30         16 of 20
+dcr_top, after                  29 of 30         16 of 20
+==============================  ===============  ===============
+
+The swath run starts a swath while link 0 alone is in the middle of a line and requires
+swath_pending to stay set until that line is complete, which catches lin_busy stuck at 0. The
+MBIST run faults every macro of slice 0 and queues a BIST behind a waiting swath start, which a
+core reset cuts short before the full run. The back-pressure run adds the case taps, whose
+kernels use all eight taps and whose slots cover all nine bank rotations. The vibration run gives
+every output link the same alternating pxo_ready and requires the eight slices to stay in step.
+The two slice survivors change no data at the ports. An inverted bit 0 of the BIST address
+permutes the March addresses in every macro alike, and the FIFO survivor only delays one transfer
+by a cycle under back-pressure. The sensor, stall and resets additions serve coverage. They pass
+on the current RTL but have not been seen to fail on a broken one.
+
+Coverage
+========
+
+`signoff run --only coverage` reaches 100% of lines and branches at both levels (top 1,103 lines
+and 539 branches, slice 455 lines and 194 branches), with one exclusion: the default item of the
+AHB bridge's response state, whose six codes leave two that only a power-up value can hold.
+Coverage runs in CI beside the bench and mutants.
+
+Probe finding: swath start with lines waiting for motion
+========================================================
+
+While the swath run was extended, a swath start written while input lines waited for their
+motion records was seen never to complete in a scratch copy of the bench (swath_pending stayed 1
+for 20,013 cycles). Lines 0 and 1 were written with no records, and line 2's first transfer was
+held in the slice's input register, so lin_busy stayed high while no slot could finish, because
+records are paired only in the RUN state. This is a design fault, listed as DR-22 in the design
+review table. No bench run covers it yet, and the RTL is unchanged.
 
 Bridge reset with a waiting commit
 ==================================

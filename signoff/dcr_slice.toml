@@ -59,3 +59,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it"
+
+# Ports the slice keeps for the plan's port list
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset arrives already synchronized, so the slice has no reset bypass for test_mode to select; the port is kept so that every partition carries the same test pins"

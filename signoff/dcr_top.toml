@@ -49,3 +49,9 @@ scheme = "reset"
 from = ["core_rst_n", "ahb_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset pins, each synchronized in its own clock domain"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "dcr_ahb_bridge"
+text = ["default: begin"]
+reason = "the response state has six codes, and every transition and the reset branch name one of them, so codes 6 and 7 can only be a power-up value that no bench input sets"

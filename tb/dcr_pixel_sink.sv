@@ -5,6 +5,12 @@ module dcr_pixel_sink (
   input  logic         core_clk,
   input  logic         restart,
   input  int           ready_percent,
+  input  int           burst_cycles,
+  input  logic         alternate_ready,
+  input  int           hold_link,
+  input  int           hold_line,
+  input  int           hold_word,
+  input  int           hold_cycles,
   input  logic         stall,
   input  logic [7:0]   pxo_valid,
   input  logic [7:0]   pxo_sol,
@@ -27,6 +33,7 @@ module dcr_pixel_sink (
   int line [8];
   int word [8];
   int cycle = 0;
+  int hold_left = 0;
   int start_cycle [MAX_LINES];
 
   // Load one case
@@ -56,13 +63,20 @@ module dcr_pixel_sink (
 
     // Drive ready for the next cycle
     for (int p = 0; p < 8; p++) begin
-      if (stall)
+      if (stall || (p == hold_link && hold_left > 0))
         pxo_ready[p] <= 1'b0;
+      else if (alternate_ready)
+        pxo_ready[p] <= cycle % 2 == 0;
+      else if (burst_cycles > 0)
+        pxo_ready[p] <= (cycle + 97 * p) % (3 * burst_cycles) >= burst_cycles;
       else if (ready_percent >= 100)
         pxo_ready[p] <= 1'b1;
       else
         pxo_ready[p] <= $urandom_range(99) < ready_percent;
     end
+
+    if (hold_left > 0)
+      hold_left <= hold_left - 1;
 
     // Return to output line 0
     if (restart) begin
@@ -90,6 +104,10 @@ module dcr_pixel_sink (
             flag($sformatf("line %0d slice %0d transfer %0d: sol %b, expected %b", line[p], p, word[p], pxo_sol[p], word[p] == 0));
           else if (value !== expected[index])
             flag($sformatf("line %0d slice %0d transfer %0d: got %08h, expected %08h", line[p], p, word[p], value, expected[index]));
+
+          // Block one link from a given transfer on
+          if (p == hold_link && line[p] == hold_line && word[p] + 1 == hold_word)
+            hold_left <= hold_cycles;
 
           // Note line starts at slice 0
           if (p == 0 && word[p] == 0) begin

@@ -8,6 +8,10 @@ module dcr_pixel_source (
   input  int           line_period,
   input  logic         late_words,
   input  logic         framing,
+  input  logic         flood,
+  input  logic [7:0]   pause_links,
+  input  int           pause_line,
+  input  int           pause_word,
   input  logic [7:0]   pxi_ready,
   output logic [7:0]   pxi_valid,
   output logic [7:0]   pxi_sol,
@@ -79,6 +83,14 @@ module dcr_pixel_source (
         word[p] <= 0;
         bubble[p] <= 0;
       end
+
+    // Offer stray words on every link, leaving the line position alone
+    end else if (flood) begin
+      for (int p = 0; p < 8; p++) begin
+        pxi_valid[p] <= 1'b1;
+        pxi_sol[p] <= 1'b0;
+        pxi_data[32*p +: 32] <= 32'hF100_0000 + p;
+      end
     end else begin
       if (run)
         clock_count <= clock_count + 1;
@@ -123,6 +135,8 @@ module dcr_pixel_source (
           pxi_valid[p] <= 1'b0;
         end else if (bubble[p] > 1) begin
           bubble[p] <= bubble[p] - 1;
+          pxi_valid[p] <= 1'b0;
+        end else if (pause_links[p] && next_line == pause_line && next_word == pause_word) begin
           pxi_valid[p] <= 1'b0;
         end else if (run && next_line < line_total && (next_word != 0 || line_due(next_line))) begin
           bubble[p] <= 0;

@@ -17,6 +17,13 @@ module dcr_top_tb;
   localparam int QUEUE_DEPTH = 8;
   localparam int COMMIT_LEAD = 47;
   localparam int COMMIT_MARGIN = 24;
+  localparam int MID_LINE = 256;
+  localparam int DRAIN_HOLD = 800;
+  localparam int BIST_CUT = 1200;
+  localparam int FLOOD_CYCLES = 500;
+  localparam int END_HOLD_WORD = 496;
+  localparam int END_HOLD_CYCLES = 200;
+  localparam int EARLY_OFFSET = -5;
 
   // Register offsets
   localparam logic [31:0] REG_ID          = 32'h000;
@@ -101,10 +108,20 @@ module dcr_top_tb;
   logic framing = 1'b0;
   int   sync_errors = 0;
   int   ready_percent = 100;
+  int   burst_cycles = 0;
+  logic alternate_ready = 1'b0;
+  logic lockstep = 1'b0;
+  int   hold_link = -1;
+  int   hold_line = 0;
+  logic flood = 1'b0;
+  int   flood_words = 0;
   logic stall = 1'b0;
   logic dense = 1'b0;
   logic lead = 1'b0;
   logic motion_hold = 1'b0;
+  logic [7:0] pause_links = 8'h00;
+  int   pause_line = 0;
+  int   pause_word = 0;
 
   int lines_started;
   int lines_sent;
@@ -185,6 +202,10 @@ module dcr_top_tb;
     .line_period   (line_period),
     .late_words    (late_words),
     .framing       (framing),
+    .flood         (flood),
+    .pause_links   (pause_links),
+    .pause_line    (pause_line),
+    .pause_word    (pause_word),
     .pxi_ready     (pxi_ready),
     .pxi_valid     (pxi_valid),
     .pxi_sol       (pxi_sol),
@@ -197,6 +218,12 @@ module dcr_top_tb;
     .core_clk      (core_clk),
     .restart       (traffic_restart),
     .ready_percent (ready_percent),
+    .burst_cycles  (burst_cycles),
+    .alternate_ready (alternate_ready),
+    .hold_link     (hold_link),
+    .hold_line     (hold_line),
+    .hold_word     (END_HOLD_WORD),
+    .hold_cycles   (END_HOLD_CYCLES),
     .stall         (stall),
     .pxo_valid     (pxo_valid),
     .pxo_sol       (pxo_sol),
@@ -279,6 +306,18 @@ module dcr_top_tb;
     if (out_started != started_seen)
       start_latency <= cycle - input_done_cycle;
   end
+
+  // Count the stray words taken during a flood
+  always @(posedge core_clk)
+    if (flood || pxi_valid != 8'h00)
+      flood_words <= flood_words + $countones(pxi_valid & pxi_ready);
+
+  // Check that the slices run in step
+  // With the inputs in step and one pxo_ready for every link, the eight slices see the same
+  // sequence, so their pxi_ready and pxo_valid must agree in every cycle.
+  always @(posedge core_clk)
+    if (lockstep && (pxi_ready != 8'h00 && pxi_ready != 8'hFF || pxo_valid != 8'h00 && pxo_valid != 8'hFF))
+      fail($sformatf("slices out of step: pxi_ready %02h pxo_valid %02h", pxi_ready, pxo_valid));
 
   // Check the pixel links while the core is in reset
   always @(posedge core_clk) begin
@@ -644,6 +683,53 @@ module dcr_top_tb;
     poll_reg(REG_CORE_STATUS, 32'h1, 32'h0, 20000, "CORE_STATUS swath_pending");
   endtask
 
+  // Return the line that links 1 to 7 have all reached, or -1
+  function automatic int lines_on_idle_links();
+    for (int p = 2; p < 8; p++)
+      if (u_source.line[p] != u_source.line[1])
+        return -1;
+    return u_source.line[1];
+  endfunction
+
+  // Start a swath while link 0 alone is in the middle of a line
+  // Only lines 0 and 1 are offered and no motion is sent, so links 1 to 7 end idle after line 1
+  // and the partly written line in slice 0 is all that holds the swath start back.
+  task automatic swath_start_mid_line();
+    int start;
+    u_source.load(case_folder, 2);
+    motion_hold = 1'b1;
+    pause_links = 8'h01;
+    pause_line = 1;
+    pause_word = MID_LINE;
+    start_traffic();
+    start = cycle;
+    while (u_source.line[0] != 1 || u_source.word[0] != MID_LINE || lines_on_idle_links() != 2) begin
+      @(posedge core_clk);
+      if (cycle - start > PROGRESS_LIMIT)
+        fail("links never reach the mid-line hold");
+    end
+    note($sformatf("link 0 held at transfer %0d of input line 1, links 1 to 7 idle after line 1", MID_LINE));
+
+    // Check that the drain waits for the partial line
+    write_reg(REG_CTRL, 32'h1);
+    wait_cycles(DRAIN_HOLD);
+    expect_reg(REG_CORE_STATUS, 32'h1, 32'h1, "CORE_STATUS swath_pending while link 0 is in mid-line");
+    if (pxi_ready !== 8'h01)
+      fail($sformatf("pxi_ready %02h while the swath start waits for link 0, expected 01", pxi_ready));
+    note($sformatf("swath start held %0d cycles by the partial line on link 0", DRAIN_HOLD));
+
+    // Finish the line and let the swath start complete
+    pause_links = 8'h00;
+    poll_reg(REG_CORE_STATUS, 32'h1, 32'h0, 4000, "CORE_STATUS swath_pending after link 0 finished its line");
+    if (u_source.line[0] != 2)
+      fail($sformatf("swath start completed with link 0 at transfer %0d of line %0d", u_source.word[0], u_source.line[0]));
+    expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT after the mid-line swath start");
+    expect_reg(REG_SYNC_ERR, 32'hFFFF, 32'h0, "SYNC_ERR after the mid-line swath start");
+    stop_traffic();
+    motion_hold = 1'b0;
+    note("swath start completed after link 0 finished input line 1");
+  endtask
+
   // Hold the motion words back until the first pixel lines wait for them
   // With no slot done, the bank interlock lets lines 0 and 1 in, so line 2 must not complete
   // while the motion is held. Its first transfer can still be taken into a port register.
@@ -665,6 +751,32 @@ module dcr_top_tb;
     expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT while the motion is held");
     motion_hold = 1'b0;
     note("motion released");
+  endtask
+
+  // Flood every input link with stray words until SYNC_ERR stops at 0xFFFF
+  task automatic flood_framing_errors();
+    int expected;
+
+    // Check the sum of eight links erring in the same cycles
+    flood_words = 0;
+    flood = 1'b1;
+    wait_cycles(FLOOD_CYCLES);
+    flood = 1'b0;
+    wait_cycles(32);
+    expected = sync_errors + flood_words;
+    expect_reg(REG_SYNC_ERR, 32'hFFFF, expected, "SYNC_ERR after stray words on all eight links");
+    note($sformatf("%0d stray words in %0d cycles counted, SYNC_ERR %0d", flood_words, FLOOD_CYCLES, expected));
+
+    // Run the counter into its limit
+    flood = 1'b1;
+    while (sync_errors + flood_words < 32'h1_0000 + 8 * FLOOD_CYCLES)
+      @(posedge core_clk);
+    flood = 1'b0;
+    wait_cycles(32);
+    expect_reg(REG_SYNC_ERR, 32'hFFFF, 32'hFFFF, "SYNC_ERR after more than 65,535 framing errors");
+    start_swath();
+    expect_reg(REG_SYNC_ERR, 32'hFFFF, 32'h0, "SYNC_ERR after the swath start");
+    note($sformatf("SYNC_ERR held 0xFFFF after %0d framing errors and cleared at the swath start", sync_errors + flood_words));
   endtask
 
   // Overrun the motion record queue with no pixel lines
@@ -848,6 +960,15 @@ module dcr_top_tb;
       wait_cycles(2000);
       stall = 1'b0;
       note($sformatf("pxo_ready released: %0d input lines sent, motion at segment %0d", lines_sent, u_motion.segment));
+
+      // Start the next slot with the link 0 FIFO still full
+      // Holding the last 16 transfers of a line lets every read of the slot issue, so the slot
+      // ends, but leaves no credit for the first read of the next one.
+      hold_line = out_started + 1;
+      hold_link = 0;
+      note($sformatf("holding link 0 for %0d cycles from transfer %0d of output line %0d", END_HOLD_CYCLES, END_HOLD_WORD, hold_line));
+      wait_started(hold_line + 2);
+      hold_link = -1;
     end
 
     wait_output(meta[1]);
@@ -913,35 +1034,74 @@ module dcr_top_tb;
     note("register map checked");
   endtask
 
-  // Return the bit of the faulted macro named by +macro_fault
-  function automatic int fault_bit(input string suffix);
-    int slice;
-    int macro;
-    slice = -1;
-    macro = -1;
-    for (int i = 0; i < suffix.len(); i++) begin
-      if (i + 8 < suffix.len() && suffix.substr(i, i + 7) == "u_slice_")
-        slice = int'(suffix.getc(i + 8)) - 48;
-      if (i + 7 < suffix.len() && suffix.substr(i, i + 6) == "g_bank[")
-        macro = int'(suffix.getc(i + 7)) - 48;
-      if (i + 7 < suffix.len() && suffix.substr(i, i + 6) == "u_bank_")
-        macro = int'(suffix.getc(i + 7)) - 48;
-      if (i + 5 < suffix.len() && suffix.substr(i, i + 5) == "u_ctab")
-        macro = 9;
+  // Return the fail bits of the macros that +macro_fault selects
+  // The models fault every instance whose path contains the text, so the same match is made
+  // here against the path of each macro under dut.
+  function automatic logic [79:0] fault_mask(input string text);
+    string path;
+    logic [79:0] mask;
+    mask = '0;
+    for (int p = 0; p < 8; p++) begin
+      for (int m = 0; m < 10; m++) begin
+        if (m < 9)
+          path = $sformatf("dut.u_slice_%0d.g_bank[%0d].u_bank.u_ram.u_macro", p, m);
+        else
+          path = $sformatf("dut.u_slice_%0d.u_ctab.u_rf.u_macro", p);
+        for (int i = 0; i + text.len() <= path.len(); i++)
+          if (text.len() > 0 && path.substr(i, i + text.len() - 1) == text)
+            mask[10 * p + m] = 1'b1;
+      end
     end
-    if (slice < 0 || slice > 7 || macro < 0 || macro > 9)
-      return -1;
-    return 10 * slice + macro;
+    return mask;
   endfunction
 
+  // Queue a BIST behind a waiting swath start, then cut it short with a core reset
+  task automatic cut_bist_by_reset();
+    int start;
+
+    // Hold link 0 in mid-line so that the swath start waits
+    u_source.load("tests/cases/basic", 1);
+    motion_hold = 1'b1;
+    pause_links = 8'h01;
+    pause_line = 0;
+    pause_word = MID_LINE;
+    start_traffic();
+    start = cycle;
+    while (u_source.line[0] != 0 || u_source.word[0] != MID_LINE || lines_on_idle_links() != 1) begin
+      @(posedge core_clk);
+      if (cycle - start > PROGRESS_LIMIT)
+        fail("links never reach the mid-line hold");
+    end
+    write_reg(REG_CTRL, 32'h1);
+    write_reg(REG_CTRL, 32'h2);
+    expect_reg(REG_CORE_STATUS, 32'h3, 32'h3, "CORE_STATUS swath_pending/bist_busy with a BIST behind a waiting swath start");
+    note("BIST requested while the swath start waits for link 0");
+
+    // Release the line and let the BIST run into the March
+    pause_links = 8'h00;
+    while (u_source.line[0] != 1)
+      @(posedge core_clk);
+    stop_traffic();
+    motion_hold = 1'b0;
+    wait_cycles(BIST_CUT);
+    expect_reg(REG_CORE_STATUS, 32'h2, 32'h2, "CORE_STATUS bist_busy before the core reset");
+    pulse_resets(1'b1, 1'b0);
+    wait_bridge_ready();
+    expect_reg(REG_STATUS, 32'h2, 32'h0, "STATUS bist_done after a core reset in BIST");
+    expect_reg(REG_CORE_STATUS, 32'h1F, 32'h0, "CORE_STATUS after a core reset in BIST");
+    expect_reg(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL0 after a core reset in BIST");
+    expect_reg(REG_BIST_FAIL1, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL1 after a core reset in BIST");
+    expect_reg(REG_BIST_FAIL2, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL2 after a core reset in BIST");
+    note($sformatf("core reset %0d cycles into BIST left no result and no BIST state", BIST_CUT));
+  endtask
+
   // Run the March test and check the fail bits
-  task automatic test_mbist(input int faulty);
+  task automatic test_mbist(input logic [79:0] expected, input logic cut_first);
     logic [31:0] status;
     logic [31:0] fail0;
     logic [31:0] fail1;
     logic [31:0] fail2;
     logic [79:0] fails;
-    logic [79:0] expected;
     int start;
     int polls;
 
@@ -949,8 +1109,11 @@ module dcr_top_tb;
     expect_reg(REG_STATUS, 32'h2, 32'h0, "STATUS bist_done before the run");
     expect_reg(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL0 before the run");
     cycle_limit = cycle + 2 * MBIST_LIMIT;
+    if (cut_first)
+      cut_bist_by_reset();
 
-    write_reg(REG_CTRL, 32'h2);
+    // Start the full run, after a cut with both CTRL bits, which act as one bist_start
+    write_reg(REG_CTRL, cut_first ? 32'h3 : 32'h2);
     start = cycle;
     note("BIST started");
     expect_reg(REG_CORE_STATUS, 32'h2, 32'h2, "CORE_STATUS bist_busy during the run");
@@ -985,9 +1148,6 @@ module dcr_top_tb;
     read_reg(REG_BIST_FAIL1, fail1);
     read_reg(REG_BIST_FAIL2, fail2);
     fails = {fail2[15:0], fail1, fail0};
-    expected = '0;
-    if (faulty >= 0)
-      expected[faulty] = 1'b1;
     if (fail2[31:16] !== 16'h0)
       fail($sformatf("BIST_FAIL2 unused bits read %04h", fail2[31:16]));
     if (fails !== expected)
@@ -1067,6 +1227,23 @@ module dcr_top_tb;
     expect_reg(REG_NOMINAL, 32'hFFFFF, nominal_now, "NOMINAL after reset and rewrite");
   endtask
 
+  // Drive a local read address phase after ahb_rst_n has fallen, and abandon its data phase
+  // A master with a shorter reset synchronizer than the bridge can still start a transfer in the
+  // cycles before the bridge reset takes effect.
+  task automatic late_local_read(input int lag);
+    repeat (lag + 1) @(negedge ahb_clk);
+    ahb_active = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_ID;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'b010;
+    @(negedge ahb_clk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_active = 1'b0;
+  endtask
+
   // Reset at a given AHB cycle of a core register write or a kernel commit
   task automatic reset_in_transfer(input logic core, input logic bridge, input logic commit, input int offset);
     logic [31:0] data;
@@ -1084,9 +1261,12 @@ module dcr_top_tb;
 
     @(negedge ahb_clk);
     fork
-      ahb_access(1'b1, commit ? REG_KCOMMIT : REG_NOMINAL, target, 3'b010, data, resp);
       begin
-        repeat (offset + 2) @(posedge ahb_clk);
+        repeat (offset < -2 ? -2 - offset : 0) @(negedge ahb_clk);
+        ahb_access(1'b1, commit ? REG_KCOMMIT : REG_NOMINAL, target, 3'b010, data, resp);
+      end
+      begin
+        repeat (offset < -2 ? 0 : offset + 2) @(posedge ahb_clk);
         #(RESET_SKEW_NS);
         pulse_resets(core, bridge);
       end
@@ -1139,6 +1319,18 @@ module dcr_top_tb;
     for (int i = 0; i < 4; i++)
       expect_reg(REG_KDATA0 + 4 * i, 32'hFFFF_FFFF, 32'h0, $sformatf("KDATA%0d after bridge reset", i));
 
+    // Start local reads as the bridge reset takes effect
+    for (int lag = 0; lag < 3; lag++) begin
+      @(negedge ahb_clk);
+      fork
+        pulse_resets(1'b0, 1'b1);
+        late_local_read(lag);
+      join
+      wait_bridge_ready();
+      expect_reg(REG_ID, 32'hFFFF_FFFF, 32'h4443_5200 + TAPS, "ID after a read abandoned by the bridge reset");
+    end
+    note("local reads started 1 to 3 AHB cycles after ahb_rst_n fell were abandoned cleanly");
+
     // Reset the core alone in mid-traffic
     wait_started(3);
     wait_cycles(100);
@@ -1168,7 +1360,7 @@ module dcr_top_tb;
     // Sweep each reset over the cycles of a transfer
     for (int kind = 0; kind < 3; kind++) begin
       for (int commit = 0; commit < 2; commit++) begin
-        for (int offset = (kind == 1 ? 0 : -1); offset <= last_offset; offset++)
+        for (int offset = (kind == 0 ? EARLY_OFFSET : (kind == 1 ? 0 : -1)); offset <= last_offset; offset++)
           reset_in_transfer(kind != 1, kind != 0, commit[0], offset);
       end
     end
@@ -1186,6 +1378,25 @@ module dcr_top_tb;
     expect_reg(REG_CORE_STATUS, 32'hC, 32'h0, "CORE_STATUS mot_overflow/wait_motion after motion words in core reset");
     note("motion words in core reset were dropped uncounted");
 
+    // Reset the core through the synchronizer bypass
+    // With test_mode = 1 the pin reaches the slices two core_clk edges after it falls, against
+    // five through the synchronizer, so pxi_ready must be low after the third edge.
+    if (pxi_ready !== 8'hFF)
+      fail($sformatf("pxi_ready %02h before the test_mode reset, expected ff", pxi_ready));
+    test_mode = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    #0.1;
+    if (pxi_ready !== 8'h00)
+      fail($sformatf("pxi_ready %02h three core_clk edges after core_rst_n fell with test_mode = 1", pxi_ready));
+    #(core_reset_ns);
+    core_rst_n = 1'b1;
+    wait_cycles(16);
+    test_mode = 1'b0;
+    wait_bridge_ready();
+    note("core reset with test_mode = 1 bypassed the synchronizer");
+
     // Restart a swath and check the first output lines
     note("restarting the swath after the resets");
     apply_writes(1'b0);
@@ -1197,7 +1408,7 @@ module dcr_top_tb;
 
   initial begin
     string fault;
-    int faulty;
+    logic [79:0] faulty;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
@@ -1217,12 +1428,25 @@ module dcr_top_tb;
         sync_errors = 3;
         note("link 5 sends two stray words before input line 2 and restarts that line at transfer 100");
         run_case(case_name);
+        flood_framing_errors();
       end
       "backpressure": begin
         ready_percent = 60;
         run_case(case_name);
+
+        // Block each output link for a third of the time, each at its own phase
+        start_swath();
+        burst_cycles = 150;
+        note($sformatf("output links blocked for %0d of every %0d cycles, staggered by 97 cycles", burst_cycles, 3 * burst_cycles));
+        run_case("taps");
       end
-      "vibration", "rewrite", "dense": begin
+      "vibration": begin
+        alternate_ready = 1'b1;
+        lockstep = 1'b1;
+        note("pxo_ready high on alternate cycles on every link, slices checked in step");
+        run_case(case_name);
+      end
+      "rewrite", "dense": begin
         dense = test_name == "dense";
         run_case(case_name);
       end
@@ -1239,24 +1463,24 @@ module dcr_top_tb;
       end
       "swath": begin
         run_case("swath_a");
-        start_swath();
+        swath_start_mid_line();
         motion_hold = 1'b1;
         run_case("swath_b");
         overflow_motion_queue();
         note("running swath_b again after the overflow");
         run_case("swath_b");
       end
-      "mbist": begin
-        test_mbist(-1);
-      end
-      "mbist_fault": begin
-        if (!$value$plusargs("macro_fault=%s", fault))
-          fail("mbist_fault needs +macro_fault=<instance suffix>");
-        faulty = fault_bit(fault);
-        if (faulty < 0)
-          fail($sformatf("macro_fault %s names no slice macro", fault));
-        note($sformatf("macro %s faulted, expecting fail bit %0d", fault, faulty));
-        test_mbist(faulty);
+      "mbist", "mbist_fault": begin
+        faulty = '0;
+        if ($value$plusargs("macro_fault=%s", fault)) begin
+          faulty = fault_mask(fault);
+          if (faulty == '0)
+            fail($sformatf("macro_fault %s names no slice macro", fault));
+          note($sformatf("macros matching %s faulted, expecting fail bits %020h", fault, faulty));
+        end else if (test_name == "mbist_fault") begin
+          fail("mbist_fault needs +macro_fault=<instance path text>");
+        end
+        test_mbist(faulty, test_name == "mbist");
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));

@@ -99,4 +99,15 @@ puts [format "-- after: SLVT %.2f%% of cells, setup WNS %.1f ps at SS, hold WNS 
     [slvt_share] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 file delete $spef
 
+# Write the swaps for the final stage, which applies them to the routed database. Extraction
+# drops the router's patches, so this session's database is kept only as the stage's record.
+set record [open [file rootname $::env(SLICE_OUTPUT)].swaps w]
+foreach item $swapped {
+    lassign $item cell name twin
+    set master [get_property $cell ref_name]
+    if {$master ne $name} {
+        puts $record [list [[sta::sta_to_db_inst $cell] getName] $master]
+    }
+}
+close $record
 write_db $::env(SLICE_OUTPUT)

@@ -31,6 +31,7 @@ module fakeregfile_128x64 (
   // u_slice_3.u_ctab selects the table of slice 3 only.
   reg [8*256-1:0] fault_text;
   reg [8*256-1:0] own_path;
+  reg [8*256-1:0] raw_path;
   reg             stuck_bit0;
   reg             matched;
   integer         text_length;
@@ -43,7 +44,17 @@ module fakeregfile_128x64 (
     fault_text = {8*256{1'b0}};
     own_path = {8*256{1'b0}};
     if ($value$plusargs("macro_fault=%s", fault_text)) begin
-      $sformat(own_path, "%m");
+      $sformat(raw_path, "%m");
+      // Read a netlist's escaped names as the RTL's: drop backslashes and spaces, and take
+      // each / of a flattened hierarchy for a dot
+      own_path = {8*256{1'b0}};
+      path_length = 0;
+      for (position = 0; position < 256; position = position + 1) begin
+        if (raw_path[8*position +: 8] != 8'd0 && raw_path[8*position +: 8] != "\\" && raw_path[8*position +: 8] != " ") begin
+          own_path[8*path_length +: 8] = (raw_path[8*position +: 8] == "/") ? "." : raw_path[8*position +: 8];
+          path_length = path_length + 1;
+        end
+      end
       text_length = 0;
       path_length = 0;
       for (position = 0; position < 256; position = position + 1) begin
