@@ -40,12 +40,18 @@ module fakeram_256x64 (
     own_path = {8*256{1'b0}};
     if ($value$plusargs("macro_fault=%s", fault_text)) begin
       $sformat(raw_path, "%m");
-      // Read a netlist's escaped names as the RTL's: drop backslashes and spaces, and take
-      // each / of a flattened hierarchy for a dot
+      // Read a netlist's escaped names as the RTL's: drop backslashes and spaces, take each
+      // / of a flattened hierarchy for a dot, and drop the u_ that a flattened netlist puts
+      // ahead of a generate block's name (.u_g_bank for .g_bank). The text is scanned from
+      // its last character.
       own_path = {8*256{1'b0}};
       path_length = 0;
       for (position = 0; position < 256; position = position + 1) begin
-        if (raw_path[8*position +: 8] != 8'd0 && raw_path[8*position +: 8] != "\\" && raw_path[8*position +: 8] != " ") begin
+        if (position < 254 && path_length > 1 && raw_path[8*position +: 8] == "_" &&
+            raw_path[8*(position+1) +: 8] == "u" && raw_path[8*(position+2) +: 8] == "." &&
+            own_path[8*(path_length-1) +: 8] == "g" && own_path[8*(path_length-2) +: 8] == "_") begin
+          position = position + 1;
+        end else if (raw_path[8*position +: 8] != 8'd0 && raw_path[8*position +: 8] != "\\" && raw_path[8*position +: 8] != " ") begin
           own_path[8*path_length +: 8] = (raw_path[8*position +: 8] == "/") ? "." : raw_path[8*position +: 8];
           path_length = path_length + 1;
         end

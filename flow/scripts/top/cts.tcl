@@ -48,7 +48,7 @@ foreach {name net} [list clk_slice_root $slice_net clk_register_root $register_n
 proc clock_buffer {name input x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $::root_master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
@@ -130,7 +130,7 @@ proc add_delay {block root count} {
     for {set index 0} {$index < $count} {incr index} {
         set input [$root_inst findITerm A]
         set feed [$input getNet]
-        set stage_net [odb::dbNet_create $block "${root}_delay_$added"]
+        set stage_net [odb::dbNet_create $block "${root}_delay_${added}_net"]
         $stage_net setSigType CLOCK
         set stage [odb::dbInst_create $block $chain_master "${root}_delay_$added"]
         [$stage findITerm A] connect $feed

@@ -159,7 +159,7 @@ foreach bterm [$block getBTerms] {
     for {set index 1} {$index <= $count} {incr index} {
         set x [expr {int($from_x + ($to_x - $from_x) * $index / ($count + 1.0))}]
         set buffer [odb::dbInst_create $block $repeater "link_${link}_${kind}_${bit}_$index"]
-        set new_net [odb::dbNet_create $block "link_${link}_${kind}_${bit}_$index"]
+        set new_net [odb::dbNet_create $block "link_${link}_${kind}_${bit}_${index}_net"]
         foreach load [net_loads $start_net] {
             $load disconnect
             $load connect $new_net
