@@ -3,9 +3,11 @@ Runs
 ====
 
 Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top), at
-the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column), with ideal clocks
-and placement parasitics. Hold is not repaired before the clock tree, so the hold figures are for
-information. No run has reached the clock tree, so overflow and DRC counts do not exist yet.
+the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
+Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
+clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
+placement parasitics, global route runs the global routes' parasitics, and routed runs extracted
+parasitics. SL runs are full `signoff run` passes, with the sign-off tool's own extraction.
 Macro timing rests on the abstract SRAM models, so every slack here is an estimate.
 
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
@@ -18,4 +20,15 @@ S4     dcr_slice   placement    -45.3 ps     -1.60 ns     -18.5 ps   n/a       n
 T1     dcr_top     placement    -211.8 ps    -3.42 ns     0.5 ps     n/a       n/a    3,148 um2, 55.8%   Top placement
 T2     dcr_top     placement    -69.9 ps     -0.16 ns     21.0 ps    n/a       n/a    3,100 um2, 56.0%   Top placement
 T3     dcr_top     placement    -75.5 ps     -0.26 ns     21.0 ps    n/a       n/a    3,100 um2, 56.0%   Top placement
+S5     dcr_slice   clock tree   -86.2 ps     -3.33 ns     -8.9 ps    n/a       n/a    n/a                Slice clock tree
+S6     dcr_slice   placement    -35.7 ps     -0.08 ns     -18.4 ps   n/a       n/a    12,557 um2 rows    Slice clock tree
+S6     dcr_slice   clock tree   -37.5 ps     -1.16 ns     -2.7 ps    n/a       n/a    12,886 um2 rows    Slice clock tree
+S6     dcr_slice   global rte   -50.7 ps     -2.01 ns     7.8 ps     0         n/a    n/a                Slice clock tree
+S6     dcr_slice   routed       -36.4 ps     -1.40 ns     1.9 ps     0         0      6,218 um2          Slice routing
+SL1    dcr_slice   sign-off     -36.4 ps     -1.39 ns     2.8 ps     0         13,488 6,218 um2          Slice routing
+SL2    dcr_slice   sign-off     -36.4 ps     -1.39 ns     2.8 ps     0         0      6,218 um2          Slice routing
+T4     dcr_top     clock tree   -101.4 ps    -4.03 ns     10.0 ps    n/a       n/a    n/a                Top clock tree and links
+T5     dcr_top     clock tree   -53.7 ps     -0.89 ns     9.9 ps     n/a       n/a    n/a                Top clock tree and links
+T6     dcr_top     placement    -44.4 ps     -0.09 ns     49.5 ps    n/a       n/a    n/a                Top clock tree and links
+T6     dcr_top     clock tree   -100.8 ps    -2.79 ns     10.0 ps    n/a       n/a    n/a                Top clock tree and links
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -2,34 +2,43 @@
 
 This block is the stage-vibration deconvolution resampler of a TDI wafer-inspection image computer. It restores an 8,192-column swath: each of eight hardened partitions (`dcr_slice`, 1,024 columns, two 16-bit pixels a cycle) filters eight neighbouring lines with a per-zone inverse kernel, and the top (`dcr_top`) turns encoder and accelerometer samples into one kernel index per 64-column zone and resamples the swath to a uniform line pitch. It is built in ASAP7 for core_clk at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with an AHB-Lite register port on a 250 MHz fabric clock, memory BIST and scan.
 
-![Placed dcr_top with its eight slices and the monitor keep-out](runs/dcr_top_place.png)
+![dcr_top after its clock tree, with the eight slices, the band and the monitor keep-out](runs/dcr_top_cts.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at the real clock. The slice meets the placement goal of about 5% of the period (-45.3 ps), the top does not (-75.5 ps). Clock trees, routing, GDS, hand-off views and the full sign-off run are not built yet. The table below gives each target against what has been measured, with the run behind each figure.
+The design is **not signed off**. The slice is routed to GDS and has had two full sign-off runs (SL1, SL2): routing, DRC, LVS, power, IR drop, coverage and mutants pass, and setup (-36.4 ps at SS), the clock-gate slew and one gate-level run fail. The top is placed, stitched and has its clock tree (run T6, -100.8 ps at SS, worst on the scan outputs); its global route had not converged when this record was written, so it has no routed database, GDS or full sign-off run yet. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload` (`signoff --only bench`, dcr_top) |
-| Kernel update | at most 13 cycles, last final metric to zone 0 at the farthest slice | 13 cycles | `make kernel-loop` |
-| MBIST, 80 macros | within 30,000 cycles, per-macro pass/fail over AHB | 2,628 cycles, fault flagged on its own bit | bench `test=mbist`, `test=mbist_fault` |
-| Bench | twelve self-checking runs against the model | 12 of 12 pass | `signoff --only bench`, dcr_top |
-| Mutants | 85% of 30, 70% of 20 in control | top draw: 28 of 30 and 16 of 20; slice draw: 24 of 30 (missed) | `signoff --only mutants` at both levels (runs/verification.rst) |
-| Slice setup at placement | within about 5% of 889 ps at SS (-45 ps) | -45.3 ps WNS, -18.5 ps hold at FF before repair | run S4, `make place-slice` |
-| Top setup at placement | within about 5% of 889 ps at SS (-45 ps) | -75.5 ps WNS (missed: pixel links across the die) | run T3, `make place-top` |
-| Slice cells | planned 26,000 | 44,947 after synthesis | run S1 (runs/slice_synthesis.rst) |
-| Top cells | planned 14,000 | 22,343 after synthesis | run T1 |
-| Utilization | 54% slice, 56% top logic region | 53.95% and 56.0% at floorplan, 55.1% and 55.8% placed | runs S4 and T3 |
-| SLVT share | at most 25% of cells | 25.8% of the slice's placed cells (missed) | run S4 |
-| Outline | 1.3:1, channels at most 12 um | 493.0 x 379.1 um (1.300:1), channels 10 um, slice 113.2 x 170.6 um | runs S4 and T3 |
-| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge | placed at (123.3, 252.8) um against (123.2, 252.7), blocked M1 to M7 | run T3, `make check-floorplan-top` |
-| Setup and hold in every mode, SS and FF, extracted | no negative slack | not run | open |
-| Static IR drop | 0.8% slice, 2.2% top | not run | open |
-| DRC and LVS | no error beyond a stock block's | not run | open |
-| Flat timing across both levels | no negative slack | not run | open |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops each | flops swapped, chains not stitched | open |
+| Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload`, runs SL2 and CI |
+| Kernel update | at most 13 cycles at the farthest slice | 13 cycles | `make kernel-loop` |
+| MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; see `make netsim-mbist` for the netlists | bench `test=mbist`, SL2 |
+| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass, 10.5 s (top) | SL2, CI |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | SL2, CI |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 20 of 20; top 29 of 30 and 16 of 20 | SL2, runs/verification.rst |
+| Slice setup, every mode, SS, extracted | no negative slack | -36.4 ps in func and mbist (61 endpoints, TNS -1.39 ns), +4.61 ns in shift (**missed**) | SL2 |
+| Slice hold, FF, extracted | no negative slack | +2.8 ps | SL2 |
+| Slice clock | port registers within 30 ps of the mean | port skew 18.6 ps, latency 210 ps, skew 29.4 ps, slew 34.1 ps | SL2 |
+| Slice electrical | Liberty slew limits | 29 clock pins behind the SRAM clock gates at 386 ps against 320 ps (**missed**) | SL2 |
+| Slice routing, DRC, LVS | no error beyond a stock block's | 0 router markers, DRC and LVS pass | SL2 |
+| Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.42% | SL2 |
+| Top setup after the clock tree, SS | within about 5% of 889 ps | -100.8 ps on 54 scan outputs in func mode; -41.3 ps elsewhere, pixel links -33.1 ps (**missed**) | T6 |
+| Top routing, GDS, sign-off | full run | not reached: global route did not converge in the session (**open**) | T6 |
+| Flat timing across both levels | no negative slack | not run: no routed top (**open**) | - |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops, all 8 pass the shift simulation on the routed netlist; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk) | S6 (`make netsim-scan-slice`), T6 |
+| Four-state reset | no control output unknown after reset | see runs/netlists.rst | `make netsim-reset` |
+| SLVT share | at most 25% of cells | slice 13.6% after recovery (27.2% before) | S6 |
+| Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan; slice 58.4% of its rows after routing | `make check-floorplan-slice check-floorplan-top`, SL2 |
+| Outline | 1.3:1, channels at most 12 um | 493.0 x 379.1 um (1.300:1), channels 10 um, slice 113.2 x 170.9 um | S6, T6 |
+| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge | blocked M1 to M7 at placement; no flat GDS yet for the GDS check | T6, `make check-floorplan-top` |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last design change, found by the four-state netlist simulation). From here an RTL change needs a reason from a report, a review finding or a failing test. One is already known: the design review table lists DR-22 (a swath start while input lines wait for their motion records never completes), which is open and has no bench run yet.
+
+The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The top's routed area is not known yet (no routed top).
 
 ## Layout of the repository
 
@@ -39,7 +48,7 @@ Figures that rest on the abstract SRAM models (macro timing and power) are estim
 | `rtl/` | SystemVerilog: `slice/`, `top/`, `common/` (wrappers of macros, clock gates and synchronizers), `models/` (behavioural macro models) |
 | `model/` | the bit-exact reference model, its self-test and the case generator |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | generated cases (`cases/`), the kernel loop probe and the CI script |
+| `tests/` | generated cases (`cases/`), the kernel loop probe, the netlist simulations (`netlist/`), the layout checks (`physical/`), and the CI and sign-off scripts |
 | `constraints/` | SDC of both levels, each covering the modes func, mbist and shift (SIGNOFF_MODE) |
 | `flow/` | ORFS synthesis settings and the project's own OpenROAD stages |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
@@ -47,7 +56,7 @@ Figures that rest on the abstract SRAM models (macro timing and power) are estim
 
 ## Tools
 
-The project needs the installed `signoff` command, OpenROAD-flow-scripts with the asap7 platform ($FLOW_HOME), Yosys with read_slang, Verilator, OpenROAD and Python 3 with NumPy. Only SIGNOFF PASS counts as signed off.
+The project needs the installed `signoff` command, OpenROAD-flow-scripts with the asap7 platform ($FLOW_HOME), Yosys with read_slang, Verilator, Icarus Verilog, OpenROAD and OpenSTA, KLayout with its Python module, and Python 3 with NumPy. Only SIGNOFF PASS counts as signed off.
 
 ## Use
 
@@ -60,6 +69,12 @@ make place-slice    # synthesis, floorplan and placement of dcr_slice
 make slice-views    # abstract and timing models of the placed slice
 make place-top      # the same for dcr_top on the placed slice's views
 make check-floorplan-slice check-floorplan-top   # floorplan and scan targets
+make route-slice gds-slice    # clock tree, routing, SLVT recovery, fill, extraction and GDS of dcr_slice
+make route-top gds-top        # the same for dcr_top, on the routed slice's views
+make handoff                  # GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels
+make netsim-reset netsim-mbist netsim-scan   # four-state reset, MBIST and scan shift on the netlists
+make flat-timing slvt-share utilization keepout-gds   # the project's own layout checks
+make signoff        # both sign-off runs and every own check (tests/run_signoff.sh)
 make ci             # the CI checks (tests/run_ci.sh)
 ```
 
@@ -67,8 +82,13 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`.
 
 ## Open items
 
-See `signoff/pending` and runs/runs.rst. In short: clock trees, scan stitching, routing, GDS, views, the full sign-off run at both levels, flat timing, IR drop, and the four-state, scan shift and MBIST simulations of netlists are not done.
+`signoff/pending` lists every open check with its figure. In short:
+
+- The slice misses setup by 36.4 ps at SS (multiplier partial products and the FIFO head behind pxo_ready) and the slew limit on the SRAM clock gates' outputs, which need a larger gate.
+- The top's global route did not converge within the session. The band between the slice rows is the only place for the top's horizontal wiring, since the slices block M1 to M6 and M8 is for power. The top therefore has no routed database, GDS, hand-off views or sign-off run, and flat timing and the keep-out check on the flat GDS have not run.
+- At the top clock tree, the 54 scan outputs miss their func-mode budget by up to 100.8 ps, and the pixel links and the kernel selector by up to 41.3 ps.
+- DR-22 is an open design fault without a bench run.
