@@ -332,7 +332,7 @@ Reset         Minimum length                               While asserted
 core_rst_n    32 core_clk cycles and 4 ahb_clk periods     pxi_ready and pxo_valid low, motion words
                                                            dropped and not counted, core accesses
                                                            answer ERROR
-ahb_rst_n     4 ahb_clk periods                            Every transfer answers ERROR, the core
+ahb_rst_n     6 ahb_clk periods                            Every transfer answers ERROR, the core
                                                            keeps processing lines
 ============  ===========================================  ========================================
 

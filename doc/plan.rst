@@ -504,8 +504,10 @@ edge for the unknown phase, which is 4 ahb_clk periods. The 32 core_clk cycles
 cover the reset synchronizer (3), the registered copy to the slices (1) and the
 12 stages of the read pipeline with margin, so that every data register without
 a reset is flushed before the valid flags behind it are released. A bridge
-reset of 4 ahb_clk periods covers the bridge synchronizer and is many core_clk
-cycles long, enough for the core to see it through its three-flop synchronizer.
+reset of 6 ahb_clk periods covers the bridge synchronizer (3 edges), the 2 edges
+in which the response state becomes defined from any start, and 1 edge for the
+unknown phase. It is many core_clk cycles long, enough for the core to see it
+through its three-flop synchronizer.
 No port accepts a transfer while the logic behind it is in reset. pxi_ready and
 pxo_valid are low, motion words are dropped, and the bus answers as the
 interface specification, section Resets, gives.

@@ -7,7 +7,7 @@ module dcr_top_tb;
   localparam int MAX_WRITES = 1024;
   localparam int TAPS = 8;
   localparam real AHB_PERIOD_NS = 4.0;
-  localparam real AHB_RESET_NS = 4 * AHB_PERIOD_NS;
+  localparam real AHB_RESET_NS = 6 * AHB_PERIOD_NS;
   localparam real RESET_SKEW_NS = 1.1;
   localparam int RESET_SETTLE = 8;
   localparam int PROGRESS_LIMIT = 20000;

@@ -5,7 +5,7 @@ module reset_tb;
 
   localparam real CORE_PERIOD_NS = 0.889;
   localparam real AHB_PERIOD_NS = 4.0;
-  localparam real AHB_RESET_NS = 4 * AHB_PERIOD_NS;
+  localparam real AHB_RESET_NS = 6 * AHB_PERIOD_NS;
   localparam real CORE_RESET_NS = 32 * CORE_PERIOD_NS;
 
   // Control outputs, checked in every cycle once their reset has acted:
