@@ -25,7 +25,7 @@ S6     dcr_slice   placement    -35.7 ps     -0.08 ns     -18.4 ps   n/a       n
 S6     dcr_slice   clock tree   -37.5 ps     -1.16 ns     -2.7 ps    n/a       n/a    12,886 um2 rows    Slice clock tree
 S6     dcr_slice   global rte   -50.7 ps     -2.01 ns     7.8 ps     0         n/a    n/a                Slice clock tree
 S6     dcr_slice   routed       -36.4 ps     -1.40 ns     1.9 ps     0         0      6,218 um2          Slice routing
-SL1    dcr_slice   sign-off     -36.4 ps     -1.39 ns     2.8 ps     0         13,488 6,218 um2          Slice routing
+SL1    dcr_slice   sign-off     -36.4 ps     -1.39 ns     2.8 ps     0         13488  6,218 um2          Slice routing
 SL2    dcr_slice   sign-off     -36.4 ps     -1.39 ns     2.8 ps     0         0      6,218 um2          Slice routing
 T4     dcr_top     clock tree   -101.4 ps    -4.03 ns     10.0 ps    n/a       n/a    n/a                Top clock tree and links
 T5     dcr_top     clock tree   -53.7 ps     -0.89 ns     9.9 ps     n/a       n/a    n/a                Top clock tree and links

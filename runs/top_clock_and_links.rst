@@ -41,7 +41,7 @@ Figure                                   T4               T5
 =======================================  ===============  ===============
 Placed setup WNS, ideal clocks           -43.4 ps         -8.6 ps
 Slice pin arrival (mean)                 325.1 ps         360.3 ps
-Delay buffers ahead of the register root 8                13
+Delay buffers ahead of the registers      8                13
 Setup WNS after the tree's repair        -101.4 ps        -53.7 ps
 Hold WNS at FF after repair              10.0 ps          9.9 ps
 =======================================  ===============  ===============
@@ -68,3 +68,16 @@ edge through the channels, about 200 um from a north slice, with the locked budg
 period in func and mbist. Apart from the 54 scan outputs, the worst endpoints were in the kernel
 selector (-41.3 ps) and on the pixel links (-33.1 ps at u_slice_0/pxo_ready, -33.0 ps at
 pxo_data[0]). The scan outputs need the link treatment, or a retiming flop near the pins.
+
+T6 global route
+===============
+
+The global route of T6 (`5_1_grt`) passed pin access (3,052 access points on the slice pins, none
+missing) and then spent more than 1.5 hours in the router's extra iterations to remove overflow,
+26 of 50 at the last line of its log, on one thread. It had not finished when this record was
+written, so the top has no routed database yet. The likely cause is the floorplan: the slices
+block M1 to M6 over their whole area and M8 carries only power, so every horizontal wire of the
+top logic must run in the 18.4 um band or the edge channels, beside the 560 repeated link nets in
+the channels. The congestion map of this run has not been read. The next step is to read it at
+an allowed-congestion global route, and to weigh a taller band against moving link and scan
+wiring onto M7 over the slices.

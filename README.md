@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top after its clock tree, with the eight slices, the band and the monitor keep-out](runs/dcr_top_cts.png)
 
-The design is **not signed off**. The slice is routed to GDS and has had two full sign-off runs (SL1, SL2): routing, DRC, LVS, power, IR drop, coverage and mutants pass, and setup (-36.4 ps at SS), the clock-gate slew and one gate-level run fail. The top is placed, stitched and has its clock tree (run T6, -100.8 ps at SS, worst on the scan outputs); its global route had not converged when this record was written, so it has no routed database, GDS or full sign-off run yet. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
+The design is **not signed off**. The slice is routed to GDS and has had two full sign-off runs (SL1, SL2): routing, DRC, LVS, power, IR drop, coverage and mutants pass, setup (-36.4 ps at SS) and the clock-gate slew fail, and the gate-level runs pass since the fault models were corrected (gatesim run on the same layout). The top is placed, stitched and has its clock tree (run T6, -100.8 ps at SS, worst on the scan outputs); its global route had not converged when this record was written, so it has no routed database, GDS or full sign-off run yet. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
 ## Targets and results
 
@@ -12,7 +12,7 @@ The design is **not signed off**. The slice is routed to GDS and has had two ful
 |---|---|---|---|
 | Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload`, runs SL2 and CI |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles | `make kernel-loop` |
-| MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; see `make netsim-mbist` for the netlists | bench `test=mbist`, SL2 |
+| MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; 2,627 on the routed slices under the stitched top netlist, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL2, `make netsim-mbist` (runs/netlists.rst) |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass, 10.5 s (top) | SL2, CI |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | SL2, CI |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 20 of 20; top 29 of 30 and 16 of 20 | SL2, runs/verification.rst |
@@ -25,8 +25,8 @@ The design is **not signed off**. The slice is routed to GDS and has had two ful
 | Top setup after the clock tree, SS | within about 5% of 889 ps | -100.8 ps on 54 scan outputs in func mode; -41.3 ps elsewhere, pixel links -33.1 ps (**missed**) | T6 |
 | Top routing, GDS, sign-off | full run | not reached: global route did not converge in the session (**open**) | T6 |
 | Flat timing across both levels | no negative slack | not run: no routed top (**open**) | - |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops, all 8 pass the shift simulation on the routed netlist; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk) | S6 (`make netsim-scan-slice`), T6 |
-| Four-state reset | no control output unknown after reset | see runs/netlists.rst | `make netsim-reset` |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk); all 68 pass the shift simulation on the routed slices under the stitched top | S6, T6, `make netsim-scan` (runs/netlists.rst) |
+| Four-state reset | no control output unknown after reset | none unknown on the routed slices under the stitched top, with the bridge reset lengthened to 6 ahb_clk periods | `make netsim-reset` (runs/netlists.rst) |
 | SLVT share | at most 25% of cells | slice 13.6% after recovery (27.2% before) | S6 |
 | Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan; slice 58.4% of its rows after routing | `make check-floorplan-slice check-floorplan-top`, SL2 |
 | Outline | 1.3:1, channels at most 12 um | 493.0 x 379.1 um (1.300:1), channels 10 um, slice 113.2 x 170.9 um | S6, T6 |
