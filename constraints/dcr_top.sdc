@@ -49,6 +49,8 @@ if {$layout_flow} {
   # Leave scan_en free in the layout flow, which reads func, so that repair sees the shift paths through SI and fixes their hold.
   # Cut scan_en itself there: it changes only in shift, which sign-off times with scan_en held high.
   set_false_path -from [get_ports scan_en]
+  # Cut the scan outputs there too. scan_en gates them, so sign-off times them only in shift.
+  set_false_path -to [get_ports {scan_out[*]}]
 } else {
   # Scan enable is constant within each mode: low in func and mbist, high in shift.
   set_case_analysis $scan_state [get_ports scan_en]

@@ -52,7 +52,7 @@ ahb_hrdata     out  [31:0]   north
 scan_en        in   1        south         Scan shift enable, 0 in functional use.
 test_mode      in   1        south         1 bypasses the reset synchronizers, 0 in use.
 scan_in        in   [67:0]   south         Chains 8p to 8p+7 in slice p, 64 to 67 in the top.
-scan_out       out  [67:0]   south         Chain outputs, low until the chains are stitched.
+scan_out       out  [67:0]   south         Chain outputs, low while scan_en is low.
 =============  ===  =======  ============  ==================================================
 
 Slice ports

@@ -563,7 +563,9 @@ scan chains in the RTL. Every slice has 8 chains on scan_in[7:0] and
 scan_out[7:0], which stay inside the slice. At the top, chains 8p to 8p+7
 belong to slice p. Chains 64 to 66 hold the top's core_clk flops and chain 67
 its ahb_clk flops. A chain holds flops of one clock only and at most 1,200
-flops, and the scan outputs are tied low until stitching. test_mode = 1
+flops, and the scan outputs are tied low until stitching. The top's scan outputs
+are gated by scan_en, so they stay low in functional use and are timed only in
+shift, where the test pins' budget is half the shift period. test_mode = 1
 bypasses the reset synchronizers, and the clock gates take scan_en as their
 test enable.
 

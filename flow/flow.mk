@@ -59,7 +59,7 @@ $(SLICE_BUILD)/$(1).odb: $(SLICE_STAMP)/$(1).md5 | $(SLICE_BUILD)/logs $(SLICE_B
 	@echo "== $(1): $(2).tcl"
 	cd $(SLICE_BUILD) && SLICE_INPUT=$(firstword $(3)) SLICE_OUTPUT=$$@ \
 		$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log logs/$(1).log \
-		$(SLICE_SCRIPTS)/$(2).tcl > /dev/null || (tail -20 logs/$(1).log; rm -f $$@; false)
+		$(SLICE_SCRIPTS)/$(2).tcl > logs/$(1).out 2>&1 || (tail -20 logs/$(1).out; rm -f $$@; false)
 	@grep -h "^-- " $(SLICE_BUILD)/logs/$(1).log || true
 endef
 
@@ -105,8 +105,10 @@ $(eval $(call slice_stage,4_cts,cts,$(SLICE_BUILD)/3_1_stitch.odb $(SLICE_SDC) $
 $(eval $(call slice_stage,5_1_grt,grt,$(SLICE_BUILD)/4_cts.odb $(SLICE_SDC)))
 $(eval $(call slice_stage,5_2_route,route,$(SLICE_BUILD)/5_1_grt.odb))
 $(eval $(call slice_stage,5_3_vt,vt_swap,$(SLICE_BUILD)/5_2_route.odb $(SLICE_SDC) $(SLICE_FINISH)))
-$(eval $(call slice_stage,6_final,final,$(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/5_3_vt.odb $(SLICE_SDC) $(SLICE_FINISH)))
-$(SLICE_BUILD)/6_final.odb: export SLICE_SWAPS = $(SLICE_BUILD)/5_3_vt.swaps
+$(eval $(call slice_stage,5_4_eco,eco,$(SLICE_BUILD)/5_2_route.odb $(SLICE_BUILD)/5_3_vt.odb $(SLICE_SDC)))
+$(SLICE_BUILD)/5_4_eco.odb: export SLICE_SWAPS = $(SLICE_BUILD)/5_3_vt.swaps
+$(SLICE_BUILD)/5_4_eco.odb: export SLICE_SPEF = $(SLICE_BUILD)/5_3_vt.spef
+$(eval $(call slice_stage,6_final,final,$(SLICE_BUILD)/5_4_eco.odb $(SLICE_SDC) $(SLICE_FINISH)))
 
 # GDS: the DEF merged with the cell layouts by KLayout. Wires are read as joined paths,
 # since KLayout otherwise drops the router's short end segments. The macros are abstracts with no
@@ -133,7 +135,7 @@ $(SLICE_BUILD)/reports/3_place.rpt: $(SLICE_STAMP)/3_check.md5
 	@echo "== placement checks"
 	cd $(SLICE_BUILD) && SLICE_INPUT=$(SLICE_BUILD)/3_place.odb SLICE_REPORT=$@ \
 		$(OPENROAD) -exit -no_init -threads $(OPENROAD_THREADS) -log logs/3_check.log \
-		$(SLICE_SCRIPTS)/check_place.tcl > /dev/null || (tail -30 logs/3_check.log; rm -f $@; false)
+		$(SLICE_SCRIPTS)/check_place.tcl > logs/3_check.out 2>&1 || (tail -30 logs/3_check.out; rm -f $@; false)
 	@cat $@
 
 slice_check_floorplan = cd $(SLICE_BUILD) && SLICE_INPUT=$(1) SLICE_SETTINGS=$(2) \

@@ -6,7 +6,7 @@ OPENROAD    ?= openroad
 TOP_BUILD   := $(DCR_ROOT)/build/dcr_top
 TOP_ORFS    := $(TOP_BUILD)/orfs
 TOP_STAMP   := $(TOP_BUILD)/stamps
-TOP_THREADS ?= 6
+TOP_THREADS ?= 8
 
 TOP_CONFIG  := $(DCR_ROOT)/flow/dcr_top/config.mk
 TOP_SCRIPTS := $(DCR_ROOT)/flow/scripts/top
@@ -58,8 +58,8 @@ $(eval $(call top_stamp,$(1),$(call top_stage_inputs,$(2),$(3))))
 $(TOP_BUILD)/$(1).odb: $(TOP_STAMP)/$(1).md5 | $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 	@echo "== top $(1): $(2).tcl"
 	cd $(TOP_BUILD) && TOP_INPUT=$(firstword $(3)) TOP_OUTPUT=$$@ \
-		$(TOP_OPENROAD) -log logs/$(1).log $(TOP_SCRIPTS)/$(2).tcl > /dev/null \
-		|| (tail -20 logs/$(1).log; rm -f $$@; false)
+		$(TOP_OPENROAD) -log logs/$(1).log $(TOP_SCRIPTS)/$(2).tcl > logs/$(1).out 2>&1 \
+		|| (tail -20 logs/$(1).out; rm -f $$@; false)
 	@grep -h "^-- " $(TOP_BUILD)/logs/$(1).log || true
 endef
 
@@ -74,8 +74,8 @@ $(DCR_ROOT)/build/dcr_slice/dcr_slice_%.lib: $(TOP_STAMP)/views.md5
 	@echo "== slice timing model, $* corner, from $(SLICE_VIEW_SOURCE)"
 	cd $(DCR_ROOT)/build/dcr_slice && VIEW_CORNER=$* VIEW_INPUT=$(SLICE_VIEW_DB) \
 		VIEW_PLATFORM=$(DCR_ROOT)/build/dcr_slice/platform.tcl VIEW_SDC=$(DCR_ROOT)/constraints/dcr_slice.sdc \
-		$(TOP_OPENROAD) -log logs/views_$*.log $(DCR_ROOT)/flow/scripts/views.tcl > /dev/null \
-		|| (tail -20 logs/views_$*.log; false)
+		$(TOP_OPENROAD) -log logs/views_$*.log $(DCR_ROOT)/flow/scripts/views.tcl > logs/views_$*.out 2>&1 \
+		|| (tail -20 logs/views_$*.out; false)
 
 $(DCR_ROOT)/build/dcr_slice/dcr_slice.lef $(DCR_ROOT)/build/dcr_slice/dcr_slice_ss.latency: $(DCR_ROOT)/build/dcr_slice/dcr_slice_ss.lib
 
@@ -145,8 +145,8 @@ $(eval $(call top_stamp,3_check,$(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/check_pl
 $(TOP_BUILD)/reports/3_place.rpt: $(TOP_STAMP)/3_check.md5
 	@echo "== top placement checks"
 	cd $(TOP_BUILD) && TOP_INPUT=$(TOP_BUILD)/3_place.odb TOP_REPORT=$@ \
-		$(TOP_OPENROAD) -log logs/3_check.log $(TOP_SCRIPTS)/check_place.tcl > /dev/null \
-		|| (tail -30 logs/3_check.log; rm -f $@; false)
+		$(TOP_OPENROAD) -log logs/3_check.log $(TOP_SCRIPTS)/check_place.tcl > logs/3_check.out 2>&1 \
+		|| (tail -30 logs/3_check.out; rm -f $@; false)
 	@cat $@
 
 top_check_floorplan = cd $(TOP_BUILD) && TOP_INPUT=$(1) \
@@ -165,8 +165,8 @@ $(TOP_BUILD)/dcr_top_%.lib: $(TOP_BUILD)/6_final.odb $(DCR_ROOT)/flow/scripts/vi
 	cd $(TOP_BUILD) && VIEW_CORNER=$* VIEW_INPUT=$< VIEW_DESIGN=dcr_top \
 		VIEW_LIBS="$(TOP_SLICE_VIEWS)/dcr_slice_CORNER.lib" \
 		VIEW_PLATFORM=$(TOP_PLATFORM) VIEW_SDC=$(TOP_SDC) \
-		$(TOP_OPENROAD) -log logs/views_$*.log $(DCR_ROOT)/flow/scripts/views.tcl > /dev/null \
-		|| (tail -20 logs/views_$*.log; false)
+		$(TOP_OPENROAD) -log logs/views_$*.log $(DCR_ROOT)/flow/scripts/views.tcl > logs/views_$*.out 2>&1 \
+		|| (tail -20 logs/views_$*.out; false)
 
 $(TOP_BUILD)/dcr_top.lef: $(TOP_BUILD)/dcr_top_ss.lib
 

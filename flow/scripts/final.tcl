@@ -3,17 +3,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $::env(SLICE_FINISH)
 
-# Apply the SLVT recovery to the routed database
-set swaps [open $::env(SLICE_SWAPS)]
-set count 0
-foreach line [split [string trim [read $swaps]] "\n"] {
-    lassign $line name master
-    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
-    incr count
-}
-close $swaps
-puts "-- $count SLVT cells swapped to LVT"
-
 # Fill the empty sites, decaps first
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -233,12 +233,22 @@ foreach item [lsort -integer -index 0 $chain_list] {
         }
     }
 
-    # Drive scan_out through a buffer at the port
+    # Drive scan_out through a buffer at the port, or through an AND with scan_en where
+    # the caller names a gate net (scan_out_gate), as the top's RTL gates its slice chains
     scan_free_port $out_port
     set out_net [odb::dbNet_create $block "scan_out_pad_$chain"]
     $out_port connect $out_net
     lassign [scan_port_location $out_port] port_x port_y
-    scan_buffer "scan_out_buffer_$chain" $previous $out_net $port_x $port_y
+    if {[info exists scan_out_gate]} {
+        set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect $scan_out_gate
+        [$gate findITerm Y] connect $out_net
+        $gate setLocation $port_x $port_y
+        $gate setPlacementStatus PLACED
+    } else {
+        scan_buffer "scan_out_buffer_$chain" $previous $out_net $port_x $port_y
+    }
 
     # Every SDFH inverts, and the buffers do not
     puts $report "chain $chain clock $clock length $length inversions $length first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"

@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 # Time on extracted parasitics, since the swaps need no new wires. A swapped cell loses
 # the annotation of its nets, so the parasitics are extracted again after each round.
 define_process_corner -ext_model_index 0 X
-set spef [file join [pwd] vt_swap.spef]
+set spef [file rootname $::env(SLICE_OUTPUT)].spef
 proc extract {} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::spef
@@ -97,10 +97,10 @@ extract
 
 puts [format "-- after: SLVT %.2f%% of cells, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
     [slvt_share] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-file delete $spef
 
-# Write the swaps for the final stage, which applies them to the routed database. Extraction
-# drops the router's patches, so this session's database is kept only as the stage's record.
+# Write the swaps and the last extraction for the ECO stage, which applies them to the routed
+# database. Extraction drops the router's patches, so this session's database is kept only as
+# the stage's record.
 set record [open [file rootname $::env(SLICE_OUTPUT)].swaps w]
 foreach item $swapped {
     lassign $item cell name twin

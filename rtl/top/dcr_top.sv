@@ -151,8 +151,9 @@ module dcr_top (
     slice_rst_n <= core_rst_n_sync;
   end
 
-  // Pass the slice chains out, and tie the top chains low until stitching
-  assign scan_out[63:0]  = slice_scan_out;
+  // Gate the slice chains with scan_en, so that the outputs stay low and untimed in
+  // functional use. The top chains are tied low until stitching, which gates them too.
+  assign scan_out[63:0]  = slice_scan_out & {64{scan_en}};
   assign scan_out[67:64] = '0;
 
   // Decode AHB transfers

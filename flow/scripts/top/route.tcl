@@ -8,9 +8,10 @@ if {![grt::have_routes]} {
     error "the database holds no global routes"
 }
 
-# Route with a pinned seed, so that runs repeat
-detailed_route -output_drc reports/5_2_route_drc.rpt -drc_report_iter_step 10 \
-    -droute_end_iter 64 -or_seed 42 -verbose 1
+# Route with a pinned seed, so that runs repeat. Stop after 20 rounds, since the band's
+# overflow leaves violations that later rounds do not clear.
+detailed_route -output_drc reports/5_2_route_drc.rpt -drc_report_iter_step 5 \
+    -droute_end_iter 20 -or_seed 42 -verbose 1
 
 # Check antennas; the kit's technology LEF states no antenna rules
 check_antennas -report_file reports/5_2_antennas.rpt

@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 # Chains 64 to 66 on core_clk and 67 on ahb_clk. The slices stitch chains 0 to 63.
 set scan_plan {{64 core_clk} {65 core_clk} {66 core_clk} {67 ahb_clk}}
 set scan_report reports/scan_chains.txt
+
+# Gate the top chains' outputs with scan_en, as the RTL gates the slice chains
+set scan_out_gate [[$block findBTerm scan_en] getNet]
 source [file join [file dirname [info script]] .. scan_stitch_chains.tcl]
 
 # Add the slices' chains to the report, from the slice's own
