@@ -8,8 +8,9 @@ corners, the clock and power plans, and the hazards of the design itself. Every
 fault that a failing case could show was fixed in the specification, or the
 reason for leaving it is given. A second check of the fixed plan found five
 more cases (DR-13 to DR-17). DR-19 and DR-20 came from the first synthesis and the
-first kernel loop measurement. DR-11 and DR-12 were not taken, and DR-18 records
-a departure from the plan.
+first kernel loop measurement, DR-21 from the four-state netlist simulation, DR-22
+from a bench probe and DR-23 from the top's first global route. DR-11 and DR-12 were
+not taken, and DR-18 records a departure from the plan.
 
 The table names the run or check that covers each case. Bench runs are named
 by their test (test=sensor and so on) and their case where one is fixed. The
@@ -119,15 +120,23 @@ DR-21  medium    The bridge's response state had   The reset branch of the state
                  ahb_hreadyout and ahb_hresp were  are defined after one reset edge,
                  unknown for one edge beyond the   so the state is defined within
                  bridge reset.                     three edges from any start.
-DR-22  high      Open. A swath start written       None yet. The slice should drop a   Open: no test in the bench
-                 while input lines wait for their  held input transfer at a swath      yet. The case was reproduced
-                 motion records never completes.   start, or line_sync should pair     in a scratch copy of the
-                 With lines 0 and 1 written and    records outside the RUN state       bench (swath_pending stayed
-                 line 2's first transfer held in   while a swath start waits.          1 for 20,013 cycles).
-                 the slice's input register,
-                 lin_busy stays high and no slot
+DR-22  high      Open. A swath start written       None yet. The slice should drop a   test=swath_hold +case=basic,
+                 while input lines wait for their  held input transfer at a swath      which fails (swath_pending
+                 motion records never completes.   start, or line_sync should pair     stays 1 for 4,028 cycles
+                 With lines 0 and 1 written and    records outside the RUN state       after the records). It is
+                 line 2's first transfer held in   while a swath start waits. Either   run by hand and is not in
+                 the slice's input register,       change passed the test in a         the bench list, which holds
+                 lin_busy stays high and no slot   scratch copy of the RTL.            at most 12 runs.
                  can finish, since records are
                  paired only in the RUN state.
+DR-23  high      Open. The band cannot carry the   None yet within the floorplan. The  Top routing record (T6
+                 top logic's wiring. At its        top logic needs a taller band, or   global route trials), run
+                 centre 713 nets cross the 18.4    a region that reaches into the      T7
+                 um band (1,171 guides on M2, M4   vertical channels. Run T7 routes
+                 and M6) against 1,142 tracks,     with the overflow that is left.
+                 since the slices block M1 to M6
+                 and M7 runs north to south.
+                 Global routing overflowed.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

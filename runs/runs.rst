@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top), at
+Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -31,4 +31,9 @@ T4     dcr_top     clock tree   -101.4 ps    -4.03 ns     10.0 ps    n/a       n
 T5     dcr_top     clock tree   -53.7 ps     -0.89 ns     9.9 ps     n/a       n/a    n/a                Top clock tree and links
 T6     dcr_top     placement    -44.4 ps     -0.09 ns     49.5 ps    n/a       n/a    n/a                Top clock tree and links
 T6     dcr_top     clock tree   -100.8 ps    -2.79 ns     10.0 ps    n/a       n/a    n/a                Top clock tree and links
+T6     dcr_top     global rte   n/a          n/a          n/a        64,078    n/a    n/a                Top routing (2 rounds)
+S7     dcr_slice   ECO routed   -45.4 ps     -1.56 ns     5.3 ps     0         0      n/a                Slice routing
+SL3    dcr_slice   sign-off     -45.2 ps     -1.55 ns     6.0 ps     0         0      6,222 um2          Slice routing
+T7     dcr_top     placement    -53.7 ps     -0.08 ns     49.7 ps    n/a       n/a    n/a                Top routing
+T7     dcr_top     clock tree   -51.4 ps     -0.42 ns     9.7 ps     n/a       n/a    n/a                Top routing
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -96,3 +96,49 @@ Static IR drop                 0.8%                   0.42%
 Cell area, placed cells        n/a                    6,218 um2, 49,828
 Wire length                    n/a                    260,943 um
 =============================  =====================  ======
+
+ECO stage and third sign-off run
+================================
+
+Run S7 adds an ECO stage (`5_4_eco`) on the routed database, between the SLVT recovery and the
+final stage. It applies the recovery's swaps, times the layout on the recovery stage's last
+extraction, and then:
+
+- upsizes the 11 macro clock gates from ICGx1 to ICGx4, since the tree's repair leaves the gated
+  clock nets alone
+- repairs slew, setup (margin 5 ps) and hold (margin 8 ps), without removing buffers
+- legalizes the new and resized cells with every other cell locked, takes the wires off every net
+  on a changed cell, and routes those nets again
+
+::
+
+    -- before: setup WNS -41.7 ps TNS -1704.4 ps at SS, hold WNS 1.9 ps at FF
+    -- 11 clock gates upsized to x4
+    -- repaired: setup WNS -41.7 ps TNS -1536.2 ps at SS, hold WNS 8.1 ps at FF
+    -- 202 cells changed, 457 nets to route again
+    [INFO DRT-0199]   Number of violations = 1313.    (iteration 0)
+    [INFO DRT-0199]   Number of violations = 0.
+    -- final, extracted: setup WNS -45.4 ps TNS -1558.8 ps at SS, hold WNS 5.3 ps at FF
+
+SL3 (`signoff run signoff/dcr_slice.toml --record`) on this layout passed 25 checks. The clock gate
+slew misses of SL2 are gone, and electrical failed only because its pending row had nothing left
+to cover. With the row removed, an electrical-only run is listed below. Setup got worse: the
+worst path now runs from pxo_ready to the FIFO's output register, and it lost about 9 ps through
+the clock of that register, which arrives 33 ps ahead of the mean arrival that the port budget
+is read from. Sizing alone did not move the worst path of the multiplier (-31.9 ps after the
+ECO), whose 27 stages are SLVT already. Both need another fix: useful skew on the FIFO's output
+registers, or a shorter path in the RTL.
+
+=============================  =====================  ================  ================
+Figure                         Limit                  SL2               SL3
+=============================  =====================  ================  ================
+Setup WNS, func and mbist, SS  0                      -36.4 ps          -45.2 ps
+Setup endpoints missed, TNS    n/a                    61, -1.39 ns      52, -1.55 ns
+Hold WNS, FF                   0                      +2.8 ps           +6.0 ps
+Clock slew failures            none                   29 pins           none
+Port skew, clock skew          30 ps, n/a             18.6 ps, 29.4 ps  18.8 ps, 29.5 ps
+Clock latency at SS            n/a                    210 ps            210 ps
+Power on the workload          n/a                    18.8 mW           18.8 mW (estimate)
+Static IR drop                 0.8%                   0.42%             0.42%
+Cell area, placed cells        n/a                    6,218 um2, 49,828 6,222 um2, 49,850
+=============================  =====================  ================  ================

@@ -102,7 +102,33 @@ motion records was seen never to complete in a scratch copy of the bench (swath_
 for 20,013 cycles). Lines 0 and 1 were written with no records, and line 2's first transfer was
 held in the slice's input register, so lin_busy stayed high while no slot could finish, because
 records are paired only in the RUN state. This is a design fault, listed as DR-22 in the design
-review table. No bench run covers it yet, and the RTL is unchanged.
+review table.
+
+The bench now has a test for it, test=swath_hold with case basic. It waits until every link has
+written lines 0 and 1 and holds the first transfer of line 2, checks that the hold is real, writes
+the swath start, releases the case's motion words up to the mark that closes line 1, and requires
+swath_pending to clear within 4,000 cycles. It then checks the cleared counters and runs the whole
+case after a second swath start. On the current RTL it fails as expected::
+
+    [7779] records of input lines 0 and 1 sent
+    BENCH FAIL CORE_STATUS swath_pending after the records of input lines 0 and 1 stays 00000001 after 4028 cycles, waiting for 00000000 (core cycle 11807)
+
+Both fixes of the review table passed it in scratch copies of the RTL: line_sync pairing records
+and starting empty slots in the drain (the swath start completed at cycle 8063 and all 11 output
+lines matched), and the slice's input packer taking the held transfer while lin_in_en is low
+(completed at cycle 7811). The RTL is unchanged, so the test is run by hand with
+`+test=swath_hold +case=basic` and is not in the bench list, which holds at most 12 runs. The
+interface specification says that a swath start waits as long as a link stays in the middle of a
+line, which favours the line_sync fix.
+
+Bench weakness: motion words injected by hand
+=============================================
+
+The tasks send_motion_word and send_motion_lines raise mot_valid but leave mot_data at the last
+value of the case's motion source under Verilator, so the words that they inject never reach the
+design. The check in overflow_motion_queue passes only because the stale word is a mark: 14 marks
+give the same MOT_DROP (5) as the intended two strays and three overflows. The test swath_hold
+uses the case's own motion source and is not affected. The injection path is not fixed yet.
 
 Bridge reset with a waiting commit
 ==================================

@@ -730,6 +730,78 @@ module dcr_top_tb;
     note("swath start completed after link 0 finished input line 1");
   endtask
 
+  // Return 1 when every link has had exactly the first transfer of a line taken
+  function automatic logic links_at_line_start(input int number);
+    for (int p = 0; p < 8; p++)
+      if (u_source.line[p] != number || u_source.word[p] != 1)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Start a swath while the written lines wait for motion and line 2 waits in the port
+  task automatic swath_start_held_line();
+    int start;
+    load_case(case_name);
+    apply_writes(1'b0);
+    wait_core_idle();
+    cycle_limit = cycle + 40000;
+
+    // Offer lines 0 to 2 with the motion held
+    u_source.load(case_folder, 3);
+    motion_hold = 1'b1;
+    start_traffic();
+    start = cycle;
+    while (lines_sent != 2 || !links_at_line_start(2)) begin
+      @(posedge core_clk);
+      if (cycle - start > PROGRESS_LIMIT)
+        fail("bench: the links never hold the first transfer of input line 2");
+    end
+
+    // Check that line 2 is held by the bank interlock
+    wait_cycles(200);
+    if (!links_at_line_start(2) || pxi_ready !== 8'h00)
+      fail($sformatf("input line 2 not held at its first transfer: pxi_ready %02h, link 0 at transfer %0d of line %0d",
+                     pxi_ready, u_source.word[0], u_source.line[0]));
+    expect_reg(REG_CORE_STATUS, 32'h9, 32'h8, "CORE_STATUS swath_pending/wait_motion before the swath start");
+    expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT before the swath start");
+    note("input lines 0 and 1 written without motion, every link holds the first transfer of line 2");
+
+    // Write the swath start, then let the drain settle
+    write_reg(REG_CTRL, 32'h1);
+    note("swath start written");
+    wait_cycles(DRAIN_HOLD);
+    note($sformatf("%0d cycles after the swath start: pxi_ready %02h, link 0 at transfer %0d of line %0d",
+                   DRAIN_HOLD, pxi_ready, u_source.word[0], u_source.line[0]));
+
+    // Release the case words up to the mark that closes line 1
+    motion_hold = 1'b0;
+    start = cycle;
+    while (u_motion.segment < 2) begin
+      @(negedge core_clk);
+      if (cycle - start > PROGRESS_LIMIT)
+        fail("bench: the records of input lines 0 and 1 are never sent");
+    end
+    motion_hold = 1'b1;
+    note("records of input lines 0 and 1 sent");
+    poll_reg(REG_CORE_STATUS, 32'h1, 32'h0, 4000, "CORE_STATUS swath_pending after the records of input lines 0 and 1");
+    note("swath start completed");
+
+    // Check the counters the swath start cleared
+    // A design that drops the held transfer sees the rest of line 2 as framing errors, so
+    // SYNC_ERR is left to the clean swath below.
+    stop_traffic();
+    motion_hold = 1'b0;
+    expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT after the swath start");
+    expect_reg(REG_OUT_COUNT, 32'hFFFF, 32'h0, "OUT_COUNT after the swath start");
+    expect_reg(REG_DROP_COUNT, 32'hFFFF, 32'h0, "DROP_COUNT after the swath start");
+    expect_reg(REG_MOT_DROP, 32'hFFFF, 32'h0, "MOT_DROP after the swath start");
+    expect_reg(REG_CORE_STATUS, 32'h1F, 32'h0, "CORE_STATUS after the swath start");
+
+    // Start a clean swath, because records that arrive after the clear open a new swath
+    start_swath();
+    expect_reg(REG_SYNC_ERR, 32'hFFFF, 32'h0, "SYNC_ERR after the second swath start");
+  endtask
+
   // Hold the motion words back until the first pixel lines wait for them
   // With no slot done, the bank interlock lets lines 0 and 1 in, so line 2 must not complete
   // while the motion is held. Its first transfer can still be taken into a port register.
@@ -1469,6 +1541,10 @@ module dcr_top_tb;
         overflow_motion_queue();
         note("running swath_b again after the overflow");
         run_case("swath_b");
+      end
+      "swath_hold": begin
+        swath_start_held_line();
+        run_case(case_name);
       end
       "mbist", "mbist_fault": begin
         faulty = '0;
