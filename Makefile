@@ -28,6 +28,7 @@ clean:
 # Implementation flows
 include flow/flow.mk
 include flow/top.mk
+include flow/images.mk
 
 # The project's own checks of netlists and layouts
 include tests/physical/physical.mk

@@ -18,6 +18,14 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
 
+# Show the signal wiring of a routed database
+if {[info exists ::env(TOP_IMAGE_WIRES)]} {
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+}
+
 # Save about 900 pixels across, with the layout drawn headless
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
 save_image -resolution [expr {$width / 900.0}] $::env(TOP_IMAGE)
