@@ -36,4 +36,6 @@ S7     dcr_slice   ECO routed   -45.4 ps     -1.56 ns     5.3 ps     0         0
 SL3    dcr_slice   sign-off     -45.2 ps     -1.55 ns     6.0 ps     0         0      6,222 um2          Slice routing
 T7     dcr_top     placement    -53.7 ps     -0.08 ns     49.7 ps    n/a       n/a    n/a                Top routing
 T7     dcr_top     clock tree   -51.4 ps     -0.42 ns     9.7 ps     n/a       n/a    n/a                Top routing
+T7     dcr_top     global rte   -225.9 ps    -16.06 ns    -29.7 ps   2,841     n/a    n/a                Top routing
+T7     dcr_top     routed       -258.6 ps    -100.3 ns    -39.3 ps   2,841     32670  n/a                Top routing
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

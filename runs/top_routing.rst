@@ -66,8 +66,66 @@ and the trial was stopped before its global route, so it is not judged.
 Settings of run T7
 ==================
 
-The top keeps a tenth of every layer free, stops the overflow rounds after 20, and carries the
-rest into detailed routing, which is stopped after 20 rounds. This gives a layout in bounded time
-with the overflow listed, not a clean route. A clean route needs more horizontal room for the top
-logic: a taller band, or a region shape that reaches into the vertical channels, as the trial
-above suggests.
+Run T7 first kept a tenth of every layer free and allowed 20 overflow rounds. With overflow left
+after the rounds, the router took the double-spacing rule off one clock root net and ran all 20
+rounds again, once for each of the tree's seven such nets. That run was stopped after 40 minutes,
+and the rules are now taken off the seven nets before routing. With ten rounds the tenth kept free
+still left 20,309 overflowing tracks::
+
+    Layer   Resource  Demand   Usage (%)  Max H / Max V / Total Overflow
+    M2        996665  300911   30.19%     8 /  1 / 11553
+    M3       1256203  179092   14.26%     1 /  8 /  1679
+    M4        929461  264249   28.43%     5 /  1 /  4993
+    M5        888649   62324    7.01%     1 /  4 /   347
+    M6        658145  111667   16.97%     5 /  0 /  1732
+    M7        646128    6320    0.98%     0 /  3 /     5
+
+The band's demand and capacity are so close that a tenth of the capacity decides the overflow, so
+T7 keeps no capacity free, stops after ten overflow rounds and carries the rest into detailed
+routing, which is stopped after its first round. With no capacity kept free, ten rounds left 2,841
+overflowing tracks, 1,396 of them on M2::
+
+    -- global route overflow: 2824 on 1922 congested edges
+    -- global route: setup WNS -225.9 ps TNS -16055.1 ps at SS, hold WNS -29.7 ps at FF
+
+The detours around the congestion cost 175 ps of setup against the clock tree stage (-51.4 ps).
+The stage's timing repair in the router's incremental mode had made no progress after 20 minutes
+on this overflow, so the top's global route stage now routes and reports only, and the repair is
+left to an ECO on the routed database. This gives a layout in bounded time with the overflow
+listed, not a clean route. A clean route needs more horizontal room for the top logic: a taller
+band, or a region shape that reaches into the vertical channels, as the trial above suggests.
+
+Detailed route and final stage of T7
+====================================
+
+The first attempt at three rounds was stopped when round 0 stood at 50% after 14.6 minutes with
+36,592 violations. The route was then limited with -droute_end_iter 1, which runs rounds 0 and 1
+(about 40 minutes each with 8 threads). The router counted 68,192 violations after round 0 and
+54,415 after round 1, which its report file lists as 32,670 markers::
+
+    [INFO DRT-0199]   Number of violations = 68192.
+    [INFO DRT-0199]   Number of violations = 54415.
+    -- detailed route: 32670 violations left
+    -- final, extracted: setup WNS -258.6 ps TNS -100265.1 ps at SS, hold WNS -39.3 ps at FF
+
+=========================  ======  ===========
+Marker in the report       Layer   Count
+=========================  ======  ===========
+Short                      M2      6,274
+End-of-line keep-out       M2      4,543
+End-of-line keep-out       M4      3,155
+Short                      M4      2,433
+End-of-line spacing        M2      2,123
+Metal spacing              M2      1,689
+Others                     M3-M6   12,453
+=========================  ======  ===========
+
+Nearly all markers lie in the band, as the global route's overflow did. The worst setup paths
+are in the kernel selector's multiply (u_kernel_sel.yaw_mag, yaw_term and product, -258.6 ps),
+whose wires detour around the congestion, and the worst hold paths are scan shift paths in the
+motion front end (-39.3 ps at FF), which no repair has seen since the clock tree stage. The GDS is
+built by make from this database and merged with the routed slice's GDS, so the full sign-off
+run of the top (TL1) judges a layout that is known not to be clean.
+
+What T7 shows is that the top cannot be closed by settings in the current floorplan. The next
+run needs the floorplan change of DR-23 first, then the timing repair that this stage skipped.

@@ -10,13 +10,15 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Route signals on M2 to M7 and clocks on M4 to M7. The band is the only horizontal room
-# for the top logic, so the top keeps a tenth of each layer free where the slice keeps a quarter.
+# for the top logic, so the top keeps no layer capacity free, where the slice keeps a quarter.
+# Ten overflow rounds left 20,309 overflowing tracks with a tenth kept free, against 3,253
+# after two rounds with none.
 set_routing_layers -signal M2-M7 \
     -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.10
+set_global_routing_layer_adjustment M2-M7 0.0
 pin_access
 
-# Stop the overflow rounds after 20 and carry on with what is left, so that every run reaches
+# Stop the overflow rounds after 10 and carry on with what is left, so that every run reaches
 # a layout. The overflow is counted from the congestion report.
 proc overflow {report} {
     set total 0
@@ -33,31 +35,31 @@ proc overflow {report} {
     }
     return "$total on $edges congested edges"
 }
-file delete -force reports/5_1_congestion.rpt reports/5_1_congestion_repair.rpt
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file reports/5_1_congestion.rpt -verbose
+# Take the double-spacing rule off the tree's root nets. With overflow left, the router drops
+# the rule from one net at a time and repeats all its rounds for each.
+set rules 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
+    }
+}
+puts "-- non-default rule taken off $rules clock nets"
+
+file delete -force reports/5_1_congestion.rpt
+global_route -congestion_iterations 10 -allow_congestion -congestion_report_file reports/5_1_congestion.rpt -verbose
 puts "-- global route overflow: [overflow reports/5_1_congestion.rpt]"
 estimate_parasitics -global_routing
 puts [format "-- global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast]]
 
-# Repair on the routed estimates, then route the changed nets again
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_pin_swap -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-join_region [ord::get_db_block]
-detailed_placement -max_displacement {150 100}
-global_route -end_incremental -congestion_report_file reports/5_1_congestion_repair.rpt
-puts "-- overflow after repair: [overflow reports/5_1_congestion_repair.rpt]"
+# Leave timing repair to the routed database. With the band's overflow, repair_design in the
+# router's incremental mode had made no progress after 20 minutes (run T7).
 check_placement -verbose
 global_connect
 
 # Report
-estimate_parasitics -global_routing
-puts [format "-- repaired at global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
-    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-    [sta::worst_slack -min -corner fast]]
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end > reports/5_1_grt_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end >> reports/5_1_grt_timing.rpt
 report_design_area

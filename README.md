@@ -2,29 +2,30 @@
 
 This block is the stage-vibration deconvolution resampler of a TDI wafer-inspection image computer. It restores an 8,192-column swath: each of eight hardened partitions (`dcr_slice`, 1,024 columns, two 16-bit pixels a cycle) filters eight neighbouring lines with a per-zone inverse kernel, and the top (`dcr_top`) turns encoder and accelerometer samples into one kernel index per 64-column zone and resamples the swath to a uniform line pitch. It is built in ASAP7 for core_clk at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with an AHB-Lite register port on a 250 MHz fabric clock, memory BIST and scan.
 
-![dcr_top after its clock tree, with the eight slices, the band and the monitor keep-out](runs/dcr_top_cts.png)
+![dcr_top routed (run T7), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
 
-The design is **not signed off**. The slice is routed to GDS and has had two full sign-off runs (SL1, SL2): routing, DRC, LVS, power, IR drop, coverage and mutants pass, setup (-36.4 ps at SS) and the clock-gate slew fail, and the gate-level runs pass since the fault models were corrected (gatesim run on the same layout). The top is placed, stitched and has its clock tree (run T6, -100.8 ps at SS, worst on the scan outputs); its global route had not converged when this record was written, so it has no routed database, GDS or full sign-off run yet. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
+The design is **not signed off**. Both levels are built to GDS by make. The slice is routed cleanly and its third full sign-off run (SL3) passes 25 checks: routing, DRC, LVS, power, IR drop, electrical, clocks, gate-level runs, coverage and mutants. Only setup fails (-45.2 ps at SS). The top is routed in run T7, but not cleanly. The band between the slice rows cannot carry the top logic's horizontal wiring (design review DR-23, runs/top_routing.rst), so global routing leaves overflow and detailed routing is stopped after its first round with violations left. The routed top misses setup by 258.6 ps and hold by 39.3 ps with extracted parasitics (T7), and its first full sign-off run (TL1) and the project's own checks on it are listed below. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload`, runs SL2 and CI |
+| Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload`, runs SL3 and CI |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles | `make kernel-loop` |
 | MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; 2,627 on the routed slices under the stitched top netlist, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL2, `make netsim-mbist` (runs/netlists.rst) |
-| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass, 10.5 s (top) | SL2, CI |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | SL2, CI |
-| Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 20 of 20; top 29 of 30 and 16 of 20 | SL2, runs/verification.rst |
-| Slice setup, every mode, SS, extracted | no negative slack | -36.4 ps in func and mbist (61 endpoints, TNS -1.39 ns), +4.61 ns in shift (**missed**) | SL2 |
-| Slice hold, FF, extracted | no negative slack | +2.8 ps | SL2 |
-| Slice clock | port registers within 30 ps of the mean | port skew 18.6 ps, latency 210 ps, skew 29.4 ps, slew 34.1 ps | SL2 |
-| Slice electrical | Liberty slew limits | 29 clock pins behind the SRAM clock gates at 386 ps against 320 ps (**missed**) | SL2 |
-| Slice routing, DRC, LVS | no error beyond a stock block's | 0 router markers, DRC and LVS pass | SL2 |
-| Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.42% | SL2 |
-| Top setup after the clock tree, SS | within about 5% of 889 ps | -100.8 ps on 54 scan outputs in func mode; -41.3 ps elsewhere, pixel links -33.1 ps (**missed**) | T6 |
-| Top routing, GDS, sign-off | full run | not reached: global route did not converge in the session (**open**) | T6 |
-| Flat timing across both levels | no negative slack | not run: no routed top (**open**) | - |
+| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass, 10.8 s (top); test=swath_hold, run by hand, fails on DR-22 (**open**) | SL3, CI, runs/verification.rst |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | SL3, CI |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 20 of 20; top 29 of 30 and 16 of 20 | SL3, runs/verification.rst |
+| Slice setup, every mode, SS, extracted | no negative slack | -45.2 ps in func and mbist (52 endpoints, TNS -1.55 ns), +4.62 ns in shift (**missed**) | SL3 |
+| Slice hold, FF, extracted | no negative slack | +6.0 ps | SL3 |
+| Slice clock | port registers within 30 ps of the mean | port skew 18.8 ps, latency 210 ps, skew 29.5 ps, slew 34.0 ps | SL3 |
+| Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | electrical-only run on the SL3 layout |
+| Slice routing, DRC, LVS | no error beyond a stock block's | 0 router markers, DRC and LVS pass | SL3 |
+| Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.42% | SL3 |
+| Top setup, SS | no negative slack | -51.4 ps after the clock tree; -225.9 ps at global route; -258.6 ps routed and extracted, in the kernel selector's multiply (**missed**) | T7 |
+| Top hold, FF | no negative slack | -39.3 ps routed, on scan shift paths in the motion front end (**missed**) | T7 |
+| Top routing, GDS, sign-off | full run, clean | routed and built to GDS by make, with 2,841 overflowing tracks at global route and 32,670 router markers after two detailed rounds (**missed**, DR-23); full sign-off run TL1 below | T7, TL1 |
+| Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -258.6 ps at SS and -126.0 ps at FF, hold -39.1 ps at FF and -3.2 ps at SS in func and mbist (**missed**) | `make flat-timing` on T7 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk); all 68 pass the shift simulation on the routed slices under the stitched top | S6, T6, `make netsim-scan` (runs/netlists.rst) |
 | Four-state reset | no control output unknown after reset | none unknown on the routed slices under the stitched top, with the bridge reset lengthened to 6 ahb_clk periods | `make netsim-reset` (runs/netlists.rst) |
 | SLVT share | at most 25% of cells | slice 13.6% after recovery (27.2% before) | S6 |
@@ -36,7 +37,13 @@ Figures that rest on the abstract SRAM models (macro timing and power) are estim
 
 ## RTL freeze
 
-The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last design change, found by the four-state netlist simulation). From here an RTL change needs a reason from a report, a review finding or a failing test. One is already known: the design review table lists DR-22 (a swath start while input lines wait for their motion records never completes), which is open and has no bench run yet.
+The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last design change, found by the four-state netlist simulation). From here an RTL change needs a reason from a report, a review finding or a failing test. Since the freeze:
+
+| Change | Reason | Commit |
+|---|---|---|
+| scan_en gates the top's scan outputs | the clock tree report of run T6: 54 scan outputs missed their func-mode budget by up to 100.8 ps, since that budget left the top 44.5 ps for a die-crossing wire; the outputs are only used in shift | 982bc69 |
+
+One more is due: DR-22 (a swath start while input lines wait for their motion records never completes) now has a failing test, test=swath_hold. Two fixes passed it in scratch copies of the RTL (runs/verification.rst). It was not applied in this pass, because the top's layout run T7 was already under way on the frozen RTL.
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The top's routed area is not known yet (no routed top).
 
@@ -82,13 +89,15 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit e8b420d it took 23.5 minutes on a machine shared with a place-and-route run, and ended `11 passed, 0 failed`.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit 78096f2, with an empty HOME, it took 26.6 minutes on a machine shared with a detailed route of the top, and ended `11 passed, 0 failed`.
 
 ## Open items
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The slice misses setup by 36.4 ps at SS (multiplier partial products and the FIFO head behind pxo_ready) and the slew limit on the SRAM clock gates' outputs, which need a larger gate.
-- The top's global route did not converge within the session. The band between the slice rows is the only place for the top's horizontal wiring, since the slices block M1 to M6 and M8 is for power. The top therefore has no routed database, GDS, hand-off views or sign-off run, and flat timing and the keep-out check on the flat GDS have not run.
-- At the top clock tree, the 54 scan outputs miss their func-mode budget by up to 100.8 ps, and the pixel links and the kernel selector by up to 41.3 ps.
-- DR-22 is an open design fault without a bench run.
+- The top floorplan cannot be routed cleanly (DR-23). At the band's centre 713 nets cross 18.4 um of band, 1,171 global route guides against 1,142 tracks on M2, M4 and M6, because the slices block M1 to M6 and M7 runs north to south. Run T7 reaches GDS with overflow and router violations left, so the top's routing, DRC, LVS and timing results describe a layout that is known not to be clean. The fix needs a floorplan change: a taller band, or a top logic region that reaches into the vertical channels (runs/top_routing.rst).
+- The top's timing repair after the clock tree is not done: its global route stage routes and reports only, and there is no ECO stage at the top yet.
+- The slice misses setup by 45.2 ps at SS, worst on the FIFO head behind pxo_ready, whose register clock arrives 33 ps before the mean, and in the multiplier's partial products.
+- DR-22 has a failing test (test=swath_hold, run by hand) and two fixes that pass it in scratch copies of the RTL; the RTL change is not applied yet.
+- The bench's hand-injected motion words never reach the design under Verilator, so one check of overflow_motion_queue passes by chance (runs/verification.rst).
+- The ECO and routing scripts of both levels repeat their marker count, and the grt, route and final scripts of the two levels repeat each other.
