@@ -43,6 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it"
 
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "mot_data[56]", "mot_data[57]", "mot_data[58]", "mot_data[59]", "mot_data[60]", "mot_data[61]", "mot_data[62]"]
+reason = "the interface decodes only ahb_haddr[11:0], takes a transfer on ahb_htrans[1] alone, ignores ahb_hburst and ahb_hprot, and reserves motion word bits 62:56"
+
 # Reset inputs
 [[crossing]]
 scheme = "reset"

@@ -12,7 +12,7 @@ The design is **not signed off**. Both levels are built to GDS by make. The slic
 |---|---|---|---|
 | Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload`, runs SL3 and CI |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles | `make kernel-loop` |
-| MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; 2,627 on the routed slices under the stitched top netlist, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL2, `make netsim-mbist` (runs/netlists.rst) |
+| MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; 2,627 on the final netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL3, `make netsim-mbist` on T7 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass, 10.8 s (top); test=swath_hold, run by hand, fails on DR-22 (**open**) | SL3, CI, runs/verification.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | SL3, CI |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 20 of 20; top 29 of 30 and 16 of 20 | SL3, runs/verification.rst |
@@ -26,12 +26,12 @@ The design is **not signed off**. Both levels are built to GDS by make. The slic
 | Top hold, FF | no negative slack | -39.3 ps routed, on scan shift paths in the motion front end (**missed**) | T7 |
 | Top routing, GDS, sign-off | full run, clean | routed and built to GDS by make, with 2,841 overflowing tracks at global route and 32,670 router markers after two detailed rounds (**missed**, DR-23); full sign-off run TL1 below | T7, TL1 |
 | Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -258.6 ps at SS and -126.0 ps at FF, hold -39.1 ps at FF and -3.2 ps at SS in func and mbist (**missed**) | `make flat-timing` on T7 |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk); all 68 pass the shift simulation on the routed slices under the stitched top | S6, T6, `make netsim-scan` (runs/netlists.rst) |
-| Four-state reset | no control output unknown after reset | none unknown on the routed slices under the stitched top, with the bridge reset lengthened to 6 ahb_clk periods | `make netsim-reset` (runs/netlists.rst) |
-| SLVT share | at most 25% of cells | slice 13.6% after recovery (27.2% before) | S6 |
-| Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan; slice 58.4% of its rows after routing | `make check-floorplan-slice check-floorplan-top`, SL2 |
-| Outline | 1.3:1, channels at most 12 um | 493.0 x 379.1 um (1.300:1), channels 10 um, slice 113.2 x 170.9 um | S6, T6 |
-| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge | blocked M1 to M7 at placement; no flat GDS yet for the GDS check | T6, `make check-floorplan-top` |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk); all 68 pass the shift simulation on the final netlists | S7, T7, `make netsim-scan` |
+| Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T7 |
+| SLVT share | at most 25% of cells | 13.8% of the design (slice 14.0%, top 10.7%) | `make slvt-share` on S7 and T7 |
+| Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan (within 0.5 points); after routing slice 58.3% and top region 58.2% | `make utilization` on S7 and T7 |
+| Outline | 1.3:1, channels at most 12 um | 493.0 x 379.1 um (1.300:1), channels 10 um, slice 113.2 x 170.9 um | S7, T7 |
+| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | no shape below M8 inside it in the flat GDS | `make keepout-gds` on T7 |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
 
@@ -45,7 +45,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 
 One more is due: DR-22 (a swath start while input lines wait for their motion records never completes) now has a failing test, test=swath_hold. Two fixes passed it in scratch copies of the RTL (runs/verification.rst). It was not applied in this pass, because the top's layout run T7 was already under way on the frozen RTL.
 
-The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The top's routed area is not known yet (no routed top).
+The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top has 3,237 um2 of cells in its logic region (58.2% of the region's rows) and 3,899 um2 in all, with the link repeaters and the clock trunk (T7, `make utilization`).
 
 ## Layout of the repository
 
