@@ -38,4 +38,5 @@ T7     dcr_top     placement    -53.7 ps     -0.08 ns     49.7 ps    n/a       n
 T7     dcr_top     clock tree   -51.4 ps     -0.42 ns     9.7 ps     n/a       n/a    n/a                Top routing
 T7     dcr_top     global rte   -225.9 ps    -16.06 ns    -29.7 ps   2,841     n/a    n/a                Top routing
 T7     dcr_top     routed       -258.6 ps    -100.3 ns    -39.3 ps   2,841     32670  n/a                Top routing
+TL1    dcr_top     sign-off     -258.6 ps    -96.4 ns     -39.3 ps   2,841     n/a    3,899 um2          Top routing
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

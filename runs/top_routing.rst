@@ -129,3 +129,28 @@ run of the top (TL1) judges a layout that is known not to be clean.
 
 What T7 shows is that the top cannot be closed by settings in the current floorplan. The next
 run needs the floorplan change of DR-23 first, then the timing repair that this stage skipped.
+
+First full sign-off run of the top
+==================================
+
+TL1 (`signoff run signoff/dcr_top.toml -j 4 --record`) ran on layout T7. When this record was
+written, drc and rtl had not finished. Of the other checks, these passed: placement, grid, size,
+design, equiv, macros, parasitics, corners, bench, power, ir, exceptions, constrained, sdc,
+gatesim and mutants. These failed:
+
+===========  ============================================================================
+Check        Finding
+===========  ============================================================================
+routing      cut shorts on V2 (391) and V3 (58) and other rule markers in the band
+lvs          424 shorts, from the router violations in the band
+slack        setup -258.6 ps at SS (1,102 endpoints), pixel outputs -73.3 ps, hold -3.2 ps
+             at SS and -39.3 ps at FF
+electrical   1,228 pins over the slew limit at SS, worst 2.385 ns
+clocks       port skew 67.9 ps against 44.5 ps, 18 of 61 port registers over
+crossings    268 bridge crossings without a [[crossing]] entry
+structure    35 unread inputs that the interface ignores; listed under [[allow]] since,
+             and a structure-only run then passed
+===========  ============================================================================
+
+Several checks also failed only because their pending rows had nothing left to cover; those rows
+are removed.
