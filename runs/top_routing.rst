@@ -134,7 +134,7 @@ First full sign-off run of the top
 ==================================
 
 TL1 (`signoff run signoff/dcr_top.toml -j 4 --record`) ran on layout T7. When this record was
-written, drc and rtl had not finished. Of the other checks, these passed: placement, grid, size,
+written, drc had not finished. Of the other checks, these passed: placement, grid, size,
 design, equiv, macros, parasitics, corners, bench, power, ir, exceptions, constrained, sdc,
 gatesim and mutants. These failed:
 
@@ -148,6 +148,8 @@ slack        setup -258.6 ps at SS (1,102 endpoints), pixel outputs -73.3 ps, ho
 electrical   1,228 pins over the slew limit at SS, worst 2.385 ns
 clocks       port skew 67.9 ps against 44.5 ps, 18 of 61 port registers over
 crossings    268 bridge crossings without a [[crossing]] entry
+rtl          ahb_hreadyout, ahb_hresp and 796 register next states of the netlist differ from
+             the RTL in simulation, while equiv passes; the cause is not found yet
 structure    35 unread inputs that the interface ignores; listed under [[allow]] since,
              and a structure-only run then passed
 ===========  ============================================================================

@@ -25,7 +25,7 @@ The design is **not signed off**. Both levels are built to GDS by make. The slic
 | Top setup, SS | no negative slack | -51.4 ps after the clock tree; -225.9 ps at global route; -258.6 ps routed and extracted, in the kernel selector's multiply (**missed**) | T7 |
 | Top hold, FF | no negative slack | -39.3 ps routed, on scan shift paths in the motion front end (**missed**) | T7 |
 | Top routing, GDS, sign-off | full run, clean | routed and built to GDS by make, with 2,841 overflowing tracks at global route and 32,670 router markers after two detailed rounds (**missed**, DR-23); full sign-off run TL1 below | T7, TL1 |
-| Top sign-off, run TL1 on layout T7 | SIGNOFF PASS | not finished when this record was written (drc and rtl still running). Passed so far: placement, grid, size, design, equiv, macros, parasitics, corners, bench, power, ir, exceptions, constrained, sdc, gatesim and mutants; structure passes in a structure-only run once the ignored inputs are listed. Failed: routing, lvs (424 shorts), slack, electrical (1,228 slew pins), clocks (port skew 67.9 ps), crossings (268 unlisted) | TL1 |
+| Top sign-off, run TL1 on layout T7 | SIGNOFF PASS | not finished when this record was written (drc still running). Passed so far: placement, grid, size, design, equiv, macros, parasitics, corners, bench, power, ir, exceptions, constrained, sdc, gatesim and mutants; structure passes in a structure-only run once the ignored inputs are listed. Failed: routing, lvs (424 shorts), slack, electrical (1,228 slew pins), clocks (port skew 67.9 ps), crossings (268 unlisted), rtl (the netlist's AHB outputs and 796 register next states differ from the RTL in simulation, cause not found) | TL1 |
 | Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -258.6 ps at SS and -126.0 ps at FF, hold -39.1 ps at FF and -3.2 ps at SS in func and mbist (**missed**) | `make flat-timing` on T7 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk); all 68 pass the shift simulation on the final netlists | S7, T7, `make netsim-scan` |
 | Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T7 |
