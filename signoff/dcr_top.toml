@@ -56,6 +56,33 @@ from = ["core_rst_n", "ahb_rst_n"]
 modes = ["func", "mbist"]
 reason = "asynchronous reset pins, each synchronized in its own clock domain"
 
+# Register bridge between ahb_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.req", "u_core_regs.ack", "u_bist_seq.done"]
+modes = ["func", "mbist"]
+reason = "request and acknowledge toggles of the register bridge and the BIST done flag, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_rst_sync.stage[2]", "u_core_regs.core_in_reset"]
+modes = ["func", "mbist"]
+reason = "each domain's reset state, synchronized into the other domain so that a side in reset withdraws its access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.req_addr", "u_ahb_bridge.req_write", "u_ahb_bridge.req_wdata", "u_ahb_bridge.req_kdata"]
+to = ["u_core_regs.access_addr", "u_core_regs.access_write", "u_core_regs.access_wdata", "u_core_regs.kernel_stage"]
+modes = ["func", "mbist"]
+reason = "request words held by the bridge from the request toggle until its acknowledge, taken by the core when the synchronized toggle differs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.rdata", "u_bist_seq.fail_hold"]
+to = ["u_ahb_bridge.ahb_hrdata"]
+modes = ["func", "mbist"]
+reason = "read data held by the core until the next request, taken by the bridge after the synchronized acknowledge, and BIST fail bits held once the synchronized done flag is set"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "dcr_ahb_bridge"

@@ -1534,6 +1534,9 @@ module dcr_top_tb;
         test_resets();
       end
       "swath": begin
+        swath_start_held_line();
+        run_case(case_name);
+        start_swath();
         run_case("swath_a");
         swath_start_mid_line();
         motion_hold = 1'b1;

@@ -60,6 +60,8 @@ module dcr_line_sync (
   logic [7:0]  done_seen;
   logic [1:0]  ahead [8];
   logic        lines_ready;
+  logic        held;
+  logic        pair_allow;
   logic        slot_running;
   logic        running_yield;
   logic [3:0]  guard;
@@ -166,8 +168,22 @@ module dcr_line_sync (
     end
   end
 
+  // Find a line start held by the bank interlock
+  // A slice whose written lines are two ahead of its finished slots, with no slot running, is
+  // busy only with a line start held in its port. The drain then pairs and starts slots as in
+  // RUN, so that the held line is taken and completes before lin_clear.
+  always_comb begin
+    held = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      held = held | (busy_q[p] & ((ahead[p] == 2'd2) | ((ahead[p] == 2'd1) & ~sched_ready)));
+    end
+    held = held & ~slot_running;
+  end
+
+  assign pair_allow = (state == RUN) | ((state == DRAIN) & held);
+
   // Pair the next line with its motion record
-  assign pop = (state == RUN) & lines_ready & ~queue_empty & sched_ready;
+  assign pop = pair_allow & lines_ready & ~queue_empty & sched_ready;
   assign wait_motion = (state == RUN) & lines_ready & queue_empty;
 
   always_ff @(posedge core_clk) begin
@@ -211,7 +227,7 @@ module dcr_line_sync (
   end
 
   // Start the next slot
-  assign go_empty = desc_valid & ~desc_yield & (state == RUN);
+  assign go_empty = desc_valid & ~desc_yield & pair_allow;
   assign go_yield = desc_valid & desc_yield & kernel_loaded & (&krn_ready_q) & (guard == 4'd0);
   assign issue = ~slot_running & (go_empty | go_yield);
 
@@ -236,7 +252,7 @@ module dcr_line_sync (
   // Arbitrate the kernel path
   // A table write may land during or after an index delivery. The slices then fetch
   // zone 0 again, and the guard holds lin_go until their krn_ready has fallen.
-  assign deliver_allow = (state == RUN) & ~slot_running;
+  assign deliver_allow = pair_allow & ~slot_running;
   assign ctab_allow = ~(slot_running & running_yield) & (state != BIST) & ~bist_run;
 
   // Count framing errors
