@@ -120,14 +120,14 @@ DR-21  medium    The bridge's response state had   The reset branch of the state
                  ahb_hreadyout and ahb_hresp were  are defined after one reset edge,
                  unknown for one edge beyond the   so the state is defined within
                  bridge reset.                     three edges from any start.
-DR-22  high      Open. A swath start written       None yet. The slice should drop a   test=swath_hold +case=basic,
-                 while input lines wait for their  held input transfer at a swath      which fails (swath_pending
-                 motion records never completes.   start, or line_sync should pair     stays 1 for 4,028 cycles
-                 With lines 0 and 1 written and    records outside the RUN state       after the records). It is
-                 line 2's first transfer held in   while a swath start waits. Either   run by hand and is not in
-                 the slice's input register,       change passed the test in a         the bench list, which holds
-                 lin_busy stays high and no slot   scratch copy of the RTL.            at most 12 runs.
-                 can finish, since records are
+DR-22  high      A swath start written while       In the drain, line_sync pairs       test=swath +case=basic,
+                 input lines wait for their        records and starts empty slots      held-line part first
+                 motion records never completed.   while a slice is busy only with a   (failed before the fix)
+                 With lines 0 and 1 written and    line start held by the bank
+                 line 2's first transfer held in   interlock and no slot runs, so the
+                 the slice's input register,       held line is taken and completes
+                 lin_busy stayed high and no slot  before lin_clear.
+                 could finish, since records were
                  paired only in the RUN state.
 DR-23  high      Open. The band cannot carry the   None yet within the floorplan. The  Top routing record (T6
                  top logic's wiring. At its        top logic needs a taller band, or   global route trials), run

@@ -116,10 +116,17 @@ case after a second swath start. On the current RTL it fails as expected::
 Both fixes of the review table passed it in scratch copies of the RTL: line_sync pairing records
 and starting empty slots in the drain (the swath start completed at cycle 8063 and all 11 output
 lines matched), and the slice's input packer taking the held transfer while lin_in_en is low
-(completed at cycle 7811). The RTL is unchanged, so the test is run by hand with
-`+test=swath_hold +case=basic` and is not in the bench list, which holds at most 12 runs. The
-interface specification says that a swath start waits as long as a link stays in the middle of a
-line, which favours the line_sync fix.
+(completed at cycle 7811). The interface specification says that a swath start waits as long as
+a link stays in the middle of a line, which favours the line_sync fix, and that fix is now in the
+RTL. The bench list holds at most 12 runs, so the held-line case runs first in the swath run
+(`+test=swath +case=basic`), followed by a clean run of the case, a swath start and the earlier
+swath cases. A bench-only run (`signoff run --only bench`) passed all 12 runs with it::
+
+    [8063] swath start completed
+    [25386] counters match: DROP_COUNT 0 LINE_COUNT 18 OUT_COUNT 11 MOT_DROP 0
+    PASS  bench        16 of 16 items passed, 172 s
+
+The test swath_hold stays in the bench for a run by hand.
 
 Bench weakness: motion words injected by hand
 =============================================

@@ -24,9 +24,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Widen the channels from 8 um until the band holds the top logic region. The width is four
-# slices and four channels, with half a channel at the west and east edges, so the first channel
-# stays at a quarter of the width under the monitor keep-out. The height follows from 1.3:1.
+# Take the widest channel allowed, 12 um, and check that the band holds the top logic region.
+# The band's height comes from the die's, so the channels set the room for the top logic's
+# east-west wiring: with 10 um channels (an 18.4 um band) the placed top overflowed global
+# routing at the band's centre, and with 12 um (22.4 um) it routed without overflow.
+# The width is four slices and four channels, with half a channel at the west and east edges,
+# so the first channel stays at a quarter of the width under the monitor keep-out. The height
+# follows from 1.3:1.
 # The north row sits where its notches put the keep-out a third down from the north edge, and
 # the band is what is left above the south row and its edge channel. The region may take at
 # most two thirds of the band, so that the band's ends stay free for repeaters.

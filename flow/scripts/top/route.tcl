@@ -8,11 +8,10 @@ if {![grt::have_routes]} {
     error "the database holds no global routes"
 }
 
-# Route with a pinned seed, so that runs repeat. Stop after rounds 0 and 1: with the band's
-# overflow each round takes about 40 minutes and leaves tens of thousands of violations, which
-# the later rounds would take hours to work through.
+# Route with a pinned seed, so that runs repeat. Stop after 30 rounds, so that a route that
+# does not converge still ends with its violations listed.
 detailed_route -output_drc reports/5_2_route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 1 -or_seed 42 -verbose 1
+    -droute_end_iter 30 -or_seed 42 -verbose 1
 
 # Check antennas; the kit's technology LEF states no antenna rules
 check_antennas -report_file reports/5_2_antennas.rpt

@@ -23,7 +23,7 @@ if {[file extension $::env(TOP_INPUT)] eq ".odb"} {
 
 # Floorplan settings
 set aspect_ratio 1.3
-set channel_width 8.0
+set channel_width 12.0
 set channel_limit 12.0
 set edge_channel 8.0
 set row_halo {1.08 0.54}
