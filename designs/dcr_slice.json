@@ -66,7 +66,7 @@
       "+test=dense +case=dense",
       "+test=stall +case=basic",
       "+test=resets +case=basic",
-      "+test=swath",
+      "+test=swath +case=basic",
       "+test=mbist +macro_fault=u_slice_0",
       "+test=mbist_fault +macro_fault=u_slice_3.g_bank[5].u_bank"
     ]
