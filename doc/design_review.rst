@@ -108,9 +108,9 @@ DR-18  low       Departure from the plan. Motion   None possible. MOT_DROP count
 DR-19  high      With 44,947 cells the slice at    The slice width follows the die's   Slice placement run S4,
                  the planned width is 188.7 um     aspect (4 w >= 2.6 h + 8 um),       top placement, make
                  tall at 54%, and no channel up    which gives 113.2 x 170.6 um, a     check-floorplan-slice,
-                 to 12 um keeps the die at 1.3:1:  die of 493 x 379 um and 10 um       make check-floorplan-top
-                 the band height comes out at -20  channels. The notch stays h/3 -
-                 to -12 um.                        1.5 um above the band edge.
+                 to 12 um keeps the die at 1.3:1:  die of 501 x 385 um with 12 um      make check-floorplan-top
+                 the band height comes out at -20  channels (DR-23). The notch stays
+                 to -12 um.                        h/3 - 1.5 um above the band edge.
 DR-20  medium    The kernel loop measured 14       The first index starts the zone-0   make kernel-loop
                  cycles against the limit of 13,   fetch from the krn port register. 
                  because the zone-0 fetch waited   The loop is 13 cycles, with no
@@ -129,14 +129,13 @@ DR-22  high      A swath start written while       In the drain, line_sync pairs
                  lin_busy stayed high and no slot  before lin_clear.
                  could finish, since records were
                  paired only in the RUN state.
-DR-23  high      Open. The band cannot carry the   None yet within the floorplan. The  Top routing record (T6
-                 top logic's wiring. At its        top logic needs a taller band, or   global route trials), run
-                 centre 713 nets cross the 18.4    a region that reaches into the      T7
-                 um band (1,171 guides on M2, M4   vertical channels. Run T7 routes
-                 and M6) against 1,142 tracks,     with the overflow that is left.
-                 since the slices block M1 to M6
-                 and M7 runs north to south.
-                 Global routing overflowed.
+DR-23  high      The 18.4 um band could not carry  The channels are 12 um, the widest  Top routing record (T6
+                 the top logic's wiring. At its    allowed, so the band is 22.4 um.    global route trials, the
+                 centre 713 nets crossed it        The placed top then routed          floorplan trials), run T8
+                 (1,171 guides on M2, M4 and M6)   globally without overflow. Run T8   global route
+                 against 1,142 tracks, since the   still overflows on three repeated
+                 slices block M1 to M6 and M7      nets that run over a slice, so
+                 runs north to south.              this item stays open.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

@@ -575,7 +575,7 @@ Floorplan
 Die and arrangement
 -------------------
 
-The die is a rectangle of 493 x 379 um (1.3:1). Two rows of four slices
+The die is a rectangle of 501 x 385 um (1.3:1). Two rows of four slices
 sit on either side of a horizontal top band, so that the hub at the centre of
 the band is close to every slice and every slice's control edge faces it. The
 north row holds u_slice_0 to u_slice_3 from west to east, placed R0 and MY
@@ -585,20 +585,23 @@ alternately.
 ===============  ======================================================================
 Dimension        Arithmetic
 ===============  ======================================================================
-Width            4 slices x 113.2 + 3 channels x 10 + 2 edge gaps x 5 = 493 um
-Height           493 / 1.3 = 379 um = 2 slices x 170.6 + edge channels 11.1 and 8.1 + band 18.6
-Keep-out centre  x = W/4 = 123.3 um, y = 379 - 379/3 = 252.7 um from the south-west corner
+Width            4 slices x 113.2 + 3 channels x 12 + 2 edge gaps x 6 = 501 um
+Height           501 / 1.3 = 385.3 um = 2 slices x 170.9 + edge channels 13.0 and 8.1 + band 22.4
+Keep-out centre  x = W/4 = 125.2 um, y = 385.3 - 385.3/3 = 256.9 um from the south-west corner
 ===============  ======================================================================
 
-The vertical channels between slices are 10 um, within the 12 um allowed for a
-plain channel. They are widened from 8 um until the band holds the top logic
-region in two thirds of its width. An edge channel of about 8 to 11 um along the north and along the
-south edge carries that row's pixel links from the west pins to the slices and
-from the slices to the east pins. The top logic is placed in a region of the
-band sized from its cell area at 56%, around the hub at the band's centre.
-The first synthesis gives 22,343 cells and 3,100 um2 of top logic, so the
-region is 315.5 x 17.6 um. The rest of the band carries routing and repeaters
-only.
+The vertical channels between slices are 12 um, the widest allowed for a plain
+channel. The band's height follows from the die's, so the channel width sets the
+room for the top logic's east-west wiring. The slices block M1 to M6 and M7 runs
+north to south, so every horizontal top wire runs in the band on M2, M4 and M6.
+With 10 um channels the band was 18.4 um, and the placed top overflowed global
+routing at the band's centre (design review DR-23). An edge channel of about 8 to
+13 um along the north and along the south edge carries that row's pixel links
+from the west pins to the slices and from the slices to the east pins. The top
+logic is placed in a region of the band sized from its cell area at 56%, around
+the hub at the band's centre. The synthesis of the frozen RTL gives 22,358 cells
+and 3,162 um2 of top logic, so the region is 264.7 x 21.3 um. The rest of the
+band carries routing and repeaters only.
 
 Slice outline
 -------------

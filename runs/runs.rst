@@ -39,4 +39,7 @@ T7     dcr_top     clock tree   -51.4 ps     -0.42 ns     9.7 ps     n/a       n
 T7     dcr_top     global rte   -225.9 ps    -16.06 ns    -29.7 ps   2,841     n/a    n/a                Top routing
 T7     dcr_top     routed       -258.6 ps    -100.3 ns    -39.3 ps   2,841     32670  n/a                Top routing
 TL1    dcr_top     sign-off     -258.6 ps    -96.4 ns     -39.3 ps   2,841     n/a    3,899 um2          Top routing
+T8     dcr_top     placement    -20.0 ps     -0.05 ns     50.0 ps    n/a       n/a    n/a                Top routing (floorplan change)
+T8     dcr_top     clock tree   -74.9 ps     -0.21 ns     9.8 ps     n/a       n/a    n/a                Top routing (floorplan change)
+T8     dcr_top     global rte   -175.3 ps    -10.30 ns    -7.8 ps    595       n/a    n/a                Top routing (floorplan change)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -156,3 +156,65 @@ structure    35 unread inputs that the interface ignores; listed under [[allow]]
 
 Several checks also failed only because their pending rows had nothing left to cover; those rows
 are removed.
+
+Floorplan change of run T8
+==========================
+
+The guide count above says that the band's height, not a router setting, limits the top. The
+band's height follows from the die's, which follows from the channel width at 1.3:1, so the
+channels were widened from 10 um to 12 um, the widest that the plan allows for a plain channel.
+The die grows to 501.0 x 385.3 um and the band to 22.4 um. The top logic region keeps its 56%
+and becomes 264.7 x 21.3 um.
+
+The change was judged at placement. Each trial ran the floorplan and placement stages from the
+T7 scan netlist, then a global route with no capacity kept free and five overflow rounds, on 4
+threads. The count of guides across vertical cuts of the band is taken as in the diagnosis above.
+
+================================================  ==========  ======================  ==============
+Trial on the placed top                           Overflow    Peak guides in band     Placed setup
+================================================  ==========  ======================  ==============
+10 um channels, 18.4 um band (T7 placement)       676         1,276 at x = 255 um     -53.7 ps
+12 um channels, 22.4 um band                      0           1,260 at x = 242.5 um   -24.3 ps
+12 um channels, region arms into middle channel   not judged  n/a                     n/a
+10 um channels, region arms into middle channel   not judged  n/a                     n/a
+================================================  ==========  ======================  ==============
+
+The demand at the band's centre stays about the same, since it comes from the top logic's own
+short nets, while the band's tracks grow by 22%. The two trials with a region that reaches 30 or
+40 um into the middle channel north and south of the hub were stopped after more than 20 minutes
+in global placement, which had not converged on the region's three boxes, so the arms are not
+used.
+
+Run T8
+======
+
+Run T8 is the first full top run on the wider channels and on the RTL with the DR-22 fix. The
+synthesis gives 22,358 cells and 3,162 um2 of top logic, so the region is 264.7 x 21.3 um. The
+stages report::
+
+    -- slow corner: setup WNS -20.0 ps, TNS -45.7 ps; hold WNS 50.0 ps (ideal clocks)
+    -- clock tree stage: setup WNS -74.9 ps TNS -213.8 ps at SS, hold WNS 9.8 ps at FF
+    -- global route overflow: 595 on 595 congested edges
+    -- global route: setup WNS -175.3 ps TNS -10304.4 ps at SS, hold WNS -7.8 ps at FF
+
+==================================  ====================  ====================
+Figure                              T7 (10 um channels)   T8 (12 um channels)
+==================================  ====================  ====================
+Placed setup, ideal clocks          -53.7 ps              -20.0 ps
+Clock tree stage setup              -51.4 ps              -74.9 ps
+Global route overflow, 10 rounds    2,841                 595
+Global route setup                  -225.9 ps             -175.3 ps
+==================================  ====================  ====================
+
+The band itself no longer overflows. All 595 overflowing edges are on M2 and belong to three
+nets (net7884, net7903 and net7910), each a long-wire repeater pair that repair placed in two
+different vertical channels, 35 to 115 um from the band. The router ran each of them straight
+over a south-row slice, where the slice's abstract leaves no M2 track. Such a net has to reach
+the band or the edge channel to turn, so the repeaters that repair drops in the vertical channels
+need to stay near the band. This is not fixed in T8.
+
+The worst setup path at global route is a scan shift path into u_core_regs.th0[6] (-175.3 ps),
+which the flow times in func mode because scan_en is left free there. Sign-off holds scan_en at 0
+in func mode. The worst func paths are the pixel outputs of slice 0 (pxo_sol[0] -117.1 ps), whose
+link crosses the die, 8 um wider than in T7, and the pxo_ready inputs of slices 0 and 4 (-74.9 ps
+at the clock tree stage).

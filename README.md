@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed (run T7), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
 
-The design is **not signed off**. Both levels are built to GDS by make. The slice is routed cleanly and its third full sign-off run (SL3) passes 25 checks: routing, DRC, LVS, power, IR drop, electrical, clocks, gate-level runs, coverage and mutants. Only setup fails (-45.2 ps at SS). The top is routed in run T7, but not cleanly. The band between the slice rows cannot carry the top logic's horizontal wiring (design review DR-23, runs/top_routing.rst), so global routing leaves overflow and detailed routing is stopped after its first round with violations left. The routed top misses setup by 258.6 ps and hold by 39.3 ps with extracted parasitics (T7), and its first full sign-off run (TL1) and the project's own checks on it are listed below. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
+The design is **not signed off**. Both levels are built to GDS by make. The slice is routed cleanly and its third full sign-off run (SL3) passes 25 checks: routing, DRC, LVS, power, IR drop, electrical, clocks, gate-level runs, coverage and mutants. Only setup fails (-45.2 ps at SS). The top was routed in run T7, but not cleanly: the 18.4 um band between the slice rows could not carry the top logic's horizontal wiring (design review DR-23, runs/top_routing.rst). Its first full sign-off run (TL1) and the project's own checks are on that layout. The channels are now 12 um, which makes the band 22.4 um. In run T8, on that floorplan and on the RTL with the DR-22 fix, the band no longer overflows at global route: 595 overflowing edges are left on three nets that run over a slice. T8's detailed route was still running when this record was written. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ The design is **not signed off**. Both levels are built to GDS by make. The slic
 | Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload`, runs SL3 and CI |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles | `make kernel-loop` |
 | MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; 2,627 on the final netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL3, `make netsim-mbist` on T7 |
-| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass, 10.8 s (top); test=swath_hold, run by hand, fails on DR-22 (**open**) | SL3, CI, runs/verification.rst |
+| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL with the DR-22 fix, whose case now opens the swath run | bench-only run, CI, runs/verification.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | SL3, CI |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 20 of 20; top 29 of 30 and 16 of 20 | SL3, runs/verification.rst |
 | Slice setup, every mode, SS, extracted | no negative slack | -45.2 ps in func and mbist (52 endpoints, TNS -1.55 ns), +4.62 ns in shift (**missed**) | SL3 |
@@ -22,16 +22,16 @@ The design is **not signed off**. Both levels are built to GDS by make. The slic
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | electrical-only run on the SL3 layout |
 | Slice routing, DRC, LVS | no error beyond a stock block's | 0 router markers, DRC and LVS pass | SL3 |
 | Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.42% | SL3 |
-| Top setup, SS | no negative slack | -51.4 ps after the clock tree; -225.9 ps at global route; -258.6 ps routed and extracted, in the kernel selector's multiply (**missed**) | T7 |
+| Top setup, SS | no negative slack | T7: -51.4 ps after the clock tree, -225.9 ps at global route, -258.6 ps routed and extracted, in the kernel selector's multiply. T8: -20.0 ps placed, -74.9 ps after the clock tree, -175.3 ps at global route (**missed**) | T7, T8 |
 | Top hold, FF | no negative slack | -39.3 ps routed, on scan shift paths in the motion front end (**missed**) | T7 |
-| Top routing, GDS, sign-off | full run, clean | routed and built to GDS by make, with 2,841 overflowing tracks at global route and 32,670 router markers after two detailed rounds (**missed**, DR-23); full sign-off run TL1 below | T7, TL1 |
-| Top sign-off, run TL1 on layout T7 | SIGNOFF PASS | not finished when this record was written (drc still running). Passed so far: placement, grid, size, design, equiv, macros, parasitics, corners, bench, power, ir, exceptions, constrained, sdc, gatesim and mutants; structure passes in a structure-only run once the ignored inputs are listed. Failed: routing, lvs (424 shorts), slack, electrical (1,228 slew pins), clocks (port skew 67.9 ps), crossings (268 unlisted), rtl (the netlist's AHB outputs and 796 register next states differ from the RTL in simulation, cause not found) | TL1 |
+| Top routing, GDS, sign-off | full run, clean | T7: routed and built to GDS by make, with 2,841 overflowing tracks at global route and 32,670 router markers after two detailed rounds (DR-23). T8 (12 um channels): 595 overflowing edges at global route, all on three nets over a slice; detailed route not finished when this record was written (**missed**) | T7, T8, TL1 |
+| Top sign-off, run TL1 on layout T7 | SIGNOFF PASS | FAIL. Passed: placement, grid, size, design, equiv, macros, parasitics, corners, bench, power, ir, exceptions, constrained, sdc, gatesim and mutants; structure passes in a structure-only run once the ignored inputs are listed, and crossings in a crossings-only run once the register bridge is listed. Failed: routing, lvs (424 shorts), slack, electrical (1,228 slew pins), clocks (port skew 67.9 ps), rtl (registers renamed by synthesis do not pair, see open items). drc was stopped before it finished | TL1 |
 | Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -258.6 ps at SS and -126.0 ps at FF, hold -39.1 ps at FF and -3.2 ps at SS in func and mbist (**missed**) | `make flat-timing` on T7 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk); all 68 pass the shift simulation on the final netlists | S7, T7, `make netsim-scan` |
 | Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T7 |
 | SLVT share | at most 25% of cells | 13.8% of the design (slice 14.0%, top 10.7%) | `make slvt-share` on S7 and T7 |
 | Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan (within 0.5 points); after routing slice 58.3% and top region 58.2% | `make utilization` on S7 and T7 |
-| Outline | 1.3:1, channels at most 12 um | 493.0 x 379.1 um (1.300:1), channels 10 um, slice 113.2 x 170.9 um | S7, T7 |
+| Outline | 1.3:1, channels at most 12 um | 501.0 x 385.3 um (1.300:1), channels 12 um, band 22.4 um, slice 113.2 x 170.9 um (T7: 493.0 x 379.1 um with 10 um channels) | S7, T8 |
 | Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | no shape below M8 inside it in the flat GDS | `make keepout-gds` on T7 |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
@@ -43,10 +43,9 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | Change | Reason | Commit |
 |---|---|---|
 | scan_en gates the top's scan outputs | the clock tree report of run T6: 54 scan outputs missed their func-mode budget by up to 100.8 ps, since that budget left the top 44.5 ps for a die-crossing wire; the outputs are only used in shift | 982bc69 |
+| line_sync's drain pairs records and starts empty slots while a slice holds a line start | DR-22: a swath start written while input lines waited for their motion records never completed (test=swath_hold, now the first case of test=swath, failed) | 9471283 |
 
-One more is due: DR-22 (a swath start while input lines wait for their motion records never completes) now has a failing test, test=swath_hold. Two fixes passed it in scratch copies of the RTL (runs/verification.rst). It was not applied in this pass, because the top's layout run T7 was already under way on the frozen RTL.
-
-The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top has 3,237 um2 of cells in its logic region (58.2% of the region's rows) and 3,899 um2 in all, with the link repeaters and the clock trunk (T7, `make utilization`).
+The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T7 has 3,237 um2 of cells in its logic region (58.2% of the region's rows) and 3,899 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T8 gives 3,162 um2 of top logic, and its region at 56% is 264.7 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
 ## Layout of the repository
 
@@ -96,9 +95,9 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top floorplan cannot be routed cleanly (DR-23). At the band's centre 713 nets cross 18.4 um of band, 1,171 global route guides against 1,142 tracks on M2, M4 and M6, because the slices block M1 to M6 and M7 runs north to south. Run T7 reaches GDS with overflow and router violations left, so the top's routing, DRC, LVS and timing results describe a layout that is known not to be clean. The fix needs a floorplan change: a taller band, or a top logic region that reaches into the vertical channels (runs/top_routing.rst).
-- The top's timing repair after the clock tree is not done: its global route stage routes and reports only, and there is no ECO stage at the top yet.
+- The top's global route of T8 leaves 595 overflowing edges on three nets, each a pair of long-wire repeaters that repair placed in two vertical channels away from the band, so that the wire runs over a slice where no M2 track is free. The repeaters need to stay near the band (runs/top_routing.rst). The T8 detailed route and everything after it had not finished when this record was written, so the top's routing, DRC, LVS, timing and sign-off figures are still those of T7 and TL1.
+- The top's timing repair after the clock tree is not done: its global route stage routes and reports only, and there is no ECO stage at the top yet. The pixel outputs of slice 0 (-117.1 ps at global route in T8) and the pxo_ready inputs of slices 0 and 4 cross the die and miss their budget.
+- The rtl check of TL1 pairs registers by name, and synthesis renamed some of them: yosys re-encoded the AHB bridge's state one-hot, kept one of each set of equal flops (krn_valid and krn_index[5:2] of all slices) and packed register arrays. The unpaired registers make ahb_hreadyout, ahb_hresp, 796 next states and 35 slice inputs differ. A scratch equivalence run of the final netlist against the synthesis netlist, outside the project's checks, proved all 4,956 points equal. Synthesis without FSM recoding is the next step.
 - The slice misses setup by 45.2 ps at SS, worst on the FIFO head behind pxo_ready, whose register clock arrives 33 ps before the mean, and in the multiplier's partial products.
-- DR-22 has a failing test (test=swath_hold, run by hand) and two fixes that pass it in scratch copies of the RTL; the RTL change is not applied yet.
 - The bench's hand-injected motion words never reach the design under Verilator, so one check of overflow_motion_queue passes by chance (runs/verification.rst).
 - The ECO and routing scripts of both levels repeat their marker count, and the grt, route and final scripts of the two levels repeat each other.
