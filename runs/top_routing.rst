@@ -211,7 +211,20 @@ nets (net7884, net7903 and net7910), each a long-wire repeater pair that repair 
 different vertical channels, 35 to 115 um from the band. The router ran each of them straight
 over a south-row slice, where the slice's abstract leaves no M2 track. Such a net has to reach
 the band or the edge channel to turn, so the repeaters that repair drops in the vertical channels
-need to stay near the band. This is not fixed in T8.
+need to stay near the band.
+
+A trial on the T8 floorplan database put the top chains' scan pins, scan_en and test_mode on the
+south edge below the middle channel, and ran pin placement to global route again on 4 threads::
+
+    -- clock tree stage: setup WNS -70.1 ps TNS -192.0 ps at SS, hold WNS 10.1 ps at FF
+    -- global route overflow: 396 on 396 congested edges
+    -- global route: setup WNS -130.2 ps TNS -17058.3 ps at SS, hold WNS -0.8 ps at FF
+
+Two nets are left with overflow, scan_in[64] and the end of chain 66. The pins are now central,
+but the first flop of chain 64 stands at x = 118.7 um and the last of chain 66 at x = 351.5 um,
+so repair again repeats each wire from the middle channel into another channel. The stitcher
+should start and end each top chain near its pins. The pin constraint is in the flow, and the
+stitcher change is not made yet.
 
 The worst setup path at global route is a scan shift path into u_core_regs.th0[6] (-175.3 ps),
 which the flow times in func mode because scan_en is left free there. Sign-off holds scan_en at 0

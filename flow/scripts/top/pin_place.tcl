@@ -41,19 +41,25 @@ set_io_pin_constraint -pin_names $clocks -region [format "top:%.3f-%.3f" [expr {
 set motion {}
 set ahb {}
 set test {}
+set top_test {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     switch -regexp $name {
         {^mot_} { lappend motion $name }
         {^ahb_h} { lappend ahb $name }
-        {^(scan_|test_mode)} { lappend test $name }
+        {^(scan_in|scan_out)\[6[4-7]\]$} - {^(scan_en|test_mode)$} { lappend top_test $name }
+        {^scan_} { lappend test $name }
     }
 }
 set keepout_east [ord::dbu_to_microns [[[lindex [$block getObstructions] 0] getBBox] xMax]]
 set_io_pin_constraint -pin_names $motion -region [format "top:%.3f-%.3f" [expr {$keepout_east + 5.0}] [expr {$middle - 6.0}]]
 set_io_pin_constraint -pin_names $ahb -region [format "top:%.3f-%.3f" [expr {$middle + 6.0}] [expr {$die_width - $keepout_east - 5.0}]]
 
-# Spread the test pins along the south edge
+# Spread the slice chains' pins along the south edge, and put the top chains' pins, scan_en
+# and test_mode below the middle channel. From a corner of the edge, repair repeated the top
+# chains' scan_in wires in two vertical channels, and the wire between them crossed a slice on
+# M2, where the slice leaves no track (run T8).
+set_io_pin_constraint -pin_names $top_test -region [format "bottom:%.3f-%.3f" [expr {$middle - 5.0}] [expr {$middle + 5.0}]]
 set_io_pin_constraint -pin_names $test -region "bottom:*"
 
 # Place them on the layers that leave each edge

@@ -89,13 +89,13 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit 78096f2, with an empty HOME, it took 26.6 minutes on a machine shared with a detailed route of the top, and ended `11 passed, 0 failed`.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit 7359912, with an empty HOME, it took 26.8 minutes on a machine shared with a run of the top's flow, and ended `11 passed, 0 failed`.
 
 ## Open items
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top's global route of T8 leaves 595 overflowing edges on three nets, each a pair of long-wire repeaters that repair placed in two vertical channels away from the band, so that the wire runs over a slice where no M2 track is free. The repeaters need to stay near the band (runs/top_routing.rst). The T8 detailed route and everything after it had not finished when this record was written, so the top's routing, DRC, LVS, timing and sign-off figures are still those of T7 and TL1.
+- The top's global route of T8 leaves 595 overflowing edges on three nets, each a pair of long-wire repeaters that repair placed in two vertical channels away from the band, so that the wire runs over a slice where no M2 track is free. The top chains' pins now sit below the middle channel, which left 396 edges on two nets in a trial, and the stitcher should start and end those chains near their pins (runs/top_routing.rst). The T8 detailed route and everything after it had not finished when this record was written, so the top's routing, DRC, LVS, timing and sign-off figures are still those of T7 and TL1.
 - The top's timing repair after the clock tree is not done: its global route stage routes and reports only, and there is no ECO stage at the top yet. The pixel outputs of slice 0 (-117.1 ps at global route in T8) and the pxo_ready inputs of slices 0 and 4 cross the die and miss their budget.
 - The rtl check of TL1 pairs registers by name, and synthesis renamed some of them: yosys re-encoded the AHB bridge's state one-hot, kept one of each set of equal flops (krn_valid and krn_index[5:2] of all slices) and packed register arrays. The unpaired registers make ahb_hreadyout, ahb_hresp, 796 next states and 35 slice inputs differ. A scratch equivalence run of the final netlist against the synthesis netlist, outside the project's checks, proved all 4,956 points equal. Synthesis without FSM recoding is the next step.
 - The slice misses setup by 45.2 ps at SS, worst on the FIFO head behind pxo_ready, whose register clock arrives 33 ps before the mean, and in the multiplier's partial products.
