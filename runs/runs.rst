@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7), at
+Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p trial), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -42,4 +42,6 @@ TL1    dcr_top     sign-off     -258.6 ps    -96.4 ns     -39.3 ps   2,841     n
 T8     dcr_top     placement    -20.0 ps     -0.05 ns     50.0 ps    n/a       n/a    n/a                Top routing (floorplan change)
 T8     dcr_top     clock tree   -74.9 ps     -0.21 ns     9.8 ps     n/a       n/a    n/a                Top routing (floorplan change)
 T8     dcr_top     global rte   -175.3 ps    -10.30 ns    -7.8 ps    595       n/a    n/a                Top routing (floorplan change)
+T8p    dcr_top     clock tree   -70.1 ps     -0.19 ns     10.1 ps    n/a       n/a    n/a                Top routing (run T8, pin trial)
+T8p    dcr_top     global rte   -130.2 ps    -17.06 ns    -0.8 ps    396       n/a    n/a                Top routing (run T8, pin trial)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

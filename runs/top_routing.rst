@@ -231,3 +231,12 @@ which the flow times in func mode because scan_en is left free there. Sign-off h
 in func mode. The worst func paths are the pixel outputs of slice 0 (pxo_sol[0] -117.1 ps), whose
 link crosses the die, 8 um wider than in T7, and the pxo_ready inputs of slices 0 and 4 (-74.9 ps
 at the clock tree stage).
+
+T8's detailed route, on the database without the pin constraint, was still running when this
+record was written. Its first round ended with half the violations of T7's::
+
+    [INFO DRT-0199]   Number of violations = 35596.
+
+The global route keeps no capacity free, and at the band's centre M2 carries about 90% of its
+raw tracks, which leaves the detailed router little room. A global route adjustment of about a
+tenth, now that the band has room for it, should be judged at the next run's global route.

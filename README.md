@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed (run T7), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
 
-The design is **not signed off**. Both levels are built to GDS by make. The slice is routed cleanly and its third full sign-off run (SL3) passes 25 checks: routing, DRC, LVS, power, IR drop, electrical, clocks, gate-level runs, coverage and mutants. Only setup fails (-45.2 ps at SS). The top was routed in run T7, but not cleanly: the 18.4 um band between the slice rows could not carry the top logic's horizontal wiring (design review DR-23, runs/top_routing.rst). Its first full sign-off run (TL1) and the project's own checks are on that layout. The channels are now 12 um, which makes the band 22.4 um. In run T8, on that floorplan and on the RTL with the DR-22 fix, the band no longer overflows at global route: 595 overflowing edges are left on three nets that run over a slice. T8's detailed route was still running when this record was written. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
+The design is **not signed off**. Both levels are built to GDS by make. The slice is routed cleanly and its third full sign-off run (SL3) passes 25 checks: routing, DRC, LVS, power, IR drop, electrical, clocks, gate-level runs, coverage and mutants. Only setup fails (-45.2 ps at SS). The top was routed in run T7, but not cleanly: the 18.4 um band between the slice rows could not carry the top logic's horizontal wiring (design review DR-23, runs/top_routing.rst). Its first full sign-off run (TL1) and the project's own checks are on that layout. The channels are now 12 um, which makes the band 22.4 um. In run T8, on that floorplan and on the RTL with the DR-22 fix, the band no longer overflows at global route: 595 overflowing edges are left on three nets that run over a slice. T8's detailed route was still running when this record was written, with 35,596 violations after its first round against 68,192 in T7. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
 ## Targets and results
 
@@ -89,7 +89,7 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit 7359912, with an empty HOME, it took 26.8 minutes on a machine shared with a run of the top's flow, and ended `11 passed, 0 failed`.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit 52abe4d, with an empty HOME, it took 27.3 minutes on a machine shared with the top's detailed route, and ended `11 passed, 0 failed`.
 
 ## Open items
 
