@@ -24,7 +24,7 @@ export ASAP7_USE_VT = LVT RVT SLVT
 
 # Build adders from gates
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0

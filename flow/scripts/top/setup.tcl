@@ -40,9 +40,27 @@ if {$slice_master ne "NULL"} {
     set notch_bottom [expr {[ord::dbu_to_microns [$slice_master getHeight]] / 3.0 - 1.5 - $notch_height / 2.0}]
 }
 
-# Top logic region, sized at 56% and allowed to grow by repair
+# Top logic region, sized at 56% of the rows it holds and allowed to grow by repair
 set region_utilization 0.56
 set region_limit 0.65
+
+# The band keeps no rows within this distance of a vertical channel's line, so that the
+# channel's wires can turn into the band over free rows
+set junction_margin 4.32
+
+# Row area in um2 inside a box given in um
+proc row_area {block x0 y0 x1 y1} {
+    set area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set dx [expr {min($x1, [ord::dbu_to_microns [$box xMax]]) - max($x0, [ord::dbu_to_microns [$box xMin]])}]
+        set dy [expr {min($y1, [ord::dbu_to_microns [$box yMax]]) - max($y0, [ord::dbu_to_microns [$box yMin]])}]
+        if {$dx > 0 && $dy > 0} {
+            set area [expr {$area + $dx * $dy}]
+        }
+    }
+    return $area
+}
 
 # Add the repair buffers that land in the top logic region to its group. The legalizer
 # keeps every other cell out of a region, and could not move 540 of them that far (DPL-0036).
