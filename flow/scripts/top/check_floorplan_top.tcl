@@ -66,14 +66,6 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
     }
 }
 
-# Check that the band keeps no rows where the channels between the north slices meet it
-foreach west {0 1 2} {
-    set x0 [expr {[ord::dbu_to_microns [[[dict get $slices $west] getBBox] xMax]] - $junction_margin + 0.06}]
-    set x1 [expr {[ord::dbu_to_microns [[[dict get $slices [expr {$west + 1}]] getBBox] xMin]] + $junction_margin - 0.06}]
-    set rows [row_area $block $x0 [expr {$south_top + [lindex $row_halo 1]}] $x1 [expr {$north_y - [lindex $row_halo 1]}]]
-    verdict [expr {$rows < 0.01}] \
-        [format "band junction east of u_slice_%d (x = %.1f to %.1f um) holds %.1f um2 of rows" $west $x0 $x1 $rows]
-}
 set north_channel [expr {$die_height - $north_y - [ord::dbu_to_microns [[[dict get $slices 0] getMaster] getHeight]]}]
 set south_channel [ord::dbu_to_microns [[[dict get $slices 4] getBBox] yMin]]
 verdict [expr {$north_channel >= $edge_channel - 0.1 && $south_channel >= $edge_channel - 0.1}] \

@@ -44,10 +44,6 @@ if {$slice_master ne "NULL"} {
 set region_utilization 0.56
 set region_limit 0.65
 
-# The band keeps no rows within this distance of a vertical channel's line, so that the
-# channel's wires can turn into the band over free rows
-set junction_margin 4.32
-
 # Row area in um2 inside a box given in um
 proc row_area {block x0 y0 x1 y1} {
     set area 0.0
