@@ -54,4 +54,7 @@ T9r    dcr_top     global rte   -121.8 ps    -1.98 ns     8.1 ps     0         n
 T9     dcr_top     routing      n/a          n/a          n/a        0         1246   n/a                Top routing (run T9, stopped after round 9)
 T9pad  dcr_top     global rte   -105.4 ps    -7.79 ns     -3.5 ps    0         n/a    n/a                Top routing (junction trials)
 T9pad  dcr_top     routing      n/a          n/a          n/a        0         11242  n/a                Top routing (junction trials, round 1)
+T10    dcr_top     placement    -118.0 ps    -0.85 ns     50.5 ps    n/a       n/a    n/a                Top routing (junction row cut)
+T10    dcr_top     clock tree   -80.7 ps     -0.74 ns     9.6 ps     n/a       n/a    n/a                Top routing (junction row cut)
+T10    dcr_top     global rte   -154.4 ps    -24.72 ns    -13.6 ps   14,229    n/a    n/a                Top routing (junction row cut)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

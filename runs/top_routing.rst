@@ -370,3 +370,29 @@ to 259 um and 366 to 384 um, cells moved out   blocked windows, and its check th
 Padding of this size left the junctions as they were, with about the same violations after rounds
 0 and 1, so it is not taken into the flow. A limit strong enough to empty part of a junction needs the rows
 under it cut, or a region that leaves it out. Neither is tried yet.
+
+Junction row cut (run T10)
+==========================
+
+Run T10 took the DR-22 RTL, top synthesis without FSM recoding (``-nofsm``, 21,642 cells against
+T9's 22,358) and a region stage that cut the band rows from 4.32 um west to 4.32 um east of each
+channel between the north slices, at x = 114.9 to 135.6, 240.1 to 260.9 and 365.4 to 386.1 um.
+The region was sized at 56% of the row area it held, so it grew from 265 um to 319 um. The floorplan
+check gained a verdict that no band rows stand in the cuts, and failed on T9's floorplan, which
+holds 438 um2 of rows in each. On 12 threads::
+
+    -- top logic region: 318.600 x 21.330 um at (91.206, 179.550), 21643 cells, 3062.8 um2, 56.0% of its 5471.1 um2 of rows
+    -- slow corner: setup WNS -118.0 ps, TNS -854.5 ps; hold WNS 50.5 ps (ideal clocks)
+    -- clock tree stage: setup WNS -80.7 ps TNS -739.1 ps at SS, hold WNS 9.6 ps at FF
+    -- global route overflow: 14229 on 4119 congested edges
+    -- global route: setup WNS -154.4 ps TNS -24723.4 ps at SS, hold WNS -13.6 ps at FF
+
+Global routing demand rose from 834,013 to 964,355, and 13,080 of the 14,229 overflowing tracks
+were horizontal, at x = 220 to 280 um on both sides of the middle cut, in the band and over the
+slices' edges next to it (2,390 edges with no capacity). In the layout picture of the placed
+junction the hub's cells are packed against both edges of the middle cut, since the cut splits the
+hub and every connection across it runs through the cut's 21 um of band height. The worst placed
+path moved from the pixel links to the edge metric sum (u_metric_sum.metric_sum[26], -118.0 ps),
+whose inputs now reach it across the cut. The run was stopped before detailed routing, and the
+cut is taken out of the flow again. A cut at the middle channel does not suit a band whose hub
+sits at that channel.

@@ -76,9 +76,10 @@ puts "-- $changed cells changed, [dict size $nets] nets to route again"
 global_route -end_incremental -congestion_report_file reports/5_4_congestion.rpt
 global_connect
 
-# Route the changed nets, and go on with what the main route left
+# Route the changed nets, and go on with what the main route left for 3 rounds, so that the
+# stage ends within a working session while the main route does not converge
 detailed_route -output_drc reports/5_4_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 30 -or_seed 42 -verbose 1
+    -droute_end_iter 3 -or_seed 42 -verbose 1
 check_antennas -report_file reports/5_4_antennas.rpt
 set markers 0
 if {[file exists reports/5_4_eco_drc.rpt]} {

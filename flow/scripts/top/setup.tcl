@@ -58,22 +58,38 @@ proc row_area {block x0 y0 x1 y1} {
     return $area
 }
 
-# Add the repair buffers that land in the top logic region to its group. The legalizer
-# keeps every other cell out of a region, and could not move 540 of them that far (DPL-0036).
+# Add the repair buffers that land in the top logic region, or over the slices or in the
+# channels within join_reach of the band beside it, to the region's group. The legalizer keeps
+# every other cell out of a region: it could not move 540 of them that far (DPL-0036), and it
+# put the buffers that repair left near the band into the nearest free rows, which are the
+# channels' mouths. In run T9, 305 such cells stood in the mouths of the middle channel (107 of
+# them from the placement stage's repair), and the detailed route did not converge there.
+# Link repeaters and the hand-laid slice clock trunk keep their places.
+set join_reach 20.0
 proc join_region {block} {
     set region [lindex [$block getRegions] 0]
     set group [lindex [$region getGroups] 0]
     set fence [lindex [$region getBoundaries] 0]
+    set reach [ord::microns_to_dbu $::join_reach]
+    set y0 [expr {[[[$block findInst u_slice_4] getBBox] yMax] - $reach}]
+    set y1 [expr {[[[$block findInst u_slice_0] getBBox] yMin] + $reach}]
     set joined 0
+    set near 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
             continue
         }
+        if {[string match link_* [$inst getName]] || [string match clk_slice_* [$inst getName]]} {
+            continue
+        }
         lassign [$inst getLocation] x y
-        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= $y0 && $y < $y1} {
             $group addInst $inst
             incr joined
+            if {$y < [$fence yMin] || $y >= [$fence yMax]} {
+                incr near
+            }
         }
     }
-    puts "-- $joined repair buffers joined the top logic region"
+    puts "-- $joined repair buffers joined the top logic region, $near of them from outside it"
 }
