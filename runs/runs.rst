@@ -57,4 +57,7 @@ T9pad  dcr_top     routing      n/a          n/a          n/a        0         1
 T10    dcr_top     placement    -118.0 ps    -0.85 ns     50.5 ps    n/a       n/a    n/a                Top routing (junction row cut)
 T10    dcr_top     clock tree   -80.7 ps     -0.74 ns     9.6 ps     n/a       n/a    n/a                Top routing (junction row cut)
 T10    dcr_top     global rte   -154.4 ps    -24.72 ns    -13.6 ps   14,229    n/a    n/a                Top routing (junction row cut)
+T11    dcr_top     placement    -8.5 ps      -0.01 ns     48.9 ps    n/a       n/a    n/a                Top routing (run T11)
+T11    dcr_top     clock tree   -86.9 ps     -0.30 ns     9.9 ps     n/a       n/a    n/a                Top routing (run T11)
+T11    dcr_top     global rte   -97.6 ps     -6.43 ns     -4.4 ps    0         n/a    n/a                Top routing (run T11)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -396,3 +396,41 @@ path moved from the pixel links to the edge metric sum (u_metric_sum.metric_sum[
 whose inputs now reach it across the cut. The run was stopped before detailed routing, and the
 cut is taken out of the flow again. A cut at the middle channel does not suit a band whose hub
 sits at that channel.
+
+Repair buffers in the channel mouths (run T11)
+==============================================
+
+The cells at T9's stalled junctions were read from the padding trial's global route database,
+which has T9's placement. Of the movable cells outside the top logic region, 305 stood in the
+middle channel within 30 um of the band and 171 in the channel east of slices 2 and 6, nearly all
+in the channel rows right at the band's edges (112 at y = 176 to 180 um and 113 at y = 200 to
+204 um in the middle channel). Only 13 of the middle ones connect to a slice pin; 107 are
+buffers from the placement stage's repair (``place*``). Repair put them over the slices' edges
+or in the 0.54 um strips between the region and the slices, where the region's join step did not
+take them, so the legalizer moved each to the nearest free rows outside the exclusive region:
+the channel mouths. Every such buffer takes a net of the band out into the mouth and back, at
+the corners where the channel's own wires turn into the band, which is where the markers lay.
+
+The join step now takes every movable cell within 20 um of the band, over the region's width,
+into the region, except the link repeaters and the slice clock trunk, and the legalizer then
+places them in the band. Run T11, on 12 threads, with the T10 synthesis::
+
+    -- 2017 repair buffers joined the top logic region, 1217 of them from outside it
+    -- slow corner: setup WNS -8.5 ps, TNS -8.5 ps; hold WNS 48.9 ps (ideal clocks)
+    -- clock tree stage: setup WNS -86.9 ps TNS -302.1 ps at SS, hold WNS 9.9 ps at FF
+
+After placement, 64 movable cells outside the region stand in the middle channel near the band
+(T9: 305) and 7 in the east channel (T9: 171), counted by the same script.
+
+Three global routes were run from T11's clock tree database on 4 threads each, two of them with
+less capacity at the two junctions (x = 238 to 263 and 362 to 386 um, y = 175 to 206 um):
+
+=============================================  ==========  ===========  ===========  =========
+Global route of T11                            Overflow    Setup WNS    Setup TNS    Hold WNS
+=============================================  ==========  ===========  ===========  =========
+The flow's (no capacity kept free)             0           -97.6 ps     -6.43 ns     -4.4 ps
+0.3 kept free on M2 to M4 at the junctions     1,976       -123.9 ps    -7.62 ns     -3.4 ps
+0.5 kept free on M2 to M5 at the junctions     5,850       -135.5 ps    -5.70 ns     -13.8 ps
+=============================================  ==========  ===========  ===========  =========
+
+The junctions have no room to spare in global routing, so the flow keeps its setting.
