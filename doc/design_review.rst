@@ -131,11 +131,14 @@ DR-22  high      A swath start written while       In the drain, line_sync pairs
                  paired only in the RUN state.
 DR-23  high      The 18.4 um band could not carry  The channels are 12 um, the widest  Top routing record (T6
                  the top logic's wiring. At its    allowed, so the band is 22.4 um.    global route trials, the
-                 centre 713 nets crossed it        With the top chains' pins and ends  floorplan trials), run T9
-                 (1,171 guides on M2, M4 and M6)   at the middle channel, run T9       global and detailed route
-                 against 1,142 tracks, since the   routes globally without overflow.
-                 slices block M1 to M6 and M7      Its detailed route stalls where
-                 runs north to south.              two channels meet the band, so
+                 centre 713 nets crossed it        With the top chains' pins and ends  floorplan trials), runs
+                 (1,171 guides on M2, M4 and M6)   at the middle channel, T9 routes    T9 and T11 global and
+                 against 1,142 tracks, since the   globally without overflow. Repair   detailed route
+                 slices block M1 to M6 and M7      buffers near the band now join the
+                 runs north to south.              region (T11), which cleared the
+                                                   east junction; 2,287 markers are
+                                                   left after six detailed rounds, 95%
+                                                   at the hub's register read mux, so
                                                    this item stays open.
 =====  ========  ================================  ==================================  ==========================
 

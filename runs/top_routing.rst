@@ -434,3 +434,33 @@ The flow's (no capacity kept free)             0           -97.6 ps     -6.43 ns
 =============================================  ==========  ===========  ===========  =========
 
 The junctions have no room to spare in global routing, so the flow keeps its setting.
+
+Detailed route of T11
+=====================
+
+T11's detailed route ran on 12 threads, capped at six rounds (iterations 0 to 5)::
+
+    Round  Violations  T9
+    0      28,223      29,182
+    1       9,574      11,257
+    2       8,956      10,205
+    3       3,576       4,220
+    4       2,633       2,756
+    5       2,287       2,064 (T9 kept on to round 9: 1,246)
+
+    -- detailed route: 2287 violations left
+    -- routed, extracted: setup WNS -106.1 ps TNS -13145.7 ps at SS, hold WNS -4.8 ps at FF
+
+The east junction now holds 113 markers (T9 after round 7: 276). The middle junction holds 2,173
+of the 2,287, 1,564 of them at x = 250 to 270 um and y = 180 to 190 um, the lower half of the band
+just east of the middle channel. The nets with most markers there were traced in the global
+route database: each is a fanout buffer of the placement stage's repair (place5279 with 35 loads,
+place4966 with 44, place5156 with 45, place5157 with 23) between a NAND2 or OR3 of the hub's
+register decode and the select pins of OA22 and OA222 read-mux cells, all within x = 243 to 275
+um. The buffers that stood in the channel mouth in T9 now stand in the band's lowest rows above
+it (x = 245 to 256 um, y = 179.6 to 181 um). What is left is a local peak of routing demand in the
+hub's register read mux, where the region's cells sit at 65 to 66% in 10 um bins (T9: 57 to 60%),
+not the channel junction as such. Global routing counts no overflow there. Placement is not
+routability-driven yet (global_placement runs -timing_driven only); a routability-driven
+placement, which widens the cells of congested bins, is the next thing to judge, by the marker
+count after rounds 0 and 1.

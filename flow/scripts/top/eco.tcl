@@ -32,8 +32,9 @@ puts [format "-- repaired: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast]]
 
-# Legalize the new and resized cells only
-join_region $block
+# Legalize the new and resized cells only. Lock the others first, so that the region takes
+# only new and resized cells: an unchanged buffer that an earlier stage legalized into a
+# channel near the band would join the region locked outside it (DPL-0033, run T11).
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -43,6 +44,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+join_region $block
 detailed_placement -max_displacement {150 100}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
