@@ -464,3 +464,24 @@ not the channel junction as such. Global routing counts no overflow there. Place
 routability-driven yet (global_placement runs -timing_driven only); a routability-driven
 placement, which widens the cells of congested bins, is the next thing to judge, by the marker
 count after rounds 0 and 1.
+
+ECO and final stage of T11
+==========================
+
+The ECO stage repaired on the extraction of the routed database, legalized the new and resized
+cells, and routed again for four rounds (iterations 0 to 3). Its first attempt stopped in the
+legalizer's region check (DPL-0033 on wire8822): the join step had taken an unchanged long-wire
+buffer that the clock tree stage had left in a channel near the band, and the ECO had locked it
+there. The ECO now locks the unchanged cells before the join. The second attempt::
+
+    -- before: setup WNS -106.1 ps TNS -13145.7 ps at SS, hold WNS -4.8 ps at FF
+    -- repaired: setup WNS -98.1 ps TNS -2821.8 ps at SS, hold WNS 8.0 ps at FF
+    -- 1003 cells changed, 1804 nets to route again
+    -- ECO route: 2175 violations left          (rounds: 11,572, 3,308, 2,937, 2,175)
+    -- final, extracted: setup WNS -132.6 ps TNS -3804.1 ps at SS, hold WNS 1.0 ps at FF
+
+The final stage's report times func with scan_en free, as the flow does. Its worst setup
+endpoints are the edge metric sum (u_metric_sum.metric_sum[27], -132.6 ps), the pixel outputs of
+the outer slices (pxo_data[128], -103.8 ps) and the pixel inputs of slice 7 (pxi_data[26],
+-90.3 ps). The rerouting after the repair cost 34.5 ps against the repair's estimate on the old
+extraction. This is the layout that the top's sign-off run TL2 reads.

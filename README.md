@@ -22,11 +22,11 @@ The design is **not signed off**. Both levels are built to GDS by make, though t
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | electrical-only run on the SL3 layout |
 | Slice routing, DRC, LVS | no error beyond a stock block's | 0 router markers, DRC and LVS pass | SL3 |
 | Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.42% | SL3 |
-| Top setup, SS | no negative slack | T9: -29.5 ps placed, -70.1 ps after the clock tree, -108.2 ps at global route (TNS -9.25 ns); with repair on the global routes -121.8 ps (TNS -1.98 ns), every failing endpoint a pixel link port. T7: -258.6 ps routed and extracted (**missed**) | T9, T9r, T7 |
-| Top hold, FF | no negative slack | T9: -5.5 ps at global route, +8.1 ps with repair on the global routes. T7: -39.3 ps routed, on scan shift paths (**missed**) | T9, T9r, T7 |
-| Top routing, GDS, sign-off | full run, clean | T9 (12 um channels): no overflow at global route; 1,246 detailed route violations after ten rounds, when the route was stopped; no GDS. T7: routed and built to GDS by make, with 2,841 overflowing tracks at global route and 32,670 router markers (DR-23) (**missed**) | T9, T7, TL1 |
+| Top setup, SS | no negative slack | T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
+| Top hold, FF | no negative slack | passes at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
+| Top routing, GDS, sign-off | full run, clean | T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
 | Top sign-off, run TL1 on layout T7 | SIGNOFF PASS | FAIL. Passed: placement, grid, size, design, equiv, macros, parasitics, corners, bench, power, ir, exceptions, constrained, sdc, gatesim and mutants; structure passes in a structure-only run once the ignored inputs are listed, and crossings in a crossings-only run once the register bridge is listed. Failed: routing, lvs (424 shorts), slack, electrical (1,228 slew pins), clocks (port skew 67.9 ps), rtl (registers renamed by synthesis do not pair, see open items). drc was stopped before it finished | TL1 |
-| Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -258.6 ps at SS and -126.0 ps at FF, hold -39.1 ps at FF and -3.2 ps at SS in func and mbist (**missed**) | `make flat-timing` on T7 |
+| Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -189.5 ps at SS (the west pixel inputs of slice 7) and -11.5 ps at FF in func and mbist; hold passes, +2.0 ps at FF and +28.2 ps at SS (**missed**) | `make flat-timing` on T11 and S7 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk); all 68 pass the shift simulation on the final netlists of T7. In T9 each top chain starts and ends within 62 um of its pins | S7, T7, T9, `make netsim-scan` on T7 |
 | Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T7 |
 | SLVT share | at most 25% of cells | 13.8% of the design (slice 14.0%, top 10.7%) | `make slvt-share` on S7 and T7 |
@@ -95,9 +95,9 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top's detailed route does not converge in T9. Global route leaves no overflow, but after the fifth round the router's markers fall only 6 to 19% a round (1,246 after ten, when it was stopped), at two junctions of a vertical channel with the band: the middle channel (1,313 of 1,650 markers after round 7) and the channel east of slices 2 and 6 (276). Placement padding at the junctions moved their cells by at most 4.9 um and left the violations after two rounds as they were (11,242 against 11,257), and placement blockages there were not kept by the legalizer, so a working density limit at the junctions is still to be found (runs/top_routing.rst, Junction trials). The top's routing, DRC, LVS, timing and sign-off figures are therefore still those of T7 and TL1.
-- The top now has an extraction stage and a timing ECO on the routed database (5_3_rc, 5_4_eco). They ran on the routed T7 database as a trial, where the repair took setup from -258.6 to -187.7 ps and hold from -39.3 to +4.7 ps; the trial's detailed route was stopped, and neither stage has run on T9.
-- The pixel links of the outer slices cannot meet their budget by repair. The worst, pxo_data[1] of slice 0, takes 389 ps over 430 um of repeated wire, where the specification leaves 267 ps for up to about 440 um (-121.8 ps at T9's global route with repair). A register stage on the links or a larger share of the period for the edge pins is needed, and both change the specification's budgets.
+- The top's detailed route does not converge. In T11 the join step keeps repair buffers near the band in the top region, which emptied the channel mouths and cleared the east junction, but 2,175 router markers are left after six detailed and four ECO rounds, 95% of them in the band's lower half at the middle channel, where the hub's register read mux (fanout buffers of 23 to 45 loads on OA22 and OA222 selects) sits at 65 to 66% in 10 um bins. Cutting the band rows at the junctions (T10) split the hub and overflowed global routing, and keeping capacity free there overflowed it too (runs/top_routing.rst). A routability-driven global placement is the next thing to judge, by the marker count after rounds 0 and 1. The detailed route is capped at six rounds and the ECO's at four, so that a layout is reached within a working session.
+- The top's test_mode input reaches three gates with no buffer (1.29 ns of slew at SS), since repair skips an input that the SDC holds by case analysis, and the 68 scan_out ports meet their scan_en gates with no buffer between. Both need buffers inserted by the flow (insert_buffer), which no layout has yet.
+- The pixel links of the outer slices cannot meet their budget by repair. The worst, pxo_data[1] of slice 0, takes 389 ps over 430 um of repeated wire, where the specification leaves 267 ps for up to about 440 um (-121.8 ps at T9's global route with repair). A register stage on the links or a larger share of the period for the edge pins is needed, and both change the specification's budgets. In TL2, on the routed T11, the pixel outputs still miss by 103.4 ps at SS, and in flat timing the worst path is a west pixel input of slice 7 (pxi_data[225], -189.5 ps).
 - The rtl check of TL1 pairs registers by name, and synthesis renamed some of them: yosys re-encoded the AHB bridge's state one-hot, kept one of each set of equal flops (krn_valid and krn_index[5:2] of all slices) and packed register arrays. The unpaired registers make ahb_hreadyout, ahb_hresp, 796 next states and 35 slice inputs differ. A scratch equivalence run of the final netlist against the synthesis netlist, outside the project's checks, proved all 4,956 points equal. A scratch synthesis with SYNTH_ARGS = -noabc -nofsm keeps the bridge's 3-bit state (state[0] to state[2]), but the merged flops remain (all eight slices' krn_valid inputs still come from krn_valid[0]). Its register arrays were not examined, and no layout has been built from it.
 - The slice misses setup by 45.2 ps at SS, worst on the FIFO head behind pxo_ready, whose register clock arrives 33 ps before the mean, and in the multiplier's partial products.
 - The bench's hand-injected motion words never reach the design under Verilator, so one check of overflow_motion_queue passes by chance (runs/verification.rst).
