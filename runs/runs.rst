@@ -62,4 +62,5 @@ T11    dcr_top     clock tree   -86.9 ps     -0.30 ns     9.9 ps     n/a       n
 T11    dcr_top     global rte   -97.6 ps     -6.43 ns     -4.4 ps    0         n/a    n/a                Top routing (run T11)
 T11    dcr_top     routed       -106.1 ps    -13.15 ns    -4.8 ps    0         2287   n/a                Top routing (run T11, 6 rounds)
 T11    dcr_top     ECO routed   -132.6 ps    -3.80 ns     1.0 ps     0         2175   n/a                Top routing (run T11, ECO)
+TL2    dcr_top     sign-off     -132.6 ps    -2.68 ns     3.3 ps     0         2142   3,876 um2          Top routing (ECO and final stage of T11)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
