@@ -12,7 +12,7 @@ The design is **not signed off**. Both levels are built to GDS by make, though t
 |---|---|---|---|
 | Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload`, runs SL3 and CI |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles | `make kernel-loop` |
-| MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; 2,627 on the final netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL3, `make netsim-mbist` on T7 |
+| MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; 2,627 on the final netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL3, `make netsim-mbist` on T11 and S7 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL with the DR-22 fix, whose case now opens the swath run | bench-only run, CI, runs/verification.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | SL3, CI |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 20 of 20; top 29 of 30 and 16 of 20 on the RTL with the DR-22 fix, whose five survivors are among those listed in runs/verification.rst | SL3, top run `--only bench,coverage,mutants,design` (pass), runs/verification.rst |
@@ -27,12 +27,12 @@ The design is **not signed off**. Both levels are built to GDS by make, though t
 | Top routing, GDS, sign-off | full run, clean | T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
 | Top sign-off, run TL2 on layout T11 | SIGNOFF PASS | FAIL, in two runs: all checks but the decks, then drc and lvs. Passed: lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, macros, power, bench, coverage, exceptions, constrained, sdc, ir, gatesim, mutants and goals. Open on the pending list: routing (2,142 rule violations), lvs (82 shorts), slack (setup -132.6 ps, hold passes), electrical (9 slew pins, 68 scan outputs without a port buffer), rtl (613 register next states, registers renamed by synthesis), levels (the slice's SL3 fails) and record (no top row yet). clocks failed only because its pending row no longer fails, and the row is now removed. drc is run on its own and had not finished when this row was written | TL2 |
 | Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -189.5 ps at SS (the west pixel inputs of slice 7) and -11.5 ps at FF in func and mbist; hold passes, +2.0 ps at FF and +28.2 ps at SS (**missed**) | `make flat-timing` on T11 and S7 |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,027 to 1,028 (core_clk) and 347 (ahb_clk); all 68 pass the shift simulation on the final netlists of T7. In T9 each top chain starts and ends within 62 um of its pins | S7, T7, T9, `make netsim-scan` on T7 |
-| Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T7 |
-| SLVT share | at most 25% of cells | 13.8% of the design (slice 14.0%, top 10.7%) | `make slvt-share` on S7 and T7 |
-| Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan (within 0.5 points); after routing slice 58.3% and top region 58.2% | `make utilization` on S7 and T7 |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,024 to 1,025 (core_clk) and 344 (ahb_clk); all 68 pass the shift simulation on the final netlists of T11 and S7. Each top chain starts and ends within 57 um of its pins (T11) | S7, T11, `make netsim-scan` on T11 |
+| Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T11 and S7 |
+| SLVT share | at most 25% of cells | 13.9% of the design (slice 14.0%, top 13.9%) | `make slvt-share` on S7 and T11 |
+| Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan (within 0.5 points); after routing slice 58.3% and top region 60.4% | `make utilization` on S7 and T11 |
 | Outline | 1.3:1, channels at most 12 um | 501.0 x 385.3 um (1.300:1), channels 12 um, band 22.4 um, slice 113.2 x 170.9 um (T7: 493.0 x 379.1 um with 10 um channels) | S7, T8 |
-| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | no shape below M8 inside it in the flat GDS | `make keepout-gds` on T7 |
+| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | no shape below M8 inside it in the flat GDS | `make keepout-gds` on T11 |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
 
@@ -45,7 +45,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | scan_en gates the top's scan outputs | the clock tree report of run T6: 54 scan outputs missed their func-mode budget by up to 100.8 ps, since that budget left the top 44.5 ps for a die-crossing wire; the outputs are only used in shift | 982bc69 |
 | line_sync's drain pairs records and starts empty slots while a slice holds a line start | DR-22: a swath start written while input lines waited for their motion records never completed (test=swath_hold, now the first case of test=swath, failed) | 9471283 |
 
-The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T7 has 3,237 um2 of cells in its logic region (58.2% of the region's rows) and 3,899 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T8 gives 3,162 um2 of top logic, and its region at 56% is 264.7 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
+The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
 ## Layout of the repository
 
