@@ -485,3 +485,37 @@ endpoints are the edge metric sum (u_metric_sum.metric_sum[27], -132.6 ps), the 
 the outer slices (pxo_data[128], -103.8 ps) and the pixel inputs of slice 7 (pxi_data[26],
 -90.3 ps). The rerouting after the repair cost 34.5 ps against the repair's estimate on the old
 extraction. This is the layout that the top's sign-off run TL2 reads.
+
+Sign-off run TL2
+================
+
+TL2 is the top's sign-off on layout T11, in three runs on the same files: every check but the
+decks (``--only project,function,logic,layout,timing``), the decks, and drc again on its own with
+12 jobs once the first deck run had shown it would take hours on 2. Its verdict lines::
+
+    SIGNOFF FAIL dcr_top (not signed off): 21 passed; failed: clocks; open: rtl, routing, slack, electrical, levels, record; ...
+    OPEN  lvs          6 of 7 items passed, 917 s
+    OPEN  drc          3 of 12 items passed, 3505 s
+
+clocks failed only because nothing failed under its pending row, which is now removed. Against
+TL1 on layout T7:
+
+==============================  ==============================  ==============================
+Check                           TL1 (T7)                        TL2 (T11)
+==============================  ==============================  ==============================
+Setup, SS, func                 -258.6 ps, 1,102 endpoints      -132.6 ps, 77 endpoints
+Pixel outputs, SS               -73.3 ps, 129 ports             -103.4 ps, 91 of 314 endpoints
+Hold                            -39.3 ps at FF                  passes at every corner
+Slew pins over the limit, SS    1,228                           9
+Port skew                       67.9 ps (fails)                 passes
+Routing rule violations         32,670 router markers           2,142
+LVS shorts                      424                             82
+DRC (398 windows drawn)         not finished                    198 markers in 9 rules
+rtl, next states that differ    796                             613
+==============================  ==============================  ==============================
+
+Every drc marker and 2,106 of the routing violations lie at x = 243 to 275 um in the band's
+lower half, at the hub's register read mux. The nine slew pins are three gates on the test_mode
+input, which repair leaves unbuffered because the SDC holds it by case analysis, five pixel link
+repeaters and one repair buffer. The electrical check also finds the 68 scan_out ports driven
+straight by their scan_en gates.

@@ -25,7 +25,7 @@ The design is **not signed off**. Both levels are built to GDS by make, though t
 | Top setup, SS | no negative slack | T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
 | Top hold, FF | no negative slack | passes at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
 | Top routing, GDS, sign-off | full run, clean | T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
-| Top sign-off, run TL2 on layout T11 | SIGNOFF PASS | FAIL, in two runs: all checks but the decks, then drc and lvs. Passed: lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, macros, power, bench, coverage, exceptions, constrained, sdc, ir, gatesim, mutants and goals. Open on the pending list: routing (2,142 rule violations), lvs (82 shorts), slack (setup -132.6 ps, hold passes), electrical (9 slew pins, 68 scan outputs without a port buffer), rtl (613 register next states, registers renamed by synthesis), levels (the slice's SL3 fails) and record (no top row yet). clocks failed only because its pending row no longer fails, and the row is now removed. drc is run on its own and had not finished when this row was written | TL2 |
+| Top sign-off, run TL2 on layout T11 | SIGNOFF PASS | FAIL, in two runs: all checks but the decks, then drc and lvs. Passed: lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, macros, power, bench, coverage, exceptions, constrained, sdc, ir, gatesim, mutants and goals. Open on the pending list: routing (2,142 rule violations), drc and lvs (82 shorts), slack (setup -132.6 ps, hold passes), electrical (9 slew pins, 68 scan outputs without a port buffer), rtl (613 register next states, registers renamed by synthesis), levels (the slice's SL3 fails) and record (no top row yet). clocks failed only because its pending row no longer fails, and the row is now removed. drc, in a run of its own: 198 markers in 9 rules in the 398 windows drawn, all at the middle channel's router violations (open) | TL2 |
 | Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -189.5 ps at SS (the west pixel inputs of slice 7) and -11.5 ps at FF in func and mbist; hold passes, +2.0 ps at FF and +28.2 ps at SS (**missed**) | `make flat-timing` on T11 and S7 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,024 to 1,025 (core_clk) and 344 (ahb_clk); all 68 pass the shift simulation on the final netlists of T11 and S7. Each top chain starts and ends within 57 um of its pins (T11) | S7, T11, `make netsim-scan` on T11 |
 | Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T11 and S7 |
@@ -89,7 +89,7 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit 9fd6bf1, with an empty HOME, it took 28.8 minutes on a machine shared with the top's detailed route, and ended `11 passed, 0 failed`.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit fd91766, with an empty HOME and at low priority beside the top's drc run, it took 41 minutes and ended `11 passed, 0 failed`.
 
 ## Open items
 
