@@ -519,3 +519,20 @@ lower half, at the hub's register read mux. The nine slew pins are three gates o
 input, which repair leaves unbuffered because the SDC holds it by case analysis, five pixel link
 repeaters and one repair buffer. The electrical check also finds the 68 scan_out ports driven
 straight by their scan_en gates.
+
+Routability-driven placement (trial)
+====================================
+
+T11's floorplan was placed once more as a scratch trial, with ``-routability_driven`` added to
+the global placement and nothing else changed (12 threads). The placer's own congestion estimate
+did not see the hub as congested, so it ended its routability step after one round without
+widening cells::
+
+    [INFO GPL-0047] Routability iteration weighted routing congestion: 0.9080
+    [INFO GPL-0050] Weighted routing congestion is lower than target routing congestion(1.0100), end routability optimization.
+    -- slow corner: setup WNS -16.2 ps, TNS -29.2 ps; hold WNS 49.9 ps (ideal clocks)
+
+The 10 um bins at the hub's lower half (x = 240 to 260 um) hold 60 to 63% against T11's 63 to 64%,
+so this setting alone does not thin the read mux. A lower routability target, or padding on the
+read mux's cells, is still to be tried. The trial went no further than placement and is not in
+the flow.

@@ -95,7 +95,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top's detailed route does not converge. In T11 the join step keeps repair buffers near the band in the top region, which emptied the channel mouths and cleared the east junction, but 2,175 router markers are left after six detailed and four ECO rounds, 95% of them in the band's lower half at the middle channel, where the hub's register read mux (fanout buffers of 23 to 45 loads on OA22 and OA222 selects) sits at 65 to 66% in 10 um bins. Cutting the band rows at the junctions (T10) split the hub and overflowed global routing, and keeping capacity free there overflowed it too (runs/top_routing.rst). A routability-driven global placement is the next thing to judge, by the marker count after rounds 0 and 1. The detailed route is capped at six rounds and the ECO's at four, so that a layout is reached within a working session.
+- The top's detailed route does not converge. In T11 the join step keeps repair buffers near the band in the top region, which emptied the channel mouths and cleared the east junction, but 2,175 router markers are left after six detailed and four ECO rounds, 95% of them in the band's lower half at the middle channel, where the hub's register read mux (fanout buffers of 23 to 45 loads on OA22 and OA222 selects) sits at 65 to 66% in 10 um bins. Cutting the band rows at the junctions (T10) split the hub and overflowed global routing, and keeping capacity free there overflowed it too (runs/top_routing.rst). A routability-driven global placement at its default target left the hub's bins as they were, since the placer's own estimate did not see the hub as congested (a placement-only trial), so a lower target or padding on the read mux's cells is the next thing to judge, by the marker count after rounds 0 and 1. The detailed route is capped at six rounds and the ECO's at four, so that a layout is reached within a working session.
 - The top's test_mode input reaches three gates with no buffer (1.29 ns of slew at SS), since repair skips an input that the SDC holds by case analysis, and the 68 scan_out ports meet their scan_en gates with no buffer between. Both need buffers inserted by the flow (insert_buffer), which no layout has yet.
 - The pixel links of the outer slices cannot meet their budget by repair. The worst, pxo_data[1] of slice 0, takes 389 ps over 430 um of repeated wire, where the specification leaves 267 ps for up to about 440 um (-121.8 ps at T9's global route with repair). A register stage on the links or a larger share of the period for the edge pins is needed, and both change the specification's budgets. In TL2, on the routed T11, the pixel outputs still miss by 103.4 ps at SS, and in flat timing the worst path is a west pixel input of slice 7 (pxi_data[225], -189.5 ps).
 - The rtl check of TL1 pairs registers by name, and synthesis renamed some of them: yosys re-encoded the AHB bridge's state one-hot, kept one of each set of equal flops (krn_valid and krn_index[5:2] of all slices) and packed register arrays. The unpaired registers make ahb_hreadyout, ahb_hresp, 796 next states and 35 slice inputs differ. A scratch equivalence run of the final netlist against the synthesis netlist, outside the project's checks, proved all 4,956 points equal. A scratch synthesis with SYNTH_ARGS = -noabc -nofsm keeps the bridge's 3-bit state (state[0] to state[2]), but the merged flops remain (all eight slices' krn_valid inputs still come from krn_valid[0]). Its register arrays were not examined, and no layout has been built from it.
