@@ -61,12 +61,16 @@ if {$mode eq "shift"} {
     set_output_delay {*}$outside -min 0 $outputs
 } else {
     # Pixel links
-    set pixel_inputs [get_ports {pxi_valid pxi_sol pxi_data* pxo_ready}]
+    set pixel_inputs [get_ports {pxi_valid pxi_sol pxi_data*}]
     set pixel_outputs [get_ports {pxi_ready pxo_valid pxo_sol pxo_data*}]
-    set_input_delay {*}$outside -max [expr {0.75 * $period}] $pixel_inputs
+    set_input_delay {*}$outside -max [expr {0.80 * $period}] $pixel_inputs
     set_input_delay {*}$outside -min 0 $pixel_inputs
-    set_output_delay {*}$outside -max [expr {0.75 * $period}] $pixel_outputs
+    set_output_delay {*}$outside -max [expr {0.80 * $period}] $pixel_outputs
     set_output_delay {*}$outside -min 0 $pixel_outputs
+
+    # Output link ready, used by the skid in the cycle it arrives
+    set_input_delay {*}$outside -max [expr {0.60 * $period}] [get_ports pxo_ready]
+    set_input_delay {*}$outside -min 0 [get_ports pxo_ready]
 
     # Control, reset and scan data
     set control_inputs [get_ports -filter "direction == input" {krn_* lin_* ctab_* bist_* core_rst_n scan_in*}]

@@ -26,6 +26,13 @@ module dcr_input_packer #(
 
   localparam int BANK_BITS = $clog2(BANKS);
 
+  logic                 capture_valid;
+  logic                 capture_sol;
+  logic [31:0]          capture_data;
+  logic                 capture_ready;
+  logic                 held_valid;
+  logic [31:0]          held_data;
+  logic                 arrived;
   logic                 port_valid;
   logic                 port_sol;
   logic [31:0]          port_data;
@@ -47,27 +54,51 @@ module dcr_input_packer #(
   logic                 line_active_next;
   logic [1:0]           lines_ahead_next;
   logic                 could_accept;
-  logic                 port_free_next;
 
-  // Capture the port
+  // Register the port
+  //
+  // The port flops have no reset and no enable, so that nothing sits between a
+  // pin and its flop. The captured transfer counts only if pxi_ready was high.
+  always_ff @(posedge clk) begin
+    capture_valid <= pxi_valid;
+    capture_sol <= pxi_sol;
+    capture_data <= pxi_data;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      port_valid <= 1'b0;
-    end else if (pxi_ready) begin
-      port_valid <= pxi_valid;
-    end else if (take) begin
-      port_valid <= 1'b0;
+      capture_ready <= 1'b0;
+    end else begin
+      capture_ready <= pxi_ready;
+    end
+  end
+
+  assign arrived = capture_valid && capture_ready;
+
+  // Hold a line start that cannot begin yet
+  //
+  // Only a transfer with sol = 1 waiting for the bank interlock is ever held, so
+  // the held copy needs no sol bit. No transfer arrives while one is held,
+  // because pxi_ready was low for it (see the ready decision below).
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= port_valid && !take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pxi_ready) begin
-      port_sol <= pxi_sol;
-      port_data <= pxi_data;
+    if (!held_valid) begin
+      held_data <= capture_data;
     end
   end
 
-  // Classify the held transfer
+  assign port_valid = held_valid || arrived;
+  assign port_sol = held_valid || capture_sol;
+  assign port_data = held_valid ? held_data : capture_data;
+
+  // Classify the port transfer
   assign permit_now = (lines_ahead < 2'd2);
   assign take = port_valid && (line_active || !port_sol || permit_now);
   assign discard = port_valid && !line_active && !port_sol;
@@ -134,17 +165,18 @@ module dcr_input_packer #(
 
   // Decide the registered ready
   //
-  // Ready is raised only when the held register is free next cycle and any
-  // transfer then arriving can be taken, so the one transfer in flight after
-  // ready falls always finds room in the port register.
+  // Ready for the next cycle is raised only when whatever stands in the port
+  // flops or the held copy next cycle is certain to be taken then: either the
+  // line is still active or a new line is permitted. The transfer taken in the
+  // cycle in which ready falls, and the one taken right after a line's last
+  // transfer, therefore never meets a held transfer.
   assign could_accept = line_active_next || (lin_in_en && lines_ahead_next < 2'd2);
-  assign port_free_next = pxi_ready || !port_valid || take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pxi_ready <= 1'b0;
     end else begin
-      pxi_ready <= could_accept && port_free_next;
+      pxi_ready <= could_accept;
     end
   end
 

@@ -289,7 +289,7 @@ module dcr_slice #(
     .pixels (out_pixels)
   );
 
-  // Queue the output pairs
+  // Queue the output pairs and drive the output skid
   dcr_out_fifo u_fifo (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
