@@ -59,8 +59,9 @@ Slice ports
 -----------
 
 dcr_slice has the parameter TAPS (8, accepted 6 to 10). Every input is
-registered at the port and every output comes from a flop. The link signals
-have their register right at the port.
+registered at the port and every output comes from a flop. The pixel link
+signals have their flop right at the port, except pxo_ready, which steers the
+output skid in the cycle it arrives (section Slice pixel ports).
 
 ============  ===  ==========  ====================================================================
 Port          Dir  Width       Use
@@ -103,6 +104,38 @@ test_mode     in   1
 scan_in       in   [7:0]
 scan_out      out  [7:0]       Low until the chains are stitched.
 ============  ===  ==========  ====================================================================
+
+Slice pixel ports
+-----------------
+
+The slice keeps the link rules of section Pixel links at its own ports.
+pxi_valid, pxi_sol and pxi_data go into port flops, and pxi_ready leaves a
+flop. A transfer taken at the port in cycle t is classified in cycle t+1, its
+word is written into the bank at the end of cycle t+3, and a line's last
+transfer gives lin_written in cycle t+4. pxi_ready can stay high for one cycle
+after the last transfer of a line. A line start taken in that cycle waits in
+the slice until the line may start, with pxi_ready low, and is not lost.
+
+pxo_valid, pxo_sol and pxo_data leave the output register of a two-entry skid.
+pxo_ready has no register at the port. It steers the skid in the cycle it
+arrives, so any pattern of pxo_ready is followed at one transfer a cycle, and
+the skid needs no room for a transfer after pxo_ready has fallen. A pair leaves
+the rounding stage in cycle r and is at the port in cycle r+2 at the earliest.
+
+While core_rst_n is low, pxi_ready and pxo_valid are low from the first clock
+edge. pxi_ready also stays low in the first cycle after core_rst_n rises.
+
+The port budgets count from the mean clock arrival at the slice registers, in
+the func and mbist modes:
+
+==================================================================  =======  ======
+Ports                                                               Outside  Inside
+==================================================================  =======  ======
+pxi_valid, pxi_sol, pxi_data (in), pxi_ready (out)                  80%      178 ps
+pxo_valid, pxo_sol, pxo_data (out)                                  80%      178 ps
+pxo_ready (in)                                                      60%      356 ps
+krn\_, lin\_, met\_, ctab\_, bist\_, core_rst_n, scan_in, scan_out  55%      400 ps
+==================================================================  =======  ======
 
 Pixel links
 ===========

@@ -101,8 +101,9 @@ Stage  Register      Work
 7, 8   adder tree    One tree of eight products for each of the two pixels.
 9, 10  scale         Product with the 8-bit unsigned scale.
 11     round         Round half up and saturate to 0 to 65,535.
-12     output FIFO   16 entries of 34 bits (sol, two pixels, one spare). The head register
-                     drives pxo_valid, pxo_sol and pxo_data.
+12     output store  16 entries of 33 bits (sol and two pixels).
+13     output skid   Output register, which drives pxo_valid, pxo_sol and pxo_data, and one
+                     spare entry.
 =====  ============  ========================================================================
 
 Line banks and rotation
@@ -120,6 +121,40 @@ may start only when W <= D + 1. Line n+1 goes into the bank of line n-8, which
 slot n-1 reads as its last tap, so this interlock keeps a read and a write out
 of one single-port bank in the same line. The rule holds for every TAPS, since
 line n+1 then overwrites line n-TAPS.
+
+Input port
+----------
+
+pxi_valid, pxi_sol and pxi_data are sampled in every cycle by port flops with
+no reset and no enable, and pxi_ready comes from a flop. A sampled transfer
+counts only if pxi_ready was high in its cycle. With the transfer at the port
+in cycle t, the word reaches its bank as follows:
+
+=====  =====================================================================
+Cycle  Place of transfer 2w+1
+=====  =====================================================================
+t      Port, with pxi_valid and pxi_ready high.
+t+1    Port flops. The packer classifies it and joins it to transfer 2w.
+t+2    Packer write register, word w for the bank of the line.
+t+3    Bank pin register. The macro writes the word at the end of the cycle.
+t+4    lin_written, if it was the last transfer of the line.
+=====  =====================================================================
+
+pxi_ready for the next cycle is raised only if the line is still active after
+this cycle, or if lin_in_en is high and the next line may start (W <= D + 1).
+Whatever stands in the port flops in the next cycle is therefore taken in that
+cycle, and the transfer taken in the cycle in which pxi_ready falls is never
+lost. At a line end pxi_ready is still high in the cycle after the last
+transfer, because it was decided before that transfer reached the packer. A
+transfer taken in that cycle with sol = 1 starts the next line at once if the
+interlock allows it. Otherwise it waits in a held copy, pxi_ready stays low
+until the interlock allows the line, and the held transfer then becomes the
+line's transfer 0. A transfer with sol = 0 in that cycle is a framing error and
+is discarded. No transfer arrives while one is held, so the held copy needs
+only one entry.
+
+pxi_ready is low while core_rst_n is low and in the first cycle after it rises.
+The port flops' contents are ignored until pxi_ready has been high.
 
 Arithmetic
 ----------
@@ -140,15 +175,47 @@ The shift is arithmetic, so the rounding is half up. Kernel bits that TAPS does
 not use are ignored. The largest accumulator at TAPS = 10 is
 10 x 65,535 x 2,048 = 1.34 x 10^9, below 2^31.
 
-Output FIFO and credits
------------------------
+Output FIFO, skid and credits
+-----------------------------
 
-A bank read produces two output transfers. A read is issued only if the FIFO
-occupancy plus the transfers in flight plus 2 is at most 16. With pxo_ready
-high the FIFO holds at most a few entries and about 11 transfers are in flight,
-so reads run at full rate. With pxo_ready low the reads stop, the slot takes
-longer, and nothing in the pipeline is lost. pxo_sol is set on the first
-transfer (columns 0 and 1) of every output line.
+A bank read produces two output transfers. The rounding register pushes every
+pair into a 16-entry store, which feeds a two-entry output skid: the output
+register that drives pxo_valid, pxo_sol and pxo_data, and a spare entry. An
+entry moves from the store into the skid in every cycle in which the store holds
+one and the spare is free. The spare's free flag is a register, which is the
+skid's ready towards the store, so the store, its pointers and the read credits
+never see pxo_ready. Each move returns one read credit.
+
+A read is issued only if the store occupancy plus the transfers in flight plus
+2 is at most 16. With pxo_ready high the store holds at most a few entries and
+about 11 transfers are in flight, so reads run at full rate. With pxo_ready low
+the reads stop, the slot takes longer, and nothing in the pipeline is lost.
+pxo_sol is set on the first transfer (columns 0 and 1) of every output line.
+
+pxo_ready steers the skid directly, in the cycle in which it arrives:
+
+=========  =========  ======  ==========================  ==========================
+pxo_valid  pxo_ready  Spare   Output register next        Spare next
+=========  =========  ======  ==========================  ==========================
+0          any        free    entry moved from the store  free
+1          1          free    entry moved from the store  free
+1          1          full    spare entry                 free
+1          0          free    held                        entry moved from the store
+1          0          full    held                        held
+=========  =========  ======  ==========================  ==========================
+
+pxo_valid is high in the next cycle if the output register holds an entry.
+Because the free flag is registered, the store sees a fall of pxo_ready one
+cycle late, and the entry moved in that cycle goes into the spare. Two entries
+are enough for that one entry, so any pattern of pxo_ready is followed at one
+transfer a cycle, with every transfer once and in order. A register on
+pxo_ready at the port would let one more entry leave after ready fell, which
+no two-entry stage outside the slice can take at full rate.
+
+With pxo_ready high, a pair in the rounding register in cycle r is in the store
+in cycle r+1 and at the port in cycle r+2. While core_rst_n is low the store,
+the spare and the output register are empty from the first clock edge, so
+pxo_valid is low. The store data has no reset and is read only behind its count.
 
 Edge-energy metric
 ------------------
@@ -208,14 +275,14 @@ Slice registers
 ---------------
 
 Every slice input is registered at the port, and every output comes from a
-flop. The pixel link valid, ready and data have their register right at the
-port (input and output skid), so there is no logic between a top pin and the
-slice register. The one exception is pxo_ready, which the output head must
-see in the cycle it arrives, or the output rate would halve. The FIFO
-therefore prepares the head's next state for both values of pxo_ready, and
-pxo_ready only selects between them at the head registers, the read pointer
-and the count. No path runs from a slice input to a slice output without a
-register.
+flop. pxi_valid, pxi_sol and pxi_data go straight into port flops, and
+pxi_ready, pxo_valid, pxo_sol and pxo_data come straight from flops (section
+Input port and section Output FIFO, skid and credits). The one exception is
+pxo_ready, which steers the output skid in the cycle it arrives. The skid
+prepares the output register's next word for both values of pxo_ready, and
+pxo_ready only selects between them for the 33 data bits and sets pxo_valid
+and the spare's free flag. No path runs from a slice input to a slice output
+without a register.
 
 =============================  ==============  =====================================
 Slice state                    Size            Reset and clear
@@ -224,7 +291,7 @@ rotation pointer               4 bits          0 at reset and lin_clear
 lines written W, slots done D  counters        0 at reset and lin_clear
 zone queue                     16 x 6 bits     empty at reset and lin_clear
 shadow, active coefficients    2 x 128 bits    none, qualified by krn_ready
-output FIFO                    16 x 34 bits    empty at reset
+output store and skid          18 x 33 bits    empty at reset
 metric accumulator             26 bits         0 at the start of every yielding slot
 BIST fail bits                 TAPS+2 bits     0 at reset and bist_clear
 =============================  ==============  =====================================
@@ -712,10 +779,13 @@ their timing is an estimate.
 ========================  ========  =========================================================
 Port group                Outside   Consequence
 ========================  ========  =========================================================
-Slice pixel ports         75%       667 ps outside, 222 ps inside to the port register. The
-                                    top keeps 667 - 355 = 312 ps from the west pin to a slice
-                                    input and 667 - 400 = 267 ps from a slice output to the
-                                    east pin, for up to about 440 um of repeated wire.
+Slice pixel ports         80%       pxi_valid, pxi_sol, pxi_data, pxi_ready, pxo_valid, pxo_sol
+                                    and pxo_data. 711 ps outside and 178 ps inside to or from
+                                    the port flop. Outside, the port flop and the top's link
+                                    stage at the die edge form a register-to-register path.
+Slice pxo_ready           60%       533 ps outside for the link stage's clock to output,
+                                    about 450 um of repeated wire with derate and the
+                                    uncertainty. 356 ps inside for its fanout into the skid.
 Slice control ports       55%       489 ps outside and 400 ps inside, in both directions.
 Top pixel inputs, west    355 ps
 Top pixel outputs, east   400 ps

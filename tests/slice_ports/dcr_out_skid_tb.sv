@@ -42,7 +42,6 @@ module dcr_out_skid_tb;
   int          passes = 0;
   string       first_fault = "";
   pattern_t    pattern;
-  int          phase;
 
   dcr_out_fifo dut (
     .clk       (clk),
