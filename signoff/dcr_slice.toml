@@ -9,10 +9,15 @@ gds = "build/dcr_slice/6_final.gds"
 
 # Port budgets of the slice, from the mean clock arrival
 [[timing.port]]
+name = ["pxo_ready"]
+modes = ["func", "mbist"]
+input_pct = [0, 60]
+
+[[timing.port]]
 name = ["pxi_*", "pxo_*"]
 modes = ["func", "mbist"]
-input_pct = [0, 75]
-output_pct = [0, 75]
+input_pct = [0, 80]
+output_pct = [0, 80]
 
 [[timing.port]]
 name = ["krn_*", "lin_*", "met_*", "ctab_*", "bist_*", "core_rst_n", "scan_*", "test_mode"]
