@@ -33,6 +33,7 @@ include flow/images.mk
 # The project's own checks of netlists and layouts
 include tests/physical/physical.mk
 include tests/netlist/netlist.mk
+include tests/links/links.mk
 
 # RTL elaboration at the ends of the accepted TAPS range
 SLICE_ELAB_FILES = rtl/common/dcr_clk_gate.sv rtl/common/dcr_ram_256x64.sv rtl/common/dcr_rf_128x64.sv $(sort $(wildcard rtl/slice/*.sv))

@@ -1,0 +1,36 @@
+// Input link stage that only forwards the slice's ready
+module dcr_pxi_stage (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pin_valid,
+  input  logic        pin_sol,
+  input  logic [31:0] pin_data,
+  output logic        pin_ready,
+  output logic        slice_valid,
+  output logic        slice_sol,
+  output logic [31:0] slice_data,
+  input  logic        slice_ready
+);
+
+  logic entry_free;
+
+  assign entry_free = !slice_valid || slice_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_valid <= 1'b0;
+      pin_ready <= 1'b0;
+    end else begin
+      slice_valid <= entry_free ? (pin_valid && pin_ready) : 1'b1;
+      pin_ready <= slice_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_free) begin
+      slice_sol <= pin_sol;
+      slice_data <= pin_data;
+    end
+  end
+
+endmodule
