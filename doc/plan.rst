@@ -434,15 +434,20 @@ Kernel loop
 
 Between two yielding lines the kernel of the next line depends on the metric
 of the last one. The limit from the farthest slice's final metric to the new
-coefficients in its shadow registers is 13 cycles, and the design uses 11:
+coefficients in its shadow registers is 13 cycles, and the design takes all 13:
 
 =======  =====  ================================================================
 Cycle    Place  Step
 =======  =====  ================================================================
 0        slice  Final metric in the met\_ port register.
 1        top    Captured at the hub, at most about 230 um away.
-2        top    Sum S of the eight metrics.
-3 to 5   top    Metric term, smear, class and index of zone 0 for each slice.
+2        top    Sum S of the eight metrics in carry-save form, after four
+                carry-save levels (sum and carry registers).
+3        top    Both vectors shifted right by met_shift, and the carry out of
+                the bits shifted off.
+4        top    TH0 to TH2 less the metric term, one carry-save level and a
+                30-bit add each.
+5        top    Class and index of zone 0 for each slice.
 6        top    Index in the krn\_ drive register.
 7        slice  Index in the krn\_ port register, which starts the zone-0 fetch.
 8 to 12  slice  Fetch request, table address, read and output register of both words.
@@ -452,9 +457,23 @@ Cycle    Place  Step
 
 The loop takes exactly the 13 cycles allowed, with none in hand, because the
 table's address register and output register each take a cycle in the slice.
+No stage may therefore hold both the hub's capture wiring and a wide
+carry-propagate add. S is never resolved in a register. Cycle 2 ends with the
+sum and carry vectors, and cycle 4 folds them into each threshold subtraction
+as one more carry-save level. Because the shift of cycle 3 acts on both vectors
+apart, it also keeps the carry out of the bits that it drops, which the adder
+of cycle 4 takes in at bit 0. The classes are exactly those of the selector's
+formula, and the saturation of t_m is left out because every threshold fits 24
+bits.
+
 The indices of zones 1 to 15 follow the zone-0 index in consecutive cycles, and
 krn_ready waits for the last of them, so the line period counts about 24 cycles
 for the loop. The bench measures 550 cycles a line against the limit of 562.
+
+You can measure the loop with make kernel-loop, compare metric_sum and
+kernel_sel with those of an earlier revision under random inputs with
+tests/kernel_loop/equiv.sh REVISION, and time cycles 2 to 6 before layout, with
+no wire, with tests/kernel_loop/time_cycles.sh.
 
 Clocks, resets and crossings
 ============================

@@ -14,7 +14,8 @@ module dcr_kernel_sel (
   input  logic [23:0] th0,
   input  logic [23:0] th1,
   input  logic [23:0] th2,
-  input  logic [28:0] metric_sum,
+  input  logic [28:0] metric_sum_vector,
+  input  logic [28:0] metric_carry_vector,
 
   input  logic        deliver_allow,
   input  logic        issue,
@@ -52,13 +53,24 @@ module dcr_kernel_sel (
   logic [21:0] yaw_x128;
   logic [21:0] yaw_step;
   logic        advance;
-  logic [28:0] metric_shifted;
-  logic [24:0] term_met;
+  logic [15:0] low_total;
+  logic [15:0] low_carry;
+  logic [28:0] met_sum_shifted;
+  logic [28:0] met_carry_shifted;
+  logic        met_carry_in;
 
   logic [21:0] product [8];
   logic [21:0] yaw_term [8];
   logic [24:0] partial [8];
   logic [5:0]  index [8];
+  logic [23:0] threshold [3];
+  logic [29:0] met_sum_negated;
+  logic [29:0] met_carry_negated;
+  logic [29:0] threshold_wide [3];
+  logic [29:0] csa_sum [3];
+  logic [29:0] majority [3];
+  logic [29:0] csa_carry [3];
+  logic [29:0] difference [3];
   logic [24:0] limit [3];
   logic [1:0]  above [8];
 
@@ -171,11 +183,16 @@ module dcr_kernel_sel (
   end
 
   // Scale the metric sum in loop cycle 3
-  assign metric_shifted = metric_sum >> met_shift;
+  // The sum arrives in carry-save form. S >> met_shift is kept as both vectors shifted apart
+  // plus the carry out of the bits shifted off, so this cycle needs no 29-bit carry-propagate add.
+  assign low_total = {1'b0, metric_sum_vector[14:0]} + {1'b0, metric_carry_vector[14:0]};
+  assign low_carry = {low_total[15], low_total[14:0] ^ metric_sum_vector[14:0] ^ metric_carry_vector[14:0]};
 
   always_ff @(posedge core_clk) begin
     if ((state == PRIMED) & deliver_allow) begin
-      term_met <= (metric_shifted[28:24] != 5'd0) ? 25'h1000000 : {1'b0, metric_shifted[23:0]};
+      met_sum_shifted <= metric_sum_vector >> met_shift;
+      met_carry_shifted <= metric_carry_vector >> met_shift;
+      met_carry_in <= low_carry[met_shift];
     end
   end
 
@@ -188,13 +205,36 @@ module dcr_kernel_sel (
   end
 
   // Move the metric term into the thresholds in loop cycle 4
-  // smear >= TH is tested as partial >= TH - term_met, so the per-slice add and its
-  // saturation drop out. Every threshold fits 24 bits, so the saturation never changes a class.
+  // smear >= TH is tested as partial >= TH - t_m, so the per-slice add and its saturation
+  // drop out. Every threshold fits 24 bits, so the saturation never changes a class.
+  //
+  // TH - t_m is TH + ~sum + ~carry + 2 - carry_in in 30 bits: one carry-save level with
+  // 1 - carry_in in the free bit 0 of its carry, and the last 1 as the adder's carry-in, which
+  // the subtraction of the complemented carry supplies. Only the sign and the low 24 bits are
+  // kept, because a limit that is not negative is below 2^24.
+  assign threshold[0] = th0;
+  assign threshold[1] = th1;
+  assign threshold[2] = th2;
+
+  assign met_sum_negated = {1'b1, ~met_sum_shifted};
+  assign met_carry_negated = {1'b1, ~met_carry_shifted};
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      threshold_wide[i] = {6'd0, threshold[i]};
+      csa_sum[i] = threshold_wide[i] ^ met_sum_negated ^ met_carry_negated;
+      majority[i] = (threshold_wide[i] & met_sum_negated) | (threshold_wide[i] & met_carry_negated) |
+                    (met_sum_negated & met_carry_negated);
+      csa_carry[i] = {majority[i][28:0], ~met_carry_in};
+      difference[i] = csa_sum[i] - ~csa_carry[i];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (s3_valid) begin
-      limit[0] <= {1'b0, th0} - term_met;
-      limit[1] <= {1'b0, th1} - term_met;
-      limit[2] <= {1'b0, th2} - term_met;
+      for (int i = 0; i < 3; i++) begin
+        limit[i] <= {difference[i][29], difference[i][23:0]};
+      end
     end
   end
 

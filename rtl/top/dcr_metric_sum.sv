@@ -7,7 +7,8 @@ module dcr_metric_sum (
   input  logic [7:0]   met_valid,
   input  logic [207:0] met_data,
 
-  output logic [28:0]  metric_sum
+  output logic [28:0]  sum_vector,
+  output logic [28:0]  carry_vector
 );
 
   logic [25:0] captured [8];
@@ -21,7 +22,6 @@ module dcr_metric_sum (
   logic [28:0] level3_carry;
   logic [28:0] level4_sum;
   logic [28:0] level4_carry;
-  logic [28:0] total;
 
   // Capture each final metric in loop cycle 1
   always_ff @(posedge core_clk) begin
@@ -40,10 +40,12 @@ module dcr_metric_sum (
     end
   end
 
-  // Add all eight in loop cycle 2
+  // Compress all eight in loop cycle 2
   //
-  // The eight operands pass a carry-save tree of four levels and one carry
-  // propagate adder, because a chain of seven adders misses the cycle at SS.
+  // The sum leaves in carry-save form, and kernel_sel resolves it in its threshold adders,
+  // because four carry-save levels and a 29-bit carry-propagate add miss the cycle at SS.
+  // sum_vector + carry_vector is exactly the sum, because the sum of eight 26-bit metrics
+  // fits 29 bits and no carry is lost at the top.
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       operand[p] = {3'd0, captured[p]};
@@ -66,13 +68,13 @@ module dcr_metric_sum (
   assign level4_sum = level3_sum ^ level3_carry ^ level2_carry[1];
   assign level4_carry = ((level3_sum & level3_carry) | (level3_sum & level2_carry[1]) | (level3_carry & level2_carry[1])) << 1;
 
-  assign total = level4_sum + level4_carry;
-
   always_ff @(posedge core_clk) begin
     if (core_rst | clear) begin
-      metric_sum <= '0;
+      sum_vector <= '0;
+      carry_vector <= '0;
     end else if (&arrived) begin
-      metric_sum <= total;
+      sum_vector <= level4_sum;
+      carry_vector <= level4_carry;
     end
   end
 

@@ -93,7 +93,8 @@ module dcr_top (
   logic [15:0]  desc_yaw;
   logic [23:0]  desc_jitter;
 
-  logic [28:0]  metric_sum;
+  logic [28:0]  metric_sum_vector;
+  logic [28:0]  metric_carry_vector;
   logic         kernel_loaded;
   logic         kernel_committed;
 
@@ -268,35 +269,37 @@ module dcr_top (
 
   // Sum metrics and select zone kernels
   dcr_metric_sum u_metric_sum (
-    .core_clk   (core_clk),
-    .core_rst   (core_rst),
-    .clear      (swath_clear),
-    .met_valid  (met_valid),
-    .met_data   (met_data),
-    .metric_sum (metric_sum)
+    .core_clk     (core_clk),
+    .core_rst     (core_rst),
+    .clear        (swath_clear),
+    .met_valid    (met_valid),
+    .met_data     (met_data),
+    .sum_vector   (metric_sum_vector),
+    .carry_vector (metric_carry_vector)
   );
 
   dcr_kernel_sel u_kernel_sel (
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .clear         (swath_clear),
-    .desc_valid    (desc_valid),
-    .desc_yield    (desc_yield),
-    .desc_phase    (desc_phase),
-    .desc_verr     (desc_verr),
-    .desc_yaw      (desc_yaw),
-    .desc_jitter   (desc_jitter),
-    .shifts        (shifts),
-    .th0           (th0),
-    .th1           (th1),
-    .th2           (th2),
-    .metric_sum    (metric_sum),
-    .deliver_allow (deliver_allow),
-    .issue         (issue),
-    .krn_valid     (krn_valid),
-    .krn_index     (krn_index),
-    .loaded        (kernel_loaded),
-    .committed     (kernel_committed)
+    .core_clk            (core_clk),
+    .core_rst            (core_rst),
+    .clear               (swath_clear),
+    .desc_valid          (desc_valid),
+    .desc_yield          (desc_yield),
+    .desc_phase          (desc_phase),
+    .desc_verr           (desc_verr),
+    .desc_yaw            (desc_yaw),
+    .desc_jitter         (desc_jitter),
+    .shifts              (shifts),
+    .th0                 (th0),
+    .th1                 (th1),
+    .th2                 (th2),
+    .metric_sum_vector   (metric_sum_vector),
+    .metric_carry_vector (metric_carry_vector),
+    .deliver_allow       (deliver_allow),
+    .issue               (issue),
+    .krn_valid           (krn_valid),
+    .krn_index           (krn_index),
+    .loaded              (kernel_loaded),
+    .committed           (kernel_committed)
   );
 
   // Pace lines and slots
