@@ -17,8 +17,10 @@ Top ports
 ---------
 
 Link p of the pixel buses belongs to slice p and uses bit p of the 1-bit
-signals and bits 32p+31 to 32p of the data buses. The top has no logic on the links, so a
-top link behaves exactly as the slice link behind it.
+signals and bits 32p+31 to 32p of the data buses. Every link passes a link
+stage at the die edge, so a top link keeps the transfer and line rules of the
+slice link behind it, with the latency and idle cycles given in section Link
+stages.
 
 =============  ===  =======  ============  ==================================================
 Port           Dir  Width    Edge          Use
@@ -147,6 +149,41 @@ input line to its output is not fixed.
 Which input lines yield an output line is given in the Deconvolution
 resampler specification, section Resample scheduler, and the output values in
 section Arithmetic.
+
+Link stages
+-----------
+
+At the top pins the links keep the rules above, with the latency of one link
+stage at each die edge added. The west pins go straight into registers and pxi_ready leaves a
+register. pxi_ready falls in the cycle after the 512th transfer of a line,
+counted from its last sol, and rises for the next line at the earliest in the
+fourth cycle after that transfer, so a line leaves at least 3 idle cycles at the
+pin. A line start that the slice holds back is released one cycle after the
+slice's own ready. The east pins leave registers, and pxo_ready is followed in
+the cycle it arrives.
+
+=========================================  ======
+Path                                       Cycles
+=========================================  ======
+pxi transfer to the slice port register    2
+Slice pxi_ready to the pxi_ready pin       1
+Slice pxo transfer to the pxo pins         1
+pxo_ready low to the slice's pxo_ready     1
+=========================================  ======
+
+While the core is in reset, pxi_ready and pxo_valid are low from the first
+core_clk edge at which the slices' reset is asserted. After the reset
+pxi_ready stays low until the slice behind it can take a line. A transfer
+offered in the first cycle of the reset is lost like every other transfer in
+flight.
+
+A swath or BIST start withdraws the slices' permission for a new line, and
+pxi_ready then falls between lines. If you start a line at a west pin in the
+cycle of that fall or one or two cycles before it, the line can be held with
+pxi_ready low until the start has completed, and one of its first transfers
+can be lost. The slice then closes the short line at the next sol and counts a
+framing error in SYNC_ERR. To avoid this, you issue swath and BIST starts
+between lines or while the source is idle.
 
 Motion words
 ============

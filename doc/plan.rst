@@ -17,8 +17,9 @@ bridge runs on ahb_clk (250 MHz, asynchronous to core_clk).
 The top level (dcr_top) contains eight hardened partitions of dcr_slice
 (u_slice_0 to u_slice_7) and the logic that they share. Slice p owns columns
 1024p to 1024p+1023. It has one input and one output pixel link, each carrying
-two 16-bit pixels a cycle with valid, ready and a line start flag. The top has
-no logic on the links and only buffers them between its pins and the slice.
+two 16-bit pixels a cycle with valid, ready and a line start flag. Each link
+passes a link stage at its die edge, which registers it next to the pins and
+keeps the slice's line rule there (section Pixel link stages).
 
 ==============  =============================================================================
 Top unit        Function
@@ -30,6 +31,8 @@ metric_sum      Adds the eight edge-energy metrics of an output line.
 line_sync       Starts slots in all slices at once, runs swath start, table writes and BIST start.
 ahb_bridge      AHB-Lite slave on ahb_clk, with the register handshake into core_clk.
 bist_seq        March C- on all 80 macros at once.
+pxi_stage       West link stage of each slice, one entry, keeps the line rule at the pins.
+pxo_stage       East link stage of each slice, two entries steered by pxo_ready.
 ==============  =============================================================================
 
 The filter length is the parameter TAPS, planned at 8 and accepted from 6 to
@@ -402,6 +405,102 @@ already written. The sequencer issues
 bist_clear before the first element and signals done once the last compare has
 passed the collar. It then latches the fail bits into the top (bit 10p+m for
 slice p, m = 0 to 8 for the banks and 9 for the table) and sets bist_done.
+
+Pixel link stages (pxi_stage, pxo_stage)
+----------------------------------------
+
+Each slice's links pass two stages in g_link[p] of the top, u_pxi_stage beside
+the west pins and u_pxo_stage beside the east pins. Valid and ready stay the
+protocol on both sides of a stage. The pins go straight into registers or
+leave registers, and the wire between a stage and its slice port is a
+register-to-register path of one cycle in each direction. Both stages are
+reset with the slice behind them (slice_rst_n).
+
+The east stage has two entries, a head that drives pxo_valid, pxo_sol and
+pxo_data, and a skid behind it. pxo_ready steers both entries directly, with no
+register of its own, so the head moves in the same cycle in which the pin takes
+it. The ready towards the slice is a register that is low exactly while the
+skid is full. When pxo_ready falls, the transfer that the slice sends before it
+sees its ready fall lands in the skid. Any pxo_ready pattern is therefore
+followed at one transfer a cycle, and no transfer is lost or repeated. A
+register on pxo_ready would let one more transfer out after ready fell, which
+two entries cannot absorb at full rate.
+
+The west stage has one entry and keeps the slice's input rule at the pins. It
+counts the transfers of a line from its sol as the slice does, and a sol inside
+a line starts the count again at transfer 0. Transfers without sol between
+lines are passed on, and the slice discards and counts them. pxi_ready falls
+after the 512th transfer and rises for the next line only when the line's last
+transfer has left the entry and the slice's ready, seen after the round trip,
+is high. Because the slice takes every transfer of a line that it has started,
+one entry is enough, and pxi_ready stays high from a line start to its end.
+For a line whose last pin transfer is in cycle 0, with the slice able to take
+the next line:
+
+=====  ==========================================================================
+Cycle  Step
+=====  ==========================================================================
+0      Last transfer at the pin. pxi_ready is low from cycle 1.
+1      Transfer in the stage entry, taken by the slice port.
+2      Transfer in the slice port register, where the slice closes the line.
+3      The slice's ready answers for the next line and is seen by the stage.
+4      pxi_ready high at the pin, if the slice's ready was high in cycle 3.
+=====  ==========================================================================
+
+A line therefore costs 3 idle cycles at the west pin, 515 cycles at full rate
+against the 562.5 of the sensor period. Before cycle 3 the slice's ready still
+shows the line in progress, which is why the stage does not use it earlier.
+When the slice holds a line start back, pxi_ready rises one cycle after the
+slice's ready.
+
+=========================================  ======  ===========================================
+Path                                       Cycles  Registers on the way
+=========================================  ======  ===========================================
+West pin transfer to slice port register   2       stage entry, slice port
+Slice pxi_ready to west pin pxi_ready      1       stage pxi_ready
+Slice output transfer to east pin          1       stage head
+East pxo_ready low to slice's ready low    1       stage ready, once the skid is full
+=========================================  ======  ===========================================
+
+While slice_rst_n is low, both stages are cleared from the first clock edge
+that samples it. pxi_ready and pxo_valid are then low, and so is the east
+stage's ready to the slice. After the reset the west stage treats the slice as
+having just closed a line, so pxi_ready stays low until the slice's ready has
+been seen high. A transfer that the pin offers in the cycle in which the reset
+is first sampled is lost, like every other transfer in flight at a reset.
+
+If the slice's ready falls between lines, which happens when lin_in_en falls at
+a swath or BIST start, pxi_ready follows one cycle later. A sol that the pin
+gives in the cycle in which the slice's ready falls is held in the entry, and
+pxi_ready stays low inside that line until the slice's ready returns. If the
+sol came one or two cycles earlier, the pin can also give one more transfer than
+the entry can hold, and that transfer is lost. The slice then receives the line
+one transfer short and closes it with the next sol as a framing error. This
+window of two cycles at each fall of lin_in_en is a limit of the one-entry
+stage.
+
+==================  ======  ===========================================================
+Stage               Flops   Content
+==================  ======  ===========================================================
+pxo_stage           69      head and skid of 33 bits each, 2 valid flags, slice ready
+pxi_stage           47      entry of 34 bits, line count and state, pxi_ready
+Eight of each       928     in the top's core_clk scan chains
+==================  ======  ===========================================================
+
+The flop counts come from a generic yosys synthesis of each stage alone, which
+make link-test runs. The same target runs a unit bench for each stage on three
+seeds. The east bench drives random pxo_ready patterns behind a model of the
+slice's output skid and checks every transfer once and in order, one transfer
+a cycle while the slice sends at full rate, and pxo_valid and the slice's ready
+low in reset. The west bench drives lines with random valid gaps, stray
+transfers and early sols into a model of the slice's registered input port
+that holds line starts back for up to several hundred cycles, with random
+resets. It checks that pxi_ready never falls inside a line, that every
+transfer reaches the slice once and in order, and that no pin transfer is
+taken while the slice is in reset or before its ready has been seen after
+reset. Six broken stages in tests/links/mutants must each fail their check.
+make link-swath-test adds random falls of the slice's ready between lines and
+shows the limit above.
 
 Line protocol and kernel loop
 =============================
