@@ -33,6 +33,7 @@ include flow/images.mk
 # The project's own checks of netlists and layouts
 include tests/physical/physical.mk
 include tests/netlist/netlist.mk
+include tests/reads/reads.mk
 include tests/links/links.mk
 
 # RTL elaboration at the ends of the accepted TAPS range

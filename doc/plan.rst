@@ -388,6 +388,52 @@ register, so the KDATA registers are free again as soon as the commit
 completes. If an earlier kernel still waits for its table write, the core
 delays the acknowledge.
 
+Register reads
+--------------
+
+Every core register is read from the unit that holds it, so no read
+multiplexer sits at the hub. When core_regs executes a read, it sends a strobe
+to each unit that owns the address and one registered copy of the address to
+all of them. Each unit copies the request, registers a one-hot select for each
+of its registers, and loads its read word from those selects. A unit whose
+strobe is low returns 0. The four words are ORed into one register in
+core_regs, which then loads the held read data (rdata) and acknowledges.
+CORE_STATUS is assembled the same way, because its bits come from three units.
+
+======================  ===========================================  =====
+Unit                    Registers                                    Owner
+======================  ===========================================  =====
+core_regs               CTRL, NOMINAL to TH2, KCOMMIT,               0
+                        CORE_STATUS.kernel_write_pending
+resample_sched          DROP_COUNT                                   1
+motion_fe               MOT_DROP, CORE_STATUS.mot_overflow           2
+line_sync               LINE_COUNT, OUT_COUNT, SYNC_ERR,             3
+                        CORE_STATUS bits 0, 1 and 3
+======================  ===========================================  =====
+
+The read path has a fixed length, counted in core_clk cycles from the cycle in
+which core_regs executes the read:
+
+=====  ===========  ==========================================================
+Cycle  Place        Register
+=====  ===========  ==========================================================
+1      core_regs    Owner strobes and the request address
+2      unit         Copy of the strobe and the address
+3      unit         One-hot selects, split into lanes of at most 16 bits
+4      unit         Read word and its valid
+5      core_regs    OR of the four words and the read valid
+6      core_regs    Held read data, then the acknowledge toggle
+=====  ===========  ==========================================================
+
+The acknowledge waits for the read valid, so the path needs no multicycle
+exception. A select that covers more than 16 bits is kept as two registers, one
+for bits 15:0 and one for the bits above. The bridge reads its own registers the
+same way: it registers one-hot selects in the address phase and loads
+ahb_hrdata from them in the wait state. It also takes the core's read data in a
+wait state of its own after the acknowledge, from registered selects, so that no
+enable spans all 32 bits. Core reads therefore hold the bus five core_clk
+cycles and one ahb_clk cycle longer than core writes.
+
 BIST sequencer (bist_seq)
 -------------------------
 

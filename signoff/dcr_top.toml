@@ -87,4 +87,4 @@ reason = "read data held by the core until the next request, taken by the bridge
 [[coverage.exclude]]
 module = "dcr_ahb_bridge"
 text = ["default: begin"]
-reason = "the response state has six codes, and every transition and the reset branch name one of them, so codes 6 and 7 can only be a power-up value that no bench input sets"
+reason = "the response state has seven codes, and every transition and the reset branch name one of them, so code 7 can only be a power-up value that no bench input sets"

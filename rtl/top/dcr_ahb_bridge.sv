@@ -37,7 +37,8 @@ module dcr_ahb_bridge #(
     ERROR_LAST,
     LOCAL_READ,
     CORE_ISSUE,
-    CORE_WAIT
+    CORE_WAIT,
+    CORE_READ
   } state_t;
 
   state_t       state;
@@ -59,7 +60,13 @@ module dcr_ahb_bridge #(
   logic [5:0]   local_word;
   logic         write_pending;
   logic [31:0]  kdata [4];
-  logic [31:0]  local_rdata;
+  logic         local_read;
+  logic         select_id;
+  logic         core_done;
+  logic [8:0]   select_low;
+  logic [6:0]   select_high;
+  logic [31:0]  read_low;
+  logic [31:0]  read_high;
 
   assign bridge_rst = ~bridge_rst_n;
 
@@ -121,7 +128,7 @@ module dcr_ahb_bridge #(
       ERROR_WAIT: begin
         state_next = ERROR_LAST;
       end
-      LOCAL_READ: begin
+      LOCAL_READ, CORE_READ: begin
         state_next = IDLE;
       end
       CORE_ISSUE: begin
@@ -131,7 +138,7 @@ module dcr_ahb_bridge #(
         if (core_in_reset_s) begin
           state_next = ERROR_WAIT;
         end else if (ack_s == req) begin
-          state_next = IDLE;
+          state_next = req_write ? IDLE : CORE_READ;
         end else begin
           state_next = CORE_WAIT;
         end
@@ -153,7 +160,8 @@ module dcr_ahb_bridge #(
     end else begin
       state <= state_next;
       error_open <= state_next == ERROR_WAIT;
-      data_open <= (state_next == LOCAL_READ) | (state_next == CORE_ISSUE) | (state_next == CORE_WAIT);
+      data_open <= (state_next == LOCAL_READ) | (state_next == CORE_ISSUE) | (state_next == CORE_WAIT)
+                 | (state_next == CORE_READ);
     end
   end
 
@@ -187,29 +195,55 @@ module dcr_ahb_bridge #(
     end
   end
 
-  // Select local read data
-  always_comb begin
-    case (local_word)
-      6'd0:    local_rdata = ID_VALUE;
-      6'd1:    local_rdata = {29'd0, (ack_s != req), bist_done_s, core_in_reset_s};
-      6'd4:    local_rdata = kdata[0];
-      6'd5:    local_rdata = kdata[1];
-      6'd6:    local_rdata = kdata[2];
-      6'd7:    local_rdata = kdata[3];
-      6'd8:    local_rdata = bist_done_s ? bist_fail[31:0] : 32'd0;
-      6'd9:    local_rdata = bist_done_s ? bist_fail[63:32] : 32'd0;
-      6'd10:   local_rdata = bist_done_s ? {16'd0, bist_fail[79:64]} : 32'd0;
-      default: local_rdata = 32'd0;
-    endcase
+  // Decode the read word at the address phase
+  // Reset only the low-lane selects. The high-lane copies then differ in logic, so that
+  // synthesis keeps both and no select drives more than 16 bits. The fail bits are
+  // qualified here by bist_done, to keep the flag off the 80 data bits.
+  assign local_read = accept & (accept_state == LOCAL_READ);
+  assign core_done = (state == CORE_WAIT) & (state_next == CORE_READ);
+
+  always_ff @(posedge ahb_clk) begin
+    if (bridge_rst) begin
+      select_id <= 1'b0;
+      select_low <= '0;
+    end else begin
+      select_id <= local_read & (word == 6'd0);
+      select_low <= {core_done,
+                     {8{local_read}} & {(word == 6'd10) & bist_done_s, (word == 6'd9) & bist_done_s,
+                                        (word == 6'd8) & bist_done_s, word == 6'd7, word == 6'd6,
+                                        word == 6'd5, word == 6'd4, word == 6'd1}};
+    end
   end
 
-  // Load read data at the end of the wait state
   always_ff @(posedge ahb_clk) begin
-    if (state == LOCAL_READ) begin
-      ahb_hrdata <= local_rdata;
-    end else if ((state == CORE_WAIT) & (ack_s == req) & ~req_write) begin
-      ahb_hrdata <= core_rdata;
-    end
+    select_high <= {core_done,
+                    {6{local_read}} & {(word == 6'd9) & bist_done_s, (word == 6'd8) & bist_done_s,
+                                       word == 6'd7, word == 6'd6, word == 6'd5, word == 6'd4}};
+  end
+
+  // Combine the selected words
+  assign read_low = {29'd0, {3{select_low[0]}} & {(ack_s != req), bist_done_s, core_in_reset_s}}
+                  | {16'd0, {16{select_low[1]}} & kdata[0][15:0]}
+                  | {16'd0, {16{select_low[2]}} & kdata[1][15:0]}
+                  | {16'd0, {16{select_low[3]}} & kdata[2][15:0]}
+                  | {16'd0, {16{select_low[4]}} & kdata[3][15:0]}
+                  | {16'd0, {16{select_low[5]}} & bist_fail[15:0]}
+                  | {16'd0, {16{select_low[6]}} & bist_fail[47:32]}
+                  | {16'd0, {16{select_low[7]}} & bist_fail[79:64]}
+                  | {16'd0, {16{select_low[8]}} & core_rdata[15:0]};
+
+  assign read_high = {{16{select_high[0]}} & kdata[0][31:16], 16'd0}
+                   | {{16{select_high[1]}} & kdata[1][31:16], 16'd0}
+                   | {{16{select_high[2]}} & kdata[2][31:16], 16'd0}
+                   | {{16{select_high[3]}} & kdata[3][31:16], 16'd0}
+                   | {{16{select_high[4]}} & bist_fail[31:16], 16'd0}
+                   | {{16{select_high[5]}} & bist_fail[63:48], 16'd0}
+                   | {{16{select_high[6]}} & core_rdata[31:16], 16'd0};
+
+  // Load read data in the last wait state
+  // ahb_hrdata is zero outside the cycle in which a read completes.
+  always_ff @(posedge ahb_clk) begin
+    ahb_hrdata <= ({32{select_id}} & ID_VALUE) | read_low | read_high;
   end
 
   // Launch a core request

@@ -13,6 +13,17 @@ module dcr_core_regs (
   output logic [31:0]  rdata,
   output logic         core_in_reset,
 
+  output logic [5:0]   read_addr,
+  output logic         motion_read_strobe,
+  output logic         sched_read_strobe,
+  output logic         line_read_strobe,
+  input  logic [31:0]  motion_read_word,
+  input  logic         motion_read_valid,
+  input  logic [31:0]  sched_read_word,
+  input  logic         sched_read_valid,
+  input  logic [31:0]  line_read_word,
+  input  logic         line_read_valid,
+
   output logic         swath_start,
   output logic         bist_start,
   output logic [19:0]  nominal,
@@ -22,16 +33,6 @@ module dcr_core_regs (
   output logic [23:0]  th0,
   output logic [23:0]  th1,
   output logic [23:0]  th2,
-
-  input  logic         swath_pending,
-  input  logic         bist_busy,
-  input  logic         mot_overflow,
-  input  logic         wait_motion,
-  input  logic [15:0]  drop_count,
-  input  logic [15:0]  mot_drop,
-  input  logic [15:0]  line_count,
-  input  logic [15:0]  out_count,
-  input  logic [15:0]  sync_err_count,
 
   input  logic         ctab_allow,
   output logic         ctab_we,
@@ -53,12 +54,11 @@ module dcr_core_regs (
   localparam logic [5:0] DROP_COUNT  = 6'd26;
   localparam logic [5:0] MOT_DROP    = 6'd27;
   localparam logic [5:0] LINE_COUNT  = 6'd28;
-  localparam logic [5:0] OUT_COUNT   = 6'd29;
-  localparam logic [5:0] SYNC_ERR    = 6'd30;
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
     ACCESS_EXECUTE,
+    ACCESS_READ,
     ACCESS_ACK
   } access_t;
 
@@ -78,7 +78,20 @@ module dcr_core_regs (
   logic [5:0]   kernel_index;
   logic         kernel_valid;
   logic         write_high;
-  logic [31:0]  read_mux;
+
+  logic         read_issue;
+  logic         core_read_strobe;
+  logic         read_take;
+  logic [5:0]   read_index;
+  logic         read_decoded;
+  logic         select_status;
+  logic [6:0]   select_low;
+  logic [4:0]   select_high;
+  logic [31:0]  core_read_word;
+  logic         core_read_valid;
+  logic [31:0]  read_merge;
+  logic         read_done_low;
+  logic         read_done_high;
 
   // Synchronize the bridge side
   dcr_sync u_req_sync (
@@ -130,6 +143,11 @@ module dcr_core_regs (
         end
         ACCESS_EXECUTE: begin
           if (~commit_stall) begin
+            access <= access_write ? ACCESS_ACK : ACCESS_READ;
+          end
+        end
+        ACCESS_READ: begin
+          if (read_done_low) begin
             access <= ACCESS_ACK;
           end
         end
@@ -188,30 +206,119 @@ module dcr_core_regs (
     end
   end
 
-  // Select read data
-  always_comb begin
-    case (access_addr)
-      CORE_STATUS: read_mux = {27'd0, kernel_valid, wait_motion, mot_overflow, bist_busy, swath_pending};
-      NOMINAL:     read_mux = {12'd0, nominal};
-      OUT_PITCH:   read_mux = {12'd0, out_pitch};
-      PHASE_SCALE: read_mux = {16'd0, phase_scale};
-      SHIFTS:      read_mux = {16'd0, shifts};
-      TH0:         read_mux = {8'd0, th0};
-      TH1:         read_mux = {8'd0, th1};
-      TH2:         read_mux = {8'd0, th2};
-      DROP_COUNT:  read_mux = {16'd0, drop_count};
-      MOT_DROP:    read_mux = {16'd0, mot_drop};
-      LINE_COUNT:  read_mux = {16'd0, line_count};
-      OUT_COUNT:   read_mux = {16'd0, out_count};
-      SYNC_ERR:    read_mux = {16'd0, sync_err_count};
-      default:     read_mux = 32'd0;
-    endcase
+  // Send the read to the owning units
+  // Each unit gets its own strobe, so that synthesis keeps the units' request copies apart.
+  assign read_issue = execute & ~access_write;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_read_strobe <= 1'b0;
+      motion_read_strobe <= 1'b0;
+      sched_read_strobe <= 1'b0;
+      line_read_strobe <= 1'b0;
+    end else begin
+      core_read_strobe <= read_issue & (access_addr >= CTRL) & (access_addr <= KCOMMIT);
+      sched_read_strobe <= read_issue & (access_addr == DROP_COUNT);
+      motion_read_strobe <= read_issue & ((access_addr == CORE_STATUS) | (access_addr == MOT_DROP));
+      line_read_strobe <= read_issue & ((access_addr == CORE_STATUS) | (access_addr >= LINE_COUNT));
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_issue) begin
+      read_addr <= access_addr;
+    end
+  end
+
+  // Copy the request into this unit
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_take <= 1'b0;
+    end else begin
+      read_take <= core_read_strobe;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_read_strobe) begin
+      read_index <= read_addr;
+    end
+  end
+
+  // Decode the read address
+  // Reset only the low-lane selects. The high-lane copies then differ in logic, so that
+  // synthesis keeps both and no select drives more than 16 bits.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_decoded <= 1'b0;
+      select_status <= 1'b0;
+      select_low <= '0;
+    end else begin
+      read_decoded <= read_take;
+      select_status <= read_take & (read_index == CORE_STATUS);
+      select_low <= {7{read_take}} & {read_index == TH2, read_index == TH1, read_index == TH0,
+                                      read_index == SHIFTS, read_index == PHASE_SCALE,
+                                      read_index == OUT_PITCH, read_index == NOMINAL};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    select_high <= {5{read_take}} & {read_index == TH2, read_index == TH1, read_index == TH0,
+                                     read_index == OUT_PITCH, read_index == NOMINAL};
+  end
+
+  // Register this unit's read word
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      core_read_valid <= 1'b0;
+    end else begin
+      core_read_valid <= read_decoded;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    core_read_word[31:24] <= '0;
+    core_read_word[23:16] <= ({8{select_high[0]}} & {4'd0, nominal[19:16]})
+                           | ({8{select_high[1]}} & {4'd0, out_pitch[19:16]})
+                           | ({8{select_high[2]}} & th0[23:16])
+                           | ({8{select_high[3]}} & th1[23:16])
+                           | ({8{select_high[4]}} & th2[23:16]);
+    core_read_word[15:0] <= ({16{select_low[0]}} & nominal[15:0])
+                          | ({16{select_low[1]}} & out_pitch[15:0])
+                          | ({16{select_low[2]}} & phase_scale)
+                          | ({16{select_low[3]}} & shifts)
+                          | ({16{select_low[4]}} & th0[15:0])
+                          | ({16{select_low[5]}} & th1[15:0])
+                          | ({16{select_low[6]}} & th2[15:0])
+                          | {11'd0, select_status & kernel_valid, 4'd0};
+  end
+
+  // Merge the unit words
+  // Every core address has at least one owner, and the owners of CORE_STATUS answer in the
+  // same cycle, so any valid marks the whole word. Two copies of the valid share the load.
+  always_ff @(posedge core_clk) begin
+    read_merge <= core_read_word | motion_read_word | sched_read_word | line_read_word;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_done_low <= 1'b0;
+    end else begin
+      read_done_low <= core_read_valid | motion_read_valid | sched_read_valid | line_read_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_done_high <= core_read_valid | motion_read_valid | sched_read_valid | line_read_valid;
   end
 
   // Hold read data for the bridge
   always_ff @(posedge core_clk) begin
-    if (execute & ~access_write) begin
-      rdata <= read_mux;
+    if (read_done_low) begin
+      rdata[15:0] <= read_merge[15:0];
+    end
+    if (read_done_high) begin
+      rdata[31:16] <= read_merge[31:16];
     end
   end
 

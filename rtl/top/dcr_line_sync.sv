@@ -34,13 +34,18 @@ module dcr_line_sync (
   output logic        bist_request,
   output logic        bist_run,
 
-  output logic        swath_pending,
-  output logic        bist_busy,
-  output logic        wait_motion,
   output logic [15:0] line_count,
-  output logic [15:0] out_count,
-  output logic [15:0] sync_err_count
+
+  input  logic        read_strobe,
+  input  logic [5:0]  read_addr,
+  output logic [31:0] read_word,
+  output logic        read_valid
 );
+
+  localparam logic [5:0] CORE_STATUS = 6'd17;
+  localparam logic [5:0] LINE_COUNT  = 6'd28;
+  localparam logic [5:0] OUT_COUNT   = 6'd29;
+  localparam logic [5:0] SYNC_ERR    = 6'd30;
 
   typedef enum logic [1:0] {
     RUN,
@@ -69,6 +74,15 @@ module dcr_line_sync (
   logic        go_yield;
   logic [3:0]  err_pulses;
   logic [16:0] err_total;
+  logic        swath_pending;
+  logic        bist_busy;
+  logic        wait_motion;
+  logic [15:0] out_count;
+  logic [15:0] sync_err_count;
+  logic        read_take;
+  logic [5:0]  read_index;
+  logic        read_decoded;
+  logic [3:0]  read_select;
 
   // Register the slice outputs
   always_ff @(posedge core_clk) begin
@@ -273,6 +287,50 @@ module dcr_line_sync (
     end else begin
       sync_err_count <= err_total[16] ? 16'hFFFF : err_total[15:0];
     end
+  end
+
+  // Copy the read request
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_take <= 1'b0;
+    end else begin
+      read_take <= read_strobe;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_strobe) begin
+      read_index <= read_addr;
+    end
+  end
+
+  // Decode the read address
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_decoded <= 1'b0;
+      read_select <= '0;
+    end else begin
+      read_decoded <= read_take;
+      read_select <= {4{read_take}} & {read_index == SYNC_ERR, read_index == OUT_COUNT,
+                                       read_index == LINE_COUNT, read_index == CORE_STATUS};
+    end
+  end
+
+  // Register the read word
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_decoded;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_word <= {16'd0, ({16{read_select[1]}} & line_count)
+                       | ({16{read_select[2]}} & out_count)
+                       | ({16{read_select[3]}} & sync_err_count)
+                       | {12'd0, read_select[0] & wait_motion, 1'b0,
+                          read_select[0] & bist_busy, read_select[0] & swath_pending}};
   end
 
 endmodule

@@ -15,11 +15,15 @@ module dcr_motion_fe (
   output logic [15:0] head_yaw,
   output logic [23:0] head_jitter,
 
-  output logic        mot_overflow,
-  output logic [15:0] mot_drop
+  input  logic        read_strobe,
+  input  logic [5:0]  read_addr,
+  output logic [31:0] read_word,
+  output logic        read_valid
 );
 
   localparam int DEPTH = 8;
+  localparam logic [5:0] CORE_STATUS = 6'd17;
+  localparam logic [5:0] MOT_DROP    = 6'd27;
 
   logic        in_valid;
   logic        in_mark;
@@ -74,6 +78,13 @@ module dcr_motion_fe (
   logic [3:0]  count;
   logic        push;
   logic        full_drop;
+
+  logic        mot_overflow;
+  logic [15:0] mot_drop;
+  logic        read_take;
+  logic [5:0]  read_index;
+  logic        read_decoded;
+  logic [1:0]  read_select;
 
   // Register the port
   always_ff @(posedge core_clk) begin
@@ -257,6 +268,45 @@ module dcr_motion_fe (
         mot_drop <= mot_drop + 16'd1;
       end
     end
+  end
+
+  // Copy the read request
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_take <= 1'b0;
+    end else begin
+      read_take <= read_strobe;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_strobe) begin
+      read_index <= read_addr;
+    end
+  end
+
+  // Decode the read address
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_decoded <= 1'b0;
+      read_select <= '0;
+    end else begin
+      read_decoded <= read_take;
+      read_select <= {2{read_take}} & {read_index == MOT_DROP, read_index == CORE_STATUS};
+    end
+  end
+
+  // Register the read word
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_decoded;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_word <= {16'd0, ({16{read_select[1]}} & mot_drop) | {13'd0, read_select[0] & mot_overflow, 2'd0}};
   end
 
 endmodule

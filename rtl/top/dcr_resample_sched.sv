@@ -24,7 +24,9 @@ module dcr_resample_sched #(
   output logic [15:0] desc_yaw,
   output logic [23:0] desc_jitter,
 
-  output logic [15:0] drop_count
+  input  logic        read_strobe,
+  output logic [31:0] read_word,
+  output logic        read_valid
 );
 
   localparam logic [15:0] FIRST_YIELD = 16'(TAPS - 1);
@@ -50,6 +52,10 @@ module dcr_resample_sched #(
   logic [20:0] addend;
   logic [2:0]  digit;
   logic [15:0] scale;
+  logic [15:0] drop_count;
+  logic        read_take;
+  logic        read_select;
+
   assign ready = (state == IDLE);
   assign desc_valid = (state == HOLD);
 
@@ -156,6 +162,24 @@ module dcr_resample_sched #(
     end else if ((state == DECIDE) & (product[34:20] != 15'd0) & (drop_count != 16'hFFFF)) begin
       drop_count <= drop_count + 16'd1;
     end
+  end
+
+  // Register the read word
+  // DROP_COUNT is the only register here, so the strobe alone selects it.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      read_take <= 1'b0;
+      read_select <= 1'b0;
+      read_valid <= 1'b0;
+    end else begin
+      read_take <= read_strobe;
+      read_select <= read_take;
+      read_valid <= read_select;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    read_word <= {16'd0, {16{read_select}} & drop_count};
   end
 
 endmodule

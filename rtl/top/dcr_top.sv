@@ -63,15 +63,18 @@ module dcr_top (
   logic [23:0]  th1;
   logic [23:0]  th2;
 
-  logic         swath_pending;
-  logic         bist_busy;
-  logic         mot_overflow;
-  logic         wait_motion;
-  logic [15:0]  drop_count;
-  logic [15:0]  mot_drop;
   logic [15:0]  line_count;
-  logic [15:0]  out_count;
-  logic [15:0]  sync_err_count;
+
+  logic [5:0]   read_addr;
+  logic         motion_read_strobe;
+  logic         sched_read_strobe;
+  logic         line_read_strobe;
+  logic [31:0]  motion_read_word;
+  logic         motion_read_valid;
+  logic [31:0]  sched_read_word;
+  logic         sched_read_valid;
+  logic [31:0]  line_read_word;
+  logic         line_read_valid;
 
   logic         ctab_allow;
   logic         ctab_we;
@@ -198,6 +201,16 @@ module dcr_top (
     .ack                  (core_ack),
     .rdata                (core_rdata),
     .core_in_reset        (core_in_reset),
+    .read_addr            (read_addr),
+    .motion_read_strobe   (motion_read_strobe),
+    .sched_read_strobe    (sched_read_strobe),
+    .line_read_strobe     (line_read_strobe),
+    .motion_read_word     (motion_read_word),
+    .motion_read_valid    (motion_read_valid),
+    .sched_read_word      (sched_read_word),
+    .sched_read_valid     (sched_read_valid),
+    .line_read_word       (line_read_word),
+    .line_read_valid      (line_read_valid),
     .swath_start          (swath_start),
     .bist_start           (bist_start),
     .nominal              (nominal),
@@ -207,15 +220,6 @@ module dcr_top (
     .th0                  (th0),
     .th1                  (th1),
     .th2                  (th2),
-    .swath_pending        (swath_pending),
-    .bist_busy            (bist_busy),
-    .mot_overflow         (mot_overflow),
-    .wait_motion          (wait_motion),
-    .drop_count           (drop_count),
-    .mot_drop             (mot_drop),
-    .line_count           (line_count),
-    .out_count            (out_count),
-    .sync_err_count       (sync_err_count),
     .ctab_allow           (ctab_allow),
     .ctab_we              (ctab_we),
     .ctab_addr            (ctab_addr),
@@ -237,8 +241,10 @@ module dcr_top (
     .head_verr    (head_verr),
     .head_yaw     (head_yaw),
     .head_jitter  (head_jitter),
-    .mot_overflow (mot_overflow),
-    .mot_drop     (mot_drop)
+    .read_strobe  (motion_read_strobe),
+    .read_addr    (read_addr),
+    .read_word    (motion_read_word),
+    .read_valid   (motion_read_valid)
   );
 
   // Schedule output slots
@@ -264,7 +270,9 @@ module dcr_top (
     .desc_verr   (desc_verr),
     .desc_yaw    (desc_yaw),
     .desc_jitter (desc_jitter),
-    .drop_count  (drop_count)
+    .read_strobe (sched_read_strobe),
+    .read_word   (sched_read_word),
+    .read_valid  (sched_read_valid)
   );
 
   // Sum metrics and select zone kernels
@@ -333,12 +341,11 @@ module dcr_top (
     .ctab_allow           (ctab_allow),
     .bist_request         (bist_request),
     .bist_run             (bist_run),
-    .swath_pending        (swath_pending),
-    .bist_busy            (bist_busy),
-    .wait_motion          (wait_motion),
     .line_count           (line_count),
-    .out_count            (out_count),
-    .sync_err_count       (sync_err_count)
+    .read_strobe          (line_read_strobe),
+    .read_addr            (read_addr),
+    .read_word            (line_read_word),
+    .read_valid           (line_read_valid)
   );
 
   // Run the memory BIST
