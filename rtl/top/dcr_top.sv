@@ -133,6 +133,15 @@ module dcr_top (
   logic [79:0]  bist_fail;
   logic [63:0]  slice_scan_out;
 
+  logic [7:0]   slice_pxi_valid;
+  logic [7:0]   slice_pxi_sol;
+  logic [255:0] slice_pxi_data;
+  logic [7:0]   slice_pxi_ready;
+  logic [7:0]   slice_pxo_valid;
+  logic [7:0]   slice_pxo_sol;
+  logic [255:0] slice_pxo_data;
+  logic [7:0]   slice_pxo_ready;
+
   // Synchronize the resets
   dcr_rst_sync u_core_rst_sync (
     .clk       (core_clk),
@@ -366,18 +375,49 @@ module dcr_top (
     .fail_hold  (bist_fail_hold)
   );
 
+  // Register the pixel links at the die edges
+  // The stages take the slices' own registered reset, so that a stage leaves reset in the
+  // same cycle as the slice behind it.
+  for (genvar p = 0; p < 8; p++) begin : g_link
+    dcr_pxi_stage u_pxi_stage (
+      .clk         (core_clk),
+      .rst_n       (slice_rst_n),
+      .pin_valid   (pxi_valid[p]),
+      .pin_sol     (pxi_sol[p]),
+      .pin_data    (pxi_data[32*p +: 32]),
+      .pin_ready   (pxi_ready[p]),
+      .slice_valid (slice_pxi_valid[p]),
+      .slice_sol   (slice_pxi_sol[p]),
+      .slice_data  (slice_pxi_data[32*p +: 32]),
+      .slice_ready (slice_pxi_ready[p])
+    );
+
+    dcr_pxo_stage u_pxo_stage (
+      .clk         (core_clk),
+      .rst_n       (slice_rst_n),
+      .slice_valid (slice_pxo_valid[p]),
+      .slice_sol   (slice_pxo_sol[p]),
+      .slice_data  (slice_pxo_data[32*p +: 32]),
+      .slice_ready (slice_pxo_ready[p]),
+      .pin_valid   (pxo_valid[p]),
+      .pin_sol     (pxo_sol[p]),
+      .pin_data    (pxo_data[32*p +: 32]),
+      .pin_ready   (pxo_ready[p])
+    );
+  end
+
   // Connect the slices
   dcr_slice u_slice_0 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[0]),
-    .pxi_sol      (pxi_sol[0]),
-    .pxi_data     (pxi_data[31:0]),
-    .pxi_ready    (pxi_ready[0]),
-    .pxo_valid    (pxo_valid[0]),
-    .pxo_sol      (pxo_sol[0]),
-    .pxo_data     (pxo_data[31:0]),
-    .pxo_ready    (pxo_ready[0]),
+    .pxi_valid    (slice_pxi_valid[0]),
+    .pxi_sol      (slice_pxi_sol[0]),
+    .pxi_data     (slice_pxi_data[31:0]),
+    .pxi_ready    (slice_pxi_ready[0]),
+    .pxo_valid    (slice_pxo_valid[0]),
+    .pxo_sol      (slice_pxo_sol[0]),
+    .pxo_data     (slice_pxo_data[31:0]),
+    .pxo_ready    (slice_pxo_ready[0]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -410,14 +450,14 @@ module dcr_top (
   dcr_slice u_slice_1 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[1]),
-    .pxi_sol      (pxi_sol[1]),
-    .pxi_data     (pxi_data[63:32]),
-    .pxi_ready    (pxi_ready[1]),
-    .pxo_valid    (pxo_valid[1]),
-    .pxo_sol      (pxo_sol[1]),
-    .pxo_data     (pxo_data[63:32]),
-    .pxo_ready    (pxo_ready[1]),
+    .pxi_valid    (slice_pxi_valid[1]),
+    .pxi_sol      (slice_pxi_sol[1]),
+    .pxi_data     (slice_pxi_data[63:32]),
+    .pxi_ready    (slice_pxi_ready[1]),
+    .pxo_valid    (slice_pxo_valid[1]),
+    .pxo_sol      (slice_pxo_sol[1]),
+    .pxo_data     (slice_pxo_data[63:32]),
+    .pxo_ready    (slice_pxo_ready[1]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -450,14 +490,14 @@ module dcr_top (
   dcr_slice u_slice_2 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[2]),
-    .pxi_sol      (pxi_sol[2]),
-    .pxi_data     (pxi_data[95:64]),
-    .pxi_ready    (pxi_ready[2]),
-    .pxo_valid    (pxo_valid[2]),
-    .pxo_sol      (pxo_sol[2]),
-    .pxo_data     (pxo_data[95:64]),
-    .pxo_ready    (pxo_ready[2]),
+    .pxi_valid    (slice_pxi_valid[2]),
+    .pxi_sol      (slice_pxi_sol[2]),
+    .pxi_data     (slice_pxi_data[95:64]),
+    .pxi_ready    (slice_pxi_ready[2]),
+    .pxo_valid    (slice_pxo_valid[2]),
+    .pxo_sol      (slice_pxo_sol[2]),
+    .pxo_data     (slice_pxo_data[95:64]),
+    .pxo_ready    (slice_pxo_ready[2]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -490,14 +530,14 @@ module dcr_top (
   dcr_slice u_slice_3 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[3]),
-    .pxi_sol      (pxi_sol[3]),
-    .pxi_data     (pxi_data[127:96]),
-    .pxi_ready    (pxi_ready[3]),
-    .pxo_valid    (pxo_valid[3]),
-    .pxo_sol      (pxo_sol[3]),
-    .pxo_data     (pxo_data[127:96]),
-    .pxo_ready    (pxo_ready[3]),
+    .pxi_valid    (slice_pxi_valid[3]),
+    .pxi_sol      (slice_pxi_sol[3]),
+    .pxi_data     (slice_pxi_data[127:96]),
+    .pxi_ready    (slice_pxi_ready[3]),
+    .pxo_valid    (slice_pxo_valid[3]),
+    .pxo_sol      (slice_pxo_sol[3]),
+    .pxo_data     (slice_pxo_data[127:96]),
+    .pxo_ready    (slice_pxo_ready[3]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -530,14 +570,14 @@ module dcr_top (
   dcr_slice u_slice_4 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[4]),
-    .pxi_sol      (pxi_sol[4]),
-    .pxi_data     (pxi_data[159:128]),
-    .pxi_ready    (pxi_ready[4]),
-    .pxo_valid    (pxo_valid[4]),
-    .pxo_sol      (pxo_sol[4]),
-    .pxo_data     (pxo_data[159:128]),
-    .pxo_ready    (pxo_ready[4]),
+    .pxi_valid    (slice_pxi_valid[4]),
+    .pxi_sol      (slice_pxi_sol[4]),
+    .pxi_data     (slice_pxi_data[159:128]),
+    .pxi_ready    (slice_pxi_ready[4]),
+    .pxo_valid    (slice_pxo_valid[4]),
+    .pxo_sol      (slice_pxo_sol[4]),
+    .pxo_data     (slice_pxo_data[159:128]),
+    .pxo_ready    (slice_pxo_ready[4]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -570,14 +610,14 @@ module dcr_top (
   dcr_slice u_slice_5 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[5]),
-    .pxi_sol      (pxi_sol[5]),
-    .pxi_data     (pxi_data[191:160]),
-    .pxi_ready    (pxi_ready[5]),
-    .pxo_valid    (pxo_valid[5]),
-    .pxo_sol      (pxo_sol[5]),
-    .pxo_data     (pxo_data[191:160]),
-    .pxo_ready    (pxo_ready[5]),
+    .pxi_valid    (slice_pxi_valid[5]),
+    .pxi_sol      (slice_pxi_sol[5]),
+    .pxi_data     (slice_pxi_data[191:160]),
+    .pxi_ready    (slice_pxi_ready[5]),
+    .pxo_valid    (slice_pxo_valid[5]),
+    .pxo_sol      (slice_pxo_sol[5]),
+    .pxo_data     (slice_pxo_data[191:160]),
+    .pxo_ready    (slice_pxo_ready[5]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -610,14 +650,14 @@ module dcr_top (
   dcr_slice u_slice_6 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[6]),
-    .pxi_sol      (pxi_sol[6]),
-    .pxi_data     (pxi_data[223:192]),
-    .pxi_ready    (pxi_ready[6]),
-    .pxo_valid    (pxo_valid[6]),
-    .pxo_sol      (pxo_sol[6]),
-    .pxo_data     (pxo_data[223:192]),
-    .pxo_ready    (pxo_ready[6]),
+    .pxi_valid    (slice_pxi_valid[6]),
+    .pxi_sol      (slice_pxi_sol[6]),
+    .pxi_data     (slice_pxi_data[223:192]),
+    .pxi_ready    (slice_pxi_ready[6]),
+    .pxo_valid    (slice_pxo_valid[6]),
+    .pxo_sol      (slice_pxo_sol[6]),
+    .pxo_data     (slice_pxo_data[223:192]),
+    .pxo_ready    (slice_pxo_ready[6]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -650,14 +690,14 @@ module dcr_top (
   dcr_slice u_slice_7 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[7]),
-    .pxi_sol      (pxi_sol[7]),
-    .pxi_data     (pxi_data[255:224]),
-    .pxi_ready    (pxi_ready[7]),
-    .pxo_valid    (pxo_valid[7]),
-    .pxo_sol      (pxo_sol[7]),
-    .pxo_data     (pxo_data[255:224]),
-    .pxo_ready    (pxo_ready[7]),
+    .pxi_valid    (slice_pxi_valid[7]),
+    .pxi_sol      (slice_pxi_sol[7]),
+    .pxi_data     (slice_pxi_data[255:224]),
+    .pxi_ready    (slice_pxi_ready[7]),
+    .pxo_valid    (slice_pxo_valid[7]),
+    .pxo_sol      (slice_pxo_sol[7]),
+    .pxo_data     (slice_pxo_data[255:224]),
+    .pxo_ready    (slice_pxo_ready[7]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
