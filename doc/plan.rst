@@ -17,8 +17,9 @@ bridge runs on ahb_clk (250 MHz, asynchronous to core_clk).
 The top level (dcr_top) contains eight hardened partitions of dcr_slice
 (u_slice_0 to u_slice_7) and the logic that they share. Slice p owns columns
 1024p to 1024p+1023. It has one input and one output pixel link, each carrying
-two 16-bit pixels a cycle with valid, ready and a line start flag. The top has
-no logic on the links and only buffers them between its pins and the slice.
+two 16-bit pixels a cycle with valid, ready and a line start flag. Each link
+passes a link stage at its die edge, which registers it next to the pins and
+keeps the slice's line rule there (section Pixel link stages).
 
 ==============  =============================================================================
 Top unit        Function
@@ -30,6 +31,8 @@ metric_sum      Adds the eight edge-energy metrics of an output line.
 line_sync       Starts slots in all slices at once, runs swath start, table writes and BIST start.
 ahb_bridge      AHB-Lite slave on ahb_clk, with the register handshake into core_clk.
 bist_seq        March C- on all 80 macros at once.
+pxi_stage       West link stage of each slice, one entry, keeps the line rule at the pins.
+pxo_stage       East link stage of each slice, two entries steered by pxo_ready.
 ==============  =============================================================================
 
 The filter length is the parameter TAPS, planned at 8 and accepted from 6 to
@@ -452,6 +455,52 @@ register, so the KDATA registers are free again as soon as the commit
 completes. If an earlier kernel still waits for its table write, the core
 delays the acknowledge.
 
+Register reads
+--------------
+
+Every core register is read from the unit that holds it, so no read
+multiplexer sits at the hub. When core_regs executes a read, it sends a strobe
+to each unit that owns the address and one registered copy of the address to
+all of them. Each unit copies the request, registers a one-hot select for each
+of its registers, and loads its read word from those selects. A unit whose
+strobe is low returns 0. The four words are ORed into one register in
+core_regs, which then loads the held read data (rdata) and acknowledges.
+CORE_STATUS is assembled the same way, because its bits come from three units.
+
+======================  ===========================================  =====
+Unit                    Registers                                    Owner
+======================  ===========================================  =====
+core_regs               CTRL, NOMINAL to TH2, KCOMMIT,               0
+                        CORE_STATUS.kernel_write_pending
+resample_sched          DROP_COUNT                                   1
+motion_fe               MOT_DROP, CORE_STATUS.mot_overflow           2
+line_sync               LINE_COUNT, OUT_COUNT, SYNC_ERR,             3
+                        CORE_STATUS bits 0, 1 and 3
+======================  ===========================================  =====
+
+The read path has a fixed length, counted in core_clk cycles from the cycle in
+which core_regs executes the read:
+
+=====  ===========  ==========================================================
+Cycle  Place        Register
+=====  ===========  ==========================================================
+1      core_regs    Owner strobes and the request address
+2      unit         Copy of the strobe and the address
+3      unit         One-hot selects, split into lanes of at most 16 bits
+4      unit         Read word and its valid
+5      core_regs    OR of the four words and the read valid
+6      core_regs    Held read data, then the acknowledge toggle
+=====  ===========  ==========================================================
+
+The acknowledge waits for the read valid, so the path needs no multicycle
+exception. A select that covers more than 16 bits is kept as two registers, one
+for bits 15:0 and one for the bits above. The bridge reads its own registers the
+same way: it registers one-hot selects in the address phase and loads
+ahb_hrdata from them in the wait state. It also takes the core's read data in a
+wait state of its own after the acknowledge, from registered selects, so that no
+enable spans all 32 bits. Core reads therefore hold the bus five core_clk
+cycles and one ahb_clk cycle longer than core writes.
+
 BIST sequencer (bist_seq)
 -------------------------
 
@@ -469,6 +518,102 @@ already written. The sequencer issues
 bist_clear before the first element and signals done once the last compare has
 passed the collar. It then latches the fail bits into the top (bit 10p+m for
 slice p, m = 0 to 8 for the banks and 9 for the table) and sets bist_done.
+
+Pixel link stages (pxi_stage, pxo_stage)
+----------------------------------------
+
+Each slice's links pass two stages in g_link[p] of the top, u_pxi_stage beside
+the west pins and u_pxo_stage beside the east pins. Valid and ready stay the
+protocol on both sides of a stage. The pins go straight into registers or
+leave registers, and the wire between a stage and its slice port is a
+register-to-register path of one cycle in each direction. Both stages are
+reset with the slice behind them (slice_rst_n).
+
+The east stage has two entries, a head that drives pxo_valid, pxo_sol and
+pxo_data, and a skid behind it. pxo_ready steers both entries directly, with no
+register of its own, so the head moves in the same cycle in which the pin takes
+it. The ready towards the slice is a register that is low exactly while the
+skid is full. When pxo_ready falls, the transfer that the slice sends before it
+sees its ready fall lands in the skid. Any pxo_ready pattern is therefore
+followed at one transfer a cycle, and no transfer is lost or repeated. A
+register on pxo_ready would let one more transfer out after ready fell, which
+two entries cannot absorb at full rate.
+
+The west stage has one entry and keeps the slice's input rule at the pins. It
+counts the transfers of a line from its sol as the slice does, and a sol inside
+a line starts the count again at transfer 0. Transfers without sol between
+lines are passed on, and the slice discards and counts them. pxi_ready falls
+after the 512th transfer and rises for the next line only when the line's last
+transfer has left the entry and the slice's ready, seen after the round trip,
+is high. Because the slice takes every transfer of a line that it has started,
+one entry is enough, and pxi_ready stays high from a line start to its end.
+For a line whose last pin transfer is in cycle 0, with the slice able to take
+the next line:
+
+=====  ==========================================================================
+Cycle  Step
+=====  ==========================================================================
+0      Last transfer at the pin. pxi_ready is low from cycle 1.
+1      Transfer in the stage entry, taken by the slice port.
+2      Transfer in the slice port register, where the slice closes the line.
+3      The slice's ready answers for the next line and is seen by the stage.
+4      pxi_ready high at the pin, if the slice's ready was high in cycle 3.
+=====  ==========================================================================
+
+A line therefore costs 3 idle cycles at the west pin, 515 cycles at full rate
+against the 562.5 of the sensor period. Before cycle 3 the slice's ready still
+shows the line in progress, which is why the stage does not use it earlier.
+When the slice holds a line start back, pxi_ready rises one cycle after the
+slice's ready.
+
+=========================================  ======  ===========================================
+Path                                       Cycles  Registers on the way
+=========================================  ======  ===========================================
+West pin transfer to slice port register   2       stage entry, slice port
+Slice pxi_ready to west pin pxi_ready      1       stage pxi_ready
+Slice output transfer to east pin          1       stage head
+East pxo_ready low to slice's ready low    1       stage ready, once the skid is full
+=========================================  ======  ===========================================
+
+While slice_rst_n is low, both stages are cleared from the first clock edge
+that samples it. pxi_ready and pxo_valid are then low, and so is the east
+stage's ready to the slice. After the reset the west stage treats the slice as
+having just closed a line, so pxi_ready stays low until the slice's ready has
+been seen high. A transfer that the pin offers in the cycle in which the reset
+is first sampled is lost, like every other transfer in flight at a reset.
+
+If the slice's ready falls between lines, which happens when lin_in_en falls at
+a swath or BIST start, pxi_ready follows one cycle later. A sol that the pin
+gives in the cycle in which the slice's ready falls is held in the entry, and
+pxi_ready stays low inside that line until the slice's ready returns. If the
+sol came one or two cycles earlier, the pin can also give one more transfer than
+the entry can hold, and that transfer is lost. The slice then receives the line
+one transfer short and closes it with the next sol as a framing error. This
+window of two cycles at each fall of lin_in_en is a limit of the one-entry
+stage.
+
+==================  ======  ===========================================================
+Stage               Flops   Content
+==================  ======  ===========================================================
+pxo_stage           69      head and skid of 33 bits each, 2 valid flags, slice ready
+pxi_stage           47      entry of 34 bits, line count and state, pxi_ready
+Eight of each       928     in the top's core_clk scan chains
+==================  ======  ===========================================================
+
+The flop counts come from a generic yosys synthesis of each stage alone, which
+make link-test runs. The same target runs a unit bench for each stage on three
+seeds. The east bench drives random pxo_ready patterns behind a model of the
+slice's output skid and checks every transfer once and in order, one transfer
+a cycle while the slice sends at full rate, and pxo_valid and the slice's ready
+low in reset. The west bench drives lines with random valid gaps, stray
+transfers and early sols into a model of the slice's registered input port
+that holds line starts back for up to several hundred cycles, with random
+resets. It checks that pxi_ready never falls inside a line, that every
+transfer reaches the slice once and in order, and that no pin transfer is
+taken while the slice is in reset or before its ready has been seen after
+reset. Six broken stages in tests/links/mutants must each fail their check.
+make link-swath-test adds random falls of the slice's ready between lines and
+shows the limit above.
 
 Line protocol and kernel loop
 =============================
@@ -501,15 +646,20 @@ Kernel loop
 
 Between two yielding lines the kernel of the next line depends on the metric
 of the last one. The limit from the farthest slice's final metric to the new
-coefficients in its shadow registers is 13 cycles, and the design uses 11:
+coefficients in its shadow registers is 13 cycles, and the design takes all 13:
 
 =======  =====  ================================================================
 Cycle    Place  Step
 =======  =====  ================================================================
 0        slice  Final metric in the met\_ port register.
 1        top    Captured at the hub, at most about 230 um away.
-2        top    Sum S of the eight metrics.
-3 to 5   top    Metric term, smear, class and index of zone 0 for each slice.
+2        top    Sum S of the eight metrics in carry-save form, after four
+                carry-save levels (sum and carry registers).
+3        top    Both vectors shifted right by met_shift, and the carry out of
+                the bits shifted off.
+4        top    TH0 to TH2 less the metric term, one carry-save level and a
+                30-bit add each.
+5        top    Class and index of zone 0 for each slice.
 6        top    Index in the krn\_ drive register.
 7        slice  Index in the krn\_ port register, which starts the zone-0 fetch.
 8 to 12  slice  Fetch request, table address, read and output register of both words.
@@ -519,9 +669,23 @@ Cycle    Place  Step
 
 The loop takes exactly the 13 cycles allowed, with none in hand, because the
 table's address register and output register each take a cycle in the slice.
+No stage may therefore hold both the hub's capture wiring and a wide
+carry-propagate add. S is never resolved in a register. Cycle 2 ends with the
+sum and carry vectors, and cycle 4 folds them into each threshold subtraction
+as one more carry-save level. Because the shift of cycle 3 acts on both vectors
+apart, it also keeps the carry out of the bits that it drops, which the adder
+of cycle 4 takes in at bit 0. The classes are exactly those of the selector's
+formula, and the saturation of t_m is left out because every threshold fits 24
+bits.
+
 The indices of zones 1 to 15 follow the zone-0 index in consecutive cycles, and
 krn_ready waits for the last of them, so the line period counts about 24 cycles
 for the loop. The bench measures 550 cycles a line against the limit of 562.
+
+You can measure the loop with make kernel-loop, compare metric_sum and
+kernel_sel with those of an earlier revision under random inputs with
+tests/kernel_loop/equiv.sh REVISION, and time cycles 2 to 6 before layout, with
+no wire, with tests/kernel_loop/time_cycles.sh.
 
 Clocks, resets and crossings
 ============================

@@ -63,15 +63,18 @@ module dcr_top (
   logic [23:0]  th1;
   logic [23:0]  th2;
 
-  logic         swath_pending;
-  logic         bist_busy;
-  logic         mot_overflow;
-  logic         wait_motion;
-  logic [15:0]  drop_count;
-  logic [15:0]  mot_drop;
   logic [15:0]  line_count;
-  logic [15:0]  out_count;
-  logic [15:0]  sync_err_count;
+
+  logic [5:0]   read_addr;
+  logic         motion_read_strobe;
+  logic         sched_read_strobe;
+  logic         line_read_strobe;
+  logic [31:0]  motion_read_word;
+  logic         motion_read_valid;
+  logic [31:0]  sched_read_word;
+  logic         sched_read_valid;
+  logic [31:0]  line_read_word;
+  logic         line_read_valid;
 
   logic         ctab_allow;
   logic         ctab_we;
@@ -93,7 +96,8 @@ module dcr_top (
   logic [15:0]  desc_yaw;
   logic [23:0]  desc_jitter;
 
-  logic [28:0]  metric_sum;
+  logic [28:0]  metric_sum_vector;
+  logic [28:0]  metric_carry_vector;
   logic         kernel_loaded;
   logic         kernel_committed;
 
@@ -128,6 +132,15 @@ module dcr_top (
   logic         bist_data;
   logic [79:0]  bist_fail;
   logic [63:0]  slice_scan_out;
+
+  logic [7:0]   slice_pxi_valid;
+  logic [7:0]   slice_pxi_sol;
+  logic [255:0] slice_pxi_data;
+  logic [7:0]   slice_pxi_ready;
+  logic [7:0]   slice_pxo_valid;
+  logic [7:0]   slice_pxo_sol;
+  logic [255:0] slice_pxo_data;
+  logic [7:0]   slice_pxo_ready;
 
   // Synchronize the resets
   dcr_rst_sync u_core_rst_sync (
@@ -197,6 +210,16 @@ module dcr_top (
     .ack                  (core_ack),
     .rdata                (core_rdata),
     .core_in_reset        (core_in_reset),
+    .read_addr            (read_addr),
+    .motion_read_strobe   (motion_read_strobe),
+    .sched_read_strobe    (sched_read_strobe),
+    .line_read_strobe     (line_read_strobe),
+    .motion_read_word     (motion_read_word),
+    .motion_read_valid    (motion_read_valid),
+    .sched_read_word      (sched_read_word),
+    .sched_read_valid     (sched_read_valid),
+    .line_read_word       (line_read_word),
+    .line_read_valid      (line_read_valid),
     .swath_start          (swath_start),
     .bist_start           (bist_start),
     .nominal              (nominal),
@@ -206,15 +229,6 @@ module dcr_top (
     .th0                  (th0),
     .th1                  (th1),
     .th2                  (th2),
-    .swath_pending        (swath_pending),
-    .bist_busy            (bist_busy),
-    .mot_overflow         (mot_overflow),
-    .wait_motion          (wait_motion),
-    .drop_count           (drop_count),
-    .mot_drop             (mot_drop),
-    .line_count           (line_count),
-    .out_count            (out_count),
-    .sync_err_count       (sync_err_count),
     .ctab_allow           (ctab_allow),
     .ctab_we              (ctab_we),
     .ctab_addr            (ctab_addr),
@@ -236,8 +250,10 @@ module dcr_top (
     .head_verr    (head_verr),
     .head_yaw     (head_yaw),
     .head_jitter  (head_jitter),
-    .mot_overflow (mot_overflow),
-    .mot_drop     (mot_drop)
+    .read_strobe  (motion_read_strobe),
+    .read_addr    (read_addr),
+    .read_word    (motion_read_word),
+    .read_valid   (motion_read_valid)
   );
 
   // Schedule output slots
@@ -263,40 +279,44 @@ module dcr_top (
     .desc_verr   (desc_verr),
     .desc_yaw    (desc_yaw),
     .desc_jitter (desc_jitter),
-    .drop_count  (drop_count)
+    .read_strobe (sched_read_strobe),
+    .read_word   (sched_read_word),
+    .read_valid  (sched_read_valid)
   );
 
   // Sum metrics and select zone kernels
   dcr_metric_sum u_metric_sum (
-    .core_clk   (core_clk),
-    .core_rst   (core_rst),
-    .clear      (swath_clear),
-    .met_valid  (met_valid),
-    .met_data   (met_data),
-    .metric_sum (metric_sum)
+    .core_clk     (core_clk),
+    .core_rst     (core_rst),
+    .clear        (swath_clear),
+    .met_valid    (met_valid),
+    .met_data     (met_data),
+    .sum_vector   (metric_sum_vector),
+    .carry_vector (metric_carry_vector)
   );
 
   dcr_kernel_sel u_kernel_sel (
-    .core_clk      (core_clk),
-    .core_rst      (core_rst),
-    .clear         (swath_clear),
-    .desc_valid    (desc_valid),
-    .desc_yield    (desc_yield),
-    .desc_phase    (desc_phase),
-    .desc_verr     (desc_verr),
-    .desc_yaw      (desc_yaw),
-    .desc_jitter   (desc_jitter),
-    .shifts        (shifts),
-    .th0           (th0),
-    .th1           (th1),
-    .th2           (th2),
-    .metric_sum    (metric_sum),
-    .deliver_allow (deliver_allow),
-    .issue         (issue),
-    .krn_valid     (krn_valid),
-    .krn_index     (krn_index),
-    .loaded        (kernel_loaded),
-    .committed     (kernel_committed)
+    .core_clk            (core_clk),
+    .core_rst            (core_rst),
+    .clear               (swath_clear),
+    .desc_valid          (desc_valid),
+    .desc_yield          (desc_yield),
+    .desc_phase          (desc_phase),
+    .desc_verr           (desc_verr),
+    .desc_yaw            (desc_yaw),
+    .desc_jitter         (desc_jitter),
+    .shifts              (shifts),
+    .th0                 (th0),
+    .th1                 (th1),
+    .th2                 (th2),
+    .metric_sum_vector   (metric_sum_vector),
+    .metric_carry_vector (metric_carry_vector),
+    .deliver_allow       (deliver_allow),
+    .issue               (issue),
+    .krn_valid           (krn_valid),
+    .krn_index           (krn_index),
+    .loaded              (kernel_loaded),
+    .committed           (kernel_committed)
   );
 
   // Pace lines and slots
@@ -330,12 +350,11 @@ module dcr_top (
     .ctab_allow           (ctab_allow),
     .bist_request         (bist_request),
     .bist_run             (bist_run),
-    .swath_pending        (swath_pending),
-    .bist_busy            (bist_busy),
-    .wait_motion          (wait_motion),
     .line_count           (line_count),
-    .out_count            (out_count),
-    .sync_err_count       (sync_err_count)
+    .read_strobe          (line_read_strobe),
+    .read_addr            (read_addr),
+    .read_word            (line_read_word),
+    .read_valid           (line_read_valid)
   );
 
   // Run the memory BIST
@@ -356,18 +375,49 @@ module dcr_top (
     .fail_hold  (bist_fail_hold)
   );
 
+  // Register the pixel links at the die edges
+  // The stages take the slices' own registered reset, so that a stage leaves reset in the
+  // same cycle as the slice behind it.
+  for (genvar p = 0; p < 8; p++) begin : g_link
+    dcr_pxi_stage u_pxi_stage (
+      .clk         (core_clk),
+      .rst_n       (slice_rst_n),
+      .pin_valid   (pxi_valid[p]),
+      .pin_sol     (pxi_sol[p]),
+      .pin_data    (pxi_data[32*p +: 32]),
+      .pin_ready   (pxi_ready[p]),
+      .slice_valid (slice_pxi_valid[p]),
+      .slice_sol   (slice_pxi_sol[p]),
+      .slice_data  (slice_pxi_data[32*p +: 32]),
+      .slice_ready (slice_pxi_ready[p])
+    );
+
+    dcr_pxo_stage u_pxo_stage (
+      .clk         (core_clk),
+      .rst_n       (slice_rst_n),
+      .slice_valid (slice_pxo_valid[p]),
+      .slice_sol   (slice_pxo_sol[p]),
+      .slice_data  (slice_pxo_data[32*p +: 32]),
+      .slice_ready (slice_pxo_ready[p]),
+      .pin_valid   (pxo_valid[p]),
+      .pin_sol     (pxo_sol[p]),
+      .pin_data    (pxo_data[32*p +: 32]),
+      .pin_ready   (pxo_ready[p])
+    );
+  end
+
   // Connect the slices
   dcr_slice u_slice_0 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[0]),
-    .pxi_sol      (pxi_sol[0]),
-    .pxi_data     (pxi_data[31:0]),
-    .pxi_ready    (pxi_ready[0]),
-    .pxo_valid    (pxo_valid[0]),
-    .pxo_sol      (pxo_sol[0]),
-    .pxo_data     (pxo_data[31:0]),
-    .pxo_ready    (pxo_ready[0]),
+    .pxi_valid    (slice_pxi_valid[0]),
+    .pxi_sol      (slice_pxi_sol[0]),
+    .pxi_data     (slice_pxi_data[31:0]),
+    .pxi_ready    (slice_pxi_ready[0]),
+    .pxo_valid    (slice_pxo_valid[0]),
+    .pxo_sol      (slice_pxo_sol[0]),
+    .pxo_data     (slice_pxo_data[31:0]),
+    .pxo_ready    (slice_pxo_ready[0]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -400,14 +450,14 @@ module dcr_top (
   dcr_slice u_slice_1 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[1]),
-    .pxi_sol      (pxi_sol[1]),
-    .pxi_data     (pxi_data[63:32]),
-    .pxi_ready    (pxi_ready[1]),
-    .pxo_valid    (pxo_valid[1]),
-    .pxo_sol      (pxo_sol[1]),
-    .pxo_data     (pxo_data[63:32]),
-    .pxo_ready    (pxo_ready[1]),
+    .pxi_valid    (slice_pxi_valid[1]),
+    .pxi_sol      (slice_pxi_sol[1]),
+    .pxi_data     (slice_pxi_data[63:32]),
+    .pxi_ready    (slice_pxi_ready[1]),
+    .pxo_valid    (slice_pxo_valid[1]),
+    .pxo_sol      (slice_pxo_sol[1]),
+    .pxo_data     (slice_pxo_data[63:32]),
+    .pxo_ready    (slice_pxo_ready[1]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -440,14 +490,14 @@ module dcr_top (
   dcr_slice u_slice_2 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[2]),
-    .pxi_sol      (pxi_sol[2]),
-    .pxi_data     (pxi_data[95:64]),
-    .pxi_ready    (pxi_ready[2]),
-    .pxo_valid    (pxo_valid[2]),
-    .pxo_sol      (pxo_sol[2]),
-    .pxo_data     (pxo_data[95:64]),
-    .pxo_ready    (pxo_ready[2]),
+    .pxi_valid    (slice_pxi_valid[2]),
+    .pxi_sol      (slice_pxi_sol[2]),
+    .pxi_data     (slice_pxi_data[95:64]),
+    .pxi_ready    (slice_pxi_ready[2]),
+    .pxo_valid    (slice_pxo_valid[2]),
+    .pxo_sol      (slice_pxo_sol[2]),
+    .pxo_data     (slice_pxo_data[95:64]),
+    .pxo_ready    (slice_pxo_ready[2]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -480,14 +530,14 @@ module dcr_top (
   dcr_slice u_slice_3 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[3]),
-    .pxi_sol      (pxi_sol[3]),
-    .pxi_data     (pxi_data[127:96]),
-    .pxi_ready    (pxi_ready[3]),
-    .pxo_valid    (pxo_valid[3]),
-    .pxo_sol      (pxo_sol[3]),
-    .pxo_data     (pxo_data[127:96]),
-    .pxo_ready    (pxo_ready[3]),
+    .pxi_valid    (slice_pxi_valid[3]),
+    .pxi_sol      (slice_pxi_sol[3]),
+    .pxi_data     (slice_pxi_data[127:96]),
+    .pxi_ready    (slice_pxi_ready[3]),
+    .pxo_valid    (slice_pxo_valid[3]),
+    .pxo_sol      (slice_pxo_sol[3]),
+    .pxo_data     (slice_pxo_data[127:96]),
+    .pxo_ready    (slice_pxo_ready[3]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -520,14 +570,14 @@ module dcr_top (
   dcr_slice u_slice_4 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[4]),
-    .pxi_sol      (pxi_sol[4]),
-    .pxi_data     (pxi_data[159:128]),
-    .pxi_ready    (pxi_ready[4]),
-    .pxo_valid    (pxo_valid[4]),
-    .pxo_sol      (pxo_sol[4]),
-    .pxo_data     (pxo_data[159:128]),
-    .pxo_ready    (pxo_ready[4]),
+    .pxi_valid    (slice_pxi_valid[4]),
+    .pxi_sol      (slice_pxi_sol[4]),
+    .pxi_data     (slice_pxi_data[159:128]),
+    .pxi_ready    (slice_pxi_ready[4]),
+    .pxo_valid    (slice_pxo_valid[4]),
+    .pxo_sol      (slice_pxo_sol[4]),
+    .pxo_data     (slice_pxo_data[159:128]),
+    .pxo_ready    (slice_pxo_ready[4]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -560,14 +610,14 @@ module dcr_top (
   dcr_slice u_slice_5 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[5]),
-    .pxi_sol      (pxi_sol[5]),
-    .pxi_data     (pxi_data[191:160]),
-    .pxi_ready    (pxi_ready[5]),
-    .pxo_valid    (pxo_valid[5]),
-    .pxo_sol      (pxo_sol[5]),
-    .pxo_data     (pxo_data[191:160]),
-    .pxo_ready    (pxo_ready[5]),
+    .pxi_valid    (slice_pxi_valid[5]),
+    .pxi_sol      (slice_pxi_sol[5]),
+    .pxi_data     (slice_pxi_data[191:160]),
+    .pxi_ready    (slice_pxi_ready[5]),
+    .pxo_valid    (slice_pxo_valid[5]),
+    .pxo_sol      (slice_pxo_sol[5]),
+    .pxo_data     (slice_pxo_data[191:160]),
+    .pxo_ready    (slice_pxo_ready[5]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -600,14 +650,14 @@ module dcr_top (
   dcr_slice u_slice_6 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[6]),
-    .pxi_sol      (pxi_sol[6]),
-    .pxi_data     (pxi_data[223:192]),
-    .pxi_ready    (pxi_ready[6]),
-    .pxo_valid    (pxo_valid[6]),
-    .pxo_sol      (pxo_sol[6]),
-    .pxo_data     (pxo_data[223:192]),
-    .pxo_ready    (pxo_ready[6]),
+    .pxi_valid    (slice_pxi_valid[6]),
+    .pxi_sol      (slice_pxi_sol[6]),
+    .pxi_data     (slice_pxi_data[223:192]),
+    .pxi_ready    (slice_pxi_ready[6]),
+    .pxo_valid    (slice_pxo_valid[6]),
+    .pxo_sol      (slice_pxo_sol[6]),
+    .pxo_data     (slice_pxo_data[223:192]),
+    .pxo_ready    (slice_pxo_ready[6]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
@@ -640,14 +690,14 @@ module dcr_top (
   dcr_slice u_slice_7 (
     .core_clk     (core_clk),
     .core_rst_n   (slice_rst_n),
-    .pxi_valid    (pxi_valid[7]),
-    .pxi_sol      (pxi_sol[7]),
-    .pxi_data     (pxi_data[255:224]),
-    .pxi_ready    (pxi_ready[7]),
-    .pxo_valid    (pxo_valid[7]),
-    .pxo_sol      (pxo_sol[7]),
-    .pxo_data     (pxo_data[255:224]),
-    .pxo_ready    (pxo_ready[7]),
+    .pxi_valid    (slice_pxi_valid[7]),
+    .pxi_sol      (slice_pxi_sol[7]),
+    .pxi_data     (slice_pxi_data[255:224]),
+    .pxi_ready    (slice_pxi_ready[7]),
+    .pxo_valid    (slice_pxo_valid[7]),
+    .pxo_sol      (slice_pxo_sol[7]),
+    .pxo_data     (slice_pxo_data[255:224]),
+    .pxo_ready    (slice_pxo_ready[7]),
     .lin_in_en    (lin_in_en),
     .lin_clear    (lin_clear),
     .lin_go       (lin_go),
