@@ -42,6 +42,8 @@
       "rtl/top/dcr_line_sync.sv",
       "rtl/top/dcr_metric_sum.sv",
       "rtl/top/dcr_motion_fe.sv",
+      "rtl/top/dcr_pxi_stage.sv",
+      "rtl/top/dcr_pxo_stage.sv",
       "rtl/top/dcr_resample_sched.sv",
       "rtl/top/dcr_top.sv",
       "tb/dcr_motion_source.sv",
