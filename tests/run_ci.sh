@@ -26,13 +26,23 @@ check() {
     fi
 }
 
-# Run the flow in one chain beside the function checks
-flow_chain() {
-    check place_slice make place-slice
-    check slice_views make slice-views SLICE_VIEW_SOURCE=3_place
-    check early_slice signoff run signoff/dcr_slice.toml --early build/dcr_slice/3_place.odb --out build/ci/signoff_slice_early
+# Run the top's synthesis and its early check
+top_chain() {
     check synth_top make synth-top SLICE_VIEW_SOURCE=3_place
     check early_top signoff run signoff/dcr_top.toml --early build/dcr_top/orfs/results/1_2_yosys.v --out build/ci/signoff_top_early
+}
+
+# Run the flow in one chain beside the function checks
+#
+# The placement check and the three view corners all start from the placed slice,
+# so one make runs them side by side. The slice's early check and the top's
+# synthesis both need only those views.
+flow_chain() {
+    check place_slice make -j 4 place-slice slice-views SLICE_VIEW_SOURCE=3_place
+    check early_slice signoff run signoff/dcr_slice.toml --early build/dcr_slice/3_place.odb --out build/ci/signoff_slice_early &
+    local early_job=$!
+    top_chain
+    wait $early_job
 }
 flow_chain &
 flow_job=$!
@@ -46,6 +56,9 @@ check model make model-test
 check cases make check-cases
 check elaboration make elab-taps
 check kernel_loop make kernel-loop
+check slice_ports make slice-ports
+check links make link-test
+check reads make reads
 wait $flow_job $slice_job $top_job
 
 # Count the results
