@@ -9,36 +9,60 @@ module dcr_adder_tree #(
   output logic [7:0]                  scale_out
 );
 
-  localparam int FIRST_GROUP = (TAPS + 1) / 2;
-
-  logic [1:0][31:0] group_first;
-  logic [1:0][31:0] group_second;
+  logic [1:0][31:0] total_sum;
+  logic [1:0][31:0] total_carry;
   logic [7:0]       scale_stage;
 
-  // Add each half of the taps
+  // Reduce the tap products to a sum and a carry word
+  function automatic logic [1:0][31:0] carry_save_total(input logic [TAPS-1:0][31:0] terms);
+    logic [TAPS+1:0][31:0] rows;
+    logic [TAPS+1:0][31:0] next;
+    int count;
+    int fill;
+
+    rows = '0;
+    for (int t = 0; t < TAPS; t++) begin
+      rows[t] = terms[t];
+    end
+
+    // Compress groups of three rows until two are left
+    count = TAPS;
+    while (count > 2) begin
+      next = '0;
+      fill = 0;
+      for (int i = 0; i + 2 < count; i += 3) begin
+        next[fill]     = rows[i] ^ rows[i+1] ^ rows[i+2];
+        next[fill + 1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
+        fill += 2;
+      end
+      for (int i = count - count % 3; i < count; i++) begin
+        next[fill] = rows[i];
+        fill += 1;
+      end
+      rows = next;
+      count = fill;
+    end
+
+    carry_save_total[0] = rows[0];
+    carry_save_total[1] = rows[1];
+  endfunction
+
+  // Compress the taps of each pixel
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      logic signed [31:0] first_total;
-      logic signed [31:0] second_total;
-      first_total = '0;
-      second_total = '0;
+      logic [TAPS-1:0][31:0] terms;
       for (int t = 0; t < TAPS; t++) begin
-        if (t < FIRST_GROUP) begin
-          first_total = first_total + 32'($signed(products[t][j]));
-        end else begin
-          second_total = second_total + 32'($signed(products[t][j]));
-        end
+        terms[t] = 32'($signed(products[t][j]));
       end
-      group_first[j] <= first_total;
-      group_second[j] <= second_total;
+      {total_carry[j], total_sum[j]} <= carry_save_total(terms);
     end
     scale_stage <= scale_in;
   end
 
-  // Add the two halves
+  // Resolve the carries
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      sums[j] <= group_first[j] + group_second[j];
+      sums[j] <= total_sum[j] + total_carry[j];
     end
     scale_out <= scale_stage;
   end
