@@ -28,6 +28,7 @@ clean:
 # Implementation flows
 include flow/flow.mk
 include flow/top.mk
+include flow/handoff.mk
 include flow/images.mk
 
 # The project's own checks of netlists and layouts

@@ -162,37 +162,8 @@ $(DCR_ROOT)/runs/dcr_top_place.png: $(TOP_BUILD)/3_place.odb $(TOP_SCRIPTS)/save
 $(TOP_STAMP) $(TOP_BUILD)/logs $(TOP_BUILD)/reports:
 	mkdir -p $@
 
-# Top views from the routed top, one session a corner, on the routed slice's views
-$(TOP_BUILD)/dcr_top_%.lib: $(TOP_BUILD)/6_final.odb $(DCR_ROOT)/flow/scripts/views.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)/dcr_slice_%.lib
-	@echo "== top timing model, $* corner"
-	cd $(TOP_BUILD) && VIEW_CORNER=$* VIEW_INPUT=$< VIEW_DESIGN=dcr_top \
-		VIEW_LIBS="$(TOP_SLICE_VIEWS)/dcr_slice_CORNER.lib" \
-		VIEW_PLATFORM=$(TOP_PLATFORM) VIEW_SDC=$(TOP_SDC) \
-		$(TOP_OPENROAD) -log logs/views_$*.log $(DCR_ROOT)/flow/scripts/views.tcl > logs/views_$*.out 2>&1 \
-		|| (tail -20 logs/views_$*.out; false)
-
-$(TOP_BUILD)/dcr_top.lef: $(TOP_BUILD)/dcr_top_ss.lib
-
-# Hand-off views of both levels: GDS, LEF, Liberty a corner, netlist, SPEF and SDC
-HANDOFF = $(DCR_ROOT)/build/handoff
-HANDOFF_SLICE = $(addprefix $(DCR_ROOT)/build/dcr_slice/,6_final.gds dcr_slice.lef dcr_slice_ss.lib dcr_slice_tt.lib dcr_slice_ff.lib 6_final.v 6_final.spef)
-HANDOFF_TOP = $(addprefix $(TOP_BUILD)/,6_final.gds dcr_top.lef dcr_top_ss.lib dcr_top_tt.lib dcr_top_ff.lib 6_final.v 6_final.spef)
-
-handoff: $(HANDOFF_SLICE) $(HANDOFF_TOP)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/dcr_slice $(HANDOFF)/dcr_top
-	for level in dcr_slice dcr_top; do \
-		source=$(DCR_ROOT)/build/$$level; \
-		cp $$source/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-		cp $$source/6_final.v $(HANDOFF)/$$level/$$level.v; \
-		cp $$source/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-		cp $$source/$$level.lef $$source/$${level}_ss.lib $$source/$${level}_tt.lib $$source/$${level}_ff.lib $(HANDOFF)/$$level/; \
-		cp $(DCR_ROOT)/constraints/$$level.sdc $(HANDOFF)/$$level/; \
-	done
-	@ls -l $(HANDOFF)/*
-
 # Targets
-.PHONY: FORCE synth-top floorplan-top place-top route-top gds-top handoff check-floorplan-top image-top slice-views clean-top
+.PHONY: FORCE synth-top floorplan-top place-top route-top gds-top check-floorplan-top image-top slice-views clean-top
 FORCE:
 
 synth-top: $(TOP_PLATFORM)
