@@ -102,12 +102,32 @@ $(eval $(call handoff_level,dcr_slice,$(SLICE_BUILD),$(SLICE_BUILD)/platform.tcl
 $(eval $(call handoff_level,dcr_top,$(TOP_BUILD),$(TOP_PLATFORM),$(TOP_SDC),$(HANDOFF)/dcr_slice/dcr_slice_CORNER.lib,\
 	$(HANDOFF)/dcr_slice/dcr_slice_%.lib,$(HANDOFF)/dcr_slice/dcr_slice_ss.lib $(HANDOFF)/dcr_slice/dcr_slice_ff.lib,keepout))
 
-# Views of both levels and their record
-handoff: $(call handoff_views,dcr_slice) $(call handoff_views,dcr_top)
+# Pin tables: the final database's pin shapes with each mode's budgets
+HANDOFF_SLICE_FRAME = in the slice's own frame (R0), whose south edge faces the band in every placement
+HANDOFF_PIN_TABLES = $(DCR_ROOT)/runs/pins_dcr_slice.rst $(DCR_ROOT)/runs/pins_dcr_top.rst
+
+define handoff_pins
+$(DCR_ROOT)/runs/pins_$(1).rst: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc) \
+		$(HANDOFF_SCRIPTS)/pins.tcl $(HANDOFF_SCRIPTS)/pins.py | $(HANDOFF_WORK)/$(1)
+	@echo "== handoff $(1): pin table"
+	cd $(HANDOFF_WORK)/$(1) && PINS_INPUT=$(2)/6_final.odb PINS_OUTPUT=pins.tsv \
+		$(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/pins.tcl > pins.log 2>&1 || (tail -20 pins.log; false)
+	@grep -h "^-- " $(HANDOFF_WORK)/$(1)/pins.log
+	python3 $(HANDOFF_SCRIPTS)/pins.py --level $(1) --geometry $(HANDOFF_WORK)/$(1)/pins.tsv \
+		--sdc $(HANDOFF)/$(1)/$(1)_MODE.sdc --label "$(HANDOFF_LABEL)" $(3) --out $$@
+endef
+
+$(eval $(call handoff_pins,dcr_slice,$(SLICE_BUILD),--frame " $(HANDOFF_SLICE_FRAME)"))
+$(eval $(call handoff_pins,dcr_top,$(TOP_BUILD),))
+
+pin-tables: $(HANDOFF_PIN_TABLES)
+
+# Views of both levels, their record and the pin tables
+handoff: $(call handoff_views,dcr_slice) $(call handoff_views,dcr_top) $(HANDOFF_PIN_TABLES)
 	python3 $(HANDOFF_SCRIPTS)/record.py --handoff $(HANDOFF) --label "$(HANDOFF_LABEL)" \
 		--slice-build $(SLICE_BUILD) --top-build $(TOP_BUILD) --out $(HANDOFF_RECORD)
 
-.PHONY: handoff
+.PHONY: handoff pin-tables
 
 # Seen to fail: the slice's resolved func constraints without the budget of pxo_ready
 handoff-sdc-mutant: $(HANDOFF)/dcr_slice/dcr_slice_func.sdc
