@@ -7,6 +7,7 @@ HANDOFF_MODES   := func mbist shift
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_THREADS ?= 2
 HANDOFF_LABEL   ?= the current databases
+HANDOFF_NOTE    ?=
 HANDOFF_OPENROAD = $(OPENROAD) -exit -no_init -no_splash -threads $(HANDOFF_THREADS)
 HANDOFF_STA      = sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_RECORD  := $(DCR_ROOT)/runs/handoff.rst
@@ -124,7 +125,7 @@ pin-tables: $(HANDOFF_PIN_TABLES)
 
 # Views of both levels, their record and the pin tables
 handoff: $(call handoff_views,dcr_slice) $(call handoff_views,dcr_top) $(HANDOFF_PIN_TABLES)
-	python3 $(HANDOFF_SCRIPTS)/record.py --handoff $(HANDOFF) --label "$(HANDOFF_LABEL)" \
+	python3 $(HANDOFF_SCRIPTS)/record.py --handoff $(HANDOFF) --label "$(HANDOFF_LABEL)" --note "$(HANDOFF_NOTE)" \
 		--slice-build $(SLICE_BUILD) --top-build $(TOP_BUILD) --out $(HANDOFF_RECORD)
 
 .PHONY: handoff pin-tables

@@ -84,7 +84,7 @@ die = None
 pins = []
 blocks = []
 for line in geometry.read_text().splitlines():
-    fields = line.split("\t")
+    fields = line.replace("\\", "").split("\t")
     if fields[0] == "die":
         die = [float(value) for value in fields[1:5]]
     elif fields[0] == "pin":
