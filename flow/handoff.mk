@@ -130,6 +130,32 @@ handoff: $(call handoff_views,dcr_slice) $(call handoff_views,dcr_top) $(HANDOFF
 
 .PHONY: handoff pin-tables
 
+# Timing-model check: the top on the slice models against flat timing, mode func at SS and
+# FF. MODEL_CHECK_FLAT names the folder of an earlier make flat-timing to reuse its sessions.
+MODEL_CHECK      := $(DCR_ROOT)/build/physical/model_check
+MODEL_CHECK_FLAT ?=
+MODEL_CHECK_RECORD := $(DCR_ROOT)/runs/timing_model.rst
+
+timing-model-check: $(HANDOFF)/dcr_slice/dcr_slice_ss.lib $(HANDOFF)/dcr_slice/dcr_slice_ff.lib
+	rm -rf $(MODEL_CHECK)/model
+	mkdir -p $(MODEL_CHECK)/model
+	@if [ -z "$(MODEL_CHECK_FLAT)" ]; then \
+	    echo "timing-model-check: flat sessions of func at SS and FF"; \
+	    PHYS_CORNERS="ss ff" PHYS_MODES=func PHYS_FLAT_BUILD=$(MODEL_CHECK)/flat $(DCR_ROOT)/tests/physical/flat_timing.sh || true; \
+	fi
+	@for corner in ss ff; do \
+	    echo "timing-model-check: model session at $$corner"; \
+	    MODEL_CORNER=$$corner SIGNOFF_MODE=func MODEL_SLICE_LIB=$(HANDOFF)/dcr_slice/dcr_slice_CORNER.lib \
+	    MODEL_BOUNDARY=$(MODEL_CHECK)/model/$${corner}_func.boundary \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 1 $(DCR_ROOT)/tests/physical/model_timing.tcl \
+	        > $(MODEL_CHECK)/model/$${corner}_func.log 2>&1 || { tail -20 $(MODEL_CHECK)/model/$${corner}_func.log; exit 1; }; \
+	    grep -h "^-- .*setup WNS\|^-- .*slice pins\|^-- .*mean register\|^MODEL SESSION" $(MODEL_CHECK)/model/$${corner}_func.log; \
+	done
+	python3 $(DCR_ROOT)/tests/physical/model_check.py --model $(MODEL_CHECK)/model \
+		--flat $(or $(MODEL_CHECK_FLAT),$(MODEL_CHECK)/flat) --label "$(HANDOFF_LABEL)" --note "$(HANDOFF_NOTE)" --out $(MODEL_CHECK_RECORD)
+
+.PHONY: timing-model-check
+
 # Seen to fail: the slice's resolved func constraints without the budget of pxo_ready
 handoff-sdc-mutant: $(HANDOFF)/dcr_slice/dcr_slice_func.sdc
 	mkdir -p $(HANDOFF_WORK)/sdc_mutant

@@ -12,7 +12,7 @@ session() {
     local corner=$1 mode=$2
     local name=${corner}_${mode}
     local start=$SECONDS
-    FLAT_CORNER=$corner SIGNOFF_MODE=$mode FLAT_REPORT=$out/$name.paths \
+    FLAT_CORNER=$corner SIGNOFF_MODE=$mode FLAT_REPORT=$out/$name.paths FLAT_BOUNDARY=$out/$name.boundary \
         timeout "$PHYS_FLAT_TIMEOUT" sta -no_init -no_splash -threads 1 -exit "$script" \
         > "$out/$name.log" 2>&1
     echo $? > "$out/$name.rc"

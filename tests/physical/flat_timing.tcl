@@ -187,6 +187,12 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
+# Write the slice boundary slacks for the timing-model check
+if {[info exists ::env(FLAT_BOUNDARY)] && $::env(FLAT_BOUNDARY) ne ""} {
+    source [file join [file dirname [info script]] boundary_slack.tcl]
+    write_boundary_slacks $::env(FLAT_BOUNDARY)
+}
+
 if {$setup_wns < 0 || $hold_wns < 0} {
     lappend problems "negative slack"
 }
