@@ -156,6 +156,22 @@ timing-model-check: $(HANDOFF)/dcr_slice/dcr_slice_ss.lib $(HANDOFF)/dcr_slice/d
 
 .PHONY: timing-model-check
 
+# Verification records: flat timing, MBIST and scan shift on the final netlists. The runs
+# go on after a failure, so that the record shows every verdict.
+HANDOFF_VERIFICATION := $(DCR_ROOT)/runs/handoff_verification.rst
+
+handoff-verification:
+	-$(MAKE) --no-print-directory flat-timing
+	-$(MAKE) --no-print-directory netsim-mbist
+	-$(MAKE) --no-print-directory netsim-scan
+	$(MAKE) --no-print-directory handoff-verification-record
+
+handoff-verification-record:
+	python3 $(HANDOFF_SCRIPTS)/verification.py --flat $(DCR_ROOT)/build/physical/flat --netsim $(DCR_ROOT)/build/netsim \
+		--label "$(HANDOFF_LABEL)" --note "$(HANDOFF_NOTE)" --out $(HANDOFF_VERIFICATION)
+
+.PHONY: handoff-verification handoff-verification-record
+
 # Seen to fail: the slice's resolved func constraints without the budget of pxo_ready
 handoff-sdc-mutant: $(HANDOFF)/dcr_slice/dcr_slice_func.sdc
 	mkdir -p $(HANDOFF_WORK)/sdc_mutant
