@@ -65,6 +65,7 @@ rows = []
 worst = []
 listed = []
 sessions = []
+clocks = []
 for corner in CORNERS:
     name = f"{corner}_{args.mode}"
     model = read_boundary(model_dir / f"{name}.boundary")
@@ -74,6 +75,8 @@ for corner in CORNERS:
         fail(f"{name}: the model and flat runs list different slice pins, such as {only[:5]}")
     sessions.append((corner, summary_line(model_dir / f"{name}.log", r"^-- .*setup WNS"),
                      summary_line(flat_dir / f"{name}.log", r"^FLAT SESSION")))
+    clocks.append(summary_line(model_dir / f"{name}.log", r"^-- .*core_clk at the slice pins"))
+    clocks.append(summary_line(model_dir / f"{name}.log", r"^-- .*core_clk mean register arrival"))
     print(f"model-check: {corner}: {len(model)} slice pins in both runs")
     for check, column in CHECKS:
         pairs = []
@@ -140,6 +143,10 @@ out.append("")
 for corner, model_line, flat_line in sessions:
     out.append(f"    model {corner.upper()}: {model_line.lstrip('- ')}")
     out.append(f"    flat  {corner.upper()}: {flat_line}")
+out.append("")
+out.append("The model sessions measured the clock at the slice pins and the top's registers::")
+out.append("")
+out += [f"    {line.lstrip('- ')}" for line in clocks]
 out.append("")
 pathlib.Path(args.out).write_text("\n".join(out))
 print(f"model-check: {args.out} written")

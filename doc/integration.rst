@@ -1,0 +1,367 @@
+=========================================
+Deconvolution resampler integration guide
+=========================================
+
+dcr_top is the stage-vibration deconvolution resampler of the image computer,
+a hard macro of 500.958 x 385.290 um in ASAP7. It contains eight hardened
+partitions of dcr_slice (u_slice_0 to u_slice_7), each of which filters 1,024
+columns of the 8,192-column swath, and the top logic that they share. The
+pixel links enter on the west edge and leave on the east edge, one link a
+slice, motion words and the AHB-Lite register port are on the north edge, and
+the test pins on the south edge. core_clk runs at 889 ps (1.125 GHz at SS) and
+ahb_clk at 4.0 ns, asynchronous to core_clk. What the block does at its ports
+is given in the Deconvolution resampler interface specification, and how it
+is built in the Deconvolution resampler specification.
+
+You integrate dcr_top as one block. Its views are built by ``make handoff``
+from the final databases of both levels into build/handoff, and
+runs/handoff.rst lists what was built, with sizes, outlines and arc counts.
+The views of dcr_slice are delivered as well, because flat timing and the
+netlist simulations need them. The figures in this guide come from the runs
+that each sentence names. The layouts behind them are the top's run T11 and
+the slice's run S7, which are not signed off. The SRAM macros have abstract
+models with one typical timing view, so every figure that depends on macro
+timing or macro power is an estimate.
+
+Outline and placement
+=====================
+
+The block is a rectangle of 500.958 x 385.290 um with its origin at the lower
+left corner. It is delivered in R0, and the pin edges below are named in that
+orientation. The top routes on M1 to M7 and carries its power mesh on M8 and
+M9. Its abstract obstructs every layer over the whole outline apart from the
+keep-out opening below, so no chip wiring crosses the block.
+
+The eight slices sit in two rows on either side of a horizontal band that
+holds the top logic. The north row (u_slice_0 to u_slice_3) is placed R0 and
+MY alternately, the south row (u_slice_4 to u_slice_7) MX and R180, so every
+slice's band edge faces the band. The placements are listed in
+runs/pins_dcr_top.rst.
+
+The chip's process and voltage monitor needs a keep-out of 55 x 55 um, the
+monitor's 45 um and a 5 um halo. It lies from (97.744, 229.390) to
+(152.744, 284.390) um, centred a quarter of the width in from the west edge
+and a third of the height down from the north edge, on the channel between
+u_slice_0 and u_slice_1 and their facing notches. No cell and no shape below M8
+enters it, which ``make keepout-gds`` checks in the flat GDS. The abstract
+written by the flow obstructs every layer over the whole outline, so the
+hand-off opens the keep-out below M8 in dcr_top.lef. You place the monitor in
+that opening. M8 and M9 cross it with the block's power straps.
+
+Pins
+====
+
+Every signal pin is on one of the four edges. The table gives each edge as the
+final database of T11 places it. runs/pins_dcr_top.rst gives every pin with its
+position, its order along the edge and its budget in each mode, and
+runs/pins_dcr_slice.rst does the same for the slice. Both tables are generated
+from the database and the resolved constraints.
+
+=====  ====  ======  ==========================================================
+Edge   Pins  Layers  Pins
+=====  ====  ======  ==========================================================
+West   280   M4, M6  pxi_valid[7:0], pxi_ready[7:0], pxi_sol[7:0], pxi_data[255:0]
+East   280   M4, M6  pxo_valid[7:0], pxo_ready[7:0], pxo_sol[7:0], pxo_data[255:0]
+North  182   M5, M7  mot_valid, mot_data[63:0], the ahb\_ pins, and core_clk,
+                     core_rst_n, ahb_clk and ahb_rst_n at the centre
+South  138   M5, M7  scan_en, test_mode, scan_in[67:0], scan_out[67:0]
+=====  ====  ======  ==========================================================
+
+Link p of the pixel buses belongs to slice p and uses bit p of the one-bit
+signals and bits 32p+31 to 32p of the data buses. A budget is the delay that
+the block leaves to the chip outside its pin, counted from the clock edge at
+the block's reference register, which the constraints name with
+-reference_pin. The minimum delay outside is 0 on every pin.
+
+===========================  ========  ============  ========================
+Pins                         Clock     func, mbist   shift
+===========================  ========  ============  ========================
+pxi\_ inputs and pxi_ready   core_clk  355 ps        5.0 ns, half the period
+pxo\_ outputs and pxo_ready  core_clk  400 ps        5.0 ns
+mot_valid, mot_data          core_clk  450 ps        5.0 ns
+ahb_h pins                   ahb_clk   2.0 ns        5.0 ns
+scan_in, scan_out            either    half period   5.0 ns
+core_rst_n, ahb_rst_n        own       see Resets    5.0 ns
+scan_en, test_mode           core_clk  held at 0     held at 1
+===========================  ========  ============  ========================
+
+scan_in[67] and scan_out[67] belong to ahb_clk and the other scan pins to
+core_clk. Every input is driven in the constraints by a BUFx4_ASAP7_75t_L and
+every output loaded with 10 fF.
+
+Clocks
+======
+
+core_clk and ahb_clk enter on the north edge near its centre. The top builds
+one tree for each. The core_clk tree drives the eight slice clock pins through
+a trunk laid down the middle channel and along the band, and the top's
+registers behind a chain of delay buffers (12 in T11) that brings their mean
+arrival to that of the slices' registers. Each slice has its own tree behind
+its clock pin.
+
+The insertion delays below are the mean clock arrival at the registers behind
+each clock pin. The top's figures come from its sign-off run TL2 on T11 and
+the slice's from the sessions that wrote its timing models on S7. Your own
+source latency comes in front of them.
+
+=================================  ========  ========  ========  ===============
+Figure                             SS        TT        FF        Run
+=================================  ========  ========  ========  ===============
+core_clk, top registers            563.2 ps  420.1 ps  336.9 ps  TL2
+ahb_clk, top registers             182.2 ps  138.5 ps  114.1 ps  TL2
+core_clk, skew over the registers  31.1 ps                       TL2
+core_clk, port registers to mean   18.4 ps                       TL2
+Clock slew, worst                  41.9 ps                       TL2
+Slice, behind its clock pin        186.9 ps  143.5 ps  118.1 ps  slice views, S7
+=================================  ========  ========  ========  ===============
+
+core_clk reaches the eight slice clock pins between 394.6 and 420.1 ps at SS
+(a spread of 25.5 ps) and between 249.7 and 276.0 ps at FF (26.3 ps), as the
+timing-model check measured on T11 (runs/timing_model.rst). With 186.9 ps
+behind each pin, the slices' registers sit at about 582 to 607 ps at SS.
+
+The timing models of both levels carry the clock tree inside their arcs, with
+the source latency set to 0, and give the insertion as max_clock_tree_path and
+min_clock_tree_path. Do not add the block's insertion a second time.
+
+In scan shift both clocks run at 10 ns from one tester waveform. No clock is
+generated or divided inside the block, and only the bank clocks pass clock
+gates.
+
+Resets
+======
+
+core_rst_n and ahb_rst_n are active-low asynchronous inputs. Each passes a
+three-flop synchronizer in its own clock domain, so the reset takes effect
+three clock edges after the pin changes, on assertion and on release. Both
+clocks must run while a reset is asserted, and the two resets can be asserted
+alone or together.
+
+==========  ============================================  ======================================
+Reset       Minimum length                                While asserted
+==========  ============================================  ======================================
+core_rst_n  32 core_clk cycles and 4 ahb_clk periods      pxi_ready and pxo_valid low, motion
+                                                          words dropped, core accesses answer ERROR
+ahb_rst_n   6 ahb_clk periods                             every bus transfer answers ERROR, the
+                                                          core keeps processing lines
+==========  ============================================  ======================================
+
+In func and mbist the constraints bound each reset pin to one core_clk period
+to its synchronizer (set_max_delay 889 ps without clock latency) and drop its
+hold check, since the synchronizer takes any arrival. The bus master must be reset
+with the same ahb_rst_n, because a transfer whose data phase is open when the
+bridge reset asserts is abandoned. Before the first core register access after
+any reset, you poll STATUS until core_in_reset and core_busy are both 0.
+
+Power
+=====
+
+The block has one supply, VDD and VSS. Its pins are M9 straps 1.6 um wide
+that run north to south every 50 um, and M8 straps of the same width run east
+to west under them. In the final database of T11 the straps lie as follows, in
+the block's frame:
+
+=====  ================================  ================================
+Net    M9 strap centres, x               M8 strap centres, y
+=====  ================================  ================================
+VDD    37.719 um, then every 50 um       42.385 um, then every 50 um
+VSS    12.719 um, then every 50 um       17.385 um, then every 50 um
+=====  ================================  ================================
+
+The specification takes the chip's bumps as VDD and VSS each on a 50 um
+square grid, the two offset by half a pitch, with each bump a 16 um pad on the
+M9 strap under it. You place the VDD bumps over the crossings of the VDD straps
+and the VSS bumps over the VSS crossings.
+
+The static drop limit of 3% of the supply on each rail is shared between the
+levels, because their drops add. A slice may drop 0.8% from its pins and the
+top 2.2% from the bumps to the slice pins. The analysis assumes at least
+1.5 mW in each 256x64 bank and 1.0 mW in each 128x64 table, 116 mW for the 80
+macros, and adds the difference where a macro's Liberty draws less.
+
+=====================================  ==============  ======  ============
+Figure                                 Value           Limit   Run
+=====================================  ==============  ======  ============
+Static drop, top, VSS (worst rail)     1.28% (8.9 mV)  2.2%    TL2 on T11
+Static drop, top, VDD                  1.20% (8.4 mV)  2.2%    TL2 on T11
+Static drop, slice from its pins       0.42%           0.8%    SL3 on S7
+Power of the block on the workload     159.5 mW                TL2 on T11
+Of which in the macros                 150.1 mW                TL2 on T11
+Power of one slice on the workload     18.8 mW                 SL3 on S7
+=====================================  ==============  ======  ============
+
+All power figures, and the drops that follow from them, rest on the abstract
+SRAM models and are estimates. The drop of TL2 was analysed at TT (0.70 V)
+with the supply fed over the whole length of every M9 strap, not from bumps,
+so it is lower than the drop from a bump grid will be (see Open items).
+
+Views
+=====
+
+``make handoff`` writes each level's views into build/handoff/dcr_top and
+build/handoff/dcr_slice from that level's final database.
+
+=========================  =====================================================================
+File                       Content
+=========================  =====================================================================
+LEVEL.gds                  The layout. The top's GDS holds the slice's, and the SRAM macros are
+                           abstracts with no layout, so their cells are empty.
+LEVEL.lef                  The abstract: outline, pins, and obstructions on every layer the
+                           level uses, with the keep-out opened below M8 in dcr_top.lef.
+LEVEL_ss.lib, _tt, _ff     Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+                           (0.77 V, 0 C), each written with only its own corner loaded.
+LEVEL.v                    The final netlist without fill, decap and tap cells.
+LEVEL.spef                 The parasitics extracted by the final stage.
+LEVEL_func.sdc and others  The constraints of each mode, resolved, in ps and fF.
+=========================  =====================================================================
+
+The timing models were written from the func constraints without
+set_driving_cell, so that no arc carries the delay of a port driver. They
+model func and mbist, which are timed alike. Their setup and hold checks are
+scalars and their pins carry no transition limit, so you keep the transitions
+at dcr_top's inputs sharp and judge hold at its outputs in flat timing (see
+Open items). The kit's extraction rules hold one model, so one SPEF serves SS,
+TT and FF.
+
+To time the block as a macro, you read the kit's cell libraries of one corner
+and dcr_top of that corner, one corner a session. To time it flat, you read the
+cell libraries, the two macro libraries (fakeram_256x64, fakeregfile_128x64),
+dcr_slice.v and dcr_top.v, link dcr_top, and read dcr_top.spef and then
+dcr_slice.spef once for each slice with ``read_spef -path u_slice_N``.
+tests/physical/flat_timing.tcl does exactly this.
+
+Each resolved SDC was read on the delivered netlist and SPEF with SS and FF
+loaded, and written out by OpenSTA. Its port budgets name a register clock pin
+of that netlist as -reference_pin, so the file applies to that netlist only. A
+second session read each written file and gave the same slacks as the source
+constraints (runs/handoff.rst).
+
+Constraints by mode
+===================
+
+=====  ===========================================================================
+Mode   Setup
+=====  ===========================================================================
+func   core_clk 889 ps and ahb_clk 4.0 ns, scan_en and test_mode held at 0.
+mbist  As func. The BIST paths inside the slices close at 889 ps like the
+       functional ones, with no exception between them.
+shift  scan_en and test_mode held at 1, both clocks at 10 ns, every pin budgeted
+       at half the shift period.
+=====  ===========================================================================
+
+Every mode has 27 ps of setup and 8 ps of hold uncertainty and 5% derate on
+cells and nets, and 10% on the SRAM macros when they are read. The exceptions
+are these, each with its reason in constraints/dcr_top.sdc:
+
+==========================================  ===========  ===================================
+Exception                                   Modes        Reason
+==========================================  ===========  ===================================
+core_clk to ahb_clk, max delay of one       all          synchronized flags and held data
+core_clk period (10 ns in shift)
+ahb_clk to core_clk, the same               all          toggle request with held data
+Hold cut on both crossings                  all          as above
+Reset pins, max delay 889 ps, hold cut      func, mbist  three-flop synchronizers
+==========================================  ===========  ===================================
+
+Test
+====
+
+Scan
+----
+
+The block has 68 scan chains on scan_in[67:0] and scan_out[67:0]. Chains 8p
+to 8p+7 run through slice p, chains 64 to 66 hold the top's core_clk flops and
+chain 67 its ahb_clk flops. The scan flops have only an inverted output, so
+every flop inverts, and a chain returns its input inverted when its length is
+odd.
+
+==================  ========  ==================  ==================
+Chains              Clock     Length (flops)      Output
+==================  ========  ==================  ==================
+8p, 8p+2, 8p+4,     core_clk  505                 inverted
+8p+6
+8p+1, 8p+3, 8p+5,   core_clk  506                 true
+8p+7
+64                  core_clk  1,024               true
+65, 66              core_clk  1,025               inverted
+67                  ahb_clk   344                 true
+==================  ========  ==================  ==================
+
+The lengths are those of the flow's chain reports for S7 and T11. The scan
+shift simulation on the final netlists found each chain at its reported length
+and parity (``make netsim-scan``, runs/handoff_verification.rst).
+
+To shift, you hold scan_en and test_mode at 1 and both resets high, run both
+clocks together at 10 ns, change scan_in after the falling edge and sample
+scan_out before the rising edge. A chain of L flops returns bit t at sample
+t + L. test_mode bypasses the reset synchronizers, scan_en enables the clock
+gates, and scan_out is held low while scan_en is 0. No capture patterns are
+delivered.
+
+Memory BIST
+-----------
+
+March C- runs on all 80 macros at once: 9 banks and 1 table in each slice.
+You run it over the AHB port:
+
+#. After reset, poll STATUS (0x004) until core_in_reset and core_busy are 0.
+#. Write 0x2 to CTRL (0x040). CORE_STATUS.bist_busy (0x044, bit 1) is then set.
+#. Poll STATUS until bist_done (bit 1) is 1.
+#. Read BIST_FAIL0 (0x020), BIST_FAIL1 (0x024) and BIST_FAIL2 (0x028, bits 15:0).
+
+Fail bit 10p+m belongs to slice p, with m = 0 to 8 for u_bank_0 to u_bank_8 and
+m = 9 for u_ctab, and a set bit means that the macro failed at least one
+compare. The fail registers read 0 until bist_done is set. A run holds the
+pixel inputs like a swath start, takes about 2,600 core_clk cycles against a
+limit of 30,000, and ends with a swath start. It leaves every table word at 0,
+so you load all 64 kernels again afterwards.
+
+On the final netlists of T11 and S7 a run took 2,627 core_clk cycles from the
+CTRL write to the STATUS read that showed bist_done, and all 80 fail bits were
+clear. With data bit 0 of bank 5 in slice 3 stuck at 0, only fail bit 35 was
+set (``make netsim-mbist``, runs/handoff_verification.rst).
+
+Open items
+==========
+
+The block is not signed off. The figures here come from sign-off runs TL2
+(top, layout T11) and SL3 (slice, layout S7) and from the hand-off build on
+those layouts, and they will be renewed on the final layouts.
+
+=====================================  ==============================================  ==================
+Item                                   Figure                                          Run
+=====================================  ==============================================  ==================
+Top setup at SS, func and mbist        -132.6 ps, 77 endpoints, worst the edge metric  TL2
+                                       sum; pixel outputs -103.4 ps
+Flat timing, func and mbist            setup -189.5 ps at SS (pxi_data[225] into       make flat-timing
+                                       u_slice_7) and -11.5 ps at FF, hold passes
+Slice setup at SS                      -45.2 ps, 52 endpoints                          SL3
+Slice model against flat timing        inputs optimistic by a median of 25.8 ps and    make
+                                       up to 110.6 ps at SS setup, outputs by up to    timing-model-check
+                                       107.7 ps at SS hold
+Top routing, DRC and LVS               2,142 rule violations, 198 DRC markers and 82   TL2
+                                       LVS shorts at the middle channel
+Slew and port buffers                  9 pins over the slew limit at SS, 68 scan_out   TL2
+                                       ports without a buffer
+Static drop from bumps                 not analysed, the 1.28% was fed over whole      TL2
+                                       straps
+=====================================  ==============================================  ==================
+
+The flat timing and model figures come from the hand-off build on T11 and S7.
+The bump file that the top's power grid stage writes (power_sources.toml)
+places each net's bumps over the other net's straps, and the sign-off
+configuration does not read it, so the drop from real bumps has not been
+analysed yet. The timing models have scalar setup and hold checks, taken at an
+ideal input transition, so they miss the slow transitions that the top's
+longest link ends leave at the slice pins (about 430 ps at u_slice_7/pxi_data[1],
+which costs 99 ps in the slice's first buffer in flat timing). Why the model
+shows up to 107.7 ps more hold slack at the slice outputs has not been
+analysed. Flat timing is therefore the final word on both levels.
+signoff/pending lists every open check with its figure.
+
+Pin tables
+==========
+
+.. include:: ../runs/pins_dcr_top.rst
+
+.. include:: ../runs/pins_dcr_slice.rst
