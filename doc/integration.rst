@@ -120,9 +120,13 @@ core_clk reaches the eight slice clock pins between 394.6 and 420.1 ps at SS
 timing-model check measured on T11 (runs/timing_model.rst). With 186.9 ps
 behind each pin, the slices' registers sit at about 582 to 607 ps at SS.
 
-The timing models of both levels carry the clock tree inside their arcs, with
-the source latency set to 0, and give the insertion as max_clock_tree_path and
-min_clock_tree_path. Do not add the block's insertion a second time.
+The TL2 figures include the BUFx4_ASAP7_75t_L that the constraints put on the
+clock pins. The timing models leave that driver out, and the sessions that
+wrote dcr_top's models measured 544.0 ps at SS, 408.5 ps at TT and 329.0 ps at
+FF behind its core_clk pin (runs/handoff.rst). The models carry the clock tree
+inside their arcs, with the source latency set to 0, and give the insertion as
+max_clock_tree_path and min_clock_tree_path. Do not add the block's insertion
+a second time.
 
 In scan shift both clocks run at 10 ns from one tester waveform. No clock is
 generated or divided inside the block, and only the bank clocks pass clock

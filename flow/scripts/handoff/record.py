@@ -233,6 +233,10 @@ for level in LEVELS:
     out.append("")
     out.append(table(["Model", "Library", "Corner", "Arcs"] + kinds_seen, rows))
     out.append("")
+    arrivals = [need(handoff / "work" / level / f"{level}_{corner}.latency").read_text().strip() for corner in CORNERS]
+    out.append(f"The model sessions measured the mean core_clk arrival at {level}'s registers behind its clock pin as"
+               f" {arrivals[0]} ps at SS, {arrivals[1]} ps at TT and {arrivals[2]} ps at FF.")
+    out.append("")
     if level == "dcr_slice":
         for corner in ("ss", "ff"):
             flow_view = builds[level] / f"dcr_slice_{corner}.lib"
