@@ -210,13 +210,12 @@ pxi_ready stays low until the slice behind it can take a line. A transfer
 offered in the first cycle of the reset is lost like every other transfer in
 flight.
 
-A swath or BIST start withdraws the slices' permission for a new line, and
-pxi_ready then falls between lines. If you start a line at a west pin in the
-cycle of that fall or one or two cycles before it, the line can be held with
-pxi_ready low until the start has completed, and one of its first transfers
-can be lost. The slice then closes the short line at the next sol and counts a
-framing error in SYNC_ERR. To avoid this, you issue swath and BIST starts
-between lines or while the source is idle.
+You can issue a swath or BIST start at any time, whatever the sources are
+doing. pxi_ready is low between lines at every west pin from the fourth
+core_clk cycle after the core executes the CTRL write until the start has
+completed. A line that you start while pxi_ready is high, also in the cycles
+just before that, is taken completely with pxi_ready high to its end, and the
+start waits for it like any other line in progress.
 
 Motion words
 ============

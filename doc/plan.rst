@@ -420,13 +420,23 @@ top's input register in cycle 3, so a stale krn_ready can be seen for 3 cycles.
 OUT_COUNT counts the yielding slots started. SYNC_ERR adds the lin_sync_err
 pulses of all slices and saturates at 0xFFFF.
 
-A swath start (CTRL.swath_start) sets swath_pending and drops lin_in_en to all
-slices. When no slice shows lin_busy, no started slot is outstanding and no
-kernel waits for its table write, line_sync pulses lin_clear. It clears Q, S, the line counts, the record queue
-and the front end, which then drops words until the next mark, and clears
-mot_overflow and the counters. It then clears swath_pending and raises
-lin_in_en. A core reset has the same effect as a swath start. Output lines of
-the new swath start only when TAPS lines of it are written.
+A swath start (CTRL.swath_start) sets swath_pending and drops line_enable to
+the west link stages, which stop new lines at the pins, and lin_in_en to all
+slices three cycles later (section Pixel link stages). When no slice shows
+lin_busy, no started slot is outstanding and no kernel waits for its table
+write, line_sync pulses lin_clear. It clears Q, S, the line counts, the record
+queue and the front end, which then drops words until the next mark, and
+clears mot_overflow and the counters. It then clears swath_pending and raises
+line_enable and lin_in_en together. A core reset has the same effect as a
+swath start. Output lines of the new swath start only when TAPS lines of it are
+written.
+
+The drain does not trust lin_busy for the first 15 cycles. A line that a west
+pin takes in the last cycle before its stage sees line_enable low is in the
+slice's port register in cycle 3 of the drain, and from cycle 7 line_sync's
+copy of lin_busy shows every slice's answer to the fallen lin_in_en. A line
+started in that window therefore holds the drain like any other partly written
+line.
 
 A committed kernel waits in the core until no yielding slot runs. Both words
 are then written to every slice's table in two consecutive cycles (ctab_we,
@@ -582,23 +592,46 @@ having just closed a line, so pxi_ready stays low until the slice's ready has
 been seen high. A transfer that the pin offers in the cycle in which the reset
 is first sampled is lost, like every other transfer in flight at a reset.
 
-If the slice's ready falls between lines, which happens when lin_in_en falls at
-a swath or BIST start, pxi_ready follows one cycle later. A sol that the pin
-gives in the cycle in which the slice's ready falls is held in the entry, and
-pxi_ready stays low inside that line until the slice's ready returns. If the
-sol came one or two cycles earlier, the pin can also give one more transfer than
-the entry can hold, and that transfer is lost. The slice then receives the line
-one transfer short and closes it with the next sol as a framing error. This
-window of two cycles at each fall of lin_in_en is a limit of the one-entry
-stage.
+Between lines the slice's ready falls only when lin_in_en falls at a swath or
+BIST start, and the one entry cannot absorb a line whose sol the pin took just
+before that fall. The top therefore stops line starts at the pins first.
+line_sync drives line_enable to every west stage, which registers it at the
+die edge and keeps pxi_ready low between lines while it is low. A line already
+started at the pin completes as usual. lin_in_en to the slices falls three
+cycles after line_enable, so that the last line start the pins can take is in
+the slice's port register while the slice's own copy of lin_in_en is still
+high. With line_enable low at the hub from cycle 0:
 
-==================  ======  ===========================================================
+=====  ==========================================================================
+Cycle  Step
+=====  ==========================================================================
+0      line_enable low at line_sync's register.
+1      Stage enable register low. A sol taken at the pin in this cycle is the last.
+2      pxi_ready low between lines at every west pin. The last sol in the entry.
+3      lin_in_en low at the slice pin. The last sol in the slice port register.
+4      lin_in_en low in the slice's port register.
+5      The slice's pxi_ready low, unless a line is active or held in the port.
+=====  ==========================================================================
+
+The slice's equations need a lead of two cycles, because a line start in its
+port keeps pxi_ready high in the same cycle in which lin_in_en_q would drop it.
+The third cycle puts the line start ahead of the fall, so the stage does not
+rely on that ordering. lin_in_en rises in the same cycle as line_enable, so it
+is high in every cycle in which line_enable is high and in the three cycles
+after, whatever the low time. A later rise, as a plain delay would give, could
+let a stage raise pxi_ready after a short low time on a slice ready that falls
+again inside the new line. Every path involved is a plain register-to-register
+path of one cycle. The lead costs three flops in line_sync and one in each
+west stage. It adds no idle cycle to a line at the pin and does not lengthen
+the drain, which waits 15 cycles in any case.
+
+==================  ======  ===============================================================
 Stage               Flops   Content
-==================  ======  ===========================================================
+==================  ======  ===============================================================
 pxo_stage           69      head and skid of 33 bits each, 2 valid flags, slice ready
-pxi_stage           47      entry of 34 bits, line count and state, pxi_ready
-Eight of each       928     in the top's core_clk scan chains
-==================  ======  ===========================================================
+pxi_stage           48      entry of 34 bits, line count and state, pxi_ready, line enable
+Eight of each       936     in the top's core_clk scan chains
+==================  ======  ===============================================================
 
 The flop counts come from a generic yosys synthesis of each stage alone, which
 make link-test runs. The same target runs a unit bench for each stage on three
@@ -612,8 +645,13 @@ resets. It checks that pxi_ready never falls inside a line, that every
 transfer reaches the slice once and in order, and that no pin transfer is
 taken while the slice is in reset or before its ready has been seen after
 reset. Six broken stages in tests/links/mutants must each fail their check.
-make link-swath-test adds random falls of the slice's ready between lines and
-shows the limit above.
+make link-swath-test drives line_enable as line_sync does, with random low
+times of 1 to 40 cycles, some of them timed around a line start, and builds the
+slice's lin_in_en from it with the lead of three cycles. It also checks that
+every line start reaches the slice's port register while the slice's
+lin_in_en is still high. The same target must see a stage that ignores
+line_enable lose transfers, and it must see the line-start check fail with a
+lead of two cycles and the transfer check fail without a lead.
 
 Line protocol and kernel loop
 =============================

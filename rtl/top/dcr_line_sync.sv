@@ -11,6 +11,7 @@ module dcr_line_sync (
   input  logic [7:0]  lin_done,
   input  logic [7:0]  lin_sync_err,
   input  logic [7:0]  krn_ready,
+  output logic        line_enable,
   output logic        lin_in_en,
   output logic        lin_clear,
   output logic        lin_go,
@@ -57,6 +58,8 @@ module dcr_line_sync (
   state_t      state;
   logic        bist_pending;
   logic [3:0]  settle;
+  logic        enable_next;
+  logic [1:0]  enable_delay;
   logic        idle;
   logic [7:0]  written_q;
   logic [7:0]  busy_q;
@@ -136,8 +139,9 @@ module dcr_line_sync (
   end
 
   // Let the slices settle after lin_in_en falls
-  // A line may still start in the cycles lin_in_en takes to reach the slice, and lin_busy
-  // comes back later again, so idle is not trusted for 15 cycles.
+  // A line that a west pin took just before line_enable fell reaches its slice port in cycle 3
+  // of the drain, and busy_q shows the slices' answer to the late lin_in_en from cycle 7, so
+  // idle is not trusted for 15 cycles.
   always_ff @(posedge core_clk) begin
     if (state != DRAIN) begin
       settle <= '0;
@@ -153,12 +157,22 @@ module dcr_line_sync (
   assign bist_busy = bist_pending;
 
   // Drive the line controls
+  // The west link stages stop line starts at the pins on line_enable, and lin_in_en falls
+  // three cycles later, so that a start they took just before is in the slice's port while
+  // the slice's lin_in_en is still high. lin_in_en rises with line_enable, so that it is high
+  // in every cycle with line_enable high and the three after, whatever the low time.
+  assign enable_next = (state == RUN) & ~swath_start & ~bist_start;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
+      line_enable <= 1'b1;
+      enable_delay <= '1;
       lin_in_en <= 1'b1;
       lin_clear <= 1'b0;
     end else begin
-      lin_in_en <= (state == RUN) & ~swath_start & ~bist_start;
+      line_enable <= enable_next;
+      enable_delay <= {enable_delay[0], line_enable};
+      lin_in_en <= enable_next | line_enable | (|enable_delay);
       lin_clear <= (state == CLEAR);
     end
   end

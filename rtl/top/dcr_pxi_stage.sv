@@ -11,7 +11,9 @@ module dcr_pxi_stage (
   output logic        slice_valid,
   output logic        slice_sol,
   output logic [31:0] slice_data,
-  input  logic        slice_ready
+  input  logic        slice_ready,
+
+  input  logic        line_enable
 );
 
   localparam int LINE_TRANSFERS = 512;
@@ -19,6 +21,7 @@ module dcr_pxi_stage (
   logic       line_open;
   logic       closing;
   logic       just_sent;
+  logic       enable_q;
   logic [8:0] transfer_count;
 
   logic       pin_take;
@@ -105,19 +108,33 @@ module dcr_pxi_stage (
     end
   end
 
+  // Register the line enable from the hub
+  //
+  // The top lowers line_enable three cycles before the slice's lin_in_en, so
+  // that a line start taken here before the enable fell is in the slice's port
+  // while the slice still admits new lines.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= line_enable;
+    end
+  end
+
   // Decide the registered ready
   //
   // Inside a line ready stays high, because the slice takes every transfer of
   // a line that it has started. It falls only if the slice's ready falls with
   // the entry full, to avoid overwriting the entry. Between lines it follows
-  // the slice's ready once the slice has answered the last line.
+  // the slice's ready once the slice has answered the last line, and only
+  // while the line enable is high.
   always_comb begin
     if (line_open_next) begin
       pin_ready_next = !entry_valid_next || slice_ready;
     end else if (closing_next) begin
       pin_ready_next = 1'b0;
     end else begin
-      pin_ready_next = slice_ready;
+      pin_ready_next = slice_ready && enable_q;
     end
   end
 

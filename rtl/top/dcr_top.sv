@@ -111,6 +111,7 @@ module dcr_top (
   logic         bist_done;
   logic [79:0]  bist_fail_hold;
 
+  logic         line_enable;
   logic         lin_in_en;
   logic         lin_clear;
   logic         lin_go;
@@ -330,6 +331,7 @@ module dcr_top (
     .lin_done             (lin_done),
     .lin_sync_err         (lin_sync_err),
     .krn_ready            (krn_ready),
+    .line_enable          (line_enable),
     .lin_in_en            (lin_in_en),
     .lin_clear            (lin_clear),
     .lin_go               (lin_go),
@@ -389,7 +391,8 @@ module dcr_top (
       .slice_valid (slice_pxi_valid[p]),
       .slice_sol   (slice_pxi_sol[p]),
       .slice_data  (slice_pxi_data[32*p +: 32]),
-      .slice_ready (slice_pxi_ready[p])
+      .slice_ready (slice_pxi_ready[p]),
+      .line_enable (line_enable)
     );
 
     dcr_pxo_stage u_pxo_stage (

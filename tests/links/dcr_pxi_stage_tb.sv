@@ -17,11 +17,13 @@ module dcr_pxi_stage_tb;
   logic        slice_sol;
   logic [31:0] slice_data;
   logic        slice_ready;
+  logic        line_enable = 1'b1;
 
   int unsigned seed = 1;
   int          cycles = 300000;
   int          cycle = 0;
   logic        swath_starts = 1'b0;
+  int          enable_lead = 3;
 
   dcr_pxi_stage u_stage (
     .clk         (clk),
@@ -33,7 +35,8 @@ module dcr_pxi_stage_tb;
     .slice_valid (slice_valid),
     .slice_sol   (slice_sol),
     .slice_data  (slice_data),
-    .slice_ready (slice_ready)
+    .slice_ready (slice_ready),
+    .line_enable (line_enable)
   );
 
   always #0.4445 clk = ~clk;
@@ -163,12 +166,50 @@ module dcr_pxi_stage_tb;
     end
   end
 
+  // Model the top's line enable
+  //
+  // line_enable leaves a hub register and falls at random for 1 to 40 cycles,
+  // as at a swath or BIST start. A quarter of the line ends also schedule a
+  // fall 1 to 8 cycles later, which covers the cycles around the next line
+  // start. The slice's lin_in_en is the OR of line_enable and its enable_lead
+  // previous values, as the top builds it, and the slice registers it in its
+  // port.
+  logic [7:0]  enable_history = '1;
+  logic        lin_in_en;
+  logic        lin_in_en_q;
+  int          enable_low = 0;
+  int          enable_falls = 0;
+  int          fall_in = 0;
+
+  always_ff @(posedge clk) begin
+    enable_history <= {enable_history[6:0], line_enable};
+    if (enable_low > 0) begin
+      enable_low <= enable_low - 1;
+      line_enable <= 1'b0;
+    end else if (swath_starts && cycle > 100 && (fall_in == 1 || $urandom % 1000 == 0)) begin
+      enable_low <= pick(0, 39);
+      enable_falls <= enable_falls + 1;
+      line_enable <= 1'b0;
+    end else begin
+      line_enable <= 1'b1;
+    end
+    if (fall_in > 0) begin
+      fall_in <= fall_in - 1;
+    end else if (swath_starts && accepted && line_active && !pin_sol && line_index == LINE_TRANSFERS - 1 &&
+                 $urandom % 4 == 0) begin
+      fall_in <= pick(1, 8);
+    end
+  end
+
+  assign lin_in_en = line_enable || |(enable_history & 8'((1 << enable_lead) - 1));
+
   // Model the slice's registered input port
   //
   // The equations follow the slice's input packer: the port register takes
   // the link while ready is high, a line may start only with the permit, and
   // ready is registered. The permit falls at every line start and comes back
   // after a random time, which holds some line starts for tens of cycles.
+  // Between lines ready also needs lin_in_en from the slice's port register.
   logic        port_valid;
   logic        port_sol;
   logic [31:0] port_data;
@@ -179,7 +220,8 @@ module dcr_pxi_stage_tb;
   int          strays_received;
   int          restarts_received;
   int          held_starts;
-  int          force_low;
+  logic        port_fresh;
+  int          late_errors = 0;
 
   always_ff @(posedge clk) begin
     logic permit;
@@ -212,15 +254,23 @@ module dcr_pxi_stage_tb;
       wait_next = permit_wait - 1;
     end
 
+    // Check that a line start arrives while the slice still admits lines
+    if (rst_n && new_line && port_fresh && !lin_in_en_q) begin
+      late_errors++;
+      if (late_errors <= 5)
+        $display("pxi-stage: FAIL cycle %0d line start reached the slice port after its lin_in_en fell", cycle);
+    end
+
     if (!rst_n) begin
       slice_ready <= 1'b0;
       port_valid <= 1'b0;
+      port_fresh <= 1'b0;
       slice_line <= 1'b0;
       slice_index <= 0;
       permit_wait <= pick(1, 40);
-      force_low <= 0;
+      lin_in_en_q <= 1'b0;
     end else begin
-      slice_ready <= (line_next || (wait_next == 0 && force_low == 0)) &&
+      slice_ready <= (line_next || (wait_next == 0 && lin_in_en_q)) &&
                      (slice_ready || !port_valid || take);
       if (slice_ready) begin
         port_valid <= slice_valid;
@@ -229,14 +279,11 @@ module dcr_pxi_stage_tb;
       end else if (take) begin
         port_valid <= 1'b0;
       end
+      port_fresh <= slice_ready && slice_valid;
       slice_line <= line_next;
       slice_index <= line_transfer ? index + 1 : slice_index;
       permit_wait <= wait_next;
-      if (force_low > 0) begin
-        force_low <= force_low - 1;
-      end else if (swath_starts && $urandom % 3000 == 0) begin
-        force_low <= pick(5, 30);
-      end
+      lin_in_en_q <= lin_in_en;
       if (line_end) lines_received <= lines_received + 1;
       if (restart) restarts_received <= restarts_received + 1;
       if (take && !slice_line && !port_sol) strays_received <= strays_received + 1;
@@ -345,9 +392,12 @@ module dcr_pxi_stage_tb;
       ;
     if ($value$plusargs("cycles=%d", cycles))
       ;
+    if ($value$plusargs("enable_lead=%d", enable_lead))
+      ;
     swath_starts = $test$plusargs("swath_starts");
     void'($urandom(seed));
-    $display("pxi-stage: seed %0d, %0d cycles%s", seed, cycles, swath_starts ? ", with swath starts" : "");
+    $display("pxi-stage: seed %0d, %0d cycles%s", seed, cycles,
+             swath_starts ? $sformatf(", with swath starts, lin_in_en %0d cycles behind line_enable", enable_lead) : "");
     rst_n = 1'b0;
     reset_left = 5;
     pin_valid = 1'b0;
@@ -373,7 +423,7 @@ module dcr_pxi_stage_tb;
     $display("FIGURE pxi lines_sent %0d received %0d restarts %0d/%0d strays %0d/%0d held_line_starts %0d",
              lines_sent, lines_received, restarts_sent, restarts_received, strays_sent, strays_received,
              held_starts);
-    $display("FIGURE pxi resets %0d", resets);
+    $display("FIGURE pxi resets %0d line_enable_falls %0d", resets, enable_falls);
     $display("FIGURE pxi pin_to_slice_cycles min %0d max %0d", latency_min, latency_max);
     $display("FIGURE pxi idle_cycles_after_line min %0d max %0d, %0d of %0d lines at 3 or less",
              idle_min, idle_max, idle_at_min, line_ends);
@@ -381,7 +431,8 @@ module dcr_pxi_stage_tb;
     $display("CHECK pxi_line_ready %s (%0d errors)", line_errors == 0 ? "PASS" : "FAIL", line_errors);
     $display("CHECK pxi_reset %s (%0d errors)", reset_errors == 0 ? "PASS" : "FAIL", reset_errors);
     $display("CHECK pxi_after_reset %s (%0d errors)", early_errors == 0 ? "PASS" : "FAIL", early_errors);
-    if (lines_received < cycles / 2000 || held_starts == 0)
+    $display("CHECK pxi_late_start %s (%0d errors)", late_errors == 0 ? "PASS" : "FAIL", late_errors);
+    if (lines_received < cycles / 2000 || held_starts == 0 || (swath_starts && enable_falls == 0))
       $display("CHECK pxi_activity FAIL (%0d lines, %0d held starts)", lines_received, held_starts);
     else
       $display("CHECK pxi_activity PASS (%0d lines, %0d held starts)", lines_received, held_starts);

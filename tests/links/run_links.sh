@@ -73,6 +73,26 @@ run_broken() {
     done
 }
 
+# Run a stage with swath starts, each named check must fail: name, source, plusargs, checks
+run_swath_broken() {
+    local name=$1 source=$2 args=$3
+    shift 3
+    if ! build "$name" dcr_pxi_stage_tb "$source"; then
+        result fail "$name build"
+        return
+    fi
+    local log="$BUILD/$name.log"
+    "$BUILD/$name/Vdcr_pxi_stage_tb" +seed=1 +swath_starts $args > "$log" 2>&1
+    for check in "$@"; do
+        grep -E "^CHECK $check " "$log" | sed 's/^/    /'
+        if grep -q "^CHECK $check FAIL" "$log"; then
+            result pass "$name caught by $check"
+        else
+            result fail "$name not caught by $check"
+        fi
+    done
+}
+
 # Elaborate and synthesize each stage alone
 synth() {
     local module=$1
@@ -103,8 +123,11 @@ case "${1:-unit}" in
         run_broken pxi_ready_no_reset dcr_pxi_stage_tb pxi_reset
         ;;
     swath)
-        # Drop the slice's ready between lines at random, as a swath start does
-        run_good pxi_stage dcr_pxi_stage_tb rtl/top/dcr_pxi_stage.sv +swath_starts
+        # Lower line_enable at random, as a swath or BIST start does
+        run_good pxi_stage_swath dcr_pxi_stage_tb rtl/top/dcr_pxi_stage.sv +swath_starts
+        run_swath_broken pxi_no_line_enable tests/links/mutants/pxi_no_line_enable.sv "" pxi_order
+        run_swath_broken pxi_lead_0 rtl/top/dcr_pxi_stage.sv +enable_lead=0 pxi_order
+        run_swath_broken pxi_lead_2 rtl/top/dcr_pxi_stage.sv +enable_lead=2 pxi_late_start
         ;;
     *)
         echo "links: unknown run $1"

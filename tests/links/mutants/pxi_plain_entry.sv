@@ -9,7 +9,9 @@ module dcr_pxi_stage (
   output logic        slice_valid,
   output logic        slice_sol,
   output logic [31:0] slice_data,
-  input  logic        slice_ready
+  input  logic        slice_ready,
+
+  input  logic        line_enable
 );
 
   logic entry_free;
