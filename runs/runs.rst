@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p trial, 3 in the
+Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p and T11e trials, 3 in the
 T9b and T9r variants of T9's global route, 12 in the T9pad trial), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
@@ -63,4 +63,6 @@ T11    dcr_top     global rte   -97.6 ps     -6.43 ns     -4.4 ps    0         n
 T11    dcr_top     routed       -106.1 ps    -13.15 ns    -4.8 ps    0         2287   n/a                Top routing (run T11, 6 rounds)
 T11    dcr_top     ECO routed   -132.6 ps    -3.80 ns     1.0 ps     0         2175   n/a                Top routing (run T11, ECO)
 TL2    dcr_top     sign-off     -132.6 ps    -2.68 ns     3.3 ps     0         2142   3,876 um2          Top routing (ECO and final stage of T11)
+T11e   dcr_top     placement    -26.0 ps     -0.09 ns     50.7 ps    n/a       n/a    n/a                Top flow for the second pass
+T11e   dcr_top     clock tree   -87.0 ps     -0.34 ns     10.0 ps    n/a       n/a    n/a                Top flow for the second pass
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -183,7 +183,7 @@ report_clock_skew -setup -corner slow > reports/4_cts_skew.rpt
 report_clock_skew -hold -corner fast >> reports/4_cts_skew.rpt
 
 # Repair setup, then hold
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_test_free -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 join_region $block

@@ -25,7 +25,7 @@ global_route -start_incremental
 
 # Repair slew, then setup, then hold, without taking out buffers whose removal would
 # leave the router's wires on merged nets
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_test_free -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 8 -skip_buffer_removal -max_buffer_percent 5
 puts [format "-- repaired: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \

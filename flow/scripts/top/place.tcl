@@ -3,11 +3,22 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
+
+# Read the constraints with scan_en free, as the later stages do, so that buffer_ports and
+# repair see scan_en and the gated scan outputs
+set ::env(DCR_LAYOUT_FLOW) 1
 read_sdc $::env(TOP_SDC)
 
 # Strip the synthesis buffers and buffer every port
 remove_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# Buffer test_mode at its pin by hand, since buffer_ports skips inputs under case analysis
+set box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -location $location \
+    -buffer_name test_mode_buffer_ -net_name test_mode_buffered_
 
 # Lift the keep-out's placement blockage for global placement. The placer charges every
 # blockage to each region's fixed area, which put the top logic region at 152% (GPL-0301).
@@ -29,7 +40,7 @@ puts [format "-- global placement: slow setup WNS %.1f ps" [sta::time_sta_ui [st
 
 # Repair slew, load and fanout, then setup
 # Repeat long nets every 80 um: a pixel link of slice 0 crosses the die from the east pins
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 80
+repair_design_test_free -slew_margin 10 -cap_margin 10 -max_wire_length 80
 repair_timing -setup -setup_margin 0 -repair_tns 100
 puts [format "-- after repair: setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 

@@ -21,6 +21,15 @@ if {[file extension $::env(TOP_INPUT)] eq ".odb"} {
     set_wire_rc -clock -layer M5
 }
 
+# Repair with test_mode free. The SDC holds it by case analysis, and repair_design passes
+# over constant nets, which left 1.29 ns of slew on its loads in run TL2 (layout T11).
+# The flow times func, so the pin is held at 0 again afterwards.
+proc repair_design_test_free {args} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis 0 [get_ports test_mode]
+}
+
 # Floorplan settings
 set aspect_ratio 1.3
 set channel_width 12.0

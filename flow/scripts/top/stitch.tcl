@@ -8,8 +8,16 @@ set block [ord::get_db_block]
 set scan_plan {{64 core_clk} {65 core_clk} {66 core_clk} {67 ahb_clk}}
 set scan_report reports/scan_chains.txt
 
-# Gate the top chains' outputs with scan_en, as the RTL gates the slice chains
+# Gate the top chains' outputs with scan_en, as the RTL gates the slice chains, behind the
+# pin's own buffer where placement gave it one
 set scan_out_gate [[$block findBTerm scan_en] getNet]
+set loads [$scan_out_gate getITerms]
+if {[llength $loads] == 1} {
+    set port_buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+        set scan_out_gate [[$port_buffer findITerm Y] getNet]
+    }
+}
 source [file join [file dirname [info script]] .. scan_stitch_chains.tcl]
 
 # Reorder the top chains around their pins, below the middle channel. The shared order runs
@@ -109,6 +117,35 @@ for {set slice 0} {$slice < 8} {incr slice} {
     }
 }
 close $report
+
+# Buffer each scan output at its pin. The slice chains end on the RTL's scan_en gates and the
+# top chains on the gates added above, and sign-off wants a buffer between a port and logic.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match "scan_out*" [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq ""} {
+        error "[$bterm getName] has no driver"
+    }
+    if {[string match BUF* [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+        continue
+    }
+    regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+    lassign [scan_port_location $bterm] x y
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name scan_out_buffer_${chain}_ -net_name scan_out_drive_${chain}_
+    incr port_buffers
+}
+puts "-- scan: $port_buffers scan_out pins buffered"
 
 # Legalize the port buffers
 join_region $block

@@ -1,0 +1,54 @@
+============================
+Top flow for the second pass
+============================
+
+Sign-off run TL2 on layout T11 left two kinds of failure that the flow, not the RTL, had caused:
+the test pins' electrical checks and the rtl check's unmatched registers. This record covers the
+flow changes for both, tried on copies of T11's databases, and the flow steps written ahead of the
+second pass's RTL (the link stages and the lockup chain).
+
+Test pins and scan outputs (trial T11e)
+=======================================
+
+TL2's electrical check failed on the slew of test_mode's loads (1.294 ns at ``_24508_/A`` at SS,
+against 0.32 ns) and on 68 scan outputs without a port buffer. Both come from case analysis. The
+placement stage read the SDC without ``DCR_LAYOUT_FLOW``, so scan_en and test_mode were constant
+there: ``buffer_ports`` skips inputs under case analysis and outputs that are constant, so scan_en,
+test_mode and the scan outputs of the slice chains (scan_en gates them in the RTL) got no port
+buffer. ``repair_design`` also passes over constant nets. The later stages free scan_en, but the
+SDC holds test_mode in every mode, so no stage ever repaired its net, which runs from the south
+edge to all eight slices. The top chains' outputs are driven by the scan_en gates that stitching
+adds, straight onto the pins.
+
+The flow now reads the layout SDC at placement as well, buffers test_mode at its pin with
+``insert_buffer``, and lifts test_mode's case analysis around each ``repair_design`` (placement,
+clock tree, ECO). Stitching buffers every scan output whose driver is not a lone buffer, and gates
+the top chains with the buffered scan_en. The slice needs neither change: its test_mode has no
+load, every scan_out has a buffer from its own stitching, and its sign-off run SL3 passed both
+items.
+
+T11e ran the changed placement, the link stage, the changed stitching and the clock tree stage on
+a copy of T11's ``2_floorplan.odb``. Slews are at SS with placement parasitics and the built tree,
+read by one script on T11's and T11e's ``4_cts.odb``:
+
+=====================================  ===============  ===============
+Figure at the clock tree stage         T11              T11e
+=====================================  ===============  ===============
+test_mode buffers                      0                10
+Worst slew on test_mode's loads        2,467 ps         66 ps
+``_24508_/A``                          2,106 ps         34 ps
+Scan outputs without a port buffer     68               0
+Worst slew at a scan output pin        742 ps           130 ps
+Pins over the slew limit               7                0
+Setup WNS, TNS at SS                   -86.9 ps, -0.30  -87.0 ps, -0.34
+Hold WNS at FF                         9.9 ps           10.0 ps
+=====================================  ===============  ===============
+
+At placement T11e met -26.0 ps (TNS -0.09 ns) against T11's -8.5 ps, and the clock tree stage
+repaired the difference. Stitching alone on T11's ``3_1_links.odb``, whose placement had buffered
+no scan output, added all 68 port buffers.
+
+Not checked: the five link repeaters and the placement buffer that TL2 found over the limit
+(0.34 to 0.41 ns) were under it at T11's clock tree stage (at most 205 ps) and went over only
+with the routed wires. T11e was not routed, so whether the ECO stage's repair now holds them is
+open.
