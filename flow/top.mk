@@ -81,7 +81,7 @@ $(DCR_ROOT)/build/dcr_slice/dcr_slice.lef $(DCR_ROOT)/build/dcr_slice/dcr_slice_
 
 # Synthesis
 # The slice enters as a black box, so only its port list, in its RTL, can change the netlist.
-$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(DCR_ROOT)/rtl/slice/dcr_slice.sv))
+$(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(DCR_ROOT)/rtl/slice/dcr_slice.sv $(DCR_ROOT)/flow/scripts/synth_registers.tcl))
 
 $(TOP_NETLIST): $(TOP_STAMP)/synth.md5 | $(SLICE_VIEW_FILES)
 	@echo "== top synthesis: $(words $(TOP_RTL)) RTL files, slice views from $(TOP_SLICE_VIEWS)"

@@ -65,4 +65,6 @@ T11    dcr_top     ECO routed   -132.6 ps    -3.80 ns     1.0 ps     0         2
 TL2    dcr_top     sign-off     -132.6 ps    -2.68 ns     3.3 ps     0         2142   3,876 um2          Top routing (ECO and final stage of T11)
 T11e   dcr_top     placement    -26.0 ps     -0.09 ns     50.7 ps    n/a       n/a    n/a                Top flow for the second pass
 T11e   dcr_top     clock tree   -87.0 ps     -0.34 ns     10.0 ps    n/a       n/a    n/a                Top flow for the second pass
+S8h    dcr_slice   placement    -23.1 ps     -0.08 ns     -18.5 ps   n/a       n/a    n/a                Top flow for the second pass
+S8h    dcr_slice   clock tree   -33.9 ps     -0.71 ns     -0.4 ps    n/a       n/a    n/a                Top flow for the second pass
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -52,3 +52,42 @@ Not checked: the five link repeaters and the placement buffer that TL2 found ove
 (0.34 to 0.41 ns) were under it at T11's clock tree stage (at most 205 ps) and went over only
 with the routed wires. T11e was not routed, so whether the ECO stage's repair now holds them is
 open.
+
+Register names (synthesis trials)
+=================================
+
+TL2's rtl check left 613 of 3,323 register next states unproved, and 35 slice inputs
+(``krn_valid`` and ``krn_index[5:2]`` of every slice). Its list of points showed two causes. The
+unpacked arrays (``partial``, ``product``, ``yaw_term``, ``captured`` and six more) were inferred
+as memories, and synthesis widened them before mapping them to flops, so ``partial[3][24]`` of the
+RTL became ``partial[0][99]``. And flat synthesis merged equal registers, so that one flop drove
+``krn_valid`` of all eight slices and one set drove the kernel phase bits of every ``krn_index``.
+
+Both levels now run ``flow/scripts/synth_registers.tcl`` in the canonicalize step. It maps the
+arrays to flops word by word before synthesis can widen them, and splits every flop into bits with
+a ``keep`` attribute, which stops ``opt_merge`` from merging equal ones. The names were counted
+against a Yosys read of the RTL with the arrays mapped the same way, one name for each register
+bit:
+
+=====================================  ===============  ===============
+Figure                                 Before           After
+=====================================  ===============  ===============
+Top RTL register bits found by name    2,771 of 3,503   3,493 of 3,503
+Top flops                              3,418            3,493
+Top cells, area                        21,650, 104,353  22,014, 104,426
+Slice RTL register bits found by name  4,040 of 4,126   4,126 of 4,126
+Slice flops                            4,044            4,126
+=====================================  ===============  ===============
+
+"Before" is T11's top netlist and S7's slice netlist, "after" the worktree's ``make synth-top``
+and the slice trial S8h. The ten top bits still missing are constant registers that synthesis
+removes (``core_rdata[31:24]`` and bit 1 of the two squares in the motion front end).
+
+S8h took the slice with the new synthesis on to the clock tree stage, which met -23.1 ps at
+placement and -33.9 ps (TNS -0.71 ns) after the tree, against -35.7 ps and -37.5 ps in S6. It
+ran because ``make synth-top`` remakes the slice views' whole chain once the slice configuration
+changes, and it ran with the slice flow's 8 threads. Its databases were moved out of the slice
+build, which again holds S7 and S7's chain report.
+
+Not checked: the rtl check itself was not run on a netlist of the new synthesis, since no layout
+of it exists yet.

@@ -28,3 +28,6 @@ export SYNTH_ARGS = -noabc -nofsm
 
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
+
+# Keep the RTL's register names
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_registers.tcl
