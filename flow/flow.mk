@@ -64,7 +64,7 @@ $(SLICE_BUILD)/$(1).odb: $(SLICE_STAMP)/$(1).md5 | $(SLICE_BUILD)/logs $(SLICE_B
 endef
 
 # Synthesis
-$(eval $(call slice_stamp,synth,$(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC) $(SLICE_SCRIPTS)/synth_registers.tcl))
+$(eval $(call slice_stamp,synth,$(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC)))
 
 $(SLICE_NETLIST): $(SLICE_STAMP)/synth.md5
 	@echo "== synthesis: $(words $(SLICE_RTL)) RTL files"

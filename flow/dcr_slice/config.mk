@@ -25,9 +25,6 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_CLOCK_PERIOD_IN_PS  = 889
 
-# Keep the RTL's register names
-export SYNTH_CANONICALIZE_TCL  = $(DCR_ROOT)/flow/scripts/synth_registers.tcl
-
 # Map adders and multipliers in Yosys alone: the kit's adder cells and ABC's
 # arithmetic mapping leave multipliers slow at SS.
 export ADDER_MAP_FILE =
