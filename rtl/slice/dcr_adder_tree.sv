@@ -15,12 +15,11 @@ module dcr_adder_tree #(
 
   // Reduce the tap products to a sum and a carry word
   function automatic logic [1:0][31:0] carry_save_total(input logic [TAPS-1:0][31:0] terms);
-    logic [TAPS+1:0][31:0] rows;
-    logic [TAPS+1:0][31:0] next;
+    logic [31:0] rows [TAPS];
+    logic [31:0] next [TAPS];
     int count;
     int fill;
 
-    rows = '0;
     for (int t = 0; t < TAPS; t++) begin
       rows[t] = terms[t];
     end
@@ -28,7 +27,6 @@ module dcr_adder_tree #(
     // Compress groups of three rows until two are left
     count = TAPS;
     while (count > 2) begin
-      next = '0;
       fill = 0;
       for (int i = 0; i + 2 < count; i += 3) begin
         next[fill]     = rows[i] ^ rows[i+1] ^ rows[i+2];
@@ -48,13 +46,21 @@ module dcr_adder_tree #(
   endfunction
 
   // Compress the taps of each pixel
+  wire [1:0][1:0][31:0] carry_save;
+
+  for (genvar j = 0; j < 2; j++) begin : g_pixel
+    wire [TAPS-1:0][31:0] terms;
+
+    for (genvar t = 0; t < TAPS; t++) begin : g_tap
+      assign terms[t] = 32'($signed(products[t][j]));
+    end
+
+    assign carry_save[j] = carry_save_total(terms);
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
-      logic [TAPS-1:0][31:0] terms;
-      for (int t = 0; t < TAPS; t++) begin
-        terms[t] = 32'($signed(products[t][j]));
-      end
-      {total_carry[j], total_sum[j]} <= carry_save_total(terms);
+      {total_carry[j], total_sum[j]} <= carry_save[j];
     end
     scale_stage <= scale_in;
   end

@@ -17,6 +17,16 @@ module dcr_mult_array #(
   logic [TAPS-1:0][1:0][WIDTH-1:0] pair_carry;
   logic [7:0]                      scale_stage;
 
+  // Add three words without carry propagation
+  function automatic logic [1:0][WIDTH-1:0] compress(
+    input logic [WIDTH-1:0] first,
+    input logic [WIDTH-1:0] second,
+    input logic [WIDTH-1:0] third
+  );
+    compress[0] = first ^ second ^ third;
+    compress[1] = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
   // Reduce the partial products to a sum and a carry word
   //
   // Row 11 carries the coefficient's sign bit, whose weight is -2^11. It is
@@ -26,11 +36,12 @@ module dcr_mult_array #(
     input logic [15:0] pixel,
     input logic [11:0] tap
   );
-    logic [ROWS-1:0][WIDTH-1:0] rows;
-    logic [ROWS-1:0][WIDTH-1:0] next;
-    logic [15:0]                sign_row;
-    int count;
-    int fill;
+    logic [WIDTH-1:0] rows [ROWS];
+    logic [WIDTH-1:0] level1 [9];
+    logic [WIDTH-1:0] level2 [6];
+    logic [WIDTH-1:0] level3 [4];
+    logic [WIDTH-1:0] level4 [3];
+    logic [15:0]      sign_row;
 
     for (int i = 0; i < 11; i++) begin
       rows[i] = WIDTH'(pixel & {16{tap[i]}}) << i;
@@ -39,36 +50,42 @@ module dcr_mult_array #(
     rows[11] = WIDTH'(sign_row) << 11;
     rows[12] = (WIDTH'(1) << 11) | (WIDTH'(1) << 27);
 
-    // Compress groups of three rows until two are left
-    count = ROWS;
-    while (count > 2) begin
-      next = '0;
-      fill = 0;
-      for (int i = 0; i + 2 < count; i += 3) begin
-        next[fill]     = rows[i] ^ rows[i+1] ^ rows[i+2];
-        next[fill + 1] = ((rows[i] & rows[i+1]) | (rows[i] & rows[i+2]) | (rows[i+1] & rows[i+2])) << 1;
-        fill += 2;
-      end
-      for (int i = count - count % 3; i < count; i++) begin
-        next[fill] = rows[i];
-        fill += 1;
-      end
-      rows = next;
-      count = fill;
+    // Compress 13 rows to 9, 6, 4, 3 and 2
+    for (int g = 0; g < 4; g++) begin
+      {level1[2*g + 1], level1[2*g]} = compress(rows[3*g], rows[3*g + 1], rows[3*g + 2]);
+    end
+    level1[8] = rows[12];
+
+    for (int g = 0; g < 3; g++) begin
+      {level2[2*g + 1], level2[2*g]} = compress(level1[3*g], level1[3*g + 1], level1[3*g + 2]);
     end
 
-    carry_save_product[0] = rows[0];
-    carry_save_product[1] = rows[1];
+    for (int g = 0; g < 2; g++) begin
+      {level3[2*g + 1], level3[2*g]} = compress(level2[3*g], level2[3*g + 1], level2[3*g + 2]);
+    end
+
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+
+    carry_save_product = compress(level4[0], level4[1], level4[2]);
   endfunction
 
   // Form the carry-save products
   //
   // The carries are resolved in the next stage, so that partial product
   // generation, compression and carry propagation do not share one cycle.
+  wire [TAPS-1:0][1:0][1:0][WIDTH-1:0] carry_save;
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_tap
+    for (genvar j = 0; j < 2; j++) begin : g_pixel
+      assign carry_save[t][j] = carry_save_product(pixels[t][16*j +: 16], coef[12*t +: 12]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAPS; t++) begin
       for (int j = 0; j < 2; j++) begin
-        {pair_carry[t][j], pair_sum[t][j]} <= carry_save_product(pixels[t][16*j +: 16], coef[12*t +: 12]);
+        {pair_carry[t][j], pair_sum[t][j]} <= carry_save[t][j];
       end
     end
     scale_stage <= scale_in;
