@@ -113,7 +113,16 @@ $(eval $(call top_stage,2_5_region,logic_region,$(TOP_BUILD)/2_4_keepout.odb))
 $(eval $(call top_stage,2_6_tapcells,tapcell,$(TOP_BUILD)/2_5_region.odb))
 $(eval $(call top_stage,2_7_power_grid,power_grid,$(TOP_BUILD)/2_6_tapcells.odb))
 $(eval $(call top_stage,2_floorplan,pin_place,$(TOP_BUILD)/2_7_power_grid.odb))
-$(eval $(call top_stage,3_place,place,$(TOP_BUILD)/2_floorplan.odb $(TOP_SDC)))
+
+# Link stage regions beside the pins, once dcr_top instantiates its link stages. The step
+# stops when the netlist lacks a stage that the RTL has.
+ifneq ($(shell grep -l dcr_pxi_stage $(DCR_ROOT)/rtl/top/dcr_top.sv 2>/dev/null),)
+$(eval $(call top_stage,3_0_stages,link_stages,$(TOP_BUILD)/2_floorplan.odb))
+TOP_PLACE_INPUT = $(TOP_BUILD)/3_0_stages.odb
+else
+TOP_PLACE_INPUT = $(TOP_BUILD)/2_floorplan.odb
+endif
+$(eval $(call top_stage,3_place,place,$(TOP_PLACE_INPUT) $(TOP_SDC)))
 
 $(eval $(call top_stage,3_1_links,links,$(TOP_BUILD)/3_place.odb $(TOP_SDC)))
 $(eval $(call top_stage,3_2_stitch,stitch,$(TOP_BUILD)/3_1_links.odb $(DCR_ROOT)/flow/scripts/scan_stitch_chains.tcl $(TOP_SLICE_VIEWS)/reports/scan_chains.txt))

@@ -91,3 +91,41 @@ build, which again holds S7 and S7's chain report.
 
 Not checked: the rtl check itself was not run on a netlist of the new synthesis, since no layout
 of it exists yet.
+
+Link stages (trial T11m)
+========================
+
+The second pass's RTL puts a register stage on each pixel link at the top
+(``g_link[p].u_pxi_stage`` by the west pins, ``g_link[p].u_pxo_stage`` by the east pins). A new
+step, ``3_0_stages``, runs between the floorplan and placement once ``dcr_top.sv`` instantiates
+``dcr_pxi_stage``. It finds each stage's flops by name (Yosys writes them as
+``g_link[0].u_pxi_stage.valid_q$_DFF_P_`` in the flat netlist), adds every gate whose output
+reaches only those flops, the stage's pins or its slice's link pins, and stops when a stage has no
+flop or fails to reach one of its link's pins. Each end of each edge channel then gets a region
+for its four stages, at 50% of the rows it holds, at most 28 um wide so that the first link
+repeater stays outside it, and continued into the column of rows beside the end slice where the
+channel's end is too small. Buffers that placement or repair leave inside a stage region join its
+group. The link stage now repeats each link between the slice pin and the stage cell instead of
+the port buffer.
+
+On T11's floorplan, which has no link stages, the step stops with "16 of 16 link stages not found
+in the netlist". The link stage on T11's placement gave the same result as T11 (560 nets, 1,666
+repeaters, -29.2 ps). T11m is a scratch mock: one SDFH named like a stage register on each of the
+560 link pins of T11's floorplan, then the stage step, placement and the link stage.
+
+=====================================  ===============
+Figure (T11m)                          Value
+=====================================  ===============
+Stage cells found                      35 in each of 16 stages
+Regions                                4, one box each, 47 to 50% of their rows
+Channel box, north (pxi)               9.1 x 11.9 um
+Channel box, south (pxi)               15.0 x 7.0 um
+Stage cells outside their region       0
+Links repeated from a stage cell       560 of 560 (1,976 repeaters)
+Setup WNS at SS after the link stage   11.5 ps (ideal clocks)
+=====================================  ===============
+
+Not tested: the real stages' logic (their ready path and any skid registers), their area, the
+column boxes (no mock stage needed them), and stitching, the clock tree and routing with stage
+regions. The mock's flops take the links' pins on SI, so its timing says nothing about the
+real stages.

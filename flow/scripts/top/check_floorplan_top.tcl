@@ -243,7 +243,7 @@ foreach name {VDD VSS} {
 }
 
 # Check the top logic region at 56% of the rows it holds
-set region [lindex [$block getRegions] 0]
+set region [$block findRegion top_logic]
 set fence [lindex [$region getBoundaries] 0]
 set fence_area [row_area $block [ord::dbu_to_microns [$fence xMin]] [ord::dbu_to_microns [$fence yMin]] \
     [ord::dbu_to_microns [$fence xMax]] [ord::dbu_to_microns [$fence yMax]]]

@@ -38,43 +38,40 @@ proc net_loads {net} {
     return $loads
 }
 
-# Collect the buffers between a port's own buffer and a slice pin, if the chain has no branch
-proc link_buffers {port_buffer slice_iterm direction} {
+# Walk from a slice link pin through the repeaters to the link's far end: the port buffer, or
+# the link stage's cell once the RTL has link stages. Return the far end's pin and the
+# repeaters, or an error where the link branches before it.
+proc link_far_end {slice_iterm direction} {
     set found {}
-    if {$direction eq "in"} {
-        set net [[$port_buffer findITerm Y] getNet]
-        while {1} {
-            set loads [net_loads $net]
-            if {[llength $loads] != 1} {
-                return -code error "branch"
+    set net [$slice_iterm getNet]
+    while {1} {
+        if {$direction eq "in"} {
+            set far [net_driver $net]
+            if {$far eq ""} {
+                return -code error "undriven"
             }
-            set load [lindex $loads 0]
-            if {$load eq $slice_iterm} {
-                return $found
-            }
-            set inst [$load getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} {
-                return -code error "branch"
+            set inst [$far getInst]
+            set input [$inst findITerm A]
+            if {![string match BUF* [[$inst getMaster] getName]] || [llength [net_loads $net]] != 1
+                || [llength [[$input getNet] getBTerms]]} {
+                return [list $far $found]
             }
             lappend found $inst
-            set net [[$inst findITerm Y] getNet]
+            set net [$input getNet]
+        } else {
+            set loads [net_loads $net]
+            if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+                return -code error "branch"
+            }
+            set far [lindex $loads 0]
+            set inst [$far getInst]
+            set output [$inst findITerm Y]
+            if {![string match BUF* [[$inst getMaster] getName]] || [llength [[$output getNet] getBTerms]]} {
+                return [list $far $found]
+            }
+            lappend found $inst
+            set net [$output getNet]
         }
-    }
-    set net [[$port_buffer findITerm A] getNet]
-    while {1} {
-        if {[llength [net_loads $net]] != 1} {
-            return -code error "branch"
-        }
-        set driver [net_driver $net]
-        if {$driver eq $slice_iterm} {
-            return $found
-        }
-        set inst [$driver getInst]
-        if {![string match BUF* [[$inst getMaster] getName]]} {
-            return -code error "branch"
-        }
-        lappend found $inst
-        set net [[$inst findITerm A] getNet]
     }
 }
 
@@ -85,6 +82,7 @@ proc pin_centre {box} {
 
 set links 0
 set repeaters 0
+set staged 0
 set skipped {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -98,36 +96,25 @@ foreach bterm [$block getBTerms] {
     if {$slice_iterm eq "NULL"} {
         error "no pin $pin_name on u_slice_$slice"
     }
-    set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+    set direction [expr {[$slice_iterm isInputSignal] ? "in" : "out"}]
 
-    # Find the port's own buffer
-    set port_net [$bterm getNet]
-    if {$direction eq "in"} {
-        set loads [net_loads $port_net]
-        if {[llength $loads] != 1} {
-            lappend skipped $name
-            continue
-        }
-        set port_buffer [[lindex $loads 0] getInst]
-    } else {
-        set port_buffer [[net_driver $port_net] getInst]
-    }
-
-    # Strip the placer's repeaters
-    if {[catch {link_buffers $port_buffer $slice_iterm $direction} chain]} {
+    # Strip the placer's repeaters between the slice pin and the far end
+    if {[catch {link_far_end $slice_iterm $direction} result]} {
         lappend skipped $name
         continue
     }
+    lassign $result far chain
+    if {![string match BUF* [[[$far getInst] getMaster] getName]]} {
+        incr staged
+    }
     if {$direction eq "in"} {
-        set start_net [[$port_buffer findITerm Y] getNet]
-        $slice_iterm disconnect
-        $slice_iterm connect $start_net
+        set start_net [$far getNet]
+        set end_iterm $slice_iterm
     } else {
         set start_net [$slice_iterm getNet]
-        set input [$port_buffer findITerm A]
-        $input disconnect
-        $input connect $start_net
+        set end_iterm $far
     }
+    $end_iterm disconnect
     foreach inst $chain {
         set nets {}
         foreach iterm [$inst getITerms] {
@@ -143,27 +130,24 @@ foreach bterm [$block getBTerms] {
         }
     }
 
-    # Repeat along the channel from the driving end
-    lassign [pin_centre [$port_buffer getBBox]] port_x port_y
+    # Repeat along the channel from the driving end, moving only the far pin of the link, so
+    # that a stage's other loads on the same net stay where they are
+    lassign [pin_centre [[$far getInst] getBBox]] far_x far_y
     lassign [pin_centre [$slice_iterm getBBox]] slice_x slice_y
     set channel_y [expr {$slice < 4 ? $north_y : $south_y}]
-    set length [expr {abs($slice_x - $port_x) / 1000.0}]
+    set length [expr {abs($slice_x - $far_x) / 1000.0}]
     set count [expr {int(floor($length / $spacing))}]
     if {$direction eq "in"} {
-        set from_x $port_x
+        set from_x $far_x
         set to_x $slice_x
     } else {
         set from_x $slice_x
-        set to_x $port_x
+        set to_x $far_x
     }
     for {set index 1} {$index <= $count} {incr index} {
         set x [expr {int($from_x + ($to_x - $from_x) * $index / ($count + 1.0))}]
         set buffer [odb::dbInst_create $block $repeater "link_${link}_${kind}_${bit}_$index"]
         set new_net [odb::dbNet_create $block "link_${link}_${kind}_${bit}_${index}_net"]
-        foreach load [net_loads $start_net] {
-            $load disconnect
-            $load connect $new_net
-        }
         [$buffer findITerm A] connect $start_net
         [$buffer findITerm Y] connect $new_net
         $buffer setLocation $x $channel_y
@@ -171,9 +155,10 @@ foreach bterm [$block getBTerms] {
         set start_net $new_net
         incr repeaters
     }
+    $end_iterm connect $start_net
     incr links
 }
-puts "-- links: $links nets repeated with $repeaters buffers every $spacing um, [llength $skipped] skipped"
+puts "-- links: $links nets repeated with $repeaters buffers every $spacing um, $staged from a link stage, [llength $skipped] skipped"
 foreach name $skipped {
     puts "   skipped $name"
 }

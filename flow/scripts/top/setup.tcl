@@ -76,7 +76,7 @@ proc row_area {block x0 y0 x1 y1} {
 # Link repeaters and the hand-laid slice clock trunk keep their places.
 set join_reach 20.0
 proc join_region {block} {
-    set region [lindex [$block getRegions] 0]
+    set region [$block findRegion top_logic]
     set group [lindex [$region getGroups] 0]
     set fence [lindex [$region getBoundaries] 0]
     set reach [ord::microns_to_dbu $::join_reach]
@@ -101,4 +101,31 @@ proc join_region {block} {
         }
     }
     puts "-- $joined repair buffers joined the top logic region, $near of them from outside it"
+    join_stage_regions $block
+}
+
+# Add the port and repair buffers that land in a link stage region to its group
+proc join_stage_regions {block} {
+    foreach region [$block getRegions] {
+        if {![string match link_* [$region getName]]} {
+            continue
+        }
+        set group [lindex [$region getGroups] 0]
+        set joined 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]
+                || [string match link_* [$inst getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+        puts "-- $joined buffers joined region [$region getName]"
+    }
 }
