@@ -10,7 +10,9 @@ reason for leaving it is given. A second check of the fixed plan found five
 more cases (DR-13 to DR-17). DR-19 and DR-20 came from the first synthesis and the
 first kernel loop measurement, DR-21 from the four-state netlist simulation, DR-22
 from a bench probe and DR-23 from the top's first global route. DR-11 and DR-12 were
-not taken, and DR-18 records a departure from the plan.
+not taken, and DR-18 records a departure from the plan. DR-24 to DR-27 came
+from a check of the changes after the first full pass of both levels through
+layout and sign-off.
 
 The table names the run or check that covers each case. Bench runs are named
 by their test (test=sensor and so on) and their case where one is fixed. The
@@ -74,10 +76,12 @@ DR-11  low       Cell ceilings at twice the        Not taken. The planned counts
                  planned size were judged too      estimates that synthesis settings   record (44,947 cells a
                  loose.                            move by half, and the ceiling only  slice, 22,343 at the top)
                                                    catches a gross error.
-DR-12  none      The pixel links were judged       Not a fault. The slice pixel ports  Open, flat timing not run
-                 tight, about 220 ps for up to     still got 75% outside and a         yet
-                 440 um.                           register at the port, which leaves
-                                                   the top about 300 ps.
+DR-12  none      The pixel links were judged       Not a fault. The slice pixel ports  Flat timing of T11 and S7
+                 tight, about 220 ps for up to     still got 75% outside and a         failed by 189.5 ps on
+                 440 um.                           register at the port, which leaves  slice 7's west inputs, so
+                                                   the top about 300 ps. The link      the links were registered
+                                                   stages of DR-24 replaced this,      (DR-24)
+                                                   with 80% outside.
 DR-13  high      Motion samples were tied to       Exposure marks close every motion   test=stall
                  pixel lines only by time, so a    line, and the records wait in a
                  long pixel stall applied another  queue 8 deep that is paired with
@@ -136,10 +140,54 @@ DR-23  high      The 18.4 um band could not carry  The channels are 12 um, the w
                  against 1,142 tracks, since the   globally without overflow. Repair   detailed route
                  slices block M1 to M6 and M7      buffers near the band now join the
                  runs north to south.              region (T11), which cleared the
-                                                   east junction; 2,287 markers are
-                                                   left after six detailed rounds, 95%
-                                                   at the hub's register read mux, so
-                                                   this item stays open.
+                                                   east junction. 2,287 markers were
+                                                   left after six detailed rounds,
+                                                   95% at the hub's register read
+                                                   mux, which the distributed
+                                                   register reads remove. The item
+                                                   stays open until the next top
+                                                   detailed route.
+DR-24  high      With a register on pxo_ready at   pxo_ready steers the slice's        make slice-ports (the skid
+                 the slice port, the slice acts    two-entry output skid directly,     under seven pxo_ready
+                 on the east stage's ready one     with no register, and has a budget  patterns, a copy with a
+                 cycle late. When the pin's        of 60% outside (533 ps). The east   register on pxo_ready
+                 pxo_ready is low for two cycles,  stage's pxo_ready pin and the west  fails), make link-test
+                 the slice sends one more          stage's slice ready steer their     (east stage under random
+                 transfer, which is lost or        entries in the same way.            pxo_ready at the pin,
+                 overwrites the one before.                                            broken copies fail),
+                 Lowering the stage's ready early                                      test=workload
+                 enough gives two transfers in                                         (line_cycles 550, limit
+                 three cycles and a line period                                        562)
+                 of about 806 cycles.
+DR-25  medium    Slice 5 holds pxi_ready low for   The west stage keeps the slice's    make link-test (west stage:
+                 40 cycles at a line start under   rule at the pins. It counts the     pxi_ready never falls
+                 output back-pressure. Its empty   line's transfers, drops pxi_ready   inside a line, no transfer
+                 west stage still takes the sol    after the last one and raises it    in reset or before the
+                 and one more transfer, then       for the next line only when the     slice's ready is seen),
+                 drops pxi_ready inside the line,  slice's ready, seen after the       make link-swath-test
+                 which breaks the pin rule. A      round trip, is high. pxi_ready is   (swath and BIST starts at
+                 stage leaving reset before the    low while the slice is in reset.    a line start, the
+                 slice takes two transfers while   line_enable leads lin_in_en by      line_enable lead). The
+                 the slice is still in reset.      three cycles, so a line start that  top bench's reset and pin
+                                                   the pin took before a swath start   rule runs are being added.
+                                                   reaches the slice while its
+                                                   lin_in_en is still high.
+DR-26  medium    Moving one compression level of   The sum is registered in            make kernel-loop (13
+                 the metric sum into the capture   carry-save form and resolved in     cycles), the equivalence
+                 cycle removes only one            each threshold subtraction of       bench in tests/kernel_loop.
+                 full-adder delay, and cycle 2 of  cycle 4. The loop stays at 13       The metric path's slack in
+                 the kernel loop (-132.6 ps at SS  cycles.                             the top layout is open
+                 in the first full pass) still                                         until the next top layout
+                 fails.                                                                run.
+DR-27  low       16 link stages of two entries     The west stages keep one entry      Top flops 4,581 in make
+                 and the read registers bring the  (DR-25). Chain 67 continues from    reads-synth (yosys, slice
+                 top to about 4,780 flops of the   its ahb_clk flops into core_clk     as a black box). The chain
+                 4,800 that four chains of 1,200   flops through a lockup latch.       67 lockup latch is being
+                 hold.                                                                 added to the flow. The
+                                                                                       shift simulation of all 68
+                                                                                       chains on the final
+                                                                                       netlists is open until the
+                                                                                       next layout.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,
