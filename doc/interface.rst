@@ -266,9 +266,9 @@ core_clk, and the access is held with ahb_hreadyout low until the core has
 answered. Only one core access is outstanding at a time, and while it is, the
 bus is held, so no other access of any kind can start.
 
-Every read has at least one wait state, and a core read holds the bus one
-ahb_clk cycle longer than a core write. ahb_hrdata is valid only in the cycle
-in which a read completes.
+Every read has at least one wait state, and a core read holds the bus five
+core_clk cycles and one ahb_clk cycle longer than a core write. ahb_hrdata is
+valid only in the cycle in which a read completes.
 
 A write to a read-only register and a read of a write-only register complete
 with OKAY. The write is ignored and the read returns 0. Bits outside a

@@ -69,17 +69,18 @@ Step of a yielding slot                                                         
 ==============================================================================  ==========
 Bank reads, 256 words at one word every two cycles                              512
 Drain, last bank address to the final metric in the met\_ port register         about 14
-Final metric to the last zone index in the slice queue (section Kernel loop)    22
+Final metric to krn_ready in the slice (section Kernel loop)                    24
 krn_ready to the top, start decision, lin_go port register, first bank address  about 4
-Total                                                                           about 552
+Total                                                                           about 554
 ==============================================================================  ==========
 
-This leaves about 10 cycles (1.8%) of the sensor period. The sustained rate
-must stay at or under 562 cycles per line. The testbench measures it as
-FIGURE line_cycles in test=workload, and you should check it after any change
-to the drain or the kernel loop. When the read side is faster than the
-sensor, slots wait for their input lines. When it is slower, for example under
-output back-pressure, the slice holds pxi_ready low at the next line start.
+The sustained rate must stay at or under 562 cycles per line. The testbench
+measures it as FIGURE line_cycles in test=workload. It measures 550 cycles,
+which leaves 12 cycles (2.1%) of the sensor period. You should check it after any change to the drain or the
+kernel loop. The link stages add latency on the links but no cycle to the line
+period. When the read side is faster than the sensor, slots wait for their
+input lines. When it is slower, for example under output back-pressure, the
+slice holds pxi_ready low at the next line start.
 
 Slice
 =====
@@ -508,8 +509,9 @@ for bits 15:0 and one for the bits above. The bridge reads its own registers the
 same way: it registers one-hot selects in the address phase and loads
 ahb_hrdata from them in the wait state. It also takes the core's read data in a
 wait state of its own after the acknowledge, from registered selects, so that no
-enable spans all 32 bits. Core reads therefore hold the bus five core_clk
-cycles and one ahb_clk cycle longer than core writes.
+enable spans all 32 bits. The read path and this wait state make up the extra
+time that a core read holds the bus, as the interface specification gives it
+in section Transfers.
 
 BIST sequencer (bist_seq)
 -------------------------
@@ -576,14 +578,11 @@ shows the line in progress, which is why the stage does not use it earlier.
 When the slice holds a line start back, pxi_ready rises one cycle after the
 slice's ready.
 
-=========================================  ======  ===========================================
-Path                                       Cycles  Registers on the way
-=========================================  ======  ===========================================
-West pin transfer to slice port register   2       stage entry, slice port
-Slice pxi_ready to west pin pxi_ready      1       stage pxi_ready
-Slice output transfer to east pin          1       stage head
-East pxo_ready low to slice's ready low    1       stage ready, once the skid is full
-=========================================  ======  ===========================================
+The latency of every path through the stages is given in the interface
+specification, section Link stages. Each path passes one register of its
+stage: the entry, pxi_ready, the head, or the ready towards the slice, which
+falls once the skid is full. A west pin transfer also passes the slice's port
+register.
 
 While slice_rst_n is low, both stages are cleared from the first clock edge
 that samples it. pxi_ready and pxo_valid are then low, and so is the east
@@ -717,8 +716,8 @@ formula, and the saturation of t_m is left out because every threshold fits 24
 bits.
 
 The indices of zones 1 to 15 follow the zone-0 index in consecutive cycles, and
-krn_ready waits for the last of them, so the line period counts about 24 cycles
-for the loop. The bench measures 550 cycles a line against the limit of 562.
+krn_ready waits for the last of them, so the line period counts 24 cycles for
+the loop (section Throughput and line period).
 
 You can measure the loop with make kernel-loop, compare metric_sum and
 kernel_sel with those of an earlier revision under random inputs with
@@ -754,29 +753,32 @@ the pin by three clock edges on both assertion and release. The top sends a
 registered copy of the core reset to every slice, which uses it as a
 synchronous reset.
 
-==========  ============================================  ====================================
-Reset       Effect                                        Minimum length
-==========  ============================================  ====================================
-core_rst_n  Has the effect of a swath start, and also     32 core_clk cycles and 4 ahb_clk
-            clears the core registers, the output FIFOs   periods
+==========  ============================================
+Reset       Effect
+==========  ============================================
+core_rst_n  Has the effect of a swath start, and also
+            clears the core registers, the output FIFOs
             and the BIST state. A captured kernel that
             was not yet written is dropped. Line banks
             and tables keep their contents.
-ahb_rst_n   Clears the bridge and KDATA0 to KDATA3. The   4 ahb_clk periods
+ahb_rst_n   Clears the bridge and KDATA0 to KDATA3. The
             core keeps running and drops a request that
             it has not processed.
-==========  ============================================  ====================================
+==========  ============================================
 
-Both resets can be asserted together. A core reset must be seen by the bridge,
-so it lasts at least the three edges of the core_in_reset synchronizer plus one
-edge for the unknown phase, which is 4 ahb_clk periods. The 32 core_clk cycles
-cover the reset synchronizer (3), the registered copy to the slices (1) and the
-12 stages of the read pipeline with margin, so that every data register without
-a reset is flushed before the valid flags behind it are released. A bridge
-reset of 6 ahb_clk periods covers the bridge synchronizer (3 edges), the 2 edges
-in which the response state becomes defined from any start, and 1 edge for the
-unknown phase. It is many core_clk cycles long, enough for the core to see it
-through its three-flop synchronizer.
+Both resets can be asserted together. The minimum lengths are given in the
+interface specification, section Resets, and are derived here. A core reset
+must be seen by the bridge, so it lasts at least the three edges of the
+core_in_reset synchronizer plus one edge for the unknown phase, which is 4
+ahb_clk periods. The 32 core_clk cycles cover the reset synchronizer (3), the
+registered copy to the slices (1) and the 13 stages of the read pipeline with
+margin, so that every data register without a reset is flushed before the
+valid flags behind it are released. A bridge reset of 6 ahb_clk periods covers
+the bridge synchronizer (3 edges), the 2 edges in which the response state
+becomes defined from any start, and 1 edge for the unknown phase. It is many
+core_clk cycles long, enough for the core to see it through its three-flop
+synchronizer.
+
 No port accepts a transfer while the logic behind it is in reset. pxi_ready and
 pxo_valid are low, motion words are dropped, and the bus answers as the
 interface specification, section Resets, gives.
@@ -830,13 +832,15 @@ mutual exclusion is not used as a timing exception.
 Scan is stitched by a project script after placement, so you will find no
 scan chains in the RTL. Every slice has 8 chains on scan_in[7:0] and
 scan_out[7:0], which stay inside the slice. At the top, chains 8p to 8p+7
-belong to slice p. Chains 64 to 66 hold the top's core_clk flops and chain 67
-its ahb_clk flops. A chain holds flops of one clock only and at most 1,200
-flops, and the scan outputs are tied low until stitching. The top's scan outputs
-are gated by scan_en, so they stay low in functional use and are timed only in
-shift, where the test pins' budget is half the shift period. test_mode = 1
-bypasses the reset synchronizers, and the clock gates take scan_en as their
-test enable.
+belong to slice p. Chains 64 to 66 hold the top's core_clk flops. Chain 67
+begins with the top's ahb_clk flops and continues into the core_clk flops that
+chains 64 to 66 cannot hold, through a lockup latch. In shift both clocks come
+from one tester waveform and are timed together. Every other chain holds flops
+of one clock only, a chain holds at most 1,200 flops, and the scan outputs are
+tied low until stitching. The top's scan outputs are gated by scan_en, so they
+stay low in functional use and are timed only in shift, where the test pins'
+budget is half the shift period. test_mode = 1 bypasses the reset
+synchronizers, and the clock gates take scan_en as their test enable.
 
 Floorplan
 =========
@@ -996,10 +1000,11 @@ Top AHB pins, north       2.0 ns    On ahb_clk.
 Top test pins, south      5.0 ns    Half the shift period.
 ========================  ========  =========================================================
 
-The budgets are the starting split. The top closes the slice pins within what
-the slices leave, and flat timing across both levels with extracted parasitics
-is the final word. For the Vt mix, LVT is used for flops and clock buffers, SLVT
-for at most 25% of the cells, and RVT wherever the slack allows.
+The budgets are the starting split. The top closes
+the slice pins within what the slices leave, and flat timing across both
+levels with extracted parasitics is the final word. For the Vt mix, LVT is
+used for flops and clock buffers, SLVT for at most 25% of the cells, and RVT
+wherever the slack allows.
 
 Sizes and margins
 =================
@@ -1011,20 +1016,26 @@ Cells, planned                     8 slices x 26,000 + 14,000 at the top        
 Cells, first synthesis             8 slices x 44,947 + 22,343 at the top          382,000
 Unique cells, first synthesis      44,947 + 22,343                                67,290
 Macros                             8 x 9 banks + 8 tables                         72 + 8 = 80
-Flops per slice chain              4,039 flops / 8 chains                         505, limit 1,200
-Top scan capacity                  3 core_clk chains and 1 ahb_clk chain x 1,200  3,600 and 1,200 flops
+Slice chain, first synthesis       4,039 flops / 8 chains                         505, limit 1,200
+Top flops, synthesis               4,220 core_clk + 361 ahb_clk                   4,581
+Top scan capacity                  4 chains x 1,200                               4,800, 219 to spare
+Core_clk flops on chain 67         4,220 - 3 chains x 1,200                       at least 620, behind the
+                                                                                  lockup latch
 Kernel record                      10 taps x 12 bits + 8-bit scale                128 bits, 2 words
 Table capacity                     64 kernels (16 phases x 4 classes) x 2 words   128 words, one 128x64
 MBIST cycles                       10 operations x 256 addresses, plus            about 2,600, limit 30,000
                                    bist_clear, command pipeline and done
                                    synchronizer
-Kernel loop                        section Kernel loop                            11 cycles, limit 13
-Line period                        section Throughput and line period             about 552, limit 562
+Kernel loop                        section Kernel loop                            13 cycles, limit 13
+Line period                        section Throughput and line period             550 measured, limit 562
 Metric sum                         8 x 26-bit metrics                             29 bits
 =================================  =============================================  ==========================
 
-The cell counts are planned figures, and the first synthesis records the real
-count of both levels. A change of one tap moves one bank per slice (10% of the
+The top flop counts come from make reads-synth, a yosys synthesis of the RTL
+with the link stages and the read registers and with the slice as a black box,
+before scan insertion. The scan stitch reports the chain lengths of every
+layout. The cell counts are planned figures, and the first synthesis records
+the real count of both levels. A change of one tap moves one bank per slice (10% of the
 macros) and two multipliers (about 6% of the slice's cells). TAPS stays at 8
 unless another value brings cells and macros together nearer the planned
 figures. If the count is still off, the planned size is corrected, never padded
