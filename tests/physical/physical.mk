@@ -61,7 +61,7 @@ export PHYS_SLICE_DB PHYS_TOP_DB PHYS_SLICE_FLOORPLAN PHYS_TOP_FLOORPLAN PHYS_SL
 export PHYS_SLICE_UTILIZATION PHYS_TOP_UTILIZATION PHYS_UTILIZATION_TOLERANCE PHYS_SLICE_HALO PHYS_TOP_HALO
 export PHYS_KEEPOUT_SIZE PHYS_KEEPOUT_DB PHYS_KEEPOUT_FILE PHYS_KEEPOUT_CASES
 
-.PHONY: flat-timing slvt-share utilization keepout-gds keepout-cases physical-trial flat-timing-trial FORCE
+.PHONY: flat-timing slvt-share utilization bin-density keepout-gds keepout-cases physical-trial flat-timing-trial FORCE
 FORCE:
 
 flat-timing:
@@ -74,6 +74,11 @@ slvt-share:
 utilization:
 	@mkdir -p $(PHYS_BUILD)
 	$(PHYS_OPENROAD) $(PHYS_SCRIPTS)/utilization.tcl 2>&1 | tee $(PHYS_BUILD)/utilization.log; exit $${PIPESTATUS[0]}
+
+# Cell density of the top logic region in 10 um bins, after placement unless PHYS_DB says otherwise
+bin-density:
+	@mkdir -p $(PHYS_BUILD)
+	PHYS_DB=$(or $(PHYS_DB),$(TOP_BUILD)/3_place.odb) $(PHYS_OPENROAD) $(PHYS_SCRIPTS)/bin_density.tcl 2>&1 | tee $(PHYS_BUILD)/bin_density.log; exit $${PIPESTATUS[0]}
 
 # Take the keep-out from the top database, then look for shapes inside it
 keepout-gds:
