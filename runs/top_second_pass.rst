@@ -105,13 +105,13 @@ flop or fails to reach one of its link's pins. Each end of each edge channel the
 for its four stages, at 50% of the rows it holds, at most 28 um wide so that the first link
 repeater stays outside it, and continued into the column of rows beside the end slice where the
 channel's end is too small. Buffers that placement or repair leave inside a stage region join its
-group. The link stage now repeats each link between the slice pin and the stage cell instead of
+group. The link repeater step (3_1_links) now repeats each link between the slice pin and the stage cell instead of
 the port buffer.
 
 On T11's floorplan, which has no link stages, the step stops with "16 of 16 link stages not found
-in the netlist". The link stage on T11's placement gave the same result as T11 (560 nets, 1,666
+in the netlist". The link repeater step on T11's placement gave the same result as T11 (560 nets, 1,666
 repeaters, -29.2 ps). T11m is a scratch mock: one SDFH named like a stage register on each of the
-560 link pins of T11's floorplan, then the stage step, placement and the link stage.
+560 link pins of T11's floorplan, then the stage step, placement and the link repeater step.
 
 =====================================  ===============
 Figure (T11m)                          Value
@@ -129,3 +129,43 @@ Not tested: the real stages' logic (their ready path and any skid registers), th
 column boxes (no mock stage needed them), and stitching, the clock tree and routing with stage
 regions. The mock's flops take the links' pins on SI, so its timing says nothing about the
 real stages.
+
+Lockup chain (trial T11s)
+=========================
+
+With about 4,580 flops the second pass's top will have more core_clk flops than its three core_clk
+chains of 1,200 hold. Chain 67 then starts with the ahb_clk flops and goes on into the core_clk
+flops through a lockup latch (``scan_lockup_67``, DLLx1 on the clock of the last ahb_clk flop,
+open while that clock is low). In shift the tester drives both clocks from one waveform, but the
+core_clk tree ends later than the ahb_clk tree, and the latch holds the old bit until the later
+edge has come. Where a spill is needed, all four chains are balanced to the same length and the
+east stripe of the core_clk flops goes to chain 67. The chain report marks such a chain with
+``lockup scan_lockup_67 spill core_clk N``, and ``scan_report.py`` accepts that form.
+
+The top scan bench now runs twice, the second time with core_clk 2 ns after ahb_clk. Without a
+latch that lag makes the crossing take the new bit, and the chain comes out one flop short.
+
+T11 has 3,074 core_clk flops, which fit three chains, so T11s stitched a copy of T11's
+``3_1_links.odb`` with the chain limit lowered to 900 (``DCR_SCAN_CHAIN_LIMIT``), the only way to
+build the lockup chain on it. Its netlist before the clock tree was shifted with S7's slice
+netlist:
+
+=====================================  ===============  ===============
+Figure                                 T11              T11s (limit 900)
+=====================================  ===============  ===============
+Chains 64 to 66                        1,024 to 1,025   855 each
+Chain 67                               344 ahb_clk      344 ahb_clk, latch, 509 core_clk
+``netsim-scan-top``                    n/a              PASS, 68 chains
+The same with core_clk 2 ns late       n/a              PASS, 68 chains
+Latch made a buffer, core_clk late     n/a              FAIL, chain 67 only (852 of 853)
+=====================================  ===============  ===============
+
+The last row is ``netsim-scan-lockup-mutant``, which passes only when the bench fails that way.
+Each Verilator build of the top bench took about 20 minutes with 3 jobs on the shared machine.
+At the default limit the changed stitching gives T11's chains exactly. At a limit of 700 it stops
+with "3074 flops on core_clk and 344 on ahb_clk do not fit 4 chains of 700". The slice's
+stitching, which shares the script, gave the same chains as S8h.
+
+Not checked: the clock tree, timing and routing with the latch, and the sign-off run, whose
+structure check will want the latch under ``[[allow]]``. The east stripe lies about 75 um east
+of the scan pins, so chain 67 runs there and back.

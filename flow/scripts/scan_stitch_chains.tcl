@@ -1,6 +1,11 @@
 # Scan chain stitching, shared by both levels
 
-# The caller sets scan_plan, a list of {chain clock} pairs, and scan_report.
+# The caller sets scan_plan and scan_report. A plan entry is {chain clock}, or {chain clock
+# spill}: such a chain takes the flops of spill that its own chains of scan_chain_limit cannot
+# hold, behind a lockup latch.
+if {![info exists scan_chain_limit]} {
+    set scan_chain_limit 1200
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -61,7 +66,8 @@ dict for {clock flops} $flops_by_clock {
 
 # Order flops in stripes: up the west half of each stripe and back down its east half,
 # so that each chain starts and ends on the edge that holds the scan ports.
-proc scan_order {flops count} {
+# The optional sizes give each stripe's length from the west, in place of equal stripes.
+proc scan_order {flops count {sizes {}}} {
     set located {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
@@ -69,11 +75,17 @@ proc scan_order {flops count} {
     }
     set located [lsort -integer -index 0 $located]
     set total [llength $located]
+    if {![llength $sizes]} {
+        for {set chain 0} {$chain < $count} {incr chain} {
+            lappend sizes [expr {($chain + 1) * $total / $count - $chain * $total / $count}]
+        }
+    }
     set chains {}
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set first [expr {$chain * $total / $count}]
-        set last [expr {($chain + 1) * $total / $count - 1}]
+    set first 0
+    foreach size $sizes {
+        set last [expr {$first + $size - 1}]
         set stripe [lrange $located $first $last]
+        set first [expr {$last + 1}]
         set half [expr {[llength $stripe] / 2}]
         set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
         set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
@@ -170,38 +182,86 @@ proc scan_free_input {net} {
     }
 }
 
-# Split each clock's flops into its chains
+# Split each clock's flops into its chains. Where a clock's own chains cannot hold its flops,
+# the spill chain takes the east stripe of them after its own clock's flops, and every chain
+# involved is balanced to the same length.
 set chain_list {}
 set plan_by_clock [dict create]
+set spill_of [dict create]
 foreach item $scan_plan {
-    lassign $item chain clock
+    lassign $item chain clock spill
     dict lappend plan_by_clock $clock $chain
+    if {$spill ne ""} {
+        dict set spill_of $spill [list $chain $clock]
+    }
 }
+set spilled [dict create]
 dict for {clock chains} $plan_by_clock {
     if {![dict exists $flops_by_clock $clock]} {
         error "no scan flops on $clock"
     }
-    set ordered [scan_order [dict get $flops_by_clock $clock] [llength $chains]]
-    foreach chain $chains flops $ordered {
-        lappend chain_list [list $chain $clock [scan_last_safe $flops]]
+    set flops [dict get $flops_by_clock $clock]
+    set count [llength $chains]
+    set total [llength $flops]
+    if {$total <= $count * $scan_chain_limit} {
+        set ordered [scan_order $flops $count]
+    } elseif {[dict exists $spill_of $clock]} {
+        lassign [dict get $spill_of $clock] spill_chain spill_clock
+        set host [llength [dict get $flops_by_clock $spill_clock]]
+        set size [expr {min($scan_chain_limit, ($total + $host + $count) / ($count + 1))}]
+        set rest [expr {$total - $count * $size}]
+        if {$host + $rest > $scan_chain_limit} {
+            error "$total flops on $clock and $host on $spill_clock do not fit [expr {$count + 1}] chains of $scan_chain_limit"
+        }
+        set ordered [scan_order $flops [expr {$count + 1}] [concat [lrepeat $count $size] $rest]]
+        dict set spilled $spill_chain [list $clock [scan_last_safe [lindex $ordered end]]]
+        puts "-- scan: $rest flops on $clock go to chain $spill_chain behind a lockup latch"
+    } else {
+        error "$total flops on $clock do not fit $count chains of $scan_chain_limit"
     }
+    foreach chain $chains part [lrange $ordered 0 [expr {$count - 1}]] {
+        lappend chain_list [list $chain $clock [scan_last_safe $part]]
+    }
+}
+foreach clock [dict keys $plan_by_clock] {
     dict unset flops_by_clock $clock
 }
 if {[dict size $flops_by_clock]} {
     error "scan flops on clocks that no chain serves: [dict keys $flops_by_clock]"
 }
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 
 # Stitch each chain: scan_in, flop to flop from QN to SI, then scan_out
 set tie_net [$block findNet scan_si_tie]
 if {$tie_net ne "NULL"} {
     $tie_net setDoNotTouch 0
 }
+# Link flops from QN to SI, starting from a net, and return the last QN net
+proc scan_link {chain previous flops} {
+    foreach flop $flops {
+        set si [$flop findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$flop findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create [ord::get_db_block] "scan_chain_${chain}_[$flop getName]_qn"]
+            [$flop findITerm QN] connect $previous
+        }
+    }
+    return $previous
+}
+
 set report [open $scan_report w]
 foreach item [lsort -integer -index 0 $chain_list] {
     lassign $item chain clock flops
-    set length [llength $flops]
-    if {$length > 1200} {
-        error "chain $chain has $length flops, over 1,200"
+    set spill_clock ""
+    set spill_flops {}
+    if {[dict exists $spilled $chain]} {
+        lassign [dict get $spilled $chain] spill_clock spill_flops
+    }
+    set length [expr {[llength $flops] + [llength $spill_flops]}]
+    if {$length > $scan_chain_limit} {
+        error "chain $chain has $length flops, over $scan_chain_limit"
     }
 
     # Feed the first flop from scan_in through a buffer at the port
@@ -222,15 +282,24 @@ foreach item [lsort -integer -index 0 $chain_list] {
     set previous $first_net
 
     # Link the flops
-    foreach flop $flops {
-        set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[$flop findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain_${chain}_[$flop getName]_qn"]
-            [$flop findITerm QN] connect $previous
-        }
+    set previous [scan_link $chain $previous $flops]
+
+    # Cross into the spill clock's flops through a lockup latch on the chain's own clock. It is
+    # transparent while that clock is low, so the spill clock's first flop still takes the old
+    # bit when its edge comes later than the launching flop's.
+    set lockup_line ""
+    if {[llength $spill_flops]} {
+        set launch [lindex $flops end]
+        set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+        [$lockup findITerm D] connect $previous
+        [$lockup findITerm CLK] connect [[$launch findITerm CLK] getNet]
+        set previous [odb::dbNet_create $block "scan_chain_${chain}_lockup"]
+        [$lockup findITerm Q] connect $previous
+        $lockup setLocation {*}[$launch getLocation]
+        $lockup setPlacementStatus PLACED
+        set previous [scan_link $chain $previous $spill_flops]
+        set flops [concat $flops $spill_flops]
+        set lockup_line " lockup scan_lockup_$chain spill $spill_clock [llength $spill_flops]"
     }
 
     # Drive scan_out through a buffer at the port, or through an AND with scan_en where
@@ -251,8 +320,8 @@ foreach item [lsort -integer -index 0 $chain_list] {
     }
 
     # Every SDFH inverts, and the buffers do not
-    puts $report "chain $chain clock $clock length $length inversions $length first [[lindex $flops 0] getName] last [[lindex $flops end] getName]"
-    puts "-- scan: chain $chain on $clock, $length flops"
+    puts $report "chain $chain clock $clock length $length inversions $length first [[lindex $flops 0] getName] last [[lindex $flops end] getName]$lockup_line"
+    puts "-- scan: chain $chain on $clock, $length flops$lockup_line"
 }
 close $report
 

@@ -15,6 +15,7 @@ NETSIM_SLICE_CHAINS  ?= $(NETSIM_ROOT)/build/dcr_slice/reports/scan_chains.txt
 NETSIM_TOP_CHAINS    ?= $(NETSIM_ROOT)/build/dcr_top/reports/scan_chains.txt
 
 # Run settings
+NETSIM_SCAN_LAG_NS ?= 2
 NETSIM_RESET_NS ?= 1000
 NETSIM_FAULT    ?= u_slice_3.g_bank[5].u_bank
 NETSIM_RANDOM   := +verilator+rand+reset+2
@@ -43,7 +44,7 @@ define netsim_reset_run
 endef
 
 .PHONY: netsim-reset netsim-reset-rtl netsim-reset-mutant netsim-reset-rtl-mutant
-.PHONY: netsim-mbist netsim-scan netsim-scan-slice netsim-scan-top netsim-scan-mutant netsim-cells
+.PHONY: netsim-mbist netsim-scan netsim-scan-slice netsim-scan-top netsim-scan-mutant netsim-scan-lockup-mutant netsim-cells
 
 # Cell libraries, one for each simulator
 netsim-cells: $(NETSIM_ICARUS_CELLS) $(NETSIM_VERILATOR_CELLS)
@@ -122,8 +123,9 @@ netsim-mbist: $(NETSIM_VERILATOR_CELLS)
 # Scan shift through every chain
 netsim-scan: netsim-scan-slice netsim-scan-top
 
+# Run a scan bench: folder, optional log name and plusargs
 netsim_scan_run = start=$$SECONDS; \
-	$(1)/obj/Vscan_tb $(NETSIM_RANDOM) +chains=$(1)/chains.hex | tee $(1)/run.log; \
+	$(1)/obj/Vscan_tb $(NETSIM_RANDOM) +chains=$(1)/chains.hex $(3) | tee $(1)/$(or $(2),run).log; \
 	echo "netsim-scan: ran in $$((SECONDS - start)) s"
 
 netsim-scan-slice: $(NETSIM_VERILATOR_CELLS)
@@ -143,6 +145,9 @@ netsim-scan-top: $(NETSIM_VERILATOR_CELLS)
 	    $(NETSIM_TESTS)/scan_tb.sv $(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST) $(NETSIM_MACROS) $(NETSIM_VERILATOR_CELLS)
 	@$(call netsim_scan_run,$(NETSIM_BUILD)/scan_top)
 	@grep -q "^NETSIM SCAN PASS" $(NETSIM_BUILD)/scan_top/run.log || { echo "netsim-scan-top: FAIL"; exit 1; }
+	@echo "netsim-scan-top: again with core_clk $(NETSIM_SCAN_LAG_NS) ns after ahb_clk"
+	@$(call netsim_scan_run,$(NETSIM_BUILD)/scan_top,lag,+core_lag_ns=$(NETSIM_SCAN_LAG_NS))
+	@grep -q "^NETSIM SCAN PASS" $(NETSIM_BUILD)/scan_top/lag.log || { echo "netsim-scan-top: FAIL with core_clk lagging"; exit 1; }
 
 # Seen to fail: a slice report with chain 3 one flop longer than the netlist
 netsim-scan-mutant: netsim-scan-slice
@@ -156,3 +161,24 @@ netsim-scan-mutant: netsim-scan-slice
 	    && grep -q "^chain 3 .*FAIL disagrees with the chain report" $(NETSIM_BUILD)/scan_mutant/run.log \
 	    || { echo "netsim-scan-mutant: FAIL, the bench accepted the altered report"; exit 1; }
 	@echo "netsim-scan-mutant: PASS, the bench rejects the altered report for chain 3"
+
+# Seen to fail: the top netlist with its lockup latches made buffers, shifted with core_clk lagging
+netsim-scan-lockup-mutant: $(NETSIM_VERILATOR_CELLS)
+	@$(call netsim_need,$(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST))
+	@grep -q "DLLx1_ASAP7_75t_. scan_lockup_" $(NETSIM_TOP_NETLIST) \
+	    || { echo "netsim-scan-lockup-mutant: FAIL $(NETSIM_TOP_NETLIST) has no lockup latch"; exit 1; }
+	mkdir -p $(NETSIM_BUILD)/scan_lockup_mutant
+	perl -0pe 's/DLLx1_ASAP7_75t_. (scan_lockup_\d+) \(\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);/BUFx2_ASAP7_75t_R $$1 (.A($$2),\n    .Y($$3));/g' \
+	    $(NETSIM_TOP_NETLIST) > $(NETSIM_BUILD)/scan_lockup_mutant/dcr_top.v
+	@! grep -q "DLLx1_ASAP7_75t_. scan_lockup_" $(NETSIM_BUILD)/scan_lockup_mutant/dcr_top.v \
+	    || { echo "netsim-scan-lockup-mutant: FAIL a lockup latch is left in the copy"; exit 1; }
+	python3 $(NETSIM_TESTS)/scan_report.py --level top --slice-report $(NETSIM_SLICE_CHAINS) \
+	    --top-report $(NETSIM_TOP_CHAINS) --out $(NETSIM_BUILD)/scan_lockup_mutant/chains.hex
+	$(NETSIM_TESTS)/verilate.sh $(NETSIM_BUILD)/scan_lockup_mutant scan_tb $(NETSIM_JOBS) -DNETSIM_SCAN_TOP \
+	    $(NETSIM_TESTS)/scan_tb.sv $(NETSIM_BUILD)/scan_lockup_mutant/dcr_top.v $(NETSIM_SLICE_NETLIST) $(NETSIM_MACROS) $(NETSIM_VERILATOR_CELLS)
+	@$(call netsim_scan_run,$(NETSIM_BUILD)/scan_lockup_mutant,lag,+core_lag_ns=$(NETSIM_SCAN_LAG_NS))
+	@grep -q "^NETSIM SCAN FAIL" $(NETSIM_BUILD)/scan_lockup_mutant/lag.log \
+	    && ! grep "^chain " $(NETSIM_BUILD)/scan_lockup_mutant/lag.log | grep -v "+core_clk" | grep -q FAIL \
+	    && grep "^chain " $(NETSIM_BUILD)/scan_lockup_mutant/lag.log | grep "+core_clk" | grep -q FAIL \
+	    || { echo "netsim-scan-lockup-mutant: FAIL, the bench did not single out the chain without its lockup latch"; exit 1; }
+	@echo "netsim-scan-lockup-mutant: PASS, only the chain that lost its lockup latch fails with core_clk lagging"

@@ -6,7 +6,9 @@ import pathlib
 import re
 import sys
 
-LINE = re.compile(r"^chain\s+(\d+)\s+clock\s+(core_clk|ahb_clk)\s+length\s+(\d+)\s+inversions\s+(\d+)(\s+first\s+\S+\s+last\s+\S+|\s+slice\s+\S+)?$")
+LINE = re.compile(r"^chain\s+(\d+)\s+clock\s+(core_clk|ahb_clk)\s+length\s+(\d+)\s+inversions\s+(\d+)"
+                  r"(\s+first\s+\S+\s+last\s+\S+|\s+slice\s+\S+)?"
+                  r"(\s+lockup\s+\S+\s+spill\s+(core_clk|ahb_clk)\s+(\d+))?$")
 SLICE_CHAINS = 8
 SLICES = 8
 TOP_CHAINS = {64: "core_clk", 65: "core_clk", 66: "core_clk", 67: "ahb_clk"}
@@ -32,7 +34,13 @@ def read_report(path):
         index = int(match.group(1))
         if index in chains:
             fail(f"{report}:{number}: chain {index} is listed twice")
-        chains[index] = (match.group(2), int(match.group(3)), int(match.group(4)))
+        spill = 0
+        if match.group(6):
+            spill = int(match.group(8))
+            if match.group(7) == match.group(2) or not 0 < spill < int(match.group(3)):
+                fail(f"{report}:{number}: chain {index} spills {spill} flops on {match.group(7)} behind a lockup, "
+                     f"which does not fit a chain of {match.group(3)} on {match.group(2)}")
+        chains[index] = (match.group(2), int(match.group(3)), int(match.group(4)), spill)
     print(f"scan_report: {len(chains)} chains in {report}")
     return chains
 
@@ -48,9 +56,11 @@ args = parser.parse_args()
 slice_chains = read_report(args.slice_report)
 if sorted(slice_chains) != list(range(SLICE_CHAINS)):
     fail(f"slice report lists chains {sorted(slice_chains)}, expected 0 to {SLICE_CHAINS - 1}")
-for index, (clock, _, _) in slice_chains.items():
+for index, (clock, _, _, spill) in slice_chains.items():
     if clock != "core_clk":
         fail(f"slice chain {index} is on {clock}, expected core_clk")
+    if spill:
+        fail(f"slice chain {index} has a lockup latch, and the slice has one clock")
 
 # Map every scan port of the level to its expected chain
 # A top report can list the slice chains as seen from the top pins. Where it
@@ -82,14 +92,16 @@ else:
     for index in TOP_CHAINS:
         expected[index] = top_chains[index]
 
-# Write one word a chain: length in bits 15:0, parity in bit 16, ahb_clk in bit 20
+# Write one word a chain: length in bits 15:0, parity in bit 16, ahb_clk in bit 20, and a
+# lockup latch into the other clock in bit 21
 words = []
 for index in sorted(expected):
-    clock, length, inversions = expected[index]
+    clock, length, inversions, spill = expected[index]
     if length >= 1 << 16:
         fail(f"chain {index} length {length} does not fit the bench")
-    words.append(f"{(length | (inversions % 2) << 16 | (clock == 'ahb_clk') << 20):08x}")
-    print(f"scan_report: chain {index} clock {clock} length {length} inversions {inversions}")
+    words.append(f"{(length | (inversions % 2) << 16 | (clock == 'ahb_clk') << 20 | bool(spill) << 21):08x}")
+    lockup = f", the last {spill} behind a lockup latch" if spill else ""
+    print(f"scan_report: chain {index} clock {clock} length {length} inversions {inversions}{lockup}")
 out = pathlib.Path(args.out)
 out.parent.mkdir(parents=True, exist_ok=True)
 out.write_text("\n".join(words) + "\n")

@@ -15,6 +15,9 @@ module scan_tb;
   localparam int SAMPLES = 4096;
 
   logic              clk = 1'b0;
+  logic              core_clk;
+  logic              lagged_clk = 1'b0;
+  real               core_lag_ns = 0.0;
   logic              scan_en = 1'b1;
   logic              test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
@@ -25,9 +28,15 @@ module scan_tb;
   logic [CHAINS-1:0] sampled [0:SAMPLES-1];
   string             chain_file;
 
+  // Let core_clk lag ahb_clk by +core_lag_ns, as a later core_clk tree would. A chain that
+  // crosses from ahb_clk into core_clk then shifts right only through its lockup latch.
+  always @(posedge clk) lagged_clk <= #(core_lag_ns) 1'b1;
+  always @(negedge clk) lagged_clk <= #(core_lag_ns) 1'b0;
+  assign core_clk = (core_lag_ns > 0.0) ? lagged_clk : clk;
+
 `ifdef NETSIM_SCAN_TOP
   dcr_top dut (
-    .core_clk      (clk),
+    .core_clk      (core_clk),
     .ahb_clk       (clk),
     .core_rst_n    (1'b1),
     .ahb_rst_n     (1'b1),
@@ -129,6 +138,8 @@ module scan_tb;
     // Read the expected chains
     if (!$value$plusargs("chains=%s", chain_file))
       chain_file = "chains.hex";
+    if ($value$plusargs("core_lag_ns=%f", core_lag_ns))
+      $display("scan bench: core_clk lags ahb_clk by %0.1f ns", core_lag_ns);
     for (int k = 0; k < CHAINS; k++)
       expected[k] = 32'hxxxx_xxxx;
     $readmemh(chain_file, expected);
@@ -181,6 +192,8 @@ module scan_tb;
       length = expected[k][15:0];
       parity = expected[k][16];
       clock = expected[k][20] ? "ahb_clk" : "core_clk";
+      if (expected[k][21])
+        clock = {clock, expected[k][20] ? "+core_clk" : "+ahb_clk"};
       found_length = -1;
       found_parity = 0;
       for (int delay = 0; delay <= search && found_length < 0; delay++)

@@ -45,6 +45,17 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
     QN <= ~(SE ? SI : D);
 endmodule
 
+// Lockup latch
+// Open while CLK is low, as the kit's DLLx1.
+module DLLx1_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D)
+    if (!CLK)
+      Q <= D;
+endmodule
+
 // Clock gates
 // The enable latch is open while CLK is low, so GCLK follows CLK only in
 // cycles whose enable or test enable was high before the rising edge.

@@ -4,8 +4,14 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
 
-# Chains 64 to 66 on core_clk and 67 on ahb_clk. The slices stitch chains 0 to 63.
-set scan_plan {{64 core_clk} {65 core_clk} {66 core_clk} {67 ahb_clk}}
+# Chains 64 to 66 on core_clk and 67 on ahb_clk, which also takes the core_clk flops that do
+# not fit three chains. The slices stitch chains 0 to 63. A trial can lower the chain limit
+# (DCR_SCAN_CHAIN_LIMIT) to build the lockup chain on a netlist with fewer flops.
+set scan_plan {{64 core_clk} {65 core_clk} {66 core_clk} {67 ahb_clk core_clk}}
+set scan_chain_limit 1200
+if {[info exists ::env(DCR_SCAN_CHAIN_LIMIT)]} {
+    set scan_chain_limit $::env(DCR_SCAN_CHAIN_LIMIT)
+}
 set scan_report reports/scan_chains.txt
 
 # Gate the top chains' outputs with scan_en, as the RTL gates the slice chains, behind the
@@ -49,21 +55,35 @@ proc scan_order_around {flops anchor} {
     return [lmap item $sequence {lindex $item 2}]
 }
 
-# Find a chain's flops in order, from its scan-in net along QN to SI
-proc scan_chain_flops {net} {
+# Find a chain's flops in order, from its scan-in net along QN to SI, as segments split at
+# lockup latches. Return the segments and the latches.
+proc scan_chain_segments {net} {
+    set segments {}
+    set lockups {}
     set flops {}
     while {1} {
         set next ""
+        set lockup ""
         foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} {
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI"} {
                 set next [$iterm getInst]
+            } elseif {$pin eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+                set lockup [$iterm getInst]
             }
         }
-        if {$next eq ""} {
-            return $flops
+        if {$next ne ""} {
+            lappend flops $next
+            set net [[$next findITerm QN] getNet]
+        } elseif {$lockup ne ""} {
+            lappend segments $flops
+            lappend lockups $lockup
+            set flops {}
+            set net [[$lockup findITerm Q] getNet]
+        } else {
+            lappend segments $flops
+            return [list $segments $lockups]
         }
-        lappend flops $next
-        set net [[$next findITerm QN] getNet]
     }
 }
 
@@ -72,20 +92,33 @@ set chain_lines {}
 foreach item $scan_plan {
     lassign $item chain clock
     set in_net [$block findNet "scan_chain_${chain}_in"]
-    set flops [scan_chain_flops $in_net]
-    set stitched [llength $flops]
-    set flops [scan_last_safe [scan_order_around $flops $anchor]]
+    lassign [scan_chain_segments $in_net] segments lockups
+    set stitched [llength [concat {*}$segments]]
+
+    # Link each segment again in the new order, with its lockup latch beside its last flop
+    set previous $in_net
+    set flops {}
+    set lockup_line ""
+    foreach segment $segments lockup [concat $lockups {{}}] {
+        set ordered [scan_order_around $segment $anchor]
+        if {$lockup eq ""} {
+            set ordered [scan_last_safe $ordered]
+        }
+        set previous [scan_link $chain $previous $ordered]
+        lappend flops {*}$ordered
+        if {$lockup ne ""} {
+            set input [$lockup findITerm D]
+            $input disconnect
+            $input connect $previous
+            $lockup setLocation {*}[[lindex $ordered end] getLocation]
+            set previous [[$lockup findITerm Q] getNet]
+            set lockup_line " lockup [$lockup getName] spill"
+        } elseif {$lockup_line ne ""} {
+            append lockup_line " [scan_clock_of [[lindex $ordered 0] findITerm CLK]] [llength $ordered]"
+        }
+    }
     if {[llength $flops] != $stitched} {
         error "chain $chain lost flops in reordering"
-    }
-
-    # Link the flops again in the new order
-    set previous $in_net
-    foreach flop $flops {
-        set si [$flop findITerm SI]
-        $si disconnect
-        $si connect $previous
-        set previous [[$flop findITerm QN] getNet]
     }
     set gate [[$block findInst "scan_out_gate_$chain"] findITerm A]
     $gate disconnect
@@ -93,7 +126,7 @@ foreach item $scan_plan {
 
     set first [lindex $flops 0]
     set last [lindex $flops end]
-    lappend chain_lines "chain $chain clock $clock length $stitched inversions $stitched first [$first getName] last [$last getName]"
+    lappend chain_lines "chain $chain clock $clock length $stitched inversions $stitched first [$first getName] last [$last getName]$lockup_line"
     puts [format "-- scan: chain %d reordered, first flop at x = %.1f um, last at x = %.1f um, pins at x = %.1f um" $chain \
         [ord::dbu_to_microns [lindex [$first getLocation] 0]] [ord::dbu_to_microns [lindex [$last getLocation] 0]] \
         [ord::dbu_to_microns $anchor]]

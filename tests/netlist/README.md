@@ -11,7 +11,7 @@ Every target prints its progress and ends with a line `NETSIM ... PASS` or `NETS
 | `netsim-reset` | Icarus, four-state | Both resets low for their minimum (32 core_clk cycles, 4 ahb_clk periods), then 1 us of run with three register reads. Every X or Z on a control output is named. |
 | `netsim-reset-rtl` | Icarus, four-state | The same bench on the RTL, elaborated by Yosys first because Icarus cannot read the RTL's SystemVerilog. |
 | `netsim-mbist` | Verilator | March C- started through CTRL, `MBIST cycles N` from the CTRL write to the STATUS read that shows bist_done, at most 30,000. All 80 fail bits must be clear, then a second run with `+macro_fault` must set exactly the faulted macro's bit. |
-| `netsim-scan-slice`, `netsim-scan-top`, `netsim-scan` | Verilator | Shift mode (scan_en = 1, test_mode = 1, both clocks at 10 ns). Each chain gets its own pseudo-random pattern of the longest reported length plus 20 bits. The bench measures each chain's delay and parity and compares them with the chain report. More than 1,200 flops is a failure. |
+| `netsim-scan-slice`, `netsim-scan-top`, `netsim-scan` | Verilator | Shift mode (scan_en = 1, test_mode = 1, both clocks at 10 ns). Each chain gets its own pseudo-random pattern of the longest reported length plus 20 bits. The bench measures each chain's delay and parity and compares them with the chain report. More than 1,200 flops is a failure. `netsim-scan-top` runs a second time with core_clk 2 ns after ahb_clk (`NETSIM_SCAN_LAG_NS`), where a chain that crosses from ahb_clk into core_clk shifts right only through its lockup latch. |
 
 The control outputs of dcr_top are pxi_ready, pxo_valid, ahb_hreadyout and ahb_hresp. The payload outputs are checked only while they are qualified: pxo_sol and pxo_data of link p while pxo_valid[p] is 1, and ahb_hrdata in the last cycle of an OKAY read. scan_out carries data only with scan_en = 1 and is not checked in functional mode.
 
@@ -25,6 +25,7 @@ The control outputs of dcr_top are pxi_ready, pxo_valid, ahb_hreadyout and ahb_h
 | `NETSIM_TOP_CHAINS` | `build/dcr_top/reports/scan_chains.txt` |
 | `NETSIM_FAULT` | `u_slice_3.g_bank[5].u_bank`, a substring of the macro's instance path |
 | `NETSIM_RESET_NS` | `1000`, run time after the core reset is released |
+| `NETSIM_SCAN_LAG_NS` | `2`, how far core_clk lags ahb_clk in the second top scan run |
 
 To run on the synthesized netlists instead of the final ones:
 
@@ -51,6 +52,7 @@ The Verilator runs are two-state, with every flop started from a random value (`
 | `netsim-reset-mutant` | Copy of the slice netlist whose pxi_ready comes from a flop without reset | FAIL naming pxi_ready[0] to pxi_ready[7] |
 | `netsim-reset-rtl-mutant` | Copy of the RTL without the reset of the output FIFO's store_count | FAIL naming pxo_valid[0] to pxo_valid[7] |
 | `netsim-scan-mutant` | Copy of the slice chain report with chain 3 one flop longer | FAIL for chain 3 only |
+| `netsim-scan-lockup-mutant` | Copy of a top netlist with its lockup latches made buffers, shifted with core_clk lagging | FAIL for the chains with a lockup latch only |
 
 Each of these targets passes only when the bench fails in the expected way. A synthesized netlist, whose scan outputs are tied low, also fails `netsim-scan` on every chain.
 
