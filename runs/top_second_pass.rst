@@ -105,13 +105,14 @@ flop or fails to reach one of its link's pins. Each end of each edge channel the
 for its four stages, at 50% of the rows it holds, at most 28 um wide so that the first link
 repeater stays outside it, and continued into the column of rows beside the end slice where the
 channel's end is too small. Buffers that placement or repair leave inside a stage region join its
-group. The link repeater step (3_1_links) now repeats each link between the slice pin and the stage cell instead of
-the port buffer.
+group. The link repeater step (``3_1_links``) now repeats each link between the slice pin and
+the stage cell instead of the port buffer, and moves only the link's far pin onto the repeaters.
 
 On T11's floorplan, which has no link stages, the step stops with "16 of 16 link stages not found
-in the netlist". The link repeater step on T11's placement gave the same result as T11 (560 nets, 1,666
-repeaters, -29.2 ps). T11m is a scratch mock: one SDFH named like a stage register on each of the
-560 link pins of T11's floorplan, then the stage step, placement and the link repeater step.
+in the netlist". The link repeater step on T11's placement gave the same result as T11 (560 nets,
+1,666 repeaters, -29.2 ps). T11m is a scratch mock: one SDFH named like a stage register on each
+of the 560 link pins of T11's floorplan, then the stage step, placement and the link repeater
+step.
 
 =====================================  ===============
 Figure (T11m)                          Value
