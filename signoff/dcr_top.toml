@@ -45,6 +45,11 @@ reason = "scan flops are swapped in before placement and stitched after it"
 
 # Inputs that the interface ignores
 [[allow]]
+what = "latch"
+names = ["scan_lockup_67"]
+reason = "lockup latch of scan chain 67 between its ahb_clk flops and the core_clk flops that do not fit three chains; it passes data only in shift"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "mot_data[56]", "mot_data[57]", "mot_data[58]", "mot_data[59]", "mot_data[60]", "mot_data[61]", "mot_data[62]"]
 reason = "the interface decodes only ahb_haddr[11:0], takes a transfer on ahb_htrans[1] alone, ignores ahb_hburst and ahb_hprot, and reserves motion word bits 62:56"
