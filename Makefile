@@ -30,6 +30,7 @@ include flow/flow.mk
 include flow/top.mk
 include flow/handoff.mk
 include flow/images.mk
+include flow/power.mk
 
 # The project's own checks of netlists and layouts
 include tests/physical/physical.mk

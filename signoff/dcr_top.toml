@@ -1,4 +1,5 @@
-include = "signoff/dcr_top.limits.toml"
+# Bump feed points come from a generated file, written from the final database by make power-sources
+include = ["signoff/dcr_top.limits.toml", "signoff/dcr_top.sources.toml"]
 design = "designs/dcr_top.json"
 patience = 8
 
