@@ -906,9 +906,20 @@ and M9 carry power.
 The slice grid has M1 and M2 rails and M5 and M6 straps, with its power pins on
 M6. The top adds M7 straps onto them and an M8 and M9 mesh, with no M7 inside
 the keep-out. Power enters from the chip's bumps, VDD and VSS each on a 50 um
-square grid and offset from each other by half a pitch. Each bump is a source on
-the M9 straps under its pad, so a slice lies under about
-113.2 x 170.6 / 2,500 = 7.7 bumps of each net.
+square grid and offset from each other by half a pitch, so a slice lies under
+about 113.2 x 170.6 / 2,500 = 7.7 bumps of each net.
+
+The bumps of both nets share one 25 um lattice, centred on the die with every
+16 um pad at least 2 um inside the edge. The M9 straps run under the lattice
+columns and the M8 straps along its rows, and both alternate between VSS and
+VDD. A bump stands wherever its column and its row carry the same net, which
+on the 501.0 x 385.3 um die gives 70 VDD and 80 VSS bumps. The pad shorts the
+16 um of M9 strap beneath it, so each bump is fed at nine points 2 um apart
+along that strap. The points are generated from the final database into
+signoff/dcr_top.sources.toml, which the top's sign-off configuration includes.
+Run ``make power-sources`` after every change of the outline or the mesh. It
+writes the points again and fails when they differ from the committed file, or
+when a pad has no strap of its own net beneath it.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The slice takes 0.8% from its pins and the top 2.2% to

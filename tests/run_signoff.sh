@@ -24,6 +24,9 @@ check() {
     fi
 }
 
+# Compare the bump feed points with the final top database
+check power_sources make power-sources
+
 # Run sign-off on the slice first, since the top's levels check reads its verdict
 check signoff_slice signoff run signoff/dcr_slice.toml -j 4
 check signoff_top signoff run signoff/dcr_top.toml -j 4 &
