@@ -44,6 +44,12 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 |---|---|---|
 | scan_en gates the top's scan outputs | the clock tree report of run T6: 54 scan outputs missed their func-mode budget by up to 100.8 ps, since that budget left the top 44.5 ps for a die-crossing wire; the outputs are only used in shift | 982bc69 |
 | line_sync's drain pairs records and starts empty slots while a slice holds a line start | DR-22: a swath start written while input lines waited for their motion records never completed (test=swath_hold, now the first case of test=swath, failed) | 9471283 |
+| Slice pixel ports registered: pixel inputs into port flops, pxi_ready from a flop, outputs from a two-entry skid that pxo_ready steers directly | slice setup -45.2 ps at SS in SL3, worst on the FIFO head behind pxo_ready (DR-24) | 14e7225 |
+| Link stages at the die edges: an east stage of two entries for each pxo link and a west stage of one entry with a line-aware pxi_ready for each pxi link | TL2: pixel outputs -103.4 ps at SS; flat timing of T11 and S7: -189.5 ps at SS on slice 7's west inputs (DR-24, DR-25) | 775246c, 4863716 |
+| A line enable at the west stages leads lin_in_en to the slices by three cycles | the link unit bench (`make link-swath-test`): a swath or BIST start within two cycles of a line start lost a transfer at the west stage (DR-25) | bd007a3 |
+| Register reads distributed: each unit decodes its own registers into a read word flop, an OR tree with one register level feeds the bridge, and the acknowledge waits for a read valid | TL2 on T11: 2,142 routing violations, 198 DRC markers and 82 LVS shorts at the hub's read multiplexer, whose select nets drove 23 to 45 loads (DR-23) | d994bcb |
+| Metric sum registered in carry-save form and resolved in the threshold subtraction | TL2: setup -132.6 ps at SS on the metric sum of the kernel loop's cycle 2 (DR-26) | 730765c |
+| Multiplier and adder tree registered in carry-save form between their two stages | SL3: the multiplier's first stage held partial products, compression and a 21-bit carry chain in one cycle (-31.9 ps in tap 3) | 2981caf, ef2a827 |
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
