@@ -44,6 +44,7 @@
       "rtl/top/dcr_motion_fe.sv",
       "rtl/top/dcr_resample_sched.sv",
       "rtl/top/dcr_top.sv",
+      "tb/dcr_link_monitor.sv",
       "tb/dcr_motion_source.sv",
       "tb/dcr_pixel_sink.sv",
       "tb/dcr_pixel_source.sv",
@@ -60,7 +61,7 @@
       "+test=workload +case=basic",
       "+test=sensor +case=basic",
       "+test=backpressure +case=basic",
-      "+test=vibration +case=vibration",
+      "+test=pins +case=basic",
       "+test=rewrite +case=rewrite",
       "+test=gap_rewrite +case=rewrite",
       "+test=dense +case=dense",

@@ -56,6 +56,7 @@
   "bench": {
     "top": "dcr_top_tb",
     "files": [
+      "tb/dcr_link_monitor.sv",
       "tb/dcr_motion_source.sv",
       "tb/dcr_pixel_sink.sv",
       "tb/dcr_pixel_source.sv",
@@ -71,7 +72,7 @@
       "+test=workload +case=basic",
       "+test=sensor +case=basic",
       "+test=backpressure +case=basic",
-      "+test=vibration +case=vibration",
+      "+test=pins +case=basic",
       "+test=rewrite +case=rewrite",
       "+test=gap_rewrite +case=rewrite",
       "+test=dense +case=dense",

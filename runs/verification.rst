@@ -25,6 +25,67 @@ bench_mbist_cycles          at most 30,000             2,628
 Simulated time, all runs    under 40 s                 4.8 s
 ==========================  =========================  ======
 
+Pixel link checks at the pins
+=============================
+
+A monitor (tb/dcr_link_monitor.sv) watches every pixel pin in every run. It checks three rules
+of the interface specification:
+
+* An output transfer that waits for pxo_ready keeps pxo_valid, pxo_sol and pxo_data.
+* No link takes a transfer while the slices behind it are in reset. pxi_ready and pxo_valid
+  must be low from the eighth core_clk edge after core_rst_n falls until the fourth edge after
+  it rises (three synchronizer edges and the registered copy to the slices, one edge with
+  test_mode = 1). The fall is allowed more edges than the rise because a line cut by the reset
+  is lost either way.
+* With the line rule on, pxi_ready at every west pin stays high from a line's first transfer to
+  its last. A sol in mid-line starts the count again, and stray words outside a line are
+  ignored. It counts every held line start (sol offered, ready low for 20 cycles or more).
+
+The line rule is on in the run test=pins and in any run given `+line_rule`. The run holds one
+output link at a time (links 5, 2, 7, 0, 4 and 6, for 40 to 1,000 cycles, from transfers 300,
+100, 480, 1, 511 and 200) so that a slot cannot finish and every slice must hold its next input
+line start, and it requires a held start on every link. Every case run also requires exactly
+8 x 512 output transfers a line, on top of the transfer-by-transfer compare with the model.
+
+The run test=backpressure now has four parts: case basic at 60% random pxo_ready, case taps
+with staggered blocks, case vibration with alternate pxo_ready on every link and the slices
+checked in step (the former run test=vibration, whose slot the run test=pins took), and case
+taps again with random ready runs on every output link and random valid gaps on every input
+link. For the last part each link draws one of five ready profiles every 1,500 cycles (a coin
+per cycle, runs of 1 to 3 cycles, long high runs, mostly low, always high), and every input
+link drops pxi_valid before a word with a probability of 12%, at full rate otherwise.
+
+The run test=resets now also offers stray words on every link before, through and after a core
+reset, and requires that SYNC_ERR counts exactly the words that were taken after the release.
+
+Results on the current RTL
+--------------------------
+
+`signoff run signoff/dcr_top.toml --only design,bench -j 3` passed 11 of the 12 runs (bench
+151 s including the build, 13.2 s of simulation for all runs, bench_line_cycles 550). The run
+test=pins fails as expected::
+
+    BENCH FAIL link 0: pxi_ready fell inside line 9, after transfer 0 (core cycle 9887)
+
+The slice's registered pxi_ready is computed while its port register holds transfer 510, so it
+is still high in the cycle after the last transfer, and the pin takes the first transfer of
+the next line whether or not the bank interlock allows it. That transfer then waits in the port
+register with pxi_ready low, inside the line as the pin sees it. This is the pin rule that the
+link stages are meant to keep. It happens without any back-pressure as well, because a slot
+takes about 550 cycles and an input line 512. With `+line_rule` the run test=workload fails the
+same way, and test=sensor (one line every 563 cycles) and test=gap_rewrite (one every 1,125)
+pass, because their input lines never wait.
+
+==========================  ===================================  ==========================
+Run                         Part                                 Current RTL
+==========================  ===================================  ==========================
+test=backpressure           random pxo_ready runs, valid gaps    PASS, 13 lines
+test=backpressure           vibration, alternate pxo_ready       PASS
+test=pins                   pin line rule with held outputs      FAIL, first held start
+test=resets                 stray words through a core reset     PASS, 1,552 words counted
+every run                   quiet links in reset, held outputs   PASS
+==========================  ===================================  ==========================
+
 Kernel loop
 ===========
 
@@ -128,14 +189,46 @@ swath cases. A bench-only run (`signoff run --only bench`) passed all 12 runs wi
 
 The test swath_hold stays in the bench for a run by hand.
 
-Bench weakness: motion words injected by hand
-=============================================
+Motion words injected by the bench
+==================================
 
-The tasks send_motion_word and send_motion_lines raise mot_valid but leave mot_data at the last
-value of the case's motion source under Verilator, so the words that they inject never reach the
-design. The check in overflow_motion_queue passes only because the stale word is a mark: 14 marks
-give the same MOT_DROP (5) as the intended two strays and three overflows. The test swath_hold
-uses the case's own motion source and is not affected. The injection path is not fixed yet.
+The tasks that inject motion words beside the case's own source raised mot_valid, but mot_data
+kept the last word of the case source under Verilator, so the injected words never reached the
+design. A probe at the pins showed the fault in the swath run::
+
+    PROBE 49602 inject_valid 1 inject_data 8000004000040000 source_valid 0 mot_valid 1 mot_data 80014805d3405d0c
+
+The merge of the two sources is a continuous assignment, and its inputs changed only through
+nonblocking writes from a task that waits on core_clk. Verilator did not re-evaluate the
+assignment for those writes. mot_valid only looked right because the case source writes its
+own valid in every cycle. The test words now go into a queue, and a clocked process of the
+bench drives them one a cycle. The sending task checks that every word is seen at the mot_data
+pins and stops the run otherwise::
+
+    [49613] 14 motion words sent to the pins
+
+The check in overflow_motion_queue was also made stepwise, so that one wrong count cannot make
+up for another. It reads MOT_DROP after the two stray words (2), after a start mark and 8
+closing marks that fill the record queue exactly (still 2, no overflow), and after 3 more
+closing marks (5, mot_overflow set). Two faults were planted in scratch copies of the RTL,
+never in rtl/, and the swath run and a run of the queue test alone (`+test=motion_queue`) were
+repeated on each:
+
+=========================================  ==================================================  ======
+RTL                                        First failure                                       Result
+=========================================  ==================================================  ======
+as committed                               none                                                PASS
+record queue takes a ninth record          MOT_DROP after the queue overflow reads 4, not 5   FAIL
+(`count != DEPTH + 1` in push/full_drop)
+first word opens line 0 with or without    MOT_DROP after 2 stray words reads 1, not 2         FAIL
+a mark (`started <= 1'b1`)
+=========================================  ==================================================  ======
+
+The second fault shows why the single count was weak. With one start drop and four overflows it
+also gives MOT_DROP 5, so the earlier form of the check passed it. In the swath run it is also
+caught earlier by the output data of case swath_b, whose motion has stray words. The bench
+before this change caught the first fault as well, because the stale word that it repeated was
+a mark and 13 closing marks also overflow the queue.
 
 Bridge reset with a waiting commit
 ==================================

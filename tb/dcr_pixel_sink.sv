@@ -7,6 +7,7 @@ module dcr_pixel_sink (
   input  int           ready_percent,
   input  int           burst_cycles,
   input  logic         alternate_ready,
+  input  logic         random_ready,
   input  int           hold_link,
   input  int           hold_line,
   input  int           hold_word,
@@ -34,7 +35,15 @@ module dcr_pixel_sink (
   int word [8];
   int cycle = 0;
   int hold_left = 0;
+  int holds_done = 0;
   int start_cycle [MAX_LINES];
+
+  // Random ready runs, one profile per link
+  localparam int PROFILE_CYCLES = 1500;
+  logic ready_level [8];
+  int   run_left [8];
+  int   profile [8];
+  int   profile_count [5];
 
   // Load one case
   task automatic load(input string folder, input int lines);
@@ -51,7 +60,29 @@ module dcr_pixel_sink (
     failed <= 1'b1;
   endtask
 
-  initial failed = 1'b0;
+  initial begin
+    failed = 1'b0;
+    for (int p = 0; p < 8; p++) begin
+      ready_level[p] = 1'b1;
+      run_left[p] = 0;
+      profile[p] = 0;
+    end
+    for (int i = 0; i < 5; i++)
+      profile_count[i] = 0;
+  end
+
+  // Draw the length of the next ready run
+  // Profiles: 0 a coin per cycle, 1 runs of 1 to 3 either way, 2 long high runs, 3 mostly low,
+  // 4 high throughout.
+  function automatic int run_length(input int kind, input logic level);
+    case (kind)
+      0: return 1;
+      1: return $urandom_range(1, 3);
+      2: return level ? $urandom_range(1, 64) : $urandom_range(1, 16);
+      3: return level ? $urandom_range(1, 4) : $urandom_range(1, 24);
+      default: return 1;
+    endcase
+  endfunction
 
   always @(posedge core_clk) begin
     int fewest;
@@ -67,6 +98,24 @@ module dcr_pixel_sink (
         pxo_ready[p] <= 1'b0;
       else if (alternate_ready)
         pxo_ready[p] <= cycle % 2 == 0;
+      else if (random_ready) begin
+        if (cycle % PROFILE_CYCLES == 0) begin
+          profile[p] = $urandom_range(0, 4);
+          profile_count[profile[p]]++;
+          run_left[p] = 0;
+        end
+        if (run_left[p] == 0) begin
+          if (profile[p] == 0)
+            ready_level[p] = $urandom_range(1) == 1;
+          else if (profile[p] == 4)
+            ready_level[p] = 1'b1;
+          else
+            ready_level[p] = !ready_level[p];
+          run_left[p] = run_length(profile[p], ready_level[p]);
+        end
+        run_left[p]--;
+        pxo_ready[p] <= ready_level[p];
+      end
       else if (burst_cycles > 0)
         pxo_ready[p] <= (cycle + 97 * p) % (3 * burst_cycles) >= burst_cycles;
       else if (ready_percent >= 100)
@@ -77,6 +126,8 @@ module dcr_pixel_sink (
 
     if (hold_left > 0)
       hold_left <= hold_left - 1;
+    if (hold_left == 1)
+      holds_done <= holds_done + 1;
 
     // Return to output line 0
     if (restart) begin

@@ -7,6 +7,7 @@ module dcr_pixel_source (
   input  logic         run,
   input  int           line_period,
   input  logic         late_words,
+  input  int           gap_percent,
   input  logic         framing,
   input  logic         flood,
   input  logic [7:0]   pause_links,
@@ -137,6 +138,8 @@ module dcr_pixel_source (
           bubble[p] <= bubble[p] - 1;
           pxi_valid[p] <= 1'b0;
         end else if (pause_links[p] && next_line == pause_line && next_word == pause_word) begin
+          pxi_valid[p] <= 1'b0;
+        end else if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
           pxi_valid[p] <= 1'b0;
         end else if (run && next_line < line_total && (next_word != 0 || line_due(next_line))) begin
           bubble[p] <= 0;

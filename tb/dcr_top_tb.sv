@@ -24,6 +24,10 @@ module dcr_top_tb;
   localparam int END_HOLD_WORD = 496;
   localparam int END_HOLD_CYCLES = 200;
   localparam int EARLY_OFFSET = -5;
+  localparam int RANDOM_GAP_PERCENT = 12;
+  localparam int PIN_HOLDS = 6;
+  localparam int FLOOD_RESET_LEAD = 60;
+  localparam int FLOOD_RESET_TAIL = 200;
 
   // Register offsets
   localparam logic [31:0] REG_ID          = 32'h000;
@@ -110,6 +114,12 @@ module dcr_top_tb;
   int   ready_percent = 100;
   int   burst_cycles = 0;
   logic alternate_ready = 1'b0;
+  logic random_ready = 1'b0;
+  int   gap_percent = 0;
+  int   hold_word = END_HOLD_WORD;
+  int   hold_cycles = END_HOLD_CYCLES;
+  logic line_rule = 1'b0;
+  logic monitor_failed;
   logic lockstep = 1'b0;
   int   hold_link = -1;
   int   hold_line = 0;
@@ -145,7 +155,6 @@ module dcr_top_tb;
   realtime release_ns = 0.0;
   realtime address_ns = 0.0;
   int address_cycle = 0;
-  int core_reset_cycles = 0;
   int sent_seen = 0;
   int started_seen = 0;
   int input_done_cycle = 0;
@@ -158,9 +167,24 @@ module dcr_top_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
+  logic [63:0]  inject_queue [$];
+
   // Merge the case words with words sent by the test itself
   assign mot_valid = source_valid | inject_valid;
   assign mot_data = inject_valid ? inject_data : source_data;
+
+  // Send the queued test words, one a cycle
+  // The words are driven from this clocked process and never from the task that queues them.
+  // Under Verilator --timing, nonblocking writes made by a task that waits on the clock did not
+  // wake the merge above, so mot_data kept the last case word while mot_valid rose.
+  always @(posedge core_clk) begin
+    if (inject_queue.size() > 0) begin
+      inject_valid <= 1'b1;
+      inject_data <= inject_queue.pop_front();
+    end else begin
+      inject_valid <= 1'b0;
+    end
+  end
 
   dcr_top dut (
     .core_clk      (core_clk),
@@ -201,6 +225,7 @@ module dcr_top_tb;
     .run           (traffic_run),
     .line_period   (line_period),
     .late_words    (late_words),
+    .gap_percent   (gap_percent),
     .framing       (framing),
     .flood         (flood),
     .pause_links   (pause_links),
@@ -220,10 +245,11 @@ module dcr_top_tb;
     .ready_percent (ready_percent),
     .burst_cycles  (burst_cycles),
     .alternate_ready (alternate_ready),
+    .random_ready  (random_ready),
     .hold_link     (hold_link),
     .hold_line     (hold_line),
-    .hold_word     (END_HOLD_WORD),
-    .hold_cycles   (END_HOLD_CYCLES),
+    .hold_word     (hold_word),
+    .hold_cycles   (hold_cycles),
     .stall         (stall),
     .pxo_valid     (pxo_valid),
     .pxo_sol       (pxo_sol),
@@ -233,6 +259,21 @@ module dcr_top_tb;
     .lines_done    (out_done),
     .transfers     (out_transfers),
     .failed        (sink_failed)
+  );
+
+  dcr_link_monitor u_monitor (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
+    .line_rule     (line_rule),
+    .pxi_valid     (pxi_valid),
+    .pxi_sol       (pxi_sol),
+    .pxi_ready     (pxi_ready),
+    .pxo_valid     (pxo_valid),
+    .pxo_sol       (pxo_sol),
+    .pxo_data      (pxo_data),
+    .pxo_ready     (pxo_ready),
+    .failed        (monitor_failed)
   );
 
   dcr_motion_source u_motion (
@@ -290,6 +331,11 @@ module dcr_top_tb;
     if (sink_failed)
       fail(u_sink.reason);
 
+  // Stop on a pin rule fault
+  always @(posedge core_clk)
+    if (monitor_failed)
+      fail(u_monitor.reason);
+
   // Report output lines as every slice completes them
   always @(posedge core_clk) begin
     out_reported <= out_done;
@@ -318,20 +364,6 @@ module dcr_top_tb;
   always @(posedge core_clk)
     if (lockstep && (pxi_ready != 8'h00 && pxi_ready != 8'hFF || pxo_valid != 8'h00 && pxo_valid != 8'hFF))
       fail($sformatf("slices out of step: pxi_ready %02h pxo_valid %02h", pxi_ready, pxo_valid));
-
-  // Check the pixel links while the core is in reset
-  always @(posedge core_clk) begin
-    if (core_rst_n)
-      core_reset_cycles <= 0;
-    else
-      core_reset_cycles <= core_reset_cycles + 1;
-    if (!core_rst_n && core_reset_cycles >= RESET_SETTLE) begin
-      if (pxi_ready !== 8'h00)
-        fail($sformatf("pxi_ready %02h while core_rst_n has been low for %0d cycles", pxi_ready, core_reset_cycles));
-      if (pxo_valid !== 8'h00)
-        fail($sformatf("pxo_valid %02h while core_rst_n has been low for %0d cycles", pxo_valid, core_reset_cycles));
-    end
-  end
 
   // Check the idle AHB response
   always @(negedge ahb_clk) begin
@@ -659,21 +691,29 @@ module dcr_top_tb;
     return {mark, 7'h0, 16'h0, position, position};
   endfunction
 
-  // Send one motion word beside the case words
-  task automatic send_motion_word(input logic [63:0] word);
-    @(posedge core_clk);
-    inject_valid <= 1'b1;
-    inject_data <= word;
-    @(posedge core_clk);
-    inject_valid <= 1'b0;
+  // Send stray words, then marks first_mark onwards of a line pitch of 400 counts
+  task automatic send_motion(input logic [19:0] start, input int strays, input int first_mark, input int marks);
+    int words;
+    for (int i = 0; i < strays; i++)
+      inject_queue.push_back(motion_word(start - 20'd40 + 20'(i), 1'b0));
+    for (int i = first_mark; i < first_mark + marks; i++)
+      inject_queue.push_back(motion_word(start + 20'(400 * i), 1'b1));
+    words = 0;
+    while (inject_queue.size() > 0 || inject_valid) begin
+      @(posedge core_clk);
+      if (inject_valid && mot_data !== inject_data)
+        fail($sformatf("bench: injected motion word %016h reads %016h at the pins", inject_data, mot_data));
+      if (inject_valid && mot_data === inject_data)
+        words++;
+    end
+    if (words != strays + marks)
+      fail($sformatf("bench: %0d of %0d injected motion words seen at the pins", words, strays + marks));
+    note($sformatf("%0d motion words sent to the pins", words));
   endtask
 
   // Send stray words, a start mark and a number of closing marks
   task automatic send_motion_lines(input logic [19:0] start, input int strays, input int marks);
-    for (int i = 0; i < strays; i++)
-      send_motion_word(motion_word(start - 20'd40 + 20'(i), 1'b0));
-    for (int i = 0; i <= marks; i++)
-      send_motion_word(motion_word(start + 20'(400 * i), 1'b1));
+    send_motion(start, strays, 0, marks + 1);
   endtask
 
   // Start a swath and wait until it runs
@@ -852,12 +892,28 @@ module dcr_top_tb;
   endtask
 
   // Overrun the motion record queue with no pixel lines
+  // Each step is read back on its own, so that a wrong count in one step cannot make up for
+  // a wrong count in another.
   task automatic overflow_motion_queue();
     int marks;
     marks = QUEUE_DEPTH + 3;
     start_swath();
-    note($sformatf("sending 2 stray words, a start mark and %0d closing marks with no pixel lines", marks));
-    send_motion_lines(20'h4_0000, 2, marks);
+    note("sending 2 stray words with no pixel lines");
+    send_motion(20'h4_0000, 2, 0, 0);
+    wait_cycles(16);
+    expect_reg(REG_MOT_DROP, 32'hFFFF, 2, "MOT_DROP after 2 stray words");
+    expect_reg(REG_CORE_STATUS, 32'h4, 32'h0, "CORE_STATUS mot_overflow after 2 stray words");
+
+    // Fill the queue exactly
+    note($sformatf("sending a start mark and %0d closing marks", QUEUE_DEPTH));
+    send_motion(20'h4_0000, 0, 0, QUEUE_DEPTH + 1);
+    wait_cycles(16);
+    expect_reg(REG_MOT_DROP, 32'hFFFF, 2, "MOT_DROP with the record queue full");
+    expect_reg(REG_CORE_STATUS, 32'h4, 32'h0, "CORE_STATUS mot_overflow with the record queue full");
+
+    // Overrun it
+    note($sformatf("sending %0d more closing marks", marks - QUEUE_DEPTH));
+    send_motion(20'h4_0000, 0, QUEUE_DEPTH + 1, marks - QUEUE_DEPTH);
     wait_cycles(16);
     expect_reg(REG_MOT_DROP, 32'hFFFF, 2 + marks - QUEUE_DEPTH, "MOT_DROP after the queue overflow");
     expect_reg(REG_CORE_STATUS, 32'hC, 32'h4, "CORE_STATUS mot_overflow/wait_motion after the queue overflow");
@@ -1025,6 +1081,8 @@ module dcr_top_tb;
       note($sformatf("output line %0d complete, started %0d cycles after its last input line; staging the rewrite", meta[5], start_latency));
       apply_writes_until_commit();
       commit_before_line_start();
+    end else if (test_name == "pins") begin
+      hold_output_links();
     end else if (test_name == "stall") begin
       wait_started(3);
       note("holding pxo_ready low for 2000 cycles");
@@ -1048,6 +1106,10 @@ module dcr_top_tb;
     note($sformatf("all %0d output lines checked, watching for extra lines", meta[1]));
     wait_cycles(1500);
     traffic_run = 1'b0;
+
+    // Count every transfer once
+    if (out_transfers != meta[1] * 8 * 512)
+      fail($sformatf("%0d output transfers for %0d lines, expected %0d", out_transfers, meta[1], meta[1] * 8 * 512));
     check_counters();
   endtask
 
@@ -1360,6 +1422,85 @@ module dcr_top_tb;
       poll_reg(REG_CORE_STATUS, 32'h10, 32'h0, 4000, "CORE_STATUS kernel_write_pending after reset");
   endtask
 
+  // Hold one output link at a time long enough that the next input line start must wait
+  // Each hold keeps a slot from finishing, so every slice holds its next input line start,
+  // and the monitor checks at every west pin that pxi_ready then stays high to the line's end.
+  task automatic hold_output_links();
+    int lengths [PIN_HOLDS] = '{40, 120, 400, 1000, 60, 250};
+    int links [PIN_HOLDS] = '{5, 2, 7, 0, 4, 6};
+    int words [PIN_HOLDS] = '{300, 100, 480, 1, 511, 200};
+    int done;
+    wait_started(2);
+    for (int i = 0; i < PIN_HOLDS; i++) begin
+      done = u_sink.holds_done;
+      hold_link = links[i];
+      hold_line = out_started;
+      hold_word = words[i];
+      hold_cycles = lengths[i];
+      note($sformatf("holding pxo_ready low on link %0d for %0d cycles from transfer %0d of output line %0d",
+                     links[i], lengths[i], words[i], hold_line));
+      wait (u_sink.holds_done != done);
+      hold_link = -1;
+    end
+    hold_word = END_HOLD_WORD;
+    hold_cycles = END_HOLD_CYCLES;
+  endtask
+
+  // Require a held input line start on every link
+  task automatic check_held_starts();
+    for (int p = 0; p < 8; p++) begin
+      note($sformatf("link %0d: %0d input line starts held %0d cycles or more, longest %0d, pxi_ready fell %0d times inside a line",
+                     p, u_monitor.held_starts[p], u_monitor.HOLD_MIN, u_monitor.longest_hold[p], u_monitor.mid_line_drops[p]));
+      if (u_monitor.held_starts[p] == 0)
+        fail($sformatf("bench: no input line start held on link %0d", p));
+    end
+  endtask
+
+  // Run a case with random ready runs on every output link and random gaps on every input link
+  task automatic test_random_ready(input string name);
+    random_ready = 1'b1;
+    gap_percent = RANDOM_GAP_PERCENT;
+    note($sformatf("random pxo_ready runs on every link, profile drawn per link every %0d cycles; pxi_valid gaps at %0d%%",
+                   u_sink.PROFILE_CYCLES, RANDOM_GAP_PERCENT));
+    run_case(name);
+    random_ready = 1'b0;
+    gap_percent = 0;
+    for (int p = 0; p < 8; p++)
+      note($sformatf("link %0d: %0d cycles with an output transfer waiting for pxo_ready", p, u_monitor.out_stalls[p]));
+    note($sformatf("ready profiles drawn: coin %0d, short runs %0d, long high %0d, mostly low %0d, high %0d",
+                   u_sink.profile_count[0], u_sink.profile_count[1], u_sink.profile_count[2],
+                   u_sink.profile_count[3], u_sink.profile_count[4]));
+  endtask
+
+  // Run the vibration case with alternate pxo_ready on every link, slices checked in step
+  task automatic test_vibration(input string name);
+    alternate_ready = 1'b1;
+    lockstep = 1'b1;
+    note("pxo_ready high on alternate cycles on every link, slices checked in step");
+    run_case(name);
+    alternate_ready = 1'b0;
+    lockstep = 1'b0;
+  endtask
+
+  // Offer stray words on every link before, through and after a core reset
+  // The monitor checks that no link takes a word while the slices are in reset. Words taken
+  // after the release are framing errors and must all be counted in SYNC_ERR.
+  task automatic flood_through_reset();
+    note("stray words offered on every link through a core reset");
+    flood = 1'b1;
+    wait_cycles(FLOOD_RESET_LEAD);
+    pulse_resets(1'b1, 1'b0);
+    flood_words = 0;
+    wait_cycles(FLOOD_RESET_TAIL);
+    flood = 1'b0;
+    wait_cycles(32);
+    wait_bridge_ready();
+    if (flood_words == 0)
+      fail("no stray word taken after the core reset");
+    expect_reg(REG_SYNC_ERR, 32'hFFFF, flood_words, "SYNC_ERR for stray words taken after a core reset");
+    note($sformatf("%0d stray words taken after the release, none in reset, all counted", flood_words));
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     resp_t resp;
@@ -1469,6 +1610,8 @@ module dcr_top_tb;
     wait_bridge_ready();
     note("core reset with test_mode = 1 bypassed the synchronizer");
 
+    flood_through_reset();
+
     // Restart a swath and check the first output lines
     note("restarting the swath after the resets");
     apply_writes(1'b0);
@@ -1484,6 +1627,8 @@ module dcr_top_tb;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
+    if ($test$plusargs("line_rule"))
+      line_rule = 1'b1;
     note($sformatf("test %s case %s", test_name, case_name));
     power_on();
     cycle_limit = cycle + 100000;
@@ -1511,12 +1656,25 @@ module dcr_top_tb;
         burst_cycles = 150;
         note($sformatf("output links blocked for %0d of every %0d cycles, staggered by 97 cycles", burst_cycles, 3 * burst_cycles));
         run_case("taps");
+        burst_cycles = 0;
+        ready_percent = 100;
+
+        start_swath();
+        test_vibration("vibration");
+        start_swath();
+        test_random_ready("taps");
       end
       "vibration": begin
-        alternate_ready = 1'b1;
-        lockstep = 1'b1;
-        note("pxo_ready high on alternate cycles on every link, slices checked in step");
+        test_vibration(case_name);
+      end
+      "random_ready": begin
+        test_random_ready(case_name);
+      end
+      "pins": begin
+        line_rule = 1'b1;
+        note("pxi_ready checked at every west pin: high from a line's first transfer to its last");
         run_case(case_name);
+        check_held_starts();
       end
       "rewrite", "dense": begin
         dense = test_name == "dense";
@@ -1544,6 +1702,9 @@ module dcr_top_tb;
         overflow_motion_queue();
         note("running swath_b again after the overflow");
         run_case("swath_b");
+      end
+      "motion_queue": begin
+        overflow_motion_queue();
       end
       "swath_hold": begin
         swath_start_held_line();
