@@ -58,6 +58,14 @@ link drops pxi_valid before a word with a probability of 12%, at full rate other
 The run test=resets now also offers stray words on every link before, through and after a core
 reset, and requires that SYNC_ERR counts exactly the words that were taken after the release.
 
+To see that the line rule passes on a slice that keeps it, a scratch copy of the input packer
+(never committed) tracked the line at its pins and raised pxi_ready outside a line only when the
+bank interlock allowed a new line. With it, test=pins and every other run with `+line_rule`
+passed. The swath run had to change for it: its held-line case waited for the first transfer
+of line 2 to be taken, which such a slice never does. The case now accepts line 2 held either
+at the pin or in the port register, and withdraws line 2 from the links that have taken none
+of it before the swath start, because those links are not in the middle of a line.
+
 Results on the current RTL
 --------------------------
 

@@ -10,6 +10,7 @@ module dcr_pixel_source (
   input  int           gap_percent,
   input  logic         framing,
   input  logic         flood,
+  input  logic [7:0]   withdraw,
   input  logic [7:0]   pause_links,
   input  int           pause_line,
   input  int           pause_word,
@@ -98,6 +99,14 @@ module dcr_pixel_source (
       fewest = line_total;
 
       for (int p = 0; p < 8; p++) begin
+        // Withdraw the offered word, leaving the line position alone
+        if (withdraw[p]) begin
+          pxi_valid[p] <= 1'b0;
+          if (line[p] < fewest)
+            fewest = line[p];
+          continue;
+        end
+
         next_line = line[p];
         next_word = word[p];
         strays_now = strays;

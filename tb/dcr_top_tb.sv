@@ -124,6 +124,7 @@ module dcr_top_tb;
   int   hold_link = -1;
   int   hold_line = 0;
   logic flood = 1'b0;
+  logic [7:0] withdraw = 8'h00;
   int   flood_words = 0;
   logic stall = 1'b0;
   logic dense = 1'b0;
@@ -228,6 +229,7 @@ module dcr_top_tb;
     .gap_percent   (gap_percent),
     .framing       (framing),
     .flood         (flood),
+    .withdraw      (withdraw),
     .pause_links   (pause_links),
     .pause_line    (pause_line),
     .pause_word    (pause_word),
@@ -770,10 +772,12 @@ module dcr_top_tb;
     note("swath start completed after link 0 finished input line 1");
   endtask
 
-  // Return 1 when every link has had exactly the first transfer of a line taken
+  // Return 1 when every link is at the start of a line, with at most its first transfer taken
+  // A slice that keeps the pin rule leaves the first transfer at the pin, the current slice
+  // takes it into its port register, and the test holds either way.
   function automatic logic links_at_line_start(input int number);
     for (int p = 0; p < 8; p++)
-      if (u_source.line[p] != number || u_source.word[p] != 1)
+      if (u_source.line[p] != number || u_source.word[p] > 1)
         return 1'b0;
     return 1'b1;
   endfunction
@@ -794,19 +798,24 @@ module dcr_top_tb;
     while (lines_sent != 2 || !links_at_line_start(2)) begin
       @(posedge core_clk);
       if (cycle - start > PROGRESS_LIMIT)
-        fail("bench: the links never hold the first transfer of input line 2");
+        fail("bench: the links never hold input line 2 at its start");
     end
 
     // Check that line 2 is held by the bank interlock
     wait_cycles(200);
     if (!links_at_line_start(2) || pxi_ready !== 8'h00)
-      fail($sformatf("input line 2 not held at its first transfer: pxi_ready %02h, link 0 at transfer %0d of line %0d",
+      fail($sformatf("input line 2 not held at its start: pxi_ready %02h, link 0 at transfer %0d of line %0d",
                      pxi_ready, u_source.word[0], u_source.line[0]));
     expect_reg(REG_CORE_STATUS, 32'h9, 32'h8, "CORE_STATUS swath_pending/wait_motion before the swath start");
     expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT before the swath start");
-    note("input lines 0 and 1 written without motion, every link holds the first transfer of line 2");
+    note($sformatf("input lines 0 and 1 written without motion, every link holds line 2 at its start (link 0 after %0d transfers)", u_source.word[0]));
 
-    // Write the swath start, then let the drain settle
+    // Withdraw line 2 where none of it was taken, then write the swath start and let the drain settle
+    // A slice that keeps the pin rule has taken nothing of line 2 and may finish the swath start
+    // at once. Line 2 must then not arrive as line 0 of the new swath. A link that has taken the
+    // first transfer is in the middle of the line and must go on offering it.
+    for (int p = 0; p < 8; p++)
+      withdraw[p] = u_source.word[p] == 0;
     write_reg(REG_CTRL, 32'h1);
     note("swath start written");
     wait_cycles(DRAIN_HOLD);
@@ -830,6 +839,7 @@ module dcr_top_tb;
     // A design that drops the held transfer sees the rest of line 2 as framing errors, so
     // SYNC_ERR is left to the clean swath below.
     stop_traffic();
+    withdraw = 8'h00;
     motion_hold = 1'b0;
     expect_reg(REG_LINE_COUNT, 32'hFFFF, 32'h0, "LINE_COUNT after the swath start");
     expect_reg(REG_OUT_COUNT, 32'hFFFF, 32'h0, "OUT_COUNT after the swath start");
