@@ -7,8 +7,10 @@ module dcr_pixel_source (
   input  logic         run,
   input  int           line_period,
   input  logic         late_words,
+  input  int           gap_percent,
   input  logic         framing,
   input  logic         flood,
+  input  logic [7:0]   withdraw,
   input  logic [7:0]   pause_links,
   input  int           pause_line,
   input  int           pause_word,
@@ -97,6 +99,14 @@ module dcr_pixel_source (
       fewest = line_total;
 
       for (int p = 0; p < 8; p++) begin
+        // Withdraw the offered word, leaving the line position alone
+        if (withdraw[p]) begin
+          pxi_valid[p] <= 1'b0;
+          if (line[p] < fewest)
+            fewest = line[p];
+          continue;
+        end
+
         next_line = line[p];
         next_word = word[p];
         strays_now = strays;
@@ -137,6 +147,8 @@ module dcr_pixel_source (
           bubble[p] <= bubble[p] - 1;
           pxi_valid[p] <= 1'b0;
         end else if (pause_links[p] && next_line == pause_line && next_word == pause_word) begin
+          pxi_valid[p] <= 1'b0;
+        end else if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
           pxi_valid[p] <= 1'b0;
         end else if (run && next_line < line_total && (next_word != 0 || line_due(next_line))) begin
           bubble[p] <= 0;
