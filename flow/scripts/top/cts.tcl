@@ -33,8 +33,41 @@ foreach iterm [$port_net getITerms] {
         $iterm connect $register_net
     }
 }
+
+# Give each link stage region a root of its own. The stages sit at the die edges with no
+# clock gate, and on one tree with the hub's gated registers they came up to 480 ps early
+# (run T12). The tree builder also clones a root for every fenced region that it serves, and a
+# clone taken straight from the port skips any delay added at the root, so one root serves
+# one region.
+set link_iterms [dict create]
+foreach iterm [$register_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match g_link* [$inst getName]]} {
+        set group [$inst getGroup]
+        if {$group eq "NULL"} {
+            error "link stage register [$inst getName] is in no region"
+        }
+        dict lappend link_iterms [$group getName] $iterm
+    }
+}
 set root_master [$db findMaster BUFx12_ASAP7_75t_L]
-foreach {name net} [list clk_slice_root $slice_net clk_register_root $register_net] {
+set roots [list clk_slice_root $slice_net clk_register_root $register_net]
+set link_roots {}
+set link_count 0
+dict for {group iterms} $link_iterms {
+    set net [odb::dbNet_create $block core_clk_$group]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend roots clk_root_$group $net
+    lappend link_roots $group
+    incr link_count [llength $iterms]
+}
+puts "-- $link_count link stage registers on [llength $link_roots] roots of their own"
+
+foreach {name net} $roots {
     set buffer [odb::dbInst_create $block $root_master $name]
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
@@ -90,7 +123,11 @@ detailed_placement -max_displacement {150 100}
 
 # Build the trees of the top's registers and of ahb_clk from LVT buffers
 set ahb_net [[$block findBTerm ahb_clk] getNet]
-clock_tree_synthesis -clk_nets [list core_clk_registers [$ahb_net getName]] \
+set tree_nets [list core_clk_registers [$ahb_net getName]]
+foreach group $link_roots {
+    lappend tree_nets core_clk_$group
+}
+clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
     -repair_clock_nets
@@ -111,8 +148,38 @@ proc slice_pin_arrival {} {
     }
     return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
 }
+proc group_arrival {pins} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        set total [expr {$total + [dict get $arrivals core_clk slow]}]
+    }
+    return [expr {[sta::time_sta_ui [expr {$total / [llength $pins]}]]}]
+}
+set link_pins {}
+set link_pins_by_group [dict create]
+dict for {group iterms} $link_iterms {
+    foreach iterm $iterms {
+        set pattern [string map {\\[ ? \\] ? [ ? ] ?} [[$iterm getInst] getName]]
+        set pin [get_pins -quiet "$pattern/CLK"]
+        if {[llength $pin] != 1} {
+            error "found [llength $pin] clock pins for [[$iterm getInst] getName]"
+        }
+        dict lappend link_pins_by_group $group $pin
+        lappend link_pins $pin
+    }
+}
+set hub_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match g_link* $name] && ![string match u_slice_* $name]} {
+        lappend hub_pins $pin
+    }
+}
+puts "-- [llength $hub_pins] top registers and [llength $link_pins] link stage registers on core_clk"
 proc register_arrival {} {
-    return [mean_clock_arrival core_clk slow]
+    return [group_arrival $::hub_pins]
 }
 set pin_arrival [slice_pin_arrival]
 set register_arrival [register_arrival]
@@ -171,6 +238,36 @@ for {set round 0} {$round < 4 && abs($gap) > 6.0} {incr round} {
 }
 puts [format "-- balanced with %d delay buffers: slice registers %.1f ps, top registers %.1f ps at SS, gap %.1f ps" \
     $added [expr {$pin_arrival + $slice_latency}] $register_arrival $gap]
+
+# Delay each link stage root until its registers meet the slice registers too
+set target [expr {$pin_arrival + $slice_latency}]
+dict for {group pins} $link_pins_by_group {
+    set root clk_root_$group
+    set link_arrival [group_arrival $pins]
+    set before_links $added
+    for {set round 0} {$round < 4 && $target - $link_arrival > 6.0} {incr round} {
+        set start $link_arrival
+        add_delay $block $root 1
+        set link_arrival [group_arrival $pins]
+        set step [expr {$link_arrival - $start}]
+        if {$step < 1.0} {
+            error "a delay buffer moved $group by only $step ps"
+        }
+        set more [expr {int(($target - $link_arrival) / $step)}]
+
+        # The link stages sit a whole tree's depth nearer the port than the slice
+        # registers, so their chains are longer than the main one.
+        if {$added - $before_links + $more > 64} {
+            error [format "%s needs %d delay buffers to reach %.1f ps" $group [expr {$added - $before_links + $more}] $target]
+        }
+        if {$more > 0} {
+            add_delay $block $root $more
+            set link_arrival [group_arrival $pins]
+        }
+    }
+    puts [format "-- %s balanced with %d delay buffers: %.1f ps against %.1f ps at SS" \
+        $group [expr {$added - $before_links}] $link_arrival $target]
+}
 
 # Read the port budgets again against the built tree
 set ::clock_tree_built 1
