@@ -67,4 +67,14 @@ T11e   dcr_top     placement    -26.0 ps     -0.09 ns     50.7 ps    n/a       n
 T11e   dcr_top     clock tree   -87.0 ps     -0.34 ns     10.0 ps    n/a       n/a    n/a                Top flow for the second pass
 S8h    dcr_slice   placement    -23.1 ps     -0.08 ns     -18.5 ps   n/a       n/a    n/a                Top flow for the second pass
 S8h    dcr_slice   clock tree   -33.9 ps     -0.71 ns     -0.4 ps    n/a       n/a    n/a                Top flow for the second pass
+S8     dcr_slice   clock tree   -20.2 ps     -0.05 ns     -3.5 ps    n/a       n/a    n/a                Second-pass layouts (stopped in route)
+S9     dcr_slice   placement    -12.9 ps     -0.02 ns     -18.4 ps   n/a       n/a    n/a                Second-pass layouts
+S9     dcr_slice   clock tree   -12.6 ps     -0.06 ns     1.7 ps     n/a       n/a    n/a                Second-pass layouts
+S9     dcr_slice   global rte   -7.1 ps      -0.02 ns     -8.6 ps    0         n/a    n/a                Second-pass layouts
+S9     dcr_slice   ECO routed   5.5 ps       0.00 ns      -4.0 ps    0         2      n/a                Second-pass layouts
+T12    dcr_top     placement    -0.4 ps      -0.00 ns     48.4 ps    n/a       n/a    3,956 um2 region   Second-pass layouts
+T12a   dcr_top     clock tree   -359.0 ps    -158.96 ns   9.4 ps     n/a       n/a    n/a                Second-pass layouts (first tree)
+T12a   dcr_top     global rte   -388.8 ps    -160.09 ns   -394.4 ps  13,648    n/a    n/a                Second-pass layouts (first tree)
+T12    dcr_top     clock tree   -97.2 ps     -8.36 ns     -67.5 ps   n/a       n/a    n/a                Second-pass layouts
+T12    dcr_top     global rte   -240.5 ps    -44.47 ns    -20.5 ps   20,287    n/a    n/a                Second-pass layouts (stopped)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -1,27 +1,33 @@
 # Deconvolution resampler
 
-This block is the stage-vibration deconvolution resampler of a TDI wafer-inspection image computer. It restores an 8,192-column swath: each of eight hardened partitions (`dcr_slice`, 1,024 columns, two 16-bit pixels a cycle) filters eight neighbouring lines with a per-zone inverse kernel, and the top (`dcr_top`) turns encoder and accelerometer samples into one kernel index per 64-column zone and resamples the swath to a uniform line pitch. It is built in ASAP7 for core_clk at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with an AHB-Lite register port on a 250 MHz fabric clock, memory BIST and scan.
+This block is the stage-vibration deconvolution resampler of a TDI wafer-inspection image computer. It restores an 8,192-column swath: each of eight hardened partitions (`dcr_slice`, 1,024 columns, two 16-bit pixels a cycle) filters eight neighbouring lines with a per-zone inverse kernel, and the top (`dcr_top`) turns encoder and accelerometer samples into one kernel index per 64-column zone and resamples the swath to a uniform line pitch. Every pixel link is registered at both ends: a link stage beside the die-edge pins and port flops at the slice. It is built in ASAP7 for core_clk at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with an AHB-Lite register port on a 250 MHz fabric clock, memory BIST and scan.
 
-![dcr_top routed (run T7), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
+![dcr_top routed in run T11 (first pass), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
 
-The design is **not signed off**. Both levels are built to GDS by make, though the top's last GDS comes from run T7, on an earlier floorplan and flow. The slice is routed cleanly and its third full sign-off run (SL3) passes 25 checks: routing, DRC, LVS, power, IR drop, electrical, clocks, gate-level runs, coverage and mutants. Only setup fails (-45.2 ps at SS). The top was routed in run T7, but not cleanly: the 18.4 um band between the slice rows could not carry the top logic's horizontal wiring (design review DR-23, runs/top_routing.rst). Its first full sign-off run (TL1) and the project's own checks are on that layout. The channels are now 12 um, which makes the band 22.4 um. Run T9, on that floorplan, on the RTL with the DR-22 fix and with the top chains started and ended near their pins, routes globally with no overflow. Its detailed route converges slowly at two junctions of a vertical channel with the band: 29,182 violations after the first round and 1,246 after the tenth, when it was stopped, so T9 has no routed database, GDS or sign-off run. The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
+The design is **not signed off**, and release 1.0 has not been made. The figures below come from commit 0f6ee56 and later commits of this checkout, as each row's run says.
+
+- The second pass changed the RTL where the first full pass showed causes that no flow setting removes (section RTL freeze). Its slice, S9, is built to GDS by `make gds-slice` and meets setup at SS. Its full sign-off run SL4 fails on 4.0 ps of hold at nine pixel inputs, two M4 spacing markers, and the bench's `test=swath`, whose expectation was written for the first-pass slice and has since been rewritten (the bench passes 16 of 16 runs on the current RTL).
+- The second-pass top, T12, was stopped at global routing with 20,287 tracks of overflow, nearly all at the two south corners, where the south link stages, their pins and their repair buffers share an 8.1 um edge channel (runs/second_pass.rst). T12 was also floorplanned on the views of an earlier slice start, S8, whose outline is 0.54 um smaller than S9's, so the next top run starts from S9's views.
+- The top's last routed layout and full sign-off run are still T11 and TL2 of the first pass (runs/top_routing.rst).
+
+The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained line period | at most 562 cycles a line | 550 cycles | bench `test=workload`, runs SL3 and CI |
-| Kernel update | at most 13 cycles at the farthest slice | 13 cycles | `make kernel-loop` |
-| MBIST, 80 macros | within 30,000 cycles | 2,628 cycles on the RTL; 2,627 on the final netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL3, `make netsim-mbist` on T11 and S7 |
-| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL with the DR-22 fix, whose case now opens the swath run | bench-only run, CI, runs/verification.rst |
+| Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages | bench `test=workload`, SL4 and bench run on the current RTL |
+| Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` |
+| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; 2,627 on the first-pass netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL4, `make netsim-mbist` on T11 and S7 |
+| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the current RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, and the held-start run `test=pins` | bench run on 82d02a1, runs/verification.rst |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, one exclusion | SL3, CI |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 of 30 and 20 of 20; top 29 of 30 and 16 of 20 on the RTL with the DR-22 fix, whose five survivors are among those listed in runs/verification.rst | SL3, top run `--only bench,coverage,mutants,design` (pass), runs/verification.rst |
-| Slice setup, every mode, SS, extracted | no negative slack | -45.2 ps in func and mbist (52 endpoints, TNS -1.55 ns), +4.62 ns in shift (**missed**) | SL3 |
-| Slice hold, FF, extracted | no negative slack | +6.0 ps | SL3 |
-| Slice clock | port registers within 30 ps of the mean | port skew 18.8 ps, latency 210 ps, skew 29.5 ps, slew 34.0 ps | SL3 |
-| Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | electrical-only run on the SL3 layout |
-| Slice routing, DRC, LVS | no error beyond a stock block's | 0 router markers, DRC and LVS pass | SL3 |
-| Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.42% | SL3 |
+| Slice setup, every mode, SS, extracted | no negative slack | +5.4 ps in func and mbist, +4.62 ns in shift (first pass: -45.2 ps in SL3) | SL4 on S9 |
+| Slice hold, FF, extracted | no negative slack | -4.0 ps in every mode on 9 pixel data inputs, 13 ps in all (**missed**); +20.7 ps at SS | SL4 on S9 |
+| Slice clock | port registers within 30 ps of the mean | port skew 13.5 ps, latency 216.6 ps, skew 28.0 ps, slew 38.1 ps | SL4 on S9 |
+| Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL4 on S9 |
+| Slice routing, DRC, LVS | no error beyond a stock block's | 2 M4 spacing markers (**missed**); DRC and LVS pass | SL4 on S9 |
+| Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.38% | SL4 on S9 |
 | Top setup, SS | no negative slack | T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
 | Top hold, FF | no negative slack | passes at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
 | Top routing, GDS, sign-off | full run, clean | T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
@@ -87,6 +93,10 @@ make route-top gds-top        # the same for dcr_top, on the routed slice's view
 make handoff                  # GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels
 make netsim-reset netsim-mbist netsim-scan   # four-state reset, MBIST and scan shift on the netlists
 make flat-timing slvt-share utilization keepout-gds   # the project's own layout checks
+make bin-density    # cell density of the top logic region in 10 um bins
+make slice-ports link-test link-swath-test reads   # unit benches of the slice ports, link stages and register reads
+make power-sources  # regenerate the top's bump feed points and compare them with the committed ones
+make pin-tables handoff-verification timing-model-check   # hand-off records in runs/
 make signoff        # both sign-off runs and every own check (tests/run_signoff.sh)
 make ci             # the CI checks (tests/run_ci.sh)
 ```
@@ -95,16 +105,17 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. From a clean clone of commit fd91766, with an empty HOME and at low priority beside the top's drc run, it took 41 minutes and ended `11 passed, 0 failed`.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages and the register reads (`make slice-ports link-test reads`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit fd91766 with an empty HOME and at low priority beside the top's drc run, took 41 minutes and ended `11 passed, 0 failed`; the current script has not been timed from a clean clone.
 
 ## Open items
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top's detailed route does not converge. In T11 the join step keeps repair buffers near the band in the top region, which emptied the channel mouths and cleared the east junction, but 2,175 router markers are left after six detailed and four ECO rounds, 95% of them in the band's lower half at the middle channel, where the hub's register read mux (fanout buffers of 23 to 45 loads on OA22 and OA222 selects) sits at 65 to 66% in 10 um bins. Cutting the band rows at the junctions (T10) split the hub and overflowed global routing, and keeping capacity free there overflowed it too (runs/top_routing.rst). A routability-driven global placement at its default target left the hub's bins as they were, since the placer's own estimate did not see the hub as congested (a placement-only trial), so a lower target or padding on the read mux's cells is the next thing to judge, by the marker count after rounds 0 and 1. The detailed route is capped at six rounds and the ECO's at four, so that a layout is reached within a working session.
-- The top's test_mode input reaches three gates with no buffer (1.29 ns of slew at SS), since repair skips an input that the SDC holds by case analysis, and the 68 scan_out ports meet their scan_en gates with no buffer between. Both need buffers inserted by the flow (insert_buffer), which no layout has yet.
-- The pixel links of the outer slices cannot meet their budget by repair. The worst, pxo_data[1] of slice 0, takes 389 ps over 430 um of repeated wire, where the specification leaves 267 ps for up to about 440 um (-121.8 ps at T9's global route with repair). A register stage on the links or a larger share of the period for the edge pins is needed, and both change the specification's budgets. In TL2, on the routed T11, the pixel outputs still miss by 103.4 ps at SS, and in flat timing the worst path is a west pixel input of slice 7 (pxi_data[225], -189.5 ps).
-- The rtl check of TL1 pairs registers by name, and synthesis renamed some of them: yosys re-encoded the AHB bridge's state one-hot, kept one of each set of equal flops (krn_valid and krn_index[5:2] of all slices) and packed register arrays. The unpaired registers make ahb_hreadyout, ahb_hresp, 796 next states and 35 slice inputs differ. A scratch equivalence run of the final netlist against the synthesis netlist, outside the project's checks, proved all 4,956 points equal. A scratch synthesis with SYNTH_ARGS = -noabc -nofsm keeps the bridge's 3-bit state (state[0] to state[2]), but the merged flops remain (all eight slices' krn_valid inputs still come from krn_valid[0]). Its register arrays were not examined, and no layout has been built from it.
-- The slice misses setup by 45.2 ps at SS, worst on the FIFO head behind pxo_ready, whose register clock arrives 33 ps before the mean, and in the multiplier's partial products.
-- The bench's hand-injected motion words never reach the design under Verilator, so one check of overflow_motion_queue passes by chance (runs/verification.rst).
+- The second-pass top (T12) overflows global routing at the two south corners by about 19,000 tracks. The south edge channel is 8.1 um tall against 13.8 um in the north, and the south link stages, the pins of links 4 to 7 and over a thousand repair buffers share its corners. A trial that spreads those pins and stage regions along the vertical edge channels is running; if it does not clear the corners, the outline has to give the south edge channel the north's height, which needs the outline derived again within the area goal (197,000 um2; T12's die is 188,100 um2).
+- T12's clock tree stage leaves setup -97.2 ps at SS into the east stages of links 4 to 7 and hold -67.5 ps at FF into their west stages; each link region now has its own clock root balanced to the slice registers.
+- The top's last full sign-off (TL2, on the first-pass layout T11) failed on routing, DRC and LVS at the old register read multiplexer, setup on the metric sum and the pixel outputs, the test pins' slew and the rtl check. The second pass removes each cause in the RTL or the flow, but none of those fixes has reached a routed top yet.
+- The slice S9 misses hold by 4.0 ps at FF on nine pixel data inputs and has two M4 spacing markers. A scripted ECO stage for both is being written.
+- Flat timing across both levels has not run on second-pass netlists. On T11 and S7 it failed by 189.5 ps at SS on the west pixel inputs of slice 7, which the link stages address.
+- The shift-mode constraints still drop the hold check between ahb_clk and core_clk, which the lockup latch of chain 67 now crosses in shift. They should time both clocks together in shift; the change waits for the next top layout, since the constraint file is an input of every top stage.
+- Release 1.0 and a clean `make signoff` from a fresh clone have not been made.
 - The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. Sharing them would change the slice's stage inputs and so rebuild the slice.
