@@ -144,11 +144,16 @@ if {$mode eq "shift"} {
 }
 
 # Crossings between core_clk and ahb_clk
-# Bound core to bridge paths (read data, acknowledge toggle, core_in_reset, bist_done and fail bits) to one core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
-# Drop their hold check, since each bit is a synchronized flag or data held until its synchronized qualifier arrives.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
-# Bound bridge to core paths (request toggle, held address, data and kernel record, bridge reset) to one core period.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
-# Drop their hold check for the same reason: the request toggle is synchronized and qualifies the held data.
-set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+#
+# In shift both clocks come from one tester waveform, so they are timed together there, and the
+# lockup latch of chain 67 between its ahb_clk and core_clk flops gets its setup and hold checks.
+if {$mode ne "shift"} {
+  # Bound core to bridge paths (read data, acknowledge toggle, core_in_reset, bist_done and fail bits) to one core period.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+  # Drop their hold check, since each bit is a synchronized flag or data held until its synchronized qualifier arrives.
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ahb_clk]
+  # Bound bridge to core paths (request toggle, held address, data and kernel record, bridge reset) to one core period.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+  # Drop their hold check for the same reason: the request toggle is synchronized and qualifies the held data.
+  set_false_path -hold -from [get_clocks ahb_clk] -to [get_clocks core_clk]
+}
