@@ -116,6 +116,5 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - The top's last full sign-off (TL2, on the first-pass layout T11) failed on routing, DRC and LVS at the old register read multiplexer, setup on the metric sum and the pixel outputs, the test pins' slew and the rtl check. The second pass removes each cause in the RTL or the flow, but none of those fixes has reached a routed top yet.
 - The slice S9 misses hold by 4.0 ps at FF on nine pixel data inputs and has two M4 spacing markers. A scripted ECO stage for both is being written.
 - Flat timing across both levels has not run on second-pass netlists. On T11 and S7 it failed by 189.5 ps at SS on the west pixel inputs of slice 7, which the link stages address.
-- The shift-mode constraints still drop the hold check between ahb_clk and core_clk, which the lockup latch of chain 67 now crosses in shift. They should time both clocks together in shift; the change waits for the next top layout, since the constraint file is an input of every top stage.
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made.
 - The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. Sharing them would change the slice's stage inputs and so rebuild the slice.
