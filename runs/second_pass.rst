@@ -36,6 +36,23 @@ only 20% of the period inside the slice. The bench failed in SL4 only on ``test=
 expectation was written for the old slice, which took the first transfer of a held line start;
 the bench's current form expects the pins to hold the line start.
 
+Both faults were read on S9's database, and neither is fixed yet:
+
+- The M4 marker at ``u_ctab/macro_rdata[0]`` comes from the floorplan. It puts the coefficient
+  table at the first M4 pitch at or above the notch's top edge, which here is the edge itself
+  (82.080 um). The pin ``rdata_out[0]`` then lies 48 nm above the notch obstruction, where M4 needs
+  72 nm from a wide shape, so any wire on that pin breaks the rule. The table must stand at least
+  one M4 pitch clear of the notch.
+- The M4 marker at ``u_scale/_2840_`` is a riser along the notch's west edge: its driver
+  ``u_scale/_6754_`` sits against the notch about 20 um south of its 16 loads, and the via from M5
+  to M4 at x = 88.524 um ends 67 nm from the obstruction. The same net has the slice's largest
+  load (13.4 fF).
+- The hold misses are on the pixel input ports, whose flops take the pins with 80% of the period
+  outside. A trial stage that slowed the input buffers by Vt alone (12 swaps, no new cells)
+  brought the flow's hold at FF from -4.0 to -1.0 ps and its setup at SS from +5.5 to +2.7 ps, and
+  left ``pxi_data[28]`` about 1 ps short with every buffer on its path already at RVT. A delay cell
+  on those inputs needs a detailed route. The trial was not taken into the flow.
+
 Top run T12
 ===========
 
