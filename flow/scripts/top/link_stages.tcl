@@ -123,11 +123,14 @@ if {[llength $missing]} {
     error "[llength $missing] of 16 link stages not found in the netlist: [join $missing {; }]"
 }
 
-# Give each end of each edge channel a region for its four stages, beside their pins: the pxi
-# stages at the west ends, the pxo stages at the east ends. The region fills the channel's rows
+# Give each end of the north edge channel a region for its four stages, beside their pins: the
+# pxi stages at the west end, the pxo stages at the east end. The region fills the channel's rows
 # from the core edge and grows along it at stage_utilization. Repeaters stand every 60 um along
 # the channel from the stages, so a region wider than stage_width_limit would hold the first one;
 # the rest then goes in the column of rows between the core edge and the end slice.
+# The south stages take only that column, beside their pins, from the foot of the end slice up
+# past the last pin. The south edge channel is 8.1 um tall, and its corners could not route the
+# stages, their hold buffers and the turn of every link into the channel (run T12).
 set stage_utilization 0.5
 set stage_width_limit 28.0
 set halo [lindex $row_halo 1]
@@ -139,6 +142,7 @@ foreach side {pxi pxo} {
     foreach row {north south} links {{0 1 2 3} {4 5 6 7}} {
         set cells {}
         set area 0.0
+        set pins_top 0.0
         foreach stage $stages {
             lassign $stage stage_side link stage_cells stage_area
             if {$stage_side eq $side && $link in $links} {
@@ -146,15 +150,16 @@ foreach side {pxi pxo} {
                 set area [expr {$area + $stage_area}]
             }
         }
+        foreach bterm [$block getBTerms] {
+            if {[regexp "^${side}_(valid|ready|sol|data)\\\[(\[0-9\]+)\\\]\$" [$bterm getName] -> kind bit]
+                && [expr {$kind eq "data" ? $bit / 32 : $bit}] in $links} {
+                foreach bpin [$bterm getBPins] {
+                    set pins_top [expr {max($pins_top, [ord::dbu_to_microns [[$bpin getBBox] yMax]])}]
+                }
+            }
+        }
         set end_slice [$block findInst u_slice_[lindex $links [expr {$side eq "pxi" ? 0 : 3}]]]
         set slice_box [$end_slice getBBox]
-        if {$row eq "north"} {
-            set y0 [expr {[ord::dbu_to_microns [$slice_box yMax]] + $halo}]
-            set y1 $core_y1
-        } else {
-            set y0 $core_y0
-            set y1 [expr {[ord::dbu_to_microns [$slice_box yMin]] - $halo}]
-        }
         set need [expr {$area / $stage_utilization}]
         if {$side eq "pxi"} {
             set column_x0 $core_x0
@@ -164,35 +169,48 @@ foreach side {pxi pxo} {
             set column_x1 $core_x1
         }
 
-        # Widen the channel box by the row area still missing, up to the limit
-        set width [expr {$need / ($y1 - $y0)}]
-        for {set step 0} {$step < 20} {incr step} {
-            set width [expr {min($stage_width_limit, $width)}]
-            if {$side eq "pxi"} {
-                set box [list $core_x0 $y0 [expr {$core_x0 + $width}] $y1]
-            } else {
-                set box [list [expr {$core_x1 - $width}] $y0 $core_x1 $y1]
+        # Stack the south column from the slice's foot, at least up to the last pin
+        if {$row eq "south"} {
+            set y0 [ord::dbu_to_microns [$slice_box yMin]]
+            set height [expr {max($need / ($column_x1 - $column_x0), $pins_top + 1.0 - $y0)}]
+            for {set step 0} {$step < 20} {incr step} {
+                set boxes [list [list $column_x0 $y0 $column_x1 [expr {$y0 + $height}]]]
+                set rows [row_area $block {*}[lindex $boxes 0]]
+                if {$rows >= $need} {
+                    break
+                }
+                set height [expr {$height + ($need - $rows) / ($column_x1 - $column_x0) + 1.0}]
             }
-            set rows [row_area $block {*}$box]
-            if {$rows >= $need || $width >= $stage_width_limit} {
-                break
-            }
-            set width [expr {$width + ($need - $rows) / ($y1 - $y0) + 0.5}]
-        }
-        set boxes [list $box]
+        } else {
+            set y0 [expr {[ord::dbu_to_microns [$slice_box yMax]] + $halo}]
+            set y1 $core_y1
 
-        # Take the rest from the column beside the end slice
-        set channel_rows $rows
-        set height 0.0
-        for {set step 0} {$step < 20 && $rows < $need} {incr step} {
-            set height [expr {$height + ($need - $rows) / ($column_x1 - $column_x0) + 1.0}]
-            if {$row eq "north"} {
-                set column [list $column_x0 [expr {$y0 - $height}] $column_x1 $y0]
-            } else {
-                set column [list $column_x0 $y1 $column_x1 [expr {$y1 + $height}]]
+            # Widen the channel box by the row area still missing, up to the limit
+            set width [expr {$need / ($y1 - $y0)}]
+            for {set step 0} {$step < 20} {incr step} {
+                set width [expr {min($stage_width_limit, $width)}]
+                if {$side eq "pxi"} {
+                    set box [list $core_x0 $y0 [expr {$core_x0 + $width}] $y1]
+                } else {
+                    set box [list [expr {$core_x1 - $width}] $y0 $core_x1 $y1]
+                }
+                set rows [row_area $block {*}$box]
+                if {$rows >= $need || $width >= $stage_width_limit} {
+                    break
+                }
+                set width [expr {$width + ($need - $rows) / ($y1 - $y0) + 0.5}]
             }
-            set rows [expr {$channel_rows + [row_area $block {*}$column]}]
-            set boxes [list $box $column]
+            set boxes [list $box]
+
+            # Take the rest from the column beside the end slice
+            set channel_rows $rows
+            set height 0.0
+            for {set step 0} {$step < 20 && $rows < $need} {incr step} {
+                set height [expr {$height + ($need - $rows) / ($column_x1 - $column_x0) + 1.0}]
+                set column [list $column_x0 [expr {$y0 - $height}] $column_x1 $y0]
+                set rows [expr {$channel_rows + [row_area $block {*}$column]}]
+                set boxes [list $box $column]
+            }
         }
         if {$rows < $need} {
             error [format "the %s stages of the %s row need %.1f um2 of rows beside their pins, %.1f found" $side $row $need $rows]

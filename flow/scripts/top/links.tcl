@@ -39,8 +39,11 @@ proc net_loads {net} {
 }
 
 # Walk from a slice link pin through the repeaters to the link's far end: the port buffer, or
-# the link stage's cell once the RTL has link stages. Return the far end's pin and the
-# repeaters, or an error where the link branches before it.
+# the link stage's cells once the RTL has link stages. Return the far end's pins and the
+# repeaters, or an error where the link branches before it. An output link may end on several
+# cells of one stage: a pxo skid stage takes each data bit into two gates, and skipping those
+# links left 272 of them to the placer's repair buffers, which took slice 4's pxo links across
+# slice 7 on M2 once the south stages stood in their column (trial T13).
 proc link_far_end {slice_iterm direction} {
     set found {}
     set net [$slice_iterm getNet]
@@ -54,20 +57,29 @@ proc link_far_end {slice_iterm direction} {
             set input [$inst findITerm A]
             if {![string match BUF* [[$inst getMaster] getName]] || [llength [net_loads $net]] != 1
                 || [llength [[$input getNet] getBTerms]]} {
-                return [list $far $found]
+                return [list [list $far] $found]
             }
             lappend found $inst
             set net [$input getNet]
         } else {
             set loads [net_loads $net]
-            if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+            if {[llength $loads] == 0 || [llength [$net getBTerms]]} {
                 return -code error "branch"
+            }
+            if {[llength $loads] > 1} {
+                foreach load $loads {
+                    set group [[$load getInst] getGroup]
+                    if {$group eq "NULL" || ![string match link_* [$group getName]]} {
+                        return -code error "branch"
+                    }
+                }
+                return [list $loads $found]
             }
             set far [lindex $loads 0]
             set inst [$far getInst]
             set output [$inst findITerm Y]
             if {![string match BUF* [[$inst getMaster] getName]] || [llength [[$output getNet] getBTerms]]} {
-                return [list $far $found]
+                return [list [list $far] $found]
             }
             lappend found $inst
             set net [$output getNet]
@@ -103,18 +115,21 @@ foreach bterm [$block getBTerms] {
         lappend skipped $name
         continue
     }
-    lassign $result far chain
+    lassign $result fars chain
+    set far [lindex $fars 0]
     if {![string match BUF* [[[$far getInst] getMaster] getName]]} {
         incr staged
     }
     if {$direction eq "in"} {
         set start_net [$far getNet]
-        set end_iterm $slice_iterm
+        set end_iterms [list $slice_iterm]
     } else {
         set start_net [$slice_iterm getNet]
-        set end_iterm $far
+        set end_iterms $fars
     }
-    $end_iterm disconnect
+    foreach iterm $end_iterms {
+        $iterm disconnect
+    }
     foreach inst $chain {
         set nets {}
         foreach iterm [$inst getITerms] {
@@ -132,10 +147,20 @@ foreach bterm [$block getBTerms] {
 
     # Repeat along the channel from the driving end, moving only the far pin of the link, so
     # that a stage's other loads on the same net stay where they are
-    lassign [pin_centre [[$far getInst] getBBox]] far_x far_y
+    set far_x 0
+    set far_y 0
+    foreach iterm $fars {
+        lassign [pin_centre [[$iterm getInst] getBBox]] x y
+        set far_x [expr {$far_x + $x / [llength $fars]}]
+        set far_y [expr {$far_y + $y / [llength $fars]}]
+    }
     lassign [pin_centre [$slice_iterm getBBox]] slice_x slice_y
     set channel_y [expr {$slice < 4 ? $north_y : $south_y}]
-    set length [expr {abs($slice_x - $far_x) / 1000.0}]
+
+    # Count the climb from the channel to the far pin too: a south stage stands in a column
+    # up to 80 um above its channel. The repeaters still go along the channel only, to keep
+    # them out of the stage regions.
+    set length [expr {(abs($slice_x - $far_x) + abs($far_y - $channel_y)) / 1000.0}]
     set count [expr {int(floor($length / $spacing))}]
     if {$direction eq "in"} {
         set from_x $far_x
@@ -155,7 +180,9 @@ foreach bterm [$block getBTerms] {
         set start_net $new_net
         incr repeaters
     }
-    $end_iterm connect $start_net
+    foreach iterm $end_iterms {
+        $iterm connect $start_net
+    }
     incr links
 }
 puts "-- links: $links nets repeated with $repeaters buffers every $spacing um, $staged from a link stage, [llength $skipped] skipped"

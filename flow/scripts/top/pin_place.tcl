@@ -27,11 +27,19 @@ foreach bterm [$block getBTerms] {
     lappend ${side}_$row $name
 }
 
-# Bring each row's links in along its own edge channel, inputs from the west and outputs to the east
+# Bring the north links in along the north edge channel, inputs from the west and outputs to
+# the east
 set_io_pin_constraint -pin_names $west_north -region [format "left:%.3f-%.3f" $north_channel $die_height]
-set_io_pin_constraint -pin_names $west_south -region [format "left:0-%.3f" $south_channel]
 set_io_pin_constraint -pin_names $east_north -region [format "right:%.3f-%.3f" $north_channel $die_height]
-set_io_pin_constraint -pin_names $east_south -region [format "right:0-%.3f" $south_channel]
+
+# Spread the south links' pins up the west and east edges beside the end slices, where the
+# link stages get column regions. In the corners of the 8.1 um south edge channel, the 140 pins
+# of a side took 4.6 um of edge beside the stages and their hold buffers, and the corners
+# overflowed global routing by 19,000 tracks (run T12).
+set south_pin_span 80.0
+set south_pins [format "%.3f-%.3f" $south_channel [expr {$south_channel + $south_pin_span}]]
+set_io_pin_constraint -pin_names $west_south -region "left:$south_pins"
+set_io_pin_constraint -pin_names $east_south -region "right:$south_pins"
 
 # Put clocks and resets at the north centre, above the middle channel
 set clocks {core_clk ahb_clk core_rst_n ahb_rst_n}
