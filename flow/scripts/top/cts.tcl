@@ -187,9 +187,59 @@ puts [format "-- after the tree: slice pins %.1f ps, slice registers %.1f ps, to
     $pin_arrival [expr {$pin_arrival + $slice_latency}] $register_arrival]
 
 # Delay the earlier side's root with a chain of buffers until both sides' registers meet.
-# One buffer is timed first, and the rest of the chain follows from its delay.
+# One buffer is timed first, and the rest of the chain follows from its delay. Each chain
+# buffer goes on the free sites nearest its root, so that arrivals are read on legal places
+# and the die is legalized once at the end. Legalizing after every call took about a minute a
+# call, 29 minutes in all (run T12), and buffers stacked on the root for a single legalization
+# pushed the region's clock cells aside and came out up to 12 ps later than read (trial T13).
 set chain_master [$db findMaster BUFx4_ASAP7_75t_L]
 set added 0
+
+# Find the free site nearest a point for a cell of the given width, in dbu
+proc free_site {block x y width} {
+    set reach 20000
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach
+            || [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} {
+            continue
+        }
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $y) > $reach || [$box xMax] < $x - $reach || [$box xMin] > $x + $reach} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set used [expr {[dict exists $taken [$box yMin]] ? [dict get $taken [$box yMin]] : {}}]
+        set start [expr {[$box xMin] + (max($x - $reach, [$box xMin]) - [$box xMin]) / $site * $site}]
+        set stop [expr {min($x + $reach, [$box xMax]) - $width}]
+        for {set left $start} {$left <= $stop} {incr left $site} {
+            set cost [expr {abs($left - $x) + abs([$box yMin] - $y)}]
+            if {[llength $best] && $cost >= [lindex $best 0]} {
+                continue
+            }
+            set free 1
+            foreach span $used {
+                if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                set best [list $cost $left [$box yMin] [$row getOrient]]
+            }
+        }
+    }
+    if {![llength $best]} {
+        error "no free site within [expr {$reach / 1000}] um of ([expr {$x / 1000.0}], [expr {$y / 1000.0}])"
+    }
+    return [lrange $best 1 end]
+}
+
 proc add_delay {block root count} {
     global added chain_master
     set root_inst [$block findInst $root]
@@ -204,12 +254,12 @@ proc add_delay {block root count} {
         $input disconnect
         $input connect $stage_net
         [$stage findITerm Y] connect $stage_net
-        $stage setLocation $x $y
+        lassign [free_site $block $x $y [$chain_master getWidth]] site_x site_y orient
+        $stage setOrient $orient
+        $stage setLocation $site_x $site_y
         $stage setPlacementStatus PLACED
         incr added
     }
-    join_region $block
-    detailed_placement -max_displacement {150 100}
     estimate_parasitics -placement
 }
 set gap [expr {$pin_arrival + $slice_latency - $register_arrival}]
@@ -267,6 +317,17 @@ dict for {group pins} $link_pins_by_group {
     }
     puts [format "-- %s balanced with %d delay buffers: %.1f ps against %.1f ps at SS" \
         $group [expr {$added - $before_links}] $link_arrival $target]
+}
+
+# Legalize the delay chains and measure the balance again
+join_region $block
+detailed_placement -max_displacement {150 100}
+estimate_parasitics -placement
+set pin_arrival [slice_pin_arrival]
+puts [format "-- legalized: slice registers %.1f ps, top registers %.1f ps at SS" \
+    [expr {$pin_arrival + $slice_latency}] [register_arrival]]
+dict for {group pins} $link_pins_by_group {
+    puts [format "-- legalized: %s %.1f ps at SS" $group [group_arrival $pins]]
 }
 
 # Read the port budgets again against the built tree
