@@ -170,3 +170,85 @@ stitching, which shares the script, gave the same chains as S8h.
 Not checked: the clock tree, timing and routing with the latch, and the sign-off run, whose
 structure check will want the latch under ``[[allow]]``. The east stripe lies about 75 um east
 of the scan pins, so chain 67 runs there and back.
+
+South pixel links (trial T13)
+=============================
+
+Run T12 overflowed global routing by 20,287 tracks, and 19,137 of them lay in the two south
+corners (13,144 at the east one, 5,993 at the west one, mostly M2). The south edge channel is
+8.1 um tall against the north one's 13.7 um, and T12 put everything of the south links into its
+corners: the 140 pins of a side in 4.6 um of edge, the four stages in a 28 x 7 um box with a short
+column above it, and the hold buffers that the clock tree stage added on the paths from the
+``pxi`` pins (1,041 in ``link_pxi_south``, 178 in ``link_pxo_south``). Of the cells that joined
+the south regions at the clock tree stage, only about ten were repair buffers of link wires, so
+the stage regions were not taking in wire buffers; they were too small and in the wrong place.
+
+The pins of links 4 to 7 now lie 8.1 to 88.1 um up the west and east edges, beside slices 4 and
+7, and each south stage region is the row column between the die edge and the end slice, from the
+slice's foot up past the last pin. The north links keep their layout. The link step counts the
+climb from the channel to a stage when it sets the number of repeaters, and it now repeats an
+output link that ends on several cells of one stage. A pxo stage takes each data bit into two
+gates, so in T12 all 272 pxo links (both rows) had been skipped and left to the placer's repair
+buffers. In trial T13a, with the new pins and columns only, those buffers took slice 4's pxo links
+up the channel between slices 6 and 7 and across slice 7 on M2, where the slice leaves no track.
+That accounted for 3,724 tracks of T13a's overflow and its -283 ps at ``g_link[4].u_pxo_stage``.
+T13 repeats all 560 links in the edge channels (2,110 repeaters).
+
+Every trial started from T12's ``2_7_power_grid.odb`` with T12's slice views (``slice_views_s8cts``)
+and ran pin placement, the link stages, placement, links, stitching, the clock tree and global
+route. T13a and T13 share their placement.
+
+=========================================  ==============  ==============  ==============
+Figure                                     T12             T13a            T13
+=========================================  ==============  ==============  ==============
+Overflow at global route                   20,287          5,425           2,242
+South-west corner (0-50, 0-50 um)          5,993           1,457           1,592
+South-east corner (450-500, 0-50 um)       13,144          244             650
+Elsewhere                                  1,150           3,724           0
+Links repeated by the link step            288 of 560      288 of 560      560 of 560
+Buffers joining south regions (tree)       1,047 / 185     645 / 96        693 / 92
+Setup WNS, TNS at SS after the tree        -97.2, -8.36    -28.2, -0.16    -13.4, -0.02
+Hold WNS at FF after the tree              -67.5 ps        -62.1 ps        -64.1 ps
+Setup WNS, TNS at SS at global route       -240.5, -44.5   -283.2, -16.1   -157.2, -13.7
+Hold WNS at FF at global route             -20.5 ps        -19.4 ps        -13.0 ps
+=========================================  ==============  ==============  ==============
+
+TNS is in ns, and the buffer counts are for ``link_pxi_south`` and ``link_pxo_south``. T13's
+remaining overflow is vertical, 1,739 of it on M3, in the west column and the slice edge beside
+it (x 0 to 20 um, y 10 to 40 um), where the 140 pxi links and the 693 hold buffers of their pins
+come down into the south channel. Its worst setup path at global route is a top scan path
+(``u_motion_fe.queue[2][2]``, -157 ps), followed by the south pxi stages' ``slice_data``
+registers (-91 ps and better), which are fed from the pins through the hold buffers.
+
+The clock tree stage now puts each delay buffer on the free site nearest its root and legalizes
+the die once after all the balancing. A legalization took 54 s on T12's database, and T12 legalized
+after every delay call. The stage took 12.6 minutes in T13. The arrivals read after the single
+legalization equal those that the balancing read:
+
+=========================================  ==============  ==============
+Arrival at SS                              T12             T13
+=========================================  ==============  ==============
+Slice registers (target)                   697.0 ps        696.5 ps
+Top registers, gap                         685.7 ps, 11.4  685.4 ps, 11.1
+``link_pxi_north``                         693.5 ps        698.8 ps
+``link_pxo_north``                         700.3 ps        706.3 ps
+``link_pxi_south``                         692.6 ps        703.2 ps
+``link_pxo_south``                         709.5 ps        699.1 ps
+=========================================  ==============  ==============
+
+In T13a the buffers stood stacked on their root until that one legalization, which pushed the
+regions' clock cells aside, and the legalized arrivals came out 0.6 to 11.6 ps later than the
+balancing had read. When there is no free site within 20 um of a root, the stage stops, as it did
+on a test point over slice 5. The link step still skips a link whose loads are not all in a link
+stage's group, as it did in a test with one gate taken out of ``link_pxo_south``.
+
+The hold miss after the tree is the same in T12 and T13. Its worst path runs from ``pxi_valid[6]``
+into ``g_link[6].u_pxi_stage.line_open``: at FF the stage's clock comes 121 ps after the
+pin's budgeted latency (510.6 against 389.5 ps), and the path has 87 ps of setup slack at SS, so
+repair cannot add the 74 ps of hold delay that it needs. The balancing sets the link roots at SS
+only.
+
+Not run: detailed routing, extraction and sign-off of T13, and the clock tree stage of T12's
+database with the new balancing. A taller south edge channel was not tried. Giving it the north
+channel's 13.7 um would add 5.7 um to the height, and keeping the aspect ratio at 1.29 would then
+need 3.5 um more width, about 192,300 um2 in all (2.2% more), with the outline derived again.
