@@ -177,7 +177,8 @@ South pixel links (trial T13)
 Run T12 overflowed global routing by 20,287 tracks, and 19,137 of them lay in the two south
 corners (13,144 at the east one, 5,993 at the west one, mostly M2). The south edge channel is
 8.1 um tall against the north one's 13.7 um, and T12 put everything of the south links into its
-corners: the 140 pins of a side in 4.6 um of edge, the four stages in a 28 x 7 um box with a short
+corners: the 140 pins of a side below the slices (the east side's data bits 128 to 255 in 4.6 um
+of edge), the four stages in a 28 x 7 um box with a short
 column above it, and the hold buffers that the clock tree stage added on the paths from the
 ``pxi`` pins (1,041 in ``link_pxi_south``, 178 in ``link_pxo_south``). Of the cells that joined
 the south regions at the clock tree stage, only about ten were repair buffers of link wires, so
@@ -185,7 +186,7 @@ the stage regions were not taking in wire buffers; they were too small and in th
 
 The pins of links 4 to 7 now lie 8.1 to 88.1 um up the west and east edges, beside slices 4 and
 7, and each south stage region is the row column between the die edge and the end slice, from the
-slice's foot up past the last pin. The north links keep their layout. The link step counts the
+slice's foot up past the last pin. The north links keep their pins and regions. The link step counts the
 climb from the channel to a stage when it sets the number of repeaters, and it now repeats an
 output link that ends on several cells of one stage. A pxo stage takes each data bit into two
 gates, so in T12 all 272 pxo links (both rows) had been skipped and left to the placer's repair

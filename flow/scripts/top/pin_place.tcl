@@ -33,9 +33,9 @@ set_io_pin_constraint -pin_names $west_north -region [format "left:%.3f-%.3f" $n
 set_io_pin_constraint -pin_names $east_north -region [format "right:%.3f-%.3f" $north_channel $die_height]
 
 # Spread the south links' pins up the west and east edges beside the end slices, where the
-# link stages get column regions. In the corners of the 8.1 um south edge channel, the 140 pins
-# of a side took 4.6 um of edge beside the stages and their hold buffers, and the corners
-# overflowed global routing by 19,000 tracks (run T12).
+# link stages get column regions. Below the slices, in the corners of the 8.1 um south edge
+# channel, the pins stood beside the stages and their hold buffers, and the corners overflowed
+# global routing by 19,137 tracks (run T12).
 set south_pin_span 80.0
 set south_pins [format "%.3f-%.3f" $south_channel [expr {$south_channel + $south_pin_span}]]
 set_io_pin_constraint -pin_names $west_south -region "left:$south_pins"
