@@ -111,7 +111,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The second-pass top (T12) overflows global routing at the two south corners by about 19,000 tracks. The south edge channel is 8.1 um tall against 13.8 um in the north, and the south link stages, the pins of links 4 to 7 and over a thousand repair buffers share its corners. A trial that spreads those pins and stage regions along the vertical edge channels was started and has no result yet; if it does not clear the corners, the outline has to give the south edge channel the north's height, which needs the outline derived again within the area goal (197,000 um2; T12's die is 188,100 um2).
+- The second-pass top (T12) overflows global routing at the two south corners by about 19,000 tracks. The south edge channel is 8.1 um tall against 13.8 um in the north, and the south link stages, the pins of links 4 to 7 and over a thousand repair buffers share its corners. Trial T13 put those pins and stage regions in columns along the vertical edge channels and repeated every link: global-route overflow fell to 2,242 (1,739 of them vertical M3 in the west column, where the pxi links and their hold buffers come down) and setup at global route to -157.2 ps (runs/top_second_pass.rst). If the west column cannot be cleared, the outline has to give the south edge channel the north's height, which needs the outline derived again within the area goal (197,000 um2; T12's die is 188,100 um2).
 - T12's clock tree stage leaves setup -97.2 ps at SS into the east stages of links 4 to 7 and hold -67.5 ps at FF into their west stages; each link region now has its own clock root balanced to the slice registers.
 - The top's last full sign-off (TL2, on the first-pass layout T11) failed on routing, DRC and LVS at the old register read multiplexer, setup on the metric sum and the pixel outputs, the test pins' slew and the rtl check. The second pass removes each cause in the RTL or the flow, but none of those fixes has reached a routed top yet.
 - The slice S9 misses hold by 4.0 ps at FF on nine pixel data inputs and has two M4 spacing markers. The markers come from the floorplan (the coefficient table flush on the notch's top edge) and from a driver against the notch; a Vt-only trial on the inputs reached -1.0 ps (runs/second_pass.rst).
