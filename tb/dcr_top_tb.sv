@@ -8,6 +8,9 @@ module dcr_top_tb;
   localparam int TAPS = 8;
   localparam real AHB_PERIOD_NS = 4.0;
   localparam real AHB_RESET_NS = 6 * AHB_PERIOD_NS;
+  localparam real CORE_RESET_AHB_NS = 4 * AHB_PERIOD_NS;
+  localparam real AHB_FIRST_EDGE_NS = 0.3 + AHB_PERIOD_NS / 2;
+  localparam int RANDOM_RESETS = 6;
   localparam real RESET_SKEW_NS = 1.1;
   localparam int RESET_SETTLE = 8;
   localparam int PROGRESS_LIMIT = 20000;
@@ -65,6 +68,8 @@ module dcr_top_tb;
   logic ahb_rst_n = 1'b0;
   real core_period_ns = 0.889;
   real core_reset_ns;
+  real ahb_reset_ns = AHB_RESET_NS;
+  int  ahb_reset_periods = 6;
 
   // Pixel links
   logic [7:0]   pxi_valid;
@@ -121,6 +126,7 @@ module dcr_top_tb;
   logic line_rule = 1'b0;
   logic monitor_failed;
   logic lockstep = 1'b0;
+  logic watch_registers = 1'b0;
   int   hold_link = -1;
   int   hold_line = 0;
   logic flood = 1'b0;
@@ -151,6 +157,7 @@ module dcr_top_tb;
   logic ahb_active = 1'b0;
   logic ahb_was_active = 1'b0;
   logic ahb_monitor = 1'b0;
+  logic drive_in_reset = 1'b0;
   int ahb_quiet = 0;
   int data_phase_cycles = 0;
   realtime release_ns = 0.0;
@@ -299,8 +306,8 @@ module dcr_top_tb;
     period_ps = $rtoi(core_period_ns * 1000.0 + 0.5);
     high_ps = period_ps / 2;
     core_reset_ns = 32 * period_ps / 1000.0;
-    if (core_reset_ns < AHB_RESET_NS)
-      core_reset_ns = AHB_RESET_NS;
+    if (core_reset_ns < CORE_RESET_AHB_NS)
+      core_reset_ns = CORE_RESET_AHB_NS;
     forever begin
       #((period_ps - high_ps) / 1000.0);
       core_clk = 1'b1;
@@ -396,75 +403,102 @@ module dcr_top_tb;
 
   // One AHB transfer, aborted when ahb_rst_n falls
   // Drive and sample on the falling edge, so that the bench never races the bridge on the rising edge.
+  // The transfer is coded once in the process below and not in the task, because Verilator
+  // inlines a task at every call, and nearly two hundred register accesses made the bench take
+  // tens of minutes to compile.
+  logic        bus_write;
+  logic [31:0] bus_address;
+  logic [31:0] bus_wdata;
+  logic [2:0]  bus_size;
+  logic [31:0] bus_rdata;
+  resp_t       bus_resp;
+  int          bus_requests = 0;
+  int          bus_answers = 0;
+
   task automatic ahb_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output resp_t resp);
+    bus_write = write;
+    bus_address = address;
+    bus_wdata = wdata;
+    bus_size = size;
+    bus_requests++;
+    wait (bus_answers == bus_requests);
+    rdata = bus_rdata;
+    resp = bus_resp;
+  endtask
+
+  initial begin
     int waits;
     logic error_seen;
-    ahb_active = 1'b1;
-    rdata = '0;
-    resp = RESP_ABORT;
+    forever begin
+      wait (bus_requests != bus_answers);
+      ahb_active = 1'b1;
+      bus_rdata = '0;
+      bus_resp = RESP_ABORT;
 
-    // Drive the address phase
-    @(negedge ahb_clk);
-    if (ahb_rst_n) begin
-      ahb_hsel = 1'b1;
-      ahb_htrans = 2'b10;
-      ahb_haddr = address;
-      ahb_hwrite = write;
-      ahb_hsize = size;
-    end
-    waits = 0;
-    while (ahb_rst_n && !ahb_hreadyout) begin
+      // Drive the address phase
       @(negedge ahb_clk);
-      waits++;
-      if (waits > 200)
-        fail($sformatf("AHB address phase at %03h never taken", address));
-    end
-
-    // Follow the data phase
-    if (ahb_rst_n) begin
-      address_ns = $realtime + AHB_PERIOD_NS / 2;
-      address_cycle = cycle;
-      waits = 0;
-      error_seen = 1'b0;
-      forever begin
-        @(negedge ahb_clk);
-        if (waits == 0) begin
-          ahb_hsel = 1'b0;
-          ahb_htrans = 2'b00;
-          ahb_hwdata = wdata;
-        end
-        waits++;
-        if (!ahb_rst_n)
-          break;
-        if (error_seen) begin
-          if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
-            fail($sformatf("ERROR response at %03h: second cycle hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
-          resp = RESP_ERROR;
-          break;
-        end
-        if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
-          error_seen = 1'b1;
-        end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1) begin
-          fail($sformatf("ERROR response at %03h without its first cycle", address));
-        end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
-          resp = RESP_OKAY;
-          rdata = ahb_hrdata;
-          break;
-        end else if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) begin
-          fail($sformatf("AHB response at %03h: hreadyout %b hresp %b", address, ahb_hreadyout, ahb_hresp));
-        end
-        if (waits > 400)
-          fail($sformatf("AHB data phase at %03h never completes", address));
+      if (ahb_rst_n || drive_in_reset) begin
+        ahb_hsel = 1'b1;
+        ahb_htrans = 2'b10;
+        ahb_haddr = bus_address;
+        ahb_hwrite = bus_write;
+        ahb_hsize = bus_size;
       end
-      data_phase_cycles = waits;
-    end
+      waits = 0;
+      while ((ahb_rst_n || drive_in_reset) && !ahb_hreadyout) begin
+        @(negedge ahb_clk);
+        waits++;
+        if (waits > 200)
+          fail($sformatf("AHB address phase at %03h never taken", bus_address));
+      end
 
-    // Leave the bus idle
-    ahb_hsel = 1'b0;
-    ahb_htrans = 2'b00;
-    ahb_active = 1'b0;
-  endtask
+      // Follow the data phase
+      if (ahb_rst_n || drive_in_reset) begin
+        address_ns = $realtime + AHB_PERIOD_NS / 2;
+        address_cycle = cycle;
+        waits = 0;
+        error_seen = 1'b0;
+        forever begin
+          @(negedge ahb_clk);
+          if (waits == 0) begin
+            ahb_hsel = 1'b0;
+            ahb_htrans = 2'b00;
+            ahb_hwdata = bus_wdata;
+          end
+          waits++;
+          if (!ahb_rst_n && !drive_in_reset)
+            break;
+          if (error_seen) begin
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+              fail($sformatf("ERROR response at %03h: second cycle hreadyout %b hresp %b", bus_address, ahb_hreadyout, ahb_hresp));
+            bus_resp = RESP_ERROR;
+            break;
+          end
+          if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+            error_seen = 1'b1;
+          end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b1) begin
+            fail($sformatf("ERROR response at %03h without its first cycle", bus_address));
+          end else if (ahb_hreadyout === 1'b1 && ahb_hresp === 1'b0) begin
+            bus_resp = RESP_OKAY;
+            bus_rdata = ahb_hrdata;
+            break;
+          end else if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) begin
+            fail($sformatf("AHB response at %03h: hreadyout %b hresp %b", bus_address, ahb_hreadyout, ahb_hresp));
+          end
+          if (waits > 400)
+            fail($sformatf("AHB data phase at %03h never completes", bus_address));
+        end
+        data_phase_cycles = waits;
+      end
+
+      // Leave the bus idle
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      ahb_active = 1'b0;
+      bus_answers++;
+    end
+  end
 
   function automatic string resp_text(input resp_t resp);
     case (resp)
@@ -540,7 +574,7 @@ module dcr_top_tb;
     fork
       begin
         if (bridge) begin
-          #(AHB_RESET_NS);
+          #(ahb_reset_ns);
           ahb_rst_n = 1'b1;
           release_ns = $realtime;
         end
@@ -559,11 +593,27 @@ module dcr_top_tb;
   task automatic power_on();
     ahb_rst_n = 1'b0;
     core_rst_n = 1'b0;
-    repeat (48) @(posedge core_clk);
-    #0.2;
-    ahb_rst_n = 1'b1;
-    core_rst_n = 1'b1;
-    note("resets released");
+    if (test_name == "resets") begin
+
+      // Release each reset after its own minimum length
+      fork
+        begin
+          #(ahb_reset_ns);
+          ahb_rst_n = 1'b1;
+        end
+        begin
+          #(core_reset_ns);
+          core_rst_n = 1'b1;
+        end
+      join
+      note($sformatf("resets released after their minimum lengths, %0.3f ns and %0.3f ns", ahb_reset_ns, core_reset_ns));
+    end else begin
+      repeat (48) @(posedge core_clk);
+      #0.2;
+      ahb_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      note("resets released");
+    end
     ahb_monitor = 1'b1;
     wait_bridge_ready();
     expect_reg(REG_ID, 32'hFFFF_FFFF, 32'h4443_5200 + TAPS, "ID");
@@ -1111,6 +1161,8 @@ module dcr_top_tb;
       hold_link = -1;
     end
 
+    if (watch_registers)
+      read_during_traffic();
     wait_output(meta[1]);
     wait_cycles(1);
     note($sformatf("all %0d output lines checked, watching for extra lines", meta[1]));
@@ -1176,6 +1228,7 @@ module dcr_top_tb;
     expect_reg(REG_NOMINAL, 32'hFFFFF, NOMINAL_RESET, "NOMINAL after refused write");
     expect_reg(32'hABCD_E048, 32'hFFFFF, NOMINAL_RESET, "NOMINAL through high address bits");
     note("register map checked");
+    check_register_readback();
   endtask
 
   // Return the fail bits of the macros that +macro_fault selects
@@ -1511,13 +1564,334 @@ module dcr_top_tb;
     note($sformatf("%0d stray words taken after the release, none in reset, all counted", flood_words));
   endtask
 
+  // Write every register and read it back
+  // Read-write registers keep exactly their field bits, read-only registers ignore writes, and
+  // write-only registers read 0.
+  task automatic check_register_readback();
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    logic [31:0] rw_address [11] = '{REG_KDATA0, REG_KDATA0 + 4, REG_KDATA0 + 8, REG_KDATA0 + 12,
+                                     REG_NOMINAL, REG_OUT_PITCH, REG_PHASE_SCALE, REG_SHIFTS,
+                                     REG_TH0, REG_TH1, REG_TH2};
+    logic [31:0] rw_mask [11] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                  32'hF_FFFF, 32'hF_FFFF, 32'hFFFF, 32'hFFFF,
+                                  32'hFF_FFFF, 32'hFF_FFFF, 32'hFF_FFFF};
+    logic [31:0] ro_address [10] = '{REG_ID, REG_STATUS, REG_BIST_FAIL0, REG_BIST_FAIL1, REG_BIST_FAIL2,
+                                     REG_CORE_STATUS, REG_DROP_COUNT, REG_MOT_DROP, REG_LINE_COUNT,
+                                     REG_SYNC_ERR};
+    logic [31:0] ro_mask [10] = '{32'hFFFF_FFFF, 32'h7, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF,
+                                  32'h1F, 32'hFFFF, 32'hFFFF, 32'hFFFF, 32'hFFFF};
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] kept;
+
+    // Read-write registers
+    foreach (rw_address[i]) begin
+      read_reg(rw_address[i], kept);
+      foreach (patterns[j]) begin
+        write_reg(rw_address[i], patterns[j]);
+        expect_reg(rw_address[i], 32'hFFFF_FFFF, patterns[j] & rw_mask[i], $sformatf("register %03h after writing %08h", rw_address[i], patterns[j]));
+      end
+      write_reg(rw_address[i], kept);
+    end
+
+    // Read-only registers, and OUT_COUNT
+    for (int i = 0; i < 11; i++) begin
+      logic [31:0] address;
+      logic [31:0] mask;
+      address = i < 10 ? ro_address[i] : REG_OUT_COUNT;
+      mask = i < 10 ? ro_mask[i] : 32'hFFFF;
+      read_reg(address, old_value);
+      write_reg(address, ~old_value);
+      read_reg(address, new_value);
+      if (new_value !== old_value)
+        fail($sformatf("read-only register %03h reads %08h after a write, %08h before", address, new_value, old_value));
+      if ((new_value & ~mask) !== 32'h0)
+        fail($sformatf("register %03h reads %08h outside its fields", address, new_value & ~mask));
+    end
+
+    // Write-only registers, with no command bit set
+    write_reg(REG_CTRL, 32'hFFFF_FFFC);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a write without command bits");
+    expect_reg(REG_CORE_STATUS, 32'h3, 32'h0, "CORE_STATUS swath_pending/bist_busy after CTRL bits 31:2");
+    write_reg(REG_KCOMMIT, 32'hFFFF_FFC0 | 32'd63);
+    expect_reg(REG_KCOMMIT, 32'hFFFF_FFFF, 32'h0, "KCOMMIT after a commit");
+    poll_reg(REG_CORE_STATUS, 32'h10, 32'h0, 2000, "CORE_STATUS kernel_write_pending after a commit with no lines");
+    note("every register written and read back");
+  endtask
+
+  // Read the counters and status while a case runs
+  // The counters only rise during a swath and end at the case's figures, and the status shows
+  // no reset, BIST or swath start.
+  task automatic read_during_traffic();
+    logic [31:0] address [5] = '{REG_DROP_COUNT, REG_MOT_DROP, REG_LINE_COUNT, REG_OUT_COUNT, REG_SYNC_ERR};
+    logic [31:0] limit [5];
+    logic [31:0] last [5];
+    logic [31:0] value;
+    int reads;
+    int changes;
+    limit = '{meta[2], meta[6], meta[3], meta[4], sync_errors};
+    last = '{default: 32'h0};
+    reads = 0;
+    changes = 0;
+    while (out_done < meta[1]) begin
+      foreach (address[i]) begin
+        read_reg(address[i], value);
+        if (value[31:16] !== 16'h0 || value < last[i] || value > limit[i])
+          fail($sformatf("counter %03h reads %08h during traffic, after %08h, final %0d", address[i], value, last[i], limit[i]));
+        if (value != last[i])
+          changes++;
+        last[i] = value;
+      end
+      read_reg(REG_CORE_STATUS, value);
+      if ((value & 32'hFFFF_FFE7) !== 32'h0)
+        fail($sformatf("CORE_STATUS reads %08h during traffic", value));
+      read_reg(REG_STATUS, value);
+      if (value !== 32'h0)
+        fail($sformatf("STATUS reads %08h during traffic", value));
+      reads++;
+      if (reads % 20 == 0)
+        note($sformatf("register reads during traffic: LINE_COUNT %0d OUT_COUNT %0d SYNC_ERR %0d", last[2], last[3], last[4]));
+    end
+    if (changes < 4)
+      fail($sformatf("bench: the counters changed only %0d times between %0d rounds of reads", changes, reads));
+    note($sformatf("%0d rounds of counter and status reads during traffic, %0d counter changes seen", reads, changes));
+  endtask
+
+  // Expect one access to answer as given
+  task automatic expect_access(input logic write, input logic [31:0] address, input logic [31:0] wdata,
+                               input resp_t expected, input string name);
+    logic [31:0] data;
+    resp_t resp;
+    ahb_access(write, address, wdata, 3'b010, data, resp);
+    if (resp != expected)
+      fail($sformatf("%s answered %s, expected %s", name, resp_text(resp), resp_text(expected)));
+  endtask
+
+  // Access bridge and core registers while the core is in reset
+  task automatic access_during_core_reset();
+    logic [31:0] data;
+    expect_reg(REG_STATUS, 32'h1, 32'h1, "STATUS core_in_reset during a core reset");
+    expect_reg(REG_ID, 32'hFFFF_FFFF, 32'h4443_5200 + TAPS, "ID during a core reset");
+    write_reg(REG_KDATA0 + 8, 32'h0BAD_CAFE);
+    expect_reg(REG_KDATA0 + 8, 32'hFFFF_FFFF, 32'h0BAD_CAFE, "KDATA2 during a core reset");
+    expect_reg(REG_BIST_FAIL0, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL0 during a core reset");
+    expect_reg(REG_BIST_FAIL2, 32'hFFFF_FFFF, 32'h0, "BIST_FAIL2 during a core reset");
+    for (logic [31:0] address = REG_CTRL; address <= REG_SYNC_ERR; address += 4) begin
+      expect_access(1'b0, address, '0, RESP_ERROR, $sformatf("read of core register %03h during a core reset", address));
+      expect_access(1'b1, address, 32'h1, RESP_ERROR, $sformatf("write of core register %03h during a core reset", address));
+    end
+    note("core registers answer ERROR and bridge registers OKAY during a core reset");
+  endtask
+
+  // Access every kind of register while the bridge reset holds
+  task automatic access_during_bridge_reset();
+    logic [31:0] nominal_before;
+    logic [31:0] data;
+    read_reg(REG_NOMINAL, nominal_before);
+    write_reg(REG_KDATA0 + 4, 32'h1357_9BDF);
+    @(negedge ahb_clk);
+    ahb_rst_n = 1'b0;
+    ahb_quiet = 6;
+    repeat (4) @(posedge ahb_clk);
+    drive_in_reset = 1'b1;
+    expect_access(1'b0, REG_ID, '0, RESP_ERROR, "read of ID during a bridge reset");
+    expect_access(1'b0, REG_KDATA0 + 4, '0, RESP_ERROR, "read of KDATA1 during a bridge reset");
+    expect_access(1'b1, REG_KDATA0, 32'h2468_ACE0, RESP_ERROR, "write of KDATA0 during a bridge reset");
+    expect_access(1'b0, REG_NOMINAL, '0, RESP_ERROR, "read of NOMINAL during a bridge reset");
+    expect_access(1'b1, REG_NOMINAL, 32'h7_7777, RESP_ERROR, "write of NOMINAL during a bridge reset");
+    expect_access(1'b1, REG_CTRL, 32'h1, RESP_ERROR, "write of CTRL during a bridge reset");
+    drive_in_reset = 1'b0;
+    @(negedge ahb_clk);
+    ahb_rst_n = 1'b1;
+    release_ns = $realtime;
+    wait_bridge_ready();
+    expect_reg(REG_KDATA0, 32'hFFFF_FFFF, 32'h0, "KDATA0 after a write during the bridge reset");
+    expect_reg(REG_KDATA0 + 4, 32'hFFFF_FFFF, 32'h0, "KDATA1 after the bridge reset");
+    expect_reg(REG_NOMINAL, 32'hFFFF_FFFF, nominal_before, "NOMINAL after a write during the bridge reset");
+    expect_reg(REG_CORE_STATUS, 32'h1, 32'h0, "CORE_STATUS swath_pending after a CTRL write during the bridge reset");
+    note("every access during the bridge reset answered ERROR and changed nothing");
+  endtask
+
+  // Return the AHB rising edges since a time
+  function automatic int ahb_edges_since(input realtime start, input realtime stop);
+    realtime first;
+    first = $ceil((start - AHB_FIRST_EDGE_NS) / AHB_PERIOD_NS) * AHB_PERIOD_NS + AHB_FIRST_EDGE_NS;
+    if (stop + 0.01 < first)
+      return 0;
+    return int'($floor((stop + 0.01 - first) / AHB_PERIOD_NS)) + 1;
+  endfunction
+
+  // Read ID and NOMINAL at each AHB edge after the bridge reset ends
+  // A transfer whose address phase is sampled at the first three edges after the rise gets ERROR,
+  // and from the fourth edge bridge registers answer OKAY with their value.
+  task automatic access_after_bridge_reset();
+    logic [31:0] data;
+    resp_t resp;
+    int edges;
+    for (int wait_count = 0; wait_count < 6; wait_count++) begin
+      @(negedge ahb_clk);
+      pulse_resets(1'b0, 1'b1);
+      repeat (wait_count) @(negedge ahb_clk);
+      ahb_access(1'b0, REG_ID, '0, 3'b010, data, resp);
+      edges = ahb_edges_since(release_ns, address_ns);
+      if (edges <= 3 && resp != RESP_ERROR)
+        fail($sformatf("read of ID at AHB edge %0d after ahb_rst_n rose answered %s, expected ERROR", edges, resp_text(resp)));
+      if (edges > 3 && (resp != RESP_OKAY || data !== 32'h4443_5200 + TAPS))
+        fail($sformatf("read of ID at AHB edge %0d after ahb_rst_n rose answered %s with %08h", edges, resp_text(resp), data));
+      note($sformatf("read of ID at AHB edge %0d after the bridge reset: %s", edges, resp_text(resp)));
+      wait_bridge_ready();
+    end
+  endtask
+
+  // Follow core accesses and STATUS after the core reset ends
+  // An access followed by a STATUS read that still shows core_in_reset must have answered ERROR,
+  // and an access after STATUS shows neither core_in_reset nor core_busy must answer OKAY.
+  task automatic access_after_core_reset(input logic [31:0] expected_nominal);
+    logic [31:0] data;
+    logic [31:0] status;
+    resp_t resp;
+    int errors;
+    logic clear_seen;
+    errors = 0;
+    clear_seen = 1'b0;
+    forever begin
+      ahb_access(1'b0, REG_NOMINAL, '0, 3'b010, data, resp);
+      if (clear_seen && (resp != RESP_OKAY || data[19:0] !== expected_nominal[19:0]))
+        fail($sformatf("read of NOMINAL after STATUS cleared answered %s with %08h", resp_text(resp), data));
+      if (clear_seen)
+        break;
+      if (resp == RESP_ERROR)
+        errors++;
+      read_reg(REG_STATUS, status);
+      if (status[0] && resp != RESP_ERROR)
+        fail($sformatf("read of NOMINAL before STATUS core_in_reset cleared answered %s", resp_text(resp)));
+      clear_seen = status[2:0] == 3'b000;
+      if (errors > 100)
+        fail("core accesses still answer ERROR 100 accesses after the core reset");
+    end
+    note($sformatf("after the core reset, %0d core reads answered ERROR before STATUS cleared, then OKAY", errors));
+  endtask
+
+  // Reset at a given time from the start of a transfer
+  // Kinds: 0 NOMINAL write, 1 KCOMMIT, 2 NOMINAL read.
+  task automatic reset_at_time(input logic core, input logic bridge, input int kind, input real delay_ns);
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] target;
+    resp_t resp;
+
+    reset_step++;
+    previous = nominal_now;
+    target = kind == 1 ? {26'h0, kernel_index} : (kind == 0 ? 32'h5A000 + reset_step : previous);
+    if (kind == 1)
+      for (int i = 0; i < 4; i++)
+        write_reg(REG_KDATA0 + 4 * i, ~kernel_record[32*i +: 32]);
+
+    @(negedge ahb_clk);
+    fork
+      ahb_access(kind != 2, kind == 1 ? REG_KCOMMIT : REG_NOMINAL, target, 3'b010, data, resp);
+      begin
+        if (delay_ns > 0.0)
+          #(delay_ns);
+        pulse_resets(core, bridge);
+      end
+    join
+    if (kind == 2 && !core && resp == RESP_OKAY && data !== previous)
+      fail($sformatf("read of NOMINAL answered OKAY with %08h around a bridge reset, expected %08h", data, previous));
+    after_reset(core, bridge, previous, target, resp, kind != 1);
+    if (kind == 1)
+      poll_reg(REG_CORE_STATUS, 32'h10, 32'h0, 4000, "CORE_STATUS kernel_write_pending after reset");
+  endtask
+
+  // Sweep each reset over every core_clk cycle of a transfer between the clocks
+  task automatic sweep_core_cycles(input int data_cycles);
+    int points;
+    string names [3] = '{"write", "commit", "read"};
+    points = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int resets = 0; resets < 3; resets++) begin
+        for (real delay_ns = 0.0; delay_ns < (data_cycles + 2) * AHB_PERIOD_NS; delay_ns += core_period_ns) begin
+          reset_at_time(resets != 1, resets != 0, kind, delay_ns);
+          points++;
+        end
+        note($sformatf("%s reset swept over every core_clk cycle of a core register %s",
+                       resets == 0 ? "core" : (resets == 1 ? "bridge" : "core and bridge"), names[kind]));
+      end
+    end
+    note($sformatf("%0d resets placed in transfers, one core_clk cycle apart", points));
+  endtask
+
+  // Apply resets at their minimum length at random times during traffic
+  // After a bridge reset alone the case must still complete, because the core keeps running.
+  // After a core reset the core registers read their reset values, the bridge keeps KDATA,
+  // and the case is started again from its setup.
+  task automatic random_resets(input int count);
+    int kind;
+    int delay;
+    logic [31:0] data;
+    logic [31:0] staged;
+    logic [31:0] random_address;
+    resp_t resp;
+    load_case(case_name);
+    for (int i = 0; i < count; i++) begin
+      kind = i % 3;
+      delay = $urandom_range(300, 6000);
+      apply_writes(1'b0);
+      wait_core_idle();
+      random_ready = 1'b1;
+      gap_percent = RANDOM_GAP_PERCENT;
+      start_traffic();
+      wait_cycles(delay);
+      staged = $urandom;
+      write_reg(REG_KDATA0 + 8, staged);
+      random_address = REG_DROP_COUNT + 4 * $urandom_range(0, 4);
+      note($sformatf("%s reset at minimum length %0d cycles into case %s, during a read of %03h",
+                     kind == 0 ? "core" : (kind == 1 ? "bridge" : "core and bridge"), delay, case_name, random_address));
+      fork
+        ahb_access(1'b0, random_address, '0, 3'b010, data, resp);
+        begin
+          #($urandom_range(0, 40) * 1.0);
+          pulse_resets(kind != 1, kind != 0);
+        end
+      join
+      if (kind == 1) begin
+        wait_bridge_ready();
+        expect_reg(REG_KDATA0 + 8, 32'hFFFF_FFFF, 32'h0, "KDATA2 after a bridge reset in traffic");
+        expect_reg(REG_NOMINAL, 32'hF_FFFF, nominal_setup, "NOMINAL after a bridge reset in traffic");
+        wait_output(meta[1]);
+        wait_cycles(1500);
+        if (out_transfers != meta[1] * 8 * 512)
+          fail($sformatf("%0d output transfers for %0d lines after a bridge reset, expected %0d", out_transfers, meta[1], meta[1] * 8 * 512));
+        check_counters();
+        note("case completed across the bridge reset");
+        stop_traffic();
+        start_swath();
+      end else begin
+        stop_traffic();
+        wait_bridge_ready();
+        wait_core_idle();
+        expect_reg(REG_KDATA0 + 8, 32'hFFFF_FFFF, kind == 0 ? staged : 32'h0, "KDATA2 after a core reset in traffic");
+        expect_reg(REG_NOMINAL, 32'hFFFF_FFFF, NOMINAL_RESET, "NOMINAL after a core reset in traffic");
+        expect_reg(REG_OUT_PITCH, 32'hFFFF_FFFF, 32'h100, "OUT_PITCH after a core reset in traffic");
+        expect_reg(REG_TH2, 32'hFFFF_FFFF, 32'hFF_FFFF, "TH2 after a core reset in traffic");
+        expect_reg(REG_LINE_COUNT, 32'hFFFF_FFFF, 32'h0, "LINE_COUNT after a core reset in traffic");
+        expect_reg(REG_OUT_COUNT, 32'hFFFF_FFFF, 32'h0, "OUT_COUNT after a core reset in traffic");
+        expect_reg(REG_SYNC_ERR, 32'hFFFF_FFFF, 32'h0, "SYNC_ERR after a core reset in traffic");
+        expect_reg(REG_CORE_STATUS, 32'hFFFF_FFFF, 32'h0, "CORE_STATUS after a core reset in traffic");
+        expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a core reset in traffic");
+      end
+      random_ready = 1'b0;
+      gap_percent = 0;
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     resp_t resp;
     int last_offset;
 
     check_register_map();
-    cycle_limit = cycle + 150000;
+    cycle_limit = cycle + 400000;
     load_case(case_name);
     scan_setup();
     apply_writes(1'b0);
@@ -1553,6 +1927,8 @@ module dcr_top_tb;
       expect_reg(REG_ID, 32'hFFFF_FFFF, 32'h4443_5200 + TAPS, "ID after a read abandoned by the bridge reset");
     end
     note("local reads started 1 to 3 AHB cycles after ahb_rst_n fell were abandoned cleanly");
+    access_during_bridge_reset();
+    access_after_bridge_reset();
 
     // Reset the core alone in mid-traffic
     wait_started(3);
@@ -1588,14 +1964,19 @@ module dcr_top_tb;
       end
     end
 
+    sweep_core_cycles(last_offset);
+    random_resets(RANDOM_RESETS);
+
     // Hold the core in reset while motion words arrive
     note("core_rst_n held low while motion words arrive");
     core_rst_n = 1'b0;
     poll_reg(REG_STATUS, 32'h1, 32'h1, 200, "STATUS core_in_reset during core reset");
     expect_error(1'b0, REG_MOT_DROP, 3'b010, "read of MOT_DROP during core reset");
     send_motion_lines(20'h8_0000, 2, QUEUE_DEPTH + 2);
+    access_during_core_reset();
     wait_cycles(32);
     core_rst_n = 1'b1;
+    access_after_core_reset(NOMINAL_RESET);
     wait_bridge_ready();
     expect_reg(REG_MOT_DROP, 32'hFFFF, 32'h0, "MOT_DROP after motion words in core reset");
     expect_reg(REG_CORE_STATUS, 32'hC, 32'h0, "CORE_STATUS mot_overflow/wait_motion after motion words in core reset");
@@ -1639,6 +2020,8 @@ module dcr_top_tb;
     void'($value$plusargs("case=%s", case_name));
     if ($test$plusargs("line_rule"))
       line_rule = 1'b1;
+    if ($value$plusargs("ahb_reset_periods=%d", ahb_reset_periods))
+      ahb_reset_ns = ahb_reset_periods * AHB_PERIOD_NS;
     note($sformatf("test %s case %s", test_name, case_name));
     power_on();
     cycle_limit = cycle + 100000;
@@ -1653,8 +2036,10 @@ module dcr_top_tb;
         late_words = 1'b1;
         framing = 1'b1;
         sync_errors = 3;
+        watch_registers = 1'b1;
         note("link 5 sends two stray words before input line 2 and restarts that line at transfer 100");
         run_case(case_name);
+        watch_registers = 1'b0;
         flood_framing_errors();
       end
       "backpressure": begin
