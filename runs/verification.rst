@@ -17,13 +17,53 @@ table write, and the guard in line_sync holds lin_go until their krn_ready has f
 extra condition was removed. All twelve runs then passed, and they still pass after every later
 RTL change in this record.
 
-==========================  =========================  ======
-Figure                      Limit                      Value
-==========================  =========================  ======
-bench_line_cycles           at most 562                550
-bench_mbist_cycles          at most 30,000             2,628
-Simulated time, all runs    under 40 s                 4.8 s
-==========================  =========================  ======
+==========================  =========================  ======  ======
+Figure                      Limit                      Before  B3
+==========================  =========================  ======  ======
+bench_line_cycles           at most 562                550     550
+bench_mbist_cycles          at most 30,000             2,628   2,628
+rtl_simulation_s, all runs  under 40 s                 6.9     13.6
+bench check, with build                                86 s    90 s
+==========================  =========================  ======  ======
+
+Run B3 is `signoff run signoff/dcr_top.toml --only design,bench -j 3` on the bench of this
+record, and "Before" the same command on the bench as it stood before the pin, register and
+reset tests. The slice configuration uses the same bench and gave the same result (14 of 15
+items, test=pins failing, 82 s). The longest runs in B3 are test=resets (5.3 s) and
+test=backpressure (2.9 s).
+
+Runs
+----
+
+Each run starts both domains from reset and prints its progress. The table gives what each run
+checks and its result on the RTL of this worktree (`signoff run signoff/dcr_top.toml --only
+design,bench -j 3`, run B3 above).
+
+======================  ================================================================  ===========
+Run                     What it checks                                                    Current RTL
+======================  ================================================================  ===========
+test=workload           case basic at full rate, FIGURE line_cycles (at most 562)         PASS, 550
+test=sensor             one line every 563 cycles, late words, framing errors, SYNC_ERR   PASS
+                        to 0xFFFF, counter and status reads throughout the traffic
+test=backpressure       60% random pxo_ready, staggered blocks, alternate pxo_ready       PASS
+                        with the slices in step, random ready runs with input gaps
+test=pins               pxi_ready high inside every input line at every west pin, with    FAIL
+                        output holds that delay a line start on every link
+test=rewrite            kernel commit while a yielding line runs, bridge reset meanwhile  PASS
+test=gap_rewrite        kernel commit in the gap before a line, one line every 1,125      PASS
+test=dense              motion word in every cycle                                        PASS
+test=stall              pxo_ready low for 2,000 cycles, FIFO full at a slot start         PASS
+test=resets             register map, both resets at minimum length from power-on, each   PASS
+                        reset alone and together, in traffic and in every cycle of a
+                        transfer, accesses in and after each reset, links in reset
+test=swath              swath start with lines waiting for motion (DR-22), in mid-line,   PASS
+                        motion queue overflow
+test=mbist              register map, BIST cut by a core reset, all of slice 0 faulted    PASS
+test=mbist_fault        one bank of slice 3 faulted                                       PASS
+======================  ================================================================  ===========
+
+The former run test=vibration is the third part of test=backpressure, and `+test=vibration`,
+`+test=random_ready`, `+test=swath_hold` and `+test=motion_queue` still run alone by hand.
 
 Pixel link checks at the pins
 =============================
@@ -69,9 +109,7 @@ of it before the swath start, because those links are not in the middle of a lin
 Results on the current RTL
 --------------------------
 
-`signoff run signoff/dcr_top.toml --only design,bench -j 3` passed 11 of the 12 runs (bench
-151 s including the build, 13.2 s of simulation for all runs, bench_line_cycles 550). The run
-test=pins fails as expected::
+Run B3 passed 11 of the 12 runs. The run test=pins fails as expected::
 
     BENCH FAIL link 0: pxi_ready fell inside line 9, after transfer 0 (core cycle 9887)
 
@@ -93,6 +131,93 @@ test=pins                   pin line rule with held outputs      FAIL, first hel
 test=resets                 stray words through a core reset     PASS, 1,552 words counted
 every run                   quiet links in reset, held outputs   PASS
 ==========================  ===================================  ==========================
+
+Registers
+=========
+
+The register map check (runs test=resets and test=mbist) writes every read-write register with
+all ones, all zeros, A5A5A5A5 and 5A5A5A5A and compares all 32 bits, so bits outside a field must
+read 0. Every read-only register is written with the inverse of its value and must keep it, with
+no bit set outside its fields. CTRL written with bits 31:2 only must start nothing and read 0,
+and a KCOMMIT with bits 31:6 set must read 0 and leave no kernel write pending.
+
+In the run test=sensor the bench reads DROP_COUNT, MOT_DROP, LINE_COUNT, OUT_COUNT, SYNC_ERR,
+CORE_STATUS and STATUS in a loop while the case runs. A counter must never fall within the swath
+nor pass the case's final figure, and the status must show no reset, BIST or swath start. The
+run made 47 rounds of reads and saw 30 counter changes, and the output lines and the final
+counters still matched the model.
+
+Resets
+======
+
+The resets run covers the reset cases of the requirements as follows:
+
+====================================================  =========================================================
+Case                                                  Test in test=resets
+====================================================  =========================================================
+each reset alone, in mid-traffic                      bridge reset alone and core reset alone during case
+                                                      basic (existing), six minimum-length resets at random
+                                                      times in random traffic, two of each kind
+both together                                         power-on, the sweeps, the random resets
+access in the first cycle after each reset ends       a write in the first AHB cycle after every reset of the
+                                                      sweeps must answer ERROR (existing), a read of ID at each
+                                                      AHB edge 1 to 6 after a bridge reset (ERROR up to edge 3,
+                                                      OKAY from edge 4), core reads alternating with STATUS
+                                                      after a core reset
+minimum length, alone and together                    core_rst_n 32 core_clk cycles (28.4 ns, more than 4
+                                                      ahb_clk periods), ahb_rst_n 6 ahb_clk periods (24 ns), in
+                                                      every reset of the run and at power-on
+random start state                                    resets at random times in random traffic with a read in
+                                                      flight, and by hand from random initial values
+each cycle of a transfer between the clocks           every AHB cycle of a write and a commit (existing), and
+                                                      every core_clk cycle of a write, a commit and a read
+                                                      for each reset kind (405 points)
+accesses during each reset                            core registers read and written answer ERROR during a
+                                                      core reset, bridge registers OKAY, BIST_FAIL 0; every
+                                                      access answers ERROR during a bridge reset and changes
+                                                      nothing
+no pin transfer while the logic behind is in reset    link monitor in every run, stray words offered through
+                                                      a core reset, motion words in a core reset dropped and
+                                                      not counted
+====================================================  =========================================================
+
+After a bridge reset in traffic the case must still complete with every output line right,
+because the core keeps running. After a core reset the core registers must read their reset
+values, the counters and status 0, and KDATA must keep the value written before a core reset
+alone.
+
+The interface specification gives ahb_rst_n a minimum of 6 ahb_clk periods, and the plan's reset
+table gives 4. The bench applies 6, and a run by hand with `+ahb_reset_periods=4` also passed. The
+run test=resets also passed by hand from random initial values (`+verilator+rand+reset+2` with
+seeds 11, 12 and 13), which releases both resets after their minimum lengths at power-on.
+
+Checks seen to fail
+===================
+
+Every new check was run once on a scratch copy of the RTL with a planted fault (never in rtl/),
+built and run by hand with the bench's own Verilator options:
+
+=============================================  ===================  =====================================================================
+Planted fault                                  Run                  First failure
+=============================================  ===================  =====================================================================
+NOMINAL reads bit 20 as 1 (dcr_core_regs)      test=mbist           register 048 after writing ffffffff reads 001fffff, expected 000fffff
+pxi_ready resets to 1 (dcr_input_packer)       test=resets          pxi_ready ff while core_rst_n has been low for 8 edges
+bridge ignores transfers in its reset          test=resets          read of ID in the first cycle after ahb_rst_n answered OKAY, expected
+(dcr_ahb_bridge)                                                    ERROR
+output head moves on while pxo_ready is low    test=backpressure    line 0 slice 3 transfer 0: sol 0, expected 1
+(dcr_out_fifo)
+record queue takes a ninth record              test=swath           MOT_DROP after the queue overflow reads 4, expected 5
+first motion word opens line 0                 +test=motion_queue   MOT_DROP after 2 stray words reads 1, expected 2
+current RTL                                    test=pins            link 0: pxi_ready fell inside line 9, after transfer 0
+=============================================  ===================  =====================================================================
+
+The output head fault was caught by the model compare in the same cycle, so the monitor's
+hold rule for a waiting transfer has not been seen to fail on its own. The bridge fault was
+caught by the existing first-cycle access before the new accesses during the bridge reset ran.
+The rise part of the quiet window (edges 1 to 4 after core_rst_n rises) and the counter reads in
+traffic have not been seen to fail either, because no fault was found that breaks them without
+breaking an earlier check. Each of these faults passes the runs that do not reach it, for
+example test=workload on the output head and register faults.
 
 Kernel loop
 ===========
