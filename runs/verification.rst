@@ -206,17 +206,19 @@ bridge ignores transfers in its reset          test=resets          read of ID i
 (dcr_ahb_bridge)                                                    ERROR
 output head moves on while pxo_ready is low    test=backpressure    line 0 slice 3 transfer 0: sol 0, expected 1
 (dcr_out_fifo)
+output data bit 0 toggles while pxo_ready is   test=stall           link 0: pxo_sol/pxo_data changed from 0366937a2 to 0366937a3 while
+low (dcr_out_fifo)                                                  pxo_ready was low
 record queue takes a ninth record              test=swath           MOT_DROP after the queue overflow reads 4, expected 5
 first motion word opens line 0                 +test=motion_queue   MOT_DROP after 2 stray words reads 1, expected 2
 current RTL                                    test=pins            link 0: pxi_ready fell inside line 9, after transfer 0
 =============================================  ===================  =====================================================================
 
-The output head fault was caught by the model compare in the same cycle, so the monitor's
-hold rule for a waiting transfer has not been seen to fail on its own. The bridge fault was
+The first output head fault was caught by the model compare in the same cycle, and the second,
+which restores the data after every second waiting cycle, by the monitor's hold rule. The bridge fault was
 caught by the existing first-cycle access before the new accesses during the bridge reset ran.
-The rise part of the quiet window (edges 1 to 4 after core_rst_n rises) and the counter reads in
-traffic have not been seen to fail either, because no fault was found that breaks them without
-breaking an earlier check. Each of these faults passes the runs that do not reach it, for
+The accesses during the bridge reset, the rise part of the quiet window (edges 1 to 4 after
+core_rst_n rises) and the counter reads in traffic have not been seen to fail on their own,
+because no fault was tried that breaks them without breaking an earlier check. Each of these faults passes the runs that do not reach it, for
 example test=workload on the output head and register faults.
 
 Kernel loop
@@ -232,6 +234,10 @@ The zone-0 fetch waited one cycle for the index queue. It now starts from the kr
 in the cycle the first index arrives, and the loop measures 13 cycles, the limit. The loop has no
 cycle in hand, against the two that the plan expected: the top takes six cycles and the slice
 seven, one more than planned for the table's address register.
+
+`make kernel-loop` still builds the bench with the new files (the link monitor is compiled in
+beside the probe) and measured 13 cycles in 10 loops with the bench of run B3, built by hand
+with three build threads.
 
 Mutants
 =======
@@ -287,6 +293,24 @@ Coverage
 and 539 branches, slice 455 lines and 194 branches), with one exclusion: the default item of the
 AHB bridge's response state, whose six codes leave two that only a power-up value can hold.
 Coverage runs in CI beside the bench and mutants.
+
+The draws were repeated at the end of this work. Because test=pins fails on the current RTL,
+`signoff run signoff/dcr_top.toml --only coverage,mutants -j 3` stops at once with an error for
+both checks ("with no mutant on, run test=pins,case=basic ... does not pass"). The same run on a
+scratch copy of the configuration without test=pins (in build/, not committed) gave:
+
+==============================  ==================  ===============================
+Check                           Result              Note
+==============================  ==================  ===============================
+coverage, lines                 1,108 of 1,108      one exclusion, as before
+coverage, branches              539 of 539
+mutants, all modules            29 of 30            table write enable stuck at 1
+mutants, control logic          16 of 20            guard, zone 15 fetch,
+                                                    read_landed, s4_zone bit 1
+==============================  ==================  ===============================
+
+The survivors are the ones in the table above, so the new runs neither lost a catch nor
+added one. The check took 151 s for coverage and 709 s for mutants.
 
 Probe finding: swath start with lines waiting for motion
 ========================================================
@@ -375,4 +399,23 @@ second access with the right value, and all seven output lines matched::
     [11739] bridge reset alone while a kernel commit waits in the core
     [11816] first read after the bridge reset: OKAY after 2 accesses, NOMINAL correct
 
-Not run yet: coverage and gate-level simulation.
+Open points of the bench
+========================
+
+* The pin line rule is on only in test=pins and with `+line_rule`, because on the current RTL it
+  fails every run whose input lines wait (test=workload among them). Once the link stages keep
+  the rule, it should be on in every run.
+* While test=pins fails, the bench, coverage and mutants checks of both configurations fail in
+  CI. The coverage and mutant figures above come from a scratch configuration without it.
+* The quiet window in reset assumes the interface specification's three synchronizer edges and
+  the registered reset copy to the slices (four edges after the rise), and allows eight edges
+  after the fall. A link stage whose reset is delayed further can only make the rise later, which
+  the check allows, but a later fall would need the eight edges reviewed.
+* The interface specification (6 ahb_clk periods) and the plan's reset table (4 periods) differ
+  on the minimum of ahb_rst_n. The bench applies 6, and 4 passed by hand only.
+* The random initial state is tested by hand (`+verilator+rand+reset+2`), not in a registered
+  run, because the bench runs also serve gate-level simulation, which sets its own starts.
+* The reset sweep spans the longer of a core write's and a core read's data phase, measured in
+  the run, plus two AHB cycles. Distributed register reads will lengthen it without a bench
+  change.
+* Gate-level simulation was not run.

@@ -1889,6 +1889,7 @@ module dcr_top_tb;
     logic [31:0] data;
     resp_t resp;
     int last_offset;
+    int read_cycles;
 
     check_register_map();
     cycle_limit = cycle + 400000;
@@ -1951,10 +1952,13 @@ module dcr_top_tb;
     reset_step++;
     after_reset(1'b1, 1'b0, nominal_setup, 32'h0, RESP_ABORT, 1'b0);
 
-    // Measure one core register write
+    // Measure one core register write and one read
     write_reg(REG_NOMINAL, nominal_now);
     last_offset = data_phase_cycles + 1;
     note($sformatf("core register write takes %0d data phase cycles", data_phase_cycles));
+    read_reg(REG_NOMINAL, data);
+    read_cycles = data_phase_cycles;
+    note($sformatf("core register read takes %0d data phase cycles", read_cycles));
 
     // Sweep each reset over the cycles of a transfer
     for (int kind = 0; kind < 3; kind++) begin
@@ -1964,7 +1968,7 @@ module dcr_top_tb;
       end
     end
 
-    sweep_core_cycles(last_offset);
+    sweep_core_cycles(last_offset > read_cycles + 1 ? last_offset : read_cycles + 1);
     random_resets(RANDOM_RESETS);
 
     // Hold the core in reset while motion words arrive
