@@ -14,8 +14,9 @@ old kernel in zone 0 of output line 4::
 line_sync held a committed kernel back whenever an index delivery had started, so a commit made
 in the gap before a line waited a whole extra line. The slices already fetch zone 0 again after a
 table write, and the guard in line_sync holds lin_go until their krn_ready has fallen, so the
-extra condition was removed. All twelve runs then passed, and they still pass after every later
-RTL change in this record.
+extra condition was removed. All twelve runs then passed, and they passed after every later
+RTL change in this record until the run test=pins was added, which the current RTL fails
+(section Pixel link checks at the pins).
 
 ==========================  =========================  ======  ======
 Figure                      Limit                      Before  B3
