@@ -15,8 +15,11 @@ line_sync held a committed kernel back whenever an index delivery had started, s
 in the gap before a line waited a whole extra line. The slices already fetch zone 0 again after a
 table write, and the guard in line_sync holds lin_go until their krn_ready has fallen, so the
 extra condition was removed. All twelve runs then passed, and they passed after every later
-RTL change in this record until the run test=pins was added, which the current RTL fails
-(section Pixel link checks at the pins).
+RTL change in this record until the run test=pins was added, which the first-pass RTL fails
+(section Pixel link checks at the pins). The bench was written against that RTL, and the FAIL
+entries below are its results there. On the second-pass RTL (registered slice ports and link
+stages) all twelve runs pass at both levels, coverage and mutants included (runs func_top2 and
+func_slice2).
 
 ==========================  =========================  ======  ======
 Figure                      Limit                      Before  B3

@@ -19,7 +19,7 @@ The table gives each target against what has been measured, with the run behind 
 | Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages | bench `test=workload`, SL4 and bench run on the current RTL |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` |
 | MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; 2,627 on the first-pass netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL4, `make netsim-mbist` on T11 and S7 |
-| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the current RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, and the held-start run `test=pins` | bench run on 82d02a1, runs/verification.rst |
+| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the second-pass RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths | func_top2 and func_slice2 (bench, coverage, mutants) on merge of the bench branch, runs/verification.rst |
 | Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion | SL4b (slice, bench, coverage, mutants and gatesim of 82d02a1) and func_top (top, same commit) |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels on the current RTL: top 28 of 30 and 16 of 20 (survivors 22, 29 and 90), slice 29 of 30 and 19 of 20 (survivors 4 and 96) | func_top, SL4b |
 | Slice setup, every mode, SS, extracted | no negative slack | +5.4 ps in func and mbist, +4.62 ns in shift (first pass: -45.2 ps in SL3) | SL4 on S9 |
