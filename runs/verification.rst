@@ -375,15 +375,15 @@ closing marks (5, mot_overflow set). Two faults were planted in scratch copies o
 never in rtl/, and the swath run and a run of the queue test alone (`+test=motion_queue`) were
 repeated on each:
 
-=========================================  ==================================================  ======
-RTL                                        First failure                                       Result
-=========================================  ==================================================  ======
-as committed                               none                                                PASS
-record queue takes a ninth record          MOT_DROP after the queue overflow reads 4, not 5   FAIL
+=============================================  ==================================================  ======
+RTL                                            First failure                                       Result
+=============================================  ==================================================  ======
+as committed                                   none                                                PASS
+record queue takes a ninth record              MOT_DROP after the queue overflow reads 4, not 5   FAIL
 (`count != DEPTH + 1` in push/full_drop)
-first word opens line 0 with or without    MOT_DROP after 2 stray words reads 1, not 2         FAIL
+first word opens line 0 with or without        MOT_DROP after 2 stray words reads 1, not 2         FAIL
 a mark (`started <= 1'b1`)
-=========================================  ==================================================  ======
+=============================================  ==================================================  ======
 
 The second fault shows why the single count was weak. With one start drop and four overflows it
 also gives MOT_DROP 5, so the earlier form of the check passed it. In the swath run it is also
