@@ -212,7 +212,7 @@ output head moves on while pxo_ready is low    test=backpressure    line 0 slice
 (dcr_out_fifo)
 output data bit 0 toggles while pxo_ready is   test=stall           link 0: pxo_sol/pxo_data changed from 0366937a2 to 0366937a3 while
 low (dcr_out_fifo)                                                  pxo_ready was low
-record queue takes a ninth record              test=swath           MOT_DROP after the queue overflow reads 4, expected 5
+record queue takes a ninth record              test=swath                                          MOT_DROP after the queue overflow reads 4, expected 5
 first motion word opens line 0                 +test=motion_queue   MOT_DROP after 2 stray words reads 1, expected 2
 current RTL                                    test=pins            link 0: pxi_ready fell inside line 9, after transfer 0
 =============================================  ===================  =====================================================================
@@ -379,7 +379,7 @@ repeated on each:
 RTL                                            First failure                                       Result
 =============================================  ==================================================  ======
 as committed                                   none                                                PASS
-record queue takes a ninth record              MOT_DROP after the queue overflow reads 4, not 5   FAIL
+record queue takes a ninth record              MOT_DROP after the queue overflow reads 4, not 5    FAIL
 (`count != DEPTH + 1` in push/full_drop)
 first word opens line 0 with or without        MOT_DROP after 2 stray words reads 1, not 2         FAIL
 a mark (`started <= 1'b1`)
