@@ -20,8 +20,8 @@ The table gives each target against what has been measured, with the run behind 
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` |
 | MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; 2,627 on the first-pass netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL4, `make netsim-mbist` on T11 and S7 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the second-pass RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths | func_top2 and func_slice2 (bench, coverage, mutants) on merge of the bench branch, runs/verification.rst |
-| Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion | SL4b (slice, bench, coverage, mutants and gatesim of 82d02a1) and func_top (top, same commit) |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the current RTL: top 28 of 30 and 16 of 20 (survivors 22, 29 and 90), slice 29 of 30 and 19 of 20 (survivors 4 and 96) | func_top, SL4b |
+| Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion | func_top2 and func_slice2 on the merged bench; gatesim in SL4b |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the second-pass RTL: top 28 of 30 and 16 of 20 (survivors 22 and 29, control survivors 90, 101, 108 and 109), slice 29 of 30 and 19 of 20 (survivors 4 and 96) | func_top2, func_slice2 |
 | Slice setup, every mode, SS, extracted | no negative slack | +5.4 ps in func and mbist, +4.62 ns in shift (first pass: -45.2 ps in SL3) | SL4 on S9 |
 | Slice hold, FF, extracted | no negative slack | -4.0 ps in every mode on 9 pixel data inputs, 13 ps in all (**missed**); +20.7 ps at SS | SL4 on S9 |
 | Slice clock | port registers within 30 ps of the mean | port skew 13.5 ps, latency 216.6 ps, skew 28.0 ps, slew 38.1 ps | SL4 on S9 |
@@ -116,6 +116,6 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - The top's last full sign-off (TL2, on the first-pass layout T11) failed on routing, DRC and LVS at the old register read multiplexer, setup on the metric sum and the pixel outputs, the test pins' slew and the rtl check. The second pass removes each cause in the RTL or the flow, but none of those fixes has reached a routed top yet.
 - The slice S9 misses hold by 4.0 ps at FF on nine pixel data inputs and has two M4 spacing markers. The markers come from the floorplan (the coefficient table flush on the notch's top edge) and from a driver against the notch; a Vt-only trial on the inputs reached -1.0 ps (runs/second_pass.rst).
 - Flat timing across both levels has not run on second-pass netlists. On T11 and S7 it failed by 189.5 ps at SS on the west pixel inputs of slice 7, which the link stages address.
-- Five mutants survive on the current RTL and need better tests: top 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data stuck at 1), 90 (line_sync's guard count); slice 4 (bist_addr_q[0] inverted) and 96 (the input packer's held_valid stuck at 0).
+- Eight mutants survive on the second-pass RTL and need better tests: top 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4); slice 4 (bist_addr_q[0] inverted) and 96 (the input packer's held_valid).
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made.
 - The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. Sharing them would change the slice's stage inputs and so rebuild the slice.
