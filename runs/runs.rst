@@ -77,4 +77,8 @@ T12a   dcr_top     clock tree   -359.0 ps    -158.96 ns   9.4 ps     n/a       n
 T12a   dcr_top     global rte   -388.8 ps    -160.09 ns   -394.4 ps  13,648    n/a    n/a                Second-pass layouts (first tree)
 T12    dcr_top     clock tree   -97.2 ps     -8.36 ns     -67.5 ps   n/a       n/a    n/a                Second-pass layouts
 T12    dcr_top     global rte   -240.5 ps    -44.47 ns    -20.5 ps   20,287    n/a    n/a                Second-pass layouts (stopped)
+T13a   dcr_top     clock tree   -28.2 ps     -0.16 ns     -62.1 ps   n/a       n/a    n/a                Top flow for the second pass (T13)
+T13a   dcr_top     global rte   -283.2 ps    -16.1 ns     -19.4 ps   5,425     n/a    n/a                Top flow for the second pass (T13)
+T13    dcr_top     clock tree   -13.4 ps     -0.02 ns     -64.1 ps   n/a       n/a    n/a                Top flow for the second pass (T13)
+T13    dcr_top     global rte   -157.2 ps    -13.7 ns     -13.0 ps   2,242     n/a    n/a                Top flow for the second pass (T13)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -36,6 +36,8 @@ only 20% of the period inside the slice. The bench failed in SL4 only on ``test=
 expectation was written for the old slice, which took the first transfer of a held line start;
 the bench's current form expects the pins to hold the line start.
 
+The routed slice is pictured in ``runs/dcr_slice_route.png`` (S9's final database).
+
 Both faults were read on S9's database, and neither is fixed yet:
 
 - The M4 marker at ``u_ctab/macro_rdata[0]`` comes from the floorplan. It puts the coefficient
@@ -126,7 +128,10 @@ the north, and the south link regions have only about 7 um of rows in the corner
 The pins of links 4 to 7 sit in the same corner (pxo_data[128] to [255] at y 2.0 to 6.6 um), and
 the clock tree stage's repair added 1,088 buffers to ``link_pxi_south`` and 204 to
 ``link_pxo_south``. The north regions, with the taller channel, show only a few hundred tracks of
-overflow. T12 was therefore not routed in detail.
+overflow. T12 was therefore not routed in detail. ``runs/dcr_top_t12_grt_sw.png`` shows its
+south-west corner at global route, and ``runs/dcr_top_t13_grt_sw.png`` the same corner in trial T13,
+where the south links' pins and stages stand in a column along the west edge (runs/top_second_pass.rst,
+section South pixel links).
 
 Not used
 --------

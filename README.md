@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed in run T11 (first pass), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The figures below come from commit 0f6ee56 and later commits of this checkout, as each row's run says.
+The design is **not signed off**, and release 1.0 has not been made. The figures below come from runs on commits up to 9a9f01c of this checkout (the bench, coverage and mutants of the current RTL) and from the layout runs that each row names: S9 and SL4 (RTL of ef2a827), T12 and T13 (the second-pass top, not routed), and T11 and TL2 (the first-pass top).
 
 - The second pass changed the RTL where the first full pass showed causes that no flow setting removes (section RTL freeze). Its slice, S9, is built to GDS by `make gds-slice` and meets setup at SS. Its full sign-off run SL4 fails on 4.0 ps of hold at nine pixel inputs, two M4 spacing markers, and the bench's `test=swath`, whose expectation was written for the first-pass slice and has since been rewritten (the bench passes 16 of 16 runs on the current RTL).
 - The second-pass top, T12, was stopped at global routing with 20,287 tracks of overflow, nearly all at the two south corners, where the south link stages, their pins and their repair buffers share an 8.1 um edge channel (runs/second_pass.rst). T12 was also floorplanned on the views of an earlier slice start, S8, whose outline is 0.54 um smaller than S9's, so the next top run starts from S9's views.
