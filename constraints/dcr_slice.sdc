@@ -64,7 +64,10 @@ if {$mode eq "shift"} {
     set pixel_inputs [get_ports {pxi_valid pxi_sol pxi_data*}]
     set pixel_outputs [get_ports {pxi_ready pxo_valid pxo_sol pxo_data*}]
     set_input_delay {*}$outside -max [expr {0.80 * $period}] $pixel_inputs
-    set_input_delay {*}$outside -min 0 $pixel_inputs
+    # Each pixel input comes from a link stage register in the top, through its clock to
+    # output and the repeated channel wire, so at least 3% of the period passes outside.
+    # The top's own timing and flat timing hold it to that.
+    set_input_delay {*}$outside -min [expr {0.03 * $period}] $pixel_inputs
     set_output_delay {*}$outside -max [expr {0.80 * $period}] $pixel_outputs
     set_output_delay {*}$outside -min 0 $pixel_outputs
 

@@ -139,6 +139,12 @@ pxo_ready (in)                                                      60%      356
 krn\_, lin\_, met\_, ctab\_, bist\_, core_rst_n, scan_in, scan_out  55%      400 ps
 ==================================================================  =======  ======
 
+For hold, every input arrives no earlier than the mean clock arrival, and
+pxi_valid, pxi_sol and pxi_data no earlier than 3% of the period (27 ps) after
+it. Each pixel input comes from a link stage register in the top, through its
+clock to output and the channel wire, so the top meets this, and the top's own
+timing and flat timing check it.
+
 Pixel links
 ===========
 

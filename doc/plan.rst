@@ -1000,6 +1000,8 @@ Slice pixel ports         80%       pxi_valid, pxi_sol, pxi_data, pxi_ready, pxo
                                     and pxo_data. 711 ps outside and 178 ps inside to or from
                                     the port flop. Outside, the port flop and the top's link
                                     stage at the die edge form a register-to-register path.
+                                    The pixel inputs also take at least 3% (27 ps) outside
+                                    for hold, the link stage's clock to output and wire.
 Slice pxo_ready           60%       533 ps outside for the link stage's clock to output,
                                     about 450 um of repeated wire with derate and the
                                     uncertainty. 356 ps inside for its fanout into the skid.

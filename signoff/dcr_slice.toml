@@ -14,9 +14,13 @@ modes = ["func", "mbist"]
 input_pct = [0, 60]
 
 [[timing.port]]
-name = ["pxi_*", "pxo_*"]
+name = ["pxi_valid", "pxi_sol", "pxi_data*"]
 modes = ["func", "mbist"]
-input_pct = [0, 80]
+input_pct = [3, 80]
+
+[[timing.port]]
+name = ["pxi_ready", "pxo_valid", "pxo_sol", "pxo_data*"]
+modes = ["func", "mbist"]
 output_pct = [0, 80]
 
 [[timing.port]]

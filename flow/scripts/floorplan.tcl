@@ -96,7 +96,9 @@ while 1 {
             [expr {3 * $bank_w + 2 * $band_channel}]]
         set band_orient {MY R0 MY R0}
         set table_x [expr {$width - $table_w}]
-        set table_y [expr {int(ceil(double($notch_y1) / $m4_pitch)) * $m4_pitch}]
+        # One M4 pitch above the notch: flush on its edge, the table's pins sit 48 nm from the
+        # notch's obstruction, where the M4 spacing rule wants 72 nm
+        set table_y [expr {(int(ceil(double($notch_y1) / $m4_pitch)) + 1) * $m4_pitch}]
 
         # Collect what blocks rows
         set far_y [expr {($height - $bank_h) / $m4_pitch * $m4_pitch}]
@@ -154,8 +156,11 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $site_w
 }
 
-# Keep cells and metal below M7 out of the notch
-set blockage [odb::dbBlockage_create $block $notch_x $notch_y0 $width $notch_y1]
+# Keep cells and metal below M7 out of the notch, and cells one macro halo from its west
+# edge: a cell flush on the edge has its pins' wires closer to the obstruction than the M4
+# spacing rule allows (run SL4 on layout S9). The strip is left in the row area above,
+# which sizes the outline, so that the outline stays that of layout S9.
+set blockage [odb::dbBlockage_create $block [expr {$notch_x - $halo}] $notch_y0 $width $notch_y1]
 foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $notch_x $notch_y0 $width $notch_y1
 }
