@@ -51,6 +51,12 @@ if {$layout_flow} {
   set_false_path -from [get_ports scan_en]
   # Cut the scan outputs there too. scan_en gates them, so sign-off times them only in shift.
   set_false_path -to [get_ports {scan_out[*]}]
+  # Time the shift paths into SI for hold only there. Sign-off times their setup in shift, at the
+  # 10 ns shift period; at the func period, repair would buffer long chain hops for nothing.
+  set scan_inputs [get_pins -quiet -of_objects [all_registers -edge_triggered] -filter "name == SI"]
+  if {[llength $scan_inputs]} {
+    set_false_path -setup -to $scan_inputs
+  }
 } else {
   # Scan enable is constant within each mode: low in func and mbist, high in shift.
   set_case_analysis $scan_state [get_ports scan_en]

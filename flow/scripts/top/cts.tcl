@@ -13,6 +13,9 @@ set source [open $::env(TOP_SLICE_VIEWS)/dcr_slice_ss.latency]
 set slice_latency [string trim [read $source]]
 close $source
 puts "-- slice mean register arrival behind its clock pin: $slice_latency ps at SS"
+set source [open $::env(TOP_SLICE_VIEWS)/dcr_slice_ff.latency]
+set slice_latency_fast [string trim [read $source]]
+close $source
 
 # Split the core_clk port net into a trunk for the eight slice clock pins and a root for
 # the top's own registers, so that each gets a tree of its own and the two can be balanced
@@ -75,6 +78,41 @@ foreach {name net} $roots {
     $buffer setPlacementStatus PLACED
 }
 
+# Feed each link stage root through a trunk of repeaters laid by hand from the port: along
+# the north edge, then along the die edge to its region. The stages sit up to 580 um from the
+# port. Fed by a bare wire that long, whose delay does not scale with the corner as the
+# buffers' delay does, the link stages came 20 to 60 ps later than the hub registers at FF
+# once balanced at SS, and hold repair put 1,300 buffers at the west pins (trial T13).
+proc link_trunk {block group input x0 y0 step} {
+    # End at the centre of the region's largest box
+    set area -1
+    foreach box [[$block findRegion $group] getBoundaries] {
+        set size [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+        if {$size > $area} {
+            set area $size
+            set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y1 [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set stages [expr {int($length / $step)}]
+    set net $input
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set distance [expr {$length * $stage / ($stages + 1.0)}]
+        if {$distance <= abs($dx)} {
+            set x [expr {$x0 + ($dx < 0 ? -$distance : $distance)}]
+            set y $y0
+        } else {
+            set x $x1
+            set y [expr {$y0 + ($dy < 0 ? -1 : 1) * ($distance - abs($dx))}]
+        }
+        set net [clock_buffer clk_link_trunk_${group}_$stage $net $x $y]
+    }
+    return [list $net $x1 $y1 $stages]
+}
+
 # Drive the slice pins from a trunk laid by hand: down the middle channel from the port to
 # the centre of the band, then along the band in mirrored branches to one buffer a column,
 # which drives that column's north and south slices. Equal branches give equal arrivals.
@@ -118,6 +156,15 @@ foreach side {west east} pair {{0 1} {2 3}} {
         }
     }
 }
+foreach group $link_roots {
+    set root [$block findInst clk_root_$group]
+    lassign [link_trunk $block $group $port_net $port_x $port_y $step] net x y stages
+    set input [$root findITerm A]
+    $input disconnect
+    $input connect $net
+    $root setLocation [expr {int($x)}] [expr {int($y)}]
+    puts "-- $group root fed by $stages trunk repeaters"
+}
 join_region $block
 detailed_placement -max_displacement {150 100}
 
@@ -137,23 +184,23 @@ detailed_placement -max_displacement {150 100}
 estimate_parasitics -placement
 
 # Measure the mean arrival at the slice clock pins and at the top's registers
-proc slice_pin_arrival {} {
+proc slice_pin_arrival {{corner slow}} {
     sta::worst_slack_cmd max
     set total 0.0
     set count 0
     foreach pin [get_pins u_slice_*/core_clk] {
         set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        set total [expr {$total + [dict get $arrivals core_clk slow]}]
+        set total [expr {$total + [dict get $arrivals core_clk $corner]}]
         incr count
     }
     return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
 }
-proc group_arrival {pins} {
+proc group_arrival {pins {corner slow}} {
     sta::worst_slack_cmd max
     set total 0.0
     foreach pin $pins {
         set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        set total [expr {$total + [dict get $arrivals core_clk slow]}]
+        set total [expr {$total + [dict get $arrivals core_clk $corner]}]
     }
     return [expr {[sta::time_sta_ui [expr {$total / [llength $pins]}]]}]
 }
@@ -328,6 +375,11 @@ puts [format "-- legalized: slice registers %.1f ps, top registers %.1f ps at SS
     [expr {$pin_arrival + $slice_latency}] [register_arrival]]
 dict for {group pins} $link_pins_by_group {
     puts [format "-- legalized: %s %.1f ps at SS" $group [group_arrival $pins]]
+}
+puts [format "-- at FF: slice registers %.1f ps, top registers %.1f ps" \
+    [expr {[slice_pin_arrival fast] + $slice_latency_fast}] [group_arrival $hub_pins fast]]
+dict for {group pins} $link_pins_by_group {
+    puts [format "-- at FF: %s %.1f ps" $group [group_arrival $pins fast]]
 }
 
 # Read the port budgets again against the built tree
