@@ -52,22 +52,26 @@ if {$mode eq "shift"} {
 
 # Port budgets from the mean clock arrival
 set outside [at_mean_arrival core_clk]
+
+# Each pixel input comes from a link stage register in the top, through its clock to output
+# and the repeated channel wire, so at least 3% of the func period passes outside in every
+# mode. The top's own timing and flat timing hold it to that.
+set pixel_inputs [get_ports {pxi_valid pxi_sol pxi_data*}]
+set pixel_min [expr {0.03 * 889}]
 if {$mode eq "shift"} {
-    set inputs [get_ports -filter "direction == input" {pxi_* pxo_* krn_* lin_* ctab_* bist_* core_rst_n test_mode scan_in*}]
+    set inputs [get_ports -filter "direction == input" {pxo_* krn_* lin_* ctab_* bist_* core_rst_n test_mode scan_in*}]
     set outputs [all_outputs]
     set_input_delay {*}$outside -max [expr {0.5 * $period}] $inputs
     set_input_delay {*}$outside -min 0 $inputs
+    set_input_delay {*}$outside -max [expr {0.5 * $period}] $pixel_inputs
+    set_input_delay {*}$outside -min $pixel_min $pixel_inputs
     set_output_delay {*}$outside -max [expr {0.5 * $period}] $outputs
     set_output_delay {*}$outside -min 0 $outputs
 } else {
     # Pixel links
-    set pixel_inputs [get_ports {pxi_valid pxi_sol pxi_data*}]
     set pixel_outputs [get_ports {pxi_ready pxo_valid pxo_sol pxo_data*}]
     set_input_delay {*}$outside -max [expr {0.80 * $period}] $pixel_inputs
-    # Each pixel input comes from a link stage register in the top, through its clock to
-    # output and the repeated channel wire, so at least 3% of the period passes outside.
-    # The top's own timing and flat timing hold it to that.
-    set_input_delay {*}$outside -min [expr {0.03 * $period}] $pixel_inputs
+    set_input_delay {*}$outside -min $pixel_min $pixel_inputs
     set_output_delay {*}$outside -max [expr {0.80 * $period}] $pixel_outputs
     set_output_delay {*}$outside -min 0 $pixel_outputs
 

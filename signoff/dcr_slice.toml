@@ -30,7 +30,12 @@ input_pct = [0, 55]
 output_pct = [0, 55]
 
 [[timing.port]]
-name = ["*"]
+name = ["pxi_valid", "pxi_sol", "pxi_data*"]
+modes = ["shift"]
+input_ns = [0.027, 5.0]
+
+[[timing.port]]
+name = ["pxi_ready", "pxo_*", "krn_*", "lin_*", "met_*", "ctab_*", "bist_*", "core_rst_n", "scan_*", "test_mode"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]

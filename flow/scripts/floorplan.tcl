@@ -143,24 +143,24 @@ foreach row [$block getRows] {
     }
 }
 
-# Shorten the rows that reach into the notch or touch it. A rail along the notch edge
-# would be cut off by the routing blockage and leave its row unsupplied.
+# Shorten the rows that reach into the notch or touch it, to one macro halo short of its
+# west edge. A rail along the notch edge would be cut off by the routing blockage and leave
+# its row unsupplied, and a cell flush on the edge has its pins' wires closer to the
+# obstruction than the M4 spacing rule allows (run SL4 on layout S9). The strip is left in
+# the row area above, which sizes the outline, so that the outline stays that of layout S9.
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] > $notch_y1 || [$box yMax] < $notch_y0} continue
     set name [$row getName]
     set origin [$row getOrigin]
     set orient [$row getOrient]
-    set sites [expr {($notch_x - [lindex $origin 0]) / $site_w}]
+    set sites [expr {($notch_x - $halo - [lindex $origin 0]) / $site_w}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $site_w
 }
 
-# Keep cells and metal below M7 out of the notch, and cells one macro halo from its west
-# edge: a cell flush on the edge has its pins' wires closer to the obstruction than the M4
-# spacing rule allows (run SL4 on layout S9). The strip is left in the row area above,
-# which sizes the outline, so that the outline stays that of layout S9.
-set blockage [odb::dbBlockage_create $block [expr {$notch_x - $halo}] $notch_y0 $width $notch_y1]
+# Keep cells and metal below M7 out of the notch
+set blockage [odb::dbBlockage_create $block $notch_x $notch_y0 $width $notch_y1]
 foreach layer {M1 M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] $notch_x $notch_y0 $width $notch_y1
 }
