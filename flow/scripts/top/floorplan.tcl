@@ -28,15 +28,17 @@ foreach inst [$block getInsts] {
 # The band's height comes from the die's, so the channels set the room for the top logic's
 # east-west wiring: with 10 um channels (an 18.4 um band) the placed top overflowed global
 # routing at the band's centre, and with 12 um (22.4 um) it routed without overflow.
-# The width is four slices and four channels, with half a channel at the west and east edges,
-# so the first channel stays at a quarter of the width under the monitor keep-out. The height
-# follows from 1.3:1.
+# The width is four slices, three channels and a 10 um column at the west and east edges for
+# the link stages and the south links' turn into the south edge channel. With 6 um columns
+# the south-west corner overflowed global routing by 1,616 tracks (run T14). The first
+# channel's centre then stands 2 um east of a quarter of the width, which the notches'
+# 2 um of room on either side of the keep-out allow. The height follows from 1.3:1.
 # The north row sits where its notches put the keep-out a third down from the north edge, and
 # the band is what is left above the south row and its edge channel. The region may take at
 # most two thirds of the band, so that the band's ends stay free for repeaters.
 set south_y [expr {round($edge_channel / $row_height) * $row_height}]
 for {set channel $channel_width} {$channel <= $channel_limit} {set channel [expr {$channel + 0.5}]} {
-    set die_width [expr {ceil((4 * $slice_width + 4 * $channel) / $site_width) * $site_width}]
+    set die_width [expr {ceil((4 * $slice_width + 3 * $channel + 2 * $edge_column) / $site_width) * $site_width}]
     set die_height [expr {round($die_width / $aspect_ratio / $row_height) * $row_height}]
     set north_y [expr {round(($die_height * 2.0 / 3.0 - $notch_bottom - $notch_height / 2.0) / $row_height) * $row_height}]
     set band [expr {$north_y - $south_y - $slice_height}]

@@ -8,17 +8,23 @@ set die [$block getDieArea]
 set west [[$block findInst u_slice_0] getBBox]
 set east [[$block findInst u_slice_1] getBBox]
 
-# Centre the keep-out on the channel between slices 0 and 1 and on their notches
-set center_x [expr {([ord::dbu_to_microns [$west xMax]] + [ord::dbu_to_microns [$east xMin]]) / 2.0}]
+# Centre the keep-out a quarter in, in the opening of the two notches and the channel between
+# slices 0 and 1, and a third down, on the notches
+set opening_x0 [expr {[ord::dbu_to_microns [$west xMax]] - $notch_depth}]
+set opening_x1 [expr {[ord::dbu_to_microns [$east xMin]] + $notch_depth}]
+set center_x [expr {round([ord::dbu_to_microns [$die dx]] / 4.0 / 0.054) * 0.054}]
 set center_y [expr {[ord::dbu_to_microns [$west yMin]] + $notch_bottom + $notch_height / 2.0}]
 set target_x [expr {[ord::dbu_to_microns [$die dx]] / 4.0}]
 set target_y [expr {[ord::dbu_to_microns [$die dy]] * 2.0 / 3.0}]
-puts [format "-- keep-out centre (%.3f, %.3f) um, a quarter in and a third down at (%.3f, %.3f)" \
-    $center_x $center_y $target_x $target_y]
+set half [expr {$keepout_size / 2.0}]
+puts [format "-- keep-out centre (%.3f, %.3f) um, a quarter in and a third down at (%.3f, %.3f), notch opening x %.3f to %.3f um" \
+    $center_x $center_y $target_x $target_y $opening_x0 $opening_x1]
 if {abs($center_x - $target_x) > 0.5 || abs($center_y - $target_y) > 0.5} {
     error "the keep-out is more than 0.5 um from where the monitor belongs"
 }
-set half [expr {$keepout_size / 2.0}]
+if {$center_x - $half < $opening_x0 || $center_x + $half > $opening_x1} {
+    error "the keep-out does not fit in the notches' opening"
+}
 set x0 [ord::microns_to_dbu [expr {$center_x - $half}]]
 set y0 [ord::microns_to_dbu [expr {$center_y - $half}]]
 set x1 [ord::microns_to_dbu [expr {$center_x + $half}]]

@@ -34,7 +34,8 @@ proc repair_design_test_free {args} {
 set aspect_ratio 1.3
 set channel_width 12.0
 set channel_limit 12.0
-set edge_channel 8.0
+set edge_channel 11.8
+set edge_column 10.0
 set row_halo {1.08 0.54}
 
 # Monitor keep-out, 45 um plus a 5 um halo, and the slice notch that holds it

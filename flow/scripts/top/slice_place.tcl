@@ -14,13 +14,13 @@ set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
 
 # Set the north row so that the slice notches are centred a third of the way down from the
-# north edge, where the monitor keep-out belongs. The south row keeps an 8 um edge channel.
+# north edge, where the monitor keep-out belongs. The south row keeps its edge channel.
 set keepout_y [expr {$die_height * 2.0 / 3.0}]
 set north_y [expr {round(($keepout_y - $notch_bottom - $notch_height / 2.0) / $row_height) * $row_height}]
 set south_y [expr {round($edge_channel / $row_height) * $row_height}]
 
 # Read the channel width back from the outline
-set channel [expr {($die_width - 4 * $slice_width) / 4.0}]
+set channel [expr {($die_width - 4 * $slice_width - 2 * $edge_column) / 3.0}]
 
 # Place slices 0 to 3 west to east in the north row and 4 to 7 in the south row. Each row
 # alternates its orientation so that neighbours mirror each other about the channels, and
@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
         error "unexpected slice instance [$inst getName]"
     }
     set column [expr {$index % 4}]
-    set x [expr {round(($channel / 2.0 + $column * ($slice_width + $channel)) / $site_width) * $site_width}]
+    set x [expr {round(($edge_column + $column * ($slice_width + $channel)) / $site_width) * $site_width}]
     if {$index < 4} {
         set y $north_y
         set orient [lindex {R0 MY} [expr {$column % 2}]]
