@@ -70,3 +70,10 @@ reason = "scan flops are swapped in before placement and stitched after it"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice's reset arrives already synchronized, so the slice has no reset bypass for test_mode to select; the port is kept so that every partition carries the same test pins"
+
+# Slice ports driven directly, for the held line start and the BIST addressing that the top never reaches
+[[extra_bench]]
+top = "dcr_slice_tb"
+files = ["tb/dcr_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=bank_readback"]
