@@ -58,6 +58,7 @@ check elaboration make elab-taps
 check kernel_loop make kernel-loop
 check slice_ports make slice-ports
 check links make link-test
+check held_start make held-start-proof
 check reads make reads
 wait $flow_job $slice_job $top_job
 
