@@ -290,6 +290,144 @@ permutes the March addresses in every macro alike, and the FIFO survivor only de
 by a cycle under back-pressure. The sensor, stall and resets additions serve coverage. They pass
 on the current RTL but have not been seen to fail on a broken one.
 
+Survivors on the second-pass RTL
+--------------------------------
+
+The draws on the second-pass RTL (runs func_top2 and func_slice2, default seed) met both bars at
+both levels and left eight survivors. Each was traced in the RTL to the behaviour that it changes.
+The two slice survivors change the slice's ports and are now caught by a bench that drives the
+slice directly (section Slice port bench). The six top survivors change no port of dcr_top under
+any input in functional use. They are equivalent there, so they have no test, and the reasons
+follow the table. This table replaces the survivor table above, which was for the first-pass RTL.
+
+========  ====================================================  ===============================================  =====================
+Mutant    Fault                                                 What it changes                                  Result
+========  ====================================================  ===============================================  =====================
+top 22    wen_in of slice 5's table macro stuck at 1            nothing while scan_en is 0                       equivalent
+top 29    held_data[10] of slice 1's packer stuck at 1          the held copy, which no top input can fill       equivalent at the top
+top 90    guard[2] stuck at 0 in guard - 1                      the guard counts 8, 7, 2, 1, 0                   equivalent
+top 101   zone != 15 stuck at 1 in the coefficient store        one more table fetch at zone 15                  equivalent
+top 108   macro_we stuck at 0 in read_landed (slice 3, bank 8)  a write reloads the bank's output register       equivalent
+top 109   s4_zone[1] inverted in kernel_sel                     the order of the zone count                      equivalent
+slice 4   bist_addr_q[0] inverted                               every BIST access goes to the neighbouring word  caught
+slice 96  held_valid stuck at 0                                 a held line start is lost                        caught
+========  ====================================================  ===============================================  =====================
+
+Mutant 22. The table's write clock passes a clock gate whose enable is the same macro_wen. With
+scan_en = 0 the gated clock rises only in cycles with macro_wen = 1, so the macro never sees an
+edge with wen_in low, and a wen_in stuck at 1 writes exactly the same words. With scan_en = 1 it
+would write in every cycle, but the interface keeps scan_en at 0 in functional use and the
+configuration's [[inserted]] entry holds it there. This is the clock gate test pin case that
+signoff sets aside when its analysis finishes, which it did not on the top.
+
+Mutant 29. The packer fills its held copy only when a line start arrives in the cycle after a
+line's last transfer, while pxi_ready is still high and the bank interlock does not admit the
+line. At the top the west link stage never sends a transfer in that cycle. Its pxi_ready falls
+after the 512th transfer at the pin and rises again only after the slice has answered the line.
+`make held-start-proof` proves this for the stage and the packer together, with line_sync's
+enable registers, the registered slice reset, and free pins, enables and slot ends. It is a
+k-induction proof (sby with yices, depth 10) that held_valid never rises. Its one assumption is
+that lin_clear comes only when the slice is idle, with no line open at the stage, nothing in
+flight and pxi_ready low, which the drain in line_sync guarantees. Cover traces show lines
+starting and slots ending under the assumptions, and a stage without the wait after a line
+(tests/held_start/mutants/pxi_no_close_wait.sv) leaves the proof open. The top runs agree: the
+two branches of the held copy (dcr_input_packer.sv lines 92 and 99) are the two that func_slice2
+reported uncovered. The same fault in a slice driven at its own ports is caught by the slice port
+bench.
+
+Mutant 90. Each ctab_we loads the guard with 8, and a yielding lin_go waits while it is not 0. The
+mutant counts 8, 7, 2, 1, 0, so after the last ctab_we at the top's drive register in cycle w it
+opens in cycle w+5 instead of w+9. The write is in the slice port register in cycle w+1, where it
+clears the zone 0 flag and marks a fetch in flight stale, so krn_ready is low at the slice output
+from cycle w+2 and at line_sync's register from w+3. The reload of zone 0 can start no earlier
+than w+2 and takes six cycles to raise krn_ready, so line_sync sees it high again in w+9 at the
+earliest, the cycle in which the full guard opens. In cycles w+5 to w+8 krn_ready is low in every
+slice, so both versions start the slot in the same cycle. The stale krn_ready of cycles w+1 and
+w+2 is blocked by both.
+
+Mutant 101. At every zone swap of a yielding line the store fetches the next zone's kernel into
+the shadow registers, except at zone 15. The mutant also fetches at zone 15, reading the kernel of
+zone_index[0] (15 + 1 wraps to 0) as a zone fetch, not as a zone 0 load. No swap follows in that
+line. The next line's zone 0 load writes both shadow words again before krn_ready rises, and it
+cannot start until slot_running falls, more than 30 cycles after the extra fetch has landed. The
+extra words never reach the multipliers.
+
+Mutant 108. read_landed loads the bank's output register in the cycle after a read. The mutant
+also loads it in the cycle after a write. The macro changes rd_out only on a read, and the
+register took rd_out after the last read, so the extra load writes the value that it already
+holds. The BIST compare reads the same register, and the same argument holds there.
+
+Mutant 109. s4_zone counts the 16 zones of a kernel delivery, and only s4_last (s4_zone = 15)
+reads it. With bit 1 of the register output inverted, the count seen after the load of 0 runs 2,
+1, 0, 3, 6, 5, 4, 7, 10, 9, 8, 11, 14, 13, 12, 15, so it still reaches 15 on the 16th step. The
+zone indices do not depend on the count.
+
+Slice port bench
+----------------
+
+The slice configuration runs tb/dcr_slice_tb.sv as an extra bench (`+test=bank_readback`), with
+dcr_slice as dut and its ports driven and sampled on the falling edge of core_clk. The packer's
+unit bench (`make slice-ports`) already failed on a packer without the held copy, but the mutants
+check counts only the benches of the configuration. The new bench checks the slice port rules of
+the interface specification and then reads every macro word back through the BIST collars:
+
+* pxi_ready and pxo_valid are low in reset, pxi_ready also in the first cycle after it, and no
+  line start is taken in 50 cycles with lin_in_en low.
+* Lines 0 and 1 are sent back to back. The starts of lines 2 and 3 are then offered in the cycle
+  after the previous line's last transfer, with two lines waiting for slots. Each must be taken in
+  that cycle, wait with pxi_ready low until an empty slot has finished (at least 30 cycles), and
+  continue without a lost transfer. Word 0 of line 2 is all zeros and that of line 3 all ones.
+* A stray word between lines and a restart of line 4 at transfer 100 must each give exactly one
+  lin_sync_err. Lines 5 to 9 follow, so that line 9 overwrites bank 0.
+* lin_written must come exactly 4 cycles after each line's last transfer, every empty slot must
+  be retired within 4 cycles, and pxo_valid and met_valid must stay low.
+* All 128 table words are written through the ctab\_ port.
+* With bist_mode = 1, every address from 0 to 255 is read against all zeros and against all ones,
+  one read after each bist_clear, and all 10 fail bits are compared with the words written there
+  (line n in bank n mod 9, and no table fail at 128 and above). Every word is all zeros or all
+  ones, set by the parity of its address and a random bit for each group of 16 words, so that
+  neighbouring words differ at every address bit.
+
+The run takes 13,247 cycles and 0.05 s of simulation. It was run by hand with Verilator 5.046
+on the RTL as committed and on scratch copies under /tmp with a planted fault (never in rtl/):
+
+============================================  ==================================================================
+RTL                                           Result
+============================================  ==================================================================
+as committed                                  BENCH PASS
+bist_addr_q[0] inverted (slice mutant 4)      BIST read of address 0 against all 0s: fail bits 0e4, expected 31b
+held_valid stuck at 0 (slice mutant 96)       lin_sync_err pulse 1, but only 0 framing errors were sent
+held_data[10] stuck at 1 in the slice (the    BIST read of address 0 against all 0s: fail bits 31f, expected 31b
+fault of top mutant 29)
+============================================  ==================================================================
+
+The mutants check then caught 4 and 96 in its own copies, both in the run
+dcr_slice_tb.test=bank_readback (run func_slice3).
+
+==============================  ===========================  ==============================
+Draw                            Before (second-pass RTL)     After
+==============================  ===========================  ==============================
+dcr_slice, all modules          29 of 30 (func_slice2)       30 of 30 (func_slice3)
+dcr_slice, control logic        19 of 20 (func_slice2)       20 of 20 (func_slice3)
+dcr_top, all modules            28 of 30 (func_top2)         28 of 30 (func_top3)
+dcr_top, control logic          16 of 20 (func_top2)         16 of 20 (func_top3)
+==============================  ===========================  ==============================
+
+Run func_top3 is `signoff run signoff/dcr_top.toml --only lock,design,bench,coverage,mutants -j 3`
+on commit dcf365c, and func_slice3 the same command on signoff/dcr_slice.toml. func_top2 and
+func_slice2 ran on the merge of the bench branch before it. The top's bench did not change, and
+func_top3 gives every top mutant the same verdict as func_top2. Its survivors are the six
+equivalent ones above. signoff does not count an extra bench at a release, so there the slice's
+figures are those of the top bench alone, 29 of 30 and 19 of 20, still above the bars::
+
+    PASS  mutants      2 of 2 items passed, 477 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The mutants check took 984 s in func_top3 and 477 s in func_slice3. Every bench run passed in both
+(12 of 12), and the total RTL simulation time was 28.9 s at the top and 31.9 s at the slice,
+under the 40 s limit.
+
 Coverage
 ========
 
@@ -315,6 +453,14 @@ mutants, control logic          16 of 20            guard, zone 15 fetch,
 
 The survivors are the ones in the table above, so the new runs neither lost a catch nor
 added one. The check took 151 s for coverage and 709 s for mutants.
+
+On the second-pass RTL the top reaches 1,343 of 1,343 lines and 578 of 582 branches (func_top3).
+The four branches left are the held copy of the input packer (dcr_input_packer.sv lines 92 and
+99), which the held start proof shows that no top input reaches, and the branches of the west
+link stage for an entry that waits for the slice (dcr_pxi_stage.sv lines 41 and 52), which no
+top run reaches and which were not examined further. With the slice port bench the slice reaches
+501 of 501 lines and 188 of 188 branches, and 186 of 188 by the top bench alone
+(func_slice3).
 
 Probe finding: swath start with lines waiting for motion
 ========================================================
@@ -409,8 +555,9 @@ Open points of the bench
 * The pin line rule is on only in test=pins and with `+line_rule`, because on the current RTL it
   fails every run whose input lines wait (test=workload among them). Once the link stages keep
   the rule, it should be on in every run.
-* While test=pins fails, the bench, coverage and mutants checks of both configurations fail in
-  CI. The coverage and mutant figures above come from a scratch configuration without it.
+* test=pins passes on the second-pass RTL (func_top3, func_slice3), so the bench, coverage and
+  mutants checks run on the configurations as committed. The figures from a scratch
+  configuration without test=pins are for the first-pass RTL.
 * The quiet window in reset assumes the interface specification's three synchronizer edges and
   the registered reset copy to the slices (four edges after the rise), and allows eight edges
   after the fall. A link stage whose reset is delayed further can only make the rise later, which
@@ -422,4 +569,12 @@ Open points of the bench
 * The reset sweep spans the longer of a core write's and a core read's data phase, measured in
   the run, plus two AHB cycles. Distributed register reads will lengthen it without a bench
   change.
-* Gate-level simulation was not run.
+* Gate-level simulation was not run, and the slice port bench has not run on a netlist.
+* The slice port bench is an extra bench, which signoff does not count at a release. There the
+  slice's mutant and coverage figures are those of the top bench alone.
+* The held copy of the input packer is logic that no input of the top reaches, which the held
+  start proof shows. It is kept because the slice keeps the rule at its own ports. The proof
+  assumes that lin_clear comes only when the slice is idle, and the drain of line_sync is not part
+  of it.
+* Top mutants 22, 90, 101, 108 and 109 are equivalent by the reasoning in section Survivors on the
+  second-pass RTL, not by a proof. signoff's own analysis did not finish on them.

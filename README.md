@@ -20,8 +20,8 @@ The table gives each target against what has been measured, with the run behind 
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` |
 | MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; 2,627 on the first-pass netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL4, `make netsim-mbist` on T11 and S7 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the second-pass RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths | func_top2 and func_slice2 (bench, coverage, mutants) on merge of the bench branch, runs/verification.rst |
-| Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion | func_top2 and func_slice2 on the merged bench; gatesim in SL4b |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the second-pass RTL: top 28 of 30 and 16 of 20 (survivors 22 and 29, control survivors 90, 101, 108 and 109), slice 29 of 30 and 19 of 20 (survivors 4 and 96) | func_top2, func_slice2 |
+| Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion; top 1,343 of 1,343 lines and 578 of 582 branches, slice 501 of 501 and 188 of 188 (186 by the top bench alone) | func_top3 and func_slice3; gatesim in SL4b |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the second-pass RTL: top 28 of 30 and 16 of 20, whose six survivors (22, 29, 90, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 30 of 30 and 20 of 20 with the slice port bench, 29 of 30 and 19 of 20 by the top bench alone, which binds at a release | func_top3, func_slice3 |
 | Slice setup, every mode, SS, extracted | no negative slack | +5.4 ps in func and mbist, +4.62 ns in shift (first pass: -45.2 ps in SL3) | SL4 on S9 |
 | Slice hold, FF, extracted | no negative slack | -4.0 ps in every mode on 9 pixel data inputs, 13 ps in all (**missed**); +20.7 ps at SS | SL4 on S9 |
 | Slice clock | port registers within 30 ps of the mean | port skew 13.5 ps, latency 216.6 ps, skew 28.0 ps, slew 38.1 ps | SL4 on S9 |
@@ -95,6 +95,7 @@ make netsim-reset netsim-mbist netsim-scan   # four-state reset, MBIST and scan 
 make flat-timing slvt-share utilization keepout-gds   # the project's own layout checks
 make bin-density    # cell density of the top logic region in 10 um bins
 make slice-ports link-test link-swath-test reads   # unit benches of the slice ports, link stages and register reads
+make held-start-proof   # proof that no slice holds a line start behind its west link stage
 make power-sources  # regenerate the top's bump feed points and compare them with the committed ones
 make pin-tables handoff-verification timing-model-check   # hand-off records in runs/
 make signoff        # both sign-off runs and every own check (tests/run_signoff.sh)
@@ -105,7 +106,7 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages and the register reads (`make slice-ports link-test reads`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit fd91766 with an empty HOME and at low priority beside the top's drc run, took 41 minutes and ended `11 passed, 0 failed`; the current script has not been timed from a clean clone.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages and the register reads (`make slice-ports link-test reads`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit fd91766 with an empty HOME and at low priority beside the top's drc run, took 41 minutes and ended `11 passed, 0 failed`; the current script has not been timed from a clean clone.
 
 ## Open items
 
@@ -116,6 +117,6 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - The top's last full sign-off (TL2, on the first-pass layout T11) failed on routing, DRC and LVS at the old register read multiplexer, setup on the metric sum and the pixel outputs, the test pins' slew and the rtl check. The second pass removes each cause in the RTL or the flow, but none of those fixes has reached a routed top yet.
 - The slice S9 misses hold by 4.0 ps at FF on nine pixel data inputs and has two M4 spacing markers. The markers come from the floorplan (the coefficient table flush on the notch's top edge) and from a driver against the notch; a Vt-only trial on the inputs reached -1.0 ps (runs/second_pass.rst).
 - Flat timing across both levels has not run on second-pass netlists. On T11 and S7 it failed by 189.5 ps at SS on the west pixel inputs of slice 7, which the link stages address.
-- Eight mutants survive on the second-pass RTL and need better tests: top 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4); slice 4 (bist_addr_q[0] inverted) and 96 (the input packer's held_valid).
+- Six top mutants survive on the second-pass RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made.
 - The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. Sharing them would change the slice's stage inputs and so rebuild the slice.
