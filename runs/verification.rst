@@ -424,9 +424,9 @@ figures are those of the top bench alone, 29 of 30 and 19 of 20, still above the
             note: all: 96.7% by the design's own bench alone, which is what binds at a release
             note: control: 95.0% by the design's own bench alone, which is what binds at a release
 
-The mutants check took 984 s in func_top3 and 477 s in func_slice3. Every bench run passed in both
-(12 of 12), and the total RTL simulation time was 28.9 s at the top and 31.9 s at the slice,
-under the 40 s limit.
+The mutants check took 984 s in func_top3 and 477 s in func_slice3. All 12 bench runs passed in
+both, and so did the slice port bench in func_slice3. The RTL simulation time of all runs was
+28.9 s at the top and 31.9 s at the slice, under the 40 s limit.
 
 Coverage
 ========
