@@ -47,7 +47,10 @@ foreach net [[ord::get_db_block] getNets] {
 puts "-- non-default rule taken off $rules clock nets"
 
 file delete -force reports/5_1_congestion.rpt
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file reports/5_1_congestion.rpt -verbose
+# Give the router 100 rounds. A net between two gaps that a slice separates needs a detour of up
+# to 200 um through a channel, beyond the search box of the first rounds; after 10 rounds,
+# 13 such nets still crossed slices, which leave no horizontal layer (run T15).
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file reports/5_1_congestion.rpt -verbose
 puts "-- global route overflow: [overflow reports/5_1_congestion.rpt]"
 estimate_parasitics -global_routing
 puts [format "-- global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \

@@ -65,7 +65,20 @@ foreach row [$block getRows] {
     }
     incr cut
 }
-puts [format "-- keep-out %.1f x %.1f um: placement blockage, routing obstructions on M1 to M7, %d rows cut" \
-    $keepout_size $keepout_size $cut]
+
+# Remove the channel rows between the keep-out and the north edge channel. Below M8 that
+# stretch of the channel is reached only from the north edge channel, and repair buffers
+# placed there left 11 motion inputs routed through the keep-out (run T15).
+set north_top [[[$block findInst u_slice_0] getBBox] yMax]
+set pocket 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y1 && [$box yMax] <= $north_top} {
+        odb::dbRow_destroy $row
+        incr pocket
+    }
+}
+puts [format "-- keep-out %.1f x %.1f um: placement blockage, routing obstructions on M1 to M7, %d rows cut, %d rows removed above it" \
+    $keepout_size $keepout_size $cut $pocket]
 
 write_db $::env(TOP_OUTPUT)
