@@ -45,7 +45,10 @@ set_io_pin_constraint -pin_names $east_south -region "right:$south_pins"
 set clocks {core_clk ahb_clk core_rst_n ahb_rst_n}
 set_io_pin_constraint -pin_names $clocks -region [format "top:%.3f-%.3f" [expr {$middle - 4.0}] [expr {$middle + 4.0}]]
 
-# Put the motion samples west of them and the AHB east, clear of the monitor keep-out
+# Put the motion samples east of them and the AHB further east, over the middle channel and
+# slice 2. From pins over slice 1 the band is reached only through the middle channel below M8,
+# since the keep-out closes channel 0-1, but the placer put the motion registers under channel
+# 0-1 and their inputs went through the keep-out (run T16, -512 ps at global route).
 set motion {}
 set ahb {}
 set test {}
@@ -59,9 +62,8 @@ foreach bterm [$block getBTerms] {
         {^scan_} { lappend test $name }
     }
 }
-set keepout_east [ord::dbu_to_microns [[[lindex [$block getObstructions] 0] getBBox] xMax]]
-set_io_pin_constraint -pin_names $motion -region [format "top:%.3f-%.3f" [expr {$keepout_east + 5.0}] [expr {$middle - 6.0}]]
-set_io_pin_constraint -pin_names $ahb -region [format "top:%.3f-%.3f" [expr {$middle + 6.0}] [expr {$die_width - $keepout_east - 5.0}]]
+set_io_pin_constraint -pin_names $motion -region [format "top:%.3f-%.3f" [expr {$middle + 6.0}] [expr {$middle + 90.0}]]
+set_io_pin_constraint -pin_names $ahb -region [format "top:%.3f-%.3f" [expr {$middle + 92.0}] [expr {$middle + 180.0}]]
 
 # Spread the slice chains' pins along the south edge, and put the top chains' pins, scan_en
 # and test_mode below the middle channel. From a corner of the edge, repair repeated the top

@@ -1,0 +1,79 @@
+====================
+Top layout, T14 on
+====================
+
+Trial T13 left the second-pass top at global route with 2,242 tracks of overflow in the
+south-west corner and -64 ps of hold at FF on the south pxi pins. Runs T14 to T16 take the top
+through the same stages on the final views of slice layout S9 (``build/slice_views_s9``: its
+abstract, its timing model a corner and its GDS), each with one set of fixes from the run
+before.
+
+Link clock roots (T14)
+======================
+
+In T13 each link stage region had its own clock root at the core_clk pin, with a bare wire of
+up to 580 um from the pin to the region. A wire's delay is the same at SS and FF, while a
+buffer's delay at FF is about 0.6 of its delay at SS, so once the roots were balanced at SS the
+link stages were late at FF. Read on T13's clock tree database by one script:
+
+=====================  ==========  ==========
+Registers              SS          FF
+=====================  ==========  ==========
+Top (hub)              684.8 ps    419.8 ps
+Slice registers        667 ps      424 ps
+pxi stages, north      722.8 ps    453.1 ps
+pxi stages, south      699.8 ps    479.5 ps
+pxo stages, north      706.2 ps    439.4 ps
+pxo stages, south      700.2 ps    475.7 ps
+=====================  ==========  ==========
+
+The pxi pins' budget counts from the top's mean arrival (428.8 ps at FF), so the south pxi stages
+were 51 ps late for hold at their pins, and hold repair put 1,338 buffers in the two pxi regions.
+The clock tree stage now feeds each link root through a trunk of BUFx12 repeaters every 60 um,
+along the north edge and then down the die edge, and places the root in its region. The stage
+also prints the arrivals at FF. In T14 the link stages came within 20 ps of the hub at FF
+(394.2 to 418.4 ps against 404.9 ps), hold before repair went from -84.3 ps to -38.7 ps, and the
+pxi regions took 605 repair buffers instead of 1,338.
+
+Edge columns (T15)
+==================
+
+T14 still overflowed by 2,069 tracks, 1,616 of them vertical in the south-west corner. The
+west column between the die edge and slice 4 was 6 um wide (half a channel), and it holds the
+south pxi stages, their pins and the turn of 140 links into the south edge channel. T15 widens
+the west and east columns to 10 um and the south edge channel from 8.1 to 11.9 um. The outline
+is 504.684 x 388.260 um (195,948 um2, 1.300:1, goal at most 197,000 um2), and the keep-out stays
+at a quarter of the width and a third down: the first channel's centre now stands 2 um east of
+it, and the two notches leave 2 um on either side.
+
+T15 cleared both corners. Its 1,459 tracks of overflow came from 13 nets, each routed straight
+through a blocked stretch:
+
+- eleven motion inputs (``mot_data`` to ``u_motion_fe.accel``), whose repair buffers stood in
+  channel 0-1 between the keep-out and the north edge channel. Below M8 that stretch is reached
+  only from the north edge channel, so the route to the band crossed the keep-out (97 tracks
+  each). These also gave the worst setup path, -88.8 ps.
+- two repair chains whose buffers the legalizer put on both sides of a slice, which leaves no
+  horizontal layer (196 tracks each).
+
+Rows and router rounds (T16)
+============================
+
+T16 removes the channel rows between the keep-out and the north edge channel, and gives global
+routing 100 rounds instead of 10. A global route of T15's clock tree database with 100 rounds
+found detours for all 13 nets, with no overflow, but the motion inputs' detours cost -804 ps,
+so the rows go as well.
+
+=========================================  ==============  ==============  ==============
+Figure                                     T14             T15             T16
+=========================================  ==============  ==============  ==============
+Die                                        496.6 x 382.1   504.7 x 388.3   504.7 x 388.3
+Link stages at FF against the hub          -11 to +14 ps   -4 to +16 ps
+Setup WNS, TNS at SS after the tree        -15.6, -0.04    -7.0, -0.01
+Hold WNS at FF after the tree              1.2 ps          4.5 ps
+Overflow at global route                   2,069           1,459
+Setup WNS, TNS at SS at global route       -125.3, -1.10   -88.8, -1.38
+Hold WNS at FF at global route             -20.7 ps        -7.5 ps
+=========================================  ==============  ==============  ==============
+
+TNS is in ns.
