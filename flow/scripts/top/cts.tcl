@@ -336,13 +336,17 @@ for {set round 0} {$round < 4 && abs($gap) > 6.0} {incr round} {
 puts [format "-- balanced with %d delay buffers: slice registers %.1f ps, top registers %.1f ps at SS, gap %.1f ps" \
     $added [expr {$pin_arrival + $slice_latency}] $register_arrival $gap]
 
-# Delay each link stage root until its registers meet the slice registers too
-set target [expr {$pin_arrival + $slice_latency}]
+# Delay each link stage root until its registers stand midway between the slice registers and
+# the top registers. A stage times its pins against the top's mean arrival and its slice port
+# as a register path. Balanced to the slice registers and up to 16 ps past them, the south pxi
+# stages took three hold buffers at the pins' registers, which also sit on the path from the
+# far slice's pxi_ready (run T16). A chain stops within half a delay buffer of the target.
+set target [expr {($pin_arrival + $slice_latency + $register_arrival) / 2.0}]
 dict for {group pins} $link_pins_by_group {
     set root clk_root_$group
     set link_arrival [group_arrival $pins]
     set before_links $added
-    for {set round 0} {$round < 4 && $target - $link_arrival > 6.0} {incr round} {
+    for {set round 0} {$round < 4 && $target - $link_arrival > 12.0} {incr round} {
         set start $link_arrival
         add_delay $block $root 1
         set link_arrival [group_arrival $pins]
