@@ -90,13 +90,38 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Keep M4 one more pitch clear of the notch's west edge, and route again the nets that the
+# detailed route left against it. A via's M4 pad on the last track beside the notch stood
+# 67 nm from its obstruction, where the spacing rule wants 72 nm (layout S10).
+set m4 [[$db getTech] findLayer M4]
+set die_x [[$block getDieArea] xMax]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m4 && [$box xMax] == $die_x && [$box xMin] > 0} {
+        odb::dbObstruction_create $block $m4 [expr {[$box xMin] - [$m4 getPitch]}] [$box yMin] [$box xMin] [$box yMax]
+    }
+}
+set marked 0
+if {[file exists reports/5_2_route_drc.rpt]} {
+    set report [open reports/5_2_route_drc.rpt]
+    foreach name [regexp -all -inline {net:\S+} [read $report]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr marked
+        }
+    }
+    close $report
+}
+
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "-- $changed cells changed, [dict size $nets] nets to route again"
+puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers"
 
 global_route -end_incremental -congestion_report_file reports/5_4_congestion.rpt
 global_connect
