@@ -1,12 +1,12 @@
-====================
-Top layout, T14 on
-====================
+=========================
+Top layout, runs T14-T17
+=========================
 
 Trial T13 left the second-pass top at global route with 2,242 tracks of overflow in the
-south-west corner and -64 ps of hold at FF on the south pxi pins. Runs T14 to T16 take the top
+south-west corner and -64 ps of hold at FF on the south pxi pins. Runs T14 to T17 take the top
 through the same stages on the final views of slice layout S9 (``build/slice_views_s9``: its
-abstract, its timing model a corner and its GDS), each with one set of fixes from the run
-before.
+abstract, its timing model a corner and its GDS), each with the fixes found in the run before.
+T17 went on to detailed routing.
 
 Link clock roots (T14)
 ======================
@@ -61,19 +61,36 @@ Rows and router rounds (T16)
 
 T16 removes the channel rows between the keep-out and the north edge channel, and gives global
 routing 100 rounds instead of 10. A global route of T15's clock tree database with 100 rounds
-found detours for all 13 nets, with no overflow, but the motion inputs' detours cost -804 ps,
-so the rows go as well.
+found detours for all 13 nets, with no overflow, but the motion inputs' detours cost -804 ps.
+T16 routed globally with no overflow, and still at -511.8 ps on a motion input: the placer had
+put the motion registers in the band under channel 0-1, so the input's last repair buffer stood
+at the north edge above the keep-out, and its route went round it.
 
-=========================================  ==============  ==============  ==============
-Figure                                     T14             T15             T16
-=========================================  ==============  ==============  ==============
-Die                                        496.6 x 382.1   504.7 x 388.3   504.7 x 388.3
-Link stages at FF against the hub          -11 to +14 ps   -4 to +16 ps
-Setup WNS, TNS at SS after the tree        -15.6, -0.04    -7.0, -0.01
-Hold WNS at FF after the tree              1.2 ps          4.5 ps
-Overflow at global route                   2,069           1,459
-Setup WNS, TNS at SS at global route       -125.3, -1.10   -88.8, -1.38
-Hold WNS at FF at global route             -20.7 ps        -7.5 ps
-=========================================  ==============  ==============  ==============
+Motion pins and link balance (T17)
+==================================
 
-TNS is in ns.
+The motion pins sat over slice 1, from which the band is reached only through the middle channel.
+T17 puts them east of the clock pins, over the middle channel and slice 2, and the AHB pins east of
+them. The link roots are now balanced midway between the slice registers and the top registers,
+and stop within half a delay buffer of that. In T16 the south pxi stages stood 17 ps past the
+slice registers at SS (669 ps) and 17 ps past the top registers at FF, so their pin inputs took
+hold buffers, and repair put three of them (87 ps at SS) at the D pin of
+``g_link[7].u_pxi_stage.slice_valid``, which also lies on slice 7's pxi_ready path.
+
+=========================================  ==============  ==============  ==============  ==============
+Figure                                     T14             T15             T16             T17
+=========================================  ==============  ==============  ==============  ==============
+Die (um)                                   496.6 x 382.1   504.7 x 388.3   504.7 x 388.3   504.7 x 388.3
+Link stages at FF, less the top's          -11 to +14 ps   -4 to +16 ps    -4 to +17 ps    -13 to +10 ps
+Setup WNS, TNS at SS after the tree        -15.6, -0.04    -7.0, -0.01     -5.1, -0.01     +0.2, 0.00
+Hold WNS at FF after the tree              1.2 ps          4.5 ps          3.9 ps          8.0 ps
+Overflow at global route                   2,069           1,459           0               0
+Setup WNS, TNS at SS at global route       -125.3, -1.10   -88.8, -1.38    -511.8, -3.05   -80.6, -2.15
+Hold WNS at FF at global route             -20.7 ps        -7.5 ps         -11.0 ps        -4.5 ps
+=========================================  ==============  ==============  ==============  ==============
+
+TNS is in ns. T17's worst paths at global route are the south pxi stage registers of link 7,
+reached from slice 7's pxi_ready. They met timing at T17's clock tree stage, with placement
+parasitics. Read on T16's global route, the same path crosses the die in the south edge channel
+(about 480 um, nine repeaters, 390 ps at SS) and then fans out to the stage's 35 registers
+through 230 ps of logic.
