@@ -188,6 +188,19 @@ DR-27  low       16 link stages of two entries     The west stages keep one entr
                                                                                        chains on the final
                                                                                        netlists is open until the
                                                                                        next layout.
+DR-28  medium    The west and east edge columns    The edge columns are 10 um wide     Global route of the top
+                 are half a channel, 6 um. The     and the south edge channel          with no overflow (run T17,
+                 south pxi stages, their pins and  11.9 um. The die is 504.7 x 388.3   from 2,069 tracks in T14).
+                 the turn of 140 links into the    um (195,948 um2, 1.300:1). The      The keep-out's position is
+                 south edge channel overflow the   keep-out stays a quarter in, 2 um   checked by make
+                 south-west corner by 1,616        west of the first channel's         check-floorplan-top.
+                 tracks at global route.           centre, inside the notches.
+DR-29  medium    With a zero minimum input delay,  Every pixel input of the slice is   Slice sign-off at FF in
+                 the slice's pixel input flops     driven by a link stage register,    every mode, and hold at the
+                 have a window of about 20 ps      so the slice budget takes 3% of     slice pins in the top's
+                 between setup at SS (80%          the func period (27 ps) outside     sign-off and in flat
+                 outside) and hold at FF, and      for hold, in every mode. The top    timing.
+                 layout S9 missed hold by 4.0 ps.  and flat timing check it.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

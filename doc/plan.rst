@@ -848,7 +848,7 @@ Floorplan
 Die and arrangement
 -------------------
 
-The die is a rectangle of 501 x 385 um (1.3:1). Two rows of four slices
+The die is a rectangle of 504.7 x 388.3 um (1.3:1). Two rows of four slices
 sit on either side of a horizontal top band, so that the hub at the centre of
 the band is close to every slice and every slice's control edge faces it. The
 north row holds u_slice_0 to u_slice_3 from west to east, placed R0 and MY
@@ -858,9 +858,9 @@ alternately.
 ===============  ======================================================================
 Dimension        Arithmetic
 ===============  ======================================================================
-Width            4 slices x 113.2 + 3 channels x 12 + 2 edge gaps x 6 = 501 um
-Height           501 / 1.3 = 385.3 um = 2 slices x 170.9 + edge channels 13.0 and 8.1 + band 22.4
-Keep-out centre  x = W/4 = 125.2 um, y = 385.3 - 385.3/3 = 256.9 um from the south-west corner
+Width            4 slices x 112.2 + 3 channels x 12 + 2 edge columns x 10 = 504.7 um
+Height           504.7 / 1.3 = 388.3 um = 2 slices x 167.9 + edge channels 15.9 and 11.9 + band 24.6
+Keep-out centre  x = W/4 = 126.2 um, y = 388.3 - 388.3/3 = 258.8 um from the south-west corner
 ===============  ======================================================================
 
 The vertical channels between slices are 12 um, the widest allowed for a plain
@@ -868,9 +868,13 @@ channel. The band's height follows from the die's, so the channel width sets the
 room for the top logic's east-west wiring. The slices block M1 to M6 and M7 runs
 north to south, so every horizontal top wire runs in the band on M2, M4 and M6.
 With 10 um channels the band was 18.4 um, and the placed top overflowed global
-routing at the band's centre (design review DR-23). An edge channel of about 8 to
-13 um along the north and along the south edge carries that row's pixel links
-from the west pins to the slices and from the slices to the east pins. The top
+routing at the band's centre (design review DR-23). An edge channel of 12 to
+16 um along the north and along the south edge carries that row's pixel links
+from the west pins to the slices and from the slices to the east pins. The link
+stages stand in 10 um columns along the west and east edges, beside their pins.
+With 6 um columns the south-west corner, where the south pxi stages and the turn
+of 140 links into the south edge channel meet, overflowed global routing (design
+review DR-28). The top
 logic is placed in a region of the band sized from its cell area at 56%, around
 the hub at the band's centre. The synthesis of the frozen RTL gives 22,358 cells
 and 3,162 um2 of top logic, so the region is 264.7 x 21.3 um. The rest of the
@@ -912,13 +916,14 @@ Monitor keep-out
 
 The chip's process and voltage monitor needs 45 x 45 um plus a 5 um halo, a
 55 um square centred at W/4 and H/3 from the north edge. No cells and no
-metal below M8 may enter it. With an edge gap of half a channel, the channel
-between u_slice_0 and u_slice_1 is centred at x = 5 + 113.2 + 5 = 123.2 um, under
-the centre of the keep-out. Every slice therefore carries a notch on its east edge (in
-the R0 frame) that is (55 - 8) / 2 = 23.5 um deep and 55 um tall, from about
-27.8 to 82.9 um above its band edge (h/3 - 1.5 um for its centre). In the
-north row the band edge is at y = 197.4 um, so the notches span y = 225.2 to
-280.3 um around the centre at 252.7 um. The two facing notches of u_slice_0 and u_slice_1 and the
+metal below M8 may enter it. Every slice therefore carries a notch on its east
+edge (in the R0 frame) that is 23.5 um deep and 55 um tall, from 26.7 to 82.1 um
+above its band edge (h/3 - 1.5 um for its centre). In the north row the band
+edge is at y = 204.4 um, so the notches span y = 231.1 to 286.5 um around the
+centre at 258.8 um. With 10 um edge columns, the channel between u_slice_0 and
+u_slice_1 is centred at x = 10 + 112.2 + 6 = 128.2 um, 2 um east of the
+keep-out's centre. The two notches and the channel leave a 59 um opening, so the
+keep-out has 2 um to spare on either side. The two facing notches of u_slice_0 and u_slice_1 and the
 channel between them form the keep-out. The six other notches are unused,
 6 x 23.5 x 55 = 7,760 um2 in all, which is far less than a row arrangement that
 leaves a 55 um gap.
