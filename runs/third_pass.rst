@@ -1,6 +1,39 @@
-=========================
+===========
+Third pass
+===========
+
+Slice S10
+=========
+
+Sign-off run SL4 on layout S9 failed on two M4 spacing markers and on 4.0 ps of hold at FF on
+nine pixel data inputs. Layout S10 is S9's RTL and flow with three changes (commits 1a5770c and
+a109ded):
+
+- The coefficient table stands one M4 pitch above the notch. Flush on its top edge, the table's
+  output pin was 48 nm from the notch's obstruction, where M4 spacing wants 72 nm.
+- The rows beside the notch end one macro halo (1.08 um) short of its west edge, so no cell
+  stands flush on it. The strip stays in the row area that sizes the outline, which is still
+  112.158 x 167.940 um. A first start used a placement blockage for the strip instead, and its
+  rows' end caps then stood in the blockage (DPL-0033 in placement).
+- Every pixel input of the slice is driven by a link stage register in the top, so the slice's
+  budget now takes 3% of the func period (27 ps) outside for hold, in every mode (DR-29). The
+  input flops had a window of about 20 ps between setup at SS, with 80% outside, and hold at FF:
+  the repair's hold buffers cost about 2.5 times as much at SS as they gave at FF.
+
+Run SL5 checked the new budgets on S9's layout: with 27 ps outside, hold at FF in func and mbist
+went from -4.0 ps to +9.0 ps (now on a scan path), and shift, which still had a zero minimum
+at that time, kept -4.0 ps on pxi_data. Every other check but routing and record passed.
+
+S10 reached GDS with setup +3.4 ps at SS and hold +7.0 ps at FF in the flow's extracted report,
+and with one marker left after the detailed route and after the ECO stage: a via's M4 pad on
+``u_ctab/net3026`` on the last track beside the notch, 67 nm from its obstruction. The ECO stage
+now keeps M4 one more pitch off the notch's west edge and routes the marked nets again (commit
+99e2122). Its first run stopped in the ECO's detailed route on a pin without an access point
+(DRT-1231) on a net that the ECO had not touched; the stage now takes such a net's wires off and
+routes again.
+
 Top layout, runs T14-T17
-=========================
+========================
 
 Trial T13 left the second-pass top at global route with 2,242 tracks of overflow in the
 south-west corner and -64 ps of hold at FF on the south pxi pins. Runs T14 to T17 take the top
