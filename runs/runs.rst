@@ -81,4 +81,16 @@ T13a   dcr_top     clock tree   -28.2 ps     -0.16 ns     -62.1 ps   n/a       n
 T13a   dcr_top     global rte   -283.2 ps    -16.1 ns     -19.4 ps   5,425     n/a    n/a                Top flow for the second pass (T13)
 T13    dcr_top     clock tree   -13.4 ps     -0.02 ns     -64.1 ps   n/a       n/a    n/a                Top flow for the second pass (T13)
 T13    dcr_top     global rte   -157.2 ps    -13.7 ns     -13.0 ps   2,242     n/a    n/a                Top flow for the second pass (T13)
+S10    dcr_slice   placement    -4.0 ps      -0.01 ns     -18.2 ps   n/a       n/a    n/a                Third pass
+S10    dcr_slice   clock tree   -2.4 ps      -0.01 ns     9.4 ps     n/a       n/a    n/a                Third pass
+S10    dcr_slice   global rte   -6.0 ps      -0.01 ns     5.5 ps     0         n/a    n/a                Third pass
+S10a   dcr_slice   ECO routed   3.4 ps       0.00 ns      7.0 ps     0         1      n/a                Third pass (first ECO)
+T14    dcr_top     clock tree   -15.6 ps     -0.04 ns     1.2 ps     n/a       n/a    n/a                Third pass
+T14    dcr_top     global rte   -125.3 ps    -1.10 ns     -20.7 ps   2,069     n/a    n/a                Third pass
+T15    dcr_top     clock tree   -7.0 ps      -0.01 ns     4.5 ps     n/a       n/a    n/a                Third pass
+T15    dcr_top     global rte   -88.8 ps     -1.38 ns     -7.5 ps    1,459     n/a    n/a                Third pass
+T16    dcr_top     clock tree   -5.1 ps      -0.01 ns     3.9 ps     n/a       n/a    n/a                Third pass
+T16    dcr_top     global rte   -511.8 ps    -3.05 ns     -11.0 ps   0         n/a    n/a                Third pass
+T17    dcr_top     clock tree   0.2 ps       0.00 ns      8.0 ps     n/a       n/a    n/a                Third pass
+T17    dcr_top     global rte   -80.6 ps     -2.15 ns     -4.5 ps    0         n/a    n/a                Third pass
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
