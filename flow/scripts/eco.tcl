@@ -103,6 +103,21 @@ foreach obstruction [$block getObstructions] {
     }
 }
 set marked 0
+
+# Route these pins' nets again too. The ECO's detailed route stopped on each for a pin
+# without an access point (DRT-1231), although the ECO had not touched its net (layout S10).
+foreach pin {{u_scale/scaled\[77\]$_DFF_P_/D}} {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr marked
+    }
+}
 if {[file exists reports/5_2_route_drc.rpt]} {
     set report [open reports/5_2_route_drc.rpt]
     foreach name [regexp -all -inline {net:\S+} [read $report]] {
@@ -121,7 +136,7 @@ foreach net [dict values $nets] {
         odb::dbWire_destroy $wire
     }
 }
-puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers"
+puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers and pin access"
 
 global_route -end_incremental -congestion_report_file reports/5_4_congestion.rpt
 global_connect
