@@ -3,7 +3,7 @@ Deconvolution resampler integration guide
 =========================================
 
 dcr_top is the stage-vibration deconvolution resampler of the image computer,
-a hard macro of 500.958 x 385.290 um in ASAP7. It contains eight hardened
+a hard macro of 504.684 x 388.260 um in ASAP7. It contains eight hardened
 partitions of dcr_slice (u_slice_0 to u_slice_7), each of which filters 1,024
 columns of the 8,192-column swath, and the top logic that they share. The
 pixel links enter on the west edge and leave on the east edge, one link a
@@ -18,15 +18,16 @@ from the final databases of both levels into build/handoff, and
 runs/handoff.rst lists what was built, with sizes, outlines and arc counts.
 The views of dcr_slice are delivered as well, because flat timing and the
 netlist simulations need them. The figures in this guide come from the runs
-that each sentence names. The layouts behind them are the top's run T11 and
-the slice's run S7, which are not signed off. The SRAM macros have abstract
+that each sentence names. The layouts behind most of them are the top's run T11 and
+the slice's run S7 of the first pass, which are not signed off. The outline,
+the keep-out and the edge columns are those of the third-pass top, run T17. The SRAM macros have abstract
 models with one typical timing view, so every figure that depends on macro
 timing or macro power is an estimate.
 
 Outline and placement
 =====================
 
-The block is a rectangle of 500.958 x 385.290 um with its origin at the lower
+The block is a rectangle of 504.684 x 388.260 um with its origin at the lower
 left corner. It is delivered in R0, and the pin edges below are named in that
 orientation. The top routes on M1 to M7 and carries its power mesh on M8 and
 M9. Its abstract obstructs every layer over the whole outline apart from the
@@ -39,9 +40,9 @@ slice's band edge faces the band. The placements are listed in
 runs/pins_dcr_top.rst.
 
 The chip's process and voltage monitor needs a keep-out of 55 x 55 um, the
-monitor's 45 um and a 5 um halo. It lies from (97.744, 229.390) to
-(152.744, 284.390) um, centred a quarter of the width in from the west edge
-and a third of the height down from the north edge, on the channel between
+monitor's 45 um and a 5 um halo. It lies from (98.698, 231.370) to
+(153.698, 286.370) um, centred a quarter of the width in from the west edge
+and a third of the height down from the north edge, over the channel between
 u_slice_0 and u_slice_1 and their facing notches. No cell and no shape below M8
 enters it, which ``make keepout-gds`` checks in the flat GDS. The abstract
 written by the flow obstructs every layer over the whole outline, so the
@@ -329,8 +330,10 @@ Open items
 ==========
 
 The block is not signed off. The figures here come from sign-off runs TL2
-(top, layout T11) and SL3 (slice, layout S7) and from the hand-off build on
-those layouts, and they will be renewed on the final layouts.
+(top, layout T11) and SL3 (slice, layout S7) of the first pass and from the
+hand-off build on those layouts. The third pass (slice S10, top T17) has
+replaced those layouts, and the hand-off build, the pin tables and these
+figures have not yet been made again on it.
 
 =====================================  ==============================================  ==================
 Item                                   Figure                                          Run
