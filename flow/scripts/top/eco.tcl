@@ -67,13 +67,27 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Route again the signal nets that the detailed route left markers on
+set marked 0
+if {[file exists reports/5_2_route_drc.rpt]} {
+    set report [open reports/5_2_route_drc.rpt]
+    foreach name [regexp -all -inline {net:\S+} [read $report]] {
+        set net [$block findNet [string range $name 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+            dict set nets [$net getName] $net
+            incr marked
+        }
+    }
+    close $report
+}
 foreach net [dict values $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "-- $changed cells changed, [dict size $nets] nets to route again"
+puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers"
 
 global_route -end_incremental -congestion_report_file reports/5_4_congestion.rpt
 global_connect
