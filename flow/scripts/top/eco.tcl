@@ -68,8 +68,22 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Route again the signal nets that the detailed route left markers on
+# Route again the signal nets that the detailed route left markers on, and these pins' nets.
+# The ECO's detailed route stopped on each for a pin without an access point (DRT-1231),
+# although the ECO had not touched its net (run T17).
 set marked 0
+foreach pin {{u_motion_fe.read_decoded$_SDFF_PN0_/SI}} {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && ![dict exists $nets [$net getName]]} {
+        dict set nets [$net getName] $net
+        incr marked
+    }
+}
 if {[file exists reports/5_2_route_drc.rpt]} {
     set report [open reports/5_2_route_drc.rpt]
     foreach name [regexp -all -inline {net:\S+} [read $report]] {
@@ -87,7 +101,7 @@ foreach net [dict values $nets] {
         odb::dbWire_destroy $wire
     }
 }
-puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers"
+puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers and pin access"
 
 global_route -end_incremental -congestion_report_file reports/5_4_congestion.rpt
 global_connect
@@ -95,7 +109,7 @@ global_connect
 # Route the changed nets, and go on with what the main route left for 3 rounds, so that the
 # stage ends within a working session while the main route does not converge
 detailed_route -output_drc reports/5_4_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 3 -or_seed 42 -verbose 1
+    -droute_end_iter 20 -or_seed 42 -verbose 1
 check_antennas -report_file reports/5_4_antennas.rpt
 set markers 0
 if {[file exists reports/5_4_eco_drc.rpt]} {

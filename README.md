@@ -4,11 +4,11 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed in run T11 (first pass), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The figures below come from runs on commits up to 9a9f01c of this checkout (the bench, coverage and mutants of the current RTL) and from the layout runs that each row names: S9 and SL4 (RTL of ef2a827), T12 and T13 (the second-pass top, not routed), and T11 and TL2 (the first-pass top).
+The design is **not signed off**, and release 1.0 has not been made. The figures below come from runs on commits up to HEAD of this checkout and from the layout runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 (the third-pass top, routed, with no sign-off run yet), and T11 and TL2 (the first-pass top, its last full sign-off).
 
-- The second pass changed the RTL where the first full pass showed causes that no flow setting removes (section RTL freeze). Its slice, S9, is built to GDS by `make gds-slice` and meets setup at SS. Its full sign-off run SL4 fails on 4.0 ps of hold at nine pixel inputs, two M4 spacing markers, and the bench's `test=swath`, whose expectation was written for the first-pass slice and has since been rewritten (the bench passes 16 of 16 runs on the current RTL).
-- The second-pass top, T12, was stopped at global routing with 20,287 tracks of overflow, nearly all at the two south corners, where the south link stages, their pins and their repair buffers share an 8.1 um edge channel (runs/second_pass.rst). T12 was also floorplanned on the views of an earlier slice start, S8, whose outline is 0.54 um smaller than S9's, so the next top run starts from S9's views.
-- The top's last routed layout and full sign-off run are still T11 and TL2 of the first pass (runs/top_routing.rst).
+- The slice, S10, is built to GDS by `make gds-slice`. Its sign-off run SL6 passed every check of the slice's own (setup +2.9 ps at SS, hold +7.7 ps at FF, no routing marker, DRC and LVS clean); it said FAIL only because the pending rows of those checks no longer failed, and SL7 is the full run with `--record` after their removal (runs/third_pass.rst).
+- The third-pass top, T17, routes globally with no overflow and its detailed route ended with one marker (T11's ended with 2,287). Its setup at global route was -80.6 ps, on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; after routing it read -146.5 ps at SS, and its ECO stage was still running when this was written (runs/third_pass.rst).
+- The top's last full sign-off run is still TL2 of the first pass (runs/top_routing.rst).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
@@ -22,12 +22,12 @@ The table gives each target against what has been measured, with the run behind 
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the second-pass RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths | func_top2 and func_slice2 (bench, coverage, mutants) on merge of the bench branch, runs/verification.rst |
 | Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion; top 1,343 of 1,343 lines and 578 of 582 branches, slice 501 of 501 and 188 of 188 (186 by the top bench alone) | func_top3 and func_slice3; gatesim in SL4b |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels on the second-pass RTL: top 28 of 30 and 16 of 20, whose six survivors (22, 29, 90, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 30 of 30 and 20 of 20 with the slice port bench, 29 of 30 and 19 of 20 by the top bench alone, which binds at a release | func_top3, func_slice3 |
-| Slice setup, every mode, SS, extracted | no negative slack | +5.4 ps in func and mbist, +4.62 ns in shift (first pass: -45.2 ps in SL3) | SL4 on S9 |
-| Slice hold, FF, extracted | no negative slack | -4.0 ps in every mode on 9 pixel data inputs, 13 ps in all (**missed**); +20.7 ps at SS | SL4 on S9 |
-| Slice clock | port registers within 30 ps of the mean | port skew 13.5 ps, latency 216.6 ps, skew 28.0 ps, slew 38.1 ps | SL4 on S9 |
-| Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL4 on S9 |
-| Slice routing, DRC, LVS | no error beyond a stock block's | 2 M4 spacing markers (**missed**); DRC and LVS pass | SL4 on S9 |
-| Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.38% | SL4 on S9 |
+| Slice setup, every mode, SS, extracted | no negative slack | +2.9 ps in func and mbist, +4.65 ns in shift (S9: +5.4 ps in SL4; first pass: -45.2 ps in SL3) | SL6 on S10 |
+| Slice hold, FF, extracted | no negative slack | +7.7 ps in every mode, +24.8 ps at SS, with the pixel inputs' 3% minimum outside (DR-29; S9: -4.0 ps on 9 pixel data inputs in SL4) | SL6 on S10 |
+| Slice clock | port registers within 30 ps of the mean | port skew 13.5 ps, latency 211.4 ps, skew 25.5 ps, slew 40.2 ps | SL6 on S10 |
+| Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL6 on S10 |
+| Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL6 on S10 |
+| Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.32% | SL6 on S10 |
 | Top setup, SS | no negative slack | T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
 | Top hold, FF | no negative slack | passes at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
 | Top routing, GDS, sign-off | full run, clean | T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
