@@ -30,7 +30,32 @@ and with one marker left after the detailed route and after the ECO stage: a via
 now keeps M4 one more pitch off the notch's west edge and routes the marked nets again (commit
 99e2122). Its first run stopped in the ECO's detailed route on a pin without an access point
 (DRT-1231) on a net that the ECO had not touched; the stage now takes such a net's wires off and
-routes again.
+routes again. It stopped a second time on the same pin, because the router's message reaches
+the log only after the session ends, so the retry could not name it. The stage now routes that
+pin's net again from the start (commit 84ad2fa), and the ECO's route then ended with no marker.
+
+Sign-off run SL6 on the final S10 passed every check of the slice. It said FAIL only because
+the pending rows of slack and routing no longer failed:
+
+=====================================  ==================  ==================
+Figure                                 SL4 on S9           SL6 on S10
+=====================================  ==================  ==================
+Setup WNS at SS, func and mbist        +5.4 ps             +2.9 ps
+Setup WNS at SS, shift                 +4.62 ns            +4.65 ns
+Hold WNS at FF, every mode             -4.0 ps             +7.7 ps
+Hold WNS at TT                         +4.2 ps (shift)     +14.3 ps
+Router markers                         2                   0
+DRC, LVS                               pass                pass
+Port skew, clock skew                  13.5 ps, 28.0 ps    13.5 ps, 25.5 ps
+Static IR drop                         0.38%               0.32%
+Cell area                              5,750 um2           5,749 um2
+=====================================  ==================  ==================
+
+SL7 is the same run with ``--record``, after the three slice rows were taken off the pending
+list. S10's abstract is the same file as S9's, less its date line, and its chains have the same
+lengths, so the top, laid out on S9's views, merges S10's GDS. S10's mean register arrival
+behind the clock pin is 188.8 ps at SS and 119.3 ps at FF, against S9's 195.5 ps and 124.3 ps,
+to which the top's tree was balanced.
 
 Top layout, runs T14-T17
 ========================
@@ -127,3 +152,18 @@ reached from slice 7's pxi_ready. They met timing at T17's clock tree stage, wit
 parasitics. Read on T16's global route, the same path crosses the die in the south edge channel
 (about 480 um, nine repeaters, 390 ps at SS) and then fans out to the stage's 35 registers
 through 230 ps of logic.
+
+Routing T17
+===========
+
+T17's detailed route took 74 minutes and ended after five rounds with one marker (18,284 after
+the first round, then 3,949, 2,969, 124, 4 and 1), an M3 spacing between pxi_data[22] and VSS
+at the north-west corner. The first-pass top T11 had ended with 2,287, nearly all at the hub's
+register read multiplexer, which the distributed register reads removed. Extracted, the routed
+top read -146.5 ps at SS (TNS -20.0 ns) on the same link 7 paths and -13.7 ps of hold at FF on
+the north pxo stages' pin registers, and 16 pins over the slew limit (the worst 534 ps at
+``wire11925/A``). The ECO stage repaired setup to -1.4 ps (TNS -2.7 ps) and hold to +8.0 ps in
+its own estimate, with 351 cells changed and 725 nets to route again. Its detailed route then
+stopped on a pin without an access point (DRT-1231) at ``u_motion_fe.read_decoded``, with 246
+markers left in its third and last round. The stage now routes that pin's net again from the
+start and runs up to 20 rounds.
