@@ -161,8 +161,8 @@ the first round, then 3,949, 2,969, 124, 4 and 1), an M3 spacing between pxi_dat
 at the north-west corner. The first-pass top T11 had ended with 2,287, nearly all at the hub's
 register read multiplexer, which the distributed register reads removed. Extracted, the routed
 top read -146.5 ps at SS (TNS -20.0 ns) on the same link 7 paths and -13.7 ps of hold at FF on
-the north pxo stages' pin registers, and 16 pins over the slew limit (the worst 534 ps at
-``wire11925/A``). The ECO stage repaired setup to -1.4 ps (TNS -2.7 ps) and hold to +8.0 ps in
+the north pxo stages' pin registers, and 610 pins over the slew limit at SS (the worst 534 ps at
+``wire11925/A``, then up to 403 ps). The ECO stage repaired setup to -1.4 ps (TNS -2.7 ps) and hold to +8.0 ps in
 its own estimate, with 351 cells changed and 725 nets to route again. Its detailed route then
 stopped on a pin without an access point (DRT-1231) at ``u_motion_fe.read_decoded``, with 246
 markers left in its third and last round. The stage now routes that pin's net again from the
