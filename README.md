@@ -28,16 +28,16 @@ The table gives each target against what has been measured, with the run behind 
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL6 on S10 |
 | Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL6 on S10 |
 | Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.32% | SL6 on S10 |
-| Top setup, SS | no negative slack | T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
-| Top hold, FF | no negative slack | passes at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
-| Top routing, GDS, sign-off | full run, clean | T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
+| Top setup, SS | no negative slack | T17 (third pass, no sign-off run yet): +0.2 ps after the clock tree, -80.6 ps at global route and -146.5 ps routed and extracted, all on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; the ECO stage's repair estimated -1.4 ps before its route (**missed** until a sign-off run). T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
+| Top hold, FF | no negative slack | T17: +8.0 ps after the clock tree, -13.7 ps routed on the north pxo stages' pin registers, +8.0 ps in the ECO's estimate. TL2 on T11 passed at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
+| Top routing, GDS, sign-off | full run, clean | T17: no overflow at global route, one router marker after five detailed rounds (18,284 after the first), an M3 spacing at the north-west corner. T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
 | Top sign-off, run TL2 on layout T11 | SIGNOFF PASS | FAIL, in two runs: all checks but the decks, then drc and lvs. Passed: lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, macros, power, bench, coverage, exceptions, constrained, sdc, ir, gatesim, mutants and goals. Open on the pending list: routing (2,142 rule violations), drc and lvs (82 shorts), slack (setup -132.6 ps, hold passes), electrical (9 slew pins, 68 scan outputs without a port buffer), rtl (613 register next states, registers renamed by synthesis), levels (the slice's SL3 fails) and record (no top row yet). clocks failed only because its pending row no longer fails, and the row is now removed. drc, in a run of its own: 198 markers in 9 rules in the 398 windows drawn, all at the middle channel's router violations (open) | TL2 |
 | Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -189.5 ps at SS (the west pixel inputs of slice 7) and -11.5 ps at FF in func and mbist; hold passes, +2.0 ps at FF and +28.2 ps at SS (**missed**) | `make flat-timing` on T11 and S7 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,024 to 1,025 (core_clk) and 344 (ahb_clk); all 68 pass the shift simulation on the final netlists of T11 and S7. Each top chain starts and ends within 57 um of its pins (T11) | S7, T11, `make netsim-scan` on T11 |
 | Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T11 and S7 |
 | SLVT share | at most 25% of cells | 13.9% of the design (slice 14.0%, top 13.9%) | `make slvt-share` on S7 and T11 |
 | Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan (within 0.5 points); after routing slice 58.3% and top region 60.4% | `make utilization` on S7 and T11 |
-| Outline | 1.3:1, channels at most 12 um | 501.0 x 385.3 um (1.300:1), channels 12 um, band 22.4 um, slice 113.2 x 170.9 um (T7: 493.0 x 379.1 um with 10 um channels) | S7, T8 |
+| Outline | 1.3:1, channels at most 12 um, top at most 197,000 um2, slice at most 19,700 um2 | 504.684 x 388.260 um (195,948 um2, 1.300:1), channels 12 um, edge columns 10 um, band 24.6 um, south edge channel 11.9 um; slice 112.158 x 167.940 um (18,836 um2). First pass: 501.0 x 385.3 um with 6 um columns and an 8.1 um south channel | T17, S10 |
 | Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | no shape below M8 inside it in the flat GDS | `make keepout-gds` on T11 |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
