@@ -106,17 +106,17 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages and the register reads (`make slice-ports link-test reads`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit fd91766 with an empty HOME and at low priority beside the top's drc run, took 41 minutes and ended `11 passed, 0 failed`; the current script has not been timed from a clean clone.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages and the register reads (`make slice-ports link-test reads`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit 66ca202 with an empty HOME and beside a slice and a top layout run of 8 threads each, took 23.5 minutes and ended `14 passed, 0 failed`.
 
 ## Open items
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The second-pass top (T12) overflows global routing at the two south corners by about 19,000 tracks. The south edge channel is 8.1 um tall against 13.8 um in the north, and the south link stages, the pins of links 4 to 7 and over a thousand repair buffers share its corners. Trial T13 put those pins and stage regions in columns along the vertical edge channels and repeated every link: global-route overflow fell to 2,242 (1,739 of them vertical M3 in the west column, where the pxi links and their hold buffers come down) and setup at global route to -157.2 ps (runs/top_second_pass.rst). If the west column cannot be cleared, the outline has to give the south edge channel the north's height, which needs the outline derived again within the area goal (197,000 um2; T12's die is 188,100 um2).
-- T12's clock tree stage leaves setup -97.2 ps at SS into the east stages of links 4 to 7 and hold -67.5 ps at FF into their west stages; each link region now has its own clock root balanced to the slice registers.
-- The top's last full sign-off (TL2, on the first-pass layout T11) failed on routing, DRC and LVS at the old register read multiplexer, setup on the metric sum and the pixel outputs, the test pins' slew and the rtl check. The second pass removes each cause in the RTL or the flow, but none of those fixes has reached a routed top yet.
-- The slice S9 misses hold by 4.0 ps at FF on nine pixel data inputs and has two M4 spacing markers. The markers come from the floorplan (the coefficient table flush on the notch's top edge) and from a driver against the notch; a Vt-only trial on the inputs reached -1.0 ps (runs/second_pass.rst).
-- Flat timing across both levels has not run on second-pass netlists. On T11 and S7 it failed by 189.5 ps at SS on the west pixel inputs of slice 7, which the link stages address.
+- The top has no sign-off run on its third-pass layout T17. Its rows on the pending list still describe TL2 on the first-pass layout T11. T17 routed with one marker, and its ECO stage was running when this was written (runs/third_pass.rst).
+- T17's worst setup path, after routing, is the south pxi stage of link 7 (-146.5 ps at SS before the ECO), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. The ECO's repair estimated -1.4 ps before its own route.
+- The top was laid out on S9's views. S10 has the same abstract and chain lengths, and its GDS is the one merged, but its mean register arrival is 6.7 ps earlier at SS than the 195.5 ps to which the top's tree was balanced. A clean `make` builds the top on S10's views.
+- Flat timing, the netlist simulations (reset, MBIST, scan), the hand-off build and the pin tables have not run on the third-pass layouts. On T11 and S7 flat timing failed by 189.5 ps at SS on the west pixel inputs of slice 7, which the link stages address.
+- The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire; the top's sign-off and flat timing have not yet checked it on T17.
 - Six top mutants survive on the second-pass RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made.
 - The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. Sharing them would change the slice's stage inputs and so rebuild the slice.
