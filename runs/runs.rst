@@ -93,4 +93,7 @@ T16    dcr_top     clock tree   -5.1 ps      -0.01 ns     3.9 ps     n/a       n
 T16    dcr_top     global rte   -511.8 ps    -3.05 ns     -11.0 ps   0         n/a    n/a                Third pass
 T17    dcr_top     clock tree   0.2 ps       0.00 ns      8.0 ps     n/a       n/a    n/a                Third pass
 T17    dcr_top     global rte   -80.6 ps     -2.15 ns     -4.5 ps    0         n/a    n/a                Third pass
+S10    dcr_slice   ECO routed   3.4 ps       0.00 ns      7.0 ps     0         0      n/a                Third pass
+SL6    dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Third pass
+T17    dcr_top     routed       -146.5 ps    -19.99 ns    -13.7 ps   0         1      n/a                Third pass (before the ECO)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
