@@ -52,7 +52,8 @@ Cell area                              5,750 um2           5,749 um2
 =====================================  ==================  ==================
 
 SL7 is the same run with ``--record``, after the three slice rows were taken off the pending
-list. S10's abstract is the same file as S9's, less its date line, and its chains have the same
+list. It ended ``SIGNOFF PASS dcr_slice`` with 28 checks passed and the same figures, and wrote
+them to runs/signoff.csv. S10's abstract is the same file as S9's, less its date line, and its chains have the same
 lengths, so the top, laid out on S9's views, merges S10's GDS. S10's mean register arrival
 behind the clock pin is 188.8 ps at SS and 119.3 ps at FF, against S9's 195.5 ps and 124.3 ps,
 to which the top's tree was balanced.

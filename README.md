@@ -4,9 +4,9 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed in run T11 (first pass), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
 
-The design is **not signed off**, and release 1.0 has not been made. The figures below come from runs on commits up to HEAD of this checkout and from the layout runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 (the third-pass top, routed, with no sign-off run yet), and T11 and TL2 (the first-pass top, its last full sign-off).
+The design as a whole is **not signed off**, and release 1.0 has not been made. The figures below come from the layout runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 (the third-pass top, routed, with no sign-off run yet), and T11 and TL2 (the first-pass top, its last full sign-off).
 
-- The slice, S10, is built to GDS by `make gds-slice`. Its sign-off run SL6 passed every check of the slice's own (setup +2.9 ps at SS, hold +7.7 ps at FF, no routing marker, DRC and LVS clean); it said FAIL only because the pending rows of those checks no longer failed, and SL7 is the full run with `--record` after their removal (runs/third_pass.rst).
+- The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean). SL6, the same run before the slice's rows left the pending list, passed every check as well (runs/third_pass.rst).
 - The third-pass top, T17, routes globally with no overflow and its detailed route ended with one marker (T11's ended with 2,287). Its setup at global route was -80.6 ps, on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; after routing it read -146.5 ps at SS, and its ECO stage was still running when this was written (runs/third_pass.rst).
 - The top's last full sign-off run is still TL2 of the first pass (runs/top_routing.rst).
 
