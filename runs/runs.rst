@@ -97,4 +97,5 @@ S10    dcr_slice   ECO routed   3.4 ps       0.00 ns      7.0 ps     0         0
 SL6    dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Third pass
 T17    dcr_top     routed       -146.5 ps    -19.99 ns    -13.7 ps   0         1      n/a                Third pass (before the ECO)
 SL7    dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Third pass (SIGNOFF PASS)
+T17    dcr_top     ECO final    -17.5 ps     -0.31 ns     5.3 ps     0         0      n/a                Third pass
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

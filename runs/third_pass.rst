@@ -167,4 +167,17 @@ the north pxo stages' pin registers, and 610 pins over the slew limit at SS (the
 its own estimate, with 351 cells changed and 725 nets to route again. Its detailed route then
 stopped on a pin without an access point (DRT-1231) at ``u_motion_fe.read_decoded``, with 246
 markers left in its third and last round. The stage now routes that pin's net again from the
-start and runs up to 20 rounds.
+start and runs up to 20 rounds. Run again, it routed the 726 nets to no marker in 20 rounds
+(4,031 after the first). The final stage, extracted:
+
+=========================================  ==================  ==================
+Figure                                     T17 routed          T17 final
+=========================================  ==================  ==================
+Setup WNS, TNS at SS                       -146.5 ps, -19.99   -17.5 ps, -0.31
+Hold WNS at FF                             -13.7 ps            +5.3 ps
+Router markers                             1                   0
+=========================================  ==================  ==================
+
+TNS is in ns. The worst paths after the ECO end at the east stages' skid registers of links 6
+and 4 (``g_link[6].u_pxo_stage.skid_sol``, -17.5 ps, ten endpoints in the report's list).
+``make gds-top`` merged S10's GDS.

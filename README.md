@@ -7,7 +7,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 The design as a whole is **not signed off**, and release 1.0 has not been made. The figures below come from the layout runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 (the third-pass top, routed, with no sign-off run yet), and T11 and TL2 (the first-pass top, its last full sign-off).
 
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean). SL6, the same run before the slice's rows left the pending list, passed every check as well (runs/third_pass.rst).
-- The third-pass top, T17, routes globally with no overflow and its detailed route ended with one marker (T11's ended with 2,287). Its setup at global route was -80.6 ps, on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; after routing it read -146.5 ps at SS, and its ECO stage was still running when this was written (runs/third_pass.rst).
+- The third-pass top, T17, is built to GDS by `make gds-top`. It routes globally with no overflow, its detailed route ended with one marker (T11's ended with 2,287) and its ECO stage with none. The flow's final report reads setup -17.5 ps at SS (TNS -0.31 ns, on the east stages' skid registers of links 6 and 4) and hold +5.3 ps at FF. Its sign-off run has not finished (runs/third_pass.rst).
 - The top's last full sign-off run is still TL2 of the first pass (runs/top_routing.rst).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
@@ -28,9 +28,9 @@ The table gives each target against what has been measured, with the run behind 
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL6 on S10 |
 | Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL6 on S10 |
 | Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.32% | SL6 on S10 |
-| Top setup, SS | no negative slack | T17 (third pass, no sign-off run yet): +0.2 ps after the clock tree, -80.6 ps at global route and -146.5 ps routed and extracted, all on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; the ECO stage's repair estimated -1.4 ps before its route (**missed** until a sign-off run). T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
-| Top hold, FF | no negative slack | T17: +8.0 ps after the clock tree, -13.7 ps routed on the north pxo stages' pin registers, +8.0 ps in the ECO's estimate. TL2 on T11 passed at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
-| Top routing, GDS, sign-off | full run, clean | T17: no overflow at global route, one router marker after five detailed rounds (18,284 after the first), an M3 spacing at the north-west corner. T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
+| Top setup, SS | no negative slack | T17 (third pass, no sign-off run yet): +0.2 ps after the clock tree, -80.6 ps at global route and -146.5 ps routed and extracted, all on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; after the ECO and extracted, -17.5 ps (TNS -0.31 ns) on the east stages' skid registers of links 6 and 4 in the flow's final report (**missed**). T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
+| Top hold, FF | no negative slack | T17: +8.0 ps after the clock tree, -13.7 ps routed on the north pxo stages' pin registers, +5.3 ps after the ECO in the flow's final report. TL2 on T11 passed at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
+| Top routing, GDS, sign-off | full run, clean | T17: no overflow at global route, one router marker after five detailed rounds (18,284 after the first), none after the ECO stage's route, GDS written. T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
 | Top sign-off, run TL2 on layout T11 | SIGNOFF PASS | FAIL, in two runs: all checks but the decks, then drc and lvs. Passed: lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, macros, power, bench, coverage, exceptions, constrained, sdc, ir, gatesim, mutants and goals. Open on the pending list: routing (2,142 rule violations), drc and lvs (82 shorts), slack (setup -132.6 ps, hold passes), electrical (9 slew pins, 68 scan outputs without a port buffer), rtl (613 register next states, registers renamed by synthesis), levels (the slice's SL3 fails) and record (no top row yet). clocks failed only because its pending row no longer fails, and the row is now removed. drc, in a run of its own: 198 markers in 9 rules in the 398 windows drawn, all at the middle channel's router violations (open) | TL2 |
 | Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -189.5 ps at SS (the west pixel inputs of slice 7) and -11.5 ps at FF in func and mbist; hold passes, +2.0 ps at FF and +28.2 ps at SS (**missed**) | `make flat-timing` on T11 and S7 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,024 to 1,025 (core_clk) and 344 (ahb_clk); all 68 pass the shift simulation on the final netlists of T11 and S7. Each top chain starts and ends within 57 um of its pins (T11) | S7, T11, `make netsim-scan` on T11 |
@@ -112,8 +112,8 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top has no sign-off run on its third-pass layout T17. Its rows on the pending list still describe TL2 on the first-pass layout T11. T17 routed with one marker, and its ECO stage was running when this was written (runs/third_pass.rst).
-- T17's worst setup path, after routing, is the south pxi stage of link 7 (-146.5 ps at SS before the ECO), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. The ECO's repair estimated -1.4 ps before its own route.
+- The top has no finished sign-off run on its third-pass layout T17. Its rows on the pending list still describe TL2 on the first-pass layout T11 (runs/third_pass.rst).
+- T17 misses setup by 17.5 ps at SS in the flow's final report (TNS -0.31 ns), on the east stages' skid registers of links 6 and 4. Before its ECO the worst path was the south pxi stage of link 7 (-146.5 ps), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. A second ECO round on the final database is the next step.
 - The top was laid out on S9's views. S10 has the same abstract and chain lengths, and its GDS is the one merged, but its mean register arrival is 6.7 ps earlier at SS than the 195.5 ps to which the top's tree was balanced. A clean `make` builds the top on S10's views.
 - Flat timing, the netlist simulations (reset, MBIST, scan), the hand-off build and the pin tables have not run on the third-pass layouts. On T11 and S7 flat timing failed by 189.5 ps at SS on the west pixel inputs of slice 7, which the link stages address.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire; the top's sign-off and flat timing have not yet checked it on T17.
