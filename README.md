@@ -2,7 +2,7 @@
 
 This block is the stage-vibration deconvolution resampler of a TDI wafer-inspection image computer. It restores an 8,192-column swath: each of eight hardened partitions (`dcr_slice`, 1,024 columns, two 16-bit pixels a cycle) filters eight neighbouring lines with a per-zone inverse kernel, and the top (`dcr_top`) turns encoder and accelerometer samples into one kernel index per 64-column zone and resamples the swath to a uniform line pitch. Every pixel link is registered at both ends: a link stage beside the die-edge pins and port flops at the slice. It is built in ASAP7 for core_clk at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with an AHB-Lite register port on a 250 MHz fabric clock, memory BIST and scan.
 
-![dcr_top routed in run T11 (first pass), with the eight slices, the band and the monitor keep-out](runs/dcr_top_route.png)
+![dcr_top routed in run T17 (third pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
 The design as a whole is **not signed off**, and release 1.0 has not been made. The figures below come from the layout runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 (the third-pass top, routed, with no sign-off run yet), and T11 and TL2 (the first-pass top, its last full sign-off).
 
