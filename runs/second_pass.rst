@@ -36,7 +36,7 @@ only 20% of the period inside the slice. The bench failed in SL4 only on ``test=
 expectation was written for the old slice, which took the first transfer of a held line start;
 the bench's current form expects the pins to hold the line start.
 
-The routed slice is pictured in ``runs/dcr_slice_route.png`` (S9's final database).
+The routed slice was pictured in ``runs/dcr_slice_route.png`` from S9's final database; the picture now shows S10.
 
 Both faults were read on S9's database, and neither is fixed yet:
 
