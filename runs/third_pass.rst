@@ -181,3 +181,59 @@ Router markers                             1                   0
 TNS is in ns. The worst paths after the ECO end at the east stages' skid registers of links 6
 and 4 (``g_link[6].u_pxo_stage.skid_sol``, -17.5 ps, ten endpoints in the report's list).
 ``make gds-top`` merged S10's GDS.
+
+Top sign-off on T17
+===================
+
+Run TL3a ran every check but the function group and the decks (``--only
+layout,timing,logic,project``) on T17's final database and GDS, with S10's views. Fifteen checks
+passed, among them placement, structure, equiv, grid, crossings, sdc, exceptions, constrained,
+parasitics, power and levels. routing and rtl failed only because their pending rows, written on
+T11, no longer failed. goals could not read the bench figure, which only the function group
+measures. The rest:
+
+=========================  ===========================================================  ==========
+Check                      Figure                                                       Run
+=========================  ===========================================================  ==========
+slack, setup at SS         -16.8 ps in func and mbist, 34 of 10,449 endpoints (TNS      TL3a
+                           -0.29 ns), worst pxo_ready[6] to
+                           ``g_link[6].u_pxo_stage.skid_sol``
+slack, hold in shift       -356.0 ps at SS on 162 endpoints, ahb_clk registers into     TL3a
+                           core_clk registers' D pins
+electrical                 2 pins over 0.32 ns at SS (``wire11925/A`` 0.367 ns,          TL3a
+                           ``wire11935/A`` 0.360 ns)
+clocks                     slew 106.7 ps at TT at ``u_ahb_rst_sync.stage[2]/CLK``, 5    TL3a
+                           pins over 60 ps
+ir                         VDD 2.26% against 2.2%, at the north-west link region's      TL3a
+                           clock buffer (4.05, 377.73 um), outside the bump lattice
+record                     no top row in runs/signoff.csv                               TL3a
+=========================  ===========================================================  ==========
+
+In shift both clocks are timed together, and the functional crossings between them read as hold
+misses at D pins, which scan_en keeps from capturing there. constraints/dcr_top_shift.sdc, read
+by the sign-off configuration in shift only, drops hold between the clocks at D pins and from
+the two reset pins, which are held high through shift. The lockup latch's path into SI stays
+timed. TL3t showed the first exception alone leave 13.1 ps on core_rst_n, and TL3u, with both,
+passed hold in every mode at every corner.
+
+Flat timing of T17 and S10 (``make flat-timing``, every slice copy by ``read_spef -path``):
+
+=====================  ==================================  ==================================
+Session                Setup WNS, TNS                      Hold WNS
+=====================  ==================================  ==================================
+SS func and mbist      -64.7 ps, -2.05 ns                  +24.7 ps
+FF func and mbist      +120.1 ps                           -6.1 ps (one endpoint)
+SS shift               +4,007 ps                           +24.7 ps
+FF shift               +4,358 ps                           -6.1 ps (one endpoint)
+=====================  ==================================  ==================================
+
+The shift rows come from the second run, which reads the shift exceptions. The worst setup
+paths run from the south scan_in pins to the slices' first chain flops (scan_in[62] into
+``u_slice_7``, -64.7 ps), which the slice's timing model reads at least 48 ps better (TL3a's worst is -16.8 ps), and then
+from pxo_ready[6] into the east stage of link 6 (-35.5 ps). The hold miss is
+``u_kernel_sel.krn_valid[5]`` into ``u_slice_5/krn_valid_q``. S10's registers are clocked
+about 5 ps earlier at FF than S9's, to which the top's tree was balanced.
+
+Not run on T17: the decks (drc, lvs), the function group at the top, the MBIST netlist
+simulation, the hand-off build and the pin tables. ``make netsim-reset`` (339 s) and
+``make netsim-scan`` (665 s) passed on the final netlists of T17 and S10.

@@ -35,7 +35,7 @@ sdc = ["constraints/dcr_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/dcr_top.sdc"]
+sdc = ["constraints/dcr_top.sdc", "constraints/dcr_top_shift.sdc"]
 
 # Scan
 [[inserted]]

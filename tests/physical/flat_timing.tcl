@@ -156,6 +156,11 @@ if {$::env(PHYS_FLAT_CLOCKS) eq "propagated"} {
     read_sdc $::env(PHYS_TOP_SDC)
     lappend problems "ideal clocks"
 }
+
+# Add the shift exceptions, as the sign-off configuration does in shift
+if {$mode eq "shift"} {
+    read_sdc $::env(PHYS_TOP_SHIFT_SDC)
+}
 puts "-- $label: [llength [all_clocks]] clocks, $::env(PHYS_FLAT_CLOCKS)"
 
 # Measure setup and hold

@@ -28,13 +28,13 @@ The table gives each target against what has been measured, with the run behind 
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL6 on S10 |
 | Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL6 on S10 |
 | Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.32% | SL6 on S10 |
-| Top setup, SS | no negative slack | T17 (third pass, no sign-off run yet): +0.2 ps after the clock tree, -80.6 ps at global route and -146.5 ps routed and extracted, all on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; after the ECO and extracted, -17.5 ps (TNS -0.31 ns) on the east stages' skid registers of links 6 and 4 in the flow's final report (**missed**). T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
-| Top hold, FF | no negative slack | T17: +8.0 ps after the clock tree, -13.7 ps routed on the north pxo stages' pin registers, +5.3 ps after the ECO in the flow's final report. TL2 on T11 passed at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
+| Top setup, SS | no negative slack | T17 (third pass, no sign-off run yet): +0.2 ps after the clock tree, -80.6 ps at global route and -146.5 ps routed and extracted, all on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; after the ECO and extracted, -17.5 ps (TNS -0.31 ns) in the flow's final report and -16.8 ps (34 endpoints, TNS -0.29 ns) in sign-off run TL3a, on the east stages' skid registers of links 6 and 4 (**missed**). T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
+| Top hold, FF | no negative slack | T17: +8.0 ps after the clock tree, -13.7 ps routed on the north pxo stages' pin registers, +5.3 ps after the ECO in the flow's final report; passes in every mode at every corner in sign-off run TL3u, with the shift exceptions. TL2 on T11 passed at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
 | Top routing, GDS, sign-off | full run, clean | T17: no overflow at global route, one router marker after five detailed rounds (18,284 after the first), none after the ECO stage's route, GDS written. T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
-| Top sign-off, run TL2 on layout T11 | SIGNOFF PASS | FAIL, in two runs: all checks but the decks, then drc and lvs. Passed: lock, size, placement, structure, design, grid, equiv, crossings, parasitics, corners, macros, power, bench, coverage, exceptions, constrained, sdc, ir, gatesim, mutants and goals. Open on the pending list: routing (2,142 rule violations), drc and lvs (82 shorts), slack (setup -132.6 ps, hold passes), electrical (9 slew pins, 68 scan outputs without a port buffer), rtl (613 register next states, registers renamed by synthesis), levels (the slice's SL3 fails) and record (no top row yet). clocks failed only because its pending row no longer fails, and the row is now removed. drc, in a run of its own: 198 markers in 9 rules in the 398 windows drawn, all at the middle channel's router violations (open) | TL2 |
-| Flat timing across both levels | no negative slack | ran on the final netlists and SPEF of both levels, every slice copy by -path: setup -189.5 ps at SS (the west pixel inputs of slice 7) and -11.5 ps at FF in func and mbist; hold passes, +2.0 ps at FF and +28.2 ps at SS (**missed**) | `make flat-timing` on T11 and S7 |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 505 and 506 flops; top chains 1,024 to 1,025 (core_clk) and 344 (ahb_clk); all 68 pass the shift simulation on the final netlists of T11 and S7. Each top chain starts and ends within 57 um of its pins (T11) | S7, T11, `make netsim-scan` on T11 |
-| Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T11 and S7 |
+| Top sign-off | SIGNOFF PASS | T17, runs TL3a (all but the function group and the decks) and TL3u (timing with the shift exceptions): FAIL. Passed: lock, size, placement, structure, equiv, rtl, grid, routing, crossings, parasitics, corners, macros, power, sdc, exceptions, constrained and levels (rtl and routing with their first-pass pending rows to remove). Open: slack (setup -16.8 ps at SS, 34 endpoints; hold passes in every mode), electrical (2 slew pins), clocks (slew 106.7 ps at TT on 5 ahb_clk pins), ir (VDD 2.26% against 2.2% at the north-west corner) and record. Not run on T17: drc, lvs, bench, coverage, mutants, gatesim. First pass, TL2 on T11: FAIL on routing, drc, lvs, slack, electrical, rtl | TL3a, TL3u, TL2 |
+| Flat timing across both levels | no negative slack | on the final netlists and SPEF of T17 and S10, every slice copy by -path: setup -64.7 ps at SS in func and mbist (TNS -2.05 ns; scan_in pins into the slices' first chain flops, then pxo_ready[6] at -35.5 ps), hold -6.1 ps at FF on one endpoint (krn_valid into slice 5); shift passes at SS (**missed**). First pass (T11, S7): setup -189.5 ps | `make flat-timing` on T17 and S10 |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,166 (core_clk) and 1,165 (361 ahb_clk flops, the lockup latch and 804 core_clk flops); all 68 pass the shift simulation on the final netlists of T17 and S10 | S10, T17, `make netsim-scan` on T17 and S10 |
+| Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T17 and S10 |
 | SLVT share | at most 25% of cells | 13.9% of the design (slice 14.0%, top 13.9%) | `make slvt-share` on S7 and T11 |
 | Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan (within 0.5 points); after routing slice 58.3% and top region 60.4% | `make utilization` on S7 and T11 |
 | Outline | 1.3:1, channels at most 12 um, top at most 197,000 um2, slice at most 19,700 um2 | 504.684 x 388.260 um (195,948 um2, 1.300:1), channels 12 um, edge columns 10 um, band 24.6 um, south edge channel 11.9 um; slice 112.158 x 167.940 um (18,836 um2). First pass: 501.0 x 385.3 um with 6 um columns and an 8.1 um south channel | T17, S10 |
@@ -112,11 +112,11 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top has no finished sign-off run on its third-pass layout T17. Its rows on the pending list still describe TL2 on the first-pass layout T11 (runs/third_pass.rst).
-- T17 misses setup by 17.5 ps at SS in the flow's final report (TNS -0.31 ns), on the east stages' skid registers of links 6 and 4. Before its ECO the worst path was the south pxi stage of link 7 (-146.5 ps), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. A second ECO round on the final database is the next step.
+- The top's sign-off runs on T17 (TL3a and TL3u) leave slack, electrical, clocks, ir and record open, and the decks and the function group have not run on T17 (runs/third_pass.rst).
+- T17 misses setup by 16.8 ps at SS in sign-off (TNS -0.29 ns), on the east stages' skid registers of links 6 and 4 behind pxo_ready. Before its ECO the worst path was the south pxi stage of link 7 (-146.5 ps), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. A second ECO round on the final database is the next step.
 - The top was laid out on S9's views. S10 has the same abstract and chain lengths, and its GDS is the one merged, but its mean register arrival is 6.7 ps earlier at SS than the 195.5 ps to which the top's tree was balanced. A clean `make` builds the top on S10's views.
-- Flat timing, the netlist simulations (reset, MBIST, scan), the hand-off build and the pin tables have not run on the third-pass layouts. On T11 and S7 flat timing failed by 189.5 ps at SS on the west pixel inputs of slice 7, which the link stages address.
-- The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire; the top's sign-off and flat timing have not yet checked it on T17.
+- Flat timing of T17 and S10 misses setup by 64.7 ps at SS, from the south scan_in pins into the slices' first chain flops, which the slice's timing model reads at least 48 ps better, and hold by 6.1 ps at FF on one endpoint. The MBIST netlist simulation, the hand-off build and the pin tables have not run on the third-pass layouts.
+- The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. The top's sign-off on T17 passes hold at every slice pin, and flat timing's one hold miss is on a control input, not a pixel input.
 - Six top mutants survive on the second-pass RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made.
 - The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. Sharing them would change the slice's stage inputs and so rebuild the slice.
