@@ -157,10 +157,12 @@ proc measure {level stage file} {
     } else {
         lassign $::env(PHYS_TOP_HALO) halo_x halo_y
         set target $::env(PHYS_TOP_UTILIZATION)
-        set regions [$block getRegions]
-        if {[llength $regions] != 1 || [llength [[lindex $regions 0] getBoundaries]] != 1} {
-            error "$file has [llength $regions] regions, the top logic region expected alone"
+        # Take the top logic region, beside the link stage regions
+        set region [$block findRegion top_logic]
+        if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+            error "$file has no top logic region of one box"
         }
+        set regions [list $region]
         set fence [lindex [[lindex $regions 0] getBoundaries] 0]
         set window [list [$fence xMin] [$fence yMin] [$fence xMax] [$fence yMax]]
         set cells {}

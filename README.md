@@ -35,10 +35,10 @@ The table gives each target against what has been measured, with the run behind 
 | Flat timing across both levels | no negative slack | on the final netlists and SPEF of T17 and S10, every slice copy by -path: setup -64.7 ps at SS in func and mbist (TNS -2.05 ns; scan_in pins into the slices' first chain flops, then pxo_ready[6] at -35.5 ps), hold -6.1 ps at FF on one endpoint (krn_valid into slice 5); shift passes at SS (**missed**). First pass (T11, S7): setup -189.5 ps | `make flat-timing` on T17 and S10 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,166 (core_clk) and 1,165 (361 ahb_clk flops, the lockup latch and 804 core_clk flops); all 68 pass the shift simulation on the final netlists of T17 and S10 | S10, T17, `make netsim-scan` on T17 and S10 |
 | Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T17 and S10 |
-| SLVT share | at most 25% of cells | 13.9% of the design (slice 14.0%, top 13.9%) | `make slvt-share` on S7 and T11 |
-| Utilization | 54% slice, 56% top logic region at floorplan | 54.0% and 56.0% at floorplan (within 0.5 points); after routing slice 58.3% and top region 60.4% | `make utilization` on S7 and T11 |
+| SLVT share | at most 25% of cells | 3.4% of the design (380,848 cells with 8 slices; the top's own cells 7.3%) | `make slvt-share` on S10 and T17 |
+| Utilization | 54% slice, 56% top logic region at floorplan | 53.96% and 56.00% at floorplan (within 0.5 points); after routing slice 57.0% and top region 50.9% | `make utilization` on S10 and T17 |
 | Outline | 1.3:1, channels at most 12 um, top at most 197,000 um2, slice at most 19,700 um2 | 504.684 x 388.260 um (195,948 um2, 1.300:1), channels 12 um, edge columns 10 um, band 24.6 um, south edge channel 11.9 um; slice 112.158 x 167.940 um (18,836 um2). First pass: 501.0 x 385.3 um with 6 um columns and an 8.1 um south channel | T17, S10 |
-| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | no shape below M8 inside it in the flat GDS | `make keepout-gds` on T11 |
+| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | centre (126.198, 258.870) um against (126.171, 258.840); no shape below M8 inside it in the flat GDS | `make check-floorplan-top` and `make keepout-gds` on T17 |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
 
