@@ -116,6 +116,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - T17 misses setup by 16.8 ps at SS in sign-off (TNS -0.29 ns), on the east stages' skid registers of links 6 and 4 behind pxo_ready. Before its ECO the worst path was the south pxi stage of link 7 (-146.5 ps), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. A second ECO round on the final database is the next step.
 - The top was laid out on S9's views. S10 has the same abstract and chain lengths, and its GDS is the one merged, but its mean register arrival is 6.7 ps earlier at SS than the 195.5 ps to which the top's tree was balanced. A clean `make` builds the top on S10's views.
 - Flat timing of T17 and S10 misses setup by 64.7 ps at SS, from the south scan_in pins into the slices' first chain flops, which the slice's timing model reads at least 48 ps better, and hold by 6.1 ps at FF on one endpoint. The MBIST netlist simulation, the hand-off build and the pin tables have not run on the third-pass layouts.
+- `make check-floorplan-top` fails on T17: four channels are 12.012 and 12.060 um against the 12 um limit, because the slice positions are rounded to the site grid one by one from the 10 um edge columns. The fix is a channel of whole sites within the limit (222 sites, 11.988 um), with the edge columns taking the rest; it moves the slices, so it waits for the next top run.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. The top's sign-off on T17 passes hold at every slice pin, and flat timing's one hold miss is on a control input, not a pixel input.
 - Six top mutants survive on the second-pass RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made.
