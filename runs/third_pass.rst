@@ -234,6 +234,24 @@ from pxo_ready[6] into the east stage of link 6 (-35.5 ps). The hold miss is
 ``u_kernel_sel.krn_valid[5]`` into ``u_slice_5/krn_valid_q``. S10's registers are clocked
 about 5 ps earlier at FF than S9's, to which the top's tree was balanced.
 
+The project's own checks on T17 and S10:
+
+======================================  ===================================================
+Check                                   Result
+======================================  ===================================================
+``make netsim-reset``                   pass, no control output unknown (1,157 cycles)
+``make netsim-scan``                    pass, 68 chains at their reported lengths
+``make slvt-share``                     pass, 3.4% of the design's 380,848 cells
+``make utilization``                    pass, 53.96% and 56.00% at floorplan
+``make keepout-gds``                    pass, no shape below M8 inside the keep-out
+``make check-floorplan-top``            fail: four channels of 12.012 and 12.060 um
+======================================  ===================================================
+
+The utilization check took the only region of the die as the top logic region, and stopped on
+T17, which has the four link stage regions as well; it now takes the top logic region by name.
+The channels miss because each slice position is rounded to the site grid on its own from the
+10 um edge columns. A channel of whole sites within the limit (222 sites, 11.988 um), with the
+edge columns taking the rest, fixes it for the next top run.
+
 Not run on T17: the decks (drc, lvs), the function group at the top, the MBIST netlist
-simulation, the hand-off build and the pin tables. ``make netsim-reset`` (339 s) and
-``make netsim-scan`` (665 s) passed on the final netlists of T17 and S10.
+simulation, the hand-off build and the pin tables.
