@@ -10,6 +10,5 @@ set_false_path -hold -from [get_clocks ahb_clk] \
 set_false_path -hold -from [get_clocks core_clk] \
   -to [get_pins -of_objects [all_registers -clock ahb_clk -edge_triggered] -filter "name == D"]
 
-# Drop hold from the reset pins. Both resets are held high throughout shift, and test_mode then
-# takes them past their synchronizers.
-set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n}]
+# Hold both resets high, as the shift procedure does throughout shift
+set_case_analysis 1 [get_ports {core_rst_n ahb_rst_n}]

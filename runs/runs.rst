@@ -99,5 +99,6 @@ T17    dcr_top     routed       -146.5 ps    -19.99 ns    -13.7 ps   0         1
 SL7    dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Third pass (SIGNOFF PASS)
 T17    dcr_top     ECO final    -17.5 ps     -0.31 ns     5.3 ps     0         0      n/a                Third pass
 TL3a   dcr_top     sign-off     -16.8 ps     -0.29 ns     -356.0 ps  0         0      5,129 um2          Third pass (hold in shift)
-TL3u   dcr_top     sign-off     -16.8 ps     -0.29 ns     6.3 ps     n/a       n/a    n/a                Third pass (timing, shift exceptions)
+TL3u   dcr_top     sign-off     -16.8 ps     -0.29 ns     6.3 ps     n/a       n/a    n/a                Third pass (timing, reset hold cut)
+TL3v   dcr_top     sign-off     -16.8 ps     -0.29 ns     6.3 ps     n/a       n/a    n/a                Third pass (timing, shift exceptions)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -211,10 +211,13 @@ record                     no top row in runs/signoff.csv                       
 
 In shift both clocks are timed together, and the functional crossings between them read as hold
 misses at D pins, which scan_en keeps from capturing there. constraints/dcr_top_shift.sdc, read
-by the sign-off configuration in shift only, drops hold between the clocks at D pins and from
-the two reset pins, which are held high through shift. The lockup latch's path into SI stays
-timed. TL3t showed the first exception alone leave 13.1 ps on core_rst_n, and TL3u, with both,
-passed hold in every mode at every corner.
+by the sign-off configuration in shift only, drops hold between the clocks at D pins and holds
+both resets high, as the shift procedure does. The lockup latch's path into SI stays timed.
+TL3t, with the D-pin exception alone, left 13.1 ps of hold on core_rst_n into its synchronizer.
+TL3u cut hold from the reset pins instead of holding them, and passed hold in every mode, but
+constrained then failed (reset ports timed for setup with hold cut). TL3v, with the resets held
+by case analysis, passed slack's hold in every mode at every corner, and crossings, constrained,
+exceptions and sdc.
 
 Flat timing of T17 and S10 (``make flat-timing``, every slice copy by ``read_spef -path``):
 
@@ -227,7 +230,7 @@ SS shift               +4,007 ps                           +24.7 ps
 FF shift               +4,358 ps                           -6.1 ps (one endpoint)
 =====================  ==================================  ==================================
 
-The shift rows come from the second run, which reads the shift exceptions. The worst setup
+The shift rows come from the second run, which read the shift exceptions of TL3u's form. The worst setup
 paths run from the south scan_in pins to the slices' first chain flops (scan_in[62] into
 ``u_slice_7``, -64.7 ps), which the slice's timing model reads at least 48 ps better (TL3a's worst is -16.8 ps), and then
 from pxo_ready[6] into the east stage of link 6 (-35.5 ps). The hold miss is
