@@ -244,6 +244,7 @@ Check                                   Result
 ======================================  ===================================================
 ``make netsim-reset``                   pass, no control output unknown (1,157 cycles)
 ``make netsim-scan``                    pass, 68 chains at their reported lengths
+``make netsim-mbist``                   pass, 80 macros clear, one planted fault flags its bit alone
 ``make slvt-share``                     pass, 3.4% of the design's 380,848 cells
 ``make utilization``                    pass, 53.96% and 56.00% at floorplan
 ``make keepout-gds``                    pass, no shape below M8 inside the keep-out
@@ -256,5 +257,5 @@ The channels miss because each slice position is rounded to the site grid on its
 10 um edge columns. A channel of whole sites within the limit (222 sites, 11.988 um), with the
 edge columns taking the rest, fixes it for the next top run.
 
-Not run on T17: the decks (drc, lvs), the function group at the top, the MBIST netlist
-simulation, the hand-off build and the pin tables.
+Not run on T17: the decks (drc, lvs), the function group at the top, the hand-off build and
+the pin tables.

@@ -18,7 +18,7 @@ The table gives each target against what has been measured, with the run behind 
 |---|---|---|---|
 | Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages | bench `test=workload`, SL4 and bench run on the current RTL |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` |
-| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; 2,627 on the first-pass netlists of both levels, all 80 clear, a fault flags its bit alone | bench `test=mbist`, SL4, `make netsim-mbist` on T11 and S7 |
+| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; on the final netlists of T17 and S10 all 80 macros clear, and a fault in bank 5 of slice 3 flags fail bit 35 alone (2,623 cycles in that run) | bench `test=mbist`, SL7, `make netsim-mbist` on T17 and S10 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the second-pass RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths | func_top2 and func_slice2 (bench, coverage, mutants) on merge of the bench branch, runs/verification.rst |
 | Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion; top 1,343 of 1,343 lines and 578 of 582 branches, slice 501 of 501 and 188 of 188 (186 by the top bench alone) | func_top3 and func_slice3; gatesim in SL4b |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels on the second-pass RTL: top 28 of 30 and 16 of 20, whose six survivors (22, 29, 90, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 30 of 30 and 20 of 20 with the slice port bench, 29 of 30 and 19 of 20 by the top bench alone, which binds at a release | func_top3, func_slice3 |
@@ -115,7 +115,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - The top's sign-off runs on T17 (TL3a and TL3v) leave slack, electrical, clocks, ir and record open, and the decks and the function group have not run on T17 (runs/third_pass.rst).
 - T17 misses setup by 16.8 ps at SS in sign-off (TNS -0.29 ns), on the east stages' skid registers of links 6 and 4 behind pxo_ready. Before its ECO the worst path was the south pxi stage of link 7 (-146.5 ps), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. A second ECO round on the final database is the next step.
 - The top was laid out on S9's views. S10 has the same abstract and chain lengths, and its GDS is the one merged, but its mean register arrival is 6.7 ps earlier at SS than the 195.5 ps to which the top's tree was balanced. A clean `make` builds the top on S10's views.
-- Flat timing of T17 and S10 misses setup by 64.7 ps at SS, from the south scan_in pins into the slices' first chain flops, which the slice's timing model reads at least 48 ps better, and hold by 6.1 ps at FF on one endpoint. The MBIST netlist simulation, the hand-off build and the pin tables have not run on the third-pass layouts.
+- Flat timing of T17 and S10 misses setup by 64.7 ps at SS, from the south scan_in pins into the slices' first chain flops, which the slice's timing model reads at least 48 ps better, and hold by 6.1 ps at FF on one endpoint. The hand-off build and the pin tables have not run on the third-pass layouts.
 - `make check-floorplan-top` fails on T17: four channels are 12.012 and 12.060 um against the 12 um limit, because the slice positions are rounded to the site grid one by one from the 10 um edge columns. The fix is a channel of whole sites within the limit (222 sites, 11.988 um), with the edge columns taking the rest; it moves the slices, so it waits for the next top run.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. The top's sign-off on T17 passes hold at every slice pin, and flat timing's one hold miss is on a control input, not a pixel input.
 - Six top mutants survive on the second-pass RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
