@@ -257,5 +257,8 @@ The channels miss because each slice position is rounded to the site grid on its
 10 um edge columns. A channel of whole sites within the limit (222 sites, 11.988 um), with the
 edge columns taking the rest, fixes it for the next top run.
 
-Not run on T17: the decks (drc, lvs), the function group at the top, the hand-off build and
-the pin tables.
+Run TL3d ran the decks on T17's GDS. lvs passed: the GDS's metal and vias traced to every pin
+on the net the database gives it (the kit has no LVS deck, and the slices are traced to their
+pins only); it said FAIL only because its first-pass pending row no longer failed. drc had not
+ended when this was written. Not run on T17: the function group at the top, the hand-off build
+and the pin tables.
