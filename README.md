@@ -7,7 +7,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 The design as a whole is **not signed off**, and release 1.0 has not been made. The figures below come from the layout runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 and its sign-off runs TL3a and TL3v (the third-pass top; neither ran the function group, and TL3a left out the decks), and T11 and TL2 (the first-pass top).
 
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean). SL6, the same run before the slice's rows left the pending list, passed every check as well (runs/third_pass.rst).
-- The third-pass top, T17, is built to GDS by `make gds-top`. It routes globally with no overflow, its detailed route ended with one marker (T11's ended with 2,287) and its ECO stage with none. Sign-off reads setup -16.8 ps at SS (34 endpoints, TNS -0.29 ns, on the east stages' skid registers of links 6 and 4), and hold passes in every mode. Its routing, lvs, rtl, equiv, crossings and levels checks pass, and slack, two slew pins, a clock slew at TT, the IR drop at the north-west corner (2.26% against 2.2%) and the record are open (runs/third_pass.rst).
+- The third-pass top, T17, is built to GDS by `make gds-top`. It routes globally with no overflow, its detailed route ended with one marker (T11's ended with 2,287) and its ECO stage with none. Sign-off reads setup -16.8 ps at SS (34 endpoints, TNS -0.29 ns, on the east stages' skid registers of links 6 and 4), and hold passes in every mode. Its routing, drc, lvs, rtl, equiv, crossings and levels checks pass, and slack, two slew pins, a clock slew at TT, the IR drop at the north-west corner (2.26% against 2.2%) and the record are open (runs/third_pass.rst).
 - The top's last run of every check is still TL2 of the first pass (runs/top_routing.rst).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
@@ -31,7 +31,7 @@ The table gives each target against what has been measured, with the run behind 
 | Top setup, SS | no negative slack | T17 (third pass, no sign-off run yet): +0.2 ps after the clock tree, -80.6 ps at global route and -146.5 ps routed and extracted, all on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; after the ECO and extracted, -17.5 ps (TNS -0.31 ns) in the flow's final report and -16.8 ps (34 endpoints, TNS -0.29 ns) in sign-off run TL3a, on the east stages' skid registers of links 6 and 4 (**missed**). T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
 | Top hold, FF | no negative slack | T17: +8.0 ps after the clock tree, -13.7 ps routed on the north pxo stages' pin registers, +5.3 ps after the ECO in the flow's final report; passes in every mode at every corner in sign-off run TL3v, with the shift exceptions. TL2 on T11 passed at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
 | Top routing, GDS, sign-off | full run, clean | T17: no overflow at global route, one router marker after five detailed rounds (18,284 after the first), none after the ECO stage's route, GDS written. T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
-| Top sign-off | SIGNOFF PASS | T17, runs TL3a (all but the function group and the decks) and TL3v (timing with the shift exceptions): FAIL. Passed: lock, size, placement, structure, equiv, rtl, grid, routing, crossings, parasitics, corners, macros, power, sdc, exceptions, constrained and levels (rtl and routing with their first-pass pending rows to remove). Open: slack (setup -16.8 ps at SS, 34 endpoints; hold passes in every mode), electrical (2 slew pins), clocks (slew 106.7 ps at TT on 5 ahb_clk pins), ir (VDD 2.26% against 2.2% at the north-west corner) and record. lvs passes in TL3d. Not run to its end on T17: drc; not run: bench, coverage, mutants, gatesim. First pass, TL2 on T11: FAIL on routing, drc, lvs, slack, electrical, rtl | TL3a, TL3v, TL2 |
+| Top sign-off | SIGNOFF PASS | T17, runs TL3a (all but the function group and the decks) and TL3v (timing with the shift exceptions): FAIL. Passed: lock, size, placement, structure, equiv, rtl, grid, routing, crossings, parasitics, corners, macros, power, sdc, exceptions, constrained and levels (rtl and routing with their first-pass pending rows to remove). Open: slack (setup -16.8 ps at SS, 34 endpoints; hold passes in every mode), electrical (2 slew pins), clocks (slew 106.7 ps at TT on 5 ahb_clk pins), ir (VDD 2.26% against 2.2% at the north-west corner) and record. drc and lvs pass in TL3d. Not run on T17: bench, coverage, mutants, gatesim. First pass, TL2 on T11: FAIL on routing, drc, lvs, slack, electrical, rtl | TL3a, TL3v, TL2 |
 | Flat timing across both levels | no negative slack | on the final netlists and SPEF of T17 and S10, every slice copy by -path: setup -64.7 ps at SS in func and mbist (TNS -2.05 ns; scan_in pins into the slices' first chain flops, then pxo_ready[6] at -35.5 ps), hold -6.1 ps at FF on one endpoint (krn_valid into slice 5); shift passes at SS (**missed**). First pass (T11, S7): setup -189.5 ps | `make flat-timing` on T17 and S10 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,166 (core_clk) and 1,165 (361 ahb_clk flops, the lockup latch and 804 core_clk flops); all 68 pass the shift simulation on the final netlists of T17 and S10 | S10, T17, `make netsim-scan` on T17 and S10 |
 | Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T17 and S10 |
@@ -112,7 +112,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top's sign-off runs on T17 (TL3a, TL3v and TL3d) leave slack, electrical, clocks, ir and record open; lvs passes, drc had not ended, and the function group has not run on T17 (runs/third_pass.rst).
+- The top's sign-off runs on T17 (TL3a, TL3v and TL3d) leave slack, electrical, clocks, ir and record open; drc and lvs pass, and the function group has not run on T17 (runs/third_pass.rst).
 - T17 misses setup by 16.8 ps at SS in sign-off (TNS -0.29 ns), on the east stages' skid registers of links 6 and 4 behind pxo_ready. Before its ECO the worst path was the south pxi stage of link 7 (-146.5 ps), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. A second ECO round on the final database is the next step.
 - The top was laid out on S9's views. S10 has the same abstract and chain lengths, and its GDS is the one merged, but its mean register arrival is 6.7 ps earlier at SS than the 195.5 ps to which the top's tree was balanced. A clean `make` builds the top on S10's views.
 - Flat timing of T17 and S10 misses setup by 64.7 ps at SS, from the south scan_in pins into the slices' first chain flops, which the slice's timing model reads at least 48 ps better, and hold by 6.1 ps at FF on one endpoint. The hand-off build and the pin tables have not run on the third-pass layouts.
