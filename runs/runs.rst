@@ -101,4 +101,5 @@ T17    dcr_top     ECO final    -17.5 ps     -0.31 ns     5.3 ps     0         0
 TL3a   dcr_top     sign-off     -16.8 ps     -0.29 ns     -356.0 ps  0         0      5,129 um2          Third pass (hold in shift)
 TL3u   dcr_top     sign-off     -16.8 ps     -0.29 ns     6.3 ps     n/a       n/a    n/a                Third pass (timing, reset hold cut)
 TL3v   dcr_top     sign-off     -16.8 ps     -0.29 ns     6.3 ps     n/a       n/a    n/a                Third pass (timing, shift exceptions)
+TL3d   dcr_top     sign-off     n/a          n/a          n/a        n/a       0      n/a                Third pass (drc and lvs pass)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
