@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed in run T17 (third pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The design as a whole is **not signed off**, and release 1.0 has not been made. The layouts were built from the flow of commits 84ad2fa (S10) and 5c6b45f (T17); the commits since change documents, checks and the top's sign-off-only shift constraints (bfe0f56, read by TL3v). The figures below come from the runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 and its sign-off runs TL3a and TL3v (the third-pass top; neither ran the function group, and TL3a left out the decks), and T11 and TL2 (the first-pass top).
+The design as a whole is **not signed off**, and release 1.0 has not been made. The layouts were built from the flow of commits 84ad2fa (S10) and 5c6b45f (T17); the commits since change documents, checks and the top's sign-off-only shift constraints (bfe0f56, read by TL3v). The figures below come from the runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 and its sign-off runs TL3a, TL3v and TL3d (the third-pass top; none ran the function group, and TL3d ran the decks), and T11 and TL2 (the first-pass top).
 
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean). SL6, the same run before the slice's rows left the pending list, passed every check as well (runs/third_pass.rst).
 - The third-pass top, T17, is built to GDS by `make gds-top`. It routes globally with no overflow, its detailed route ended with one marker (T11's ended with 2,287) and its ECO stage with none. Sign-off reads setup -16.8 ps at SS (34 endpoints, TNS -0.29 ns, on the east stages' skid registers of links 6 and 4), and hold passes in every mode. Its routing, drc, lvs, rtl, equiv, crossings and levels checks pass, and slack, two slew pins, a clock slew at TT, the IR drop at the north-west corner (2.26% against 2.2%) and the record are open (runs/third_pass.rst).
