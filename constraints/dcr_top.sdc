@@ -57,6 +57,13 @@ if {$layout_flow} {
   if {[llength $scan_inputs]} {
     set_false_path -setup -to $scan_inputs
   }
+  # Repair hold at the slice pins to 12 ps more than elsewhere. Flat timing of both netlists
+  # read a slice input's hold 16.4 ps worse than the slice's timing model did (u_slice_5/krn_valid,
+  # +10.3 ps against -6.1 ps at FF on layouts T17 and S10), so the model's figure needs that margin.
+  set slice_clock_pins [get_pins -quiet u_slice_*/core_clk]
+  if {[llength $slice_clock_pins]} {
+    set_clock_uncertainty -hold 20 $slice_clock_pins
+  }
 } else {
   # Scan enable is constant within each mode: low in func and mbist, high in shift.
   set_case_analysis $scan_state [get_ports scan_en]
@@ -118,6 +125,12 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0 $pixel_out
   set_input_delay {*}$core -max 400 $pixel_ready_in
   set_input_delay {*}$core -min 0 $pixel_ready_in
+  # In the layout flow, give pxo_ready 20 ps less. Flat timing of both netlists, whose mean
+  # register arrival takes in the slices' registers, read its paths 19 ps worse than the top's
+  # timing with the slice models (-35.5 against -16.8 ps at SS on layouts T17 and S10).
+  if {$layout_flow} {
+    set_input_delay {*}$core -max 420 $pixel_ready_in
+  }
 
   # Motion samples, north edge
   set_input_delay {*}$core -max 450 $motion_in
@@ -138,6 +151,14 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ahb -min 0 $scan_ahb_in
   set_output_delay {*}$ahb -max [expr {$ahb_period / 2.0}] $scan_ahb_out
   set_output_delay {*}$ahb -min 0 $scan_ahb_out
+
+  # In the layout flow, give the scan inputs 65 ps less than their budget. Each runs from the
+  # south edge to a slice's scan_in pin about 170 um away, and flat timing of both netlists read
+  # that path 65 ps worse than the slice's timing model did (scan_in[62] into u_slice_7, -64.7 ps
+  # against +1.8 ps at SS on layouts T17 and S10).
+  if {$layout_flow} {
+    set_input_delay {*}$core -max [expr {$core_period / 2.0 + 65}] $scan_core_in
+  }
 
   # Resets
   set_input_delay {*}$core 0 [get_ports core_rst_n]

@@ -66,8 +66,13 @@ module dcr_pxo_stage (
     end
   end
 
+  // Load the skid's word in every cycle that it holds none. Its word is read only while
+  // skid_valid is high, and skid_valid rises only in a cycle that loads it, so the word is
+  // the same as with a load on !head_free alone. The enable then comes from a register, and
+  // pin_ready steers only the head: with pin_ready in the skid's enable too, the pin's
+  // input reached 67 registers and missed setup by 16.8 ps at SS (run TL3a, layout T17).
   always_ff @(posedge clk) begin
-    if (!head_free && !skid_valid) begin
+    if (!skid_valid) begin
       skid_sol <= slice_sol;
       skid_data <= slice_data;
     end

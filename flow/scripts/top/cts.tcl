@@ -178,6 +178,63 @@ clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
     -repair_clock_nets
+
+# Give clock sinks far from their leaf buffer a buffer of their own. The tree builder left the
+# three ahb_clk reset synchronizer flops 84 um from their leaf, among 20 bridge registers, and
+# their clock slew was 107 ps at TT against 60 (run TL3a, layout T17).
+set far_limit 45000
+set far_master [$db findMaster BUFx4_ASAP7_75t_L]
+set far_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match clkbuf_leaf_* [$driver getName]]} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+                lappend far $iterm
+            }
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set name "clkbuf_far_${far_count}"
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    set buffer [odb::dbInst_create $block $far_master $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    puts [format "-- %s: %d sinks of %s more than %.0f um from its leaf buffer" $name [llength $far] \
+        [$net getName] [expr {$far_limit / 1000.0}]]
+    incr far_count
+}
+puts "-- $far_count far sink buffers"
 set_propagated_clock [all_clocks]
 join_region $block
 detailed_placement -max_displacement {150 100}

@@ -19,8 +19,22 @@ set keepout_y [expr {$die_height * 2.0 / 3.0}]
 set north_y [expr {round(($keepout_y - $notch_bottom - $notch_height / 2.0) / $row_height) * $row_height}]
 set south_y [expr {round($edge_channel / $row_height) * $row_height}]
 
-# Read the channel width back from the outline
-set channel [expr {($die_width - 4 * $slice_width - 2 * $edge_column) / 3.0}]
+# Read the channel width back from the outline, as a whole number of sites, and give the
+# west and east edge columns what is left. Each slice position rounded to the site grid from
+# a 10 um edge column made channels of 12.012 and 12.060 um, over the 12 um that the
+# floorplan allows (run T17).
+set sites [expr {round($die_width / $site_width)}]
+set slice_sites [expr {round($slice_width / $site_width)}]
+if {abs($sites * $site_width - $die_width) > 1e-6 || abs($slice_sites * $site_width - $slice_width) > 1e-6} {
+    error "die width $die_width or slice width $slice_width um is not a whole number of $site_width um sites"
+}
+set channel_sites [expr {int(floor(($sites - 4 * $slice_sites - 2 * $edge_column / $site_width) / 3.0))}]
+set west_sites [expr {($sites - 4 * $slice_sites - 3 * $channel_sites) / 2}]
+set channel [expr {$channel_sites * $site_width}]
+set west_column [expr {$west_sites * $site_width}]
+puts [format "-- channels of %d sites (%.3f um), west edge column %.3f um, east edge column %.3f um" \
+    $channel_sites $channel $west_column \
+    [expr {($sites - 4 * $slice_sites - 3 * $channel_sites - $west_sites) * $site_width}]]
 
 # Place slices 0 to 3 west to east in the north row and 4 to 7 in the south row. Each row
 # alternates its orientation so that neighbours mirror each other about the channels, and
@@ -33,7 +47,7 @@ foreach inst [$block getInsts] {
         error "unexpected slice instance [$inst getName]"
     }
     set column [expr {$index % 4}]
-    set x [expr {round(($edge_column + $column * ($slice_width + $channel)) / $site_width) * $site_width}]
+    set x [expr {($west_sites + $column * ($slice_sites + $channel_sites)) * $site_width}]
     if {$index < 4} {
         set y $north_y
         set orient [lindex {R0 MY} [expr {$column % 2}]]
