@@ -32,41 +32,45 @@ puts [format "-- repaired: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast]]
 
-# Legalize the new and resized cells only. Lock the others first, so that the region takes
-# only new and resized cells: an unchanged buffer that an earlier stage legalized into a
-# channel near the band would join the region locked outside it (DPL-0033, run T11).
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-join_region $block
-detailed_placement -max_displacement {150 100}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Take the wires off every net on a new, resized or moved cell
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    incr changed
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets [$net getName] $net
+# Legalize the new and resized cells only, and take the wires off every net on a new,
+# resized or moved cell. The others are locked first, so that the region takes only new and
+# resized cells: an unchanged buffer that an earlier stage legalized into a channel near the
+# band would join the region locked outside it (DPL-0033, run T11).
+proc legalize_changes {block before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+            && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
+    join_region $block
+    detailed_placement -max_displacement {150 100}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set changed 0
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    return [list $changed $nets]
 }
+lassign [legalize_changes $block $before] changed nets
 
 # Route again the signal nets that the detailed route left markers on, and these pins' nets.
 # The ECO's detailed route stopped on each for a pin without an access point (DRT-1231),
@@ -95,18 +99,46 @@ if {[file exists reports/5_2_route_drc.rpt]} {
     }
     close $report
 }
-foreach net [dict values $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+proc destroy_wires {nets} {
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
+destroy_wires $nets
 puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers and pin access"
 
 global_route -end_incremental -congestion_report_file reports/5_4_congestion.rpt
 global_connect
 
-# Route the changed nets, and go on with what the main route left for 3 rounds, so that the
+# Repair slew again on the global routes. The nets that the first repair made have no
+# extracted parasitics, so it judged them with no wire: two buffers that it placed in the
+# channels drove 140 um detours and missed the slew limit by up to 47 ps (run TL3a, T17).
+estimate_parasitics -global_routing
+set slew_misses [sta::max_slew_violation_count]
+puts "-- $slew_misses slew violations on the global routes after the first repair"
+if {$slew_misses > 0} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    global_route -start_incremental
+    repair_design_test_free -slew_margin 10 -cap_margin 10
+    lassign [legalize_changes $block $before] changed second
+    destroy_wires $second
+    puts "-- second slew repair: $changed cells changed, [dict size $second] nets to route again"
+    global_route -end_incremental -congestion_report_file reports/5_4_congestion_2.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    puts "-- [sta::max_slew_violation_count] slew violations on the global routes after the second repair"
+}
+puts [format "-- on the global routes: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast]]
+
+# Route the changed nets, and go on with what the main route left for at most 20 rounds, so that the
 # stage ends within a working session while the main route does not converge
 detailed_route -output_drc reports/5_4_eco_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 20 -or_seed 42 -verbose 1
