@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Time on the extraction of the stage before
 set ::env(DCR_LAYOUT_FLOW) 1
@@ -116,24 +117,65 @@ global_connect
 # Repair slew again on the global routes. The nets that the first repair made have no
 # extracted parasitics, so it judged them with no wire: two buffers that it placed in the
 # channels drove 140 um detours and missed the slew limit by up to 47 ps (run TL3a, T17).
+# repair_design cannot run on these routes (RSZ-0074 on a net whose route the legalizer cut),
+# so the driver of each load over 300 ps is upsized instead.
 estimate_parasitics -global_routing
-set slew_misses [sta::max_slew_violation_count]
-puts "-- $slew_misses slew violations on the global routes after the first repair"
-if {$slew_misses > 0} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    global_route -start_incremental
-    repair_design_test_free -slew_margin 10 -cap_margin 10
-    lassign [legalize_changes $block $before] changed second
-    destroy_wires $second
-    puts "-- second slew repair: $changed cells changed, [dict size $second] nets to route again"
-    global_route -end_incremental -congestion_report_file reports/5_4_congestion_2.rpt
-    global_connect
-    estimate_parasitics -global_routing
-    puts "-- [sta::max_slew_violation_count] slew violations on the global routes after the second repair"
+puts "-- [sta::max_slew_violation_count] slew violations on the global routes after the first repair"
+set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set upsized [dict create]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+global_route -start_incremental
+for {set pass 1} {$pass <= 4} {incr pass} {
+    set slow 0
+    foreach net [dict values $nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pattern [string map {\\[ ? \\] ? [ ? ] ?} [[$iterm getInst] getName]]
+            set pin [get_pins -quiet "$pattern/[[$iterm getMTerm] getName]"]
+            if {[llength $pin] != 1 || [get_property $pin slew_max] <= 300} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set inst [$driver getInst]
+                if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> size vt]} {
+                    puts "-- [$inst getName] drives a slow load but is no buffer, left as it is"
+                    continue
+                }
+                set index [lsearch $sizes $size]
+                set next [lindex $sizes [expr {$index + 2}]]
+                set master [$db findMaster ${next}_ASAP7_75t_$vt]
+                if {$index < 0 || $next eq "" || $master eq "NULL"} {
+                    puts "-- [$inst getName] ([[$inst getMaster] getName]) drives a slow load and has no larger size here"
+                    continue
+                }
+                puts "-- pass $pass: [$inst getName] from [[$inst getMaster] getName] to [$master getName], load slew [format %.1f [get_property $pin slew_max]] ps"
+                $inst swapMaster $master
+                dict set upsized [$inst getName] $inst
+                incr slow
+            }
+        }
+    }
+    if {!$slow} {
+        break
+    }
+    estimate_parasitics -global_routing
+}
+lassign [legalize_changes $block $before] changed second
+destroy_wires $second
+puts "-- slew repair on the global routes: $changed cells changed, [dict size $second] nets to route again"
+global_route -end_incremental -congestion_report_file reports/5_4_congestion_2.rpt
+global_connect
+estimate_parasitics -global_routing
+puts "-- [sta::max_slew_violation_count] slew violations on the global routes after upsizing"
+
 puts [format "-- on the global routes: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast]]
