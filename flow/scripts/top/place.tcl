@@ -35,6 +35,55 @@ global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1
 foreach box $blockages {
     odb::dbBlockage_create $block {*}$box
 }
+
+# Move the north pins' input flops out from under the keep-out. A flop there reaches its pin
+# only around the keep-out, which blocks M1 to M7, while placement and repair take the
+# straight line: the motion word's flops under the channel between u_slice_0 and u_slice_1
+# missed setup by 618 ps at global route (trial T18). A flop that a north input port reaches
+# through buffers alone, and that lies within the keep-out's x span, goes 5 um east of it.
+set die_top [[$block getDieArea] yMax]
+set keepout_x0 ""
+foreach box $blockages {
+    lassign $box x0 y0 x1 y1
+    if {$keepout_x0 eq "" || $x1 - $x0 > $keepout_x1 - $keepout_x0} {
+        lassign [list $x0 $x1] keepout_x0 keepout_x1
+    }
+}
+set moved 0
+if {$keepout_x0 ne ""} {
+    set target_x [expr {$keepout_x1 + [ord::microns_to_dbu 5.0]}]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        if {[$pin_box yMax] < $die_top} {
+            continue
+        }
+        set nets [list [$bterm getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets end]
+            set nets [lrange $nets 0 end-1]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                    lassign [$inst getLocation] x y
+                    if {$x >= $keepout_x0 - [ord::microns_to_dbu 5.0] && $x < $target_x} {
+                        $inst setLocation $target_x $y
+                        incr moved
+                    }
+                }
+            }
+        }
+    }
+}
+puts "-- $moved north input flops moved east of the keep-out"
 estimate_parasitics -placement
 puts [format "-- global placement: slow setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
