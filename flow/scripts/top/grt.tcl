@@ -57,22 +57,7 @@ puts [format "-- global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast]]
 
-# Repair slew and setup on the global routes, which show the detours that placement's
-# straight lines miss. With the band's overflow this had made no progress after 20 minutes
-# (run T7); with none it took 5 minutes and moved setup from -618.5 to -179.7 ps (trial T18).
-if {[sta::worst_slack -max -corner slow] < 0 || [sta::max_slew_violation_count] > 0} {
-    global_route -start_incremental
-    repair_design_test_free -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
-    join_region [ord::get_db_block]
-    detailed_placement -max_displacement {150 100}
-    global_route -end_incremental -congestion_report_file reports/5_1_congestion_repair.rpt
-    estimate_parasitics -global_routing
-    puts "-- global route overflow after repair: [overflow reports/5_1_congestion_repair.rpt]"
-    puts [format "-- repaired on the global routes: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
-        [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
-        [sta::worst_slack -min -corner fast]]
-}
+# Repair timing at the start of the detailed route stage, on the saved routes
 check_placement -verbose
 global_connect
 

@@ -8,6 +8,52 @@ if {![grt::have_routes]} {
     error "the database holds no global routes"
 }
 
+set block [ord::get_db_block]
+set ::env(DCR_LAYOUT_FLOW) 1
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set_global_routing_layer_adjustment M2-M7 0.0
+
+# Repair slew and setup on the global routes, which show the detours that placement's
+# straight lines miss. On T18's first global route this took 5 minutes and moved setup
+# from -618.5 to -179.7 ps, where the flops of the motion word sat under the keep-out. It
+# runs here on the saved routes: within the global route's own session the increment ended
+# with GRT-0229, an edge usage of 65535 (trial T18).
+estimate_parasitics -global_routing
+puts [format "-- global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew violations" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
+global_route -start_incremental
+repair_design_test_free -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
+join_region $block
+detailed_placement -max_displacement {150 100}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file reports/5_1_congestion_repair.rpt
+global_connect
+
+# Count the overflow of the repaired routes
+set overflow 0
+if {[file exists reports/5_1_congestion_repair.rpt]} {
+    set report [open reports/5_1_congestion_repair.rpt]
+    foreach line [split [read $report] "\n"] {
+        if {[regexp {overflow:([0-9]+)} $line -> count]} {
+            incr overflow $count
+        }
+    }
+    close $report
+}
+estimate_parasitics -global_routing
+puts [format "-- repaired: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew violations, overflow %d" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count] $overflow]
+
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end > reports/5_1_repair_timing.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end >> reports/5_1_repair_timing.rpt
+
+
 # Route with a pinned seed, so that runs repeat. Stop after 5 rounds, so that a route that
 # does not converge still ends with its violations listed, within a working session: in run T9
 # the count fell from 29,182 after round 0 to 2,064 after round 5 (about 2.5 h on 8 threads)
