@@ -201,6 +201,18 @@ DR-29  medium    With a zero minimum input delay,  Every pixel input of the slic
                  between setup at SS (80%          the func period (27 ps) outside     sign-off and in flat
                  outside) and hold at FF, and      for hold, in every mode. The top    timing.
                  layout S9 missed hold by 4.0 ps.  and flat timing check it.
+DR-30  medium    The slice's timing model reads    The top's layout flow repairs hold  make flat-timing and make
+                 its input paths better than flat  12 ps further at the slice clock    timing-model-check on the
+                 timing of both netlists does: by  pins and budgets the scan inputs    next top layout.
+                 16.4 ps for hold at krn_valid     65 ps and pxo_ready 20 ps tighter.
+                 and by about 65 ps for setup at   Sign-off keeps the specified
+                 scan_in (layouts T17 and S10).    budgets.
+DR-31  medium    A north input flop that           Placement moves such a flop 5 um    Global route and routed
+                 placement puts under the          east of the keep-out, and the       timing of the top (run
+                 keep-out reaches its pin only     route stage repairs slew and setup  T18).
+                 around the keep-out. The motion   on the global routes before it
+                 word's flops missed setup by 618  routes.
+                 ps at global route (trial T18).
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

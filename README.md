@@ -56,6 +56,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | Register reads distributed: each unit decodes its own registers into a read word flop, an OR tree with one register level feeds the bridge, and the acknowledge waits for a read valid | TL2 on T11: 2,142 routing violations, 198 DRC markers and 82 LVS shorts at the hub's read multiplexer, whose select nets drove 23 to 45 loads (DR-23) | d994bcb |
 | Metric sum registered in carry-save form and resolved in the threshold subtraction | TL2: setup -132.6 ps at SS on the metric sum of the kernel loop's cycle 2 (DR-26) | 730765c |
 | Multiplier and adder tree registered in carry-save form between their two stages | SL3: the multiplier's first stage held partial products, compression and a 21-bit carry chain in one cycle (-31.9 ps in tap 3) | 2981caf, ef2a827 |
+| The east link stage loads its skid word in every cycle that the skid is empty, so pxo_ready steers only the head | TL3a on T17: setup -16.8 ps at SS on the skid registers behind pxo_ready[6], whose enable reached 67 registers | f34e64e |
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
