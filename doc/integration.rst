@@ -18,9 +18,11 @@ from the final databases of both levels into build/handoff, and
 runs/handoff.rst lists what was built, with sizes, outlines and arc counts.
 The views of dcr_slice are delivered as well, because flat timing and the
 netlist simulations need them. The figures in this guide come from the runs
-that each sentence names. The layouts behind most of them are the top's run T11 and
-the slice's run S7 of the first pass, which are not signed off. The outline,
-the keep-out and the edge columns are those of the third-pass top, run T17. The SRAM macros have abstract
+that each sentence names. The top's figures rest on its first-pass layout T11,
+which is not signed off. The slice's figures rest on its third-pass layout S10,
+which passed sign-off run SL7 and release run SLR1. The figures of the
+hand-off build rest on T11 and the first-pass slice S7. The outline, the
+keep-out and the edge columns are those of the third-pass top, run T17. The SRAM macros have abstract
 models with one typical timing view, so every figure that depends on macro
 timing or macro power is an estimate.
 
@@ -56,7 +58,8 @@ Every signal pin is on one of the four edges. The table gives each edge as the
 final database of T11 places it. runs/pins_dcr_top.rst gives every pin with its
 position, its order along the edge and its budget in each mode, and
 runs/pins_dcr_slice.rst does the same for the slice. Both tables are generated
-from the database and the resolved constraints.
+from the final databases of T11 and S7 and the resolved constraints, and have
+not yet been made again on T17 and S10.
 
 =====  ====  ======  ==========================================================
 Edge   Pins  Layers  Pins
@@ -101,30 +104,37 @@ arrival to that of the slices' registers. Each slice has its own tree behind
 its clock pin.
 
 The insertion delays below are the mean clock arrival at the registers behind
-each clock pin. The top's figures come from its sign-off run TL2 on T11 and
-the slice's from the sessions that wrote its timing models on S7. Your own
-source latency comes in front of them.
+each clock pin. The top's figures come from its sign-off run TL2 on T11. The
+slice's come from its sign-off run SL7 on S10 and from the sessions that wrote
+its timing models from the final database of S10, one corner a session. Your
+own source latency comes in front of them.
 
-=================================  ========  ========  ========  ===============
+=================================  ========  ========  ========  ================
 Figure                             SS        TT        FF        Run
-=================================  ========  ========  ========  ===============
+=================================  ========  ========  ========  ================
 core_clk, top registers            563.2 ps  420.1 ps  336.9 ps  TL2
 ahb_clk, top registers             182.2 ps  138.5 ps  114.1 ps  TL2
 core_clk, skew over the registers  31.1 ps                       TL2
 core_clk, port registers to mean   18.4 ps                       TL2
 Clock slew, worst                  41.9 ps                       TL2
-Slice, behind its clock pin        186.9 ps  143.5 ps  118.1 ps  slice views, S7
-=================================  ========  ========  ========  ===============
+Slice registers                    211.4 ps  158.1 ps  127.6 ps  SL7 on S10
+Slice, skew over the registers     25.5 ps                       SL7 on S10
+Slice, port registers to mean      13.0 ps   13.4 ps   13.5 ps   SL7 on S10
+Slice, clock slew, worst                     40.2 ps             SL7 on S10
+Slice, behind its clock pin        188.8 ps  145.0 ps  119.3 ps  slice views, S10
+=================================  ========  ========  ========  ================
 
 core_clk reaches the eight slice clock pins between 394.6 and 420.1 ps at SS
 (a spread of 25.5 ps) and between 249.7 and 276.0 ps at FF (26.3 ps), as the
-timing-model check measured on T11 (runs/timing_model.rst). With 186.9 ps
-behind each pin, the slices' registers sit at about 582 to 607 ps at SS.
+timing-model check measured on T11 (runs/timing_model.rst). With the 188.8 ps
+of S10 behind each pin, the slices' registers would sit at about 583 to 609 ps
+at SS on the tree of T11.
 
-The TL2 figures include the BUFx4_ASAP7_75t_L that the constraints put on the
-clock pins. The timing models leave that driver out, and the sessions that
+The TL2 and SL7 figures include the BUFx4_ASAP7_75t_L that the constraints put
+on the clock pins. The timing models leave that driver out, and the sessions that
 wrote dcr_top's models measured 544.0 ps at SS, 408.5 ps at TT and 329.0 ps at
-FF behind its core_clk pin (runs/handoff.rst). The models carry the clock tree
+FF behind its core_clk pin (runs/handoff.rst). The last row of the table is the
+same figure for the slice. The models carry the clock tree
 inside their arcs, with the source latency set to 0, and give the insertion as
 max_clock_tree_path and min_clock_tree_path. Do not add the block's insertion
 a second time.
@@ -184,21 +194,25 @@ top 2.2% from the bumps to the slice pins. The analysis assumes at least
 1.5 mW in each 256x64 bank and 1.0 mW in each 128x64 table, 116 mW for the 80
 macros, and adds the difference where a macro's Liberty draws less.
 
-=====================================  ==============  ======  ============
-Figure                                 Value           Limit   Run
-=====================================  ==============  ======  ============
-Static drop, top, VSS (worst rail)     1.28% (8.9 mV)  2.2%    TL2 on T11
-Static drop, top, VDD                  1.20% (8.4 mV)  2.2%    TL2 on T11
-Static drop, slice from its pins       0.42%           0.8%    SL3 on S7
-Power of the block on the workload     159.5 mW                TL2 on T11
-Of which in the macros                 150.1 mW                TL2 on T11
-Power of one slice on the workload     18.8 mW                 SL3 on S7
-=====================================  ==============  ======  ============
+=====================================  ===============  ======  ============
+Figure                                 Value            Limit   Run
+=====================================  ===============  ======  ============
+Static drop, top, VSS (worst rail)     1.28% (8.9 mV)   2.2%    TL2 on T11
+Static drop, top, VDD                  1.20% (8.4 mV)   2.2%    TL2 on T11
+Static drop, slice, VDD (worst rail)   0.32% (2.26 mV)  0.8%    SL7 on S10
+Static drop, slice, VSS                0.31% (2.18 mV)  0.8%    SL7 on S10
+Power of the block on the workload     159.5 mW                 TL2 on T11
+Of which in the macros                 150.1 mW                 TL2 on T11
+Power of one slice on the workload     18.8 mW                  SL7 on S10
+Of which in the slice's macros         6.2 mW                   SL7 on S10
+=====================================  ===============  ======  ============
 
 All power figures, and the drops that follow from them, rest on the abstract
 SRAM models and are estimates. The drop of TL2 was analysed at TT (0.70 V)
 with the supply fed over the whole length of every M9 strap, not from bumps,
-so it is lower than the drop from a bump grid will be (see Open items).
+so it is lower than the drop from a bump grid will be (see Open items). The
+drop of SL7 was analysed with each net fed at its 82 pin shapes on M6 of the
+slice.
 
 Views
 =====
@@ -283,18 +297,20 @@ odd.
 ==================  ========  ==================  ==================
 Chains              Clock     Length (flops)      Output
 ==================  ========  ==================  ==================
-8p, 8p+2, 8p+4,     core_clk  505                 inverted
-8p+6
-8p+1, 8p+3, 8p+5,   core_clk  506                 true
-8p+7
+8p, 8p+4            core_clk  531                 inverted
+8p+1 to 8p+3,       core_clk  532                 true
+8p+5 to 8p+7
 64                  core_clk  1,024               true
 65, 66              core_clk  1,025               inverted
 67                  ahb_clk   344                 true
 ==================  ========  ==================  ==================
 
-The lengths are those of the flow's chain reports for S7 and T11. The scan
-shift simulation on the final netlists found each chain at its reported length
-and parity (``make netsim-scan``, runs/handoff_verification.rst).
+The lengths are those of the flow's chain reports for S10 and T11. The scan
+shift simulation found each chain at its reported length and parity on the
+final netlists of T11 and S7 (``make netsim-scan``, Hand-off verification
+runs, section Scan shift on the netlists). On the final netlists of T17 and
+S10 it found every chain at its reported length, the slice chains at the
+lengths above (Third pass, section Top sign-off on T17).
 
 To shift, you hold scan_en and test_mode at 1 and both resets high, run both
 clocks together at 10 ns, change scan_in after the falling edge and sample
@@ -324,16 +340,37 @@ so you load all 64 kernels again afterwards.
 On the final netlists of T11 and S7 a run took 2,627 core_clk cycles from the
 CTRL write to the STATUS read that showed bist_done, and all 80 fail bits were
 clear. With data bit 0 of bank 5 in slice 3 stuck at 0, only fail bit 35 was
-set (``make netsim-mbist``, runs/handoff_verification.rst).
+set (``make netsim-mbist``, Hand-off verification runs, section Memory BIST on
+the netlists). The same simulation passed on the final netlists of T17 and S10
+(Third pass, section Top sign-off on T17). Sign-off run SL7 passed both BIST
+runs of the testbench with the final netlist of S10 in place of the slices.
 
 Open items
 ==========
 
-The block is not signed off. The figures here come from sign-off runs TL2
-(top, layout T11) and SL3 (slice, layout S7) of the first pass and from the
-hand-off build on those layouts. The third pass (slice S10, top T17) has
-replaced those layouts, and the hand-off build, the pin tables and these
-figures have not yet been made again on it.
+The block is not signed off. The top's figures here come from sign-off run
+TL2 on layout T11 of the first pass. The third-pass top T17 has replaced
+T11, and the hand-off build, the pin tables and the top's figures have not yet
+been made again on T17 and S10.
+
+The slice is signed off on S10. Sign-off run SL7 passed all 28 of its checks,
+and release run SLR1 passed 29. Paths through the SRAM macros are timed on
+their abstract models' one typical view, so their slacks are estimates.
+
+=====================================  ============================================  ==========
+Figure                                 Value                                         Run
+=====================================  ============================================  ==========
+Slice setup at SS, func and mbist      +2.9 ps, worst the output pxo_data[30]        SL7 on S10
+Slice setup at SS, shift               +4.65 ns                                      SL7 on S10
+Slice hold at FF, every mode           +7.7 ps                                       SL7 on S10
+Slice hold at SS and TT                +24.8 ps and +14.3 ps                         SL7 on S10
+Slice routing, DRC and LVS             no router violation, DRC and LVS pass         SL7 on S10
+=====================================  ============================================  ==========
+
+The DRC deck of SL7 ran on 41 of the slice's 204 windows and does not judge
+the 18,426 markers in 15 rules that stock blocks break too. The kit has no LVS
+deck, so LVS traced the metal and vias of the GDS to the cells' pins and
+extracted no device. The items below are still open.
 
 =====================================  ==============================================  ==================
 Item                                   Figure                                          Run
@@ -342,7 +379,6 @@ Top setup at SS, func and mbist        -132.6 ps, 77 endpoints, worst the edge m
                                        sum; pixel outputs -103.4 ps
 Flat timing, func and mbist            setup -189.5 ps at SS (pxi_data[225] into       make flat-timing
                                        u_slice_7) and -11.5 ps at FF, hold passes
-Slice setup at SS                      -45.2 ps, 52 endpoints                          SL3
 Slice model against flat timing        inputs optimistic by a median of 25.8 ps and    make
                                        up to 110.6 ps at SS setup, outputs by up to    timing-model-check
                                        107.7 ps at SS hold
