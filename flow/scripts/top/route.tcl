@@ -26,6 +26,52 @@ puts [format "-- global route: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast] [sta::max_slew_violation_count]]
 global_route -start_incremental
+
+# Move the north input chains out from over the keep-out. Placement moves the input flops
+# east of it, but their port buffers stay where global placement pulled them, and a buffer
+# over the keep-out reaches a flop in the band only around it: the motion word still missed
+# setup by 352 ps at global route (T18). Every buffer between a north input port and its
+# flops that lies in the keep-out's x span goes 5 um east of it, and its nets route again.
+set keepout_x0 ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {$keepout_x0 eq "" || [$box dx] > $keepout_x1 - $keepout_x0} {
+        lassign [list [$box xMin] [$box xMax]] keepout_x0 keepout_x1
+    }
+}
+if {$keepout_x0 eq ""} {
+    error "no keep-out blockage in the database"
+}
+set margin [ord::microns_to_dbu 5.0]
+set die_top [[$block getDieArea] yMax]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"
+        || [[[lindex [$bterm getBPins] 0] getBBox] yMax] < $die_top} {
+        continue
+    }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            lappend nets [[$inst findITerm Y] getNet]
+            lassign [$inst getLocation] x y
+            if {$x >= $keepout_x0 - $margin && $x < $keepout_x1 + $margin} {
+                $inst setLocation [expr {$keepout_x1 + $margin}] $y
+                incr moved
+            }
+        }
+    }
+}
+puts "-- $moved north input buffers moved east of the keep-out"
 repair_design_test_free -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
 join_region $block
