@@ -36,54 +36,64 @@ foreach box $blockages {
     odb::dbBlockage_create $block {*}$box
 }
 
-# Move the north pins' input flops out from under the keep-out. A flop there reaches its pin
-# only around the keep-out, which blocks M1 to M7, while placement and repair take the
-# straight line: the motion word's flops under the channel between u_slice_0 and u_slice_1
-# missed setup by 618 ps at global route (trial T18). A flop that a north input port reaches
-# through buffers alone, and that lies within the keep-out's x span, goes 5 um east of it.
+# Put each north pin's input flops and port buffers under the pin. A flop that a north input
+# port reaches through buffers alone sits in the band, about 185 um below the pin, and global
+# placement pulled the motion word's flops up to 130 um west of their pins, some under the
+# keep-out, which blocks M1 to M7. Placement and repair take the straight line: those paths
+# missed setup by 618 ps at global route, and by 116 ps with the flops moved east of the
+# keep-out (T18). The flops keep their rows, the buffers theirs, and each takes the pin's x.
+set region [[$block findRegion top_logic] getBoundaries]
+set region_x0 [[lindex $region 0] xMin]
+set region_x1 [[lindex $region 0] xMax]
 set die_top [[$block getDieArea] yMax]
-set keepout_x0 ""
-foreach box $blockages {
-    lassign $box x0 y0 x1 y1
-    if {$keepout_x0 eq "" || $x1 - $x0 > $keepout_x1 - $keepout_x0} {
-        lassign [list $x0 $x1] keepout_x0 keepout_x1
-    }
-}
 set moved 0
-if {$keepout_x0 ne ""} {
-    set target_x [expr {$keepout_x1 + [ord::microns_to_dbu 5.0]}]
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$pin_box yMax] < $die_top} {
+        continue
+    }
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set chain {}
+    set flops {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-        if {[$pin_box yMax] < $die_top} {
-            continue
-        }
-        set nets [list [$bterm getNet]]
-        while {[llength $nets]} {
-            set net [lindex $nets end]
-            set nets [lrange $nets 0 end-1]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match BUF* $master]} {
-                    lappend nets [[$inst findITerm Y] getNet]
-                } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "D"} {
-                    lassign [$inst getLocation] x y
-                    if {$x >= $keepout_x0 - [ord::microns_to_dbu 5.0] && $x < $target_x} {
-                        $inst setLocation $target_x $y
-                        incr moved
-                    }
-                }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master]} {
+                lappend chain $inst
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend flops $inst
             }
         }
     }
+    if {![llength $flops]} {
+        continue
+    }
+    foreach inst $chain {
+        lassign [$inst getLocation] x y
+        $inst setLocation $pin_x $y
+    }
+    set flop_x [expr {min(max($pin_x, $region_x0 + 2000), $region_x1 - 4000)}]
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        $inst setLocation $flop_x $y
+        incr moved
+    }
 }
-puts "-- $moved north input flops moved east of the keep-out"
+puts "-- $moved north input flops moved under their pins"
 estimate_parasitics -placement
 puts [format "-- global placement: slow setup WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
