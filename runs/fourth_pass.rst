@@ -1,0 +1,96 @@
+===========
+Fourth pass
+===========
+
+Top layout T18
+==============
+
+T18 is the top built on S10's views (a frozen copy in build/slice_views_s10), with the fixes
+for what sign-off runs TL3a and TL3v and flat timing left open on T17. The slice is unchanged.
+
+Changes
+-------
+
+- The east link stage loads its skid word in every cycle that the skid is empty, so pxo_ready
+  steers only the head (commit f34e64e). With pxo_ready in the skid's enable as well, the pin's
+  input reached 67 registers, and TL3a read -16.8 ps at SS on the skid registers of links 6
+  and 4. The skid's word is read only while skid_valid is high, and skid_valid rises only in a
+  cycle that loads it, so the stage's outputs do not change. The link unit bench (`make
+  link-test`, 15 checks) and the top's function group (run TF18: bench, coverage and mutants)
+  pass on the new RTL.
+- The slice channels are 222 sites (11.988 um), the west edge column keeps 185 sites, and the
+  east edge column takes the rest. place_macro moves a slice up to 0.05 um east onto the
+  tracks, so a slice that lands past the 12 um limit is placed again further west. The channels
+  are 11.964, 11.976 and 11.964 um (T17: 12.012 and 12.060 um).
+- One VDD strap on M8 runs along the north edge and one along the south edge, outside every
+  pad and fed by every VDD column. VDD's outer bump rows stand 44 um inside those edges, and
+  the cells beyond them drew their supply over up to 34 um of M7: TL3a read 2.26% at the
+  north-west corner.
+- The clock tree stage gives a sink more than 45 um from its leaf buffer a buffer of its own.
+  The reset synchronizer of ahb_clk sat 84 um from its leaf in T17, with a clock slew of
+  106.7 ps at TT. In T18 one flop was so placed.
+- The layout flow's constraints carry margins where flat timing read the slice's timing model
+  as optimistic on T17 and S10 (DR-30): hold is repaired 12 ps further at the slice clock pins,
+  the scan inputs get 65 ps and pxo_ready 20 ps less than their budgets. Sign-off reads the
+  budgets that the specification gives.
+- The ECO stage reads the slew of the nets that its own repair made on their global routes and
+  upsizes a buffer that drives a load over 300 ps. TL3a's two slew misses (0.367 and 0.360 ns)
+  were such nets: the first repair judged them with no wire. A trial on T17's routed database
+  found both.
+
+Global route
+------------
+
+T18's first global route read -618.5 ps at SS on the motion word's flops
+(``u_motion_fe.accel``), with no overflow. Global placement had pulled those flops and their
+port buffers up to 130 um west of their north pins, under and over the keep-out, which blocks M1
+to M7. Placement and repair take the straight line, and the routes went around the keep-out and
+down the middle channel. Three fixes followed (DR-31):
+
+- Placement moves a north input flop that lies in the keep-out's x span 5 um east of it (16
+  flops).
+- The detailed route stage first moves the port buffers of those inputs out from over the
+  keep-out (48 buffers) and repairs slew and setup on the saved global routes, in the router's
+  incremental mode. Run within the global route's own session, the same repair ended with
+  GRT-0229 (an edge usage of 65535).
+
+==========================================  ==================  ==================
+Figure                                      T17                 T18
+==========================================  ==================  ==================
+Setup WNS, TNS at SS after the tree         +0.2 ps, 0.00       +0.2 ps, 0.00
+Hold WNS at FF after the tree               8.0 ps              10.0 ps
+Overflow at global route                    0                   0
+Setup WNS, TNS at SS at global route        -80.6 ps, -2.15     -352.0 ps, -6.46
+After the repair on the global routes       n/a                 -116.1 ps, -0.84
+Hold WNS at FF at global route              -4.5 ps             -3.5 ps
+==========================================  ==================  ==================
+
+TNS is in ns. After the repair the worst paths are still the motion word's, from pins about
+100 um east of their flops, over slice 1 and down to the band. The flops stay where placement
+put them, east of the keep-out, and the pin to flop path has about 300 ps at SS after the 450
+ps budget outside and the clock's derating.
+
+T18's detailed route ended after five rounds with 60 markers (20,481 after the first round). Its
+ECO and final stages were started after T19's placement change had been committed, so make
+rebuilt T18's folder from placement on, as T19, and T18's routed database was overwritten. T18
+has no ECO, final or sign-off run.
+
+Top layout T19
+==============
+
+T19 is T18 with one more placement change (commit e17c90b): every flop that a north input port
+reaches through buffers alone, and the port buffer, takes the pin's x after global placement
+(59 flops), so the path runs straight down from the pin to the band. It was built in a folder
+of its own (build/t19) beside T18.
+
+==========================================  ==================  ==================
+Figure                                      T18                 T19
+==========================================  ==================  ==================
+Setup WNS, TNS at SS at global route        -352.0 ps, -6.46    -77.5 ps, -2.62
+Hold WNS at FF at global route              -3.5 ps             -11.0 ps
+Overflow at global route                    0                   0
+==========================================  ==================  ==================
+
+TNS is in ns. The motion word's paths no longer lead. T19's worst paths at global route are the
+south pxi stage registers of link 7 (``g_link[7].u_pxi_stage.slice_data``), as in T17 (-80.6 ps),
+which the repair on global routes and the ECO stage take on.
