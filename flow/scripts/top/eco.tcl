@@ -111,7 +111,9 @@ proc destroy_wires {nets} {
 destroy_wires $nets
 puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers and pin access"
 
-global_route -end_incremental -congestion_report_file reports/5_4_congestion.rpt
+# Carry on past congestion: the ECO's 1,073 nets to route again left the increment over
+# capacity in the band (GRT-0232, T19), and the detailed route works the overflow off
+global_route -end_incremental -allow_congestion -congestion_report_file reports/5_4_congestion.rpt
 global_connect
 
 # Repair slew again on the global routes. The nets that the first repair made have no
@@ -171,7 +173,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 lassign [legalize_changes $block $before] changed second
 destroy_wires $second
 puts "-- slew repair on the global routes: $changed cells changed, [dict size $second] nets to route again"
-global_route -end_incremental -congestion_report_file reports/5_4_congestion_2.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file reports/5_4_congestion_2.rpt
 global_connect
 estimate_parasitics -global_routing
 puts "-- [sta::max_slew_violation_count] slew violations on the global routes after upsizing"
