@@ -94,3 +94,16 @@ Overflow at global route                    0                   0
 TNS is in ns. The motion word's paths no longer lead. T19's worst paths at global route are the
 south pxi stage registers of link 7 (``g_link[7].u_pxi_stage.slice_data``), as in T17 (-80.6 ps),
 which the repair on global routes and the ECO stage take on.
+
+T19's detailed route ran on 6 threads and ended after five rounds with 404 markers (20,919
+after the first round), 403 of them in the band and the middle channel at x 250 to 300 um, below
+the north pins where the input flops now stand. Extracted, the routed top read -74.0 ps at SS
+(TNS -4.31 ns) and -15.6 ps of hold at FF. The ECO stage repaired setup to +0.8 ps and hold to
++8.0 ps in its own estimate, with 429 cells changed and 1,073 nets to route again (182 of them
+for the markers), and then stopped at the end of its incremental global route with GRT-0232
+(congestion too high). The ECO now lets that increment carry on past congestion and leaves the
+overflow to its detailed route (commit 16c748e), and runs again from the routed database on
+12 threads. make's default is 8 threads, so a rebuild of T19 from the flow can differ in detail.
+
+``make check-floorplan-top`` passes on T19: channels of 11.964 and 11.976 um, edge channels of
+15.930 um north and 11.880 um south, and the keep-out centred at (126.198, 258.870) um.

@@ -3,7 +3,8 @@ Runs
 ====
 
 Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p and T11e trials, 3 in the
-T9b and T9r variants of T9's global route, 12 in the T9pad trial), at
+T9b and T9r variants of T9's global route, 12 in the T9pad trial; T19 ran 6 up to its
+detailed route and 12 from its extraction on), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -102,4 +103,13 @@ TL3a   dcr_top     sign-off     -16.8 ps     -0.29 ns     -356.0 ps  0         0
 TL3u   dcr_top     sign-off     -16.8 ps     -0.29 ns     6.3 ps     n/a       n/a    n/a                Third pass (timing, reset hold cut)
 TL3v   dcr_top     sign-off     -16.8 ps     -0.29 ns     6.3 ps     n/a       n/a    n/a                Third pass (timing, shift exceptions)
 TL3d   dcr_top     sign-off     n/a          n/a          n/a        n/a       0      n/a                Third pass (drc and lvs pass)
+TF18   dcr_top     function     n/a          n/a          n/a        n/a       n/a    n/a                Fourth pass (bench, coverage, mutants pass)
+SLR1   dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Fourth pass (--release, SIGNOFF PASS)
+T18    dcr_top     clock tree   0.2 ps       0.00 ns      10.0 ps    n/a       n/a    n/a                Fourth pass
+T18    dcr_top     global rte   -352.0 ps    -6.46 ns     -3.5 ps    0         n/a    n/a                Fourth pass
+T18    dcr_top     GRT repair   -116.1 ps    -0.84 ns     -3.5 ps    0         n/a    n/a                Fourth pass (repair on global routes)
+T18    dcr_top     routed       n/a          n/a          n/a        0         60     n/a                Fourth pass (overwritten before its ECO)
+T19    dcr_top     global rte   -77.5 ps     -2.62 ns     -11.0 ps   0         n/a    n/a                Fourth pass
+T19    dcr_top     GRT repair   -2.8 ps      -0.01 ns     -11.1 ps   0         n/a    n/a                Fourth pass (repair on global routes)
+T19    dcr_top     routed       -74.0 ps     -4.31 ns     -15.6 ps   0         404    n/a                Fourth pass (before the ECO)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

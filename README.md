@@ -4,11 +4,11 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed in run T17 (third pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The design as a whole is **not signed off**, and release 1.0 has not been made. The layouts were built from the flow of commits 84ad2fa (S10) and 5c6b45f (T17); the commits since change documents, checks and the top's sign-off-only shift constraints (bfe0f56, read by TL3v). The figures below come from the runs that each row names: S10 and its sign-off runs SL6 and SL7 (the slice), T17 and its sign-off runs TL3a, TL3v and TL3d (the third-pass top; none ran the function group, and TL3d ran the decks), and T11 and TL2 (the first-pass top).
+The design as a whole is **not signed off**, and release 1.0 has not been made. The slice layout S10 is signed off (SL7, and SLR1 with `--release`). The top is being rebuilt as layout T19 from the current flow (runs/fourth_pass.rst); until its sign-off run has finished, the top's figures below come from T17 and its sign-off runs TL3a, TL3v and TL3d, laid out from the flow of commit 5c6b45f (runs/third_pass.rst), and from T11 and TL2 of the first pass.
 
-- The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean). SL6, the same run before the slice's rows left the pending list, passed every check as well (runs/third_pass.rst).
-- The third-pass top, T17, is built to GDS by `make gds-top`. It routes globally with no overflow, its detailed route ended with one marker (T11's ended with 2,287) and its ECO stage with none. Sign-off reads setup -16.8 ps at SS (34 endpoints, TNS -0.29 ns, on the east stages' skid registers of links 6 and 4), and hold passes in every mode. Its routing, drc, lvs, rtl, equiv, crossings and levels checks pass, and slack, two slew pins, a clock slew at TT, the IR drop at the north-west corner (2.26% against 2.2%) and the record are open (runs/third_pass.rst).
-- The top's last run of every check is still TL2 of the first pass (runs/top_routing.rst).
+- The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean), and SLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_slice` (29 checks passed).
+- T17, the third-pass top, routes with no overflow and no router marker after its ECO stage. Sign-off reads setup -16.8 ps at SS on the east stages' skid registers, two slew pins, a clock slew at TT, an IR drop of 2.26% at the north-west corner, and no record; hold, routing, drc, lvs, rtl, equiv, crossings and levels pass (runs/third_pass.rst).
+- T19 carries the fixes for each of these (runs/fourth_pass.rst): pxo_ready steers only the head of the east stage, VDD edge straps on M8, a buffer for far clock sinks, slew repair of the ECO's own nets, channels of whole sites, and the north input flops under their pins. It routes globally with no overflow and -2.8 ps at SS after the repair on global routes, and passes `make check-floorplan-top`.
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
@@ -21,7 +21,7 @@ The table gives each target against what has been measured, with the run behind 
 | MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; on the final netlists of T17 and S10 all 80 macros clear, and a fault in bank 5 of slice 3 flags fail bit 35 alone (2,623 cycles in that run) | bench `test=mbist`, SL7, `make netsim-mbist` on T17 and S10 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the second-pass RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths | func_top2 and func_slice2 (bench, coverage, mutants) on merge of the bench branch, runs/verification.rst |
 | Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion; top 1,343 of 1,343 lines and 578 of 582 branches, slice 501 of 501 and 188 of 188 (186 by the top bench alone) | func_top3 and func_slice3; gatesim in SL4b |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the second-pass RTL: top 28 of 30 and 16 of 20, whose six survivors (22, 29, 90, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 30 of 30 and 20 of 20 with the slice port bench, 29 of 30 and 19 of 20 by the top bench alone, which binds at a release | func_top3, func_slice3 |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the second-pass RTL: top 28 of 30 and 16 of 20 (again in TF18 on the current RTL, with the east stage's new skid enable), whose six survivors (22, 29, 90, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 30 of 30 and 20 of 20 with the slice port bench, 29 of 30 and 19 of 20 by the top bench alone, which binds at a release | func_top3, func_slice3, TF18 |
 | Slice setup, every mode, SS, extracted | no negative slack | +2.9 ps in func and mbist, +4.65 ns in shift (S9: +5.4 ps in SL4; first pass: -45.2 ps in SL3) | SL6 on S10 |
 | Slice hold, FF, extracted | no negative slack | +7.7 ps in every mode, +24.8 ps at SS, with the pixel inputs' 3% minimum outside (DR-29; S9: -4.0 ps on 9 pixel data inputs in SL4) | SL6 on S10 |
 | Slice clock | port registers within 30 ps of the mean | port skew 13.5 ps, latency 211.4 ps, skew 25.5 ps, slew 40.2 ps | SL6 on S10 |
@@ -107,18 +107,15 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages and the register reads (`make slice-ports link-test reads`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit 66ca202 with an empty HOME and beside a slice and a top layout run of 8 threads each, took 23.5 minutes and ended `14 passed, 0 failed`.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages and the register reads (`make slice-ports link-test reads`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit 10ad0e0 with an empty HOME and beside a top layout run of 8 threads, took 16.7 minutes (1,001 s) and ended `14 passed, 0 failed`.
 
 ## Open items
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top's sign-off runs on T17 (TL3a, TL3v and TL3d) leave slack, electrical, clocks, ir and record open; drc and lvs pass, and the function group has not run on T17 (runs/third_pass.rst).
-- T17 misses setup by 16.8 ps at SS in sign-off (TNS -0.29 ns), on the east stages' skid registers of links 6 and 4 behind pxo_ready. Before its ECO the worst path was the south pxi stage of link 7 (-146.5 ps), which slice 7's pxi_ready reaches over about 480 um of repeated wire and then 230 ps of enable logic for the stage's 35 registers. A second ECO round on the final database is the next step.
-- The top was laid out on S9's views. S10 has the same abstract and chain lengths, and its GDS is the one merged, but its mean register arrival is 6.7 ps earlier at SS than the 195.5 ps to which the top's tree was balanced. A clean `make` builds the top on S10's views.
-- Flat timing of T17 and S10 misses setup by 64.7 ps at SS, from the south scan_in pins into the slices' first chain flops, which the slice's timing model reads at least 48 ps better, and hold by 6.1 ps at FF on one endpoint. The hand-off build and the pin tables have not run on the third-pass layouts.
-- `make check-floorplan-top` fails on T17: four channels are 12.012 and 12.060 um against the 12 um limit, because the slice positions are rounded to the site grid one by one from the 10 um edge columns. The fix is a channel of whole sites within the limit (222 sites, 11.988 um), with the edge columns taking the rest; it moves the slices, so it waits for the next top run.
+- The top's last sign-off runs are those on T17 (TL3a, TL3v and TL3d). They leave slack, electrical, clocks, ir and record open; drc and lvs pass, and the function group ran on the current RTL in run TF18 (bench, coverage and mutants pass). T19, which carries a fix for each, is in its ECO stage.
+- Flat timing of T17 and S10 misses setup by 64.7 ps at SS, on the south scan_in pins into the slices' first chain flops, which the slice's timing model reads about 65 ps better, and hold by 6.1 ps at FF on one endpoint. The layout flow now carries margins for both (DR-30); flat timing has not run on T19.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. The top's sign-off on T17 passes hold at every slice pin, and flat timing's one hold miss is on a control input, not a pixel input.
 - Six top mutants survive on the second-pass RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
-- Release 1.0 and a clean `make signoff` from a fresh clone have not been made.
+- Release 1.0 and a clean `make signoff` from a fresh clone have not been made. `signoff run --release` passed at the slice (SLR1) and has not run at the top.
 - The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. Sharing them would change the slice's stage inputs and so rebuild the slice.
