@@ -77,7 +77,7 @@ lassign [legalize_changes $block $before] changed nets
 # The ECO's detailed route stopped on each for a pin without an access point (DRT-1231),
 # although the ECO had not touched its net (run T17).
 set marked 0
-foreach pin {{u_motion_fe.read_decoded$_SDFF_PN0_/SI}} {
+foreach pin {{u_motion_fe.read_decoded$_SDFF_PN0_/SI} {u_core_regs.kernel_stage\[21\]$_DFFE_PP_/SE}} {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
     if {$inst eq "NULL"} {
@@ -108,8 +108,55 @@ proc destroy_wires {nets} {
         }
     }
 }
+
+# Route again the nets of every cell beside a changed one. A legalized neighbour can take a
+# pin's access points, and the ECO's detailed route then stops on that pin (DRT-1231, twice
+# on nets that it had not touched: u_motion_fe.read_decoded/SI in T17 and
+# u_core_regs.kernel_stage[21]/SE in T19).
+set reach [ord::microns_to_dbu 2.0]
+set bins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend bins [list [$box yMin] [expr {[$box xMin] / 20000}]] $inst
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || ([dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]])} {
+        continue
+    }
+    set box [$inst getBBox]
+    set keys {}
+    foreach row [list [expr {[$box yMin] - [$box dy]}] [$box yMin] [expr {[$box yMin] + [$box dy]}]] {
+        set bin [expr {[$box xMin] / 20000}]
+        foreach column [list [expr {$bin - 1}] $bin [expr {$bin + 1}]] {
+            if {[dict exists $bins [list $row $column]]} {
+                lappend keys [list $row $column]
+            }
+        }
+    }
+    foreach key $keys {
+        foreach other [dict get $bins $key] {
+            set near [$other getBBox]
+            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
+                    dict set nets [$net getName] $net
+                    incr neighbours
+                }
+            }
+        }
+    }
+}
 destroy_wires $nets
-puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers and pin access"
+puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers and pin access, $neighbours beside changed cells"
 
 # Carry on past congestion: the ECO's 1,073 nets to route again left the increment over
 # capacity in the band (GRT-0232, T19), and the detailed route works the overflow off
