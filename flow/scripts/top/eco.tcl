@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set keys {}
-    foreach row [list [expr {[$box yMin] - [$box dy]}] [$box yMin] [expr {[$box yMin] + [$box dy]}]] {
+    foreach row [list [expr {[$box yMin] - [$box getDY]}] [$box yMin] [expr {[$box yMin] + [$box getDY]}]] {
         set bin [expr {[$box xMin] / 20000}]
         foreach column [list [expr {$bin - 1}] $bin [expr {$bin + 1}]] {
             if {[dict exists $bins [list $row $column]]} {
