@@ -105,5 +105,12 @@ for the markers), and then stopped at the end of its incremental global route wi
 overflow to its detailed route (commit 16c748e), and runs again from the routed database on
 12 threads. make's default is 8 threads, so a rebuild of T19 from the flow can differ in detail.
 
+The second ECO run stopped in its detailed route on a pin without an access point
+(``u_core_regs.kernel_stage[21]/SE``, DRT-1231), on a net that the ECO had not touched, as T17's
+had on another pin. A legalized neighbour can take a pin's access points, so the ECO now also
+takes the wires off every signal net of the cells within 2 um of a changed cell, in its own row
+and the rows beside it, and names the pin (commits a9a1ea4 and 5272bbe). The third run routes
+6,257 nets again, 5,183 of them beside changed cells.
+
 ``make check-floorplan-top`` passes on T19: channels of 11.964 and 11.976 um, edge channels of
 15.930 um north and 11.880 um south, and the keep-out centred at (126.198, 258.870) um.
