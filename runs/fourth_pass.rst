@@ -110,7 +110,23 @@ The second ECO run stopped in its detailed route on a pin without an access poin
 had on another pin. A legalized neighbour can take a pin's access points, so the ECO now also
 takes the wires off every signal net of the cells within 2 um of a changed cell, in its own row
 and the rows beside it, and names the pin (commits a9a1ea4 and 5272bbe). The third run routes
-6,257 nets again, 5,183 of them beside changed cells.
+6,257 nets again, 5,183 of them beside changed cells. Its detailed route passed the pin and ended
+its first round with 17,328 markers, against 4,031 in T17's ECO with 726 nets, and was still in
+its second round 35 minutes into the stage when this record was written. T19 has no final
+database, GDS or sign-off run yet. Rerouting every neighbour's nets costs more than it needs:
+naming the pins that the router reports, or rerouting only the nets on pins that touch a
+changed cell's row and sites, would keep the ECO's route near T17's size.
+
+Open on T19
+-----------
+
+- The ECO's detailed route, the final stage and GDS.
+- Sign-off, flat timing, the hand-off views of the top, the timing-model check, and the own
+  checks (shift, four-state reset and MBIST simulations, SLVT share, utilization, keep-out in
+  the GDS, bump feed points).
+- Whether the VDD edge straps bring the north-west corner under 2.2%, and whether the far-sink
+  buffer and the ECO's slew upsizing close the clock and electrical checks, is judged only by
+  that sign-off.
 
 ``make check-floorplan-top`` passes on T19: channels of 11.964 and 11.976 um, edge channels of
 15.930 um north and 11.880 um south, and the keep-out centred at (126.198, 258.870) um.

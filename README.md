@@ -4,11 +4,11 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed in run T17 (third pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The design as a whole is **not signed off**, and release 1.0 has not been made. The slice layout S10 is signed off (SL7, and SLR1 with `--release`). The top is being rebuilt as layout T19 from the current flow (runs/fourth_pass.rst); until its sign-off run has finished, the top's figures below come from T17 and its sign-off runs TL3a, TL3v and TL3d, laid out from the flow of commit 5c6b45f (runs/third_pass.rst), and from T11 and TL2 of the first pass.
+The design as a whole is **not signed off**, and release 1.0 has not been made. The slice layout S10 is signed off (SL7, and SLR1 with `--release`). The top is being rebuilt as layout T19 from the current flow (runs/fourth_pass.rst), which has not reached GDS. The top's sign-off figures below come from T17 and its sign-off runs TL3a, TL3v and TL3d, laid out from the flow of commit 5c6b45f (runs/third_pass.rst), and from T11 and TL2 of the first pass.
 
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean), and SLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_slice` (29 checks passed).
 - T17, the third-pass top, routes with no overflow and no router marker after its ECO stage. Sign-off reads setup -16.8 ps at SS on the east stages' skid registers, two slew pins, a clock slew at TT, an IR drop of 2.26% at the north-west corner, and no record; hold, routing, drc, lvs, rtl, equiv, crossings and levels pass (runs/third_pass.rst).
-- T19 carries the fixes for each of these (runs/fourth_pass.rst): pxo_ready steers only the head of the east stage, VDD edge straps on M8, a buffer for far clock sinks, slew repair of the ECO's own nets, channels of whole sites, and the north input flops under their pins. It routes globally with no overflow and -2.8 ps at SS after the repair on global routes, and passes `make check-floorplan-top`.
+- T19 carries the fixes for each of these (runs/fourth_pass.rst): pxo_ready steers only the head of the east stage, VDD edge straps on M8, a buffer for far clock sinks, slew repair of the ECO's own nets, channels of whole sites, and the north input flops under their pins. It routes globally with no overflow and -2.8 ps at SS after the repair on global routes, and passes `make check-floorplan-top`. Its detailed route ended with 404 markers in the band below the north pins (-74.0 ps at SS extracted), and its ECO stage had not finished when these figures were written, so T19 has no final database, GDS or sign-off run yet.
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
@@ -113,7 +113,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top's last sign-off runs are those on T17 (TL3a, TL3v and TL3d). They leave slack, electrical, clocks, ir and record open; drc and lvs pass, and the function group ran on the current RTL in run TF18 (bench, coverage and mutants pass). T19, which carries a fix for each, is in its ECO stage.
+- The top's last sign-off runs are those on T17 (TL3a, TL3v and TL3d). They leave slack, electrical, clocks, ir and record open; drc and lvs pass, and the function group ran on the current RTL in run TF18 (bench, coverage and mutants pass). T19, which carries a fix for each, has not reached its final stage (its ECO stopped twice, on GRT-0232 and DRT-1231, and its third run was still routing).
 - Flat timing of T17 and S10 misses setup by 64.7 ps at SS, on the south scan_in pins into the slices' first chain flops, which the slice's timing model reads about 65 ps better, and hold by 6.1 ps at FF on one endpoint. The layout flow now carries margins for both (DR-30); flat timing has not run on T19.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. The top's sign-off on T17 passes hold at every slice pin, and flat timing's one hold miss is on a control input, not a pixel input.
 - Six top mutants survive on the second-pass RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
