@@ -112,7 +112,7 @@ takes the wires off every signal net of the cells within 2 um of a changed cell,
 and the rows beside it, and names the pin (commits a9a1ea4 and 5272bbe). The third run routes
 6,257 nets again, 5,183 of them beside changed cells. Its detailed route passed the pin and ended
 its first round with 17,328 markers, against 4,031 in T17's ECO with 726 nets. After ten rounds
-it held 168 (1,878, 1,219, then 274 to 168 over the last six), at about 7 minutes a round, and it
+it held 168 (1,878, 1,219 and 386, then 274 to 168 over the last six), at about 7 minutes a round, and it
 was still routing 75 minutes into the stage when the session that ran it ended. T19 has no final
 database, GDS or sign-off run yet. Rerouting every neighbour's nets costs more than it needs:
 naming the pins that the router reports, or rerouting only the nets on pins that touch a
