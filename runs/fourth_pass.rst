@@ -118,6 +118,12 @@ database, GDS or sign-off run yet. Rerouting every neighbour's nets costs more t
 naming the pins that the router reports, or rerouting only the nets on pins that touch a
 changed cell's row and sites, would keep the ECO's route near T17's size.
 
+T19's stages up to the detailed route ran the flow of commit e17c90b, and its third ECO run
+that of commit 5272bbe. The picture shows its routed database before the ECO, with the signal
+wiring and without the M8 and M9 mesh:
+
+.. image:: dcr_top_t19_route.png
+
 Open on T19
 -----------
 

@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top routed in run T17 (third pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The design as a whole is **not signed off**, and release 1.0 has not been made. The slice layout S10 is signed off (SL7, and SLR1 with `--release`). The top is being rebuilt as layout T19 from the current flow (runs/fourth_pass.rst), which has not reached GDS. The top's sign-off figures below come from T17 and its sign-off runs TL3a, TL3v and TL3d, laid out from the flow of commit 5c6b45f (runs/third_pass.rst), and from T11 and TL2 of the first pass.
+The design as a whole is **not signed off**, and release 1.0 has not been made. The slice layout S10, built from the flow of commit 84ad2fa, is signed off (SL7, and SLR1 with `--release`). The top is being rebuilt as layout T19 (runs/fourth_pass.rst, picture runs/dcr_top_t19_route.png): its stages up to the detailed route ran the flow of commit e17c90b, its ECO stage that of commit 5272bbe, and it has not reached GDS, so its figures below are flow figures, not sign-off ones. The top's sign-off figures below come from T17 and its sign-off runs TL3a, TL3v and TL3d, laid out from the flow of commit 5c6b45f (runs/third_pass.rst), and from T11 and TL2 of the first pass.
 
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean), and SLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_slice` (29 checks passed).
 - T17, the third-pass top, routes with no overflow and no router marker after its ECO stage. Sign-off reads setup -16.8 ps at SS on the east stages' skid registers, two slew pins, a clock slew at TT, an IR drop of 2.26% at the north-west corner, and no record; hold, routing, drc, lvs, rtl, equiv, crossings and levels pass (runs/third_pass.rst).
