@@ -1,9 +1,53 @@
 # Top timing and slew ECO on the routed database
 
-source [file join [file dirname [info script]] setup.tcl]
+set eco_script [file normalize [info script]]
+source [file join [file dirname $eco_script] setup.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Count the router's violations in a report
+proc count_markers {file} {
+    set markers 0
+    if {[file exists $file]} {
+        set report [open $file]
+        foreach line [split [read $report] "\n"] {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $report
+    }
+    return $markers
+}
+
+# Route session: the database from the repair session below, with the nets of the pins in
+# TOP_ECO_PINS to route again. Route the changed nets, and go on with what the main route left,
+# for at most 20 rounds, so that the stage ends within a working session while the main route
+# does not converge.
+if {[info exists ::env(TOP_ECO_PINS)]} {
+    set source [open $::env(TOP_ECO_PINS)]
+    set pins [split [string trim [read $source]] "\n"]
+    close $source
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "ECO route: no instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "-- route session: net [$net getName] of pin $pin routed again, for DRT-1231 in an earlier session"
+    }
+    detailed_route -output_drc reports/5_4_eco_drc.rpt -drc_report_iter_step 1 \
+        -droute_end_iter 20 -or_seed 42 -verbose 1
+    check_antennas -report_file reports/5_4_antennas.rpt
+    puts "-- ECO route: [count_markers reports/5_4_eco_drc.rpt] violations left"
+    write_db $::env(TOP_OUTPUT)
+    exit 0
+}
 
 # Time on the extraction of the stage before
 set ::env(DCR_LAYOUT_FLOW) 1
@@ -109,54 +153,8 @@ proc destroy_wires {nets} {
     }
 }
 
-# Route again the nets of every cell beside a changed one. A legalized neighbour can take a
-# pin's access points, and the ECO's detailed route then stops on that pin (DRT-1231, twice
-# on nets that it had not touched: u_motion_fe.read_decoded/SI in T17 and
-# u_core_regs.kernel_stage[21]/SE in T19).
-set reach [ord::microns_to_dbu 2.0]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    dict lappend bins [list [$box yMin] [expr {[$box xMin] / 20000}]] $inst
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[[$inst getMaster] isBlock] || ([dict exists $before $name]
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]])} {
-        continue
-    }
-    set box [$inst getBBox]
-    set keys {}
-    foreach row [list [expr {[$box yMin] - [$box getDY]}] [$box yMin] [expr {[$box yMin] + [$box getDY]}]] {
-        set bin [expr {[$box xMin] / 20000}]
-        foreach column [list [expr {$bin - 1}] $bin [expr {$bin + 1}]] {
-            if {[dict exists $bins [list $row $column]]} {
-                lappend keys [list $row $column]
-            }
-        }
-    }
-    foreach key $keys {
-        foreach other [dict get $bins $key] {
-            set near [$other getBBox]
-            if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach} {
-                continue
-            }
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $nets [$net getName]]} {
-                    dict set nets [$net getName] $net
-                    incr neighbours
-                }
-            }
-        }
-    }
-}
 destroy_wires $nets
-puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers and pin access, $neighbours beside changed cells"
+puts "-- $changed cells changed, [dict size $nets] nets to route again, $marked of them for the route's markers and pin access"
 
 # Carry on past congestion: the ECO's 1,073 nets to route again left the increment over
 # capacity in the band (GRT-0232, T19), and the detailed route works the overflow off
@@ -229,21 +227,52 @@ puts [format "-- on the global routes: setup WNS %.1f ps TNS %.1f ps at SS, hold
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
     [sta::worst_slack -min -corner fast]]
 
-# Route the changed nets, and go on with what the main route left for at most 20 rounds, so that the
-# stage ends within a working session while the main route does not converge
-detailed_route -output_drc reports/5_4_eco_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 20 -or_seed 42 -verbose 1
-check_antennas -report_file reports/5_4_antennas.rpt
-set markers 0
-if {[file exists reports/5_4_eco_drc.rpt]} {
-    set report [open reports/5_4_eco_drc.rpt]
-    foreach line [split [read $report] "\n"] {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
+# Route in sessions of their own. The detailed route can stop on DRT-1231, a pin without an
+# access point on a net that the ECO had not touched (T17, T19 and layout S10). The error that
+# a session can catch carries only the message's number, and the pin reaches the log only when
+# the session ends. Each route session therefore starts from the database written here, with
+# the net of every pin that an earlier session stopped on to route again.
+set repaired [file rootname $::env(TOP_OUTPUT)]_grt.odb
+write_db $repaired
+file delete -force $::env(TOP_OUTPUT)
+set pins_file [file rootname $::env(TOP_OUTPUT)]_pins.txt
+set pins {}
+set ::env(TOP_INPUT) $repaired
+set ::env(TOP_ECO_PINS) $pins_file
+for {set session 1} {$session <= 6} {incr session} {
+    set target [open $pins_file w]
+    puts $target [join $pins "\n"]
+    close $target
+    set log logs/5_4_eco_route_$session.log
+    set failed [catch {exec openroad -exit -no_init -threads [ord::thread_count] -log $log $eco_script \
+        > [file rootname $log].out 2>@1} result]
+    set text ""
+    if {[file exists $log]} {
+        set source [open $log]
+        set text [read $source]
+        close $source
+    }
+    foreach line [split $text "\n"] {
+        if {[string match "-- *" $line]} {
+            puts $line
         }
     }
-    close $report
+    if {!$failed && [file exists $::env(TOP_OUTPUT)]} {
+        puts "-- ECO routed in session $session"
+        break
+    }
+    set new [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {[llength $new] == 0} {
+        error "ECO route session $session failed without DRT-1231; see $log"
+    }
+    foreach {line pin} $new {
+        if {$pin in $pins} {
+            error "ECO route session $session stopped again on pin $pin; see $log"
+        }
+        lappend pins $pin
+        puts "-- route session $session stopped on DRT-1231 at $pin"
+    }
 }
-puts "-- ECO route: $markers violations left"
-
-write_db $::env(TOP_OUTPUT)
+if {![file exists $::env(TOP_OUTPUT)]} {
+    error "ECO route: no routed database after [expr {$session - 1}] sessions"
+}
