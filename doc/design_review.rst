@@ -213,6 +213,23 @@ DR-31  medium    A north input flop that           Placement moves such a flop 5
                  around the keep-out. The motion   on the global routes before it
                  word's flops missed setup by 618  routes.
                  ps at global route (trial T18).
+DR-32  medium    The motion word's 56 pins lie     Open. The final stage's last ECO    TL4 on T19 (routing, drc,
+                 within 2.7 um of the north edge,  pads the cells at the markers and   lvs); the last ECO's run
+                 and DR-31 puts each input flop    routes them clean (T19e), at a      T19e. Spreading the pins
+                 under its pin, so those flops     setup cost around the spot; the     needs a new layout.
+                 fill up to 89% of the rows        cause is the pin spacing.
+                 there. The routes left 3 markers
+                 and one short to VSS at that
+                 spot (run TL4).
+DR-33  medium    Port budgets count from the mean  Open. The final stage's last ECO    make flat-timing on T19
+                 register arrival, and flat        repairs with the inputs' budgets    and S10; T19e.
+                 timing counts the slices'         tightened by 25 to 30 ps; the
+                 registers, clocked about 25 ps    layout flow's constraints carry
+                 later than the top's. Every       such a margin only for pxo_ready
+                 core_clk input reads that much    and the scan inputs (DR-30).
+                 worse flat than at the top
+                 (pxi_valid[2]: -42.0 against
+                 -16.5 ps on T19).
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

@@ -18,11 +18,12 @@ from the final databases of both levels into build/handoff, and
 runs/handoff.rst lists what was built, with sizes, outlines and arc counts.
 The views of dcr_slice are delivered as well, because flat timing and the
 netlist simulations need them. The figures in this guide come from the runs
-that each sentence names. The top's figures rest on its first-pass layout T11,
-which is not signed off. The slice's figures rest on its third-pass layout S10,
-which passed sign-off run SL7 and release run SLR1. The figures of the
-hand-off build rest on T11 and the first-pass slice S7. The outline, the
-keep-out and the edge columns are those of the third-pass top, run T17. The SRAM macros have abstract
+that each sentence names. The top's figures rest on its fourth-pass layout T19
+and its full sign-off run TL4, which did not pass (see Open items); a figure that
+still comes from the first-pass layout T11 says so. The slice's figures rest on
+its third-pass layout S10, which passed sign-off run SL7 and release run SLR1.
+The figures of the hand-off build rest on T19 and S10. The outline, the keep-out
+and the edge columns are those of T19. The SRAM macros have abstract
 models with one typical timing view, so every figure that depends on macro
 timing or macro power is an estimate.
 
@@ -55,11 +56,10 @@ Pins
 ====
 
 Every signal pin is on one of the four edges. The table gives each edge as the
-final database of T11 places it. runs/pins_dcr_top.rst gives every pin with its
+final database of T19 places it. runs/pins_dcr_top.rst gives every pin with its
 position, its order along the edge and its budget in each mode, and
 runs/pins_dcr_slice.rst does the same for the slice. Both tables are generated
-from the final databases of T11 and S7 and the resolved constraints, and have
-not yet been made again on T17 and S10.
+from the final databases of T19 and S10 and the resolved constraints.
 
 =====  ====  ======  ==========================================================
 Edge   Pins  Layers  Pins
@@ -99,12 +99,12 @@ Clocks
 core_clk and ahb_clk enter on the north edge near its centre. The top builds
 one tree for each. The core_clk tree drives the eight slice clock pins through
 a trunk laid down the middle channel and along the band, and the top's
-registers behind a chain of delay buffers (12 in T11) that brings their mean
+registers behind a chain of delay buffers that brings their mean
 arrival to that of the slices' registers. Each slice has its own tree behind
 its clock pin.
 
 The insertion delays below are the mean clock arrival at the registers behind
-each clock pin. The top's figures come from its sign-off run TL2 on T11. The
+each clock pin. The top's figures come from its sign-off run TL4 on T19. The
 slice's come from its sign-off run SL7 on S10 and from the sessions that wrote
 its timing models from the final database of S10, one corner a session. Your
 own source latency comes in front of them.
@@ -112,11 +112,11 @@ own source latency comes in front of them.
 =================================  ========  ========  ========  ================
 Figure                             SS        TT        FF        Run
 =================================  ========  ========  ========  ================
-core_clk, top registers            563.2 ps  420.1 ps  336.9 ps  TL2
-ahb_clk, top registers             182.2 ps  138.5 ps  114.1 ps  TL2
-core_clk, skew over the registers  31.1 ps                       TL2
-core_clk, port registers to mean   18.4 ps                       TL2
-Clock slew, worst                  41.9 ps                       TL2
+core_clk, top registers            542.0 ps  405.2 ps  326.2 ps  TL4 on T19
+ahb_clk, top registers             268.5 ps  213.0 ps  180.3 ps  TL4 on T19
+core_clk, skew over the registers  96.4 ps                       TL4 on T19
+core_clk, port registers to mean   30.9 ps   21.3 ps   14.7 ps   TL4 on T19
+Clock slew, worst                            54.7 ps             TL4 on T19
 Slice registers                    211.4 ps  158.1 ps  127.6 ps  SL7 on S10
 Slice, skew over the registers     25.5 ps                       SL7 on S10
 Slice, port registers to mean      13.0 ps   13.4 ps   13.5 ps   SL7 on S10
@@ -130,10 +130,10 @@ timing-model check measured on T11 (runs/timing_model.rst). With the 188.8 ps
 of S10 behind each pin, the slices' registers would sit at about 583 to 609 ps
 at SS on the tree of T11.
 
-The TL2 and SL7 figures include the BUFx4_ASAP7_75t_L that the constraints put
+The TL4 and SL7 figures include the BUFx4_ASAP7_75t_L that the constraints put
 on the clock pins. The timing models leave that driver out, and the sessions that
-wrote dcr_top's models measured 544.0 ps at SS, 408.5 ps at TT and 329.0 ps at
-FF behind its core_clk pin (runs/handoff.rst). The last row of the table is the
+wrote dcr_top's models from T19 measured 508.4 ps at SS, 383.5 ps at TT and
+311.1 ps at FF behind its core_clk pin (runs/handoff.rst). The last row of the table is the
 same figure for the slice. The models carry the clock tree
 inside their arcs, with the source latency set to 0, and give the insertion as
 max_clock_tree_path and min_clock_tree_path. Do not add the block's insertion
@@ -173,15 +173,18 @@ Power
 
 The block has one supply, VDD and VSS. Its pins are M9 straps 1.6 um wide
 that run north to south every 50 um, and M8 straps of the same width run east
-to west under them. In the final database of T11 the straps lie as follows, in
+to west under them. In the final database of T19 the straps lie as follows, in
 the block's frame:
 
 =====  ================================  ================================
 Net    M9 strap centres, x               M8 strap centres, y
 =====  ================================  ================================
-VDD    37.719 um, then every 50 um       42.385 um, then every 50 um
-VSS    12.719 um, then every 50 um       17.385 um, then every 50 um
+VDD    39.582 um, then every 50 um       43.870 um, then every 50 um
+VSS    14.582 um, then every 50 um       18.870 um, then every 50 um
 =====  ================================  ================================
+
+Two more VDD straps on M8 run along the north and south edges, at y 5.740 and
+382.000 um, fed by every VDD strap on M9.
 
 The specification takes the chip's bumps as VDD and VSS each on a 50 um
 square grid, the two offset by half a pitch, with each bump a 16 um pad on the
@@ -197,20 +200,21 @@ macros, and adds the difference where a macro's Liberty draws less.
 =====================================  ===============  ======  ============
 Figure                                 Value            Limit   Run
 =====================================  ===============  ======  ============
-Static drop, top, VSS (worst rail)     1.28% (8.9 mV)   2.2%    TL2 on T11
-Static drop, top, VDD                  1.20% (8.4 mV)   2.2%    TL2 on T11
+Static drop, top, VSS (worst rail)     1.88% (13.2 mV)  2.2%    TL4 on T19
+Static drop, top, VDD                  1.84% (12.9 mV)  2.2%    TL4 on T19
 Static drop, slice, VDD (worst rail)   0.32% (2.26 mV)  0.8%    SL7 on S10
 Static drop, slice, VSS                0.31% (2.18 mV)  0.8%    SL7 on S10
-Power of the block on the workload     159.5 mW                 TL2 on T11
-Of which in the macros                 150.1 mW                 TL2 on T11
+Power of the block on the workload     164.0 mW                 TL4 on T19
+Of which in the macros                 150.3 mW                 TL4 on T19
 Power of one slice on the workload     18.8 mW                  SL7 on S10
 Of which in the slice's macros         6.2 mW                   SL7 on S10
 =====================================  ===============  ======  ============
 
 All power figures, and the drops that follow from them, rest on the abstract
-SRAM models and are estimates. The drop of TL2 was analysed at TT (0.70 V)
-with the supply fed over the whole length of every M9 strap, not from bumps,
-so it is lower than the drop from a bump grid will be (see Open items). The
+SRAM models and are estimates. The drop of TL4 was analysed at TT (0.70 V)
+with each supply fed at its bump points (630 for VDD and 720 for VSS, the
+committed signoff/dcr_top.sources.toml, which ``make power-sources`` found
+equal to those of T19's final database). The
 drop of SL7 was analysed with each net fed at its 82 pin shapes on M6 of the
 slice.
 
@@ -308,9 +312,11 @@ Chains              Clock     Length (flops)      Output
 The lengths are those of the flow's chain reports for S10 and T11. The scan
 shift simulation found each chain at its reported length and parity on the
 final netlists of T11 and S7 (``make netsim-scan``, Hand-off verification
-runs, section Scan shift on the netlists). On the final netlists of T17 and
-S10 it found every chain at its reported length, the slice chains at the
-lengths above (Third pass, section Top sign-off on T17).
+runs, section Scan shift on the netlists). On the final netlists of T19 and
+S10 it found all 68 chains at their reported lengths: the slice chains at the
+lengths above, and the top's at 1,166 (chains 64 to 66) and 1,165 (chain 67:
+361 ahb_clk flops, the lockup latch and 804 core_clk flops) (Fourth pass,
+section Sign-off run TL4 on T19).
 
 To shift, you hold scan_en and test_mode at 1 and both resets high, run both
 clocks together at 10 ns, change scan_in after the falling edge and sample
@@ -341,17 +347,15 @@ On the final netlists of T11 and S7 a run took 2,627 core_clk cycles from the
 CTRL write to the STATUS read that showed bist_done, and all 80 fail bits were
 clear. With data bit 0 of bank 5 in slice 3 stuck at 0, only fail bit 35 was
 set (``make netsim-mbist``, Hand-off verification runs, section Memory BIST on
-the netlists). The same simulation passed on the final netlists of T17 and S10
-(Third pass, section Top sign-off on T17). Sign-off run SL7 passed both BIST
+the netlists). The same simulation passed on the final netlists of T19 and S10
+in 2,623 cycles (Fourth pass, section Sign-off run TL4 on T19). Sign-off run SL7 passed both BIST
 runs of the testbench with the final netlist of S10 in place of the slices.
 
 Open items
 ==========
 
-The block is not signed off. The top's figures here come from sign-off run
-TL2 on layout T11 of the first pass. The third-pass top T17 has replaced
-T11, and the hand-off build, the pin tables and the top's figures have not yet
-been made again on T17 and S10.
+The block is not signed off. The top's figures here come from the full sign-off
+run TL4 on layout T19 of the fourth pass, which ended ``SIGNOFF FAIL``.
 
 The slice is signed off on S10. Sign-off run SL7 passed all 28 of its checks,
 and release run SLR1 passed 29. Paths through the SRAM macros are timed on
@@ -375,31 +379,26 @@ extracted no device. The items below are still open.
 =====================================  ==============================================  ==================
 Item                                   Figure                                          Run
 =====================================  ==============================================  ==================
-Top setup at SS, func and mbist        -132.6 ps, 77 endpoints, worst the edge metric  TL2
-                                       sum; pixel outputs -103.4 ps
-Flat timing, func and mbist            setup -189.5 ps at SS (pxi_data[225] into       make flat-timing
-                                       u_slice_7) and -11.5 ps at FF, hold passes
-Slice model against flat timing        inputs optimistic by a median of 25.8 ps and    make
-                                       up to 110.6 ps at SS setup, outputs by up to    timing-model-check
-                                       107.7 ps at SS hold
-Top routing, DRC and LVS               2,142 rule violations, 198 DRC markers and 82   TL2
-                                       LVS shorts at the middle channel
-Slew and port buffers                  9 pins over the slew limit at SS, 68 scan_out   TL2
-                                       ports without a buffer
-Static drop from bumps                 not analysed, the 1.28% was fed over whole      TL2
-                                       straps
+Top setup at SS, func and mbist        -16.5 ps, 6 endpoints, worst pxi_valid[2] into  TL4 on T19
+                                       its west stage's pin_ready; hold passes
+Flat timing, func and mbist            setup -42.0 ps at SS (pxi_valid[2] into its     make flat-timing
+                                       west stage, then scan_in into the slices);      on T19 and S10
+                                       hold passes, +6.8 ps at FF
+Top routing, DRC and LVS               3 router markers, 2 DRC markers (M4.AUX.3) and  TL4 on T19
+                                       one short to VSS, in one spot below the motion
+                                       word's pins
+Slew                                   4 pins over 0.32 ns, worst 0.413 ns, on nets    TL4 on T19
+                                       that the ECO's repair made
 =====================================  ==============================================  ==================
 
-The flat timing and model figures come from the hand-off build on T11 and S7.
-The bump file that the top's power grid stage writes (power_sources.toml)
-places each net's bumps over the other net's straps, and the sign-off
-configuration does not read it, so the drop from real bumps has not been
-analysed yet. The timing models have scalar setup and hold checks, taken at an
-ideal input transition, so they miss the slow transitions that the top's
-longest link ends leave at the slice pins (about 430 ps at u_slice_7/pxi_data[1],
-which costs 99 ps in the slice's first buffer in flat timing). Why the model
-shows up to 107.7 ps more hold slack at the slice outputs has not been
-analysed. Flat timing is therefore the final word on both levels.
+The port budgets count from the mean register arrival. In flat timing that mean
+takes in the slices' registers, clocked about 25 ps later than the top's own, so
+every core_clk input of the top reads about 25 ps worse flat than in the top's
+timing with the slice models: budget your pixel, motion and scan inputs against
+flat timing. runs/timing_model.rst compares the slice models with flat timing pin
+by pin. The timing models have scalar setup and hold checks, taken at an ideal
+input transition, so they miss slow transitions at the slice pins. Flat timing
+is therefore the final word on both levels.
 signoff/pending lists every open check with its figure.
 
 Pin tables

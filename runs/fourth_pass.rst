@@ -107,33 +107,124 @@ overflow to its detailed route (commit 16c748e), and runs again from the routed 
 
 The second ECO run stopped in its detailed route on a pin without an access point
 (``u_core_regs.kernel_stage[21]/SE``, DRT-1231), on a net that the ECO had not touched, as T17's
-had on another pin. A legalized neighbour can take a pin's access points, so the ECO now also
-takes the wires off every signal net of the cells within 2 um of a changed cell, in its own row
-and the rows beside it, and names the pin (commits a9a1ea4 and 5272bbe). The third run routes
-6,257 nets again, 5,183 of them beside changed cells. Its detailed route passed the pin and ended
-its first round with 17,328 markers, against 4,031 in T17's ECO with 726 nets. After ten rounds
-it held 168 (1,878, 1,219 and 386, then 274 to 168 over the last six), at about 7 minutes a round, and it
-was still routing 75 minutes into the stage when the session that ran it ended. T19 has no final
-database, GDS or sign-off run yet. Rerouting every neighbour's nets costs more than it needs:
-naming the pins that the router reports, or rerouting only the nets on pins that touch a
-changed cell's row and sites, would keep the ECO's route near T17's size.
+had on another pin. The third run took the wires off every signal net of the cells within 2 um
+of a changed cell as well (commits a9a1ea4 and 5272bbe), 6,257 nets in all. It ended its first
+round with 17,328 markers, held 168 after ten rounds at about 7 minutes a round, and was still
+routing when the session that ran it ended.
 
-T19's stages up to the detailed route ran the flow of commit e17c90b, and its third ECO run
-that of commit 5272bbe. The picture shows its routed database before the ECO, with the signal
-wiring and without the M8 and M9 mesh:
+ECO stage, fourth run
+---------------------
 
-.. image:: dcr_top_t19_route.png
+The fourth run (commit f678555) routes again only the nets of the changed cells, of the route's
+markers and of the two named pins: 1,074 nets, 183 of them for the markers and pins. Its
+detailed route runs in a session of its own, started from the repaired database, and a stop on
+DRT-1231 starts another session with that pin's net to route again, since the pin reaches the
+log only when the session ends. The route did not stop. On 12 threads it took 1 h 38 min, and
+its markers fell over rounds 0 to 20 as 4,485, 811, 630, 321, 244, 94, 44, 40, 40, 19, 6, 6,
+4, 4, 4, 4, 3, 3, 3, 3 and 3. The three left stand in one spot of about 2 x 3 um at the top
+edge of the band below the motion word's pins (x 258 to 260.1 um, y 201.9 to 204.8 um): a
+VSS short and a VSS spacing on M3 and M4, and a wire too close to slice 2's edge.
 
-Open on T19
------------
+The motion word's 56 pins lie within 2.7 um of the north edge (x 258.3 to 261.1 um), and
+placement puts the input flop of each under its pin (DR-31), so those flops fill 74 to 89% of
+the rows there in 2 um bins, against 51 to 60% beside them. That spot is where the main route
+left most of its 404 markers and where the ECO's route ended.
 
-- The ECO's detailed route, the final stage and GDS.
-- Sign-off, flat timing, the hand-off views of the top, the timing-model check, and the own
-  checks (shift, four-state reset and MBIST simulations, SLVT share, utilization, keep-out in
-  the GDS, bump feed points).
-- Whether the VDD edge straps bring the north-west corner under 2.2%, and whether the far-sink
-  buffer and the ECO's slew upsizing close the clock and electrical checks, is judged only by
-  that sign-off.
+The final stage (fill, extraction, views; 110 s on 12 threads) read -16.5 ps of setup at SS
+(TNS -0.04 ns, six endpoints: the west stages' pin_ready of links 0 to 2 and line_sync's
+lookahead) and +7.5 ps of hold at FF on its own extraction. The repair had read +0.8 ps before
+the route; the route moved the figure.
 
-``make check-floorplan-top`` passes on T19: channels of 11.964 and 11.976 um, edge channels of
-15.930 um north and 11.880 um south, and the keep-out centred at (126.198, 258.870) um.
+Sign-off run TL4 on T19
+-----------------------
+
+TL4 is ``signoff run signoff/dcr_top.toml --record`` on T19's final database and GDS, with
+S10's views (6 jobs). The make call for the top's picture afterwards saw the final stage's
+script changed and ran that stage again in T19's folder; it stopped, and make deleted
+6_final.odb, 16 minutes into TL4. The database was written again 8 minutes later, from
+5_4_eco.odb by the final stage script of commit f678555, which made it first. Its DEF and
+netlist match the first ones byte for byte and its SPEF matches but for the date line, and no
+check of TL4 reported a missing file.
+
+TL4 ends ``SIGNOFF FAIL dcr_top``: 22 checks passed, routing, drc and lvs failed, slack and
+electrical are open, and ir, clocks and record failed only on their pending rows, written on
+T17, under which nothing fails any more (those rows are now removed). Passed: lock, design,
+bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros,
+grid, power, corners, parasitics, sdc, constrained, exceptions, levels and goals. The run wrote
+T19's figures to runs/signoff.csv.
+
+=========================  ============================================================  =====
+Check                      Figure                                                        Run
+=========================  ============================================================  =====
+slack, setup at SS         -16.5 ps in func and mbist, 6 of 10,449 endpoints (TNS         TL4
+                           -0.04 ns), worst pxi_valid[2] to
+                           ``g_link[2].u_pxi_stage.pin_ready``
+slack, hold                passes in every mode at every corner: +8.4 ps at FF,           TL4
+                           +15.4 ps at TT, +26.6 ps at SS
+electrical                 4 pins over 0.32 ns at every corner, worst ``wire9685/A``      TL4
+                           0.413 ns at SS: a 115 um net between two repair buffers
+                           that the ECO added
+routing                    the three markers above                                       TL4
+drc                        2 markers of M4.AUX.3 (M4 may not bend) at (259.99, 201.96)    TL4
+                           and (260.09, 201.96) um, the same spot; 173,456 markers in
+                           18 rules that stock blocks break too, not judged
+lvs                        one short, VSS to net8332 on M4 at (260.040, 201.954) um       TL4
+ir                         passes: 1.88% (13.2 mV) worst of VDD and VSS, against 2.2%    TL4
+                           (T17: VDD 2.26%)
+clocks                     passes: core_clk mean register arrival 542.0 ps at SS,        TL4
+                           skew 96.4 ps, clock slew 54.7 ps (T17: 106.7 ps at TT)
+power                      164.0 mW on the workload, 150.3 mW of it in the abstract       TL4
+                           SRAM models (estimate)
+=========================  ============================================================  =====
+
+The VDD edge straps and the far-sink buffer closed ir and clocks, whose pending rows are now
+removed. The four slew pins are nets that the ECO stage's first repair made: it judged them
+with no wire, and its second pass on the global routes read them under 300 ps, while the
+extracted load slew is 0.41 ns. repair_design cannot see them either on the extraction, since
+it models wires only from its own estimate (EST-0027) and reads the driver's slew, 16 ps.
+
+Flat timing of T19 and S10 (``make flat-timing``) reads setup -42.0 ps at SS in func and mbist
+(TNS -0.44 ns) and passes hold at FF (+6.8 ps) and shift. The worst paths are pxi_valid into the
+west stages' pin_ready (-42.0 ps on link 2), which the top's own timing reads 25.5 ps better,
+and scan_in into the slices' first chain flops (-36.9 ps on scan_in[48] into slice 6), after the
+layout flow's 65 ps. The port budgets count from the mean register arrival, and in flat timing
+the slices' registers, clocked about 25 ps later than the top's, move that mean.
+
+The own checks on T19's final netlist pass: ``make netsim-reset`` (1,157 core_clk cycles, no
+output unknown), ``netsim-mbist`` (2,623 cycles, all 80 macros clear, one fault flags bit 35
+alone), ``netsim-scan`` (68 chains), ``slvt-share`` (3.32%), ``utilization`` and
+``keepout-gds``; ``power-sources`` finds the committed feed points unchanged.
+
+Last ECO in the final stage, T19e
+---------------------------------
+
+The final stage now begins with a last ECO (commit b8d5443). It extracts the ECO stage's
+database in a session of its own, repairs setup and hold on that extraction, pads the cells
+within 1 um of a marker by four sites a side with every other unchanged cell locked, and routes
+again the nets of every new, resized or moved cell and of the markers. For the repair only, the
+core_clk input budgets are tightened by what flat timing reads worse: pixel inputs by 30 ps,
+pxo_ready and the motion word by 25 ps, the scan inputs by 105 ps. The setup repair sizes cells
+only: with rebuffering on, it stopped on the ECO stage's global routes (RSZ-0074, a net whose
+route reached one of its three pins).
+
+It ran on T19e, a copy of T19's folder (build/t19e) whose stamps name the new folder, on 8
+threads; make ran only the final stage and GDS again (1 h 12 min).
+
+==============================================  ==========================================
+Step                                            Figure
+==============================================  ==========================================
+Before, with the tightened budgets              -54.5 ps at SS (TNS -1.99 ns), hold +7.5 ps
+After the repair, same budgets                  -33.9 ps (TNS -0.27 ns), hold +8.0 ps
+Cells padded at the markers                     32 (a trial moved 29 by up to 7.8 um)
+Cells new, resized or moved; nets routed again  262; 518
+Markers by round                                2,933, 359, 261, 118, 93, 21, 20, 20, 2, 2, 2, 0
+Final, extracted, sign-off budgets              -49.8 ps at SS (TNS -0.08 ns), hold +6.9 ps
+==============================================  ==========================================
+
+The route is clean, and the west stages' pin_ready paths pass, but four new endpoints miss
+setup: ``u_kernel_sel.yaw_term[7][7]`` (-49.8 ps) and three of ``u_motion_fe``'s first-stage
+registers (-20.9 to -3.4 ps), all in the logic around the spot that the padding spread. The
+stage times the design again only after the route, so it does not see what the spread and the
+reroute cost. The next step is a second timing pass after the route (extract, repair without
+moving the spot's cells, route the few changed nets), or, at the cause, spreading the motion
+word's pins so that the spot does not form.

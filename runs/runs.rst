@@ -4,7 +4,7 @@ Runs
 
 Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p and T11e trials, 3 in the
 T9b and T9r variants of T9's global route, 12 in the T9pad trial; T19 ran 6 up to its
-detailed route and 12 from its extraction on), at
+detailed route and 12 from its extraction on, and T19e's final stage 8), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -112,4 +112,8 @@ T18    dcr_top     routed       n/a          n/a          n/a        0         6
 T19    dcr_top     global rte   -77.5 ps     -2.62 ns     -11.0 ps   0         n/a    n/a                Fourth pass
 T19    dcr_top     GRT repair   -2.8 ps      -0.01 ns     -11.1 ps   0         n/a    n/a                Fourth pass (repair on global routes)
 T19    dcr_top     routed       -74.0 ps     -4.31 ns     -15.6 ps   0         404    n/a                Fourth pass (before the ECO)
+T19    dcr_top     ECO routed   n/a          n/a          n/a        0         3      n/a                Fourth pass (ECO stage, fourth run)
+T19    dcr_top     final        -16.5 ps     -0.04 ns     7.5 ps     0         3      n/a                Fourth pass
+TL4    dcr_top     sign-off     -16.5 ps     -0.04 ns     8.4 ps     0         3      5,124 um2          Fourth pass (--record on T19)
+T19e   dcr_top     final        -49.8 ps     -0.08 ns     6.9 ps     0         0      n/a                Fourth pass (last ECO in the final stage)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

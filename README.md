@@ -2,13 +2,13 @@
 
 This block is the stage-vibration deconvolution resampler of a TDI wafer-inspection image computer. It restores an 8,192-column swath: each of eight hardened partitions (`dcr_slice`, 1,024 columns, two 16-bit pixels a cycle) filters eight neighbouring lines with a per-zone inverse kernel, and the top (`dcr_top`) turns encoder and accelerometer samples into one kernel index per 64-column zone and resamples the swath to a uniform line pitch. Every pixel link is registered at both ends: a link stage beside the die-edge pins and port flops at the slice. It is built in ASAP7 for core_clk at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with an AHB-Lite register port on a 250 MHz fabric clock, memory BIST and scan.
 
-![dcr_top routed in run T17 (third pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
+![dcr_top routed in run T19 (fourth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The design as a whole is **not signed off**, and release 1.0 has not been made. The slice layout S10, built from the flow of commit 84ad2fa, is signed off (SL7, and SLR1 with `--release`). The top is being rebuilt as layout T19 (runs/fourth_pass.rst, picture runs/dcr_top_t19_route.png): its stages up to the detailed route ran the flow of commit e17c90b, its ECO stage that of commit 5272bbe, and it has not reached GDS, so its figures below are flow figures, not sign-off ones. The top's sign-off figures below come from T17 and its sign-off runs TL3a, TL3v and TL3d, laid out from the flow of commit 5c6b45f (runs/third_pass.rst), and from T11 and TL2 of the first pass.
+The design as a whole is **not signed off**, and release 1.0 has not been made. The slice layout S10, built from the flow of commit 84ad2fa, is signed off (SL7, and SLR1 with `--release`). The top's figures below come from layout T19 and its full sign-off run TL4 (runs/fourth_pass.rst): T19's stages up to the detailed route ran the flow of commit e17c90b, its ECO stage that of commit f678555 and its final stage that of commit f678555 as well. Earlier top figures name T17 (third pass, runs TL3a, TL3v and TL3d, flow of commit 5c6b45f) or T11 (first pass, TL2).
 
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean), and SLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_slice` (29 checks passed).
-- T17, the third-pass top, routes with no overflow and no router marker after its ECO stage. Sign-off reads setup -16.8 ps at SS on the east stages' skid registers, two slew pins, a clock slew at TT, an IR drop of 2.26% at the north-west corner, and no record; hold, routing, drc, lvs, rtl, equiv, crossings and levels pass (runs/third_pass.rst).
-- T19 carries the fixes for each of these (runs/fourth_pass.rst): pxo_ready steers only the head of the east stage, VDD edge straps on M8, a buffer for far clock sinks, slew repair of the ECO's own nets, channels of whole sites, and the north input flops under their pins. It routes globally with no overflow and -2.8 ps at SS after the repair on global routes, and passes `make check-floorplan-top`. Its detailed route ended with 404 markers in the band below the north pins (-74.0 ps at SS extracted), and its ECO stage had not finished when these figures were written, so T19 has no final database, GDS or sign-off run yet.
+- T19, the fourth-pass top, carries a fix for each item that T17's sign-off left open: pxo_ready steers only the head of the east stage, VDD edge straps on M8, a buffer for far clock sinks, channels of whole sites, and the north input flops under their pins. In TL4 (`SIGNOFF FAIL`, 22 checks passed), ir (1.88%) and clocks now pass, with bench, coverage, mutants, rtl, equiv, crossings, levels and the rest. Open: setup -16.5 ps at SS on six endpoints (hold passes), four slew pins (worst 0.413 ns against 0.32 ns), and three router markers, two DRC markers and one LVS short to VSS, all in one spot below the motion word's pins (DR-32).
+- The final stage now carries a last ECO for these (commit b8d5443): timing repaired on the ECO's own extraction with the budgets tightened by what flat timing reads worse, and the cells at the markers spread. Its run on a copy of T19 (T19e) is recorded in runs/fourth_pass.rst as far as it got.
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
@@ -18,7 +18,7 @@ The table gives each target against what has been measured, with the run behind 
 |---|---|---|---|
 | Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages | bench `test=workload`, SL4 and bench run on the current RTL |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` |
-| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; on the final netlists of T17 and S10 all 80 macros clear, and a fault in bank 5 of slice 3 flags fail bit 35 alone (2,623 cycles in that run) | bench `test=mbist`, SL7, `make netsim-mbist` on T17 and S10 |
+| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the current RTL; on the final netlists of T19 and S10 all 80 macros clear, and a fault in bank 5 of slice 3 flags fail bit 35 alone (2,623 cycles in that run) | bench `test=mbist`, SL7, `make netsim-mbist` on T19 and S10 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the second-pass RTL, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths | func_top2 and func_slice2 (bench, coverage, mutants) on merge of the bench branch, runs/verification.rst |
 | Coverage | 90% of lines and branches | pass at both levels on the current RTL, one exclusion; top 1,343 of 1,343 lines and 578 of 582 branches, slice 501 of 501 and 188 of 188 (186 by the top bench alone) | func_top3 and func_slice3; gatesim in SL4b |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels on the second-pass RTL: top 28 of 30 and 16 of 20 (again in TF18 on the current RTL, with the east stage's new skid enable), whose six survivors (22, 29, 90, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 30 of 30 and 20 of 20 with the slice port bench, 29 of 30 and 19 of 20 by the top bench alone, which binds at a release | func_top3, func_slice3, TF18 |
@@ -28,17 +28,17 @@ The table gives each target against what has been measured, with the run behind 
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL6 on S10 |
 | Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL6 on S10 |
 | Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.32% | SL6 on S10 |
-| Top setup, SS | no negative slack | T17 (third pass, no sign-off run yet): +0.2 ps after the clock tree, -80.6 ps at global route and -146.5 ps routed and extracted, all on the south pxi stage of link 7, which slice 7's pxi_ready reaches across the die; after the ECO and extracted, -17.5 ps (TNS -0.31 ns) in the flow's final report and -16.8 ps (34 endpoints, TNS -0.29 ns) in sign-off run TL3a, on the east stages' skid registers of links 6 and 4 (**missed**). T11 routed, ECO and extracted: -132.6 ps in func and mbist (77 endpoints, TNS -2.68 ns), worst the edge metric sum; pixel outputs -103.4 ps (91 of 314 output endpoints), since the outer slices' links are slower than the budget assumes. Placed -8.5 ps, after the clock tree -86.9 ps, at global route -97.6 ps (**missed**) | TL2 on T11 |
-| Top hold, FF | no negative slack | T17: +8.0 ps after the clock tree, -13.7 ps routed on the north pxo stages' pin registers, +5.3 ps after the ECO in the flow's final report; passes in every mode at every corner in sign-off run TL3v, with the shift exceptions. TL2 on T11 passed at every corner and mode after the ECO (T11: -4.8 ps routed before it, +1.0 ps after it in the flow's report) | TL2 on T11 |
-| Top routing, GDS, sign-off | full run, clean | T17: no overflow at global route, one router marker after five detailed rounds (18,284 after the first), none after the ECO stage's route, GDS written. T11 built to GDS by `make gds-top`: no overflow at global route; 2,287 router markers after six detailed rounds and 2,175 after four ECO rounds; sign-off counts 2,142 rule violations, 2,106 of them at the middle channel, and 82 LVS shorts (DR-23) (**missed**) | T11, TL2 |
-| Top sign-off | SIGNOFF PASS | T17, runs TL3a (all but the function group and the decks) and TL3v (timing with the shift exceptions): FAIL. Passed: lock, size, placement, structure, equiv, rtl, grid, routing, crossings, parasitics, corners, macros, power, sdc, exceptions, constrained and levels (rtl and routing with their first-pass pending rows to remove). Open: slack (setup -16.8 ps at SS, 34 endpoints; hold passes in every mode), electrical (2 slew pins), clocks (slew 106.7 ps at TT on 5 ahb_clk pins), ir (VDD 2.26% against 2.2% at the north-west corner) and record. drc and lvs pass in TL3d. Not run on T17: bench, coverage, mutants, gatesim. First pass, TL2 on T11: FAIL on routing, drc, lvs, slack, electrical, rtl | TL3a, TL3v, TL2 |
-| Flat timing across both levels | no negative slack | on the final netlists and SPEF of T17 and S10, every slice copy by -path: setup -64.7 ps at SS in func and mbist (TNS -2.05 ns; scan_in pins into the slices' first chain flops, then pxo_ready[6] at -35.5 ps), hold -6.1 ps at FF on one endpoint (krn_valid into slice 5); shift passes at SS (**missed**). First pass (T11, S7): setup -189.5 ps | `make flat-timing` on T17 and S10 |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,166 (core_clk) and 1,165 (361 ahb_clk flops, the lockup latch and 804 core_clk flops); all 68 pass the shift simulation on the final netlists of T17 and S10 | S10, T17, `make netsim-scan` on T17 and S10 |
-| Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T17 and S10 |
-| SLVT share | at most 25% of cells | 3.4% of the design (380,848 cells with 8 slices; the top's own cells 7.3%) | `make slvt-share` on S10 and T17 |
-| Utilization | 54% slice, 56% top logic region at floorplan | 53.96% and 56.00% at floorplan (within 0.5 points); after routing slice 57.0% and top region 50.9% | `make utilization` on S10 and T17 |
-| Outline | 1.3:1, channels at most 12 um, top at most 197,000 um2, slice at most 19,700 um2 | 504.684 x 388.260 um (195,948 um2, 1.300:1), channels 12 um, edge columns 10 um, band 24.6 um, south edge channel 11.9 um; slice 112.158 x 167.940 um (18,836 um2). First pass: 501.0 x 385.3 um with 6 um columns and an 8.1 um south channel | T17, S10 |
-| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | centre (126.198, 258.870) um against (126.171, 258.840); no shape below M8 inside it in the flat GDS | `make check-floorplan-top` and `make keepout-gds` on T17 |
+| Top setup, SS | no negative slack | T19 (fourth pass): -2.8 ps after the repair on global routes, -74.0 ps routed and extracted, +0.8 ps in the ECO stage's own estimate; after the ECO's route and extracted, -16.5 ps (6 endpoints, TNS -0.04 ns) in the flow's final report and in sign-off run TL4, on the west stages' pin_ready of links 0 to 2 and line_sync's lookahead (**missed**). T17 (third pass): -16.8 ps in TL3a on the east stages' skid registers, which T19's RTL change removed. T11 (first pass): -132.6 ps in TL2 | TL4 on T19 |
+| Top hold, FF | no negative slack | T19: -15.6 ps routed before the ECO, +7.5 ps after it in the flow's final report; passes in every mode at every corner in sign-off run TL4, with the shift exceptions. T17 passed in TL3v, T11 in TL2 | TL4 on T19 |
+| Top routing, GDS, sign-off | full run, clean | T19: no overflow at global route; 404 router markers after five detailed rounds, 3 after the ECO stage's 20 rounds (4,485 after its first), in one spot of about 2 x 3 um below the motion word's pins, where the input flops fill up to 89% of the rows (DR-32); TL4 reads them as 3 routing violations, 2 DRC markers (M4.AUX.3) and one LVS short to VSS (**missed**). T19e, the final stage's last ECO on a copy of T19: the router ends with no marker, at a setup cost (-49.8 ps in the flow's final report). T17 routed clean after its ECO (TL3d: drc and lvs pass). T11: 2,142 rule violations and 82 LVS shorts in TL2 | TL4 on T19, T19e, TL3d, TL2 |
+| Top sign-off | SIGNOFF PASS | T19, run TL4 (the full run with `--record`): `SIGNOFF FAIL`, 22 checks passed. Failed: routing, drc and lvs (the spot of DR-32). Open: slack (setup -16.5 ps at SS; hold passes, +8.4 ps at FF) and electrical (4 slew pins over 0.32 ns, worst 0.413 ns, on nets that the ECO's repair made). ir (1.88% against 2.2%) and clocks now pass; their pending rows from T17, and record's, failed only because nothing fails under them, and are removed. Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions, levels, goals. T17: TL3a, TL3v, TL3d; T11: TL2 | TL4 on T19 |
+| Flat timing across both levels | no negative slack | on the final netlists and SPEF of T19 and S10, every slice copy by -path: setup -42.0 ps at SS in func and mbist (TNS -0.44 ns; pxi_valid[2] into its west stage's pin_ready, 25.5 ps worse than the top's own timing reads it, then scan_in[48] into slice 6 at -36.9 ps), hold +6.8 ps at FF (passes, against -6.1 ps on T17), shift passes (**missed**). T17: setup -64.7 ps, hold -6.1 ps. First pass (T11, S7): setup -189.5 ps | `make flat-timing` on T19 and S10 |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,166 (core_clk) and 1,165 (361 ahb_clk flops, the lockup latch and 804 core_clk flops); all 68 pass the shift simulation on the final netlists of T19 and S10 | S10, T19, `make netsim-scan` on T19 and S10 |
+| Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T19 and S10 |
+| SLVT share | at most 25% of cells | 3.32% of the design (380,790 cells with 8 slices; the top's own cells 6.8%) | `make slvt-share` on S10 and T19 |
+| Utilization | 54% slice, 56% top logic region at floorplan | 54.35% and 55.99% at floorplan (within 0.5 points); after routing slice 57.0% and top region 51.6% | `make utilization` on S10 and T19 |
+| Outline | 1.3:1, channels at most 12 um, top at most 197,000 um2, slice at most 19,700 um2 | 504.684 x 388.260 um (195,948 um2, 1.300:1), channels 11.964 and 11.976 um (whole sites), edge columns 10 um, band 24.6 um; slice 112.158 x 167.940 um (18,836 um2). First pass: 501.0 x 385.3 um with 6 um columns and an 8.1 um south channel | `make check-floorplan-top` on T19, S10 |
+| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | centre (126.198, 258.870) um against (126.171, 258.840); no shape below M8 inside it in the flat GDS | `make check-floorplan-top` and `make keepout-gds` on T19 |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
 
@@ -113,9 +113,9 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- The top's last sign-off runs are those on T17 (TL3a, TL3v and TL3d). They leave slack, electrical, clocks, ir and record open; drc and lvs pass, and the function group ran on the current RTL in run TF18 (bench, coverage and mutants pass). T19, which carries a fix for each, has not reached its final stage (its ECO stopped twice, on GRT-0232 and DRT-1231, and its third run was still routing).
-- Flat timing of T17 and S10 misses setup by 64.7 ps at SS, on the south scan_in pins into the slices' first chain flops, which the slice's timing model reads about 65 ps better, and hold by 6.1 ps at FF on one endpoint. The layout flow now carries margins for both (DR-30); flat timing has not run on T19.
-- The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. The top's sign-off on T17 passes hold at every slice pin, and flat timing's one hold miss is on a control input, not a pixel input.
+- The top's last sign-off run is TL4 on T19. It leaves slack (setup -16.5 ps at SS on six endpoints), electrical (four slew pins on nets that the ECO stage's repair made, worst 0.413 ns against 0.32 ns), routing (three markers) and lvs (one short to VSS) open, the last two in one spot below the motion word's pins, whose 56 pins lie within 2.7 um and whose input flops fill up to 89% of the rows under them (DR-31). The final stage's last ECO (commit b8d5443) addresses slack and the markers but not the four slew pins: repair_design does not see them on an extraction, and a fix needs the ECO to split or relayer those nets. Spreading the motion word's pins, and with them the flops, removes the spot at its cause; it changes the floorplan and so needs a new layout.
+- Flat timing of T19 and S10 misses setup by 42.0 ps at SS (TNS -0.44 ns), on pxi_valid into the west stages' pin_ready and on scan_in into the slices; hold passes (+6.8 ps at FF, T17: -6.1 ps). The port budgets count from the mean register arrival, and in flat timing the slices' registers, clocked about 25 ps later than the top's own, move that mean, so every core_clk input reads about 25 ps worse flat than at the top. The final stage's last ECO repairs with that margin; the layout flow's constraints carry it only for pxo_ready and the scan inputs (DR-30).
+- The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. The top's sign-off on T19 (TL4) passes hold at every slice pin, and flat timing of T19 and S10 passes hold (+6.8 ps at FF).
 - Six top mutants survive on the second-pass RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made. `signoff run --release` passed at the slice (SLR1) and has not run at the top.
-- The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. Sharing them would change the slice's stage inputs and so rebuild the slice.
+- The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. The top's final stage repeats the ECO stage's marker reading, padding and legalization steps. Sharing them would change the slice's stage inputs and so rebuild the slice, and the top's shared setup script is an input of every top stage. The top's route stage reads a blockage's width with `dx`, which the database's box lacks (getDX); the line runs only with more than one blockage, which the current floorplan does not have.
