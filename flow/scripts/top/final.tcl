@@ -14,24 +14,28 @@ set block [ord::get_db_block]
 # script (extraction in this session would drop the router's patches from the database), and
 # the cells at the markers are padded and legalized with every other unchanged cell locked.
 
-# Extract the routed database in a folder of its own, so that the extraction stage's reports
-# stay as they are
-file mkdir final_rc/reports
-set here [pwd]
-cd final_rc
-set failed [catch {exec env TOP_INPUT=$::env(TOP_INPUT) TOP_OUTPUT=[pwd]/eco_rc.odb \
-    openroad -exit -no_init -threads [ord::thread_count] -log rc.log \
-    [file join [file dirname $final_script] rc.tcl] > rc.out 2>@1} result]
-cd $here
-if {$failed || ![file exists final_rc/eco_rc.spef]} {
-    error "extraction of the ECO stage's database failed: see final_rc/rc.log"
+# Extract a routed database in a folder of its own, with the extraction stage's script, so
+# that the extraction stage's reports stay as they are. Returns the SPEF.
+proc extract_apart {input tag} {
+    file mkdir final_rc/reports
+    set here [pwd]
+    cd final_rc
+    set failed [catch {exec env TOP_INPUT=$input TOP_OUTPUT=[pwd]/${tag}_rc.odb \
+        openroad -exit -no_init -threads [ord::thread_count] -log ${tag}_rc.log \
+        [file join [file dirname $::final_script] rc.tcl] > ${tag}_rc.out 2>@1} result]
+    cd $here
+    if {$failed || ![file exists final_rc/${tag}_rc.spef]} {
+        error "extraction of $input failed: see final_rc/${tag}_rc.log"
+    }
+    return final_rc/${tag}_rc.spef
 }
+set eco_spef [extract_apart $::env(TOP_INPUT) eco]
 
 # Time with sign-off's constraints, as the report at the end of this stage
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
-read_spef final_rc/eco_rc.spef
+read_spef $eco_spef
 
 # For the repair only, tighten the core_clk input budgets by what flat timing of both netlists
 # reads worse than this level's timing with the slice models. The budgets count from the mean
@@ -97,7 +101,48 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
 
+# Split each net whose load slew passes the limit on the extraction with a buffer halfway
+# from its driver to that load. repair_design misses these: it models a wire only from its
+# own estimate (EST-0027 here) and judges the driver's slew. On T19 four loads of 115 um nets
+# between the ECO stage's repair buffers read 0.41 ns against 0.32 ns (TL4), with 16 ps at
+# their drivers.
+proc split_slow_loads {block tag} {
+    report_check_types -max_slew -violators > final_rc/${tag}_slew.rpt
+    set report [open final_rc/${tag}_slew.rpt]
+    set text [read $report]
+    close $report
+    set split 0
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            puts "-- slew at $name: no driving cell, left as it is"
+            continue
+        }
+        lassign [$driver getAvgXY] found x0 y0
+        lassign [$iterm getAvgXY] found x1 y1
+        set x [ord::dbu_to_microns [expr {($x0 + $x1) / 2}]]
+        set y [ord::dbu_to_microns [expr {($y0 + $y1) / 2}]]
+        incr split
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [list $pin] -location [list $x $y] \
+            -buffer_name slew_split_${tag}_$split -net_name slew_split_${tag}_$split
+        puts [format "-- slew at %s split halfway from %s, at (%.2f, %.2f) um" $name [[$driver getInst] getName] $x $y]
+    }
+    return $split
+}
+
 # Repair slew, setup with 10 ps of margin, and hold, keeping every buffer
+puts "-- [split_slow_loads $block eco] loads over the slew limit split"
 repair_design_test_free -slew_margin 10 -cap_margin 10
 # No buffering in the setup repair: the ECO stage's global routes miss pins of some nets that
 # its legalizer moved, and rebuffering stopped on one (RSZ-0074 at _45621_/Y, T19)
@@ -171,8 +216,69 @@ global_route -end_incremental -allow_congestion -congestion_report_file reports/
 global_connect
 detailed_route -output_drc reports/6_eco_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 20 -or_seed 42 -verbose 1
-check_antennas -report_file reports/6_eco_antennas.rpt
 puts "-- last ECO route: [llength [lindex [read_markers reports/6_eco_drc.rpt] 0]] violations left"
+
+# Time the routed result again and repair what the spread and the new routes cost, by sizing,
+# for one round: on T19e the route was clean, and the final report then read -49.8 ps at SS
+# on u_kernel_sel.yaw_term[7][7], behind an AO21x1 that drove 18 fF at 285 ps after the spread.
+write_db final_rc/routed.odb
+read_spef [extract_apart [file normalize final_rc/routed.odb] routed]
+puts [format "-- last ECO routed, extracted, with the margins: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast]]
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+puts "-- [split_slow_loads $block routed] loads over the slew limit split"
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning -repair_tns 100
+repair_timing -hold -hold_margin 8 -skip_buffer_removal -max_buffer_percent 5
+puts [format "-- second pass, repaired: setup WNS %.1f ps TNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow] \
+    [sta::worst_slack -min -corner fast]]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+join_region $block
+detailed_placement -max_displacement {150 100}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "-- second pass: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+global_route -end_incremental -allow_congestion -congestion_report_file reports/6_eco_congestion_2.rpt
+global_connect
+detailed_route -output_drc reports/6_eco_drc_2.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 20 -or_seed 42 -verbose 1
+check_antennas -report_file reports/6_eco_antennas.rpt
+puts "-- second pass route: [llength [lindex [read_markers reports/6_eco_drc_2.rpt] 0]] violations left"
 
 # Fill the empty sites, decaps first
 filler_placement $::env(FILL_CELLS)
