@@ -228,3 +228,43 @@ stage times the design again only after the route, so it does not see what the s
 reroute cost. The next step is a second timing pass after the route (extract, repair without
 moving the spot's cells, route the few changed nets), or, at the cause, spreading the motion
 word's pins so that the spot does not form.
+
+Sign-off run TL5 on T19e
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+TL5 is ``signoff run signoff/dcr_top.toml --only layout,timing,decks,logic,project`` on T19e
+(8 jobs), without the function group, whose RTL and bench T19e does not change, and without
+``--record``. It ends ``SIGNOFF FAIL`` with 17 checks passed. The pending list then held TL4's
+rows for T19, so routing, drc and lvs failed only on rows under which nothing fails any more;
+goals stopped on bench_line_cycles, which only the function group measures, and record on the
+setup figure, which differs from TL4's.
+
+=========================  ============================================================  =====
+Check                      Figure                                                        Run
+=========================  ============================================================  =====
+routing                    passes: no router violation, no open, no short                TL5
+lvs                        passes: every pin on its net, no short                        TL5
+drc                        passes: no marker in the judged rules (173,975 markers in 18   TL5
+                           rules that stock blocks break too, not judged)
+slack, setup at SS         -49.8 ps in func and mbist, 4 endpoints (TNS -0.08 ns),        TL5
+                           worst ``u_core_regs.shifts[5]`` to
+                           ``u_kernel_sel.yaw_term[7][7]``
+electrical                 28 pins over 0.32 ns at SS, 4 at TT and FF: TL4's four and     TL5
+                           24 loads of the moved motion input flops (up to 0.349 ns)
+clocks                     clock slew 62.0 ps at TT, against 60 ps, at                    TL5
+                           ``u_motion_fe.in_data[14]/CLK``, 6 pins over: the clock
+                           nets of the moved flops, routed again
+ir                         passes                                                        TL5
+=========================  ============================================================  =====
+
+Flat timing of T19e and S10 reads setup -49.8 ps at SS in func and mbist (TNS -0.14 ns, against
+-0.44 ns on T19), on the same internal path, and passes hold (+7.5 ps at FF) and shift: with
+the tightened budgets, the pxi_valid and scan_in paths that led on T19 no longer miss flat.
+``make timing-model-check`` on T19 and S10 (runs/timing_model.rst) reads the slice models'
+input setup slack a median 24.3 ps better than flat timing at SS, the offset of DR-33.
+
+Commit fd7aecd adds to the last ECO what T19e showed it lacked: each load over the slew limit
+on the extraction is split by a BUFx12f halfway from its driver, and after the route the stage
+extracts the result again, resizes for setup, repairs hold and routes the changed nets once
+more. Its run T19f, on another copy of T19 and 8 threads, had routed its first pass to 8 markers
+after five rounds when this record was written; it has no final figure yet.

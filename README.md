@@ -8,7 +8,7 @@ The design as a whole is **not signed off**, and release 1.0 has not been made. 
 
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean), and SLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_slice` (29 checks passed).
 - T19, the fourth-pass top, carries a fix for each item that T17's sign-off left open: pxo_ready steers only the head of the east stage, VDD edge straps on M8, a buffer for far clock sinks, channels of whole sites, and the north input flops under their pins. In TL4 (`SIGNOFF FAIL`, 22 checks passed), ir (1.88%) and clocks now pass, with bench, coverage, mutants, rtl, equiv, crossings, levels and the rest. Open: setup -16.5 ps at SS on six endpoints (hold passes), four slew pins (worst 0.413 ns against 0.32 ns), and three router markers, two DRC markers and one LVS short to VSS, all in one spot below the motion word's pins (DR-32).
-- The final stage now carries a last ECO for these (commit b8d5443): timing repaired on the ECO's own extraction with the budgets tightened by what flat timing reads worse, and the cells at the markers spread. Its run on a copy of T19 (T19e) is recorded in runs/fourth_pass.rst as far as it got.
+- The final stage now carries a last ECO for these (commit b8d5443): timing repaired on the ECO's own extraction with the budgets tightened by what flat timing reads worse (DR-33), and the cells at the markers spread. On T19e, a copy of T19, it routed clean: sign-off run TL5 (all but the function group) passes routing, drc, lvs and ir, and flat timing's TNS fell from -0.44 to -0.14 ns, but the spread cost setup around the spot (-49.8 ps at SS), slew on the moved flops' loads (28 pins at SS) and clock slew at TT (62.0 ps against 60). Commit fd7aecd adds a second timing pass after that route and splits slow loads; its run T19f had not finished when these records were written.
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
@@ -30,7 +30,7 @@ The table gives each target against what has been measured, with the run behind 
 | Slice power and static IR drop | drop at most 0.8% | 18.8 mW on the workload (estimate), drop 0.32% | SL6 on S10 |
 | Top setup, SS | no negative slack | T19 (fourth pass): -2.8 ps after the repair on global routes, -74.0 ps routed and extracted, +0.8 ps in the ECO stage's own estimate; after the ECO's route and extracted, -16.5 ps (6 endpoints, TNS -0.04 ns) in the flow's final report and in sign-off run TL4, on the west stages' pin_ready of links 0 to 2 and line_sync's lookahead (**missed**). T17 (third pass): -16.8 ps in TL3a on the east stages' skid registers, which T19's RTL change removed. T11 (first pass): -132.6 ps in TL2 | TL4 on T19 |
 | Top hold, FF | no negative slack | T19: -15.6 ps routed before the ECO, +7.5 ps after it in the flow's final report; passes in every mode at every corner in sign-off run TL4, with the shift exceptions. T17 passed in TL3v, T11 in TL2 | TL4 on T19 |
-| Top routing, GDS, sign-off | full run, clean | T19: no overflow at global route; 404 router markers after five detailed rounds, 3 after the ECO stage's 20 rounds (4,485 after its first), in one spot of about 2 x 3 um below the motion word's pins, where the input flops fill up to 89% of the rows (DR-32); TL4 reads them as 3 routing violations, 2 DRC markers (M4.AUX.3) and one LVS short to VSS (**missed**). T19e, the final stage's last ECO on a copy of T19: the router ends with no marker, at a setup cost (-49.8 ps in the flow's final report). T17 routed clean after its ECO (TL3d: drc and lvs pass). T11: 2,142 rule violations and 82 LVS shorts in TL2 | TL4 on T19, T19e, TL3d, TL2 |
+| Top routing, GDS, sign-off | full run, clean | T19: no overflow at global route; 404 router markers after five detailed rounds, 3 after the ECO stage's 20 rounds (4,485 after its first), in one spot of about 2 x 3 um below the motion word's pins, where the input flops fill up to 89% of the rows (DR-32); TL4 reads them as 3 routing violations, 2 DRC markers (M4.AUX.3) and one LVS short to VSS (**missed**). T19e, the final stage's last ECO on a copy of T19: the router ends with no marker, and TL5 passes routing, drc and lvs, at a setup cost (-49.8 ps at SS). T17 routed clean after its ECO (TL3d: drc and lvs pass). T11: 2,142 rule violations and 82 LVS shorts in TL2 | TL4 on T19, TL5 on T19e, TL3d, TL2 |
 | Top sign-off | SIGNOFF PASS | T19, run TL4 (the full run with `--record`): `SIGNOFF FAIL`, 22 checks passed. Failed: routing, drc and lvs (the spot of DR-32). Open: slack (setup -16.5 ps at SS; hold passes, +8.4 ps at FF) and electrical (4 slew pins over 0.32 ns, worst 0.413 ns, on nets that the ECO's repair made). ir (1.88% against 2.2%) and clocks now pass; their pending rows from T17, and record's, failed only because nothing fails under them, and are removed. Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions, levels, goals. T17: TL3a, TL3v, TL3d; T11: TL2 | TL4 on T19 |
 | Flat timing across both levels | no negative slack | on the final netlists and SPEF of T19 and S10, every slice copy by -path: setup -42.0 ps at SS in func and mbist (TNS -0.44 ns; pxi_valid[2] into its west stage's pin_ready, 25.5 ps worse than the top's own timing reads it, then scan_in[48] into slice 6 at -36.9 ps), hold +6.8 ps at FF (passes, against -6.1 ps on T17), shift passes (**missed**). T17: setup -64.7 ps, hold -6.1 ps. First pass (T11, S7): setup -189.5 ps | `make flat-timing` on T19 and S10 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,166 (core_clk) and 1,165 (361 ahb_clk flops, the lockup latch and 804 core_clk flops); all 68 pass the shift simulation on the final netlists of T19 and S10 | S10, T19, `make netsim-scan` on T19 and S10 |
