@@ -266,5 +266,9 @@ input setup slack a median 24.3 ps better than flat timing at SS, the offset of 
 Commit fd7aecd adds to the last ECO what T19e showed it lacked: each load over the slew limit
 on the extraction is split by a BUFx12f halfway from its driver, and after the route the stage
 extracts the result again, resizes for setup, repairs hold and routes the changed nets once
-more. Its run T19f, on another copy of T19 and 8 threads, had routed its first pass to 8 markers
-after five rounds when this record was written; it has no final figure yet.
+more. Its run T19f, on another copy of T19 and 8 threads, routed its first pass clean, but
+then read -539.0 ps at SS (with the margins) on its own extraction: the four slew splits of
+TL4's pins stand at the midpoints of 115 um nets, at about (190, 49) um, which is over slice 4,
+so the legalizer moved those buffers away and their nets detoured. Its second pass repaired
+that only to -317.4 ps. The split must place its buffer on a free row site along the route, not
+at the straight midpoint. T19f has no final figure and no sign-off run.
