@@ -117,4 +117,5 @@ T19    dcr_top     final        -16.5 ps     -0.04 ns     7.5 ps     0         3
 TL4    dcr_top     sign-off     -16.5 ps     -0.04 ns     8.4 ps     0         3      5,124 um2          Fourth pass (--record on T19)
 T19e   dcr_top     final        -49.8 ps     -0.08 ns     6.9 ps     0         0      n/a                Fourth pass (last ECO in the final stage)
 TL5    dcr_top     sign-off     -49.8 ps     -0.08 ns     7.5 ps     0         0      5,136 um2          Fourth pass (T19e, all but the function group)
+T19f   dcr_top     ECO routed   -539.0 ps    -2.56 ns     2.4 ps     0         0      n/a                Fourth pass (last ECO of fd7aecd, tightened budgets; unfinished)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
