@@ -165,12 +165,12 @@ netsim-scan-mutant: netsim-scan-slice
 # Seen to fail: the top netlist with its lockup latches made buffers, shifted with core_clk lagging
 netsim-scan-lockup-mutant: $(NETSIM_VERILATOR_CELLS)
 	@$(call netsim_need,$(NETSIM_TOP_NETLIST) $(NETSIM_SLICE_NETLIST))
-	@grep -q "DLLx1_ASAP7_75t_. scan_lockup_" $(NETSIM_TOP_NETLIST) \
+	@grep -q "DLLx[1-3]_ASAP7_75t_. scan_lockup_" $(NETSIM_TOP_NETLIST) \
 	    || { echo "netsim-scan-lockup-mutant: FAIL $(NETSIM_TOP_NETLIST) has no lockup latch"; exit 1; }
 	mkdir -p $(NETSIM_BUILD)/scan_lockup_mutant
-	perl -0pe 's/DLLx1_ASAP7_75t_. (scan_lockup_\d+) \(\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);/BUFx2_ASAP7_75t_R $$1 (.A($$2),\n    .Y($$3));/g' \
+	perl -0pe 's/DLLx[1-3]_ASAP7_75t_. (scan_lockup_\d+) \(\.CLK\([^)]*\),\s*\.D\(([^)]*)\),\s*\.Q\(([^)]*)\)\);/BUFx2_ASAP7_75t_R $$1 (.A($$2),\n    .Y($$3));/g' \
 	    $(NETSIM_TOP_NETLIST) > $(NETSIM_BUILD)/scan_lockup_mutant/dcr_top.v
-	@! grep -q "DLLx1_ASAP7_75t_. scan_lockup_" $(NETSIM_BUILD)/scan_lockup_mutant/dcr_top.v \
+	@! grep -q "DLLx[1-3]_ASAP7_75t_. scan_lockup_" $(NETSIM_BUILD)/scan_lockup_mutant/dcr_top.v \
 	    || { echo "netsim-scan-lockup-mutant: FAIL a lockup latch is left in the copy"; exit 1; }
 	python3 $(NETSIM_TESTS)/scan_report.py --level top --slice-report $(NETSIM_SLICE_CHAINS) \
 	    --top-report $(NETSIM_TOP_CHAINS) --out $(NETSIM_BUILD)/scan_lockup_mutant/chains.hex

@@ -46,8 +46,27 @@ module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
 endmodule
 
 // Lockup latch
-// Open while CLK is low, as the kit's DLLx1.
+// Open while CLK is low, as the kit's DLLx1, DLLx2 and DLLx3. The layout flow
+// may size the latch up (DLLx2 on layout T20).
 module DLLx1_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D)
+    if (!CLK)
+      Q <= D;
+endmodule
+
+module DLLx2_ASAP7_75t_R (Q, D, CLK);
+  output reg Q;
+  input D, CLK;
+
+  always @(CLK or D)
+    if (!CLK)
+      Q <= D;
+endmodule
+
+module DLLx3_ASAP7_75t_R (Q, D, CLK);
   output reg Q;
   input D, CLK;
 
