@@ -13,7 +13,7 @@ from a bench probe and DR-23 from the top's first global route. DR-11 and DR-12 
 not taken, and DR-18 records a departure from the plan. DR-24 to DR-27 came
 from a check of the changes after the first full pass of both levels through
 layout and sign-off. DR-34 to DR-36 came from sign-off and flat timing of the top
-layout T19g.
+layout T19g, and DR-37 and DR-38 from flat timing and the netlist simulations of T20.
 
 The table names the run or check that covers each case. Bench runs are named
 by their test (test=sensor and so on) and their case where one is fixed. The
@@ -247,13 +247,29 @@ DR-35  medium    The west link stage compared its  Open here. The branch        
                  all SLVT: flat timing -22.7 ps
                  at SS on pxi_valid[7] into
                  closing (T19g and S10).
-DR-36  medium    Slices 6 and 7 send pxi_ready to  Open. Flat timing reads these       make flat-timing on T19g
-                 their west link stages at the     paths up to 5.3 ps short at SS;     and S10.
-                 west edge, across up to 380 um    the top's own timing with the
-                 of the south edge channel, into   slice models passes them. Closing
-                 the stages' entry enable (flat    them needs margin on the slice's
-                 -5.3 ps at SS, u_slice_7 to       pxi_ready in the layout flow or a
-                 g_link[7] slice_data, T19g).      register at the stage.
+DR-36  medium    Slices 6 and 7 send pxi_ready to  Open. The layout flow's             make flat-timing on T19g
+                 their west link stages at the     constraints on the branch t21 add   and T20 with S10; T21
+                 west edge, across up to 380 um    25 ps of setup margin into the      for the margin.
+                 of the south edge channel, into   west stages' registers that take
+                 the stages' entry enable (flat    the slice's ready: the entry,
+                 -5.3 ps at SS, u_slice_7 to       pin_ready and closing (commit
+                 g_link[7] slice_data, T19g;       ae92cff). The top's own timing
+                 -10.5 ps from u_slice_5 on T20).  with the slice models passes them.
+DR-37  medium    The clock tree stage's setup      On the branch t21 the clock tree    make flat-timing on T20
+                 repair removed the wire buffers   and route stages' setup repairs     and S10; T21 for the fix.
+                 that placement had put on every   keep buffers
+                 wire over 80 um: on T20 the       (-skip_buffer_removal, commit
+                 longest wire into a slice's       ae92cff).
+                 scan_in pin grew from 110 to 209
+                 um, and flat timing's worst path
+                 ran over 162 um of one (scan_in
+                 [21] into u_slice_2, -23.3 ps).
+DR-38  low       The netlist simulation's own      Models of DLLx2 and DLLx3 with      make netsim-scan and
+                 cell models had only DLLx1, and   DLLx1's function; the lockup        netsim-mbist on T20 and
+                 T20's final stage sized the       mutant check finds any of the       S10.
+                 lockup latch up to DLLx2:         three (commit 751ddb7).
+                 netsim-scan and netsim-mbist
+                 stopped in Verilator.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

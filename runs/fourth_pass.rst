@@ -383,6 +383,49 @@ budgets the final extraction reads setup +5.2 ps at SS and hold +6.3 ps at FF; s
 the figures stayed +5.2 and +6.3 ps. T20 has no sign-off run and no flat timing yet, and its 2
 router markers stand.
 
+Sign-off run TL7, flat timing and own checks on T20
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TL7 is ``signoff run signoff/dcr_top.toml --record -j 6`` on T20 (build/signoff_tl7, 1 h 30
+min). It ends ``SIGNOFF FAIL dcr_top (not signed off): 28 passed; failed: routing``. The one
+routing failure is the final stage's two router markers: M4 spacing between net11147 and
+u_slice_2's obstruction at its west edge, at (258.257, 245.5 to 246.4) um. Everything else
+passes, drc included (398 of 1,989 windows): setup +5.2 ps at SS, hold +8.7 ps at FF, cell area
+5,113 um2, power 164.1 mW (estimate). The run's --record rewrote runs/signoff.csv with these
+figures; the file was put back to TL6's, since T19g stays the signed-off top.
+
+``make flat-timing`` on the final netlists and SPEF of T20 and S10 (build/physical/flat_t20, 3
+threads, 6.5 minutes a session) misses setup by 23.3 ps at SS in func and mbist (TNS -0.12 ns,
+20 endpoints); hold passes at FF (+0.9 ps, u_slice_6 krn_index_q[2]) and shift passes at both
+corners. The failing paths, worst first:
+
+- scan_in[21] into u_slice_2 (sums[33]/SI), -23.3 ps. Two hold buffers and the input buffer
+  lead to wire13550, a BUFx10 that drives 162 um of wire up the south edge channel to the
+  slice's scan_in[5] pin, 231 ps of slew and 76.8 ps of wire delay, and the slice's first hold
+  buffer then takes 74.9 ps. Placement had put wire buffers on every wire over 80 um (the
+  longest wire into a slice's scan_in pin was 110 um after placement). The clock tree stage's
+  setup repair removed them: from that stage on the longest such wire is 209 um (DR-37).
+- pxi_valid[7] and pxi_valid[5] into their west stages' pin_ready, -22.1 and -14.1 ps, and
+  pxi_valid[7] into closing, -3.1 ps: the line count compare of DR-35, which T20 still has.
+- u_slice_5's pxi_ready into g_link[5]'s entry registers (slice_data), up to -10.5 ps, and
+  u_slice_7's into g_link[7]'s, up to -3.4 ps (DR-36). The slice's register is clocked 192 ps
+  after the stage's, and the entry enable fans out to 34 registers through an OR2x6 and a
+  BUFx6f.
+- pxo_ready[5] into g_link[5]'s east stage, up to -3.4 ps, and mot_data[51] into
+  u_motion_fe.accel[11], -1.1 ps.
+
+The final stage had read -46.9 ps with the flat-timing margins after speed.tcl (14 endpoints
+under 2 ps on paths with no cell left to swap), so the margins covered what flat timing reads;
+what was missing was repair that can add buffers on a routed database.
+
+The project's own checks on T20 and S10 pass: ``netsim-reset`` (1,157 core_clk cycles, no
+output bit unknown), ``netsim-scan`` (68 chains), ``netsim-mbist`` (2,623 cycles, fail bit 35
+alone), ``slvt-share`` (3.39%), ``utilization`` (the top region 51.39% after routing),
+``keepout-gds`` and ``power-sources``. netsim-scan and netsim-mbist first stopped in Verilator:
+the final stage had sized the lockup latch scan_lockup_67 up to DLLx2, which the project's
+behavioural cells lacked. Commit 751ddb7 adds DLLx2 and DLLx3 with DLLx1's function, and the
+lockup mutant check finds the latch at any of the three sizes.
+
 Sign-off run TL6 on T19g
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -130,4 +130,5 @@ T20    dcr_top     GRT repair   -36.7 ps     -0.14 ns     -16.0 ps   0         n
 T20    dcr_top     routed       -71.9 ps     -2.96 ns     -16.1 ps   0         74     n/a                Fourth pass (flow margins, before the ECO)
 T20    dcr_top     ECO routed   -141.5 ps    -0.58 ns     7.1 ps     0         3      n/a                Fourth pass (flow margins, final stage's extraction)
 T20    dcr_top     final        5.2 ps       0.00 ns      6.3 ps     0         2      n/a                Fourth pass (final stage of a162525 with speed.tcl, sign-off budgets)
+TL7    dcr_top     sign-off     5.2 ps       0.00 ns      8.7 ps     0         2      5,113 um2          Fourth pass (--record on T20, SIGNOFF FAIL on routing)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -9,8 +9,9 @@ Both levels are signed off by their full sign-off runs, and flat timing across b
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean), and SLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_slice` (29 checks passed).
 - The top, T19g, is **signed off**: its full run TL6 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed), and TLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_top` (30 checks passed) (TL6: setup +2.25 ps at SS, hold +7.5 ps at FF, clock slew 48.2 ps at TT, IR drop 1.88%, no router marker, LVS clean, DRC clean on the 398 of the die's 1,989 windows that the run draws, bench, coverage, mutants, gatesim, rtl and equiv passing). T19g is a copy of T19 finished again by the final stage's last ECO: it repairs on its own extraction with flat-timing margins, mends slew by sizing a driver or by a buffer on a free row along the routed wire, pads the cells at the ECO route's markers, routes, then times, mends and routes once more, and speed.tcl swaps the cells of the last misses to a faster threshold voltage (6 cells).
 - **Flat timing** of T19g and S10 misses setup by 22.7 ps at SS (TNS -0.08 ns); hold (+7.5 ps at FF) and shift pass. The worst path runs from pxi_valid[7] through the west link stage's line count compare into its closing register (DR-35); slices 6 and 7's pxi_ready into their west stages follow at up to -5.3 ps (DR-36). The top's own timing, with the slice models, reads these paths 25 ps better (DR-33).
-- The fix of DR-35 in the RTL (the compare kept as a register) is on the branch `dr35-count-compare` with its unit benches, the top bench and the held-start proof passing. It is not on this branch's RTL, which stays the RTL of the signed-off T19g, because it needs a new top layout.
-- The flow at this commit differs from the one that made T19g: pin placement spreads the motion word (DR-32), the layout flow's constraints carry the flat-timing margins on every core_clk input (DR-33), the route stage holds the link repeaters out of its repair, and the final stage runs speed.tcl itself. Its first layout, T20, has reached its final database (2 router markers, setup +5.2 ps in the flow) but has no sign-off run yet; a clean `make` from this commit builds that flow, not T19g.
+- The fix of DR-35 in the RTL (the compare kept as a register) is on the branches `dr35-count-compare` and `t21` with its unit benches, the top bench and the held-start proof passing. It is not on this branch's RTL, which stays the RTL of the signed-off T19g, because it needs a new top layout.
+- The flow at this commit differs from the one that made T19g: pin placement spreads the motion word (DR-32), the layout flow's constraints carry the flat-timing margins on every core_clk input (DR-33), the route stage holds the link repeaters out of its repair, and the final stage runs speed.tcl itself. Its first layout, T20, is not signed off: its full run TL7 with `--record` ends `SIGNOFF FAIL dcr_top` on routing alone (two M4 spacing markers of one net against slice 2's west edge; setup +5.2 ps at SS, hold +8.7 ps at FF, drc and lvs pass), and flat timing of T20 and S10 misses setup by 23.3 ps (runs/fourth_pass.rst). A clean `make` from this commit builds that flow, not T19g.
+- The branch `t21` adds to this flow the fix of DR-35, 25 ps of setup margin in the layout flow into the west stages' registers that take the slice's ready (DR-36), and setup repairs that keep placement's wire buffers (DR-37). Its layout T21 and a `make signoff` from a fresh clone of it were running when these figures were written.
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
@@ -34,7 +35,7 @@ The table gives each target against what has been measured, with the run behind 
 | Top hold, FF | no negative slack | T19g: +7.5 ps in every mode at FF (+26.9 ps at SS), with the shift exceptions (TL6). T19 passed in TL4 (+8.4 ps) | TL6 on T19g |
 | Top routing, GDS, sign-off | full run, clean | T19g: the final stage's two routes end with no marker (3,601 → 0 in 8 rounds, then 1,412 → 0 in 7); TL6 passes routing (no open, no short, no violation), drc (no marker in the judged rules on 398 of 1,989 windows) and lvs. T19 (TL4) had 3 router markers, 2 DRC markers and an LVS short in one spot below the motion word's pins (DR-32); T11 (TL2) 2,142 violations and 82 shorts | TL6 on T19g |
 | Top sign-off | SIGNOFF PASS | T19g, run TL6 (the full run with `--record`): `SIGNOFF PASS dcr_top`, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable); TLR1 (`--release`): `SIGNOFF PASS dcr_top`, 30 checks passed. T19: TL4 `SIGNOFF FAIL`; T19e: TL5 (all but the function group) `SIGNOFF FAIL` | TL6 and TLR1 on T19g |
-| Flat timing across both levels | no negative slack | on the final netlists and SPEF of T19g and S10, every slice copy by -path: setup -22.7 ps at SS in func and mbist (TNS -0.08 ns; pxi_valid[7] through the west stage's line count compare into its closing register, DR-35, then slices 6 and 7's pxi_ready into their west stages, DR-36), hold +7.5 ps at FF, shift passes (**missed**). T19: -42.0 ps (TNS -0.44 ns); T19e: -49.8 ps; T17: -64.7 ps; first pass (T11, S7): -189.5 ps | `make flat-timing` on T19g and S10 |
+| Flat timing across both levels | no negative slack | on the final netlists and SPEF of T19g and S10, every slice copy by -path: setup -22.7 ps at SS in func and mbist (TNS -0.08 ns; pxi_valid[7] through the west stage's line count compare into its closing register, DR-35, then slices 6 and 7's pxi_ready into their west stages, DR-36), hold +7.5 ps at FF, shift passes (**missed**). T20 and S10: -23.3 ps (TNS -0.12 ns; scan_in[21] over a 162-um wire into u_slice_2, DR-37, then DR-35 and DR-36), hold +0.9 ps. T19: -42.0 ps (TNS -0.44 ns); T19e: -49.8 ps; T17: -64.7 ps; first pass (T11, S7): -189.5 ps | `make flat-timing` on T19g and S10, on T20 and S10 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,166 (core_clk) and 1,165 (361 ahb_clk flops, the lockup latch and 804 core_clk flops); all 68 pass the shift simulation on the final netlists of T19g and S10 | S10, T19g, `make netsim-scan` on T19g and S10 |
 | Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T19g and S10 |
 | SLVT share | at most 25% of cells | 3.38% of the design (380,804 cells with 8 slices; the top's own cells 7.3%) | `make slvt-share` on S10 and T19g |
@@ -116,8 +117,8 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 `signoff/pending` lists every open check with its figure. In short:
 
 - Flat timing of T19g and S10 misses setup by 22.7 ps at SS (TNS -0.08 ns); hold (+7.5 ps at FF) and shift pass. The worst path is pxi_valid[7] into its west stage's closing register through the line count compare, which synthesis shares with the count's increment as eight OR gates behind pin_take, all already SLVT (DR-35). Its fix in the RTL is on the branch `dr35-count-compare` and needs a new top layout. Slices 6 and 7's pxi_ready reach their west stages across up to 380 um of the south edge channel and read up to 5.3 ps short flat (DR-36, open). The port budgets count from the mean register arrival, which in flat timing takes in the slices' registers, about 25 ps later than the top's own (DR-33); the layout flow now carries that margin on every core_clk input, T19g only in its final stage.
-- T20, the first top layout of the flow at this commit, has routed (74 markers left after its detailed route, against 404 on T19) and passed its ECO stage (3 markers; -141.5 ps at SS with the flow's margins, hold +7.1 ps). Its final stage stopped on DRT-1231 at the pin that the ECO stage's route had stopped on; the final stage now routes such pins' nets again, and on T20 it then ended with setup +5.2 ps at SS and hold +6.3 ps at FF (sign-off's budgets, the flow's extraction) and 2 router markers. T20 has no sign-off run and no flat timing yet. Its route stage stopped three times on GRT-0228 (an edge usage of 65535) inside the repair's incremental routing, in the south edge channel along slice 7's pxi_ready repeaters, until the link repeaters were held out of the repair (runs/fourth_pass.rst). The ECO stage and the final stage also repair on incremental routes and may meet the same stop.
-- The final stage runs speed.tcl and write_final.tcl, which are not among the inputs of its content stamp: a change to either alone does not make the final stage run again. Adding them needs an edit of flow/top.mk, which every top stage's stamp reads.
+- T20, the first top layout of the flow at this commit, is not signed off. TL7 fails routing on two M4 spacing markers that the final stage's route left between net11147 and u_slice_2's west edge; every other check passes (setup +5.2 ps, hold +8.7 ps). Flat timing of T20 and S10 reads -23.3 ps at SS: scan_in[21] over 162 um of wire into u_slice_2 after the clock tree stage's repair had removed placement's wire buffers (DR-37), the line count compare (DR-35) and u_slice_5's pxi_ready into its west stage (DR-36). Its route stage stopped three times on GRT-0228 (an edge usage of 65535) inside the repair's incremental routing, in the south edge channel along slice 7's pxi_ready repeaters, until the link repeaters were held out of the repair (runs/fourth_pass.rst). The ECO stage and the final stage also repair on incremental routes and may meet the same stop.
+- On this branch the final stage runs speed.tcl and write_final.tcl, which are not among the inputs of its content stamp: a change to either alone does not make the final stage run again. The branch `t21` adds them to flow/top.mk.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passes hold at every slice pin, and flat timing of T19g and S10 passes hold (+7.5 ps at FF).
 - Six top mutants survive: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made. `signoff run --release` ends `SIGNOFF PASS` at both levels: SLR1 on S10 (29 checks passed) and TLR1 on T19g (`SIGNOFF PASS dcr_top: 30 passed`). Flat timing, which is the project's own check, is still missed.
