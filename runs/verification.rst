@@ -330,7 +330,11 @@ k-induction proof (sby with yices, depth 10) that held_valid never rises. Its on
 that lin_clear comes only when the slice is idle, with no line open at the stage, nothing in
 flight and pxi_ready low, which the drain in line_sync guarantees. Cover traces show lines
 starting and slots ending under the assumptions, and a stage without the wait after a line
-(tests/held_start/mutants/pxi_no_close_wait.sv) leaves the proof open. The top runs agree: the
+(tests/held_start/mutants/pxi_no_close_wait.sv) leaves the proof open. Since the west stage
+keeps its last-transfer compare in a register (DR-35), the proof also asserts that the register
+equals the compare of the stage's count, which the induction needs; a copy of the stage whose
+register compares one transfer late leaves the proof open (run by hand, not kept as a task).
+The top runs agree: the
 two branches of the held copy (dcr_input_packer.sv lines 92 and 99) are the two that func_slice2
 reported uncovered. The same fault in a slice driven at its own ports is caught by the slice port
 bench.

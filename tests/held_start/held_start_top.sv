@@ -150,6 +150,8 @@ module held_start_top (
         assert (!(line_enable || |enable_delay) || lin_in_en);
       if (up == 3'd7) begin
         assert (u_stage.just_sent == arrived);
+        // The stage's registered compare equals the compare of its count
+        assert (u_stage.count_at_last == (u_stage.transfer_count == 9'd511));
         assert (!(open && closing));
         assert (!u_stage.enable_q || enable_delay[0]);
         assert (!(|enable_delay) || lin_in_en_q || !core_rst_n_sync);

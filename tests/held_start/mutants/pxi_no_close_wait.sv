@@ -23,6 +23,7 @@ module dcr_pxi_stage (
   logic       just_sent;
   logic       enable_q;
   logic [8:0] transfer_count;
+  logic       count_at_last;
 
   logic       pin_take;
   logic       send;
@@ -59,7 +60,10 @@ module dcr_pxi_stage (
   //
   // A sol opens a line or restarts the one in progress at transfer 0, and a
   // transfer without sol between lines is passed on for the slice to discard.
-  assign line_last = line_open && !pin_sol && (transfer_count == 9'(LINE_TRANSFERS - 1));
+  // count_at_last is a register that equals (transfer_count == LINE_TRANSFERS - 1),
+  // updated with the count, so that the pin's valid reaches closing and
+  // pin_ready through a few gates instead of the count's compare.
+  assign line_last = line_open && !pin_sol && count_at_last;
 
   always_comb begin
     line_open_next = line_open;
@@ -80,13 +84,16 @@ module dcr_pxi_stage (
       line_open <= 1'b0;
       closing <= 1'b1;
       transfer_count <= 9'd0;
+      count_at_last <= 1'b0;
     end else begin
       line_open <= line_open_next;
       closing <= closing_next;
       if (pin_take && pin_sol) begin
         transfer_count <= 9'd1;
+        count_at_last <= 1'b0;
       end else if (pin_take && line_open) begin
         transfer_count <= transfer_count + 9'd1;
+        count_at_last <= (transfer_count == 9'(LINE_TRANSFERS - 2));
       end
     end
   end
