@@ -237,13 +237,13 @@ DR-34  medium    insert_buffer gives a new buffer  The final stage names the spl
                  final stage's slew splits with    bears an instance's name (commit
                  no parasitics, and so timed them  0fd137e).
                  with no wire (T19g).
-DR-35  medium    The west link stage compared its  Open here. The branch               make flat-timing on T19g
-                 9-bit transfer count with the     dr35-count-compare keeps the        and S10. On the branch:
-                 line's last transfer in the       compare as a register that the      link-test,
-                 cycle that takes a pixel.         count's update sets, so that        link-swath-test,
-                 Synthesis shared the compare      pin_valid reaches closing and       held-start-proof, and
-                 with the count's increment, an    pin_ready through a few gates. It   bench, coverage and
-                 8-gate OR chain behind pin_take,  needs a new top layout.             mutants of dcr_top.
+DR-35  medium    The west link stage compared its  The compare is a register that the  make flat-timing on T19g
+                 9-bit transfer count with the     count's update sets (commit         and S10; link-test,
+                 line's last transfer in the       700e503), so that pin_valid         link-swath-test,
+                 cycle that takes a pixel.         reaches closing and pin_ready       held-start-proof, and
+                 Synthesis shared the compare      through a few gates. It needs a     bench, coverage and
+                 with the count's increment, an    new top layout.                     mutants of dcr_top.
+                 8-gate OR chain behind pin_take,
                  all SLVT: flat timing -22.7 ps
                  at SS on pxi_valid[7] into
                  closing (T19g and S10).

@@ -9,7 +9,7 @@ Both levels are signed off by their full sign-off runs, and flat timing across b
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean), and SLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_slice` (29 checks passed).
 - The top, T19g, is **signed off**: its full run TL6 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +2.25 ps at SS, hold +7.5 ps at FF, clock slew 48.2 ps at TT, IR drop 1.88%, no router marker, LVS clean, DRC clean on the 398 of the die's 1,989 windows that the run draws, bench, coverage, mutants, gatesim, rtl and equiv passing). T19g is a copy of T19 finished again by the final stage's last ECO: it repairs on its own extraction with flat-timing margins, mends slew by sizing a driver or by a buffer on a free row along the routed wire, pads the cells at the ECO route's markers, routes, then times, mends and routes once more, and speed.tcl swaps the cells of the last misses to a faster threshold voltage (6 cells).
 - **Flat timing** of T19g and S10 misses setup by 22.7 ps at SS (TNS -0.08 ns); hold (+7.5 ps at FF) and shift pass. The worst path runs from pxi_valid[7] through the west link stage's line count compare into its closing register (DR-35); slices 6 and 7's pxi_ready into their west stages follow at up to -5.3 ps (DR-36). The top's own timing, with the slice models, reads these paths 25 ps better (DR-33).
-- The fix of DR-35 in the RTL (the compare kept as a register) is on the branch `dr35-count-compare` with its unit benches, the top bench and the held-start proof passing. It is not on this branch's RTL, which stays the RTL of the signed-off T19g, because it needs a new top layout.
+- This branch carries the fix of DR-35 in the RTL (commit 700e503: the compare kept as a register), with its unit benches, the top bench, coverage, mutants and the held-start proof passing. No layout carries it yet: T19g, which is signed off, was built from the RTL before it.
 - The flow at this commit differs from the one that made T19g: pin placement spreads the motion word (DR-32), the layout flow's constraints carry the flat-timing margins on every core_clk input (DR-33), the route stage holds the link repeaters out of its repair, and the final stage runs speed.tcl itself. Its first layout, T20, has passed its global route (overflow 0) and had not finished when these figures were written; a clean `make` from this commit builds that flow, not T19g.
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
@@ -59,6 +59,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | Metric sum registered in carry-save form and resolved in the threshold subtraction | TL2: setup -132.6 ps at SS on the metric sum of the kernel loop's cycle 2 (DR-26) | 730765c |
 | Multiplier and adder tree registered in carry-save form between their two stages | SL3: the multiplier's first stage held partial products, compression and a 21-bit carry chain in one cycle (-31.9 ps in tap 3) | 2981caf, ef2a827 |
 | The east link stage loads its skid word in every cycle that the skid is empty, so pxo_ready steers only the head | TL3a on T17: setup -16.8 ps at SS on the skid registers behind pxo_ready[6], whose enable reached 67 registers | f34e64e |
+| The west link stage keeps the compare of its transfer count with the line's last transfer in a register that the count's update sets | flat timing of T19g and S10: setup -22.7 ps at SS on pxi_valid[7] into the west stage's closing register, through the compare that synthesis shared with the count's increment as eight OR gates behind pin_take, all SLVT (DR-35); the top bench, coverage, mutants, link-test, link-swath-test and held-start-proof pass on the change, which no layout carries yet | 700e503 |
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
