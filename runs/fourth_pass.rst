@@ -363,7 +363,25 @@ first after the increment found pins of five link_pxi_ready_7 repeaters and a ho
 outside their saved guides (GRT-0304), then again with the pins' access points found first
 (commit 6222f86, which removed the GRT-0304 warnings). With the 2,152 link repeaters held out
 of the repair by set_dont_touch (commit b55751a) the stage passed its repair and went on to the
-detailed route. The rest of T20 had not run when this record was written.
+detailed route: 20,212, 4,381, 3,298, 277, 112 and 74 markers over its rounds (T19: 404 left),
+and setup -71.9 ps at SS with the margins (TNS -2.96 ns), hold -16.1 ps at FF, routed and
+extracted (T19, without the margins: -74.0 ps).
+
+Its ECO stage repaired 384 cells and routed 813 nets again: setup +7.0 ps and hold -24.1 ps on
+the global routes (with the margins). Its first route session stopped on DRT-1231 at
+``u_motion_fe.queue[5][47]/SE``, and the second, with that pin's net routed again, left 3
+markers. The final stage's extraction of that database reads -141.5 ps at SS with the margins
+(TNS -0.58 ns; scan inputs into the slices at up to 0.58 ns of slew) and hold +7.1 ps. The final
+stage's first route then stopped on DRT-1231 at the same pin, since only the ECO stage knew of
+it. Commit a162525 makes the final stage route those pins' nets again too, and T20's final
+stage was started once more with it (8 threads, where T20's stages before ran 6). It passed the
+pin: its first route left 1 marker, and its extraction of that route read -120.0 ps at SS with
+the margins (TNS -0.71 ns), hold +6.3 ps; the second pass repaired to -47.2 ps with the margins
+(no clock driver needed sizing), and its route of 51 nets left 2 markers. With sign-off's
+budgets the final extraction reads setup +5.2 ps at SS and hold +6.3 ps at FF; speed.tcl swapped
+12 cells (with the margins: 14 endpoints under 2 ps left, on paths with no cell to swap), and
+the figures stayed +5.2 and +6.3 ps. T20 has no sign-off run and no flat timing yet, and its 2
+router markers stand.
 
 Sign-off run TL6 on T19g
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -371,7 +389,8 @@ Sign-off run TL6 on T19g
 TL6 is ``signoff run signoff/dcr_top.toml --record`` on T19g (8 jobs, 1 h 34 min), with the
 pending rows of slack, electrical, routing, drc and lvs removed beforehand. It ends
 ``SIGNOFF PASS dcr_top: 29 passed`` (not applicable: frozen, antenna, rebuilt, faults, record),
-and wrote the top's figures to runs/signoff.csv.
+and wrote the top's figures to runs/signoff.csv. TLR1, the same run with ``--release`` on the
+same files (8 jobs, 1 h 25 min), ends ``SIGNOFF PASS dcr_top: 30 passed`` with the same figures; its record check finds all 18 of TL6's recorded figures matched.
 
 =========================  ============================================================  =====
 Check                      Figure                                                        Run
