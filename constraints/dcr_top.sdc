@@ -64,6 +64,17 @@ if {$layout_flow} {
   if {[llength $slice_clock_pins]} {
     set_clock_uncertainty -hold 20 $slice_clock_pins
   }
+  # Repair setup 25 ps beyond the budget into the west link stages' registers that take the
+  # slice's pxi_ready: the entry (slice_valid, slice_sol, slice_data), pin_ready and closing.
+  # Flat timing read the slice-to-stage paths 10.5 ps short at SS where the slice's timing model
+  # met them (u_slice_5 pxi_ready into g_link[5] slice_data on layouts T20 and S10; 5.3 ps short
+  # from u_slice_7 on T19g and S10). The slice's register is clocked up to 190 ps after the
+  # stage's there, and the enable fans out to 34 registers. A pin's uncertainty replaces the
+  # clock's 27 ps.
+  set ready_capture [get_cells -quiet {g_link[*].u_pxi_stage.slice_* g_link[*].u_pxi_stage.pin_ready* g_link[*].u_pxi_stage.closing*}]
+  if {[llength $ready_capture]} {
+    set_clock_uncertainty -setup [expr {27 + 25}] [get_pins -quiet -of_objects $ready_capture -filter "name == CLK"]
+  }
 } else {
   # Scan enable is constant within each mode: low in func and mbist, high in shift.
   set_case_analysis $scan_state [get_ports scan_en]

@@ -453,9 +453,12 @@ puts [format "-- before repair: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF"
 report_clock_skew -setup -corner slow > reports/4_cts_skew.rpt
 report_clock_skew -hold -corner fast >> reports/4_cts_skew.rpt
 
-# Repair setup, then hold
+# Repair setup, then hold. Keep the wire buffers that placement put on every wire over 80 um:
+# on T20 this repair removed them from the nets into the slices' scan_in pins (longest such
+# wire 110 um after placement, 209 um after this stage), and flat timing's worst path then ran
+# over 162 um of one such wire (scan_in[21] into u_slice_2, -23.3 ps at SS).
 repair_design_test_free -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 join_region $block
 detailed_placement -max_displacement {150 100}

@@ -77,14 +77,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "-- $moved north input buffers moved east of the keep-out"
-# Keep the repair off the link repeaters, which the links stage placed and sized. On T20 the
+# Keep the wire buffers, as the clock tree stage does. Keep the repair off the link repeaters, which the links stage placed and sized. On T20 the
 # repair's incremental route stopped on an edge usage of 65535 (GRT-0228) at (56.4, 6.8) um,
 # in the south edge channel that slice 7's pxi_ready repeaters follow, with and without the
 # access points found first.
 set link_repeaters [get_cells -quiet link_*]
 set_dont_touch $link_repeaters
 repair_design_test_free -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_pin_swap -repair_tns 100
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -repair_tns 100
 unset_dont_touch $link_repeaters
 puts "-- [llength $link_repeaters] link repeaters kept out of the repair"
 join_region $block
