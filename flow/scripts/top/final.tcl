@@ -499,6 +499,95 @@ detailed_route -output_drc reports/6_eco_drc_2.rpt -drc_report_iter_step 1 \
 check_antennas -report_file reports/6_eco_antennas.rpt
 puts "-- second pass route: [llength [lindex [read_markers reports/6_eco_drc_2.rpt] 0]] violations left"
 
+# Mend the markers that the second pass left, in up to two rounds. On T20 it left two M4
+# spacing markers between net11147 and u_slice_2's west edge: the net's driver, wire11147, stood
+# 0.4 um from the slice, and no cell stood within 1 um of the markers, so the padding above
+# moved nothing. Here the cells within 1 um of a marker and the cells on a marker's nets within
+# 10 um of it are padded by four sites a side and legalized with every other cell locked, and
+# the nets of the moved cells and the markers' nets are routed again.
+set report reports/6_eco_drc_2.rpt
+for {set round 1} {$round <= 2} {incr round} {
+    lassign [read_markers $report] boxes marked
+    if {![llength $boxes]} {
+        break
+    }
+    set marked_nets {}
+    foreach name $marked {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend marked_nets $net
+        }
+    }
+    set near {}
+    foreach net $marked_nets {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getType] eq "CORE" && [near_box $inst $boxes 10.0]} {
+                dict set near [$inst getName] 1
+            }
+        }
+    }
+    global_route -start_incremental
+    set before [dict create]
+    set spot {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [$inst getMaster]
+        dict set before $name [list [$master getName] [$inst getLocation]]
+        if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {[$master getType] eq "CORE" && ([near_box $inst $boxes 1.0] || [dict exists $near $name])} {
+            lappend spot $inst
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set padded [lmap inst $spot {sta::find_instance [$inst getName]}]
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 4 -right 4
+    }
+    detailed_placement -max_displacement {150 100}
+    if {[llength $padded]} {
+        set_placement_padding -instances $padded -left 0 -right 0
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    set nets [dict create]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict get $before [$inst getName]] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net $marked_nets {
+        dict set nets [$net getName] $net
+    }
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "-- marker mend $round: [llength $boxes] markers, [llength $spot] cells padded, $moved moved, [dict size $nets] nets to route again"
+    global_route -end_incremental -allow_congestion -congestion_report_file reports/6_eco_congestion_mend_$round.rpt
+    global_connect
+    set report reports/6_eco_drc_mend_$round.rpt
+    detailed_route -output_drc $report -drc_report_iter_step 1 \
+        -droute_end_iter 20 -or_seed 42 -verbose 1
+    puts "-- marker mend $round route: [llength [lindex [read_markers $report] 0]] violations left"
+}
+
 # Fill the empty sites, decaps first
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
