@@ -213,7 +213,8 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     if {!$slow} {
         break
     }
-    estimate_parasitics -global_routing
+    # The timer reads the upsized drivers on the parasitics estimated above. A new estimate
+    # cannot run inside the increment: on T21 it stopped the stage with EST-0005.
 }
 lassign [legalize_changes $block $before] changed second
 destroy_wires $second
