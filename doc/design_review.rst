@@ -237,29 +237,29 @@ DR-34  medium    insert_buffer gives a new buffer  The final stage names the spl
                  final stage's slew splits with    bears an instance's name (commit
                  no parasitics, and so timed them  0fd137e).
                  with no wire (T19g).
-DR-35  medium    The west link stage compared its  Open here. The branch               make flat-timing on T19g
-                 9-bit transfer count with the     dr35-count-compare keeps the        and S10. On the branch:
-                 line's last transfer in the       compare as a register that the      link-test,
-                 cycle that takes a pixel.         count's update sets, so that        link-swath-test,
-                 Synthesis shared the compare      pin_valid reaches closing and       held-start-proof, and
-                 with the count's increment, an    pin_ready through a few gates. It   bench, coverage and
-                 8-gate OR chain behind pin_take,  needs a new top layout.             mutants of dcr_top.
+DR-35  medium    The west link stage compared its  The compare is a register that the  make flat-timing on T19g
+                 9-bit transfer count with the     count's update sets (commit         and S10; link-test,
+                 line's last transfer in the       700e503), so that pin_valid         link-swath-test,
+                 cycle that takes a pixel.         reaches closing and pin_ready       held-start-proof, and
+                 Synthesis shared the compare      through a few gates. It needs a     bench, coverage and
+                 with the count's increment, an    new top layout: T21 is the first.   mutants of dcr_top; T21.
+                 8-gate OR chain behind pin_take,
                  all SLVT: flat timing -22.7 ps
                  at SS on pxi_valid[7] into
                  closing (T19g and S10).
 DR-36  medium    Slices 6 and 7 send pxi_ready to  Open. The layout flow's             make flat-timing on T19g
-                 their west link stages at the     constraints on the branch t21 add   and T20 with S10; T21
+                 their west link stages at the     constraints add (from T21)          and T20 with S10; T21
                  west edge, across up to 380 um    25 ps of setup margin into the      for the margin.
                  of the south edge channel, into   west stages' registers that take
                  the stages' entry enable (flat    the slice's ready: the entry,
                  -5.3 ps at SS, u_slice_7 to       pin_ready and closing (commit
                  g_link[7] slice_data, T19g;       ae92cff). The top's own timing
                  -10.5 ps from u_slice_5 on T20).  with the slice models passes them.
-DR-37  medium    The clock tree stage's setup      On the branch t21 the clock tree    make flat-timing on T20
-                 repair removed the wire buffers   and route stages' setup repairs     and S10; T21 for the fix.
-                 that placement had put on every   keep buffers
-                 wire over 80 um: on T20 the       (-skip_buffer_removal, commit
-                 longest wire into a slice's       ae92cff).
+DR-37  medium    The clock tree stage's setup      From T21 on, the clock tree and     make flat-timing on T20
+                 repair removed the wire buffers   route stages' setup repairs keep    and S10; T21 for the fix.
+                 that placement had put on every   buffers (-skip_buffer_removal,
+                 wire over 80 um: on T20 the       commit ae92cff).
+                 longest wire into a slice's
                  scan_in pin grew from 110 to 209
                  um, and flat timing's worst path
                  ran over 162 um of one (scan_in

@@ -9,9 +9,9 @@ Both levels are signed off by their full sign-off runs, and flat timing across b
 - The slice, S10, is built to GDS by `make gds-slice` and is **signed off**: its full run SL7 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +2.9 ps at SS, hold +7.7 ps at FF, no router marker, DRC and LVS clean), and SLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_slice` (29 checks passed).
 - The top, T19g, is **signed off**: its full run TL6 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed), and TLR1, the same run with `--release`, ends `SIGNOFF PASS dcr_top` (30 checks passed) (TL6: setup +2.25 ps at SS, hold +7.5 ps at FF, clock slew 48.2 ps at TT, IR drop 1.88%, no router marker, LVS clean, DRC clean on the 398 of the die's 1,989 windows that the run draws, bench, coverage, mutants, gatesim, rtl and equiv passing). T19g is a copy of T19 finished again by the final stage's last ECO: it repairs on its own extraction with flat-timing margins, mends slew by sizing a driver or by a buffer on a free row along the routed wire, pads the cells at the ECO route's markers, routes, then times, mends and routes once more, and speed.tcl swaps the cells of the last misses to a faster threshold voltage (6 cells).
 - **Flat timing** of T19g and S10 misses setup by 22.7 ps at SS (TNS -0.08 ns); hold (+7.5 ps at FF) and shift pass. The worst path runs from pxi_valid[7] through the west link stage's line count compare into its closing register (DR-35); slices 6 and 7's pxi_ready into their west stages follow at up to -5.3 ps (DR-36). The top's own timing, with the slice models, reads these paths 25 ps better (DR-33).
-- The fix of DR-35 in the RTL (the compare kept as a register) is on the branches `dr35-count-compare` and `t21` with its unit benches, the top bench and the held-start proof passing. It is not on this branch's RTL, which stays the RTL of the signed-off T19g, because it needs a new top layout.
-- The flow at this commit differs from the one that made T19g: pin placement spreads the motion word (DR-32), the layout flow's constraints carry the flat-timing margins on every core_clk input (DR-33), the route stage holds the link repeaters out of its repair, and the final stage runs speed.tcl itself. Its first layout, T20, is not signed off: its full run TL7 with `--record` ends `SIGNOFF FAIL dcr_top` on routing alone (two M4 spacing markers of one net against slice 2's west edge; setup +5.2 ps at SS, hold +8.7 ps at FF, drc and lvs pass), and flat timing of T20 and S10 misses setup by 23.3 ps (runs/fourth_pass.rst). A clean `make` from this commit builds that flow, not T19g.
-- The branch `t21` adds to this flow the fix of DR-35, 25 ps of setup margin in the layout flow into the west stages' registers that take the slice's ready (DR-36), and setup repairs that keep placement's wire buffers (DR-37). Its layout T21 and a `make signoff` from a fresh clone of it were running when these figures were written.
+- The RTL and flow at this commit build the top layout T21. They add to the flow of T20 the fix of DR-35 in the RTL (commit 700e503: the west stage's last-transfer compare kept as a register, with its unit benches, the top bench, coverage, mutants and the held-start proof passing), 25 ps of setup margin in the layout flow into the west stages' registers that take the slice's ready (DR-36), setup repairs that keep placement's wire buffers (DR-37), a final-stage mend of the last router markers, and a fix of the ECO stage's slew loop (EST-0005). T21 is not signed off yet (runs/fourth_pass.rst gives its state). T19g, the signed-off top, was built from the RTL before DR-35's fix (commit 3296a19), so `make` from this commit no longer rebuilds it.
+- T20, the first layout of the flow of commits 913e318 to a162525 (motion word spread, DR-32; flat-timing margins on every core_clk input in the layout flow, DR-33; link repeaters held out of the route stage's repair; speed.tcl in the final stage), is not signed off: its full run TL7 with `--record` ends `SIGNOFF FAIL dcr_top` on routing alone (two M4 spacing markers of one net against slice 2's west edge; setup +5.2 ps at SS, hold +8.7 ps at FF, drc and lvs pass), and flat timing of T20 and S10 misses setup by 23.3 ps.
+- A `make signoff` from a fresh clone of this flow (branch `t21`, commit 7c4aa7a) was running when these figures were written: its slice came out identical to S10 (netlist, abstract and timing models).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
 
@@ -60,6 +60,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | Metric sum registered in carry-save form and resolved in the threshold subtraction | TL2: setup -132.6 ps at SS on the metric sum of the kernel loop's cycle 2 (DR-26) | 730765c |
 | Multiplier and adder tree registered in carry-save form between their two stages | SL3: the multiplier's first stage held partial products, compression and a 21-bit carry chain in one cycle (-31.9 ps in tap 3) | 2981caf, ef2a827 |
 | The east link stage loads its skid word in every cycle that the skid is empty, so pxo_ready steers only the head | TL3a on T17: setup -16.8 ps at SS on the skid registers behind pxo_ready[6], whose enable reached 67 registers | f34e64e |
+| The west link stage keeps the compare of its transfer count with the line's last transfer in a register that the count's update sets | flat timing of T19g and S10: setup -22.7 ps at SS on pxi_valid[7] into the west stage's closing register, through the compare that synthesis shared with the count's increment as eight OR gates behind pin_take, all SLVT (DR-35); the top bench, coverage, mutants, link-test, link-swath-test and held-start-proof pass on the change, which layout T21 is the first to carry | 700e503 |
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
@@ -116,9 +117,9 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- Flat timing of T19g and S10 misses setup by 22.7 ps at SS (TNS -0.08 ns); hold (+7.5 ps at FF) and shift pass. The worst path is pxi_valid[7] into its west stage's closing register through the line count compare, which synthesis shares with the count's increment as eight OR gates behind pin_take, all already SLVT (DR-35). Its fix in the RTL is on the branch `dr35-count-compare` and needs a new top layout. Slices 6 and 7's pxi_ready reach their west stages across up to 380 um of the south edge channel and read up to 5.3 ps short flat (DR-36, open). The port budgets count from the mean register arrival, which in flat timing takes in the slices' registers, about 25 ps later than the top's own (DR-33); the layout flow now carries that margin on every core_clk input, T19g only in its final stage.
-- T20, the first top layout of the flow at this commit, is not signed off. TL7 fails routing on two M4 spacing markers that the final stage's route left between net11147 and u_slice_2's west edge; every other check passes (setup +5.2 ps, hold +8.7 ps). Flat timing of T20 and S10 reads -23.3 ps at SS: scan_in[21] over 162 um of wire into u_slice_2 after the clock tree stage's repair had removed placement's wire buffers (DR-37), the line count compare (DR-35) and u_slice_5's pxi_ready into its west stage (DR-36). Its route stage stopped three times on GRT-0228 (an edge usage of 65535) inside the repair's incremental routing, in the south edge channel along slice 7's pxi_ready repeaters, until the link repeaters were held out of the repair (runs/fourth_pass.rst). The ECO stage and the final stage also repair on incremental routes and may meet the same stop.
-- On this branch the final stage runs speed.tcl and write_final.tcl, which are not among the inputs of its content stamp: a change to either alone does not make the final stage run again. The branch `t21` adds them to flow/top.mk.
+- Flat timing of T19g and S10 misses setup by 22.7 ps at SS (TNS -0.08 ns); hold (+7.5 ps at FF) and shift pass. The worst path is pxi_valid[7] into its west stage's closing register through the line count compare, which synthesis shares with the count's increment as eight OR gates behind pin_take, all already SLVT (DR-35). Its fix in the RTL is on this commit, and T21 is its first layout. Slices 6 and 7's pxi_ready reach their west stages across up to 380 um of the south edge channel and read up to 5.3 ps short flat (DR-36, open). The port budgets count from the mean register arrival, which in flat timing takes in the slices' registers, about 25 ps later than the top's own (DR-33); the layout flow now carries that margin on every core_clk input, T19g only in its final stage.
+- T20, the first top layout of the flow of commits 913e318 to a162525, is not signed off. TL7 fails routing on two M4 spacing markers that the final stage's route left between net11147 and u_slice_2's west edge; every other check passes (setup +5.2 ps, hold +8.7 ps). Flat timing of T20 and S10 reads -23.3 ps at SS: scan_in[21] over 162 um of wire into u_slice_2 after the clock tree stage's repair had removed placement's wire buffers (DR-37), the line count compare (DR-35) and u_slice_5's pxi_ready into its west stage (DR-36). Its route stage stopped three times on GRT-0228 (an edge usage of 65535) inside the repair's incremental routing, in the south edge channel along slice 7's pxi_ready repeaters, until the link repeaters were held out of the repair (runs/fourth_pass.rst). The ECO stage and the final stage also repair on incremental routes and may meet the same stop.
+- The final stage's content stamp now reads speed.tcl and write_final.tcl too (flow/top.mk); T20 and T19g were built before that.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passes hold at every slice pin, and flat timing of T19g and S10 passes hold (+7.5 ps at FF).
 - Six top mutants survive: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
 - Release 1.0 and a clean `make signoff` from a fresh clone have not been made. `signoff run --release` ends `SIGNOFF PASS` at both levels: SLR1 on S10 (29 checks passed) and TLR1 on T19g (`SIGNOFF PASS dcr_top: 30 passed`). Flat timing, which is the project's own check, is still missed.
