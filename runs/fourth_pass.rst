@@ -474,3 +474,49 @@ output bit unknown), ``netsim-scan`` (68 chains; the top's 1,166, 1,166, 1,166 a
 of slice 3), ``slvt-share`` (3.38% of the design's cells; the top's own 7.3%), ``utilization``
 (the top region 51.59% after routing), ``keepout-gds`` and ``power-sources`` (feed points
 unchanged).
+
+Top layout T21: DR-35 in the RTL, DR-36 and DR-37 in the layout flow
+---------------------------------------------------------------------
+
+T21 (build/t21, 8 threads in every stage) is a new top layout from synthesis, with the slice
+views of S10. Against T20 it carries:
+
+- the RTL fix of DR-35: the west stage's last-transfer compare is a register (commit 700e503);
+- 25 ps of setup margin in the layout flow's constraints into the west stages' registers that
+  take the slice's ready: the entry, pin_ready and closing (DR-36, commit ae92cff);
+- setup repairs in the clock tree and route stages that keep placement's wire buffers
+  (-skip_buffer_removal, DR-37, commit ae92cff);
+- speed.tcl and write_final.tcl among the final stage's stamp inputs (commit ae92cff);
+- a final-stage mend of the markers that its second route leaves (commit f162df8);
+- a fix of the ECO stage's slew loop (commit 7c4aa7a). On T21 that loop found a slow load for
+  the first time (wire12394, 306.5 ps), and the estimate_parasitics inside the incremental
+  global route stopped the stage with EST-0005. The loop now times the upsized drivers on the
+  estimate made before the increment, and the ECO stage ran again from the routed database.
+
+Its figures include the layout flow's margins, as T20's do.
+
+==========================================  ==================  ==================
+Figure                                      T20                 T21
+==========================================  ==================  ==================
+Placement, setup WNS at SS (ideal clocks)   +0.8 ps             +0.7 ps
+Clock tree stage, setup WNS at SS           -32.0 ps            -60.1 ps
+Global route, setup WNS at SS               -62.5 ps            -51.0 ps
+Overflow at global route                    0                   0
+Route stage's repair, setup WNS at SS       -36.7 ps            -31.3 ps
+Detailed route, markers left                74                  39
+Routed and extracted, setup WNS at SS       -71.9 ps            -70.2 ps
+Routed and extracted, hold WNS at FF        -16.1 ps            -13.6 ps
+Longest driver-to-pin span, slice scan_in   209 um              88 um
+==========================================  ==================  ==================
+
+The clock tree stage's worst paths on T21 were scan inputs into slice 3 (scan_in[6], -60.1 ps
+with the 105 ps margin), and the route stage's repair ended on the same kind of path. With the
+wire buffers kept, the longest wire from a driver to a slice's scan_in pin after the detailed
+route is 87.7 um (u_slice_4/scan_in[7]) in Manhattan distance, where T20 had 209 um from its clock
+tree stage on (u_slice_3/scan_in[5]). The worst routed
+paths are u_slice_3/scan_in[6] (-70.2 ps with its margin, +34.8 ps against its budget) and
+u_slice_5's pxi_ready into g_link[5]'s entry (-53.7 ps with the 25 ps margin).
+
+The ECO stage's first two route sessions stopped on DRT-1231 (pins without an access point) at
+u_motion_fe.accel[8]/SE and u_motion_fe.queue[7][51]/SE, and the third routed with both nets
+routed again.

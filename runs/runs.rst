@@ -4,7 +4,7 @@ Runs
 
 Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p and T11e trials, 3 in the
 T9b and T9r variants of T9's global route, 12 in the T9pad trial; T19 ran 6 up to its
-detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, and T20 6), at
+detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, and T21 8), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -131,4 +131,9 @@ T20    dcr_top     routed       -71.9 ps     -2.96 ns     -16.1 ps   0         7
 T20    dcr_top     ECO routed   -141.5 ps    -0.58 ns     7.1 ps     0         3      n/a                Fourth pass (flow margins, final stage's extraction)
 T20    dcr_top     final        5.2 ps       0.00 ns      6.3 ps     0         2      n/a                Fourth pass (final stage of a162525 with speed.tcl, sign-off budgets)
 TL7    dcr_top     sign-off     5.2 ps       0.00 ns      8.7 ps     0         2      5,113 um2          Fourth pass (--record on T20, SIGNOFF FAIL on routing)
+T21    dcr_top     placement    0.7 ps       0.00 ns      49.6 ps    n/a       n/a    n/a                Fourth pass (DR-35 RTL, DR-36 margin, DR-37 wire buffers kept)
+T21    dcr_top     clock tree   -60.1 ps     -0.67 ns     10.0 ps    n/a       n/a    n/a                Fourth pass (flow margins)
+T21    dcr_top     global rte   -51.0 ps     -2.41 ns     -6.7 ps    0         n/a    n/a                Fourth pass (flow margins)
+T21    dcr_top     GRT repair   -31.3 ps     -0.12 ns     -6.7 ps    0         n/a    n/a                Fourth pass (flow margins, link repeaters held)
+T21    dcr_top     routed       -70.2 ps     -4.35 ns     -13.6 ps   0         39     n/a                Fourth pass (flow margins, before the ECO)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
