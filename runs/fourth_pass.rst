@@ -517,6 +517,9 @@ tree stage on (u_slice_3/scan_in[5]). The worst routed
 paths are u_slice_3/scan_in[6] (-70.2 ps with its margin, +34.8 ps against its budget) and
 u_slice_5's pxi_ready into g_link[5]'s entry (-53.7 ps with the 25 ps margin).
 
-The ECO stage's first two route sessions stopped on DRT-1231 (pins without an access point) at
-u_motion_fe.accel[8]/SE and u_motion_fe.queue[7][51]/SE, and the third routed with both nets
-routed again.
+The ECO stage repaired the extraction to -70.2 ps at SS with the margins (TNS from -4.35 to
+-0.53 ns; the worst path stays u_slice_3/scan_in[6]) and hold from -13.6 to +3.8 ps, and its
+slew loop upsized wire12394. On the global routes it read +40.7 ps at SS and hold -24.8 ps. Its
+first two route sessions stopped on DRT-1231 (pins without an access point) at
+u_motion_fe.accel[8]/SE and u_motion_fe.queue[7][51]/SE, and the third, with both nets routed
+again, left 3 markers. The final stage started at 00:56 on 8 threads.

@@ -136,4 +136,5 @@ T21    dcr_top     clock tree   -60.1 ps     -0.67 ns     10.0 ps    n/a       n
 T21    dcr_top     global rte   -51.0 ps     -2.41 ns     -6.7 ps    0         n/a    n/a                Fourth pass (flow margins)
 T21    dcr_top     GRT repair   -31.3 ps     -0.12 ns     -6.7 ps    0         n/a    n/a                Fourth pass (flow margins, link repeaters held)
 T21    dcr_top     routed       -70.2 ps     -4.35 ns     -13.6 ps   0         39     n/a                Fourth pass (flow margins, before the ECO)
+T21    dcr_top     ECO          -70.2 ps     -0.53 ns     3.8 ps     0         3      n/a                Fourth pass (flow margins, ECO repair on the extraction; 3 markers after its route)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
