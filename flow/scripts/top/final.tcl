@@ -499,6 +499,55 @@ detailed_route -output_drc reports/6_eco_drc_2.rpt -drc_report_iter_step 1 \
 check_antennas -report_file reports/6_eco_antennas.rpt
 puts "-- second pass route: [llength [lindex [read_markers reports/6_eco_drc_2.rpt] 0]] violations left"
 
+# Fence the edges of the hardened blocks at the markers that lie against them. On T21 the ECO
+# stage's route left three M4 spacing markers at u_slice_2's west edge: the motion nets ran down
+# the last M5 track before the slice (x = 258.204 um), and their vias' M4 pads came within 61 nm
+# of the slice's M4 obstruction. A strip of 0.2 um on the marker's layer outside the block's
+# edge, 0.5 um past the marker on either side, keeps the next route's vias off that track there.
+proc fence_block_edges {block report} {
+    set count 0
+    if {![file exists $report]} {
+        return $count
+    }
+    set source [open $report]
+    set text [read $source]
+    close $source
+    set tech [[ord::get_db] getTech]
+    set pattern {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)}
+    foreach {all srcs x0 y0 x1 y1 layer_name} [regexp -all -inline $pattern $text] {
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            continue
+        }
+        foreach {all name} [regexp -all -inline {inst:(\S+)} $srcs] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set bx0 [ord::dbu_to_microns [$box xMin]]
+            set by0 [ord::dbu_to_microns [$box yMin]]
+            set bx1 [ord::dbu_to_microns [$box xMax]]
+            set by1 [ord::dbu_to_microns [$box yMax]]
+            if {$x1 <= $bx0 + 0.01} {
+                set strip [list [expr {$bx0 - 0.2}] [expr {$y0 - 0.5}] $bx0 [expr {$y1 + 0.5}]]
+            } elseif {$x0 >= $bx1 - 0.01} {
+                set strip [list $bx1 [expr {$y0 - 0.5}] [expr {$bx1 + 0.2}] [expr {$y1 + 0.5}]]
+            } elseif {$y1 <= $by0 + 0.01} {
+                set strip [list [expr {$x0 - 0.5}] [expr {$by0 - 0.2}] [expr {$x1 + 0.5}] $by0]
+            } elseif {$y0 >= $by1 - 0.01} {
+                set strip [list [expr {$x0 - 0.5}] $by1 [expr {$x1 + 0.5}] [expr {$by1 + 0.2}]]
+            } else {
+                continue
+            }
+            lassign [lmap value $strip {ord::microns_to_dbu $value}] sx0 sy0 sx1 sy1
+            odb::dbObstruction_create $block $layer $sx0 $sy0 $sx1 $sy1
+            incr count
+        }
+    }
+    return $count
+}
+
 # Mend the markers that the second pass left, in up to two rounds. On T20 it left two M4
 # spacing markers between net11147 and u_slice_2's west edge: the net's driver, wire11147, stood
 # 0.4 um from the slice, and no cell stood within 1 um of the markers, so the padding above
@@ -579,7 +628,8 @@ for {set round 1} {$round <= 2} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "-- marker mend $round: [llength $boxes] markers, [llength $spot] cells padded, $moved moved, [dict size $nets] nets to route again"
+    set fenced [fence_block_edges $block $report]
+    puts "-- marker mend $round: [llength $boxes] markers, [llength $spot] cells padded, $moved moved, $fenced block edges fenced, [dict size $nets] nets to route again"
     global_route -end_incremental -allow_congestion -congestion_report_file reports/6_eco_congestion_mend_$round.rpt
     global_connect
     set report reports/6_eco_drc_mend_$round.rpt
