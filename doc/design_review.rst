@@ -13,7 +13,8 @@ from a bench probe and DR-23 from the top's first global route. DR-11 and DR-12 
 not taken, and DR-18 records a departure from the plan. DR-24 to DR-27 came
 from a check of the changes after the first full pass of both levels through
 layout and sign-off. DR-34 to DR-36 came from sign-off and flat timing of the top
-layout T19g, and DR-37 and DR-38 from flat timing and the netlist simulations of T20.
+layout T19g, DR-37 and DR-38 from flat timing and the netlist simulations of
+T20, and DR-39 from sign-off of T20 and the routes of T21.
 
 The table names the run or check that covers each case. Bench runs are named
 by their test (test=sensor and so on) and their case where one is fixed. The
@@ -270,6 +271,15 @@ DR-38  low       The netlist simulation's own      Models of DLLx2 and DLLx3 wit
                  lockup latch up to DLLx2:         three (commit 751ddb7).
                  netsim-scan and netsim-mbist
                  stopped in Verilator.
+DR-39  medium    The detailed route leaves M4      The final stage mends the markers   TL7 on T20 (routing
+                 spacing markers at u_slice_2's    that its second route leaves: it    fails); T21's final stage
+                 west edge. Motion nets take the   pads the cells near them and the    and the clean make
+                 last M5 track before the slice    markers' own cells within 10 um,    signoff for the mend.
+                 (x = 258.204 um), and the M4      fences the block's edge with a 0.2
+                 pads of their vias come 61 nm     um strip on the marker's layer,
+                 from its obstruction (T20: two,   and routes their nets again
+                 which fail sign-off's routing;    (commits f162df8 and d58af0c).
+                 T21: three after the ECO route).
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,
