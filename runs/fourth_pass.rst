@@ -522,4 +522,12 @@ The ECO stage repaired the extraction to -70.2 ps at SS with the margins (TNS fr
 slew loop upsized wire12394. On the global routes it read +40.7 ps at SS and hold -24.8 ps. Its
 first two route sessions stopped on DRT-1231 (pins without an access point) at
 u_motion_fe.accel[8]/SE and u_motion_fe.queue[7][51]/SE, and the third, with both nets routed
-again, left 3 markers. The final stage started at 00:56 on 8 threads.
+again, left 3 markers, all M4 spacing at u_slice_2's west edge (DR-39). The final stage
+started at 00:56 on 8 threads, with the final script of commit 7c4aa7a (its marker mend, but not
+yet the block-edge fence of d58af0c). Its extraction of the ECO database read -104.9 ps at SS
+with the margins (TNS -1.68 ns) and hold +0.5 ps; it split three slow loads (up to 0.385 ns of
+slew), and its repair, which sizes but adds no buffer, reached -92.3 ps (TNS -1.38 ns) and hold
++8.0 ps. Its first route left 1 marker, its second pass 2 (net11252 at u_slice_2's west edge
+again), and the marker mend's first round had padded and moved that net's driver and was
+routing when these figures were written. No figure with sign-off's budgets, no flat timing and no
+sign-off run of T21 exist yet.
