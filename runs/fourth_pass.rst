@@ -528,6 +528,7 @@ yet the block-edge fence of d58af0c). Its extraction of the ECO database read -1
 with the margins (TNS -1.68 ns) and hold +0.5 ps; it split three slow loads (up to 0.385 ns of
 slew), and its repair, which sizes but adds no buffer, reached -92.3 ps (TNS -1.38 ns) and hold
 +8.0 ps. Its first route left 1 marker, its second pass 2 (net11252 at u_slice_2's west edge
-again), and the marker mend's first round had padded and moved that net's driver and was
-routing when these figures were written. No figure with sign-off's budgets, no flat timing and no
+again). The marker mend's first round padded and moved that net's driver (wire11252) and
+routed its two nets again: 3 markers, so padding alone does not clear this kind. Its second
+round (one cell padded, none moved, one net) was routing when these figures were written. No figure with sign-off's budgets, no flat timing and no
 sign-off run of T21 exist yet.

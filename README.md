@@ -120,7 +120,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - Flat timing of T19g and S10 misses setup by 22.7 ps at SS (TNS -0.08 ns); hold (+7.5 ps at FF) and shift pass. The worst path is pxi_valid[7] into its west stage's closing register through the line count compare, which synthesis shares with the count's increment as eight OR gates behind pin_take, all already SLVT (DR-35). Its fix in the RTL is on this commit, and T21 is its first layout. Slices 6 and 7's pxi_ready reach their west stages across up to 380 um of the south edge channel and read up to 5.3 ps short flat (DR-36, open). The port budgets count from the mean register arrival, which in flat timing takes in the slices' registers, about 25 ps later than the top's own (DR-33); the layout flow now carries that margin on every core_clk input, T19g only in its final stage.
 - T20, the first top layout of the flow of commits 913e318 to a162525, is not signed off. TL7 fails routing on two M4 spacing markers that the final stage's route left between net11147 and u_slice_2's west edge; every other check passes (setup +5.2 ps, hold +8.7 ps). Flat timing of T20 and S10 reads -23.3 ps at SS: scan_in[21] over 162 um of wire into u_slice_2 after the clock tree stage's repair had removed placement's wire buffers (DR-37), the line count compare (DR-35) and u_slice_5's pxi_ready into its west stage (DR-36). Its route stage stopped three times on GRT-0228 (an edge usage of 65535) inside the repair's incremental routing, in the south edge channel along slice 7's pxi_ready repeaters, until the link repeaters were held out of the repair (runs/fourth_pass.rst). The ECO stage and the final stage also repair on incremental routes and may meet the same stop.
 - The final stage's content stamp now reads speed.tcl and write_final.tcl too (flow/top.mk); T20 and T19g were built before that.
-- T21, the layout of this commit's RTL and flow, had passed its ECO stage (3 markers; -70.2 ps at SS with the layout flow's margins, the worst path u_slice_3/scan_in[6] at +34.8 ps against its budget; hold +3.8 ps) and was in its final stage when these figures were written: -92.3 ps at SS with the final stage's margins after its repair, 2 markers after its second route (net11252 at u_slice_2's west edge, DR-39), its marker mend routing. That final stage ran the script of commit 7c4aa7a, without the block-edge fence of d58af0c. It has no flat timing and no top sign-off run yet. The slice's full run on this commit's RTL, SL8 (`signoff run signoff/dcr_slice.toml --record` on S10, from a worktree of this RTL), ends `SIGNOFF PASS dcr_slice` with 27 checks passed; lock was not applicable in that worktree, and `signoff run --only lock` there passes once the locked files were reachable from it. The top's levels check needs that run, since the slice's sign-off counts the top's bench and RTL among its inputs.
+- T21, the layout of this commit's RTL and flow, had passed its ECO stage (3 markers; -70.2 ps at SS with the layout flow's margins, the worst path u_slice_3/scan_in[6] at +34.8 ps against its budget; hold +3.8 ps) and was in its final stage when these figures were written: -92.3 ps at SS with the final stage's margins after its repair, 2 markers after its second route (net11252 at u_slice_2's west edge, DR-39), 3 after the marker mend's first round, which padded and moved the net's driver (padding alone does not clear this kind), and the second round routing. That final stage ran the script of commit 7c4aa7a, without the block-edge fence of d58af0c. It has no flat timing and no top sign-off run yet. The slice's full run on this commit's RTL, SL8 (`signoff run signoff/dcr_slice.toml --record` on S10, from a worktree of this RTL), ends `SIGNOFF PASS dcr_slice` with 27 checks passed; lock was not applicable in that worktree, and `signoff run --only lock` there passes once the locked files were reachable from it. The top's levels check needs that run, since the slice's sign-off counts the top's bench and RTL among its inputs.
 - The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passes hold at every slice pin, and flat timing of T19g and S10 passes hold (+7.5 ps at FF).
 - Six top mutants survive: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
