@@ -124,6 +124,6 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passes hold at every slice pin, and flat timing of T19g and S10 passes hold (+7.5 ps at FF).
 - Six top mutants survive: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice survivors 4 and 96 are caught by the slice port bench, which signoff does not count at a release.
-- Release 1.0 has not been made, and no clean `make signoff` from a fresh clone has ended. One was started on a fresh clone of commit b913676 (branch `t21`) in an empty build folder; before its top began, the clone was moved on to commit 7c4aa7a, which changes only the top's final and ECO scripts, and during its top's detailed route to commit d58af0c, which fences a hardened block's edge at the final stage's last markers (DR-39). Its slice stages reproduced S10 exactly (the same netlist, abstract and timing models, md5), and its top was in the detailed route when these figures were written. `signoff run --release` ends `SIGNOFF PASS` at both levels: SLR1 on S10 (29 checks passed) and TLR1 on T19g (`SIGNOFF PASS dcr_top: 30 passed`). Flat timing, which is the project's own check, is still missed.
+- Release 1.0 has not been made, and no clean `make signoff` from a fresh clone has ended. One was started on a fresh clone of commit b913676 (branch `t21`) in an empty build folder; before its top began, the clone was moved on to commit 7c4aa7a, which changes only the top's final and ECO scripts, and during its top's detailed route to commit d58af0c, which fences a hardened block's edge at the final stage's last markers (DR-39). Its slice stages reproduced S10 exactly (the same netlist, abstract and timing models, md5), and its top's routed extraction read the same figures as T21's (-70.2 ps at SS with the margins, TNS -4.35 ns, hold -13.6 ps); it was in its ECO stage when these figures were written. `signoff run --release` ends `SIGNOFF PASS` at both levels: SLR1 on S10 (29 checks passed) and TLR1 on T19g (`SIGNOFF PASS dcr_top: 30 passed`). Flat timing, which is the project's own check, is still missed.
 - The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. The top's final stage repeats the ECO stage's marker reading, padding and legalization steps, its marker mend repeats its own padding, legalization and net collection, and its final writes repeat those of the slice's final stage. The netlist simulation's behavioural cells repeat one model for each drive strength (SDFHx1 to SDFHx4, DLLx1 to DLLx3). Sharing them would change the slice's stage inputs and so rebuild the slice, and the top's shared setup script is an input of every top stage. The top's route stage reads a blockage's width with `dx`, which the database's box lacks (getDX); the line runs only with more than one blockage, which the current floorplan does not have.
 - T19e, T19f and T19g were made by copying T19's folder and rewriting only the paths in its stamps; speed.tcl ran on T19g's final database by hand, as the final stage of commit 0fd137e runs it, and its GDS was streamed again by the command of the top's GDS rule.
