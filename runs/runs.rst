@@ -137,4 +137,6 @@ T21    dcr_top     global rte   -51.0 ps     -2.41 ns     -6.7 ps    0         n
 T21    dcr_top     GRT repair   -31.3 ps     -0.12 ns     -6.7 ps    0         n/a    n/a                Fourth pass (flow margins, link repeaters held)
 T21    dcr_top     routed       -70.2 ps     -4.35 ns     -13.6 ps   0         39     n/a                Fourth pass (flow margins, before the ECO)
 T21    dcr_top     ECO          -70.2 ps     -0.53 ns     3.8 ps     0         3      n/a                Fourth pass (flow margins, ECO repair on the extraction; 3 markers after its route)
+T21    dcr_top     final rep.   -92.3 ps     -1.38 ns     8.0 ps     0         2      n/a                Fourth pass (final stage of 7c4aa7a, its margins; 2 markers after its second route, 3 after the mend's first round; unfinished at the stop)
+SL8    dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Fourth pass (--record on S10 with T21's RTL, SIGNOFF PASS; lock not applicable in its worktree)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
