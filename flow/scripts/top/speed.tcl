@@ -113,7 +113,12 @@ if {$speed_mode eq "choose"} {
         set cells [dict create]
         foreach end $ends {
             foreach pin [[$end path] pins] {
-                set cell [get_cells -of_objects $pin]
+                # Skip the ports, which have no cell: with the flat-timing margins T22's
+                # missing paths began at scan_in ports
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq ""} {
+                    continue
+                }
                 set inst [sta::sta_to_db_inst $cell]
                 if {[[$inst getMaster] isBlock]} {
                     continue
