@@ -78,15 +78,19 @@ else
 		--keep M8 M9 --out $$@
 endif
 
-# Resolve the constraints of each mode on the delivered netlist and SPEF, then read the
-# resolved file in a second session and require the same slacks
+# Resolve the constraints of each mode on the delivered netlist and SPEF, from the files that
+# the level's sign-off configuration reads in that mode, then read the resolved file in a
+# second session and require the same slacks
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef $(4) $(7) \
-		$(HANDOFF_SCRIPTS)/mode_sdc.tcl | $(HANDOFF_WORK)/$(1)
+		$(DCR_ROOT)/signoff/$(1).toml $(wildcard $(DCR_ROOT)/constraints/$(1)_*.sdc) \
+		$(HANDOFF_SCRIPTS)/mode_sdc.tcl $(DCR_ROOT)/flow/scripts/mode_sdc_files.py | $(HANDOFF_WORK)/$(1)
 	@echo "== handoff $(1): $$* constraints"
 	@rm -f $$@
+	files="$$$$(python3 $(DCR_ROOT)/flow/scripts/mode_sdc_files.py --config $(DCR_ROOT)/signoff/$(1).toml \
+		--mode $$* --root $(DCR_ROOT))" && \
 	cd $(HANDOFF_WORK)/$(1) && HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$* HANDOFF_PLATFORM=$(3) HANDOFF_LIBS="$(5)" \
 		HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
-		HANDOFF_SDC=$(4) HANDOFF_OUTPUT=$$*.sdc HANDOFF_FIGURES=$$*.figures \
+		HANDOFF_SDC="$$$$files" HANDOFF_OUTPUT=$$*.sdc HANDOFF_FIGURES=$$*.figures \
 		$(HANDOFF_STA) $(HANDOFF_SCRIPTS)/mode_sdc.tcl > sdc_$$*.log 2>&1 || (tail -20 sdc_$$*.log; false)
 	cd $(HANDOFF_WORK)/$(1) && HANDOFF_DESIGN=$(1) HANDOFF_MODE=$$* HANDOFF_PLATFORM=$(3) HANDOFF_LIBS="$(5)" \
 		HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \

@@ -12,7 +12,15 @@ session() {
     local corner=$1 mode=$2
     local name=${corner}_${mode}
     local start=$SECONDS
-    FLAT_CORNER=$corner SIGNOFF_MODE=$mode FLAT_REPORT=$out/$name.paths FLAT_BOUNDARY=$out/$name.boundary \
+    local files
+    if ! files=$(python3 "$PHYS_ROOT/flow/scripts/mode_sdc_files.py" --config "$PHYS_TOP_CONFIG" \
+            --mode "$mode" --root "$PHYS_ROOT" 2>&1); then
+        echo "FLAT SESSION $corner $mode FAIL: no constraint files ($files)" > "$out/$name.log"
+        echo 1 > "$out/$name.rc"
+        return
+    fi
+    FLAT_CORNER=$corner SIGNOFF_MODE=$mode FLAT_SDC_FILES="$files" \
+        FLAT_REPORT=$out/$name.paths FLAT_BOUNDARY=$out/$name.boundary \
         timeout "$PHYS_FLAT_TIMEOUT" sta -no_init -no_splash -threads 1 -exit "$script" \
         > "$out/$name.log" 2>&1
     echo $? > "$out/$name.rc"

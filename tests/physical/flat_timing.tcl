@@ -18,8 +18,12 @@ set spefs [list $::env(PHYS_TOP_SPEF) $::env(PHYS_SLICE_SPEF)]
 if {$::env(PHYS_FLAT_PARASITICS) eq "none"} {
     set spefs {}
 }
+set sdc_files [regexp -all -inline {\S+} $::env(FLAT_SDC_FILES)]
+if {![llength $sdc_files]} {
+    fail "no constraint files"
+}
 foreach file [concat $::env(PHYS_PLATFORM) $::env(PHYS_MACRO_LIBS) $::env(PHYS_SLICE_NETLIST) \
-        $::env(PHYS_TOP_NETLIST) $::env(PHYS_TOP_SDC) $spefs] {
+        $::env(PHYS_TOP_NETLIST) $sdc_files $spefs] {
     if {![file readable $file]} {
         fail "missing file $file"
     }
@@ -146,22 +150,25 @@ if {[llength $spefs]} {
     lappend problems "no parasitics read"
 }
 
-# Constrain the mode with the tree built, so that the port budgets count from the mean arrival.
-# A trial on placed databases may keep the clocks ideal, since they have no tree yet.
+# Constrain the mode from the files that the sign-off configuration reads in it, with the tree
+# built, so that the port budgets count from the mean arrival. A trial on placed databases may
+# keep the clocks ideal, since they have no tree yet.
 if {$::env(PHYS_FLAT_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
-    read_sdc $::env(PHYS_TOP_SDC)
+}
+foreach file $sdc_files {
+    read_sdc $file
+}
+if {$::env(PHYS_FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 } else {
-    read_sdc $::env(PHYS_TOP_SDC)
     lappend problems "ideal clocks"
 }
-
-# Add the shift exceptions, as the sign-off configuration does in shift
-if {$mode eq "shift"} {
-    read_sdc $::env(PHYS_TOP_SHIFT_SDC)
+set names {}
+foreach file $sdc_files {
+    lappend names [file tail $file]
 }
-puts "-- $label: [llength [all_clocks]] clocks, $::env(PHYS_FLAT_CLOCKS)"
+puts "-- $label: [llength [all_clocks]] clocks, $::env(PHYS_FLAT_CLOCKS), from [join $names {, }]"
 
 # Measure setup and hold
 set setup_wns [sta::worst_slack -max]

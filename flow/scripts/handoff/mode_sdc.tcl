@@ -32,11 +32,23 @@ puts "-- $design $mode: netlist and SPEF read, $unannotated drivers unannotated"
 # Read the constraints with the tree built, so that the port budgets count from the mean
 # clock arrival, and keep the clocks propagated in what is written
 set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+# HANDOFF_SDC lists the files that sign-off reads in the mode, in its order, or the one
+# resolved file
+set sdc_files [regexp -all -inline {\S+} $::env(HANDOFF_SDC)]
+if {[llength $sdc_files] == 0} {
+    error "handoff: no constraint file for $design $mode"
+}
+foreach file $sdc_files {
+    read_sdc $file
+}
 if {!$resolved} {
     set_propagated_clock [all_clocks]
 }
-puts "-- $design $mode: [llength [all_clocks]] clocks from [file tail $::env(HANDOFF_SDC)]"
+set names {}
+foreach file $sdc_files {
+    lappend names [file tail $file]
+}
+puts "-- $design $mode: [llength [all_clocks]] clocks from [join $names {, }]"
 
 # Record the slacks that the resolved file must reproduce
 set figures [open $::env(HANDOFF_FIGURES) w]
