@@ -113,10 +113,13 @@ if {$speed_mode eq "choose"} {
         set cells [dict create]
         foreach end $ends {
             foreach pin [[$end path] pins] {
-                # Skip the ports, which have no cell: with the flat-timing margins T22's
-                # missing paths began at scan_in ports
+                # Skip the ports: with the flat-timing margins T22's missing paths began at
+                # scan_in ports, and get_cells of the core_clk port gives the six cells on its net
+                if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+                    continue
+                }
                 set cell [get_cells -quiet -of_objects $pin]
-                if {$cell eq ""} {
+                if {[llength $cell] != 1} {
                     continue
                 }
                 set inst [sta::sta_to_db_inst $cell]
