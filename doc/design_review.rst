@@ -15,7 +15,8 @@ from a check of the changes after the first full pass of both levels through
 layout and sign-off. DR-34 to DR-36 came from sign-off and flat timing of the top
 layout T19g, DR-37 and DR-38 from flat timing and the netlist simulations of
 T20, and DR-39 from sign-off of T20 and the routes of T21. DR-40 to DR-43 came
-from tests at the top's ports, and DR-44 from a check of the power configuration.
+from tests at the top's ports, DR-44 from a check of the power configuration,
+and DR-45 from the clock arrivals of the top layout T22.
 
 The table names the run or check that covers each case. Bench runs are named
 by their test (test=sensor and so on) and their case where one is fixed. The
@@ -320,6 +321,18 @@ DR-44  medium    The static drop analysis took     power.macro_mw in the slice's
                  of the 1.5 mW a bank and 1.0 mW   second M8 strap of each net
                  a table that the requirements     between its bump rows.
                  assume (14.5 mW).
+DR-45  medium    The slice clock trunk's middle    The trunk buffers that stand in     The clock tree stage's
+                 and column buffers of columns 1   the band join the top logic         trunk check (it stops
+                 and 2 lay inside the top logic    region, and the clock tree stage    when a buffer lands more
+                 region but outside its group,     stops when one is legalized more    than 5 um from its
+                 so the legalizer moved them 57    than 5 um from its place.           place); layout T23.
+                 to 69 um into the channel
+                 mouths. Column 1's branch grew
+                 by 114 um, and on T22 its slices
+                 were clocked 90 ps after
+                 column 3's at SS, which made
+                 u_slice_5's pxi_ready the worst
+                 path (-81.1 ps routed).
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

@@ -125,8 +125,12 @@ proc clock_buffer {name input x y} {
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
+    if {[string match clk_slice_* $name]} {
+        dict set ::trunk_targets $name [list [expr {int($x)}] [expr {int($y)}]]
+    }
     return $output
 }
+set trunk_targets [dict create]
 set centre_x [expr {([[[$block findInst u_slice_1] getBBox] xMax] + [[[$block findInst u_slice_2] getBBox] xMin]) / 2}]
 set band_y [expr {([[[$block findInst u_slice_0] getBBox] yMin] + [[[$block findInst u_slice_4] getBBox] yMax]) / 2}]
 set columns {}
@@ -165,8 +169,39 @@ foreach group $link_roots {
     $root setLocation [expr {int($x)}] [expr {int($y)}]
     puts "-- $group root fed by $stages trunk repeaters"
 }
+
+# Put the band's trunk buffers in the top logic region. Left outside the exclusive region, the
+# legalizer moved the middle and column buffers of columns 1 and 2 by 57 um into the channel
+# mouths, which added 114 um to column 1's branch: its slices were clocked about 90 ps after
+# column 3's at SS (layout T22).
+set region [$block findRegion top_logic]
+set fence [lindex [$region getBoundaries] 0]
+foreach name [dict keys $trunk_targets] {
+    lassign [dict get $trunk_targets $name] x y
+    if {$x >= [$fence xMin] && $x < [$fence xMax] && $y >= [$fence yMin] && $y < [$fence yMax]} {
+        [lindex [$region getGroups] 0] addInst [$block findInst $name]
+    }
+}
 join_region $block
 detailed_placement -max_displacement {150 100}
+
+# Stop if a slice trunk buffer was legalized far from its place, since the branches would
+# then differ in length
+set trunk_limit 5.0
+set trunk_worst 0.0
+foreach name [dict keys $trunk_targets] {
+    lassign [dict get $trunk_targets $name] x y
+    lassign [[$block findInst $name] getLocation] placed_x placed_y
+    set moved [ord::dbu_to_microns [expr {abs($placed_x - $x) + abs($placed_y - $y)}]]
+    set trunk_worst [expr {max($trunk_worst, $moved)}]
+    if {$moved > $trunk_limit} {
+        puts [format "-- %s legalized %.1f um from its place" $name $moved]
+    }
+}
+puts [format "-- slice clock trunk: %d buffers, the farthest %.1f um from its place" [dict size $trunk_targets] $trunk_worst]
+if {$trunk_worst > $trunk_limit} {
+    error [format "a slice clock trunk buffer was legalized %.1f um from its place, more than %.1f um" $trunk_worst $trunk_limit]
+}
 
 # Build the trees of the top's registers and of ahb_clk from LVT buffers
 set ahb_net [[$block findBTerm ahb_clk] getNet]
