@@ -253,12 +253,17 @@ DR-35  medium    The west link stage compared its  The compare is a register tha
                  closing (T19g and S10).
 DR-36  medium    Slices 6 and 7 send pxi_ready to  Open. The layout flow's             make flat-timing on T19g
                  their west link stages at the     constraints add (from T21)          and T20 with S10; T21
-                 west edge, across up to 380 um    25 ps of setup margin into the      for the margin.
-                 of the south edge channel, into   west stages' registers that take
+                 west edge, across up to 380 um    25 ps of setup margin into the      for the margin; T24 for
+                 of the south edge channel, into   west stages' registers that take    the moved buffers.
                  the stages' entry enable (flat    the slice's ready: the entry,
                  -5.3 ps at SS, u_slice_7 to       pin_ready and closing (commit
                  g_link[7] slice_data, T19g;       ae92cff). The top's own timing
                  -10.5 ps from u_slice_5 on T20).  with the slice models passes them.
+                 On T22 the placement buffer of    From T24 the link repeater stage
+                 g_link[7]'s entry enable stood    moves every placement buffer that
+                 50 um below its 47 loads, and     stands more than 10 um outside
+                 its wire cost 80 ps at SS.        the box of its driver and loads
+                                                   to the box's centre.
 DR-37  medium    The clock tree stage's setup      From T21 on, the clock tree and     make flat-timing on T20
                  repair removed the wire buffers   route stages' setup repairs keep    and S10; T21 for the fix.
                  that placement had put on every   buffers (-skip_buffer_removal,

@@ -190,6 +190,78 @@ foreach name $skipped {
     puts "   skipped $name"
 }
 
+# Move each placement repair buffer that stands more than 10 um outside the box of its
+# driver and its own loads to the box's centre, where that is off the slices. Legalized outside the
+# exclusive regions before it could join one, such a buffer stays there: on T22 the buffer of
+# g_link[7]'s entry enable stood 50 um below its 47 loads, and its wire cost 80 ps at SS.
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend slice_boxes [$inst getBBox]
+    }
+}
+set pull_limit [ord::microns_to_dbu 10.0]
+set pulled 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(place|rebuffer|wire|split)[0-9]+$} [$inst getName]] || [$inst isFixed]} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    set ends {}
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend ends $iterm
+        }
+    }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend ends $iterm
+        }
+    }
+    foreach iterm $ends {
+        set box [expr {[[[$iterm getInst] getMaster] isBlock] ? [$iterm getBBox] : [[$iterm getInst] getBBox]}]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [concat [[$input getNet] getBTerms] [[$output getNet] getBTerms]] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+        continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    lassign [$inst getLocation] x y
+    set outside [expr {max($x0 - $x, $x - $x1, 0) + max($y0 - $y, $y - $y1, 0)}]
+    if {$outside <= $pull_limit} {
+        continue
+    }
+    set target_x [expr {($x0 + $x1) / 2}]
+    set target_y [expr {($y0 + $y1) / 2}]
+    set blocked 0
+    foreach box $slice_boxes {
+        if {$target_x >= [$box xMin] && $target_x < [$box xMax] && $target_y >= [$box yMin] && $target_y < [$box yMax]} {
+            set blocked 1
+        }
+    }
+    if {$blocked} {
+        continue
+    }
+    $inst setLocation $target_x $target_y
+    incr pulled
+}
+puts "-- $pulled placement buffers moved to the centre of their driver and loads"
+
 # Legalize in the channels
 join_region $block
 detailed_placement -max_displacement {20 10}
