@@ -19,9 +19,12 @@ runs/handoff.rst lists what was built, with sizes, outlines and arc counts.
 The views of dcr_slice are delivered as well, because flat timing and the
 netlist simulations need them. The figures in this guide come from the runs
 that each sentence names. The top's figures rest on its fourth-pass layout T19g
-and its full sign-off run TL6, which passed (see Open items for flat timing); a
-figure that still comes from T19 or from the first-pass layout T11 says so. The slice's figures rest on
-its third-pass layout S10, which passed sign-off run SL7 and release run SLR1.
+and its full sign-off run TL6, which passed. T19g carries the RTL before the
+fixes of DR-40 to DR-43, and no top layout of the current RTL has a final
+database yet (see Open items). A figure that still comes from T19 or from the
+first-pass layout T11 says so. The slice's figures rest on its third-pass
+layout S10, which passed sign-off run SL7 and release run SLR1, and S11, the
+same flow rerun, passed sign-off run SL9 with the macro power added.
 The figures of the hand-off build rest on T19g and S10. The outline, the keep-out
 and the edge columns are those of T19, which T19g keeps. The SRAM macros have abstract
 models with one typical timing view, so every figure that depends on macro
@@ -362,10 +365,14 @@ runs of the testbench with the final netlist of S10 in place of the slices.
 Open items
 ==========
 
-Both levels are signed off; flat timing across them is not met. The top is
-signed off on layout T19g: its full sign-off run TL6 passed all 29 of its checks
-(setup +2.25 ps at SS, hold +7.5 ps at FF, routing, DRC on the 398 of 1,989
-windows that the run draws, and LVS clean). Release 1.0 has not been made.
+The slice is signed off on S11 (SL9), and the top of the current RTL is not
+signed off. Its layout T22 routed clean, but its final stage stopped before it
+wrote a database, and its final extraction read setup -57.4 ps at SS in
+kernel_sel. Flat timing of T22's final-stage netlist and S11 reads the same
+-57.4 ps. The top of the RTL before the fifth pass was signed off on layout
+T19g: its full sign-off run TL6 passed all 29 of its checks (setup +2.25 ps at
+SS, hold +7.5 ps at FF, routing, DRC on the 398 of 1,989 windows that the run
+draws, and LVS clean). Release 1.0 has not been made.
 
 The slice is signed off on S10. Sign-off run SL7 passed all 28 of its checks,
 and release run SLR1 passed 29. Paths through the SRAM macros are timed on
@@ -393,6 +400,11 @@ the cells' pins and extracted no device. The items below are still open.
 =====================================  ==============================================  ==================
 Item                                   Figure                                          Run
 =====================================  ==============================================  ==================
+Flat timing, func and mbist            setup -57.4 ps at SS, TNS -0.36 ns              make flat-timing
+                                       (kernel_sel's limit and index registers, then   on T22 and S11
+                                       scan_in ports into the slices' first chain
+                                       flops); hold passes, +7.9 ps at FF; shift
+                                       passes
 Flat timing, func and mbist            setup -22.7 ps at SS, TNS -0.08 ns              make flat-timing
                                        (pxi_valid[7] into its west stage's closing     on T19g and S10
                                        register, then slices 6 and 7's pxi_ready

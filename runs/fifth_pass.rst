@@ -125,8 +125,133 @@ limit on the loads of a few such enable nets. The ECO stage's repair on the extr
 -59.1 ps at SS with the margins (TNS -0.84 ns) and hold +1.3 ps at FF (T21: -70.2 ps, TNS
 -0.53 ns, +3.8 ps), changed 563 cells and sent 1,220 nets to be routed again, 26 of them for the
 route's markers and pin access. On the global routes it read +19.7 ps at SS and hold -24.7 ps,
-with no slew miss. Its detailed route was running when this record was written, so T22 has no
-final database, sign-off run, flat timing or netlist simulation yet.
+with no slew miss. Its route ended in its first session with no marker (the build folder
+survived the stop, and ``make gds-top`` ran the stage again from 5_2_route.odb).
+
+The final stage's last ECO and second pass then read -77.0 ps at SS with the flat-timing margins
+and left no marker. Its extraction with sign-off's budgets reads setup -57.4 ps at SS (TNS
+-0.29 ns) and hold +6.4 ps at FF. The worst endpoints are now in kernel_sel, not behind
+pxi_ready:
+
+.. code-block:: text
+
+   u_kernel_sel.index[7][1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1376.02 1433.37  -57.35 (VIOLATED)
+   u_kernel_sel.limit[0][22]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1389.12 1443.94  -54.82 (VIOLATED)
+   u_kernel_sel.limit[0][24]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1383.06 1430.49  -47.43 (VIOLATED)
+
+The first path runs in the kernel loop from u_kernel_sel.limit[0][2] through 24 cells, all SLVT,
+to slice 7's zone index. Its last two buffers (BUFx12f) drive 56 fF of wire and take 116 ps.
+Since its cells are SLVT already, speed.tcl cannot gain much on it.
+
+The stage then stopped twice in speed.tcl, in the session that chooses the threshold voltage
+swaps (``TypeError in method 'sta_to_db_inst'``). With the flat-timing margins the paths under its
+2 ps margin begin at scan_in ports, and a port pin either gives no cell or, for the core_clk
+port, the six cells on its net. Commits 7dfa6d7 and ae923b5 skip port pins and any pin that
+does not give one cell. A session on T22's final DEF and SPEF with the second check walks all
+38 such paths without an error. Make removes a stage's database when the stage fails, so T22
+has no final database or GDS yet, and neither the top's sign-off nor the netlist simulations
+have run on it. Its final stage was running again at the landing of this record. Flat timing
+ran on the netlist and SPEF that the final stage writes before speed.tcl (section Flat timing
+on T22 and S11).
+
+Slice clock trunk and placement buffers: layouts T23 and T24
+============================================================
+
+On T22's routed extraction the slices' clock pins do not arrive together, although the trunk
+is laid in mirrored branches of equal length. Arrivals at SS (5_3_rc.odb, sessions of
+``openroad`` on the stage's database and SPEF):
+
+======  ===============  ===============  ===================================
+Column  North slice      South slice      Column buffer (placed / intended x)
+======  ===============  ===============  ===================================
+0       402.3 ps         402.5 ps         66.1 / 66.1 um
+1       453.5 ps         458.6 ps         247.5 / 190.2 um
+2       368.9 ps         374.1 ps         371.7 / 314.4 um
+3       364.5 ps         364.7 ps         438.5 / 438.5 um
+======  ===============  ===============  ===================================
+
+The middle and column buffers of columns 1 and 2 stand inside the top logic region but outside
+its group, so the legalizer of the clock tree stage moved them 57 to 69 um into the channel
+mouths. Column 1's branch then runs from the west pair buffer at 128 um back east to 247 um and
+west again to its slices' pins at 190 um, 114 um longer than the others. Slice 5 is therefore
+clocked about 94 ps after slice 7, which made u_slice_5's pxi_ready the worst routed path of
+T22 (-81.1 ps). This is DR-45. Commit f6952c2 adds the trunk buffers that stand in the band to
+the region's group, and the clock tree stage now stops when a trunk buffer lands more than 5 um
+from its place. A clock tree session from T22's stitched placement with the change puts every
+trunk buffer within 0.2 um of its place and the eight slice pins at 400.1 to 401.4 ps at SS
+(placement estimate). The same session without the region change stops on the new check
+(``clk_slice_west_middle legalized 69.3 um from its place``).
+
+Slice 7's path still misses. Its pxi_ready pin is at the slice's east end, so its link runs
+about 490 um along the south channel and 60 um up to the west stage. The placement buffer of
+g_link[7]'s entry enable (place7727) stood at the foot of the link_pxi_south region, 50 um below
+its 47 loads, from placement on, because it was legalized outside the exclusive region before
+it could join it. On T23's global routes its wire reads 81 ps with a slew of 253 ps at the
+loads. Commit 73590fd makes the link repeater stage move every placement repair buffer that
+stands more than 10 um outside the box of its driver and its own loads to the box's centre,
+where that is off the slices. On T22's placement it moves 436 buffers, and place7727 then stands
+among its loads.
+
+T23 is T22's placement with the trunk change alone (flow of commit f6952c2, 4 threads). It was
+stopped in its detailed route, once T24 was started. T24 carries both changes (flow of commit
+73590fd, 6 threads) and starts from T22's placement at the link repeater stage. The RTL, the
+slice views and the placement are T22's.
+
+======================================  ============  ============  ============
+Figure, with the layout flow's margins  T22           T23           T24
+======================================  ============  ============  ============
+Clock tree stage, setup WNS at SS       -54.1 ps      -28.0 ps      -28.0 ps
+Clock tree stage, setup TNS at SS       -0.76 ns      -0.25 ns      -0.20 ns
+Global route, setup WNS at SS           -85.7 ps      -96.6 ps      -66.3 ps
+Global route, setup TNS at SS           -10.49 ns     -10.20 ns     -6.81 ns
+Route stage's repair, setup WNS at SS   -37.0 ps      -31.0 ps      -3.0 ps
+Route stage's repair, setup TNS at SS   -0.43 ns      -0.63 ns      -0.00 ns
+Route stage's repair, hold WNS at FF    -6.9 ps       -3.2 ps       -3.6 ps
+Detailed route, markers left            56            stopped       5
+Routed and extracted, setup WNS at SS   -81.1 ps                    -61.5 ps
+Routed and extracted, setup TNS at SS   -9.56 ns                    -3.89 ns
+Routed and extracted, hold WNS at FF    -14.8 ps                    -6.1 ps
+======================================  ============  ============  ============
+
+On T24's global routes the worst endpoint is u_kernel_sel.yaw_term[2][0] (-66.3 ps). On the
+trial's global routes, which read the same figures, that path starts at u_core_regs.shifts[5],
+whose buffer drives 92 loads at 355 ps of slew. The route stage's repair brought T24 to -3.0 ps. Its detailed route left 5 markers (T22: 56),
+and its routed extraction reads -61.5 ps at SS (TNS -3.89 ns) and hold -6.1 ps at FF. Its ECO
+stage was running at the landing of this record.
+
+Flat timing on T22 and S11
+==========================
+
+``make flat-timing`` ran on T22's final-stage netlist and SPEF, which the final stage writes
+before speed.tcl, and on S11's final netlist and SPEF, every slice copy read by -path (3
+sessions at a time, about 7.5 minutes each beside two layout runs). Each mode now reads the
+constraint files that the top's sign-off configuration lists for it (commit 50982c7), so func
+and mbist read constraints/dcr_top_reset.sdc as well.
+
+=====  ======  =====================================  ===================
+Mode   Corner  Setup                                  Hold
+=====  ======  =====================================  ===================
+func   SS      -57.4 ps, TNS -0.36 ns (**missed**)    +26.6 ps
+mbist  SS      -57.4 ps, TNS -0.36 ns (**missed**)    +26.6 ps
+shift  SS      +4.05 ns                               +26.6 ps
+func   FF      +126.5 ps                              +7.9 ps
+mbist  FF      +126.5 ps                              +7.9 ps
+shift  FF      +4.40 ns                               +7.9 ps
+=====  ======  =====================================  ===================
+
+Of the 100 paths that the session reports, 20 miss, and they fall into two groups of ten.
+Ten are kernel_sel's, and the worst read as in the top's own timing with the slice models:
+limit[0][2] into index[7][1] at -57.4 ps, met_sum_shifted[5] into five bits of limit[0] at -23.1
+to -54.8 ps, limit[1][0] into index[3][1] at -28.9 ps, and shifts[4] into three yaw_term bits
+at -0.8 to -2.4 ps. The other ten run from scan_in ports into the first flop of a slice's chain
+(scan_in[58] into u_slice_7's bist_addr_q[7] at -17.4 ps, scan_in[30] into u_slice_3's
+pair_sum[182] at -16.4 ps). The layout flow repairs those inputs with 105 ps of margin for this difference (DR-37), and
+With that margin a session on the same netlist read them at up to -70.6 ps. No path through a
+slice's pxi_ready is among the 100.
+
+On the same netlists ``make netsim-reset`` passes: after 1,157 core_clk cycles no output bit is
+unknown, and the three reads check. The scan shift and MBIST simulations were running at the
+landing of this record.
 
 Function group on the new RTL
 =============================

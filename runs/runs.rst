@@ -4,7 +4,7 @@ Runs
 
 Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p and T11e trials, 3 in the
 T9b and T9r variants of T9's global route, 12 in the T9pad trial; T19 ran 6 up to its
-detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, and T21 and T22 8), at
+detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, T21 and T22 8, T23 4 and T24 6), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -151,5 +151,14 @@ T22    dcr_top     clock tree   -54.1 ps     -0.76 ns     9.8 ps     n/a       n
 T22    dcr_top     global rte   -85.7 ps     -10.49 ns    -3.7 ps    0         n/a    n/a                Fifth pass (flow margins)
 T22    dcr_top     GRT repair   -37.0 ps     -0.43 ns     -6.9 ps    0         n/a    n/a                Fifth pass (flow margins)
 T22    dcr_top     routed       -81.1 ps     -9.56 ns     -14.8 ps   0         56     n/a                Fifth pass (flow margins, before the ECO)
-T22    dcr_top     ECO repair   -59.1 ps     -0.84 ns     1.3 ps     0         n/a    n/a                Fifth pass (flow margins, ECO repair on the extraction; its route running at the stop)
+T22    dcr_top     ECO repair   -59.1 ps     -0.84 ns     1.3 ps     0         n/a    n/a                Fifth pass (flow margins, ECO repair on the extraction)
+T22    dcr_top     ECO routed   -76.9 ps     -1.78 ns     0.0 ps     0         0      n/a                Fifth pass (final stage's extraction of the ECO route, its flat-timing margins)
+T22    dcr_top     final        -57.4 ps     -0.29 ns     6.4 ps     0         0      n/a                Fifth pass (after the second pass, sign-off budgets; speed.tcl stopped, no final database)
+T23    dcr_top     clock tree   -28.0 ps     -0.25 ns     10.0 ps    n/a       n/a    n/a                Fifth pass (T22's placement, trunk of f6952c2, DR-45, 4 threads)
+T23    dcr_top     global rte   -96.6 ps     -10.20 ns    -3.1 ps    0         n/a    n/a                Fifth pass (flow margins)
+T23    dcr_top     GRT repair   -31.0 ps     -0.63 ns     -3.2 ps    0         n/a    n/a                Fifth pass (flow margins; stopped in its detailed route for T24)
+T24    dcr_top     clock tree   -28.0 ps     -0.20 ns     10.0 ps    n/a       n/a    n/a                Fifth pass (T22's placement, flow of 73590fd: trunk and moved placement buffers, 6 threads)
+T24    dcr_top     global rte   -66.3 ps     -6.81 ns     -3.6 ps    0         n/a    n/a                Fifth pass (flow margins)
+T24    dcr_top     GRT repair   -3.0 ps      -0.00 ns     -3.6 ps    0         n/a    n/a                Fifth pass (flow margins)
+T24    dcr_top     routed       -61.5 ps     -3.89 ns     -6.1 ps    0         5      n/a                Fifth pass (flow margins, before the ECO; ECO stage running at the landing)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

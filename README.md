@@ -4,10 +4,12 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T22 after its detailed route (fifth pass, before its ECO and final stages), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_t22_route.png)
 
-The figures below come from runs on commits b9f31c8 to eaef809 (the RTL of b9f31c8); later commits change only documents. The slice is signed off at this commit, the top is not, and flat timing across both levels is not yet met; release 1.0 has not been made. This commit's RTL (commit b9f31c8) mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis now carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T22 (runs/fifth_pass.rst). Figures of the top that name T19g (fourth pass) come from the RTL before these fixes and from a drop analysis without the macro power, so they no longer describe this commit's design.
+The figures below come from runs on commits b9f31c8 to 73590fd (the RTL of b9f31c8). The slice is signed off, the top is not, and flat timing across both levels is not met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis now carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T22, then T23 and T24 with two changes to the top's flow (runs/fifth_pass.rst). Figures of the top that name T19g (fourth pass) come from the RTL before these fixes and from a drop analysis without the macro power, so they no longer describe this commit's design.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off**: its full run SL9 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.4 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). S11 is S10's flow rerun from an empty build folder, and its stage figures equal S10's.
-- The top, T22, is **not signed off**: it is the layout of this commit (RTL of commit b9f31c8, mesh of commit 30ee1dc) and was in its ECO stage when these figures were written. With the layout flow's flat-timing margins its routed extraction reads setup -81.1 ps at SS (TNS -9.56 ns; the worst paths are the slices' pxi_ready into their west stages' slice_data registers, DR-36) and hold -14.8 ps at FF, with 56 router markers left for the ECO and final stages (T21: -70.2 ps, TNS -4.35 ns, 39 markers). The ECO stage's repair then reached -59.1 ps (TNS -0.84 ns) and hold +1.3 ps, and its route was running. The top's mesh has a second M8 strap of each net between its bump rows: on T22's floorplan the drop estimate reads 1.25% on VDD and 1.17% on VSS at the new load, where the old mesh read 1.65% and 1.95% (estimates IR2a and IR3; sign-off read 0.75 to 0.88 times as much as the estimate on T19g).
+- The top is **not signed off**, and no top layout of this RTL has a final database yet. T22 (flow of commit 30ee1dc, mesh with a second M8 strap of each net) routed clean through its ECO and final stages. Its final extraction reads setup -57.4 ps at SS with sign-off's budgets (TNS -0.29 ns; the worst paths are in the kernel loop, u_kernel_sel.limit into the zone index of slice 7) and hold +6.4 ps at FF. The final stage then stopped twice in speed.tcl on port pins (fixed in commits 7dfa6d7 and ae923b5), so T22 has no final database or GDS, and the top's sign-off, the netlist checks on its database and the drop at the top have not run on it. Its final stage was running again at this landing. Flat timing of T22's final-stage netlist and S11 reads setup -57.4 ps at SS (section Flat timing on T22 and S11).
+- T22's slice clock pins arrived up to 94 ps apart, because the legalizer had moved four trunk buffers out of the top logic region (DR-45), and a placement buffer of slice 7's entry enable stood 50 um from its loads (DR-36). T24 carries both flow fixes (commits f6952c2 and 73590fd) on T22's placement: its route stage's repair reads -3.0 ps at SS with the flow's margins (T22: -37.0 ps), and its detailed route left 5 markers and reads -61.5 ps extracted (T22: 56 markers, -81.1 ps). Its ECO stage was running at this landing.
+- The top's mesh has a second M8 strap of each net between its bump rows: on T22's floorplan the drop estimate reads 1.25% on VDD and 1.17% on VSS at the new load, where the old mesh read 1.65% and 1.95% (estimates IR2a and IR3; sign-off read 0.75 to 0.88 times as much as the estimate on T19g).
 - The last top sign-off, TL6 on T19g (`SIGNOFF PASS dcr_top`, 29 checks passed, and TLR1 with `--release`), was of the RTL before DR-35's fix and before these faults were mended. Flat timing of T19g and S10 missed setup by 22.7 ps at SS, and of T20 and S10 by 23.3 ps. T21, the layout of DR-35's fix, was not finished before the build folder was lost with its machine; T22 carries its flow.
 - All 12 bench runs pass on this commit's RTL (`bench_line_cycles` 550), as do `make kernel-loop` (13 cycles), `make sched-test` and the slice's bench, coverage, mutants and gatesim in SL9.
 
@@ -29,14 +31,14 @@ The table gives each target against what has been measured, with the run behind 
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL9 on S11 |
 | Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL9 on S11 |
 | Slice power and static IR drop | drop at most 0.8%, with 1.5 mW in each bank and 1.0 mW in the table | 27.4 mW on the workload, 14.8 mW of it in the macros with each macro's shortfall added (estimate; 18.8 mW without it in SL7), drop 0.32% (2.26 mV) | SL9 on S11 |
-| Top setup, SS | no negative slack | T22 not yet run; T19g: +2.25 ps in func and mbist, +4.06 ns in shift (sign-off run TL6). In the flow: -0.6 ps after the final stage's second pass, +2.2 ps after speed.tcl swapped 6 cells to a faster threshold voltage. T19 (TL4): -16.5 ps on six endpoints. T17 (TL3a): -16.8 ps. T11 (TL2): -132.6 ps | TL6 on T19g |
-| Top hold, FF | no negative slack | T22 not yet run; T19g: +7.5 ps in every mode at FF (+26.9 ps at SS), with the shift exceptions (TL6). T19 passed in TL4 (+8.4 ps) | TL6 on T19g |
-| Top routing, GDS, sign-off | full run, clean | T22 not yet run; T19g: the final stage's two routes end with no marker (3,601 → 0 in 8 rounds, then 1,412 → 0 in 7); TL6 passes routing (no open, no short, no violation), drc (no marker in the judged rules on 398 of 1,989 windows) and lvs. T19 (TL4) had 3 router markers, 2 DRC markers and an LVS short in one spot below the motion word's pins (DR-32); T11 (TL2) 2,142 violations and 82 shorts | TL6 on T19g |
-| Top sign-off | SIGNOFF PASS | T22 not yet run; T19g, run TL6 (the full run with `--record`): `SIGNOFF PASS dcr_top`, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable); TLR1 (`--release`): `SIGNOFF PASS dcr_top`, 30 checks passed. T19: TL4 `SIGNOFF FAIL`; T19e: TL5 (all but the function group) `SIGNOFF FAIL` | TL6 and TLR1 on T19g |
+| Top setup, SS | no negative slack | T22: -57.4 ps at SS on its final extraction with sign-off's budgets (TNS -0.29 ns, u_kernel_sel.limit[0][2] into slice 7's zone index), no sign-off run, since the final stage stopped in speed.tcl; T24: -3.0 ps after the route stage's repair with the flow's margins. T19g: +2.25 ps in func and mbist, +4.06 ns in shift (sign-off run TL6). In the flow: -0.6 ps after the final stage's second pass, +2.2 ps after speed.tcl swapped 6 cells to a faster threshold voltage. T19 (TL4): -16.5 ps on six endpoints. T17 (TL3a): -16.8 ps. T11 (TL2): -132.6 ps | T22's final stage, T24's route stage, TL6 on T19g |
+| Top hold, FF | no negative slack | T22: +6.4 ps at FF on its final extraction, no sign-off run. T19g: +7.5 ps in every mode at FF (+26.9 ps at SS), with the shift exceptions (TL6). T19 passed in TL4 (+8.4 ps) | T22's final stage, TL6 on T19g |
+| Top routing, GDS, sign-off | full run, clean | T22: its ECO route and both routes of its final stage end with no marker; no GDS, since the final stage stopped in speed.tcl. T19g: the final stage's two routes end with no marker (3,601 → 0 in 8 rounds, then 1,412 → 0 in 7); TL6 passes routing (no open, no short, no violation), drc (no marker in the judged rules on 398 of 1,989 windows) and lvs. T19 (TL4) had 3 router markers, 2 DRC markers and an LVS short in one spot below the motion word's pins (DR-32); T11 (TL2) 2,142 violations and 82 shorts | TL6 on T19g |
+| Top sign-off | SIGNOFF PASS | not run on T22, which has no final database; T19g, run TL6 (the full run with `--record`): `SIGNOFF PASS dcr_top`, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable); TLR1 (`--release`): `SIGNOFF PASS dcr_top`, 30 checks passed. T19: TL4 `SIGNOFF FAIL`; T19e: TL5 (all but the function group) `SIGNOFF FAIL` | TL6 and TLR1 on T19g |
 | Top static IR drop | at most 2.2% from the bumps to the slice pins | T22's floorplan: 1.25% on VDD and 1.17% on VSS (estimate at 27.5 mW a slice); T19g: 1.88% (TL6, without the macro power) | IR3 (`make ir-estimate`), TL6 on T19g |
-| Flat timing across both levels | no negative slack | on the final netlists and SPEF of T19g and S10, every slice copy by -path: setup -22.7 ps at SS in func and mbist (TNS -0.08 ns; pxi_valid[7] through the west stage's line count compare into its closing register, DR-35, then slices 6 and 7's pxi_ready into their west stages, DR-36), hold +7.5 ps at FF, shift passes (**missed**). T20 and S10: -23.3 ps (TNS -0.12 ns; scan_in[21] over a 162-um wire into u_slice_2, DR-37, then DR-35 and DR-36), hold +0.9 ps. T19: -42.0 ps (TNS -0.44 ns); T19e: -49.8 ps; T17: -64.7 ps; first pass (T11, S7): -189.5 ps | `make flat-timing` on T19g and S10, on T20 and S10 |
+| Flat timing across both levels | no negative slack | T22's final-stage netlist and SPEF (before speed.tcl) with S11, every slice copy by -path: setup -57.4 ps at SS in func and mbist (TNS -0.36 ns; kernel_sel's limit and index registers, then scan_in ports into the slices' first chain flops, up to -17.4 ps), hold +7.9 ps at FF, shift passes (**missed**). On the final netlists and SPEF of T19g and S10, every slice copy by -path: setup -22.7 ps at SS in func and mbist (TNS -0.08 ns; pxi_valid[7] through the west stage's line count compare into its closing register, DR-35, then slices 6 and 7's pxi_ready into their west stages, DR-36), hold +7.5 ps at FF, shift passes (**missed**). T20 and S10: -23.3 ps (TNS -0.12 ns; scan_in[21] over a 162-um wire into u_slice_2, DR-37, then DR-35 and DR-36), hold +0.9 ps. T19: -42.0 ps (TNS -0.44 ns); T19e: -49.8 ps; T17: -64.7 ps; first pass (T11, S7): -189.5 ps | `make flat-timing` on T22 and S11, on T19g and S10, on T20 and S10 |
 | Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains on T22 1,194 (core_clk) and 1,193 (360 ahb_clk flops, the lockup latch and 833 core_clk flops), 4,775 of the 4,800 places; all 68 chains of T19g and S10 pass the shift simulation on their final netlists, T22's not yet run | S11, T22's stitch stage, `make netsim-scan` on T19g and S10 |
-| Four-state reset | no control output unknown after reset | none unknown on the final netlists (1,157 core_clk cycles) | `make netsim-reset` on T19g and S10 |
+| Four-state reset | no control output unknown after reset | none unknown on T22's final-stage netlist (before speed.tcl) with S11's, and on the final netlists of T19g and S10 (1,157 core_clk cycles) | `make netsim-reset` on T22 and S11, on T19g and S10 |
 | SLVT share | at most 25% of cells | 3.38% of the design (380,804 cells with 8 slices; the top's own cells 7.3%) | `make slvt-share` on S10 and T19g |
 | Utilization | 54% slice, 56% top logic region at floorplan | 54.35% and 55.99% at floorplan (within 0.5 points); after routing slice 57.0% and top region 51.6% | `make utilization` on S10 and T19g |
 | Outline | 1.3:1, channels at most 12 um, top at most 197,000 um2, slice at most 19,700 um2 | 504.684 x 388.260 um (195,948 um2, 1.300:1), channels 11.964 and 11.976 um (whole sites), edge columns 10 um, band 24.6 um; slice 112.158 x 167.940 um (18,836 um2). First pass: 501.0 x 385.3 um with 6 um columns and an 8.1 um south channel | `make check-floorplan-top` on T19, S10 |
@@ -120,8 +122,8 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- T22, the top layout of this commit, was in its ECO stage when these figures were written. The top's sign-off, flat timing across both levels, the netlist simulations (four-state reset, MBIST, scan shift), the SLVT share, utilization, keep-out and feed-point checks, the hand-off views, the pin tables and the layout picture are still to be run on T22 and S11. Until then the top's figures in the table are T19g's, whose RTL and drop analysis this commit has changed.
-- Flat timing was last measured on T19g and S10 (-22.7 ps at SS, TNS -0.08 ns: pxi_valid[7] through the west stage's line count compare, DR-35, since fixed in the RTL; slices 6 and 7's pxi_ready into their west stages, DR-36) and on T20 and S10 (-23.3 ps: scan_in[21] over a 162-um wire, DR-37). Hold and shift passed. The layout flow carries 25 ps of margin on the core_clk inputs for the slices' later register arrival (DR-33) and 25 ps more into the west stages' ready-capture registers (DR-36). On T22 the worst paths are the slices' pxi_ready into their west stages' slice_data registers, which the ready enables (slice 7's at global route, -85.7 ps with the margins; slice 5's after extraction, -81.1 ps).
+- No top layout of this RTL has a final database. T22's final stage stopped in speed.tcl (fixed) and was running again at this landing; T24, which carries the trunk and placement-buffer fixes of DR-45 and DR-36, was in its ECO stage. The top's sign-off, the drop at the top with the macro power, the SLVT share, utilization, keep-out and feed-point checks, the hand-off views, the pin tables and the final layout picture are still to be run on the top of this RTL. Until then the top's sign-off figures in the table are T19g's, whose RTL and drop analysis this commit has changed.
+- Flat timing of T22's final-stage netlist and S11 misses setup by 57.4 ps at SS (TNS -0.36 ns). Ten endpoints are kernel_sel's (limit[0][2] into slice 7's zone index, and the limit registers behind met_sum_shifted[5]), and ten run from scan_in ports into the slices' first chain flops (up to -17.4 ps, DR-37). The layout flow carries 25 ps of margin on the core_clk inputs for the slices' later register arrival (DR-33), 25 ps more into the west stages' ready-capture registers (DR-36) and 105 ps on the scan inputs. Hold and shift pass.
 - The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193). The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
 - A scheduler slot with more than one drop is decided in up to 63 cycles and can start its slot up to 38 cycles late (after a jump of the line end, or with OUT_PITCH under half the line pitch). Slots with no drop or one drop take 11 cycles as before, and the workload's line period stays 550 cycles.
 - Bench weaknesses: the kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the new cases add about 30 MB of generated data to tests/cases.
