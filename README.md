@@ -122,7 +122,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- No top layout of this RTL has a final database. T22's final stage stopped in speed.tcl (fixed) and was running again at this landing; T24, which carries the trunk and placement-buffer fixes of DR-45 and DR-36, was in its ECO stage. The top's sign-off, the drop at the top with the macro power, the SLVT share, utilization, keep-out and feed-point checks, the hand-off views, the pin tables and the final layout picture are still to be run on the top of this RTL. Until then the top's sign-off figures in the table are T19g's, whose RTL and drop analysis this commit has changed.
+- No top layout of this RTL has a final database. T22's final stage stopped in speed.tcl (fixed) and was running again at this landing; T24, which carries the trunk and placement-buffer fixes of DR-45 and DR-36, was in its ECO stage. This commit's flow is T24's, so `make gds-top` builds a top like T24 (T24 itself ran with `TOP_THREADS=6` from T22's placement, in a checkout of its own). The top's sign-off, the drop at the top with the macro power, the SLVT share, utilization, keep-out and feed-point checks, the hand-off views, the pin tables and the final layout picture are still to be run on the top of this RTL. Until then the top's sign-off figures in the table are T19g's, whose RTL and drop analysis this commit has changed.
 - Flat timing of T22's final-stage netlist and S11 misses setup by 57.4 ps at SS (TNS -0.36 ns). Ten endpoints are kernel_sel's (limit[0][2] into slice 7's zone index, and the limit registers behind met_sum_shifted[5]), and ten run from scan_in ports into the slices' first chain flops (up to -17.4 ps, DR-37). The layout flow carries 25 ps of margin on the core_clk inputs for the slices' later register arrival (DR-33), 25 ps more into the west stages' ready-capture registers (DR-36) and 105 ps on the scan inputs. Hold and shift pass.
 - The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193). The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
 - A scheduler slot with more than one drop is decided in up to 63 cycles and can start its slot up to 38 cycles late (after a jump of the line end, or with OUT_PITCH under half the line pitch). Slots with no drop or one drop take 11 cycles as before, and the workload's line period stays 550 cycles.
