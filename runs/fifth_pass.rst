@@ -251,8 +251,10 @@ With that margin a session on the same netlist read them at up to -70.6 ps. No p
 slice's pxi_ready is among the 100.
 
 On the same netlists ``make netsim-reset`` passes: after 1,157 core_clk cycles no output bit is
-unknown, and the three reads check. The scan shift and MBIST simulations were running at the
-landing of this record.
+unknown, and the three reads check. ``make netsim-scan`` passes too: the 8 chains of the slice
+(531 and 532 flops) and the 68 chains of the top (longest 1,194) shift the pattern through
+with the reported lengths and inversion parities. The MBIST simulation was running at the landing of
+this record.
 
 Function group on the new RTL
 =============================

@@ -37,7 +37,7 @@ The table gives each target against what has been measured, with the run behind 
 | Top sign-off | SIGNOFF PASS | not run on T22, which has no final database; T19g, run TL6 (the full run with `--record`): `SIGNOFF PASS dcr_top`, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable); TLR1 (`--release`): `SIGNOFF PASS dcr_top`, 30 checks passed. T19: TL4 `SIGNOFF FAIL`; T19e: TL5 (all but the function group) `SIGNOFF FAIL` | TL6 and TLR1 on T19g |
 | Top static IR drop | at most 2.2% from the bumps to the slice pins | T22's floorplan: 1.25% on VDD and 1.17% on VSS (estimate at 27.5 mW a slice); T19g: 1.88% (TL6, without the macro power) | IR3 (`make ir-estimate`), TL6 on T19g |
 | Flat timing across both levels | no negative slack | T22's final-stage netlist and SPEF (before speed.tcl) with S11, every slice copy by -path: setup -57.4 ps at SS in func and mbist (TNS -0.36 ns; kernel_sel's limit and index registers, then scan_in ports into the slices' first chain flops, up to -17.4 ps), hold +7.9 ps at FF, shift passes (**missed**). On the final netlists and SPEF of T19g and S10, every slice copy by -path: setup -22.7 ps at SS in func and mbist (TNS -0.08 ns; pxi_valid[7] through the west stage's line count compare into its closing register, DR-35, then slices 6 and 7's pxi_ready into their west stages, DR-36), hold +7.5 ps at FF, shift passes (**missed**). T20 and S10: -23.3 ps (TNS -0.12 ns; scan_in[21] over a 162-um wire into u_slice_2, DR-37, then DR-35 and DR-36), hold +0.9 ps. T19: -42.0 ps (TNS -0.44 ns); T19e: -49.8 ps; T17: -64.7 ps; first pass (T11, S7): -189.5 ps | `make flat-timing` on T22 and S11, on T19g and S10, on T20 and S10 |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains on T22 1,194 (core_clk) and 1,193 (360 ahb_clk flops, the lockup latch and 833 core_clk flops), 4,775 of the 4,800 places; all 68 chains of T19g and S10 pass the shift simulation on their final netlists, T22's not yet run | S11, T22's stitch stage, `make netsim-scan` on T19g and S10 |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains on T22 1,194 (core_clk) and 1,193 (360 ahb_clk flops, the lockup latch and 833 core_clk flops), 4,775 of the 4,800 places; all 68 chains pass the shift simulation on T22's final-stage netlist (before speed.tcl) with S11's, as on the final netlists of T19g and S10 | S11, T22's stitch stage, `make netsim-scan` on T22 and S11, on T19g and S10 |
 | Four-state reset | no control output unknown after reset | none unknown on T22's final-stage netlist (before speed.tcl) with S11's, and on the final netlists of T19g and S10 (1,157 core_clk cycles) | `make netsim-reset` on T22 and S11, on T19g and S10 |
 | SLVT share | at most 25% of cells | 3.38% of the design (380,804 cells with 8 slices; the top's own cells 7.3%) | `make slvt-share` on S10 and T19g |
 | Utilization | 54% slice, 56% top logic region at floorplan | 54.35% and 55.99% at floorplan (within 0.5 points); after routing slice 57.0% and top region 51.6% | `make utilization` on S10 and T19g |
