@@ -128,7 +128,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - A scheduler slot with more than one drop is decided in up to 63 cycles and can start its slot up to 38 cycles late (after a jump of the line end, or with OUT_PITCH under half the line pitch). Slots with no drop or one drop take 11 cycles as before, and the workload's line period stays 550 cycles.
 - Bench weaknesses: the kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the new cases add about 30 MB of generated data to tests/cases.
 - The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.75 to 0.88 times sign-off's figure on T19g, so it ranks meshes but does not replace the top's ir check.
-- The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found. The detailed route has left M4 spacing markers at u_slice_2's west edge (T20, T21, DR-39); the final stage's fence and mend of commits f162df8 and d58af0c have not yet run to their end on a layout.
+- The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each; T24: one, at u_motion_fe.queue[2][50]); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found. The detailed route has left M4 spacing markers at u_slice_2's west edge (T20, T21, DR-39); the final stage's fence and mend of commits f162df8 and d58af0c have not yet run to their end on a layout.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passed hold at every slice pin, and flat timing of T19g and S10 passed hold (+7.5 ps at FF).
 - Seven top mutants survive in TF22 on this commit's RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 91 (the scheduler's clear of desc_yield at CHECK, which CAPTURED has already made), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other six rest on the reasoning in runs/verification.rst. The slice's run SL9 kills 100% of its mutants with the slice port bench and 96.7% with the design's own bench alone.
 - Release 1.0 has not been made, and no clean `make signoff` from a fresh clone has ended. The one started on branch t21 was lost with its machine in its top's ECO stage; its slice had reproduced S10 exactly. S11 and T22 were built from an empty build folder in this checkout.
