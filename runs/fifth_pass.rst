@@ -216,7 +216,9 @@ Routed and extracted, hold WNS at FF    -14.8 ps                    -6.1 ps
 On T24's global routes the worst endpoint is u_kernel_sel.yaw_term[2][0] (-66.3 ps). On the
 trial's global routes, which read the same figures, that path starts at u_core_regs.shifts[5],
 whose buffer drives 92 loads at 355 ps of slew. The route stage's repair brought T24 to -3.0 ps. Its detailed route left 5 markers (T22: 56),
-and its routed extraction reads -61.5 ps at SS (TNS -3.89 ns) and hold -6.1 ps at FF. Its ECO
+and its routed extraction reads -61.5 ps at SS (TNS -3.89 ns) and hold -6.1 ps at FF. There
+the worst endpoints are kernel_sel's yaw_term registers behind u_core_regs.shifts[5], and slice
+7's slice_data registers follow at -47.7 ps. Its ECO
 stage was running at the landing of this record. Its first route session stopped on DRT-1231
 at u_motion_fe.queue[2][50]$_DFFE_PP_/SE, and the second routes that pin's net again.
 runs/dcr_top_t24_route.png shows T24's
