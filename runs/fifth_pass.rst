@@ -257,8 +257,8 @@ slice's pxi_ready is among the 100.
 On the same netlists ``make netsim-reset`` passes: after 1,157 core_clk cycles no output bit is
 unknown, and the three reads check. ``make netsim-scan`` passes too: the 8 chains of the slice
 (531 and 532 flops) and the 68 chains of the top (longest 1,194) shift the pattern through
-with the reported lengths and inversion parities. The MBIST simulation was running at the landing of
-this record.
+with the reported lengths and inversion parities. ``make netsim-mbist`` passes as well: all 80
+macros clear in 2,623 cycles, and with a fault in bank 5 of slice 3 only fail bit 35 is set.
 
 Function group on the new RTL
 =============================

@@ -7,7 +7,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 The figures below come from runs on commits b9f31c8 to 73590fd (the RTL of b9f31c8). The slice is signed off, the top is not, and flat timing across both levels is not met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis now carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T22, then T23 and T24 with two changes to the top's flow (runs/fifth_pass.rst). Figures of the top that name T19g (fourth pass) come from the RTL before these fixes and from a drop analysis without the macro power, so they no longer describe this commit's design.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off**: its full run SL9 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.4 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). S11 is S10's flow rerun from an empty build folder, and its stage figures equal S10's.
-- The top is **not signed off**, and no top layout of this RTL has a final database yet. T22 (flow of commit 30ee1dc, mesh with a second M8 strap of each net) routed clean through its ECO and final stages. Its final extraction reads setup -57.4 ps at SS with sign-off's budgets (TNS -0.29 ns; the worst paths are in the kernel loop, u_kernel_sel.limit into the zone index of slice 7) and hold +6.4 ps at FF. The final stage then stopped twice in speed.tcl on port pins (fixed in commits 7dfa6d7 and ae923b5), so T22 has no final database or GDS, and the top's sign-off, the netlist checks on its database and the drop at the top have not run on it. Its final stage was running again at this landing. Flat timing of T22's final-stage netlist and S11 reads setup -57.4 ps at SS (section Flat timing on T22 and S11).
+- The top is **not signed off**, and no top layout of this RTL has a final database yet. T22 (flow of commit 30ee1dc, mesh with a second M8 strap of each net) routed clean through its ECO and final stages. Its final extraction reads setup -57.4 ps at SS with sign-off's budgets (TNS -0.29 ns; the worst paths are in the kernel loop, u_kernel_sel.limit into the zone index of slice 7) and hold +6.4 ps at FF. The final stage then stopped twice in speed.tcl on port pins (fixed in commits 7dfa6d7 and ae923b5), so T22 has no final database or GDS, and the top's sign-off, the checks on its database and the drop at the top have not run on it. Its final stage was running again at this landing. Flat timing of T22's final-stage netlist and S11 reads setup -57.4 ps at SS (section Flat timing on T22 and S11).
 - T22's slice clock pins arrived up to 94 ps apart, because the legalizer had moved four trunk buffers out of the top logic region (DR-45), and a placement buffer of slice 7's entry enable stood 50 um from its loads (DR-36). T24 carries both flow fixes (commits f6952c2 and 73590fd) on T22's placement: its route stage's repair reads -3.0 ps at SS with the flow's margins (T22: -37.0 ps), and its detailed route left 5 markers and reads -61.5 ps extracted (T22: 56 markers, -81.1 ps). Its ECO stage was running at this landing.
 - The top's mesh has a second M8 strap of each net between its bump rows: on T22's floorplan the drop estimate reads 1.25% on VDD and 1.17% on VSS at the new load, where the old mesh read 1.65% and 1.95% (estimates IR2a and IR3; sign-off read 0.75 to 0.88 times as much as the estimate on T19g).
 - The last top sign-off, TL6 on T19g (`SIGNOFF PASS dcr_top`, 29 checks passed, and TLR1 with `--release`), was of the RTL before DR-35's fix and before these faults were mended. Flat timing of T19g and S10 missed setup by 22.7 ps at SS, and of T20 and S10 by 23.3 ps. T21, the layout of DR-35's fix, was not finished before the build folder was lost with its machine; T22 carries its flow.
@@ -21,7 +21,7 @@ The table gives each target against what has been measured, with the run behind 
 |---|---|---|---|
 | Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages | bench `test=workload` on the RTL of b9f31c8, SL9 |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of b9f31c8 |
-| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of b9f31c8 (SL9); on the final netlists of T19g and S10 all 80 macros clear, and a fault in bank 5 of slice 3 flags fail bit 35 alone (2,623 cycles in that run); not yet run on T22's netlists | bench `test=mbist`, SL9, `make netsim-mbist` on T19g and S10 |
+| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of b9f31c8 (SL9); on T22's final-stage netlist (before speed.tcl) with S11's, as on the final netlists of T19g and S10, all 80 macros clear, and a fault in bank 5 of slice 3 flags fail bit 35 alone (2,623 cycles in those runs) | bench `test=mbist`, SL9, `make netsim-mbist` on T22 and S11, on T19g and S10 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
 | Coverage | 90% of lines and branches | pass at both levels on the RTL of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels on the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
