@@ -150,7 +150,8 @@ port, the six cells on its net. Commits 7dfa6d7 and ae923b5 skip port pins and a
 does not give one cell. A session on T22's final DEF and SPEF with the second check walks all
 38 such paths without an error. Make removes a stage's database when the stage fails, so T22
 has no final database or GDS yet, and neither the top's sign-off nor the netlist simulations
-have run on it. Its final stage was running again at the landing of this record. Flat timing
+have run on it. Its final stage was started again with the fix and stopped in its first route,
+to leave the cores to T24. Flat timing
 ran on the netlist and SPEF that the final stage writes before speed.tcl (section Flat timing
 on T22 and S11).
 

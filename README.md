@@ -7,7 +7,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 The figures below come from runs on commits b9f31c8 to 73590fd (the RTL of b9f31c8). The slice is signed off, the top is not, and flat timing across both levels is not met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis now carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T22, then T23 and T24 with two changes to the top's flow (runs/fifth_pass.rst). Figures of the top that name T19g (fourth pass) come from the RTL before these fixes and from a drop analysis without the macro power, so they no longer describe this commit's design.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off**: its full run SL9 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.4 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). S11 is S10's flow rerun from an empty build folder, and its stage figures equal S10's.
-- The top is **not signed off**, and no top layout of this RTL has a final database yet. T22 (flow of commit 30ee1dc, mesh with a second M8 strap of each net) routed clean through its ECO and final stages. Its final extraction reads setup -57.4 ps at SS with sign-off's budgets (TNS -0.29 ns; the worst paths are in the kernel loop, u_kernel_sel.limit into the zone index of slice 7) and hold +6.4 ps at FF. The final stage then stopped twice in speed.tcl on port pins (fixed in commits 7dfa6d7 and ae923b5), so T22 has no final database or GDS, and the top's sign-off, the checks on its database and the drop at the top have not run on it. Its final stage was running again at this landing. Flat timing of T22's final-stage netlist and S11 reads setup -57.4 ps at SS (section Flat timing on T22 and S11).
+- The top is **not signed off**, and no top layout of this RTL has a final database yet. T22 (flow of commit 30ee1dc, mesh with a second M8 strap of each net) routed clean through its ECO and final stages. Its final extraction reads setup -57.4 ps at SS with sign-off's budgets (TNS -0.29 ns; the worst paths are in the kernel loop, u_kernel_sel.limit into the zone index of slice 7) and hold +6.4 ps at FF. The final stage then stopped twice in speed.tcl on port pins (fixed in commits 7dfa6d7 and ae923b5), so T22 has no final database or GDS, and the top's sign-off, the checks on its database and the drop at the top have not run on it. Its final stage was started again with the fix and then stopped, to leave the cores to T24. Flat timing of T22's final-stage netlist and S11 reads setup -57.4 ps at SS (section Flat timing on T22 and S11).
 - T22's slice clock pins arrived up to 94 ps apart, because the legalizer had moved four trunk buffers out of the top logic region (DR-45), and a placement buffer of slice 7's entry enable stood 50 um from its loads (DR-36). T24 carries both flow fixes (commits f6952c2 and 73590fd) on T22's placement: its route stage's repair reads -3.0 ps at SS with the flow's margins (T22: -37.0 ps), and its detailed route left 5 markers and reads -61.5 ps extracted (T22: 56 markers, -81.1 ps). Its ECO stage was running at this landing.
 - The top's mesh has a second M8 strap of each net between its bump rows: on T22's floorplan the drop estimate reads 1.25% on VDD and 1.17% on VSS at the new load, where the old mesh read 1.65% and 1.95% (estimates IR2a and IR3; sign-off read 0.75 to 0.88 times as much as the estimate on T19g).
 - The last top sign-off, TL6 on T19g (`SIGNOFF PASS dcr_top`, 29 checks passed, and TLR1 with `--release`), was of the RTL before DR-35's fix and before these faults were mended. Flat timing of T19g and S10 missed setup by 22.7 ps at SS, and of T20 and S10 by 23.3 ps. T21, the layout of DR-35's fix, was not finished before the build folder was lost with its machine; T22 carries its flow.
@@ -122,7 +122,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 `signoff/pending` lists every open check with its figure. In short:
 
-- No top layout of this RTL has a final database. T22's final stage stopped in speed.tcl (fixed) and was running again at this landing; T24, which carries the trunk and placement-buffer fixes of DR-45 and DR-36, was in its ECO stage. This commit's flow is T24's, so `make gds-top` builds a top like T24 (T24 itself ran with `TOP_THREADS=6` from T22's placement, in a checkout of its own). The top's sign-off, the drop at the top with the macro power, the SLVT share, utilization, keep-out and feed-point checks, the hand-off views, the pin tables and the final layout picture are still to be run on the top of this RTL. Until then the top's sign-off figures in the table are T19g's, whose RTL and drop analysis this commit has changed.
+- No top layout of this RTL has a final database. T22's final stage stopped in speed.tcl (fixed), and its rerun was stopped in favour of T24; T24, which carries the trunk and placement-buffer fixes of DR-45 and DR-36, was in its ECO stage. This commit's flow is T24's, so `make gds-top` builds a top like T24 (T24 itself ran with `TOP_THREADS=6` from T22's placement, in a checkout of its own). The top's sign-off, the drop at the top with the macro power, the SLVT share, utilization, keep-out and feed-point checks, the hand-off views, the pin tables and the final layout picture are still to be run on the top of this RTL. Until then the top's sign-off figures in the table are T19g's, whose RTL and drop analysis this commit has changed.
 - Flat timing of T22's final-stage netlist and S11 misses setup by 57.4 ps at SS (TNS -0.36 ns). Ten endpoints are kernel_sel's (limit[0][2] into slice 7's zone index, and the limit registers behind met_sum_shifted[5]), and ten run from scan_in ports into the slices' first chain flops (up to -17.4 ps, DR-37). The layout flow carries 25 ps of margin on the core_clk inputs for the slices' later register arrival (DR-33), 25 ps more into the west stages' ready-capture registers (DR-36) and 105 ps on the scan inputs. Hold and shift pass.
 - The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193). The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
 - A scheduler slot with more than one drop is decided in up to 63 cycles and can start its slot up to 38 cycles late (after a jump of the line end, or with OUT_PITCH under half the line pitch). Slots with no drop or one drop take 11 cycles as before, and the workload's line period stays 550 cycles.
