@@ -116,7 +116,7 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit 3b635dc with an empty HOME, at a lower priority beside a top detailed route of 8 threads, took 26 minutes (1,580 s) and ended `15 passed, 0 failed`. The run before it, on commit d95ee31, failed the top's early check on the ahb_rst_n path that constraints/dcr_top_reset.sdc now bounds. CI on the landing of commit 06b1ba7 passed in 1,291 s. The later commits change the top's flow stages, speed.tcl, the hand-off and flat-timing scripts and documents, none of which CI runs, and CI has not been run on them here.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit 3b635dc with an empty HOME, at a lower priority beside a top detailed route of 8 threads, took 26 minutes (1,580 s) and ended `15 passed, 0 failed`. The run before it, on commit d95ee31, failed the top's early check on the ahb_rst_n path that constraints/dcr_top_reset.sdc now bounds. CI on the landing of commit 06b1ba7 passed in 1,291 s. A run from a clean clone of commit d153e84 with an empty HOME, beside a top ECO route of 6 threads, took 22 minutes (1,309 s) and ended `15 passed, 0 failed`.
 
 ## Open items
 
