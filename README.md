@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24 after its detailed route (fifth pass, before its ECO and final stages), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_t24_route.png)
 
-The figures below come from runs on commits b9f31c8 to 73590fd (the RTL of b9f31c8). The slice is signed off, the top is not, and flat timing across both levels is not met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis now carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T22, then T23 and T24 with two changes to the top's flow (runs/fifth_pass.rst). Figures of the top that name T19g (fourth pass) come from the RTL before these fixes and from a drop analysis without the macro power, so they no longer describe this commit's design.
+The figures below come from runs on commits b9f31c8 to 73590fd (the RTL of b9f31c8), and the CI run on d153e84; the later commits, up to this one, change only documents and the layout picture. The slice is signed off, the top is not, and flat timing across both levels is not met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis now carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T22, then T23 and T24 with two changes to the top's flow (runs/fifth_pass.rst). Figures of the top that name T19g (fourth pass) come from the RTL before these fixes and from a drop analysis without the macro power, so they no longer describe this commit's design.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off**: its full run SL9 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.4 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). S11 is S10's flow rerun from an empty build folder, and its stage figures equal S10's.
 - The top is **not signed off**, and no top layout of this RTL has a final database yet. T22 (flow of commit 30ee1dc, mesh with a second M8 strap of each net) routed clean through its ECO and final stages. Its final extraction reads setup -57.4 ps at SS with sign-off's budgets (TNS -0.29 ns; the worst paths are in the kernel loop, u_kernel_sel.limit into the zone index of slice 7) and hold +6.4 ps at FF. The final stage then stopped twice in speed.tcl on port pins (fixed in commits 7dfa6d7 and ae923b5), so T22 has no final database or GDS, and the top's sign-off, the checks on its database and the drop at the top have not run on it. Its final stage was started again with the fix and then stopped, to leave the cores to T24. Flat timing of T22's final-stage netlist and S11 reads setup -57.4 ps at SS (section Flat timing on T22 and S11).
