@@ -132,7 +132,9 @@ $(eval $(call top_stage,5_2_route,route,$(TOP_BUILD)/5_1_grt.odb))
 $(eval $(call top_stage,5_3_rc,rc,$(TOP_BUILD)/5_2_route.odb $(TOP_SDC) $(TOP_FINISH)))
 $(eval $(call top_stage,5_4_eco,eco,$(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_3_rc.odb $(TOP_SDC)))
 $(TOP_BUILD)/5_4_eco.odb: export TOP_SPEF = $(TOP_BUILD)/5_3_rc.spef
-$(eval $(call top_stage,6_final,final,$(TOP_BUILD)/5_4_eco.odb $(TOP_SDC) $(TOP_FINISH) $(TOP_SCRIPTS)/speed.tcl $(TOP_SCRIPTS)/write_final.tcl))
+$(eval $(call top_stage,6_0_final,final,$(TOP_BUILD)/5_4_eco.odb $(TOP_SDC) $(TOP_FINISH) $(TOP_SCRIPTS)/speed.tcl $(TOP_SCRIPTS)/write_final.tcl))
+# A buffer beside each register clock pin that still reads over the slew limit, on the routed database
+$(eval $(call top_stage,6_final,clock_mend,$(TOP_BUILD)/6_0_final.odb $(TOP_SDC) $(TOP_FINISH) $(TOP_SCRIPTS)/write_final.tcl))
 
 # GDS: the DEF merged with the cell layouts and the routed slice's GDS, wires read as
 # joined paths as for the slice
