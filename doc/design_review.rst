@@ -338,6 +338,17 @@ DR-45  medium    The slice clock trunk's middle    The trunk buffers that stand 
                  column 3's at SS, which made
                  u_slice_5's pxi_ready the worst
                  path (-81.1 ps routed).
+DR-46  medium    The clock tree stage gives far    A stage after the final one gives   The clock mend stage's
+                 clock sinks a buffer of their     each register clock pin still over  pin check (it found the
+                 own only on nets that a leaf      the slew limit at the slow corner   pin on T24's final
+                 buffer drives. On T24 it hung     a buffer beside it, and stops       database); run TL9.
+                 u_ahb_rst_sync.stage[0] on a      when a pin stays over. The far-
+                 first-level ahb_clk net, 73 um    sink rule of the clock tree stage
+                 from its driver, and sign-off     still reads only leaf nets: a
+                 read 98.95 ps of clock slew at    change there rebuilds the top from
+                 TT against 60 (TL8). The final    that stage.
+                 stage's driver sizing did not
+                 help, since the wire made it.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

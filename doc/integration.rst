@@ -18,13 +18,12 @@ from the final databases of both levels into build/handoff, and
 runs/handoff.rst lists what was built, with sizes, outlines and arc counts.
 The views of dcr_slice are delivered as well, because flat timing and the
 netlist simulations need them. The figures in this guide come from the runs
-that each sentence names. The top's figures rest on its fourth-pass layout T19g
-and its full sign-off run TL6, which passed. T19g carries the RTL before the
-fixes of DR-40 to DR-43, and no top layout of the current RTL has a final
-database yet (see Open items). A figure that still comes from T19 or from the
-first-pass layout T11 says so. The slice's figures rest on its third-pass
-layout S10, which passed sign-off run SL7 and release run SLR1, and S11, the
-same flow rerun, passed sign-off run SL9 with the macro power added.
+that each sentence names. The top's sign-off figures rest on its fifth-pass layout
+T24, finished by its clock mend stage, and its full sign-off run TL9. A figure
+that still comes from the fourth-pass layout T19g, which carries the RTL before
+the fixes of DR-40 to DR-43, from T19 or from the first-pass layout T11 says so. The slice's figures rest on
+its third-pass layout S10, which passed sign-off run SL7 and release run SLR1,
+and S11, the same flow rerun, passed sign-off run SL9 with the macro power added.
 The figures of the hand-off build rest on T19g and S10. The outline, the keep-out
 and the edge columns are those of T19, which T19g keeps. The SRAM macros have abstract
 models with one typical timing view, so every figure that depends on macro
@@ -107,7 +106,7 @@ arrival to that of the slices' registers. Each slice has its own tree behind
 its clock pin.
 
 The insertion delays below are the mean clock arrival at the registers behind
-each clock pin. The top's figures come from its sign-off run TL6 on T19g. The
+each clock pin. The top's figures come from its sign-off run TL9 on T24. The
 slice's come from its sign-off run SL7 on S10 and from the sessions that wrote
 its timing models from the final database of S10, one corner a session. Your
 own source latency comes in front of them.
@@ -115,11 +114,11 @@ own source latency comes in front of them.
 =================================  ========  ========  ========  ================
 Figure                             SS        TT        FF        Run
 =================================  ========  ========  ========  ================
-core_clk, top registers            542.6 ps  405.6 ps  326.6 ps  TL6 on T19g
-ahb_clk, top registers             267.8 ps  212.4 ps  179.8 ps  TL6 on T19g
-core_clk, skew over the registers  86.7 ps                       TL6 on T19g
-core_clk, port registers to mean   30.3 ps   20.9 ps   14.3 ps   TL6 on T19g
-Clock slew, worst                            48.2 ps             TL6 on T19g
+core_clk, top registers            518.8 ps  388.2 ps  313.2 ps  TL9 on T24
+ahb_clk, top registers             230.9 ps  181.7 ps  153.6 ps  TL9 on T24
+core_clk, skew over the registers  60.3 ps                       TL9 on T24
+core_clk, port registers to mean   34.5 ps (worst corner)        TL9 on T24
+Clock slew, worst                            39.6 ps             TL9 on T24
 Slice registers                    211.4 ps  158.1 ps  127.6 ps  SL7 on S10
 Slice, skew over the registers     25.5 ps                       SL7 on S10
 Slice, port registers to mean      13.0 ps   13.4 ps   13.5 ps   SL7 on S10
@@ -133,7 +132,7 @@ timing-model check measured on T11 (runs/timing_model.rst). With the 188.8 ps
 of S10 behind each pin, the slices' registers would sit at about 583 to 609 ps
 at SS on the tree of T11.
 
-The TL6 and SL7 figures include the BUFx4_ASAP7_75t_L that the constraints put
+The TL9 and SL7 figures include the BUFx4_ASAP7_75t_L that the constraints put
 on the clock pins. The timing models leave that driver out, and the sessions that
 wrote dcr_top's models from T19g measured 508.9 ps at SS, 384.0 ps at TT and
 311.5 ps at FF behind its core_clk pin (runs/handoff.rst). The last row of the table is the
@@ -208,10 +207,9 @@ macros, and adds the difference where a macro's Liberty draws less.
 =====================================  ===============  ======  =================
 Figure                                 Value            Limit   Run
 =====================================  ===============  ======  =================
-Static drop, top, VDD (estimate)       1.25%            2.2%    IR3 on T22's
-                                                                floorplan
-Static drop, top, VSS (estimate)       1.17%            2.2%    IR3 on T22's
-                                                                floorplan
+Static drop, top, VDD                  1.59% (11.2 mV)  2.2%    TL9 on T24
+Static drop, top, VSS                  1.58% (11.0 mV)  2.2%    TL9 on T24
+Power of the top's own cells           13.9 mW                  TL9 on T24
 Static drop, slice, VDD (worst rail)   0.32% (2.26 mV)  0.8%    SL9 on S11
 Power of one slice on the workload     27.4 mW                  SL9 on S11
 Of which in the slice's macros         14.8 mW                  SL9 on S11
@@ -222,12 +220,12 @@ SRAM models and are estimates. The slice's macros draw 6.2 mW on the workload
 by their Liberty (run SLP1), so the slice's sign-off adds 0.871 mW to each bank
 and 0.787 mW to the table, the largest shortfall of each kind. The slice's drop
 was analysed at TT (0.70 V) with each net fed at its 82 pin shapes on M6. The
-top's sign-off takes each slice at its own run's power. Its drop on T22 is not
-yet measured: the figures above come from the PSM estimate of ``make
-ir-estimate`` on T22's floorplan, with each slice at 27.5 mW and the top's own
-13.8 mW, and on T19g that estimate read 0.75 to 0.88 times what sign-off read
-(1.84% on VDD and 1.88% on VSS in TL6, at the old load and without the extra M8
-straps).
+top's sign-off takes each slice at the 27.42 mW of its own run, so the eight
+slices draw 219 mW of the top's 233 mW. Its drop was analysed with each net fed at
+the bump points of signoff/dcr_top.sources.toml (630 on VDD, 720 on VSS). The PSM
+estimate of ``make ir-estimate`` on T22's floorplan, with each slice at 27.5 mW and
+the top's own 13.8 mW, read 1.25% on VDD and 1.17% on VSS, 0.79 and 0.74 times what
+sign-off reads on T24.
 
 Views
 =====
@@ -365,14 +363,11 @@ runs of the testbench with the final netlist of S10 in place of the slices.
 Open items
 ==========
 
-The slice is signed off on S11 (SL9), and the top of the current RTL is not
-signed off. Its layout T22 routed clean, but its final stage stopped before it
-wrote a database, and its final extraction read setup -57.4 ps at SS in
-kernel_sel. Flat timing of T22's final-stage netlist and S11 reads the same
--57.4 ps. The top of the RTL before the fifth pass was signed off on layout
-T19g: its full sign-off run TL6 passed all 29 of its checks (setup +2.25 ps at
-SS, hold +7.5 ps at FF, routing, DRC on the 398 of 1,989 windows that the run
-draws, and LVS clean). Release 1.0 has not been made.
+Both levels of the current RTL are signed off: the slice on S11 (SL9) and the top
+on T24 (TL9, setup +7.7 ps at SS, hold +6.1 ps at FF, routing, DRC on the 398 of
+1,989 windows that the run draws, and LVS clean). Flat timing of T24's final
+netlist and S11's passes (setup +2.7 ps at SS, hold +8.3 ps at FF). Release 1.0
+has not been made.
 
 The slice is signed off on S10. Sign-off run SL7 passed all 28 of its checks,
 and release run SLR1 passed 29. Paths through the SRAM macros are timed on
@@ -386,30 +381,25 @@ Slice setup at SS, shift               +4.65 ns                                 
 Slice hold at FF, every mode           +7.7 ps                                       SL7 on S10
 Slice hold at SS and TT                +24.8 ps and +14.3 ps                         SL7 on S10
 Slice routing, DRC and LVS             no router violation, DRC and LVS pass         SL7 on S10
-Top setup at SS, func and mbist        +2.25 ps                                      TL6 on T19g
-Top hold at FF, every mode             +7.5 ps                                       TL6 on T19g
-Top routing, DRC and LVS               no router violation, DRC and LVS pass         TL6 on T19g
+Top setup at SS, func and mbist        +7.7 ps, worst u_kernel_sel.yaw_term[2][6]    TL9 on T24
+Top setup at SS, shift                 +4.05 ns                                      TL9 on T24
+Top hold at FF, every mode             +6.1 ps                                       TL9 on T24
+Top routing, DRC and LVS               no router violation, DRC and LVS pass         TL9 on T24
 =====================================  ============================================  ==========
 
 The DRC deck of SL7 ran on 41 of the slice's 204 windows and does not judge
-the 18,426 markers in 15 rules that stock blocks break too; that of TL6 ran on
-398 of the top's 1,989 windows and does not judge 173,985 markers in 18 such
+the 18,426 markers in 15 rules that stock blocks break too; that of TL9 ran on
+398 of the top's 1,989 windows and does not judge 187,505 markers in 18 such
 rules. The kit has no LVS deck, so LVS traced the metal and vias of the GDS to
 the cells' pins and extracted no device. The items below are still open.
 
 =====================================  ==============================================  ==================
 Item                                   Figure                                          Run
 =====================================  ==============================================  ==================
-Flat timing, func and mbist            setup -57.4 ps at SS, TNS -0.36 ns              make flat-timing
-                                       (kernel_sel's limit and index registers, then   on T22 and S11
-                                       scan_in ports into the slices' first chain
-                                       flops); hold passes, +7.9 ps at FF; shift
-                                       passes
-Flat timing, func and mbist            setup -22.7 ps at SS, TNS -0.08 ns              make flat-timing
-                                       (pxi_valid[7] into its west stage's closing     on T19g and S10
-                                       register, then slices 6 and 7's pxi_ready
-                                       into their west stages); hold passes, +7.5 ps
-                                       at FF; shift passes
+Flat timing, scan inputs               flat timing passes by 2.7 ps on scan_in ports   make flat-timing
+                                       into the slices' first chain flops, where the   on T24 and S11
+                                       layout flow keeps 105 ps of margin (DR-37)
+Hand-off views                         built from T19g and S10; not rebuilt on T24     make handoff
 =====================================  ==============================================  ==================
 
 The port budgets count from the mean register arrival. In flat timing that mean
@@ -420,7 +410,7 @@ flat timing. runs/timing_model.rst compares the slice models with flat timing pi
 by pin. The timing models have scalar setup and hold checks, taken at an ideal
 input transition, so they miss slow transitions at the slice pins. Flat timing
 is therefore the final word on both levels.
-signoff/pending lists every open check with its figure.
+signoff/pending is empty: no sign-off check is open.
 
 Pin tables
 ==========

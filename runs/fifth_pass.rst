@@ -219,11 +219,142 @@ trial's global routes, which read the same figures, that path starts at u_core_r
 whose buffer drives 92 loads at 355 ps of slew. The route stage's repair brought T24 to -3.0 ps. Its detailed route left 5 markers (T22: 56),
 and its routed extraction reads -61.5 ps at SS (TNS -3.89 ns) and hold -6.1 ps at FF. There
 the worst endpoints are kernel_sel's yaw_term registers behind u_core_regs.shifts[5], and slice
-7's slice_data registers follow at -47.7 ps. Its ECO
-stage was running at the landing of this record. Its first route session stopped on DRT-1231
-at u_motion_fe.queue[2][50]$_DFFE_PP_/SE, and the second routes that pin's net again.
-runs/dcr_top_t24_route.png shows T24's
+7's slice_data registers follow at -47.7 ps. runs/dcr_top_t24_route.png shows T24's
 database after the detailed route (5_2_route.odb), made with flow/scripts/top/save_image.tcl.
+
+T24's ECO, final and clock mend stages
+======================================
+
+T24's build folder survived the stop, and ``make gds-top TOP_THREADS=6`` in its checkout went
+on from the ECO stage's database. The figures before the final stage's report carry the layout
+flow's margins; the final stage's report and the sign-off runs read sign-off's budgets.
+
+======================================================  ===================  ==============
+Figure                                                  Setup at SS (TNS)    Hold at FF
+======================================================  ===================  ==============
+ECO stage's repair on the routed extraction             -40.5 ps (-0.16 ns)  +8.0 ps
+ECO route, markers left                                 0 (second session)
+Final stage, ECO route extracted, flat-timing margins   -67.5 ps (-1.22 ns)  -1.0 ps
+Final stage, last ECO routed and extracted              -67.3 ps (-0.91 ns)  +7.6 ps
+Final stage, second pass route, markers left            0
+Final stage's report, sign-off's budgets                +7.7 ps (0.00 ns)    +7.0 ps
+======================================================  ===================  ==============
+
+The ECO stage's first route session stopped on DRT-1231 at u_motion_fe.queue[2][50]$_DFFE_PP_/SE,
+as on T19 to T21, and the second, which routes that pin's net again, ended with no marker. In
+the final stage the worst paths with the flat-timing margins are the scan inputs into the slices'
+first chain flops (u_slice_0/scan_in[6] at -67.5 ps, with the 105 ps margin of DR-37), and the
+repair gained nothing on them. speed.tcl found 44 endpoints under its 2 ps margin with no cell
+left to swap on their paths and swapped none. On sign-off's budgets the worst core_clk endpoints
+are kernel_sel's, all met:
+
+.. code-block:: text
+
+   u_kernel_sel.yaw_term[2][6]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1369.92 1362.18    7.73 (MET)
+   u_kernel_sel.term_sum[23]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1363.21 1352.39   10.82 (MET)
+   u_kernel_sel.index[7][1]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1352.95 1342.06   10.89 (MET)
+
+So the DR-45 and DR-36 fixes took the kernel loop path into slice 7's zone index from -57.4 ps
+(T22) to +10.9 ps on the same RTL and placement.
+
+TL8 is ``signoff run signoff/dcr_top.toml --record -j 8`` on T24's final stage (database, GDS and
+SPEF of that stage, S11's views). It ends ``SIGNOFF FAIL dcr_top (not signed off): 27 passed;
+failed: clocks, levels``. slack passes (setup +7.7 ps at SS, hold +6.1 ps at FF), as do routing
+(no router violation), drc (no marker in the judged rules on 398 of 1,989 windows) and lvs.
+
+.. code-block:: text
+
+   FAIL  clocks       21 of 24 items passed, 1109 s
+           fail slew/func/TT: 98.95 ps (at most 60), u_ahb_rst_sync.stage[0]$_DFF_P_/CLK; 1 of 4776 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dcr_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+levels failed because T24's build folder held no slice sign-off run: SL9 ran in the main
+checkout's build folder on the same GDS (equal md5). Without that run the slices also count with
+no power, so TL8's power (13.9 mW, the top's own cells) and its drop (0.95%) leave out the eight
+slices and are not the figures that the requirements ask for. For the next run SL9's folder was
+copied into the build folder under build/signoff/dcr_slice.
+
+The pin is the first stage of the ahb_clk reset synchronizer. The tree builder hung that flop on
+the first-level net clknet_1_0__leaf_ahb_clk, 73 um west of its driver, whose nine other sinks
+are leaf buffers within 36 um. The clock tree stage gives far sinks a buffer of their own only on
+nets that a leaf buffer drives, so it passed over this one. The final stage's clock slew mend
+read 107.6 ps at the slow corner and sized the driver from BUFx8 to BUFx10, which left the pin
+at 106.8 ps there, since the wire makes the slew. This is DR-46. Commit b8badff adds a stage
+after the final one (flow/scripts/top/clock_mend.tcl; the final stage's outputs are now
+6_0_final.*): each register clock pin that reads over 64 ps at the slow corner gets a
+BUFx4_ASAP7_75t_L beside it, legalized with every other cell locked, and the stage routes the
+changed nets, fills, writes, extracts and stops when a pin stays over the limit or the route
+leaves a marker. On T24's final database its check finds the one pin (106.8 ps), and it
+changes nothing else.
+
+The clock mend ran as ``make gds-top TOP_THREADS=6`` in a checkout of its own on a copy of T24's
+build folder. The change to flow/top.mk that adds the stage is an input of every top stage's
+stamp, so T24's stamps were carried over with the new file's md5 after each was checked
+against its inputs (``md5sum -c``), and the final stage's outputs were renamed to 6_0_final; a
+build from empty runs every stage.
+
+The stage read 106.8 ps on the pin at the slow corner, placed clkbuf_mend_0 at the flop, and
+routed the two nets with no marker left (26 markers after the router's first pass over the
+die, 0 after its later ones). The pin then reads 18.0 ps at the slow corner. The stage's own
+timing report reads the constraints before the parasitics, so its port budgets are not
+sign-off's: it read setup +37.7 ps at SS and hold -1.2 ps at FF at u_slice_0/pxi_data[22], a
+path that the mend does not touch, where TL8 and TL9 read +6.1 ps of hold at FF everywhere.
+
+TL9 is ``signoff run signoff/dcr_top.toml --record -j 11`` on T24 after its clock mend, with SL9's
+run of S11 in the build folder. It ends ``SIGNOFF PASS dcr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+record``. The figures:
+
+=====================================  =====================================================
+Check                                  TL9 on T24
+=====================================  =====================================================
+slack                                  setup +7.7 ps at SS (u_kernel_sel.yaw_term[2][6]),
+                                       +4.05 ns in shift; hold +6.1 ps at FF
+                                       (g_link[2].u_pxi_stage.slice_data[9]), +14.8 ps at
+                                       TT, +28.5 ps at SS
+clocks                                 worst register clock slew 39.6 ps at TT (limit 60); latency 518.8 ps at SS, skew 60.3 ps
+power                                  233.2 mW on the workload, each slice at the
+                                       27.42 mW of SL9 (estimate)
+ir                                     1.59% on VDD (11.2 mV), 1.58% on VSS (11.0 mV), fed
+                                       at 630 and 720 bump points
+routing, drc, lvs                      no router violation; no marker in the judged rules on
+                                       398 of 1,989 windows; the metal traced to the pins
+mutants                                28 of 30 and 15 of 20, the survivors of TF22
+=====================================  =====================================================
+
+On the same netlists ``make netsim-reset``, ``make netsim-scan`` and ``make netsim-mbist`` pass:
+no output bit is unknown after 1,157 core_clk cycles and the three reads check; the 8 slice
+chains (531 and 532 flops) and the 68 top chains (longest 1,194) shift with their reported
+lengths and parities; all 80 macros clear in 2,623 cycles, and with a fault in bank 5 of slice
+3 only fail bit 35 is set. ``make slvt-share`` reads 3.56% SLVT over the 382,366 cells with eight slices (the top's own 8.7%), ``make utilization`` 52.4% of the
+top logic region's rows after routing, and ``make keepout-gds`` finds no shape below M8 inside
+the keep-out.
+
+Flat timing on T24 and S11
+==========================
+
+``make flat-timing`` ran on T24's final netlist and SPEF (the clock mend stage's) and on S11's,
+every slice copy read by -path, 3 sessions at a time beside sign-off run TL9. Each mode reads the
+constraint files that the top's sign-off configuration lists for it. It ends ``FLAT TIMING
+PASS``.
+
+=====  ======  =====================  ===================
+Mode   Corner  Setup                  Hold
+=====  ======  =====================  ===================
+func   SS      +2.7 ps                +26.6 ps
+mbist  SS      +2.7 ps                +26.6 ps
+shift  SS      +4.05 ns               +26.6 ps
+func   FF      +136.8 ps              +8.3 ps
+mbist  FF      +136.8 ps              +8.3 ps
+shift  FF      +4.40 ns               +8.3 ps
+=====  ======  =====================  ===================
+
+The worst setup paths at SS run from scan_in ports into the first flop of a slice's chain
+(scan_in[36] into u_slice_4's g_bank[8] read_data[4] at +2.7 ps, scan_in[6] into u_slice_0's
+pair_sum[182] at +6.1 ps), then inside the slices (scale_out[3] into part_high[22], +6.1 ps). No
+kernel_sel path is among the worst: on T22 they read -57.4 ps. The worst hold path at FF is the
+bridge's req_kdata[17] into kdata[1][23] (+8.3 ps). The same run on T24's final-stage netlist
+before the clock mend read the same setup and +8.4 ps of hold.
 
 Flat timing on T22 and S11
 ==========================
@@ -251,8 +382,8 @@ limit[0][2] into index[7][1] at -57.4 ps, met_sum_shifted[5] into five bits of l
 to -54.8 ps, limit[1][0] into index[3][1] at -28.9 ps, and shifts[4] into three yaw_term bits
 at -0.8 to -2.4 ps. The other ten run from scan_in ports into the first flop of a slice's chain
 (scan_in[58] into u_slice_7's bist_addr_q[7] at -17.4 ps, scan_in[30] into u_slice_3's
-pair_sum[182] at -16.4 ps). The layout flow repairs those inputs with 105 ps of margin for this difference (DR-37), and
-With that margin a session on the same netlist read them at up to -70.6 ps. No path through a
+pair_sum[182] at -16.4 ps). The layout flow repairs those inputs with 105 ps of margin for this difference (DR-37); with
+that margin a session on the same netlist read them at up to -70.6 ps. No path through a
 slice's pxi_ready is among the 100.
 
 On the same netlists ``make netsim-reset`` passes: after 1,157 core_clk cycles no output bit is
@@ -273,4 +404,4 @@ drops). Run TC22 (``signoff run signoff/dcr_top.toml --only coverage``) then rea
 lines and 99.0% of branches, one exclusion.
 
 runs/dcr_top_t22_route.png shows T22's database after the detailed route (5_2_route.odb), made
-with flow/scripts/top/save_image.tcl; runs/dcr_top_route.png is still T19g's final layout.
+with flow/scripts/top/save_image.tcl; runs/dcr_top_route.png shows T24's final database, after its clock mend stage.

@@ -160,5 +160,11 @@ T23    dcr_top     GRT repair   -31.0 ps     -0.63 ns     -3.2 ps    0         n
 T24    dcr_top     clock tree   -28.0 ps     -0.20 ns     10.0 ps    n/a       n/a    n/a                Fifth pass (T22's placement, flow of 73590fd: trunk and moved placement buffers, 6 threads)
 T24    dcr_top     global rte   -66.3 ps     -6.81 ns     -3.6 ps    0         n/a    n/a                Fifth pass (flow margins)
 T24    dcr_top     GRT repair   -3.0 ps      -0.00 ns     -3.6 ps    0         n/a    n/a                Fifth pass (flow margins)
-T24    dcr_top     routed       -61.5 ps     -3.89 ns     -6.1 ps    0         5      n/a                Fifth pass (flow margins, before the ECO; ECO stage running at the landing)
+T24    dcr_top     routed       -61.5 ps     -3.89 ns     -6.1 ps    0         5      n/a                Fifth pass (flow margins, before the ECO)
+T24    dcr_top     ECO repair   -40.5 ps     -0.16 ns     8.0 ps     0         n/a    n/a                Fifth pass (flow margins, ECO repair on the extraction; route's second session ended with 0 markers)
+T24    dcr_top     ECO routed   -67.5 ps     -1.22 ns     -1.0 ps    0         0      n/a                Fifth pass (final stage's extraction of the ECO route, its flat-timing margins)
+T24    dcr_top     final        7.7 ps       0.00 ns      7.0 ps     0         0      n/a                Fifth pass (after the second pass, sign-off budgets; speed.tcl swapped no cell)
+TL8    dcr_top     sign-off     7.7 ps       0.00 ns      6.1 ps     0         0      5,359 um2          Fifth pass (--record on T24's final stage, SIGNOFF FAIL on clocks, DR-46, and levels, since that build folder held no slice run)
+T24    dcr_top     clock mend   n/a          n/a          n/a        0         0      n/a                Fifth pass (flow of b8badff: a buffer at u_ahb_rst_sync.stage[0], its clock pin 106.8 to 18.0 ps at SS; own report not on sign-off's budgets)
+TL9    dcr_top     sign-off     7.7 ps       0.00 ns      6.1 ps     0         0      5,359 um2       Fifth pass (--record on T24 after its clock mend, with SL9's run in its build folder, SIGNOFF PASS)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

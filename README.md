@@ -2,15 +2,14 @@
 
 This block is the stage-vibration deconvolution resampler of a TDI wafer-inspection image computer. It restores an 8,192-column swath: each of eight hardened partitions (`dcr_slice`, 1,024 columns, two 16-bit pixels a cycle) filters eight neighbouring lines with a per-zone inverse kernel, and the top (`dcr_top`) turns encoder and accelerometer samples into one kernel index per 64-column zone and resamples the swath to a uniform line pitch. Every pixel link is registered at both ends: a link stage beside the die-edge pins and port flops at the slice. It is built in ASAP7 for core_clk at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with an AHB-Lite register port on a 250 MHz fabric clock, memory BIST and scan.
 
-![dcr_top layout T24 after its detailed route (fifth pass, before its ECO and final stages), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_t24_route.png)
+![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The figures below come from runs on commits b9f31c8 to 73590fd (the RTL of b9f31c8), and the CI run on d153e84; the later commits, up to this one, change only documents and the layout picture. The slice is signed off, the top is not, and flat timing across both levels is not met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis now carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T22, then T23 and T24 with two changes to the top's flow (runs/fifth_pass.rst). Figures of the top that name T19g (fourth pass) come from the RTL before these fixes and from a drop analysis without the macro power, so they no longer describe this commit's design.
+The figures below come from runs on commits b9f31c8 to b8badff (the RTL of b9f31c8) and from the CI run on bc46ed9; the later commits change only documents, run records and the layout picture. Both levels are signed off and flat timing across both levels is met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T24, T22's placement with two changes to the top's flow (DR-45, DR-36), finished by a clock mend stage (DR-46). runs/fifth_pass.rst records these runs.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off**: its full run SL9 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.4 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). S11 is S10's flow rerun from an empty build folder, and its stage figures equal S10's.
-- The top is **not signed off**, and no top layout of this RTL has a final database yet. T22 (flow of commit 30ee1dc, mesh with a second M8 strap of each net) routed clean through its ECO and final stages. Its final extraction reads setup -57.4 ps at SS with sign-off's budgets (TNS -0.29 ns; the worst paths are in the kernel loop, u_kernel_sel.limit into the zone index of slice 7) and hold +6.4 ps at FF. The final stage then stopped twice in speed.tcl on port pins (fixed in commits 7dfa6d7 and ae923b5), so T22 has no final database or GDS, and the top's sign-off, the checks on its database and the drop at the top have not run on it. Its final stage was started again with the fix and then stopped, to leave the cores to T24. Flat timing of T22's final-stage netlist and S11 reads setup -57.4 ps at SS (section Flat timing on T22 and S11).
-- T22's slice clock pins arrived up to 94 ps apart, because the legalizer had moved four trunk buffers out of the top logic region (DR-45), and a placement buffer of slice 7's entry enable stood 50 um from its loads (DR-36). T24 carries both flow fixes (commits f6952c2 and 73590fd) on T22's placement: its route stage's repair reads -3.0 ps at SS with the flow's margins (T22: -37.0 ps), and its detailed route left 5 markers and reads -61.5 ps extracted (T22: 56 markers, -81.1 ps). Its ECO stage was running at this landing.
-- The top's mesh has a second M8 strap of each net between its bump rows: on T22's floorplan the drop estimate reads 1.25% on VDD and 1.17% on VSS at the new load, where the old mesh read 1.65% and 1.95% (estimates IR2a and IR3; sign-off read 0.75 to 0.88 times as much as the estimate on T19g).
-- The last top sign-off, TL6 on T19g (`SIGNOFF PASS dcr_top`, 29 checks passed, and TLR1 with `--release`), was of the RTL before DR-35's fix and before these faults were mended. Flat timing of T19g and S10 missed setup by 22.7 ps at SS, and of T20 and S10 by 23.3 ps. T21, the layout of DR-35's fix, was not finished before the build folder was lost with its machine; T22 carries its flow.
+- The top, T24, is **signed off**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at the 27.42 mW of its own run, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. A build from empty runs every stage of that flow, so `make gds-top` on this commit makes a top like T24 but not T24 itself.
+- TL8, the first sign-off run on T24's final stage, failed clocks on one ahb_clk reset synchronizer flop (98.95 ps of clock slew at TT against 60, DR-46) and levels, because that build folder held no slice run; its slack, routing, DRC and LVS passed. The clock mend stage gave that flop a buffer of its own, and TL9 ran on the result with SL9's run in its build folder.
+- Flat timing of T24's final netlist and SPEF with S11's, every slice copy by -path, passes: setup +2.7 ps at SS in func and mbist (scan_in[36] into slice 4's first chain flop), hold +8.3 ps at FF, shift +4.05 ns. The kernel-loop paths that missed by 57.4 ps on T22 read +10.9 ps in the top's own timing on T24.
 - All 12 bench runs pass on this commit's RTL (`bench_line_cycles` 550), as do `make kernel-loop` (13 cycles), `make sched-test` and the slice's bench, coverage, mutants and gatesim in SL9.
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
@@ -21,7 +20,7 @@ The table gives each target against what has been measured, with the run behind 
 |---|---|---|---|
 | Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages | bench `test=workload` on the RTL of b9f31c8, SL9 |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of b9f31c8 |
-| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of b9f31c8 (SL9); on T22's final-stage netlist (before speed.tcl) with S11's, as on the final netlists of T19g and S10, all 80 macros clear, and a fault in bank 5 of slice 3 flags fail bit 35 alone (2,623 cycles in those runs) | bench `test=mbist`, SL9, `make netsim-mbist` on T22 and S11, on T19g and S10 |
+| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of b9f31c8 (SL9, TL9); on T24's final netlist with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, SL9, TL9, `make netsim-mbist` on T24 and S11 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
 | Coverage | 90% of lines and branches | pass at both levels on the RTL of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels on the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
@@ -31,18 +30,18 @@ The table gives each target against what has been measured, with the run behind 
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL9 on S11 |
 | Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL9 on S11 |
 | Slice power and static IR drop | drop at most 0.8%, with 1.5 mW in each bank and 1.0 mW in the table | 27.4 mW on the workload, 14.8 mW of it in the macros with each macro's shortfall added (estimate; 18.8 mW without it in SL7), drop 0.32% (2.26 mV) | SL9 on S11 |
-| Top setup, SS | no negative slack | T22: -57.4 ps at SS on its final extraction with sign-off's budgets (TNS -0.29 ns, u_kernel_sel.limit[0][2] into slice 7's zone index), no sign-off run, since the final stage stopped in speed.tcl; T24: -3.0 ps after the route stage's repair with the flow's margins. T19g: +2.25 ps in func and mbist, +4.06 ns in shift (sign-off run TL6). In the flow: -0.6 ps after the final stage's second pass, +2.2 ps after speed.tcl swapped 6 cells to a faster threshold voltage. T19 (TL4): -16.5 ps on six endpoints. T17 (TL3a): -16.8 ps. T11 (TL2): -132.6 ps | T22's final stage, T24's route stage, TL6 on T19g |
-| Top hold, FF | no negative slack | T22: +6.4 ps at FF on its final extraction, no sign-off run. T19g: +7.5 ps in every mode at FF (+26.9 ps at SS), with the shift exceptions (TL6). T19 passed in TL4 (+8.4 ps) | T22's final stage, TL6 on T19g |
-| Top routing, GDS, sign-off | full run, clean | T22: its ECO route and both routes of its final stage end with no marker; no GDS, since the final stage stopped in speed.tcl. T19g: the final stage's two routes end with no marker (3,601 → 0 in 8 rounds, then 1,412 → 0 in 7); TL6 passes routing (no open, no short, no violation), drc (no marker in the judged rules on 398 of 1,989 windows) and lvs. T19 (TL4) had 3 router markers, 2 DRC markers and an LVS short in one spot below the motion word's pins (DR-32); T11 (TL2) 2,142 violations and 82 shorts | TL6 on T19g |
-| Top sign-off | SIGNOFF PASS | not run on T22, which has no final database; T19g, run TL6 (the full run with `--record`): `SIGNOFF PASS dcr_top`, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable); TLR1 (`--release`): `SIGNOFF PASS dcr_top`, 30 checks passed. T19: TL4 `SIGNOFF FAIL`; T19e: TL5 (all but the function group) `SIGNOFF FAIL` | TL6 and TLR1 on T19g |
-| Top static IR drop | at most 2.2% from the bumps to the slice pins | T22's floorplan: 1.25% on VDD and 1.17% on VSS (estimate at 27.5 mW a slice); T19g: 1.88% (TL6, without the macro power) | IR3 (`make ir-estimate`), TL6 on T19g |
-| Flat timing across both levels | no negative slack | T22's final-stage netlist and SPEF (before speed.tcl) with S11, every slice copy by -path: setup -57.4 ps at SS in func and mbist (TNS -0.36 ns; kernel_sel's limit and index registers, then scan_in ports into the slices' first chain flops, up to -17.4 ps), hold +7.9 ps at FF, shift passes (**missed**). On the final netlists and SPEF of T19g and S10, every slice copy by -path: setup -22.7 ps at SS in func and mbist (TNS -0.08 ns; pxi_valid[7] through the west stage's line count compare into its closing register, DR-35, then slices 6 and 7's pxi_ready into their west stages, DR-36), hold +7.5 ps at FF, shift passes (**missed**). T20 and S10: -23.3 ps (TNS -0.12 ns; scan_in[21] over a 162-um wire into u_slice_2, DR-37, then DR-35 and DR-36), hold +0.9 ps. T19: -42.0 ps (TNS -0.44 ns); T19e: -49.8 ps; T17: -64.7 ps; first pass (T11, S7): -189.5 ps | `make flat-timing` on T22 and S11, on T19g and S10, on T20 and S10 |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains on T22 1,194 (core_clk) and 1,193 (360 ahb_clk flops, the lockup latch and 833 core_clk flops), 4,775 of the 4,800 places; all 68 chains pass the shift simulation on T22's final-stage netlist (before speed.tcl) with S11's, as on the final netlists of T19g and S10 | S11, T22's stitch stage, `make netsim-scan` on T22 and S11, on T19g and S10 |
-| Four-state reset | no control output unknown after reset | none unknown on T22's final-stage netlist (before speed.tcl) with S11's, and on the final netlists of T19g and S10 (1,157 core_clk cycles) | `make netsim-reset` on T22 and S11, on T19g and S10 |
-| SLVT share | at most 25% of cells | 3.38% of the design (380,804 cells with 8 slices; the top's own cells 7.3%) | `make slvt-share` on S10 and T19g |
-| Utilization | 54% slice, 56% top logic region at floorplan | 54.35% and 55.99% at floorplan (within 0.5 points); after routing slice 57.0% and top region 51.6% | `make utilization` on S10 and T19g |
+| Top setup, SS | no negative slack | +7.7 ps in func and mbist (u_kernel_sel.yaw_term[2][6]), +4.05 ns in shift. T22, the same RTL and placement before the trunk and placement-buffer fixes: -57.4 ps on its final extraction. T19g (RTL before the fifth pass): +2.25 ps (TL6) | TL9 on T24, T22's final stage, TL6 on T19g |
+| Top hold, FF | no negative slack | +6.1 ps in every mode at FF (g_link[2]'s slice_data[9]), +14.8 ps at TT, +28.5 ps at SS | TL9 on T24 |
+| Top routing, GDS, sign-off | full run, clean | T24: the ECO stage's route (second session), both routes of the final stage and the clock mend's route end with no marker; TL9 passes routing (no open, no short, no violation), drc (no marker in the judged rules on 398 of 1,989 windows) and lvs | TL9 on T24 |
+| Top sign-off | SIGNOFF PASS | T24, run TL9 (the full run with `--record`): `SIGNOFF PASS dcr_top`, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable). TL8 on T24's final stage before the clock mend: `SIGNOFF FAIL` on clocks and levels. T19g (RTL before the fifth pass): TL6 and TLR1 `SIGNOFF PASS` | TL9 on T24 |
+| Top static IR drop | at most 2.2% from the bumps to the slice pins | 1.59% on VDD (11.2 mV) and 1.58% on VSS (11.0 mV), with each slice at the 27.42 mW of SL9 and the top's own cells at 13.9 mW (estimate, since the macro power rests on the abstract SRAM models); the estimate `make ir-estimate` had read 1.25% and 1.17% on T22's floorplan | TL9 on T24, IR3 |
+| Flat timing across both levels | no negative slack | T24's final netlist and SPEF with S11's, every slice copy by -path: setup +2.7 ps at SS in func and mbist (scan_in[36] into u_slice_4's first chain flop), +4.05 ns in shift, hold +8.3 ps at FF (**met**). T22 with S11: -57.4 ps (kernel_sel, then scan_in into the slices, DR-37); T19g with S10: -22.7 ps | `make flat-timing` on T24 and S11, on T22 and S11, on T19g and S10 |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,194 (core_clk) and 1,193 (360 ahb_clk flops, the lockup latch and 833 core_clk flops), 4,775 of the 4,800 places; all 68 chains pass the shift simulation on T24's final netlist with S11's | S11, T22's stitch stage (T24 keeps it), `make netsim-scan` on T24 and S11 |
+| Four-state reset | no control output unknown after reset | none unknown on T24's final netlist with S11's (1,157 core_clk cycles, 3 reads checked) | `make netsim-reset` on T24 and S11 |
+| SLVT share | at most 25% of cells | 3.56% of the design (382,366 cells with 8 slices; the top's own cells 8.7%) | `make slvt-share` on S11 and T24 |
+| Utilization | 54% slice, 56% top logic region at floorplan | 54.35% and 55.98% at floorplan (within 0.5 points); after routing slice 57.0% and top region 52.4% | `make utilization` on S11 and T24 |
 | Outline | 1.3:1, channels at most 12 um, top at most 197,000 um2, slice at most 19,700 um2 | 504.684 x 388.260 um (195,948 um2, 1.300:1), channels 11.964 and 11.976 um (whole sites), edge columns 10 um, band 24.6 um; slice 112.158 x 167.940 um (18,836 um2). First pass: 501.0 x 385.3 um with 6 um columns and an 8.1 um south channel | `make check-floorplan-top` on T19, S10 |
-| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | centre (126.198, 258.870) um against (126.171, 258.840); no shape below M8 inside it in the flat GDS | `make check-floorplan-top` on T19, `make keepout-gds` on T19g |
+| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | centre (126.198, 258.870) um against (126.171, 258.840); no shape below M8 inside it in the flat GDS | `make check-floorplan-top` on T19, `make keepout-gds` on T24 |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
 
@@ -116,20 +115,21 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit 3b635dc with an empty HOME, at a lower priority beside a top detailed route of 8 threads, took 26 minutes (1,580 s) and ended `15 passed, 0 failed`. The run before it, on commit d95ee31, failed the top's early check on the ahb_rst_n path that constraints/dcr_top_reset.sdc now bounds. CI on the landing of commit 06b1ba7 passed in 1,291 s. A run from a clean clone of commit d153e84 with an empty HOME, beside a top ECO route of 6 threads, took 22 minutes (1,309 s) and ended `15 passed, 0 failed`.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit bc46ed9 with an empty HOME, at a lower priority beside the top's final stage of 6 threads, took 22 minutes (1,304 s) and ended `15 passed, 0 failed`. CI on the landing of commit 31218b5 failed the top's function group: that commit's pending row `dcr_top:timing` named a group of checks instead of one check, so every top sign-off run stopped with `SIGNOFF ERROR`; commit bc46ed9 named the row's check (slack), and the row was removed once T24 met it. Earlier runs: CI on the landing of commit 06b1ba7 passed in 1,291 s, and a clean clone of commit 3b635dc passed in 1,580 s.
 
 ## Open items
 
-`signoff/pending` lists every open check with its figure. In short:
+`signoff/pending` is empty: no sign-off check is open at either level. What stays open:
 
-- No top layout of this RTL has a final database. T22's final stage stopped in speed.tcl (fixed), and its rerun was stopped in favour of T24; T24, which carries the trunk and placement-buffer fixes of DR-45 and DR-36, was in its ECO stage. This commit's flow is T24's, so `make gds-top` builds a top like T24 (T24 itself ran with `TOP_THREADS=6` from T22's placement, in a checkout of its own). The top's sign-off, the drop at the top with the macro power, the SLVT share, utilization, keep-out and feed-point checks, the hand-off views, the pin tables and the final layout picture are still to be run on the top of this RTL. Until then the top's sign-off figures in the table are T19g's, whose RTL and drop analysis this commit has changed.
-- Flat timing of T22's final-stage netlist and S11 misses setup by 57.4 ps at SS (TNS -0.36 ns). Ten endpoints are kernel_sel's (limit[0][2] into slice 7's zone index, and the limit registers behind met_sum_shifted[5]), and ten run from scan_in ports into the slices' first chain flops (up to -17.4 ps, DR-37). The layout flow carries 25 ps of margin on the core_clk inputs for the slices' later register arrival (DR-33), 25 ps more into the west stages' ready-capture registers (DR-36) and 105 ps on the scan inputs. Hold and shift pass.
+- The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). T24 is mended by the clock mend stage after the final stage; the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage. The clock mend stage's own timing report reads the constraints before the parasitics, so its port budgets differ from sign-off's: it read setup +37.7 ps and hold -1.2 ps at a slice's pixel input, where TL9 reads +7.7 ps and +6.1 ps.
+- The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
+- Flat timing passes by 2.7 ps at SS on scan_in ports into the slices' first chain flops. The layout flow keeps 105 ps of margin on those inputs for the difference between flat timing and the top's timing with the slice models (DR-37), and 25 ps on the core_clk inputs (DR-33, DR-36).
 - The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193). The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
 - A scheduler slot with more than one drop is decided in up to 63 cycles and can start its slot up to 38 cycles late (after a jump of the line end, or with OUT_PITCH under half the line pitch). Slots with no drop or one drop take 11 cycles as before, and the workload's line period stays 550 cycles.
 - Bench weaknesses: the kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the new cases add about 30 MB of generated data to tests/cases.
-- The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.75 to 0.88 times sign-off's figure on T19g, so it ranks meshes but does not replace the top's ir check.
+- The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.79 (VDD) and 0.74 (VSS) times sign-off's figure on T24 (TL9), and 0.75 to 0.88 times on T19g, so it ranks meshes but does not replace the top's ir check.
 - The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each; T24: one, at u_motion_fe.queue[2][50]); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found. The detailed route has left M4 spacing markers at u_slice_2's west edge (T20, T21, DR-39); the final stage's fence and mend of commits f162df8 and d58af0c have not yet run to their end on a layout.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passed hold at every slice pin, and flat timing of T19g and S10 passed hold (+7.5 ps at FF).
-- Seven top mutants survive in TF22 on this commit's RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 91 (the scheduler's clear of desc_yield at CHECK, which CAPTURED has already made), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other six rest on the reasoning in runs/verification.rst. The slice's run SL9 kills 100% of its mutants with the slice port bench and 96.7% with the design's own bench alone.
+- Seven top mutants survive in TF22 and TL9 on this commit's RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 91 (the scheduler's clear of desc_yield at CHECK, which CAPTURED has already made), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other six rest on the reasoning in runs/verification.rst. The slice's run SL9 kills 100% of its mutants with the slice port bench and 96.7% with the design's own bench alone.
 - Release 1.0 has not been made, and no clean `make signoff` from a fresh clone has ended. The one started on branch t21 was lost with its machine in its top's ECO stage; its slice had reproduced S10 exactly. S11 and T22 were built from an empty build folder in this checkout.
-- The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. The top's final stage repeats the ECO stage's marker reading, padding and legalization steps, its marker mend repeats its own padding, legalization and net collection, and its final writes repeat those of the slice's final stage. The netlist simulation's behavioural cells repeat one model for each drive strength (SDFHx1 to SDFHx4, DLLx1 to DLLx3). The scheduler's unit bench script repeats the link benches' build and count steps, its mutant is the scheduler before the drop fix, and the trial mesh of tests/physical/ir_grid_trial.tcl repeats the mesh of power_grid.tcl with its widths and extra straps as settings; sharing that mesh would change power_grid.tcl, an input of the top's grid stage. Sharing them would change the slice's stage inputs and so rebuild the slice, and the top's shared setup script is an input of every top stage. The top's route stage reads a blockage's width with `dx`, which the database's box lacks (getDX); the line runs only with more than one blockage, which the current floorplan does not have.
+- The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. The top's clock mend stage repeats the final stage's locking, legalization and collection of the nets to route again, and the ECO stages' net collection, since sharing them would change those stages' scripts, which are their inputs. The top's final stage repeats the ECO stage's marker reading, padding and legalization steps, its marker mend repeats its own padding, legalization and net collection, and its final writes repeat those of the slice's final stage. The netlist simulation's behavioural cells repeat one model for each drive strength (SDFHx1 to SDFHx4, DLLx1 to DLLx3). The scheduler's unit bench script repeats the link benches' build and count steps, its mutant is the scheduler before the drop fix, and the trial mesh of tests/physical/ir_grid_trial.tcl repeats the mesh of power_grid.tcl with its widths and extra straps as settings; sharing that mesh would change power_grid.tcl, an input of the top's grid stage. Sharing them would change the slice's stage inputs and so rebuild the slice, and the top's shared setup script is an input of every top stage. The top's route stage reads a blockage's width with `dx`, which the database's box lacks (getDX); the line runs only with more than one blockage, which the current floorplan does not have.
