@@ -117,7 +117,7 @@ Figure                             SS        TT        FF        Run
 core_clk, top registers            518.8 ps  388.2 ps  313.2 ps  TL9 on T24
 ahb_clk, top registers             230.9 ps  181.7 ps  153.6 ps  TL9 on T24
 core_clk, skew over the registers  60.3 ps                       TL9 on T24
-core_clk, port registers to mean   34.5 ps (worst corner)        TL9 on T24
+core_clk, port registers to mean   34.5 ps                       TL9 on T24, worst corner
 Clock slew, worst                            39.6 ps             TL9 on T24
 Slice registers                    211.4 ps  158.1 ps  127.6 ps  SL7 on S10
 Slice, skew over the registers     25.5 ps                       SL7 on S10

@@ -166,5 +166,5 @@ T24    dcr_top     ECO routed   -67.5 ps     -1.22 ns     -1.0 ps    0         0
 T24    dcr_top     final        7.7 ps       0.00 ns      7.0 ps     0         0      n/a                Fifth pass (after the second pass, sign-off budgets; speed.tcl swapped no cell)
 TL8    dcr_top     sign-off     7.7 ps       0.00 ns      6.1 ps     0         0      5,359 um2          Fifth pass (--record on T24's final stage, SIGNOFF FAIL on clocks, DR-46, and levels, since that build folder held no slice run)
 T24    dcr_top     clock mend   n/a          n/a          n/a        0         0      n/a                Fifth pass (flow of b8badff: a buffer at u_ahb_rst_sync.stage[0], its clock pin 106.8 to 18.0 ps at SS; own report not on sign-off's budgets)
-TL9    dcr_top     sign-off     7.7 ps       0.00 ns      6.1 ps     0         0      5,359 um2       Fifth pass (--record on T24 after its clock mend, with SL9's run in its build folder, SIGNOFF PASS)
+TL9    dcr_top     sign-off     7.7 ps       0.00 ns      6.1 ps     0         0      5,359 um2          Fifth pass (--record on T24 after its clock mend, with SL9's run in its build folder, SIGNOFF PASS)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
