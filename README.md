@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The figures below come from runs on commits b9f31c8 to b8badff (the RTL of b9f31c8) and from the CI run on bc46ed9; the later commits change only documents, run records and the layout picture. Both levels are signed off and flat timing across both levels is met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T24, T22's placement with two changes to the top's flow (DR-45, DR-36), finished by a clock mend stage (DR-46). runs/fifth_pass.rst records these runs.
+The figures below come from runs on commits b9f31c8 to b8badff (the RTL of b9f31c8) and from the CI run on a clean clone of ba07c09; the later commits change only documents and run records. Both levels are signed off and flat timing across both levels is met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T24, T22's placement with two changes to the top's flow (DR-45, DR-36), finished by a clock mend stage (DR-46). runs/fifth_pass.rst records these runs.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off**: its full run SL9 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.4 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). S11 is S10's flow rerun from an empty build folder, and its stage figures equal S10's.
 - The top, T24, is **signed off**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at the 27.42 mW of its own run, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. A build from empty runs every stage of that flow, so `make gds-top` on this commit makes a top like T24 but not T24 itself.
@@ -115,7 +115,7 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit bc46ed9 with an empty HOME, at a lower priority beside the top's final stage of 6 threads, took 22 minutes (1,304 s) and ended `15 passed, 0 failed`. CI on the landing of commit 31218b5 failed the top's function group: that commit's pending row `dcr_top:timing` named a group of checks instead of one check, so every top sign-off run stopped with `SIGNOFF ERROR`; commit bc46ed9 named the row's check (slack), and the row was removed once T24 met it. Earlier runs: CI on the landing of commit 06b1ba7 passed in 1,291 s, and a clean clone of commit 3b635dc passed in 1,580 s.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. The last timed run, from a clean clone of commit ba07c09 with an empty HOME and the machine otherwise idle, took 21 minutes (1,286 s) and ended `15 passed, 0 failed`; one from a clean clone of commit bc46ed9, at a lower priority beside the top's final stage of 6 threads, took 1,304 s and ended the same. CI on the landing of commit 31218b5 failed the top's function group: that commit's pending row `dcr_top:timing` named a group of checks instead of one check, so every top sign-off run stopped with `SIGNOFF ERROR`; commit bc46ed9 named the row's check (slack), and the row was removed once T24 met it. Earlier runs: CI on the landing of commit 06b1ba7 passed in 1,291 s, and a clean clone of commit 3b635dc passed in 1,580 s.
 
 ## Open items
 
