@@ -535,10 +535,10 @@ follows. Where the order is free, the table says so.
        ignored. A write with both bits set acts as a bist_start.
    * - Configuration write while lines run
      - NOMINAL, OUT_PITCH, PHASE_SCALE, SHIFTS and TH0 to TH2 are used from the
-       next record, decision or selection that reads them. One line's
-       selection can take some of these fields from before the write and the
-       rest from after it. Which line first sees the value is free, so you
-       change them between swaths for a defined result.
+       next record, decision or selection that reads them. One line can use
+       each of these fields from before the write in some of its zones and
+       from after it in the others. Which line first sees the value is free,
+       so you change them between swaths for a defined result.
    * - Counter read while the counter changes
      - The read returns the value from before or after the change. The order
        is free.
