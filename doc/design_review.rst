@@ -16,7 +16,8 @@ layout and sign-off. DR-34 to DR-36 came from sign-off and flat timing of the to
 layout T19g, DR-37 and DR-38 from flat timing and the netlist simulations of
 T20, and DR-39 from sign-off of T20 and the routes of T21. DR-40 to DR-43 came
 from tests at the top's ports, DR-44 from a check of the power configuration,
-and DR-45 from the clock arrivals of the top layout T22.
+DR-45 from the clock arrivals of the top layout T22, DR-46 from sign-off of T24,
+and DR-47 from tests of the line period at the top's ports.
 
 The table names the run or check that covers each case. Bench runs are named
 by their test (test=sensor and so on) and their case where one is fixed. The
@@ -349,6 +350,18 @@ DR-46  medium    The clock tree stage gives far    A stage after the final one g
                  TT against 60 (TL8). The final    that stage.
                  stage's driver sizing did not
                  help, since the wire made it.
+DR-47  medium    A slot with two or more drops     The scheduler forms d x             test=swath (cases
+                 was decided through two serial    PHASE_SCALE and OUT_PITCH x         drop_rate/pitch_200,
+                 divisions of 20 cycles and a      PHASE_SCALE together, four bits a   pitch_100 and pitch_1;
+                 second multiply, up to 63 cycles  cycle, and divides d x PHASE_SCALE  failed before the fix),
+                 after the pop of its record,      - 2^20 by OUT_PITCH x PHASE_SCALE   make sched-test (check
+                 which comes about 31 cycles       two quotient bits a cycle. The      sched_cycles, which the
+                 before the running slot ends. At  remainder gives the next output's   serial scheduler fails).
+                 OUT_PITCH 100 and 1 the line      phase, so a slot with any number
+                 period rose to 567 and 569        of drops is decided 18 cycles
+                 cycles against 562, and at the    after the pop, and one without a
+                 sensor's rate each line waited    drop in 7.
+                 longer than the one before.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

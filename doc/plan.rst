@@ -379,19 +379,18 @@ With PHASE_SCALE = 0, p is 0 and nothing is dropped.
 
 The rule holds for every OUT_PITCH from 1 to 2^20 - 1, so one slot can drop
 nearly 2^19 outputs, and the scheduler does not step once per drop. It forms
-p for d and for d - OUT_PITCH at the same time, which decides a slot with no
-drop or one drop in 11 cycles from the pop of the record. More drops take a
-closed form. For PHASE_SCALE > 0, p <= 15 holds exactly when
-d <= D = floor((2^20 - 1) / PHASE_SCALE). With d - D - 1 = q x OUT_PITCH + r,
-the slot drops q + 1 outputs and is left with d = D + 1 + r - OUT_PITCH and
-Q = P[n] - d. Two serial divisions of 20 cycles give D, q and r, and the
-decision then takes at most 63 cycles.
+d x PHASE_SCALE and OUT_PITCH x PHASE_SCALE together, four bits of the scale a
+cycle, and decides a slot with no drop 7 cycles after the pop of its record.
+Drops take a closed form. With N = d x PHASE_SCALE - 2^20 and
+M = OUT_PITCH x PHASE_SCALE, the slot drops floor(N / M) + 1 outputs, and the
+next output's d x PHASE_SCALE is (N mod M) + 2^20 - M, so its phase needs no
+second multiply. The division retires two quotient bits a cycle, and a slot
+with any number of drops is decided 18 cycles after the pop.
 
-At full rate the record is popped about 25 cycles before the running slot
-ends, so an 11-cycle decision adds nothing to the line period. A slot with more
-than one drop starts up to 38 cycles late. That happens after a jump of P, and
-in many slots when OUT_PITCH is below half the line pitch, where more than half
-of the outputs are dropped anyway.
+At full rate the record is popped about 31 cycles before the running slot
+ends, and the kernel selector is ready to deliver 6 cycles after the decision.
+A decision within 24 cycles of the pop therefore adds nothing to the line
+period, whatever the number of drops.
 
 Kernel selector (kernel_sel)
 ----------------------------

@@ -204,13 +204,24 @@ def case_folder(name):
     return folder
 
 
-def write_case(name, lines, motion, setup, block, results, rewrite_after=None, rewrite=(), notes=(), summary=()):
+def write_image(name, lines, motion):
+    """Write pixel lines and motion words that the cases in the folder's subfolders share."""
+    folder = case_folder(name)
+    print("image %s" % name)
+    pixels = [value for line in lines for transfers in line for value in transfers]
+    size = write_hex(folder / "pixels.hex", 8, pixels)
+    size += write_hex(folder / "motion.hex", 16, list(motion) + [model.END_OF_MOTION])
+    print("  lines %d, %d bytes" % (len(lines), size))
+    return size
+
+
+def write_case(name, lines, motion, setup, block, results, rewrite_after=None, rewrite=(), notes=(), summary=(),
+               shared_image=False):
     folder = case_folder(name)
     outputs = [result for result in results if result.phase is not None]
     print("case %s" % name)
 
-    # flatten pixels and expected output
-    pixels = [value for line in lines for transfers in line for value in transfers]
+    # flatten expected output
     expect = [value for result in outputs for columns in result.pixels for value in model.pack_transfers(columns)]
     meta = [
         len(lines),
@@ -225,8 +236,10 @@ def write_case(name, lines, motion, setup, block, results, rewrite_after=None, r
 
     # write files
     size = write_hex(folder / "setup.hex", 16, ahb_entries(setup), notes)
-    size += write_hex(folder / "pixels.hex", 8, pixels)
-    size += write_hex(folder / "motion.hex", 16, list(motion) + [model.END_OF_MOTION])
+    if not shared_image:
+        pixels = [value for line in lines for transfers in line for value in transfers]
+        size += write_hex(folder / "pixels.hex", 8, pixels)
+        size += write_hex(folder / "motion.hex", 16, list(motion) + [model.END_OF_MOTION])
     size += write_hex(folder / "expect.hex", 8, expect)
     size += write_hex(folder / "meta.hex", 8, meta)
     if rewrite_after is not None:
@@ -449,6 +462,43 @@ def case_many_drops(kernels):
     return case_behind(kernels, "many_drops", 1111, 24, 256, 100, 300000, several=True, carried=2 * 256 // 100 + 1)
 
 
+def case_drop_rate(kernels):
+    """Write one image and one case per OUT_PITCH, with none, one or many drops in a slot."""
+    rng = np.random.default_rng(1212)
+    count = 30
+    image = wafer_image(rng, count, 0.12)
+    motion = motion_stream(rng, [256] * count, 600000, [0] * count, 4, [0.0] * count)
+    lines = line_transfers(image)
+    write_image("drop_rate", lines, motion)
+
+    # The bench pairs output line k with slot k + TAPS - 1, so every slot from there must yield.
+    slots = count - (model.TAPS - 1)
+    metas = []
+    for out_pitch, most in [(200, 1), (100, 2), (1, 255)]:
+        name = "drop_rate/pitch_%d" % out_pitch
+        setup = register_writes(256, out_pitch, 256, 0x8F0F, [5000, 6500, 9000]) + kernel_load_writes(kernels)
+        block, results = run_case(lines, motion, setup)
+        empty = [result.line for result in results[model.TAPS - 1:] if result.phase is None]
+        if empty:
+            raise ValueError("%s: slots %s yield no output" % (name, empty))
+
+        # count the drops of every slot
+        drops = []
+        scheduler = model.ResampleScheduler()
+        for result in results:
+            before = scheduler.drop_count
+            scheduler.step(result.record.position, out_pitch, block.phase_scale)
+            drops.append(scheduler.drop_count - before)
+        drops = drops[model.TAPS - 1:]
+        if max(drops) != most:
+            raise ValueError("%s: up to %d drops in a slot, expected %d" % (name, max(drops), most))
+        summary = ["%d slots, %d to %d drops in a slot, %d dropped" % (slots, min(drops), max(drops), block.drop_count)]
+        notes = ["pixels.hex and motion.hex are those of the folder above"]
+        metas.append(write_case(name, lines, motion, setup, block, results, notes=notes, summary=summary,
+                                shared_image=True))
+    return metas
+
+
 def case_kernel_zero(kernels):
     rng = np.random.default_rng(1010)
     count = 56
@@ -512,6 +562,7 @@ def main():
     case_fast_stage(kernels)
     case_short_pitch(kernels)
     case_many_drops(kernels)
+    case_drop_rate(kernels)
     case_kernel_zero(kernels)
     print("done")
 

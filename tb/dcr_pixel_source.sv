@@ -6,6 +6,7 @@ module dcr_pixel_source (
   input  logic         restart,
   input  logic         run,
   input  int           line_period,
+  input  int           line_half_cycles,
   input  logic         late_words,
   input  int           gap_percent,
   input  logic         framing,
@@ -56,9 +57,12 @@ module dcr_pixel_source (
   endfunction
 
   // Allow a line start only at its slot of the line period
+  // line_half_cycles gives the period in half cycles, for a sensor rate such as 562.5 cycles a line.
   function automatic logic line_due(input int number);
     if (number >= line_total)
       return 1'b0;
+    if (line_half_cycles > 0)
+      return 2 * clock_count >= number * line_half_cycles;
     if (line_period == 0)
       return 1'b1;
     return clock_count >= number * line_period;

@@ -15,6 +15,10 @@ module dcr_top_tb;
   localparam int RESET_SETTLE = 8;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int LINE_LIMIT = 562;
+  localparam int SENSOR_HALF_CYCLES = 1125;
+  localparam int STEADY_LINE = 2;
+  localparam int DELAY_LINES = 4;
+  localparam int DELAY_GROWTH_LIMIT = 40;
   localparam int MBIST_LIMIT = 30000;
   localparam int MARCH_CYCLES = 10 * 256;
   localparam int QUEUE_DEPTH = 8;
@@ -56,7 +60,8 @@ module dcr_top_tb;
   localparam logic [31:0] REG_SYNC_ERR    = 32'h078;
 
   localparam logic [31:0] NOMINAL_RESET = 32'h0000_0100;
-  localparam string CASE_FILES [5] = '{"meta.hex", "setup.hex", "pixels.hex", "motion.hex", "expect.hex"};
+  localparam string CASE_FILES [3] = '{"meta.hex", "setup.hex", "expect.hex"};
+  localparam string IMAGE_FILES [2] = '{"pixels.hex", "motion.hex"};
   localparam logic [31:0] END_OF_WRITES = 32'hFFFF_FFFF;
 
   typedef enum int {RESP_OKAY, RESP_ERROR, RESP_ABORT} resp_t;
@@ -114,6 +119,7 @@ module dcr_top_tb;
   logic traffic_restart = 1'b1;
   logic traffic_run = 1'b0;
   int   line_period = 0;
+  int   line_half_cycles = 0;
   logic late_words = 1'b0;
   logic framing = 1'b0;
   int   sync_errors = 0;
@@ -170,6 +176,7 @@ module dcr_top_tb;
   int input_done_cycle = 0;
   int start_latency = 0;
   int out_reported = 0;
+  int traffic_cycle = 0;
 
   logic [31:0] meta [0:7];
   logic [63:0] setup_writes [0:MAX_WRITES-1];
@@ -234,6 +241,7 @@ module dcr_top_tb;
     .restart       (traffic_restart),
     .run           (traffic_run),
     .line_period   (line_period),
+    .line_half_cycles (line_half_cycles),
     .late_words    (late_words),
     .gap_percent   (gap_percent),
     .framing       (framing),
@@ -658,14 +666,29 @@ module dcr_top_tb;
     return 1'b1;
   endfunction
 
+  function automatic string parent_folder(input string path);
+    for (int i = path.len() - 1; i > 0; i--)
+      if (path[i] == "/")
+        return path.substr(0, i - 1);
+    return ".";
+  endfunction
+
   // Load the files of one case
+  // A case without pixels.hex shares the pixel lines and motion words of the folder above it.
   task automatic load_case(input string name);
     string missing;
+    string image_folder;
     case_folder = {"tests/cases/", name};
+    image_folder = case_folder;
+    if (!file_exists({case_folder, "/", IMAGE_FILES[0]}))
+      image_folder = parent_folder(case_folder);
     missing = "";
     foreach (CASE_FILES[i])
       if (!file_exists({case_folder, "/", CASE_FILES[i]}))
         missing = {missing, " ", CASE_FILES[i]};
+    foreach (IMAGE_FILES[i])
+      if (!file_exists({image_folder, "/", IMAGE_FILES[i]}))
+        missing = {missing, " ", IMAGE_FILES[i]};
     if (missing != "") begin
       fail($sformatf("case %s lacks%s", case_folder, missing));
       return;
@@ -687,9 +710,9 @@ module dcr_top_tb;
       fail($sformatf("case %s: %0d input and %0d output lines do not fit the bench", name, meta[0], meta[1]));
       return;
     end
-    u_source.load(case_folder, meta[0]);
+    u_source.load(image_folder, meta[0]);
     u_sink.load(case_folder, meta[1]);
-    u_motion.load(case_folder, meta[0]);
+    u_motion.load(image_folder, meta[0]);
     note($sformatf("case %s: %0d input lines, %0d output lines, %0d motion words", name, meta[0], meta[1], u_motion.word_total));
   endtask
 
@@ -716,6 +739,7 @@ module dcr_top_tb;
     wait_cycles(3);
     traffic_restart = 1'b0;
     traffic_run = 1'b1;
+    traffic_cycle = u_sink.cycle;
     note("traffic started");
   endtask
 
@@ -1760,6 +1784,93 @@ module dcr_top_tb;
     end
   endtask
 
+  // Return the mean cycles between output line starts from STEADY_LINE to the last line, rounded up
+  function automatic int steady_line_cycles();
+    int last;
+    last = meta[1] - 1;
+    return (u_sink.start_cycle[last] - u_sink.start_cycle[STEADY_LINE] + last - STEADY_LINE - 1) / (last - STEADY_LINE);
+  endfunction
+
+  // Return the cycles from the offer of an output line's newest input line to the line's end
+  // Every slot from TAPS - 1 on yields in the drop_rate cases, so output line k comes from the
+  // slot of input line k + TAPS - 1, which the source offers at its sensor-rate time.
+  function automatic int line_delay(input int line);
+    int offer;
+    offer = traffic_cycle + ((line + TAPS - 1) * SENSOR_HALF_CYCLES + 1) / 2;
+    return u_sink.end_cycle[line] - offer;
+  endfunction
+
+  function automatic int mean_delay(input int first);
+    int sum;
+    sum = 0;
+    for (int line = first; line < first + DELAY_LINES; line++)
+      sum += line_delay(line);
+    return sum / DELAY_LINES;
+  endfunction
+
+  // Run one image at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot
+  // Each case runs twice. At full rate the mean line period of the steady part must stay within
+  // LINE_LIMIT. At the sensor's rate every line must be taken as it is offered, so the delay from
+  // a line's offer to the end of its output line must not grow along the swath. The faults are
+  // reported together after the last case, so that every figure is printed.
+  task automatic test_drop_rate();
+    int pitches [3] = '{200, 100, 1};
+    string name;
+    string fault;
+    string delays;
+    int cycles;
+    int first;
+    int last;
+    int growth;
+    int worst_cycles;
+    int worst_growth;
+    fault = "";
+    worst_cycles = 0;
+    worst_growth = 0;
+    foreach (pitches[i]) begin
+      name = $sformatf("drop_rate/pitch_%0d", pitches[i]);
+
+      // Measure the line period at full rate
+      start_swath();
+      run_case(name);
+      cycles = steady_line_cycles();
+      note($sformatf("case %s at full rate: %0d outputs dropped, output lines %0d to %0d start %0d cycles apart",
+                     name, meta[2], STEADY_LINE, meta[1] - 1, cycles));
+      if (cycles > worst_cycles)
+        worst_cycles = cycles;
+      if (cycles > LINE_LIMIT)
+        fault = {fault, fault == "" ? "" : "; ", $sformatf("case %s: line_cycles %0d exceeds %0d", name, cycles, LINE_LIMIT)};
+
+      // Measure the delay at the sensor's rate
+      start_swath();
+      line_half_cycles = SENSOR_HALF_CYCLES;
+      note($sformatf("input lines offered every %0d.%0d cycles", SENSOR_HALF_CYCLES / 2, 5 * (SENSOR_HALF_CYCLES % 2)));
+      run_case(name);
+      line_half_cycles = 0;
+      delays = "";
+      for (int line = 0; line < meta[1]; line++)
+        delays = {delays, $sformatf(" %0d", line_delay(line))};
+      note($sformatf("case %s at the sensor's rate: cycles from offer to output line end:%s", name, delays));
+      first = mean_delay(0);
+      last = mean_delay(meta[1] - DELAY_LINES);
+      growth = last - first;
+      note($sformatf("case %s at the sensor's rate: mean delay %0d for output lines 0 to %0d, %0d for %0d to %0d, growth %0d",
+                     name, first, DELAY_LINES - 1, last, meta[1] - DELAY_LINES, meta[1] - 1, growth));
+      if (growth > worst_growth)
+        worst_growth = growth;
+      if (growth > DELAY_GROWTH_LIMIT)
+        fault = {fault, fault == "" ? "" : "; ",
+                 $sformatf("case %s: delay grows %0d cycles at the sensor's rate, limit %0d", name, growth, DELAY_GROWTH_LIMIT)};
+    end
+
+    if (!finished) begin
+      $display("FIGURE drop_line_cycles %0d", worst_cycles);
+      $display("FIGURE drop_delay_growth %0d", worst_growth);
+    end
+    if (fault != "")
+      fail(fault);
+  endtask
+
   // Offer stray words on every link before, through and after a core reset
   // The monitor checks that no link takes a word while the slices are in reset. Words taken
   // after the release are framing errors and must all be counted in SYNC_ERR.
@@ -2471,6 +2582,10 @@ module dcr_top_tb;
         note("running swath_b again after the overflow");
         run_case("swath_b");
         run_resample_cases("");
+        test_drop_rate();
+      end
+      "drop_rate": begin
+        test_drop_rate();
       end
       "resample": begin
         run_resample_cases(case_name);

@@ -32,17 +32,16 @@ module dcr_resample_sched #(
   localparam logic [15:0] FIRST_YIELD = 16'(TAPS - 1);
   localparam logic [15:0] LAST_FILL   = 16'(TAPS - 2);
 
+  // IDLE and HOLD keep the codes that ready and desc_valid decode
   typedef enum logic [3:0] {
-    IDLE,
-    CAPTURED,
-    CHECK,
-    MULTIPLY,
-    DECIDE,
-    LIMIT,
-    EXCESS,
-    SKIP,
-    ADVANCE,
-    HOLD
+    IDLE     = 4'd0,
+    CAPTURED = 4'd1,
+    CHECK    = 4'd2,
+    MULTIPLY = 4'd3,
+    DECIDE   = 4'd4,
+    DIVIDE   = 4'd5,
+    FINISH   = 4'd6,
+    HOLD     = 4'd9
   } state_t;
 
   state_t      state;
@@ -50,30 +49,39 @@ module dcr_resample_sched #(
   logic [19:0] pitch;
   logic        early;
   logic        last_fill;
-  logic        redo;
   logic [19:0] next_position;
   logic [19:0] gap;
-  logic [20:0] distance;
-  logic [20:0] ahead;
+  logic [19:0] distance;
   logic [20:0] triple;
-  logic [20:0] ahead_triple;
-  logic [34:0] product;
-  logic [34:0] ahead_product;
-  logic [20:0] addend;
-  logic [20:0] ahead_addend;
-  logic [2:0]  digit;
+  logic [21:0] pitch_triple;
+  logic [35:0] product;
+  logic [35:0] pitch_product;
   logic [15:0] scale;
+  logic [3:0]  count;
   logic        behind;
-  logic        drop_yield;
-  logic        drop_more;
-  logic [19:0] limit;
-  logic [19:0] quotient;
-  logic [19:0] remainder;
-  logic [19:0] divisor;
-  logic [20:0] minuend;
-  logic [20:0] trial;
-  logic [4:0]  count;
-  logic [15:0] drop_add;
+  logic [35:0] product_shift;
+  logic [35:0] product_high;
+  logic [35:0] product_low;
+  logic [35:0] product_sum;
+  logic [35:0] product_major;
+  logic [35:0] pitch_shift;
+  logic [35:0] pitch_high;
+  logic [35:0] pitch_low;
+  logic [35:0] pitch_sum;
+  logic [35:0] pitch_major;
+  logic [38:0] trial_once;
+  logic [38:0] trial_twice;
+  logic [38:0] trial_y;
+  logic [38:0] trial_z;
+  logic [38:0] trial_sum;
+  logic [38:0] trial_major;
+  logic [38:0] trial_thrice;
+  logic [1:0]  digit;
+  logic [35:0] remainder_next;
+  logic [19:0] multiple;
+  logic [19:0] advance;
+  logic [36:0] left;
+  logic        left_yield;
   logic [16:0] drop_sum;
   logic [15:0] drop_count;
   logic        read_take;
@@ -110,31 +118,23 @@ module dcr_resample_sched #(
           state <= early ? HOLD : CHECK;
         end
         CHECK: begin
-          state <= distance[20] ? HOLD : MULTIPLY;
+          state <= distance[19] ? HOLD : MULTIPLY;
         end
         MULTIPLY: begin
-          if (digit == 3'd0) begin
+          if (count == 4'd0) begin
             state <= DECIDE;
           end
         end
         DECIDE: begin
-          state <= drop_more ? LIMIT : HOLD;
+          state <= behind ? DIVIDE : HOLD;
         end
-        LIMIT: begin
-          if (count == 5'd0) begin
-            state <= EXCESS;
+        DIVIDE: begin
+          if (count == 4'd0) begin
+            state <= FINISH;
           end
         end
-        EXCESS: begin
-          state <= SKIP;
-        end
-        SKIP: begin
-          if (count == 5'd0) begin
-            state <= ADVANCE;
-          end
-        end
-        ADVANCE: begin
-          state <= CHECK;
+        FINISH: begin
+          state <= HOLD;
         end
         default: begin
           if (issue) begin
@@ -145,136 +145,147 @@ module dcr_resample_sched #(
     end
   end
 
-  // Track the next output position
-  always_ff @(posedge core_clk) begin
-    if (core_rst | clear) begin
-      next_position <= '0;
-    end else if ((state == CAPTURED) & last_fill) begin
-      next_position <= position + pitch;
-    end else if ((state == CHECK) & redo) begin
-      next_position <= gap;
-    end else if ((state == DECIDE) & ~drop_more) begin
-      next_position <= next_position + (drop_yield ? {pitch[18:0], 1'b0} : pitch);
-    end
-  end
-
-  // Measure the distances of this output and the next one
-  // The distance is kept on 21 bits, because after the drops it can reach -(2^20 - 18).
-  // The next one is exact only for a distance of 0 or more, the only case that uses it.
-  assign gap = position - ((state == CHECK) ? distance[19:0] : next_position);
+  // Measure the distance of the next output
+  assign gap = position - next_position;
 
   always_ff @(posedge core_clk) begin
     if (state == CAPTURED) begin
-      distance <= {gap[19], gap};
-      ahead <= {gap[19], gap} - {1'b0, pitch};
-    end else if (state == ADVANCE) begin
-      distance <= {1'b0, limit} + trial + 21'd1;
+      distance <= gap;
+    end else if (state == DECIDE) begin
+      distance <= '0;
+    end else if (state == DIVIDE) begin
+      distance <= {distance[17:0], 2'b00} + multiple;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (state == CAPTURED) begin
-      redo <= 1'b0;
-    end else if (state == ADVANCE) begin
-      redo <= 1'b1;
-    end
-  end
-
-  // Multiply both distances by PHASE_SCALE, two bits a cycle from the top
-  // The scale rotates instead of shifting, so it is whole again after the eight steps.
-  always_comb begin
-    case (scale[15:14])
-      2'd1: begin
-        addend = {1'b0, distance[19:0]};
-        ahead_addend = {1'b0, ahead[19:0]};
-      end
-      2'd2: begin
-        addend = {distance[19:0], 1'b0};
-        ahead_addend = {ahead[19:0], 1'b0};
-      end
-      2'd3: begin
-        addend = triple;
-        ahead_addend = ahead_triple;
-      end
-      default: begin
-        addend = '0;
-        ahead_addend = '0;
-      end
+  // Multiply the distance and OUT_PITCH by PHASE_SCALE, four bits a cycle from the top
+  // Each step adds two base-4 multiples in carry-save form ahead of one carry chain. The scale
+  // rotates, so it is whole again after the four steps.
+  function automatic logic [21:0] times_digit(input logic [1:0] value, input logic [19:0] once,
+                                               input logic [21:0] thrice);
+    case (value)
+      2'd1:    return {2'd0, once};
+      2'd2:    return {1'd0, once, 1'b0};
+      2'd3:    return thrice;
+      default: return '0;
     endcase
-  end
+  endfunction
+
+  assign product_shift = {product[31:0], 4'd0};
+  assign product_high = {12'd0, times_digit(scale[15:14], distance, {1'b0, triple}), 2'b00};
+  assign product_low = {14'd0, times_digit(scale[13:12], distance, {1'b0, triple})};
+  assign product_sum = product_shift ^ product_high ^ product_low;
+  assign product_major = (product_shift & product_high) | (product_shift & product_low)
+                       | (product_high & product_low);
+
+  assign pitch_shift = {pitch_product[31:0], 4'd0};
+  assign pitch_high = {12'd0, times_digit(scale[15:14], pitch, pitch_triple), 2'b00};
+  assign pitch_low = {14'd0, times_digit(scale[13:12], pitch, pitch_triple)};
+  assign pitch_sum = pitch_shift ^ pitch_high ^ pitch_low;
+  assign pitch_major = (pitch_shift & pitch_high) | (pitch_shift & pitch_low) | (pitch_high & pitch_low);
 
   always_ff @(posedge core_clk) begin
     if (pop & (state == IDLE)) begin
       scale <= phase_scale;
     end else if (state == MULTIPLY) begin
-      scale <= {scale[13:0], scale[15:14]};
+      scale <= {scale[11:0], scale[15:12]};
     end
   end
 
   // Classify the drops
-  // A single drop is decided from the second product in the normal time. More drops take the
-  // closed form below, because OUT_PITCH = 1 can need 2^19 of them. The pass after the closed
-  // form always yields, so that OUT_PITCH = 0 cannot hold the scheduler.
-  assign behind = (product[34:20] != 15'd0) & ~redo;
-  assign drop_yield = behind & ~ahead[20] & (ahead_product[34:20] == 15'd0);
-  assign drop_more = behind & ~ahead[20] & (ahead_product[34:20] != 15'd0);
+  // The output is dropped when its phase is over 15, exactly when d x PHASE_SCALE >= 2^20.
+  assign behind = (product[35:20] != 16'd0);
 
-  // Find the outputs to drop
-  // Phase p > 15 exactly when d > D = floor((2^20 - 1) / PHASE_SCALE). The first division
-  // gives D, the second splits d - D - 1 into q x OUT_PITCH + r. That drops q + 1 outputs
-  // and leaves the distance D + 1 + r - OUT_PITCH, without a pass per drop.
-  assign divisor = (state == LIMIT) ? {4'd0, scale} : pitch;
-  assign minuend = (state == ADVANCE) ? {1'b0, remainder} : {remainder, quotient[19]};
-  assign trial = minuend - {1'b0, divisor};
+  // Divide out the drops, two quotient bits a cycle
+  // With N = d x PHASE_SCALE - 2^20 and M = OUT_PITCH x PHASE_SCALE, the slot drops
+  // floor(N / M) + 1 outputs and leaves (N mod M) + 2^20 - M as the next output's
+  // d x PHASE_SCALE, so the phase needs no second multiply. The remainder stays in the
+  // product, the dividend's low bits and then the quotient in the triple, and the quotient
+  // times OUT_PITCH in the distance.
+  assign trial_once = {1'b0, product, triple[19:18]} - {3'd0, pitch_product};
+  assign trial_twice = {1'b0, product, triple[19:18]} - {2'd0, pitch_product, 1'b0};
 
-  // Step the multiplies and the divisions
-  // The divisions keep their quotient, remainder and limit in the low bits of the products and
-  // of ahead_triple, which are idle from the decision until the next multiply. The top's flops
-  // then still fit its four scan chains of 1,200.
-  assign quotient = ahead_product[19:0];
-  assign remainder = product[19:0];
-  assign limit = ahead_triple[19:0];
+  // The third trial subtracts both in carry-save form, with the two's complement ones as
+  // the carry's low bit and the carry in.
+  assign trial_y = ~{3'd0, pitch_product};
+  assign trial_z = ~{2'd0, pitch_product, 1'b0};
+  assign trial_sum = {1'b0, product, triple[19:18]} ^ trial_y ^ trial_z;
+  assign trial_major = ({1'b0, product, triple[19:18]} & trial_y) | ({1'b0, product, triple[19:18]} & trial_z)
+                     | (trial_y & trial_z);
+  assign trial_thrice = trial_sum + {trial_major[37:0], 1'b1} + 39'd1;
 
+  always_comb begin
+    if (~trial_thrice[38]) begin
+      digit = 2'd3;
+      remainder_next = trial_thrice[35:0];
+    end else if (~trial_twice[38]) begin
+      digit = 2'd2;
+      remainder_next = trial_twice[35:0];
+    end else if (~trial_once[38]) begin
+      digit = 2'd1;
+      remainder_next = trial_once[35:0];
+    end else begin
+      digit = 2'd0;
+      remainder_next = {product[33:0], triple[19:18]};
+    end
+  end
+
+  always_comb begin
+    case (digit)
+      2'd1:    multiple = pitch;
+      2'd2:    multiple = {pitch[18:0], 1'b0};
+      2'd3:    multiple = pitch_triple[19:0];
+      default: multiple = '0;
+    endcase
+  end
+
+  // Step the multiplies and the division
   always_ff @(posedge core_clk) begin
     case (state)
       CHECK: begin
-        triple <= {1'b0, distance[19:0]} + {distance[19:0], 1'b0};
-        ahead_triple <= {1'b0, ahead[19:0]} + {ahead[19:0], 1'b0};
+        triple <= {1'b0, distance} + {distance, 1'b0};
+        pitch_triple <= {2'b00, pitch} + {1'b0, pitch, 1'b0};
         product <= '0;
-        ahead_product <= '0;
-        digit <= 3'd7;
+        pitch_product <= '0;
+        count <= 4'd3;
       end
       MULTIPLY: begin
-        product <= {product[32:0], 2'b00} + {14'd0, addend};
-        ahead_product <= {ahead_product[32:0], 2'b00} + {14'd0, ahead_addend};
-        digit <= digit - 3'd1;
+        product <= product_sum + {product_major[34:0], 1'b0};
+        pitch_product <= pitch_sum + {pitch_major[34:0], 1'b0};
+        count <= count - 4'd1;
       end
       DECIDE: begin
-        if (drop_more) begin
-          ahead_product[19:0] <= 20'hFFFFF;
-          product[19:0] <= '0;
-          count <= 5'd19;
-        end
+        product <= {20'd0, product[35:20] - 16'd1};
+        triple <= {1'b0, product[19:0]};
+        count <= 4'd9;
       end
-      EXCESS: begin
-        ahead_triple[19:0] <= quotient;
-        ahead_product[19:0] <= distance[19:0] + ~quotient;
-        product[19:0] <= '0;
-        count <= 5'd19;
-      end
-      LIMIT, SKIP: begin
-        if (trial[20]) begin
-          product[19:0] <= {remainder[18:0], quotient[19]};
-          ahead_product[19:0] <= {quotient[18:0], 1'b0};
-        end else begin
-          product[19:0] <= trial[19:0];
-          ahead_product[19:0] <= {quotient[18:0], 1'b1};
-        end
-        count <= count - 5'd1;
+      DIVIDE: begin
+        product <= remainder_next;
+        triple <= {1'b0, triple[17:0], digit};
+        count <= count - 4'd1;
       end
       default: begin
       end
     endcase
+  end
+
+  // Find what is left after the drops
+  assign left = {1'b0, product} + 37'h100000 - {1'b0, pitch_product};
+  assign left_yield = ~left[36];
+
+  // Track the next output position
+  assign advance = distance + (left_yield ? {pitch[18:0], 1'b0} : pitch);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst | clear) begin
+      next_position <= '0;
+    end else if ((state == CAPTURED) & last_fill) begin
+      next_position <= position + pitch;
+    end else if ((state == DECIDE) & ~behind) begin
+      next_position <= next_position + pitch;
+    end else if (state == FINISH) begin
+      next_position <= next_position + advance;
+    end
   end
 
   // Decide the slot
@@ -285,21 +296,20 @@ module dcr_resample_sched #(
     end else if ((state == DECIDE) & ~behind) begin
       desc_yield <= 1'b1;
       desc_phase <= product[19:16];
-    end else if ((state == DECIDE) & drop_yield) begin
-      desc_yield <= 1'b1;
-      desc_phase <= ahead_product[19:16];
+    end else if (state == FINISH) begin
+      desc_yield <= left_yield;
+      desc_phase <= left[19:16];
     end
   end
 
   // Count the drops, saturating
-  assign drop_add = (state == ADVANCE) ? quotient[15:0] : 16'd0;
-  assign drop_sum = {1'b0, drop_count} + {1'b0, drop_add} + 17'd1;
+  assign drop_sum = {1'b0, drop_count} + {1'b0, triple[15:0]} + 17'd1;
 
   always_ff @(posedge core_clk) begin
     if (core_rst | clear) begin
       drop_count <= '0;
-    end else if ((state == ADVANCE) | ((state == DECIDE) & behind & ~drop_more)) begin
-      if (drop_sum[16] | ((state == ADVANCE) & (quotient[19:16] != 4'd0))) begin
+    end else if (state == FINISH) begin
+      if (drop_sum[16] | (triple[19:16] != 4'd0)) begin
         drop_count <= 16'hFFFF;
       end else begin
         drop_count <= drop_sum[15:0];

@@ -33,8 +33,9 @@ module dcr_resample_sched_tb;
 
   int unsigned seed = 1;
   int          slots = 100000;
-  int          normal_cycles = 11;
-  int          decision_limit = 550;
+  int          normal_cycles = 7;
+  int          drop_cycles = 18;
+  int          decision_limit = 18;
 
   dcr_resample_sched #(
     .TAPS (TAPS)
@@ -123,6 +124,7 @@ module dcr_resample_sched_tb;
   int worst_single = 0;
   int least_single = WATCHDOG;
   int worst_multi = 0;
+  int least_multi = WATCHDOG;
   int least_normal = WATCHDOG;
   int early_slots = 0;
   int empty_slots = 0;
@@ -202,6 +204,7 @@ module dcr_resample_sched_tb;
     if (cycles > worst_cycles) worst_cycles = cycles;
     if (slot_drops > 1) begin
       if (cycles > worst_multi) worst_multi = cycles;
+      if (cycles < least_multi) least_multi = cycles;
     end else if (slot_drops == 1) begin
       if (cycles > worst_single) worst_single = cycles;
       if (cycles < least_single) least_single = cycles;
@@ -320,6 +323,8 @@ module dcr_resample_sched_tb;
     end
     if ($value$plusargs("normal_cycles=%d", normal_cycles)) begin
     end
+    if ($value$plusargs("drop_cycles=%d", drop_cycles)) begin
+    end
     if ($value$plusargs("decision_limit=%d", decision_limit)) begin
     end
     $display("sched: seed %0d, %0d slots", seed, slots);
@@ -377,8 +382,8 @@ module dcr_resample_sched_tb;
              early_slots, empty_slots, normal_yields, carried_yields, dropped_yields, dropped_empty);
     $display("FIGURE sched one_drop %0d more_drops %0d longest_drop_run %0d saturated_slots %0d zero_scale_slots %0d",
              single_slots, multi_slots, longest_drop_run, saturated_slots, zero_scale_slots);
-    $display("FIGURE sched pop_to_desc_cycles yield %0d to %0d, one drop %0d to %0d, more drops up to %0d, worst %0d",
-             least_normal, worst_normal, least_single, worst_single, worst_multi, worst_cycles);
+    $display("FIGURE sched pop_to_desc_cycles yield %0d to %0d, one drop %0d to %0d, more drops %0d to %0d, worst %0d",
+             least_normal, worst_normal, least_single, worst_single, least_multi, worst_multi, worst_cycles);
     $display("CHECK sched_yield %s (%0d errors)", yield_errors == 0 ? "PASS" : "FAIL", yield_errors);
     $display("CHECK sched_phase %s (%0d errors)", phase_errors == 0 ? "PASS" : "FAIL", phase_errors);
     $display("CHECK sched_position %s (%0d errors)", position_errors == 0 ? "PASS" : "FAIL", position_errors);
@@ -386,9 +391,10 @@ module dcr_resample_sched_tb;
     $display("CHECK sched_record %s (%0d errors)", record_errors == 0 ? "PASS" : "FAIL", record_errors);
     pass = (timing_errors == 0) && (worst_cycles <= decision_limit)
          && (least_normal == normal_cycles) && (worst_normal == normal_cycles)
-         && (least_single == normal_cycles) && (worst_single == normal_cycles);
-    $display("CHECK sched_cycles %s (yield and one drop in %0d cycles expected, worst %0d, limit %0d)",
-             pass ? "PASS" : "FAIL", normal_cycles, worst_cycles, decision_limit);
+         && (least_single == drop_cycles) && (worst_single == drop_cycles)
+         && (least_multi == drop_cycles) && (worst_multi == drop_cycles);
+    $display("CHECK sched_cycles %s (yield without a drop in %0d cycles and with drops in %0d expected, worst %0d, limit %0d)",
+             pass ? "PASS" : "FAIL", normal_cycles, drop_cycles, worst_cycles, decision_limit);
     pass = (dropped_yields > 0) && (dropped_empty > 0) && (carried_yields > 0) && (saturated_slots > 0)
          && (single_slots > 0) && (multi_slots > 0)
          && (zero_scale_slots > 0) && (slot_count >= slots);

@@ -74,6 +74,7 @@ run_broken() {
 
 run_good
 run_broken sched_drop_empty sched_yield sched_position sched_drops
+run_broken sched_serial_drops sched_cycles
 
 echo "sched: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -18,7 +18,7 @@ The table gives each target against what has been measured, with the run behind 
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages | bench `test=workload` on the RTL of b9f31c8, SL9 |
+| Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages; 550 cycles also at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot, and at the sensor's rate of 562.5 cycles a line the delay from a line's offer to its output grows by at most 9 cycles over 23 lines (RTL of b9f31c8: 568 and 569 cycles, growth 105 and 143) | bench `test=workload`, and `test=swath` (cases drop_rate), on this commit's RTL |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of b9f31c8 |
 | MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of b9f31c8 (SL9, TL9); on T24's final netlist with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, SL9, TL9, `make netsim-mbist` on T24 and S11 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
@@ -65,6 +65,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | The motion front end takes pos as the encoders' midpoint on the 2^20 circle | test=swath (case wrap_yaw): with a yaw of 2,000 counts across the encoder wrap, pos was 2^19 counts off and the swath gave 9 of 33 lines (DR-41) | 8d586d1 |
 | After a drop the scheduler decides again on the advanced position, one drop in the normal 11 cycles and more by a closed form of two serial divisions | test=swath (cases fast_stage and short_pitch): two lines behind, every later slot dropped its output (127 outputs and 66 drops in 193 slots at 260 counts a line, DR-42); the divisions share the products' registers so that the top's flops fit four chains of 1,200 | 8d586d1, b9f31c8 |
 | ahb_hreadyout and ahb_hresp follow ahb_rst_n directly while it is low, and the bridge abandons an open data phase | test=resets: ahb_hreadyout was 0 for up to four cycles after the first ahb_clk edge with ahb_rst_n low, against AHB-Lite's reset rule (DR-43) | 8d586d1 |
+| The scheduler forms both products four bits a cycle and divides out any number of drops two quotient bits a cycle, so every slot is decided within 18 cycles of its record's pop (7 without a drop) | test=swath (cases drop_rate/pitch_100 and pitch_1): a slot with two or more drops was decided in up to 63 cycles, and the line period rose to 568 and 569 cycles against 562; at the sensor's rate the delay from a line's offer to its output grew by 105 and 143 cycles over 23 lines (DR-47). The top has 24 fewer flops (4,751 against 4,775) | this commit |
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
@@ -125,8 +126,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
 - Flat timing passes by 2.7 ps at SS on scan_in ports into the slices' first chain flops. The layout flow keeps 105 ps of margin on those inputs for the difference between flat timing and the top's timing with the slice models (DR-37), and 25 ps on the core_clk inputs (DR-33, DR-36).
 - The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193). The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
-- A scheduler slot with more than one drop is decided in up to 63 cycles and can start its slot up to 38 cycles late (after a jump of the line end, or with OUT_PITCH under half the line pitch). Slots with no drop or one drop take 11 cycles as before, and the workload's line period stays 550 cycles.
-- Bench weaknesses: the kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the new cases add about 30 MB of generated data to tests/cases.
+- Bench weaknesses: the kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the fifth pass's cases added about 30 MB of generated data to tests/cases, and the drop_rate cases 3.7 MB more (41 MB in all). The line period test with drops samples one image, one PHASE_SCALE (2048) and a stage at exactly 256 counts a line, pairs output line k with slot k + 7 (true only because every slot yields, which the generator checks), and allows 40 cycles of growth over 19 lines at the sensor's rate, so a design slower than the sensor by under about 2 cycles a line passes it; only the full-rate bound of 562 cycles catches that.
 - The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.79 (VDD) and 0.74 (VSS) times sign-off's figure on T24 (TL9), and 0.75 to 0.88 times on T19g, so it ranks meshes but does not replace the top's ir check.
 - The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each; T24: one, at u_motion_fe.queue[2][50]); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found. The detailed route has left M4 spacing markers at u_slice_2's west edge (T20, T21, DR-39); the final stage's fence and mend of commits f162df8 and d58af0c have not yet run to their end on a layout.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passed hold at every slice pin, and flat timing of T19g and S10 passed hold (+7.5 ps at FF).
