@@ -363,11 +363,13 @@ runs of the testbench with the final netlist of S10 in place of the slices.
 Open items
 ==========
 
-Both levels of the current RTL are signed off: the slice on S11 (SL9) and the top
-on T24 (TL9, setup +7.7 ps at SS, hold +6.1 ps at FF, routing, DRC on the 398 of
-1,989 windows that the run draws, and LVS clean). Flat timing of T24's final
-netlist and S11's passes (setup +2.7 ps at SS, hold +8.3 ps at FF). Release 1.0
-has not been made.
+The slice is signed off on the current RTL (SL10 on S11). The top is not. Its
+layout T24 was signed off on the RTL before the scheduler change of DR-47 (TL9,
+setup +7.7 ps at SS, hold +6.1 ps at FF, routing, DRC on the 398 of 1,989
+windows that the run draws, and LVS clean), and flat timing of T24's final
+netlist and S11's passed on it (setup +2.7 ps at SS, hold +8.3 ps at FF). The
+top's figures in this guide are those of T24 until a layout of the current RTL
+is signed off. Release 1.0 has not been made.
 
 The slice is signed off on S10. Sign-off run SL7 passed all 28 of its checks,
 and release run SLR1 passed 29. Paths through the SRAM macros are timed on

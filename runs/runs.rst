@@ -167,4 +167,6 @@ T24    dcr_top     final        7.7 ps       0.00 ns      7.0 ps     0         0
 TL8    dcr_top     sign-off     7.7 ps       0.00 ns      6.1 ps     0         0      5,359 um2          Fifth pass (--record on T24's final stage, SIGNOFF FAIL on clocks, DR-46, and levels, since that build folder held no slice run)
 T24    dcr_top     clock mend   n/a          n/a          n/a        0         0      n/a                Fifth pass (flow of b8badff: a buffer at u_ahb_rst_sync.stage[0], its clock pin 106.8 to 18.0 ps at SS; own report not on sign-off's budgets)
 TL9    dcr_top     sign-off     7.7 ps       0.00 ns      6.1 ps     0         0      5,359 um2          Fifth pass (--record on T24 after its clock mend, with SL9's run in its build folder, SIGNOFF PASS)
+SL10   dcr_slice   sign-off     3.2 ps       0.00 ns      8.6 ps     0         0      5,750 um2          Sixth pass (--record on S11 with the RTL of be32c11, SIGNOFF PASS)
+T25    dcr_top     placement    105.5 ps     n/a          n/a        n/a       n/a    n/a                Sixth pass (RTL ECO on T24, run E9: into the scheduler's registers only, placement parasitics; not routed)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -1,4 +1,6 @@
 name,figure,value
+dcr_slice,bench_drop_delay_growth,9
+dcr_slice,bench_drop_line_cycles,550
 dcr_slice,bench_line_cycles,550
 dcr_slice,bench_mbist_cycles,2637
 dcr_slice,cell_area_um2,5749.83
@@ -8,7 +10,7 @@ dcr_slice,excepted_endpoints,0
 dcr_slice,exceptions,3
 dcr_slice,hold_slack_ns,0.008565
 dcr_slice,period_ns,0.889
-dcr_slice,power_mw,27.4215
+dcr_slice,power_mw,27.4237
 dcr_slice,setup_slack_ns,0.003182
 dcr_slice,synth_cells,40630
 dcr_slice,timed_endpoints,28050

@@ -4,15 +4,14 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The figures below come from runs on commits b9f31c8 to b8badff (the RTL of b9f31c8) and from the CI run on a clean clone of ba07c09; the later commits change only documents and run records. Both levels are signed off and flat timing across both levels is met; release 1.0 has not been made. The RTL of commit b9f31c8 mends four faults that the bench found at the top's ports (DR-40 to DR-43), and the drop analysis carries the macro power that the requirements assume (DR-44). Both levels were laid out again for it: the slice as S11 and the top as T24, T22's placement with two changes to the top's flow (DR-45, DR-36), finished by a clock mend stage (DR-46). runs/fifth_pass.rst records these runs.
+The RTL of commit be32c11 changes the output line scheduler, a module of the top, so that a slot with any number of drops is decided within 18 cycles of its record's pop and the line period stays 550 cycles (DR-47). The slice's layout S11 does not change, and it is signed off again on that RTL. **The top is not signed off on that RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and it is being patched to the new RTL by the RTL ECO stage (T25), whose run had not finished when this commit was made. runs/sixth_pass.rst records the runs of this pass, and runs/fifth_pass.rst those of T24.
 
-- The slice, S11, is built to GDS by `make gds-slice` and is **signed off**: its full run SL9 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.4 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). S11 is S10's flow rerun from an empty build folder, and its stage figures equal S10's.
-- The top, T24, is **signed off**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at the 27.42 mW of its own run, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. A build from empty runs every stage of that flow, so `make gds-top` on this commit makes a top like T24 but not T24 itself.
-- TL8, the first sign-off run on T24's final stage, failed clocks on one ahb_clk reset synchronizer flop (98.95 ps of clock slew at TT against 60, DR-46) and levels, because that build folder held no slice run; its slack, routing, DRC and LVS passed. The clock mend stage gave that flop a buffer of its own, and TL9 ran on the result with SL9's run in its build folder.
-- Flat timing of T24's final netlist and SPEF with S11's, every slice copy by -path, passes: setup +2.7 ps at SS in func and mbist (scan_in[36] into slice 4's first chain flop), hold +8.3 ps at FF, shift +4.05 ns. The kernel-loop paths that missed by 57.4 ps on T22 read +10.9 ps in the top's own timing on T24.
-- All 12 bench runs pass on this commit's RTL (`bench_line_cycles` 550), as do `make kernel-loop` (13 cycles), `make sched-test` and the slice's bench, coverage, mutants and gatesim in SL9.
+- The slice, S11, is built to GDS by `make gds-slice` and is **signed off** on the RTL of be32c11: its full run SL10 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). The slice's bench runs inside the top's testbench with the top's RTL, which is why the slice was signed off again. Its figures equal those of SL9 on the RTL of b9f31c8, but for the workload power, 27.424 mW against 27.422 mW.
+- The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
+- The RTL ECO stage (`flow/scripts/top/rtl_eco.tcl`, the flow's new last stage) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database and routes the changed nets again. On T24 it copies 4,644 cells, sweeps 2,914, adds 59 flops and removes 83, and reads setup +105.5 ps at SS into the scheduler's registers on placement parasitics. Its global route of the 5,421 changed nets had not ended after an hour in three attempts, so no routed T25, sign-off run, flat timing or hand-off of the top exists yet on the new RTL.
+- All 12 bench runs pass on the RTL of be32c11 (`bench_line_cycles` 550, and 550 with up to 255 drops in a slot), as do `make kernel-loop` (13 cycles), `make sched-test`, and the top's bench, coverage and mutants in sign-off (`--only design,bench,coverage,mutants`).
 
-The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst.
+The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no layout of the top carries the RTL of be32c11 yet.
 
 ## Targets and results
 
@@ -65,7 +64,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | The motion front end takes pos as the encoders' midpoint on the 2^20 circle | test=swath (case wrap_yaw): with a yaw of 2,000 counts across the encoder wrap, pos was 2^19 counts off and the swath gave 9 of 33 lines (DR-41) | 8d586d1 |
 | After a drop the scheduler decides again on the advanced position, one drop in the normal 11 cycles and more by a closed form of two serial divisions | test=swath (cases fast_stage and short_pitch): two lines behind, every later slot dropped its output (127 outputs and 66 drops in 193 slots at 260 counts a line, DR-42); the divisions share the products' registers so that the top's flops fit four chains of 1,200 | 8d586d1, b9f31c8 |
 | ahb_hreadyout and ahb_hresp follow ahb_rst_n directly while it is low, and the bridge abandons an open data phase | test=resets: ahb_hreadyout was 0 for up to four cycles after the first ahb_clk edge with ahb_rst_n low, against AHB-Lite's reset rule (DR-43) | 8d586d1 |
-| The scheduler forms both products four bits a cycle and divides out any number of drops two quotient bits a cycle, so every slot is decided within 18 cycles of its record's pop (7 without a drop) | test=swath (cases drop_rate/pitch_100 and pitch_1): a slot with two or more drops was decided in up to 63 cycles, and the line period rose to 568 and 569 cycles against 562; at the sensor's rate the delay from a line's offer to its output grew by 105 and 143 cycles over 23 lines (DR-47). The top has 24 fewer flops (4,751 against 4,775) | this commit |
+| The scheduler forms both products four bits a cycle and divides out any number of drops two quotient bits a cycle, so every slot is decided within 18 cycles of its record's pop (7 without a drop) | test=swath (cases drop_rate/pitch_100 and pitch_1): a slot with two or more drops was decided in up to 63 cycles, and the line period rose to 568 and 569 cycles against 562; at the sensor's rate the delay from a line's offer to its output grew by 105 and 143 cycles over 23 lines (DR-47). The top has 24 fewer flops (4,751 against 4,775) | be32c11 |
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
@@ -106,6 +105,7 @@ make flat-timing slvt-share utilization keepout-gds   # the project's own layout
 make bin-density    # cell density of the top logic region in 10 um bins
 make slice-ports link-test link-swath-test reads sched-test   # unit benches of the slice ports, link stages, register reads and output line scheduler
 make held-start-proof   # proof that no slice holds a line start behind its west link stage
+make rtl-eco-top     # RTL ECO of the output line scheduler on the top's final database (7_rtl_eco)
 make power-sources  # regenerate the top's bump feed points and compare them with the committed ones
 make pin-tables handoff-verification timing-model-check   # hand-off records in runs/
 make signoff        # both sign-off runs and every own check (tests/run_signoff.sh)
@@ -120,7 +120,9 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 ## Open items
 
-`signoff/pending` is empty: no sign-off check is open at either level. What stays open:
+`signoff/pending` is empty. The slice is signed off on the current RTL. The top is not: its only signed-off layout, T24, carries the RTL of b9f31c8, and a full top run on it now would fail the checks that compare the layout with the current RTL. What stays open:
+
+- The top has no layout of the RTL of be32c11. The RTL ECO stage (`make rtl-eco-top`, flow/scripts/top/rtl_eco.tcl with rtl_eco.py) patches T24's final database to it and reaches a legal placement (setup +105.5 ps at SS into the scheduler's registers on placement parasitics), but its incremental global route of the 5,421 changed nets was stopped after 45 to over 60 minutes in three runs, and a fourth had not ended when this commit was made (runs/sixth_pass.rst). Among those nets are clock leaf nets of up to 214 um and scan connections of up to 204 um from the rule that hangs the 59 new flops in the chains. Until a patched top is routed, the stage stays outside the build's chain, and a build from empty makes a top of the current RTL through every stage of the flow. Sign-off of the top, flat timing, the netlist simulations, the own layout checks and the hand-off views have not been run on the current RTL. The stage's stops have not been seen to fail on a bad input.
 
 - The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). T24 is mended by the clock mend stage after the final stage; the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage. The clock mend stage's own timing report reads the constraints before the parasitics, so its port budgets differ from sign-off's: it read setup +37.7 ps and hold -1.2 ps at a slice's pixel input, where TL9 reads +7.7 ps and +6.1 ps.
 - The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
@@ -132,4 +134,4 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passed hold at every slice pin, and flat timing of T19g and S10 passed hold (+7.5 ps at FF).
 - Seven top mutants survive in TF22 and TL9 on this commit's RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 91 (the scheduler's clear of desc_yield at CHECK, which CAPTURED has already made), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other six rest on the reasoning in runs/verification.rst. The slice's run SL9 kills 100% of its mutants with the slice port bench and 96.7% with the design's own bench alone.
 - Release 1.0 has not been made, and no clean `make signoff` from a fresh clone has ended. The one started on branch t21 was lost with its machine in its top's ECO stage; its slice had reproduced S10 exactly. S11 and T22 were built from an empty build folder in this checkout.
-- The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. The top's clock mend stage repeats the final stage's locking, legalization and collection of the nets to route again, and the ECO stages' net collection, since sharing them would change those stages' scripts, which are their inputs. The top's final stage repeats the ECO stage's marker reading, padding and legalization steps, its marker mend repeats its own padding, legalization and net collection, and its final writes repeat those of the slice's final stage. The netlist simulation's behavioural cells repeat one model for each drive strength (SDFHx1 to SDFHx4, DLLx1 to DLLx3). The scheduler's unit bench script repeats the link benches' build and count steps, its mutant is the scheduler before the drop fix, and the trial mesh of tests/physical/ir_grid_trial.tcl repeats the mesh of power_grid.tcl with its widths and extra straps as settings; sharing that mesh would change power_grid.tcl, an input of the top's grid stage. Sharing them would change the slice's stage inputs and so rebuild the slice, and the top's shared setup script is an input of every top stage. The top's route stage reads a blockage's width with `dx`, which the database's box lacks (getDX); the line runs only with more than one blockage, which the current floorplan does not have.
+- The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. The RTL ECO stage repeats the clock mend stage's route, marker count, fill, writes and clock pin check, and the final stage's net collection, and the scheduler's mutant sched_serial_drops is the scheduler of commit b9f31c8 as it stood. The top's clock mend stage repeats the final stage's locking, legalization and collection of the nets to route again, and the ECO stages' net collection, since sharing them would change those stages' scripts, which are their inputs. The top's final stage repeats the ECO stage's marker reading, padding and legalization steps, its marker mend repeats its own padding, legalization and net collection, and its final writes repeat those of the slice's final stage. The netlist simulation's behavioural cells repeat one model for each drive strength (SDFHx1 to SDFHx4, DLLx1 to DLLx3). The scheduler's unit bench script repeats the link benches' build and count steps, its mutant is the scheduler before the drop fix, and the trial mesh of tests/physical/ir_grid_trial.tcl repeats the mesh of power_grid.tcl with its widths and extra straps as settings; sharing that mesh would change power_grid.tcl, an input of the top's grid stage. Sharing them would change the slice's stage inputs and so rebuild the slice, and the top's shared setup script is an input of every top stage. The top's route stage reads a blockage's width with `dx`, which the database's box lacks (getDX); the line runs only with more than one blockage, which the current floorplan does not have.
