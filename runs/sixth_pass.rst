@@ -39,11 +39,13 @@ matched the model in both runs. A slot with drops is decided 11 cycles later tha
 without, so at the sensor's rate its output ends 1,093 cycles after the offer, against 1,082
 without a drop, and that figure stays flat along the swath.
 
-The scheduler's bench, `make sched-test`, runs 3 x 100,000 random slots against the iterative
-rule. Its three seeds pass, and a slot with no drop takes 7 cycles from the pop to the
-descriptor and one with drops 18. The sign-off tool's function checks pass on the new RTL:
-bench 16 of 16, coverage, and mutants with the survivors 22, 29, 90, 101, 108 and 109 (the
-scheduler's survivor 91 is gone with its code). `make kernel-loop` reads 13 cycles, as before.
+The scheduler's bench, ``make sched-test``, runs 3 x 100,000 random slots against the
+iterative rule. Its three seeds pass, and a slot with no drop takes 7 cycles from the pop to
+the descriptor and one with drops 18. Run TF23 (``signoff run signoff/dcr_top.toml --only
+design,bench,coverage,mutants``) passes on the new RTL: bench 16 of 16, coverage 99.7% of
+lines and 99.0% of branches, and mutants 28 of 30 and 16 of 20, with the survivors 22, 29,
+90, 101, 108 and 109 (the scheduler's survivor 91 is gone with its code).
+``make kernel-loop`` reads 13 cycles, as before.
 
 The RTL ECO stage
 =================

@@ -20,9 +20,9 @@ The table gives each target against what has been measured, with the run behind 
 | Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages; 550 cycles also at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot, and at the sensor's rate of 562.5 cycles a line the delay from a line's offer to its output grows by at most 9 cycles over 23 lines (RTL of b9f31c8: 568 and 569 cycles, growth 105 and 143) | bench `test=workload`, and `test=swath` (cases drop_rate), on this commit's RTL |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of b9f31c8 |
 | MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of b9f31c8 (SL9, TL9); on T24's final netlist with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, SL9, TL9, `make netsim-mbist` on T24 and S11 |
-| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
-| Coverage | 90% of lines and branches | pass at both levels on the RTL of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
+| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of be32c11 (TF23) as on b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
+| Coverage | 90% of lines and branches | pass at both levels on the RTL of be32c11 (TF23: top 99.7% of lines and 99.0% of branches; SL10) and of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
+| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the RTL of be32c11: top 28 of 30 and 16 of 20 in TF23, with the survivors 22, 29, 90, 101, 108 and 109 (the scheduler's 91 is gone with its code), slice 100% in SL10. On the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
 | Slice setup, every mode, SS, extracted | no negative slack | +3.2 ps in func and mbist, +4.65 ns in shift (S10 in SL6: +2.9 ps; first pass: -45.2 ps in SL3) | SL9 on S11 |
 | Slice hold, FF, extracted | no negative slack | +8.6 ps in every mode, +23.5 ps at SS, with the pixel inputs' 3% minimum outside (DR-29; S9: -4.0 ps on 9 pixel data inputs in SL4) | SL9 on S11 |
 | Slice clock | port registers within 30 ps of the mean | port skew 13.0 ps, latency 211.4 ps, skew 24.2 ps, slew 33.5 ps | SL9 on S11 |
