@@ -113,8 +113,8 @@ E8       flops hung after legalization, two at most a leaf net,     killed after
 E9       one overflow round at infinite capacity                    killed after 57 minutes in
                                                                     the same place
 E10      E9 with a listing of the nets to route                     the listing below; still in
-                                                                    the global route when this
-                                                                    record was written
+                                                                    the global route after 40
+                                                                    minutes, at the stop
 =======  =========================================================  ============================
 
 The listing of E10 found among them a net of 200 pins and 66 um, clock leaf nets of
