@@ -134,9 +134,21 @@ changed with the scheduler. It ends ``SIGNOFF PASS dcr_slice: 28 passed``, with 
 SL9 but for the workload power, 27.424 mW against 27.422 mW, and the bench's new figures
 bench_drop_line_cycles 550 and bench_drop_delay_growth 9.
 
+Top check on T24
+================
+
+Run TE1 is ``signoff run signoff/dcr_top.toml --only equiv`` on T24 against the synthesized
+netlist of the RTL of be32c11. It fails as it must::
+
+    FAIL  equiv        5 of 6 items passed, 75 s
+            fail registers: 138 of 4689 registers' next states differ from the synthesised netlist:
+            u_resample_sched.distance[0], ... and 133 more
+
+signoff/pending lists it as dcr_top:equiv until a patched top is routed.
+
 Not run
 =======
 
-No top sign-off run, flat timing, netlist simulation, own layout check or hand-off build was
+No full top sign-off run, flat timing, netlist simulation, own layout check or hand-off build was
 made on the new RTL, since the top has no layout of it. The stage's own stops (a marker, a
 chain over 1,200 flops, a clock pin over 64 ps) have not been reached on a bad input.

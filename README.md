@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changes the output line scheduler, a module of the top, so that a slot with any number of drops is decided within 18 cycles of its record's pop and the line period stays 550 cycles (DR-47). The slice's layout S11 does not change, and it is signed off again on that RTL. **The top is not signed off on that RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and it is being patched to the new RTL by the RTL ECO stage (T25), whose run had not finished when this commit was made. runs/sixth_pass.rst records the runs of this pass, and runs/fifth_pass.rst those of T24.
+The RTL of commit be32c11 changes the output line scheduler, a module of the top, so that a slot with any number of drops is decided within 18 cycles of its record's pop and the line period stays 550 cycles (DR-47). The slice's layout S11 does not change, and it is signed off again on that RTL. **The top is not signed off on that RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and it is being patched to the new RTL by the RTL ECO stage (T25), whose run had not finished when this commit was made. runs/sixth_pass.rst records the runs of this pass, and runs/fifth_pass.rst those of T24. The RTL, bench and slice figures below come from runs on commits be32c11 to 4f73a75, which carry the RTL of be32c11 (the later commits change only the flow's ECO stage and documents), and the CI run on a clean clone of 4f73a75. The top's layout figures come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off** on the RTL of be32c11: its full run SL10 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). The slice's bench runs inside the top's testbench with the top's RTL, which is why the slice was signed off again. Its figures equal those of SL9 on the RTL of b9f31c8, but for the workload power, 27.424 mW against 27.422 mW.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
@@ -17,9 +17,9 @@ The table gives each target against what has been measured, with the run behind 
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages; 550 cycles also at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot, and at the sensor's rate of 562.5 cycles a line the delay from a line's offer to its output grows by at most 9 cycles over 23 lines (RTL of b9f31c8: 568 and 569 cycles, growth 105 and 143) | bench `test=workload`, and `test=swath` (cases drop_rate), on this commit's RTL |
-| Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of b9f31c8 |
-| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of b9f31c8 (SL9, TL9); on T24's final netlist with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, SL9, TL9, `make netsim-mbist` on T24 and S11 |
+| Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages; 550 cycles also at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot, and at the sensor's rate of 562.5 cycles a line the delay from a line's offer to its output grows by at most 9 cycles over 23 lines (RTL of b9f31c8: 568 and 569 cycles, growth 105 and 143) | bench `test=workload` and `test=swath` (cases drop_rate) on the RTL of be32c11, TF23 and SL10; before: the same bench on b9f31c8 |
+| Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of be32c11 (and of b9f31c8) |
+| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of be32c11 (TF23, SL10) and of b9f31c8 (SL9, TL9); on T24's final netlist (RTL of b9f31c8) with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, TF23, SL10, SL9, TL9, `make netsim-mbist` on T24 and S11 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of be32c11 (TF23) as on b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
 | Coverage | 90% of lines and branches | pass at both levels on the RTL of be32c11 (TF23: top 99.7% of lines and 99.0% of branches; SL10) and of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
 | Mutants | 26 of 30 and 14 of 20 | pass at both levels on the RTL of be32c11: top 28 of 30 and 16 of 20 in TF23, with the survivors 22, 29, 90, 101, 108 and 109 (the scheduler's 91 is gone with its code), slice 100% in SL10. On the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
@@ -120,7 +120,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 ## Open items
 
-`signoff/pending` is empty. The slice is signed off on the current RTL. The top is not: its only signed-off layout, T24, carries the RTL of b9f31c8, and a full top run on it now would fail the checks that compare the layout with the current RTL. What stays open:
+The slice is signed off on the current RTL. The top is not: its only signed-off layout, T24, carries the RTL of b9f31c8. `signoff/pending` holds one row, `dcr_top:equiv`: run TE1 (`signoff run signoff/dcr_top.toml --only equiv`) on T24 against the netlist of the RTL of be32c11 finds 138 of 4,689 registers whose next states differ, all in the scheduler. The checks rtl and gatesim, which also compare the layout's netlist with the current RTL, were not run on it, nor was any other top check on layout. What stays open:
 
 - The top has no layout of the RTL of be32c11. The RTL ECO stage (`make rtl-eco-top`, flow/scripts/top/rtl_eco.tcl with rtl_eco.py) patches T24's final database to it and reaches a legal placement (setup +105.5 ps at SS into the scheduler's registers on placement parasitics), but its incremental global route of the 5,421 changed nets was stopped after 45 to over 60 minutes in three runs, and a fourth had not ended when this commit was made (runs/sixth_pass.rst). Among those nets are clock leaf nets of up to 214 um and scan connections of up to 204 um from the rule that hangs the 59 new flops in the chains. Until a patched top is routed, the stage stays outside the build's chain, and a build from empty makes a top of the current RTL through every stage of the flow. Sign-off of the top, flat timing, the netlist simulations, the own layout checks and the hand-off views have not been run on the current RTL. The stage's stops have not been seen to fail on a bad input.
 
