@@ -169,4 +169,5 @@ T24    dcr_top     clock mend   n/a          n/a          n/a        0         0
 TL9    dcr_top     sign-off     7.7 ps       0.00 ns      6.1 ps     0         0      5,359 um2          Fifth pass (--record on T24 after its clock mend, with SL9's run in its build folder, SIGNOFF PASS)
 SL10   dcr_slice   sign-off     3.2 ps       0.00 ns      8.6 ps     0         0      5,750 um2          Sixth pass (--record on S11 with the RTL of be32c11, SIGNOFF PASS)
 T25    dcr_top     placement    105.5 ps     n/a          n/a        n/a       n/a    n/a                Sixth pass (RTL ECO on T24, run E9: into the scheduler's registers only, placement parasitics; not routed)
+TE1    dcr_top     equiv        n/a          n/a          n/a        n/a       n/a    n/a                Sixth pass (--only equiv on T24 against the RTL of be32c11: 138 of 4,689 registers differ, FAIL, pending)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================
