@@ -78,8 +78,13 @@ module dcr_resample_sched #(
   logic [38:0] trial_thrice;
   logic [1:0]  digit;
   logic [35:0] remainder_next;
-  logic [19:0] multiple;
-  logic [19:0] advance;
+  logic [19:0] distance_shift;
+  logic [19:0] distance_once;
+  logic [19:0] distance_twice;
+  logic [19:0] distance_thrice;
+  logic [19:0] distance_next;
+  logic [19:0] position_once;
+  logic [19:0] position_twice;
   logic [36:0] left;
   logic        left_yield;
   logic [16:0] drop_sum;
@@ -154,7 +159,7 @@ module dcr_resample_sched #(
     end else if (state == DECIDE) begin
       distance <= '0;
     end else if (state == DIVIDE) begin
-      distance <= {distance[17:0], 2'b00} + multiple;
+      distance <= distance_next;
     end
   end
 
@@ -230,12 +235,19 @@ module dcr_resample_sched #(
     end
   end
 
+  // The distance takes the digit's multiple of OUT_PITCH. The three sums are formed beside
+  // the trials, so that the digit only selects one.
+  assign distance_shift = {distance[17:0], 2'b00};
+  assign distance_once = distance_shift + pitch;
+  assign distance_twice = distance_shift + {pitch[18:0], 1'b0};
+  assign distance_thrice = distance_shift + pitch_triple[19:0];
+
   always_comb begin
     case (digit)
-      2'd1:    multiple = pitch;
-      2'd2:    multiple = {pitch[18:0], 1'b0};
-      2'd3:    multiple = pitch_triple[19:0];
-      default: multiple = '0;
+      2'd1:    distance_next = distance_once;
+      2'd2:    distance_next = distance_twice;
+      2'd3:    distance_next = distance_thrice;
+      default: distance_next = distance_shift;
     endcase
   end
 
@@ -274,7 +286,10 @@ module dcr_resample_sched #(
   assign left_yield = ~left[36];
 
   // Track the next output position
-  assign advance = distance + (left_yield ? {pitch[18:0], 1'b0} : pitch);
+  // After the drops it moves by the dropped outputs' pitches and by one or two more. Both
+  // sums are formed beside the remainder's test, which then selects one.
+  assign position_once = next_position + distance + pitch;
+  assign position_twice = next_position + distance + {pitch[18:0], 1'b0};
 
   always_ff @(posedge core_clk) begin
     if (core_rst | clear) begin
@@ -284,7 +299,7 @@ module dcr_resample_sched #(
     end else if ((state == DECIDE) & ~behind) begin
       next_position <= next_position + pitch;
     end else if (state == FINISH) begin
-      next_position <= next_position + advance;
+      next_position <= left_yield ? position_twice : position_once;
     end
   end
 
