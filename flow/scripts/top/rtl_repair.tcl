@@ -60,6 +60,16 @@ set_dont_touch $held_cells
 set_dont_touch $held_nets
 unset_dont_touch [lmap inst [concat $cells $added] {sta::find_instance [$inst getName]}]
 unset_dont_touch [lmap name [dict keys $patch_nets] {sta::find_net $name}]
+# A held cell on a patch net stops a buffer ahead of its pin (RSZ-3006), so every cell on a
+# patch net is freed; its other nets stay held.
+set neighbours [dict create]
+foreach name [dict keys $patch_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        dict set neighbours [[$iterm getInst] getName] 1
+    }
+}
+unset_dont_touch [lmap name [dict keys $neighbours] {sta::find_instance $name}]
+puts "-- rtl repair: [dict size $neighbours] cells on the patch's nets free for the design repair"
 set repaired_before [llength [$block getInsts]]
 repair_design_test_free -slew_margin 10 -cap_margin 10
 unset_dont_touch $held_cells
