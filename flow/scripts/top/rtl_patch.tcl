@@ -405,6 +405,117 @@ for {set round 0} {$round < 40} {incr round} {
         }
     }
 }
+
+# Spread the new cells over the top logic region's fence in bins of 5 um, so that no bin holds
+# more than 62% of its row area with the cells that stay. Drawn together, they filled the
+# bins where their nets meet to 91% after repair, and the router left its markers there. Cells
+# go nearest the middle first, each into the bin nearest its place that still has room, and
+# keep their place within that bin.
+proc spread_cells {block movable xs ys bin_um target} {
+    set fence [lindex [[$block findRegion top_logic] getBoundaries] 0]
+    set bin [ord::microns_to_dbu $bin_um]
+    set fx0 [$fence xMin]
+    set fy0 [$fence yMin]
+    set fx1 [$fence xMax]
+    set fy1 [$fence yMax]
+    set columns [expr {($fx1 - $fx0 + $bin - 1) / $bin}]
+    set lines [expr {($fy1 - $fy0 + $bin - 1) / $bin}]
+    set room [dict create]
+    set moving [dict create]
+    foreach inst $movable {
+        dict set moving $inst 1
+    }
+    # Add a box's overlap with each bin, times a factor
+    set boxes {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend boxes [list $target [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving $inst] || [[$inst getMaster] isBlock]
+            || [$inst getPlacementStatus] eq "UNPLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend boxes [list -1.0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach item $boxes {
+        lassign $item factor bx0 by0 bx1 by1
+        if {$bx1 <= $fx0 || $bx0 >= $fx1 || $by1 <= $fy0 || $by0 >= $fy1} {
+            continue
+        }
+        set c0 [expr {max(0, ($bx0 - $fx0) / $bin)}]
+        set c1 [expr {min($columns - 1, ($bx1 - 1 - $fx0) / $bin)}]
+        set l0 [expr {max(0, ($by0 - $fy0) / $bin)}]
+        set l1 [expr {min($lines - 1, ($by1 - 1 - $fy0) / $bin)}]
+        for {set c $c0} {$c <= $c1} {incr c} {
+            for {set l $l0} {$l <= $l1} {incr l} {
+                set ox [expr {min($bx1, $fx0 + ($c + 1) * $bin, $fx1) - max($bx0, $fx0 + $c * $bin)}]
+                set oy [expr {min($by1, $fy0 + ($l + 1) * $bin, $fy1) - max($by0, $fy0 + $l * $bin)}]
+                if {$ox > 0 && $oy > 0} {
+                    dict set room "$c $l" [expr {([dict exists $room "$c $l"] ? [dict get $room "$c $l"] : 0.0)
+                        + $factor * double($ox) * $oy}]
+                }
+            }
+        }
+    }
+    # Order the cells by their distance from the cells' middle
+    set n [llength $movable]
+    set mx 0.0
+    set my 0.0
+    foreach x $xs y $ys {
+        set mx [expr {$mx + $x / double($n)}]
+        set my [expr {$my + $y / double($n)}]
+    }
+    set order {}
+    for {set i 0} {$i < $n} {incr i} {
+        lappend order [list $i [expr {hypot([lindex $xs $i] - $mx, [lindex $ys $i] - $my)}]]
+    }
+    set moved 0
+    set shift 0.0
+    foreach item [lsort -real -index 1 $order] {
+        set i [lindex $item 0]
+        set inst [lindex $movable $i]
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set area [expr {double($width) * [$master getHeight]}]
+        set x [lindex $xs $i]
+        set y [lindex $ys $i]
+        set best ""
+        set best_distance 0
+        dict for {key free} $room {
+            if {$free < $area} {
+                continue
+            }
+            lassign $key c l
+            set dx [expr {max(0, $fx0 + $c * $bin - $x, $x - min($fx1, $fx0 + ($c + 1) * $bin))}]
+            set dy [expr {max(0, $fy0 + $l * $bin - $y, $y - min($fy1, $fy0 + ($l + 1) * $bin))}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $key
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "no bin of the top logic region has room for [$inst getName]"
+        }
+        dict set room $best [expr {[dict get $room $best] - $area}]
+        lassign $best c l
+        set nx [expr {min(max($x, $fx0 + $c * $bin), min($fx1, $fx0 + ($c + 1) * $bin) - $width)}]
+        set ny [expr {min(max($y, $fy0 + $l * $bin), min($fy1, $fy0 + ($l + 1) * $bin) - [$master getHeight])}]
+        if {$best_distance > 0} {
+            incr moved
+            set shift [expr {$shift + hypot($nx - $x, $ny - $y)}]
+        }
+        lset xs $i $nx
+        lset ys $i $ny
+    }
+    puts [format "-- spread: %d of %d new cells moved to a bin with room, by %.1f um on average" \
+        $moved $n [expr {$moved ? [ord::dbu_to_microns [expr {round($shift / $moved)}]] : 0.0}]]
+    return [list $xs $ys]
+}
+lassign [spread_cells $block $movable $xs $ys 5.0 0.62] xs ys
+
 foreach inst $movable x $xs y $ys {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
 }
@@ -418,17 +529,17 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# The new cells start bunched where their nets meet, so they are padded by one site on each
-# side while they are legalized, to leave the router room among them.
+# The new cells are padded by two sites on each side while they are legalized and improved:
+# with one, improve_placement drew them back together to 80% of the rows in 10 um bins.
 join_region $block
 foreach inst [concat $cells $added] {
-    dpl::set_padding_inst $inst 1 1
+    dpl::set_padding_inst $inst 2 2
 }
 detailed_placement -max_displacement {150 100}
+improve_placement -random_seed 42
 foreach inst [concat $cells $added] {
     dpl::set_padding_inst $inst 0 0
 }
-improve_placement -random_seed 42
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
