@@ -358,7 +358,7 @@ DR-47  medium    A slot with two or more drops     The scheduler forms d x      
                  which comes about 31 cycles       two quotient bits a cycle. The      sched_cycles, which the
                  before the running slot ends. At  remainder gives the next output's   serial scheduler fails).
                  OUT_PITCH 100 and 1 the line      phase, so a slot with any number
-                 period rose to 567 and 569        of drops is decided 18 cycles
+                 period rose to 567 and 569        of drops is decided 19 cycles
                  cycles against 562, and at the    after the pop, and one without a
                  sensor's rate each line waited    drop in 7.
                  longer than the one before.

@@ -384,8 +384,9 @@ cycle, and decides a slot with no drop 7 cycles after the pop of its record.
 Drops take a closed form. With N = d x PHASE_SCALE - 2^20 and
 M = OUT_PITCH x PHASE_SCALE, the slot drops floor(N / M) + 1 outputs, and the
 next output's d x PHASE_SCALE is (N mod M) + 2^20 - M, so its phase needs no
-second multiply. The division retires two quotient bits a cycle, and a slot
-with any number of drops is decided 18 cycles after the pop.
+second multiply. The division retires two quotient bits a cycle and adds each
+pair's multiple of OUT_PITCH to the next position's advance a cycle later, so a
+slot with any number of drops is decided 19 cycles after the pop.
 
 At full rate the record is popped about 31 cycles before the running slot
 ends, and the kernel selector is ready to deliver 6 cycles after the decision.

@@ -41,6 +41,7 @@ module dcr_resample_sched #(
     DECIDE   = 4'd4,
     DIVIDE   = 4'd5,
     FINISH   = 4'd6,
+    ADD      = 4'd7,
     HOLD     = 4'd9
   } state_t;
 
@@ -77,6 +78,7 @@ module dcr_resample_sched #(
   logic [38:0] trial_major;
   logic [38:0] trial_thrice;
   logic [1:0]  digit;
+  logic [1:0]  last_digit;
   logic [35:0] remainder_next;
   logic [19:0] distance_shift;
   logic [19:0] distance_once;
@@ -135,8 +137,11 @@ module dcr_resample_sched #(
         end
         DIVIDE: begin
           if (count == 4'd0) begin
-            state <= FINISH;
+            state <= ADD;
           end
+        end
+        ADD: begin
+          state <= FINISH;
         end
         FINISH: begin
           state <= HOLD;
@@ -158,7 +163,7 @@ module dcr_resample_sched #(
       distance <= gap;
     end else if (state == DECIDE) begin
       distance <= '0;
-    end else if (state == DIVIDE) begin
+    end else if ((state == DIVIDE) | (state == ADD)) begin
       distance <= distance_next;
     end
   end
@@ -235,15 +240,24 @@ module dcr_resample_sched #(
     end
   end
 
-  // The distance takes the digit's multiple of OUT_PITCH. The three sums are formed beside
-  // the trials, so that the digit only selects one.
+  // The distance takes each digit's multiple of OUT_PITCH one cycle after the digit, from a
+  // register, so that no adder follows the trials: each step of the division adds the digit
+  // before, and ADD adds the last.
+  always_ff @(posedge core_clk) begin
+    if (state == DECIDE) begin
+      last_digit <= 2'd0;
+    end else if (state == DIVIDE) begin
+      last_digit <= digit;
+    end
+  end
+
   assign distance_shift = {distance[17:0], 2'b00};
   assign distance_once = distance_shift + pitch;
   assign distance_twice = distance_shift + {pitch[18:0], 1'b0};
   assign distance_thrice = distance_shift + pitch_triple[19:0];
 
   always_comb begin
-    case (digit)
+    case (last_digit)
       2'd1:    distance_next = distance_once;
       2'd2:    distance_next = distance_twice;
       2'd3:    distance_next = distance_thrice;

@@ -34,8 +34,8 @@ module dcr_resample_sched_tb;
   int unsigned seed = 1;
   int          slots = 100000;
   int          normal_cycles = 7;
-  int          drop_cycles = 18;
-  int          decision_limit = 18;
+  int          drop_cycles = 19;
+  int          decision_limit = 19;
 
   dcr_resample_sched #(
     .TAPS (TAPS)
