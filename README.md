@@ -65,6 +65,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | After a drop the scheduler decides again on the advanced position, one drop in the normal 11 cycles and more by a closed form of two serial divisions | test=swath (cases fast_stage and short_pitch): two lines behind, every later slot dropped its output (127 outputs and 66 drops in 193 slots at 260 counts a line, DR-42); the divisions share the products' registers so that the top's flops fit four chains of 1,200 | 8d586d1, b9f31c8 |
 | ahb_hreadyout and ahb_hresp follow ahb_rst_n directly while it is low, and the bridge abandons an open data phase | test=resets: ahb_hreadyout was 0 for up to four cycles after the first ahb_clk edge with ahb_rst_n low, against AHB-Lite's reset rule (DR-43) | 8d586d1 |
 | The scheduler forms both products four bits a cycle and divides out any number of drops two quotient bits a cycle, so every slot is decided within 18 cycles of its record's pop (7 without a drop) | test=swath (cases drop_rate/pitch_100 and pitch_1): a slot with two or more drops was decided in up to 63 cycles, and the line period rose to 568 and 569 cycles against 562; at the sensor's rate the delay from a line's offer to its output grew by 105 and 143 cycles over 23 lines (DR-47). The top has 24 fewer flops (4,751 against 4,775) | be32c11 |
+| The scheduler forms the division's three distance sums and the two next positions after drops beside the trials and the remainder's test, which then only select; registers, states and decision times are unchanged | RTL ECO run 7_2 on the RTL of be32c11: setup -63.8 ps at SS on placement parasitics, only on next_position and distance, each an adder behind a wide compare; `tests/sched/equiv.sh` proves the change equal to be32c11 | 95be00d |
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
