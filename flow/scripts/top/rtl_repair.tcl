@@ -88,9 +88,21 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# The cells that move are padded by two sites, as in the patch: without it improve_placement
+# drew the patch's cells from 70% to 81% of the rows in the densest 10 um bin.
 join_region $block
+set padded {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+        dpl::set_padding_inst $inst 2 2
+        lappend padded $inst
+    }
+}
 detailed_placement -max_displacement {150 100}
 improve_placement -random_seed 42
+foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
