@@ -142,3 +142,41 @@ SL11 is ``signoff run signoff/dcr_slice.toml --record -j 2`` on S11 with the RTL
 (the slice's bench runs inside the top's testbench with the top's RTL). It ended
 ``SIGNOFF PASS dcr_slice``, 28 checks passed, with SL10's figures: setup +3.2 ps, hold
 +8.6 ps, power 27.424 mW, line period 550 cycles. It was not run again on 239b3ff.
+
+Runs on the netlist of 239b3ff
+==============================
+
+=======  ===================================================  =====================================
+Run      Change                                               Result
+=======  ===================================================  =====================================
+TF24     ``signoff run signoff/dcr_top.toml --only            design, bench (16 of 16), coverage and
+         design,bench,coverage,mutants -j 2 --out ...``       mutants pass: line period 550 cycles,
+         on the working tree that became 239b3ff              550 with drops and a growth of 9
+                                                              cycles at the sensor's rate, MBIST
+                                                              2,637 cycles, lines 99.7%, branches
+                                                              98.9%, mutants 28 of 30 and 16 of 20,
+                                                              with TF23's survivors 22, 29, 90,
+                                                              101, 108 and 109
+K1       ``make kernel-loop``                                 13 cycles (10 loops)
+P4       the patch (7_1) of commit d771f8c                    4,682 cone cells copied, 2,914 swept,
+                                                              61 flops added and 83 removed
+                                                              (4,753 flops in the top); 4,550 of
+                                                              4,743 new cells spread, by 7.5 um on
+                                                              average; setup -123.1 ps; densest
+                                                              10 um bin 69.7%
+R4       the repair (7_2) of commit d771f8c on P4             setup +10.2 ps at the setup repair's
+                                                              end after 250 moves (123 resized, 74
+                                                              in Vt, 61 buffers), +18.9 ps after
+                                                              legalization (+27.2 ps into the
+                                                              scheduler); hold +6.9 ps with 153
+                                                              hold buffers; densest 10 um bin
+                                                              80.7%: its improve_placement drew the
+                                                              patch's cells together again; its
+                                                              route was stopped in its first minute
+R5       the repair of commit 5cc1446 (the cells that move    setup -6.0 ps at SS after
+         padded by two sites through legalization and         legalization (product[33]; five
+         improve_placement) on P4                             endpoints, all product bits), hold
+                                                              +7.5 ps at FF; densest 10 um bin
+                                                              69.8%; 4,482 cells new, resized or
+                                                              moved, 5,819 nets to route again
+=======  ===================================================  =====================================

@@ -4,7 +4,7 @@ Runs
 
 Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p and T11e trials, 3 in the
 T9b and T9r variants of T9's global route, 12 in the T9pad trial; T19 ran 6 up to its
-detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, T21 and T22 8, T23 4 and T24 6, the seventh pass's ECO stages 8 and its variants 4), at
+detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, T21 and T22 8, T23 4 and T24 6, the seventh pass's ECO stages 8 and its variants 4, the eighth pass's ECO stages 4 and its routes 12 to 14), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -173,4 +173,9 @@ T25a   dcr_top     placement    -299.8 ps    n/a          n/a        n/a       n
 T25r   dcr_top     placement    -127.3 ps    n/a          n/a        n/a       n/a    n/a                Seventh pass (repair variant R1 on 7_1, stopped after 350 moves; placement parasitics)
 T25b   dcr_top     placement    -63.8 ps     n/a          7.7 ps     n/a       n/a    n/a                Seventh pass (RTL ECO stage 7_2_rtl_repair: setup and hold repair on placement parasitics, legalized)
 TE1    dcr_top     equiv        n/a          n/a          n/a        n/a       n/a    n/a                Sixth pass (--only equiv on T24 against the RTL of be32c11: 138 of 4,689 registers differ, FAIL, pending)
+SL11   dcr_slice   sign-off     3.2 ps       0.00 ns      8.6 ps     0         0      5,750 um2          Eighth pass (--record on S11 with the RTL of 95be00d, -j 2, SIGNOFF PASS)
+T26a   dcr_top     placement    -10.6 ps     n/a          6.6 ps     n/a       n/a    n/a                Eighth pass (RTL ECO on T24, netlist of 95be00d, run R1: repaired; densest 10 um bin 91.2%; its route D1 left 506 markers after 9 rounds, stopped)
+T26b   dcr_top     placement    -36.1 ps     n/a          5.0 ps     n/a       n/a    n/a                Eighth pass (run R3: spread patch P3, repaired; densest bin 82.8%; its route D2 stopped after 3 rounds)
+TF24   dcr_top     function     n/a          n/a          n/a        n/a       n/a    n/a                Eighth pass (--only design,bench,coverage,mutants on the RTL of 239b3ff, -j 2: pass; line period 550, with drops 550)
+T26c   dcr_top     placement    -6.0 ps      n/a          7.5 ps     n/a       n/a    n/a                Eighth pass (netlist of 239b3ff, run R5: spread patch -123.1 ps, repaired with padding; densest bin 69.8%)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -4,25 +4,25 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changes the output line scheduler, a module of the top, so that a slot with any number of drops is decided within 18 cycles of its record's pop and the line period stays 550 cycles (DR-47). The slice's layout S11 does not change, and it is signed off again on that RTL. **The top is not signed off on that RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the new RTL; no patched top has been routed yet. runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The RTL, bench and slice figures below come from runs on commits be32c11 to 4f73a75, which carry the RTL of be32c11 (the later commits change only the flow's ECO stages and documents), and the CI run on a clean clone of 4f73a75. The top's layout figures come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
+The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is placed and repaired, and its route had not ended when this was written. runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
 
-- The slice, S11, is built to GDS by `make gds-slice` and is **signed off** on the RTL of be32c11: its full run SL10 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean). The slice's bench runs inside the top's testbench with the top's RTL, which is why the slice was signed off again. Its figures equal those of SL9 on the RTL of b9f31c8, but for the workload power, 27.424 mW against 27.422 mW.
+- The slice, S11, is built to GDS by `make gds-slice` and is **signed off** on the RTL of 95be00d: its full run SL11 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean), as SL10 did on the RTL of be32c11. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL asks for a new slice run; SL12, on the RTL of 239b3ff, had not ended when this was written.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
-- The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, repairs them and routes the changed nets again. On T24 it copies 4,644 cells, sweeps 2,914, adds 59 flops and removes 83. After placement (run 7_1, scripts of commit d71f210) the scheduler's registers read setup -299.8 ps at SS on placement parasitics, and after the repair stage (run 7_2, same commit) -63.8 ps, all of it in the scheduler, with hold +7.7 ps at FF (picture runs/dcr_top_t25_repair.png). The new scheduler synthesizes with +27.9 ps at SS with ideal clocks and no wires, against +120.3 ps for the scheduler that T24 carries (runs/seventh_pass.rst). No routed patch, sign-off run, flat timing or hand-off of the top exists yet on the new RTL. The sixth pass's +105.5 ps was read on a patch whose registers had no driver on D, a defect of the plan that is mended.
-- All 12 bench runs pass on the RTL of be32c11 (`bench_line_cycles` 550, and 550 with up to 255 drops in a slot), as do `make kernel-loop` (13 cycles), `make sched-test`, and the top's bench, coverage and mutants in sign-off (`--only design,bench,coverage,mutants`).
+- The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco in flow/rtl_eco.mk, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, spreads the new cells over the top logic region, repairs them and routes the changed nets again; `make rtl-eco-install` then puts the routed patch in place of 6_final.*, which the GDS, sign-off, netlist simulations, layout checks and hand-off read. On the netlist of 239b3ff it copies 4,682 cells, sweeps 2,914, adds 61 flops and removes 83 (4,753 flops in the top). The patch (run P4, scripts of commit d771f8c) reads setup -123.1 ps at SS on placement parasitics, and the repair (run R5, commit 5cc1446) -6.0 ps on five product bits, hold +7.5 ps at FF, with the densest 10 um bin of the top logic region at 69.8% (T24: 65.2%). The routes of the earlier repairs stopped on markers where the patch filled those bins to 83% and 91% (runs D1 and D2). ROUTE_STATE_PLACEHOLDER
+- On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles).
 
-The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no layout of the top carries the RTL of be32c11 yet.
+The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no routed layout of the top carries the current RTL yet.
 
 ## Targets and results
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages; 550 cycles also at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot, and at the sensor's rate of 562.5 cycles a line the delay from a line's offer to its output grows by at most 9 cycles over 23 lines (RTL of b9f31c8: 568 and 569 cycles, growth 105 and 143) | bench `test=workload` and `test=swath` (cases drop_rate) on the RTL of be32c11, TF23 and SL10; before: the same bench on b9f31c8 |
-| Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of be32c11 (and of b9f31c8) |
-| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of be32c11 (TF23, SL10) and of b9f31c8 (SL9, TL9); on T24's final netlist (RTL of b9f31c8) with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, TF23, SL10, SL9, TL9, `make netsim-mbist` on T24 and S11 |
-| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of be32c11 (TF23) as on b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
-| Coverage | 90% of lines and branches | pass at both levels on the RTL of be32c11 (TF23: top 99.7% of lines and 99.0% of branches; SL10) and of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels on the RTL of be32c11: top 28 of 30 and 16 of 20 in TF23, with the survivors 22, 29, 90, 101, 108 and 109 (the scheduler's 91 is gone with its code), slice 100% in SL10. On the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
+| Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages; 550 cycles also at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot, and at the sensor's rate of 562.5 cycles a line the delay from a line's offer to its output grows by at most 9 cycles over 23 lines (RTL of b9f31c8: 568 and 569 cycles, growth 105 and 143) | bench `test=workload` and `test=swath` (cases drop_rate) on the RTL of 239b3ff (TF24), of 95be00d (SL11) and of be32c11 (TF23, SL10); before: the same bench on b9f31c8 |
+| Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of 239b3ff (and of be32c11 and b9f31c8) |
+| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of 239b3ff (TF24), of 95be00d (SL11) and of be32c11 (TF23, SL10) and of b9f31c8 (SL9, TL9); on T24's final netlist (RTL of b9f31c8) with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, TF23, SL10, SL9, TL9, `make netsim-mbist` on T24 and S11 |
+| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of 239b3ff (TF24) and of be32c11 (TF23) as on b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
+| Coverage | 90% of lines and branches | pass on the RTL of 239b3ff (TF24: top 99.7% of lines and 98.9% of branches) and at both levels on the RTL of be32c11 (TF23: top 99.7% of lines and 99.0% of branches; SL10) and of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
+| Mutants | 26 of 30 and 14 of 20 | pass on the RTL of 239b3ff: top 28 of 30 and 16 of 20 in TF24, with TF23's survivors; pass at both levels on the RTL of be32c11: top 28 of 30 and 16 of 20 in TF23, with the survivors 22, 29, 90, 101, 108 and 109 (the scheduler's 91 is gone with its code), slice 100% in SL10. On the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
 | Slice setup, every mode, SS, extracted | no negative slack | +3.2 ps in func and mbist, +4.65 ns in shift (S10 in SL6: +2.9 ps; first pass: -45.2 ps in SL3) | SL9 on S11 |
 | Slice hold, FF, extracted | no negative slack | +8.6 ps in every mode, +23.5 ps at SS, with the pixel inputs' 3% minimum outside (DR-29; S9: -4.0 ps on 9 pixel data inputs in SL4) | SL9 on S11 |
 | Slice clock | port registers within 30 ps of the mean | port skew 13.0 ps, latency 211.4 ps, skew 24.2 ps, slew 33.5 ps | SL9 on S11 |
@@ -66,6 +66,7 @@ The RTL is frozen at commit 0efb27d (the bridge's reset branch was the last desi
 | ahb_hreadyout and ahb_hresp follow ahb_rst_n directly while it is low, and the bridge abandons an open data phase | test=resets: ahb_hreadyout was 0 for up to four cycles after the first ahb_clk edge with ahb_rst_n low, against AHB-Lite's reset rule (DR-43) | 8d586d1 |
 | The scheduler forms both products four bits a cycle and divides out any number of drops two quotient bits a cycle, so every slot is decided within 18 cycles of its record's pop (7 without a drop) | test=swath (cases drop_rate/pitch_100 and pitch_1): a slot with two or more drops was decided in up to 63 cycles, and the line period rose to 568 and 569 cycles against 562; at the sensor's rate the delay from a line's offer to its output grew by 105 and 143 cycles over 23 lines (DR-47). The top has 24 fewer flops (4,751 against 4,775) | be32c11 |
 | The scheduler forms the division's three distance sums and the two next positions after drops beside the trials and the remainder's test, which then only select; registers, states and decision times are unchanged | RTL ECO run 7_2 on the RTL of be32c11: setup -63.8 ps at SS on placement parasitics, only on next_position and distance, each an adder behind a wide compare; `tests/sched/equiv.sh` proves the change equal to be32c11 | 95be00d |
+| The division adds each quotient digit's multiple of OUT_PITCH to the distance a cycle after the digit, from a register, and a new state adds the last, so a slot with drops is decided in 19 cycles of its record's pop, against 18 | the ECO's repaired placements of 95be00d: setup -10.6 ps (run R1) and -36.1 ps (run R3) at SS, only on distance, behind the digit of the division's trials; the scheduler's synthesis slack went from +75.4 ps to +201.3 ps | 239b3ff |
 
 The outline rests on these figures. The routed slice has 6,218 um2 of standard cells (SL2, without taps and fill). At 54% it needs 11,516 um2 of rows, against 10,643 um2 in the current floorplan, so at its width of 113.2 um the slice would grow by about 7.7 um to 178.6 um, and the die's rule 4 w >= 2.6 h + 8 um then asks for a slice width of at least 118.1 um. The current slice runs at 58.4% of its rows after routing. The routed top of T11 has 3,302 um2 of cells in its logic region (60.4% of the region's rows) and 3,876 um2 in all, with the link repeaters and the clock trunk (`make utilization`). The synthesis of T11 (without FSM recoding) gives 3,063 um2 of top logic, and its region at 56% is 256.5 x 21.3 um in the 22.4 um band of the 501.0 x 385.3 um die.
 
@@ -107,6 +108,7 @@ make bin-density    # cell density of the top logic region in 10 um bins
 make slice-ports link-test link-swath-test reads sched-test   # unit benches of the slice ports, link stages, register reads and output line scheduler
 make held-start-proof   # proof that no slice holds a line start behind its west link stage
 make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top   # RTL ECO of the output line scheduler on T24's final database (7_1_rtl_patch, 7_2_rtl_repair, 7_rtl_eco)
+make rtl-eco-install   # put the routed patch in place of 6_final.odb, .def, .v and .spef (T24's kept as 6_final_base.*)
 make power-sources  # regenerate the top's bump feed points and compare them with the committed ones
 make pin-tables handoff-verification timing-model-check   # hand-off records in runs/
 make signoff        # both sign-off runs and every own check (tests/run_signoff.sh)
@@ -123,7 +125,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 The slice is signed off on the current RTL. The top is not: its only signed-off layout, T24, carries the RTL of b9f31c8. `signoff/pending` holds one row, `dcr_top:equiv`: run TE1 (`signoff run signoff/dcr_top.toml --only equiv`) on T24 against the netlist of the RTL of be32c11 finds 138 of 4,689 registers whose next states differ, all in the scheduler. The checks rtl and gatesim, which also compare the layout's netlist with the current RTL, were not run on it, nor was any other top check on layout. What stays open:
 
-- The top has no layout of the RTL of be32c11. The RTL ECO stages (flow/rtl_eco.mk; flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl and rtl_eco.tcl with rtl_eco.py) patch T24's final database to it. The patch reaches a legal placement with setup -299.8 ps at SS into the scheduler's registers on placement parasitics (run 7_1), and the repair stage leaves -63.8 ps (32 endpoints, all in the scheduler) and hold +7.7 ps (run 7_2). The route step's global increment now routes all 6,103 changed nets in 5 s; a first route of 7_2 left 13,509 violations after its first detailed round (21 minutes) and was stopped for a script that keeps the routed database when markers remain; that second route was running when this commit was made. The new scheduler's paths keep only 27.9 ps at synthesis, where the slices' lin_go inputs, the tightest paths that closed in T24, kept 42.3 ps, so the patch may not close at 889 ps without a shorter path in the RTL, such as resolving the multiply's carry-save sum in a cycle of its own; that would change the scheduler's decision times (7 and 18 cycles) and is not made. The stages run on a build folder that holds T24 (`make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top`); a build from empty makes a top of the current RTL through every stage of the flow. Sign-off of the top, flat timing, the netlist simulations, the own layout checks and the hand-off views have not been run on the current RTL. Of the stages' stops, the one on an undriven patched pin was seen to fail on the sixth pass's patch; the others (a cell with no place, no freed clock leaf for a new flop, a router marker, a chain over 1,200 flops, a clock pin over 64 ps) have not.
+- The top has no routed layout of the current RTL (239b3ff). The RTL ECO stages (flow/rtl_eco.mk; flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl and rtl_eco.tcl with rtl_eco.py) patch T24's final database to it: the repaired patch (run R5) reads setup -6.0 ps at SS on placement parasitics and hold +7.5 ps at FF. ROUTE_OPEN_PLACEHOLDER After the route come `make rtl-eco-install`, the GDS (`make gds-top`), the slice's run SL12 on this RTL (the top's levels check needs the slice's run on the same RTL), the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks, the hand-off views and pin tables, none of which has been run on the current RTL. The stages run on a build folder that holds T24 (`make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top`); a build from empty makes a top of the current RTL through every stage of the flow instead. Of the stages' stops, the one on an undriven patched pin was seen to fail on the sixth pass's patch; the others (a cell with no place, no bin with room for a cell, no freed clock leaf for a new flop, a router marker, a chain over 1,200 flops, a clock pin over 64 ps) have not. The hold repair of the ECO puts about 95 buffers on T24's own link paths in link_pxi_south, which read under its 8 ps margin on placement parasitics though T24's extraction met hold there.
 
 - The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). T24 is mended by the clock mend stage after the final stage; the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage. The clock mend stage's own timing report reads the constraints before the parasitics, so its port budgets differ from sign-off's: it read setup +37.7 ps and hold -1.2 ps at a slice's pixel input, where TL9 reads +7.7 ps and +6.1 ps.
 - The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
