@@ -179,4 +179,52 @@ R5       the repair of commit 5cc1446 (the cells that move    setup -6.0 ps at S
                                                               +7.5 ps at FF; densest 10 um bin
                                                               69.8%; 4,482 cells new, resized or
                                                               moved, 5,819 nets to route again
+D3       the route step (7_rtl_eco) of commit 5cc1446 on      the increment routed all 5,819 nets in
+         R5, 12 threads (``make -o ... TOP_THREADS=12         5 s; detailed rounds 0 to 11 left
+         rtl-eco-top``)                                       10,636, 2,077, 1,500, 303, 125, 101,
+                                                              14, 13, 13, 1, 1 and 0 violations in
+                                                              61 minutes; 578,340 um of wire
+                                                              (T24: 548,109 um); chains of 1,194,
+                                                              1,194, 1,193 and 1,172 flops;
+                                                              extracted: setup -79.4 ps, TNS
+                                                              -2.86 ns at SS, every failing
+                                                              endpoint in the scheduler's
+                                                              division (product[29], triple[0],
+                                                              product[1], [35], [30] and more);
+                                                              hold +4.9 ps at FF
 =======  ===================================================  =====================================
+
+D3 is the first routed patch without a marker, and its route took 61 minutes where D1 and D2,
+at 91% and 83% in their densest bins, had not converged. Its setup, though, is 73 ps worse on
+the extraction than on R5's placement parasitics (-6.0 ps), on the same paths: the division's
+remainder (product) and quotient (triple), through the three trials and the digit. The next
+step is a repair on the extraction of D3, with the patch's cells free and the rest held, and
+a route of what it changes; no such stage exists yet. D3 has no GDS, sign-off run, flat
+timing, netlist simulation or hand-off view in this record.
+
+runs/dcr_top_t26_repair.png is R5 (7_2_rtl_repair.odb of commit 5cc1446) drawn by
+flow/scripts/top/save_image.tcl (placement, no wires), and runs/dcr_top_t26_route.png is D3
+(7_rtl_eco.odb) drawn by the same script with TOP_IMAGE_WIRES=1.
+
+.. image:: dcr_top_t26_repair.png
+
+.. image:: dcr_top_t26_route.png
+
+After D3, ``make rtl-eco-install`` copied 7_rtl_eco.odb, .def, .v and .spef over 6_final.* in
+this build folder, keeping T24's as 6_final_base.*, and ``make gds-top`` was started on it;
+its result, and any sign-off run on it, are not part of this record.
+
+Not run, and weaknesses
+=======================
+
+* No top sign-off, flat timing, netlist simulation, layout check or hand-off was run on the RTL
+  of 95be00d or 239b3ff. SL12, the slice's sign-off on 239b3ff, had not ended at this record's
+  commit.
+* The hold repair puts about 95 buffers on T24's own link paths in link_pxi_south in every run,
+  on placement parasitics that read those paths under its margin.
+* The placement parasitics of the repair stage read 73 ps better than D3's extraction on the
+  same paths, so the repair stage's figures do not predict the route's.
+* The spreading step's bin sums repeat the bin sums of tests/physical/bin_density.tcl (the
+  duplicates check lists the pair); they are not shared, since one reads the design in
+  OpenROAD's session and the other a database of its own.
+* Of the patch's stops, the new one (no bin with room for a cell) has not been seen to fail.

@@ -178,4 +178,5 @@ T26a   dcr_top     placement    -10.6 ps     n/a          6.6 ps     n/a       n
 T26b   dcr_top     placement    -36.1 ps     n/a          5.0 ps     n/a       n/a    n/a                Eighth pass (run R3: spread patch P3, repaired; densest bin 82.8%; its route D2 stopped after 3 rounds)
 TF24   dcr_top     function     n/a          n/a          n/a        n/a       n/a    n/a                Eighth pass (--only design,bench,coverage,mutants on the RTL of 239b3ff, -j 2: pass; line period 550, with drops 550)
 T26c   dcr_top     placement    -6.0 ps      n/a          7.5 ps     n/a       n/a    n/a                Eighth pass (netlist of 239b3ff, run R5: spread patch -123.1 ps, repaired with padding; densest bin 69.8%)
+T26d   dcr_top     routed       -79.4 ps     -2.86 ns     4.9 ps     0         0      n/a                Eighth pass (run D3: route step on R5, 12 rounds in 61 minutes; the stage's own extraction)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

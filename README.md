@@ -4,11 +4,11 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is placed and repaired, and its route had not ended when this was written. runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
+The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is routed without a marker but misses setup by 79.4 ps at SS on its extraction (run D3). runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off** on the RTL of 95be00d: its full run SL11 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean), as SL10 did on the RTL of be32c11. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL asks for a new slice run; SL12, on the RTL of 239b3ff, had not ended when this was written.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
-- The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco in flow/rtl_eco.mk, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, spreads the new cells over the top logic region, repairs them and routes the changed nets again; `make rtl-eco-install` then puts the routed patch in place of 6_final.*, which the GDS, sign-off, netlist simulations, layout checks and hand-off read. On the netlist of 239b3ff it copies 4,682 cells, sweeps 2,914, adds 61 flops and removes 83 (4,753 flops in the top). The patch (run P4, scripts of commit d771f8c) reads setup -123.1 ps at SS on placement parasitics, and the repair (run R5, commit 5cc1446) -6.0 ps on five product bits, hold +7.5 ps at FF, with the densest 10 um bin of the top logic region at 69.8% (T24: 65.2%). The routes of the earlier repairs stopped on markers where the patch filled those bins to 83% and 91% (runs D1 and D2). ROUTE_STATE_PLACEHOLDER
+- The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco in flow/rtl_eco.mk, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, spreads the new cells over the top logic region, repairs them and routes the changed nets again; `make rtl-eco-install` then puts the routed patch in place of 6_final.*, which the GDS, sign-off, netlist simulations, layout checks and hand-off read. On the netlist of 239b3ff it copies 4,682 cells, sweeps 2,914, adds 61 flops and removes 83 (4,753 flops in the top). The patch (run P4, scripts of commit d771f8c) reads setup -123.1 ps at SS on placement parasitics, and the repair (run R5, commit 5cc1446) -6.0 ps on five product bits, hold +7.5 ps at FF, with the densest 10 um bin of the top logic region at 69.8% (T24: 65.2%). The routes of the earlier repairs stopped on markers where the patch filled those bins to 83% and 91% (runs D1 and D2). The route step on R5 (run D3, 12 threads) ended with no marker after 12 detailed rounds in 61 minutes, and its extraction reads **setup -79.4 ps** (TNS -2.86 ns) at SS, every failing endpoint in the scheduler's division (product and triple), and hold +4.9 ps at FF; `make rtl-eco-install` has put it in place of 6_final.* in this build folder. It has no repair on its extraction yet, and no sign-off.
 - On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no routed layout of the top carries the current RTL yet.
@@ -125,12 +125,12 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 The slice is signed off on the current RTL. The top is not: its only signed-off layout, T24, carries the RTL of b9f31c8. `signoff/pending` holds one row, `dcr_top:equiv`: run TE1 (`signoff run signoff/dcr_top.toml --only equiv`) on T24 against the netlist of the RTL of be32c11 finds 138 of 4,689 registers whose next states differ, all in the scheduler. The checks rtl and gatesim, which also compare the layout's netlist with the current RTL, were not run on it, nor was any other top check on layout. What stays open:
 
-- The top has no routed layout of the current RTL (239b3ff). The RTL ECO stages (flow/rtl_eco.mk; flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl and rtl_eco.tcl with rtl_eco.py) patch T24's final database to it: the repaired patch (run R5) reads setup -6.0 ps at SS on placement parasitics and hold +7.5 ps at FF. ROUTE_OPEN_PLACEHOLDER After the route come `make rtl-eco-install`, the GDS (`make gds-top`), the slice's run SL12 on this RTL (the top's levels check needs the slice's run on the same RTL), the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks, the hand-off views and pin tables, none of which has been run on the current RTL. The stages run on a build folder that holds T24 (`make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top`); a build from empty makes a top of the current RTL through every stage of the flow instead. Of the stages' stops, the one on an undriven patched pin was seen to fail on the sixth pass's patch; the others (a cell with no place, no bin with room for a cell, no freed clock leaf for a new flop, a router marker, a chain over 1,200 flops, a clock pin over 64 ps) have not. The hold repair of the ECO puts about 95 buffers on T24's own link paths in link_pxi_south, which read under its 8 ps margin on placement parasitics though T24's extraction met hold there.
+- The top has no routed layout of the current RTL (239b3ff). The RTL ECO stages (flow/rtl_eco.mk; flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl and rtl_eco.tcl with rtl_eco.py) patch T24's final database to it: the repaired patch (run R5) reads setup -6.0 ps at SS on placement parasitics and hold +7.5 ps at FF. Its route (run D3) ended with no marker, and its extraction reads setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers, hold +4.9 ps at FF; the repair stage's placement parasitics read those paths 73 ps too well. What it needs next is a repair on D3's extraction with the patch's cells free, and a route of what that changes, as a scripted stage; none exists yet. After the route come `make rtl-eco-install`, the GDS (`make gds-top`), the slice's run SL12 on this RTL (the top's levels check needs the slice's run on the same RTL), the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks, the hand-off views and pin tables, none of which has been run on the current RTL. The stages run on a build folder that holds T24 (`make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top`); a build from empty makes a top of the current RTL through every stage of the flow instead. Of the stages' stops, the one on an undriven patched pin was seen to fail on the sixth pass's patch; the others (a cell with no place, no bin with room for a cell, no freed clock leaf for a new flop, a router marker, a chain over 1,200 flops, a clock pin over 64 ps) have not. The hold repair of the ECO puts about 95 buffers on T24's own link paths in link_pxi_south, which read under its 8 ps margin on placement parasitics though T24's extraction met hold there.
 
 - The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). T24 is mended by the clock mend stage after the final stage; the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage. The clock mend stage's own timing report reads the constraints before the parasitics, so its port budgets differ from sign-off's: it read setup +37.7 ps and hold -1.2 ps at a slice's pixel input, where TL9 reads +7.7 ps and +6.1 ps.
 - The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
 - Flat timing passes by 2.7 ps at SS on scan_in ports into the slices' first chain flops. The layout flow keeps 105 ps of margin on those inputs for the difference between flat timing and the top's timing with the slice models (DR-37), and 25 ps on the core_clk inputs (DR-33, DR-36).
-- The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193) in T24; the RTL of be32c11 has 4,751 flops in the top. The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
+- The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193) in T24; the RTL of 239b3ff has 4,753 flops in the top, which the routed patch D3 hangs as 1,194, 1,194, 1,193 and 1,172. The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
 - Bench weaknesses: the kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the fifth pass's cases added about 30 MB of generated data to tests/cases, and the drop_rate cases 3.7 MB more (41 MB in all). The line period test with drops samples one image, one PHASE_SCALE (2048) and a stage at exactly 256 counts a line, pairs output line k with slot k + 7 (true only because every slot yields, which the generator checks), and allows 40 cycles of growth over 19 lines at the sensor's rate, so a design slower than the sensor by under about 2 cycles a line passes it; only the full-rate bound of 562 cycles catches that.
 - The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.79 (VDD) and 0.74 (VSS) times sign-off's figure on T24 (TL9), and 0.75 to 0.88 times on T19g, so it ranks meshes but does not replace the top's ir check.
 - The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each; T24: one, at u_motion_fe.queue[2][50]); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found. The detailed route has left M4 spacing markers at u_slice_2's west edge (T20, T21, DR-39); the final stage's fence and mend of commits f162df8 and d58af0c have not yet run to their end on a layout.
