@@ -228,3 +228,10 @@ Not run, and weaknesses
   duplicates check lists the pair); they are not shared, since one reads the design in
   OpenROAD's session and the other a database of its own.
 * Of the patch's stops, the new one (no bin with room for a cell) has not been seen to fail.
+* A probe of ``repair_timing -setup`` on D3's database and extraction, with the patch's cells
+  free and the rest held, crashed (signal 11) in its first move: the Vt swap's
+  dbInst::swapMaster called the global router's dirty-net callback
+  (grt::GlobalRouter::addDirtyNet) in a session that had not set the global router up. The
+  seventh pass's variant R2, a Vt-swap repair, crashed the same way or near it (exit 134). A
+  repair stage on the routed patch has to start the global router's increment first, as the
+  route step does.
