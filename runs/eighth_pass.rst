@@ -210,6 +210,11 @@ flow/scripts/top/save_image.tcl (placement, no wires), and runs/dcr_top_t26_rout
 
 .. image:: dcr_top_t26_route.png
 
+Run TE2 is ``signoff run signoff/dcr_top.toml --only equiv -j 4 --out ...`` on D3 after its
+install, against the synthesized netlist of 239b3ff. Every register's next state is equal: its
+only failing item was the pending row ``dcr_top:equiv`` ("nothing fails under the pending row"),
+which is removed. The pending list now holds ``dcr_top:slack`` for D3's -79.4 ps.
+
 After D3, ``make rtl-eco-install`` copied 7_rtl_eco.odb, .def, .v and .spef over 6_final.* in
 this build folder, keeping T24's as 6_final_base.*, and ``make gds-top`` was started on it;
 its result, and any sign-off run on it, are not part of this record.

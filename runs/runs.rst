@@ -179,4 +179,5 @@ T26b   dcr_top     placement    -36.1 ps     n/a          5.0 ps     n/a       n
 TF24   dcr_top     function     n/a          n/a          n/a        n/a       n/a    n/a                Eighth pass (--only design,bench,coverage,mutants on the RTL of 239b3ff, -j 2: pass; line period 550, with drops 550)
 T26c   dcr_top     placement    -6.0 ps      n/a          7.5 ps     n/a       n/a    n/a                Eighth pass (netlist of 239b3ff, run R5: spread patch -123.1 ps, repaired with padding; densest bin 69.8%)
 T26d   dcr_top     routed       -79.4 ps     -2.86 ns     4.9 ps     0         0      n/a                Eighth pass (run D3: route step on R5, 12 rounds in 61 minutes; the stage's own extraction)
+TE2    dcr_top     equiv        n/a          n/a          n/a        n/a       n/a    n/a                Eighth pass (--only equiv on D3, installed as 6_final, against the RTL of 239b3ff: every register equal, so the pending equiv row was removed)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -4,12 +4,12 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is routed without a marker but misses setup by 79.4 ps at SS on its extraction (run D3). runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
+The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is routed without a marker but misses setup by 79.4 ps at SS on its extraction (run D3). runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL11 from commit 8902152 (RTL of 95be00d), and the ECO's figures from runs P4, R5 and D3 on commits d771f8c to 5cc1446 (runs/eighth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
 
 - The slice, S11, is built to GDS by `make gds-slice` and is **signed off** on the RTL of 95be00d: its full run SL11 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean), as SL10 did on the RTL of be32c11. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL asks for a new slice run; SL12, on the RTL of 239b3ff, had not ended when this was written.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
-- The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco in flow/rtl_eco.mk, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, spreads the new cells over the top logic region, repairs them and routes the changed nets again; `make rtl-eco-install` then puts the routed patch in place of 6_final.*, which the GDS, sign-off, netlist simulations, layout checks and hand-off read. On the netlist of 239b3ff it copies 4,682 cells, sweeps 2,914, adds 61 flops and removes 83 (4,753 flops in the top). The patch (run P4, scripts of commit d771f8c) reads setup -123.1 ps at SS on placement parasitics, and the repair (run R5, commit 5cc1446) -6.0 ps on five product bits, hold +7.5 ps at FF, with the densest 10 um bin of the top logic region at 69.8% (T24: 65.2%). The routes of the earlier repairs stopped on markers where the patch filled those bins to 83% and 91% (runs D1 and D2). The route step on R5 (run D3, 12 threads) ended with no marker after 12 detailed rounds in 61 minutes, and its extraction reads **setup -79.4 ps** (TNS -2.86 ns) at SS, every failing endpoint in the scheduler's division (product and triple), and hold +4.9 ps at FF; `make rtl-eco-install` has put it in place of 6_final.* in this build folder. It has no repair on its extraction yet, and no sign-off.
-- On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles).
+- The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco in flow/rtl_eco.mk, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, spreads the new cells over the top logic region, repairs them and routes the changed nets again; `make rtl-eco-install` then puts the routed patch in place of 6_final.*, which the GDS, sign-off, netlist simulations, layout checks and hand-off read. On the netlist of 239b3ff it copies 4,682 cells, sweeps 2,914, adds 61 flops and removes 83 (4,753 flops in the top). The patch (run P4, scripts of commit d771f8c) reads setup -123.1 ps at SS on placement parasitics, and the repair (run R5, commit 5cc1446) -6.0 ps on five product bits, hold +7.5 ps at FF, with the densest 10 um bin of the top logic region at 69.8% (T24's final database: 65.2%; both by `make bin-density`). The routes of the earlier repairs (D1 and D2) stopped on markers where their patches filled those bins to 91% and 83% (runs R1 and R3). The route step on R5 (run D3, 12 threads) ended with no marker after 12 detailed rounds in 61 minutes, and its extraction reads **setup -79.4 ps** (TNS -2.86 ns) at SS, every failing endpoint in the scheduler's division (product and triple), and hold +4.9 ps at FF; `make rtl-eco-install` has put it in place of 6_final.* in this build folder. It has no repair on its extraction yet, and no sign-off.
+- On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, run K1).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no routed layout of the top carries the current RTL yet.
 
@@ -123,7 +123,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 ## Open items
 
-The slice is signed off on the current RTL. The top is not: its only signed-off layout, T24, carries the RTL of b9f31c8. `signoff/pending` holds one row, `dcr_top:equiv`: run TE1 (`signoff run signoff/dcr_top.toml --only equiv`) on T24 against the netlist of the RTL of be32c11 finds 138 of 4,689 registers whose next states differ, all in the scheduler. The checks rtl and gatesim, which also compare the layout's netlist with the current RTL, were not run on it, nor was any other top check on layout. What stays open:
+The slice is signed off on the RTL of 95be00d (SL11); its run on the current RTL (SL12) had not ended at this commit. The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8. In this build folder the top's 6_final.* is the routed RTL ECO D3, whose registers all equal the current RTL's netlist (run TE2, `--only equiv`), so the pending row for equiv is removed. `signoff/pending` holds one row, `dcr_top:slack`: D3's own extraction reads setup -79.4 ps (TNS -2.86 ns) at SS (run D3). The checks rtl and gatesim, and every other top check on layout, were not run on D3. What stays open:
 
 - The top has no routed layout of the current RTL (239b3ff). The RTL ECO stages (flow/rtl_eco.mk; flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl and rtl_eco.tcl with rtl_eco.py) patch T24's final database to it: the repaired patch (run R5) reads setup -6.0 ps at SS on placement parasitics and hold +7.5 ps at FF. Its route (run D3) ended with no marker, and its extraction reads setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers, hold +4.9 ps at FF; the repair stage's placement parasitics read those paths 73 ps too well. What it needs next is a repair on D3's extraction with the patch's cells free, and a route of what that changes, as a scripted stage; none exists yet. After the route come `make rtl-eco-install`, the GDS (`make gds-top`), the slice's run SL12 on this RTL (the top's levels check needs the slice's run on the same RTL), the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks, the hand-off views and pin tables, none of which has been run on the current RTL. The stages run on a build folder that holds T24 (`make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top`); a build from empty makes a top of the current RTL through every stage of the flow instead. Of the stages' stops, the one on an undriven patched pin was seen to fail on the sixth pass's patch; the others (a cell with no place, no bin with room for a cell, no freed clock leaf for a new flop, a router marker, a chain over 1,200 flops, a clock pin over 64 ps) have not. The hold repair of the ECO puts about 95 buffers on T24's own link paths in link_pxi_south, which read under its 8 ps margin on placement parasitics though T24's extraction met hold there.
 
