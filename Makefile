@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: all model-test cases check-cases elab-taps kernel-loop ci signoff clean
+.PHONY: all model-test cases check-cases elab-taps kernel-loop ci signoff signoff-inputs clean
 
 all: handoff
 
@@ -68,10 +68,20 @@ kernel-loop:
 	grep -q "^BENCH PASS" $(KERNEL_LOOP_DIR)/run.log
 	grep -q "^KERNEL LOOP PASS" $(KERNEL_LOOP_DIR)/run.log
 
+# Files that sign-off reads, made by the signoff target from an empty build folder
+# The second run drops the slice's views from the target, which the check must fail.
+signoff-inputs:
+	$(PYTHON) tests/signoff_inputs/check_signoff_inputs.py
+	mkdir -p build/signoff_inputs
+	! $(PYTHON) tests/signoff_inputs/check_signoff_inputs.py --edit '^(signoff:.*) slice-views' '\1' \
+	    > build/signoff_inputs/broken.log 2>&1
+	grep -qx "signoff-inputs: build/dcr_slice/dcr_slice_tt.lib: NOT MADE" build/signoff_inputs/broken.log
+	@echo "signoff-inputs: the check fails without the slice's views, as it must"
+
 # Continuous integration
 ci:
 	tests/run_ci.sh
 
 # Sign-off of both levels and the project's own checks, on the routed design
-signoff: route-slice gds-slice route-top gds-top handoff
+signoff: route-slice gds-slice slice-views route-top gds-top handoff
 	tests/run_signoff.sh

@@ -61,6 +61,7 @@ check links make link-test
 check held_start make held-start-proof
 check reads make reads
 check sched make sched-test
+check signoff_inputs make signoff-inputs
 wait $flow_job $slice_job $top_job
 
 # Count the results
