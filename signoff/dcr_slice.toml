@@ -92,4 +92,10 @@ reason = "the slice's reset arrives already synchronized, so the slice has no re
 top = "dcr_slice_tb"
 files = ["tb/dcr_slice_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=bank_readback"]
+plusargs = ["+test=bank_readback", "+test=bist_reset"]
+
+# Faults that the slice port bench must catch
+[[fault]]
+patch = "tests/faults/coef_compare_reset.patch"
+command = "make slice-bist-reset-good"
+says = "BENCH FAIL core reset in cycle"

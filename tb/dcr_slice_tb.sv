@@ -17,6 +17,8 @@ module dcr_slice_tb;
   localparam int EMPTY_SLOT_LIMIT = 4;
   localparam int COLLAR_SETTLE = 16;
   localparam int COMPARE_WAIT = 12;
+  localparam int CORE_RESET_CYCLES = 32;
+  localparam int RESET_PLACEMENTS = COMPARE_WAIT;
   localparam int PROGRESS_LIMIT = 5000;
 
   // Clock
@@ -364,6 +366,86 @@ module dcr_slice_tb;
     fails = bist_fail;
   endtask
 
+  // Write one pattern into every word of every macro through the BIST collars
+  task automatic bist_fill(input logic data);
+    for (int address = 0; address < BANK_WORDS; address++) begin
+      @(negedge core_clk);
+      bist_we = 1'b1;
+      bist_addr = 8'(address);
+      bist_data = data;
+    end
+    @(negedge core_clk);
+    bist_we = 1'b0;
+    repeat (COMPARE_WAIT) @(negedge core_clk);
+  endtask
+
+  // Reset the slice in a mismatching BIST read
+  // bist_data stays 0 in and after the reset, so a compare that outlives the reset meets a
+  // mismatch against the word of all ones.
+  task automatic read_across_reset(input int address, input int placement);
+    @(negedge core_clk);
+    bist_re = 1'b1;
+    bist_addr = 8'(address);
+    bist_data = 1'b0;
+    if (placement == 0)
+      core_rst_n = 1'b0;
+    for (int c = 1; c <= placement; c++) begin
+      @(negedge core_clk);
+      bist_re = 1'b0;
+      if (c == placement)
+        core_rst_n = 1'b0;
+    end
+    for (int c = 1; c <= CORE_RESET_CYCLES; c++) begin
+      @(negedge core_clk);
+      bist_re = 1'b0;
+      if (bist_fail !== '0)
+        fail($sformatf("core reset in cycle %0d of a BIST read: bist_fail %03h in reset cycle %0d",
+                       placement, bist_fail, c));
+    end
+    core_rst_n = 1'b1;
+    for (int c = 1; c <= COMPARE_WAIT; c++) begin
+      @(negedge core_clk);
+      if (bist_fail !== '0)
+        fail($sformatf("core reset in cycle %0d of a BIST read: bist_fail %03h in cycle %0d after the reset, with no bist_clear",
+                       placement, bist_fail, c));
+    end
+  endtask
+
+  // Reset the slice in each cycle of a BIST read
+  // A matching read before each reset and a mismatching one after it show that the compare
+  // still works around every placement.
+  task automatic test_bist_reset();
+    logic [TAPS+1:0] fails;
+
+    reset_slice();
+    @(negedge core_clk);
+    bist_mode = 1'b1;
+    repeat (COLLAR_SETTLE) @(negedge core_clk);
+    bist_fill(1'b1);
+    note($sformatf("every word of all %0d macros written all ones through BIST", BANKS + 1));
+
+    bist_probe(0, 1'b0, fails);
+    if (fails !== '1)
+      fail($sformatf("BIST read of all ones against all 0s with no reset: fail bits %03h, expected all set", fails));
+    note("a mismatching BIST read with no reset sets every fail bit");
+
+    for (int placement = 0; placement < RESET_PLACEMENTS; placement++) begin
+      bist_probe(placement, 1'b1, fails);
+      if (fails !== '0)
+        fail($sformatf("BIST read of all ones against all 1s before reset %0d: fail bits %03h, expected 0",
+                       placement, fails));
+      read_across_reset(placement, placement);
+      bist_probe(placement, 1'b0, fails);
+      if (fails !== '1)
+        fail($sformatf("BIST read of all ones against all 0s after reset %0d: fail bits %03h, expected all set",
+                       placement, fails));
+      note($sformatf("core reset in cycle %0d of a mismatching BIST read: fail bits 0 in it and for %0d cycles after it",
+                     placement, COMPARE_WAIT));
+    end
+    @(negedge core_clk);
+    bist_mode = 1'b0;
+  endtask
+
   // Compare every word of every macro with what was written
   task automatic read_back();
     logic [TAPS+1:0] fails;
@@ -458,6 +540,9 @@ module dcr_slice_tb;
     case (test_name)
       "bank_readback": begin
         test_bank_readback();
+      end
+      "bist_reset": begin
+        test_bist_reset();
       end
       default: begin
         fail($sformatf("unknown test '%s'", test_name));

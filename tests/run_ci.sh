@@ -57,6 +57,7 @@ check cases make check-cases
 check elaboration make elab-taps
 check kernel_loop make kernel-loop
 check slice_ports make slice-ports
+check slice_bist_reset make slice-bist-reset
 check links make link-test
 check held_start make held-start-proof
 check reads make reads

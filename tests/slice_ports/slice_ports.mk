@@ -57,3 +57,65 @@ input-port-broken:
 	$(SLICE_PORTS_DIR)/input_broken/Vdcr_input_port_tb +seed=1 +gap=0 | tee $(SLICE_PORTS_DIR)/input_broken.log
 	grep -q "^INPUT PORT FAIL" $(SLICE_PORTS_DIR)/input_broken.log
 	@echo "input-port-broken: the bench fails on a packer without the held copy, as it must"
+
+# Slice BIST fail bits across a core reset, at each accepted TAPS
+
+SLICE_BIST_RESET_DIR = build/slice_bist_reset
+SLICE_BIST_RESET_VERILATOR = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 2 --top-module dcr_slice_tb
+SLICE_BIST_RESET_MACROS = rtl/common/dcr_clk_gate.sv rtl/common/dcr_ram_256x64.sv rtl/common/dcr_rf_128x64.sv \
+    rtl/models/fakeram_256x64.v rtl/models/fakeregfile_128x64.v $(ICG_MODEL)
+SLICE_BIST_RESET_OTHERS = $(filter-out rtl/slice/dcr_coef_table.sv,$(sort $(wildcard rtl/slice/*.sv)))
+
+.PHONY: slice-bist-reset slice-bist-reset-good slice-bist-reset-broken
+
+slice-bist-reset: slice-bist-reset-good slice-bist-reset-broken
+
+# Copy the slice bench with its TAPS set, for dut and bench alike
+$(SLICE_BIST_RESET_DIR)/dcr_slice_tb_taps%.sv: tb/dcr_slice_tb.sv
+	mkdir -p $(@D)
+	sed -e 's/^  localparam int TAPS = 8;$$/  localparam int TAPS = $*;/' \
+	    -e 's/^  dcr_slice dut ($$/  dcr_slice #(.TAPS($*)) dut (/' \
+	    $< > $@.tmp
+	grep -qxF "  localparam int TAPS = $*;" $@.tmp && grep -qxF "  dcr_slice #(.TAPS($*)) dut (" $@.tmp || \
+	    (echo "slice-bist-reset: TAPS = $* was not set in the bench copy"; rm -f $@.tmp; false)
+	mv $@.tmp $@
+
+# Run the reset test on the slice RTL at TAPS 6, 8 and 10
+# The last line of the bench, ahead of Verilator's report lines (- ...), must be BENCH PASS.
+slice-bist-reset-good: $(foreach taps,6 8 10,$(SLICE_BIST_RESET_DIR)/dcr_slice_tb_taps$(taps).sv)
+	@for taps in 6 8 10; do \
+	    echo "slice-bist-reset-good: building dcr_slice at TAPS = $$taps"; \
+	    $(SLICE_BIST_RESET_VERILATOR) -Mdir $(SLICE_BIST_RESET_DIR)/good_taps$$taps \
+	        $(SLICE_BIST_RESET_DIR)/dcr_slice_tb_taps$$taps.sv $(SLICE_BIST_RESET_MACROS) $(sort $(wildcard rtl/slice/*.sv)) \
+	        > $(SLICE_BIST_RESET_DIR)/good_taps$${taps}_build.log 2>&1 || \
+	        { tail -20 $(SLICE_BIST_RESET_DIR)/good_taps$${taps}_build.log; exit 1; }; \
+	    echo "slice-bist-reset-good: running +test=bist_reset at TAPS = $$taps"; \
+	    $(SLICE_BIST_RESET_DIR)/good_taps$$taps/Vdcr_slice_tb +test=bist_reset | tee $(SLICE_BIST_RESET_DIR)/good_taps$$taps.log; \
+	    if grep -q "^BENCH FAIL" $(SLICE_BIST_RESET_DIR)/good_taps$$taps.log || \
+	        [ "$$(grep -v '^- ' $(SLICE_BIST_RESET_DIR)/good_taps$$taps.log | tail -n 1)" != "BENCH PASS" ]; then \
+	        echo "slice-bist-reset-good: no BENCH PASS at TAPS = $$taps"; exit 1; \
+	    fi; \
+	done
+	@echo "slice-bist-reset-good: the fail bits stay 0 across a core reset at TAPS 6, 8 and 10"
+
+# Run it on a copy of the table whose compare_macro keeps its value through reset, which the bench must fail
+slice-bist-reset-broken: $(foreach taps,8 10,$(SLICE_BIST_RESET_DIR)/dcr_slice_tb_taps$(taps).sv)
+	mkdir -p $(SLICE_BIST_RESET_DIR)
+	sed -e "s/^\( *\)compare_macro <= 1'b0;$$/\1;/" \
+	    rtl/slice/dcr_coef_table.sv > $(SLICE_BIST_RESET_DIR)/dcr_coef_table_compare_kept.sv
+	test $$(grep -c "compare_macro <=" $(SLICE_BIST_RESET_DIR)/dcr_coef_table_compare_kept.sv) -eq 1 && \
+	    test $$(grep -cx " *;" $(SLICE_BIST_RESET_DIR)/dcr_coef_table_compare_kept.sv) -eq 1 || \
+	    (echo "slice-bist-reset-broken: the reset of compare_macro was not removed"; false)
+	@for taps in 8 10; do \
+	    echo "slice-bist-reset-broken: building dcr_slice at TAPS = $$taps with compare_macro kept through reset"; \
+	    $(SLICE_BIST_RESET_VERILATOR) -Mdir $(SLICE_BIST_RESET_DIR)/broken_taps$$taps \
+	        $(SLICE_BIST_RESET_DIR)/dcr_slice_tb_taps$$taps.sv $(SLICE_BIST_RESET_MACROS) $(SLICE_BIST_RESET_OTHERS) \
+	        $(SLICE_BIST_RESET_DIR)/dcr_coef_table_compare_kept.sv \
+	        > $(SLICE_BIST_RESET_DIR)/broken_taps$${taps}_build.log 2>&1 || \
+	        { tail -20 $(SLICE_BIST_RESET_DIR)/broken_taps$${taps}_build.log; exit 1; }; \
+	    echo "slice-bist-reset-broken: running +test=bist_reset at TAPS = $$taps"; \
+	    $(SLICE_BIST_RESET_DIR)/broken_taps$$taps/Vdcr_slice_tb +test=bist_reset | tee $(SLICE_BIST_RESET_DIR)/broken_taps$$taps.log; \
+	    grep -q "^BENCH FAIL" $(SLICE_BIST_RESET_DIR)/broken_taps$$taps.log || \
+	        { echo "slice-bist-reset-broken: no BENCH FAIL at TAPS = $$taps"; exit 1; }; \
+	    echo "slice-bist-reset-broken: the bench fails at TAPS = $$taps on a compare_macro kept through reset, as it must"; \
+	done
