@@ -94,3 +94,8 @@ reason = "read data held by the core until the next request, taken by the bridge
 module = "dcr_ahb_bridge"
 text = ["default: begin"]
 reason = "the response state has seven codes, and every transition and the reset branch name one of them, so code 7 can only be a power-up value that no bench input sets"
+
+# Faults that the top's bench must catch
+[[fault]]
+patch = "tests/faults/sched_reset_and_clear.patch"
+fails = "bench"

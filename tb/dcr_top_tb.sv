@@ -35,6 +35,8 @@ module dcr_top_tb;
   localparam int PIN_HOLDS = 6;
   localparam int FLOOD_RESET_LEAD = 60;
   localparam int FLOOD_RESET_TAIL = 200;
+  localparam int STALL_LINE = 3;
+  localparam int DECIDE_SETTLE = 100;
 
   // Register offsets
   localparam logic [31:0] REG_ID          = 32'h000;
@@ -147,6 +149,8 @@ module dcr_top_tb;
   int   pause_line = 0;
   int   pause_word = 0;
   logic two_versions = 1'b0;
+  logic output_quiet = 1'b0;
+  string quiet_reason = "";
 
   int lines_started;
   int lines_sent;
@@ -359,6 +363,11 @@ module dcr_top_tb;
   always @(posedge core_clk)
     if (monitor_failed)
       fail(u_monitor.reason);
+
+  // Stop on an output line offered before the new swath has any input line
+  always @(posedge core_clk)
+    if (output_quiet && pxo_valid !== 8'h00)
+      fail($sformatf("pxo_valid %02h %s, before any input line of the new swath", pxo_valid, quiet_reason));
 
   // Report output lines as every slice completes them
   always @(posedge core_clk) begin
@@ -734,6 +743,7 @@ module dcr_top_tb;
   endtask
 
   task automatic start_traffic();
+    output_quiet = 1'b0;
     traffic_run = 1'b0;
     traffic_restart = 1'b1;
     wait_cycles(3);
@@ -2348,6 +2358,82 @@ module dcr_top_tb;
     end
   endtask
 
+  // Hold a decided slot behind an output line that cannot leave
+  // pxo_ready falls once output line STALL_LINE has started, so its slot cannot finish. The
+  // source offers the input lines up to the one of the next slot and no more, so that slot is
+  // paired and decided and then waits, with no line start left to keep a slice busy.
+  task automatic hold_decided_slot();
+    int lines;
+    int start;
+    lines = STALL_LINE + TAPS + 1;
+    if (meta[1] != meta[0] - (TAPS - 1) || meta[0] < lines)
+      fail($sformatf("bench: case %s must yield in every slot from %0d on and have at least %0d input lines",
+                     case_name, TAPS - 1, lines));
+    u_source.load(case_folder, lines);
+    cycle_limit = cycle + 30000 + lines * 1200;
+    start_traffic();
+    wait_started(STALL_LINE + 1);
+    stall = 1'b1;
+
+    // Wait for the last input line and its record
+    start = cycle;
+    while (lines_sent != lines || u_motion.segment < lines) begin
+      @(posedge core_clk);
+      if (cycle - start > PROGRESS_LIMIT)
+        fail($sformatf("bench: input line %0d or its record never sent while output line %0d is held", lines - 1, STALL_LINE));
+    end
+    wait_cycles(DECIDE_SETTLE);
+    if (out_started != STALL_LINE + 1)
+      fail($sformatf("output line %0d started while output line %0d is held", out_started - 1, STALL_LINE));
+    note($sformatf("output lines 0 to %0d match, line %0d held at the east pins with input lines 0 to %0d written, so slot %0d waits decided",
+                   STALL_LINE - 1, STALL_LINE, lines - 1, lines - 1));
+  endtask
+
+  // Reset the core alone while a decided slot waits
+  // The block is then as after a swath start, so the east links stay silent until the next
+  // swath has its lines, and that swath must match in every output line.
+  task automatic core_reset_with_decided_slot();
+    load_case(case_name);
+    apply_writes(1'b0);
+    wait_core_idle();
+    hold_decided_slot();
+    note("core_rst_n alone while a decided slot waits");
+    pulse_resets(1'b1, 1'b0);
+    quiet_reason = "after a core reset with a decided slot waiting";
+    output_quiet = 1'b1;
+    stall = 1'b0;
+    stop_traffic();
+    wait_bridge_ready();
+    wait_core_idle();
+    run_case(case_name);
+    note($sformatf("all %0d output lines of the swath after the core reset match", meta[1]));
+  endtask
+
+  // Start a swath while a decided slot waits
+  // The swath start waits for the held output line. The waiting slot may still run or be
+  // discarded, but once the start has completed no output line may come before the next
+  // swath has its lines.
+  task automatic swath_start_with_decided_slot();
+    start_swath();
+    load_case(case_name);
+    hold_decided_slot();
+    write_reg(REG_CTRL, 32'h1);
+    note("swath start written while a decided slot waits");
+    wait_cycles(DRAIN_HOLD);
+    expect_reg(REG_CORE_STATUS, 32'h1, 32'h1, $sformatf("CORE_STATUS swath_pending while output line %0d is held", STALL_LINE));
+    stall = 1'b0;
+    poll_reg(REG_CORE_STATUS, 32'h1, 32'h0, 4000,
+             $sformatf("CORE_STATUS swath_pending after output line %0d was released", STALL_LINE));
+    quiet_reason = "after a swath start with a decided slot waiting";
+    output_quiet = 1'b1;
+    if (out_done != out_started)
+      fail($sformatf("output line %0d incomplete when the swath start completed", out_done));
+    note($sformatf("swath start completed after output line %0d, with %0d output lines complete", STALL_LINE, out_done));
+    stop_traffic();
+    run_case(case_name);
+    note($sformatf("all %0d output lines of the swath after the swath start match", meta[1]));
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     resp_t resp;
@@ -2470,17 +2556,12 @@ module dcr_top_tb;
 
     flood_through_reset();
 
-    // Restart a swath and check the first output lines
+    // Restart a swath, then reset the core and start a swath while a decided slot waits
     note("restarting the swath after the resets");
-    apply_writes(1'b0);
-    wait_core_idle();
-    start_traffic();
-    wait_output(3);
-    note("output lines 0 to 2 match after the resets");
+    core_reset_with_decided_slot();
+    swath_start_with_decided_slot();
 
     // Reset the bridge in held core accesses, after the case has ended
-    wait_output(meta[1]);
-    wait_cycles(1500);
     reset_in_held_commits();
     reset_in_held_reads();
   endtask

@@ -46,9 +46,9 @@ flow_chain() {
 }
 flow_chain &
 flow_job=$!
-check function_slice signoff run signoff/dcr_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_slice_function &
+check function_slice signoff run signoff/dcr_slice.toml --only lock,design,bench,coverage,mutants,faults -j 3 --out build/ci/signoff_slice_function &
 slice_job=$!
-check function_top signoff run signoff/dcr_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_top_function &
+check function_top signoff run signoff/dcr_top.toml --only lock,design,bench,coverage,mutants,faults -j 3 --out build/ci/signoff_top_function &
 top_job=$!
 
 # Run the short checks meanwhile

@@ -260,6 +260,137 @@ module dcr_resample_sched_tb;
     end
   endtask
 
+  // Reset and clear checks
+  localparam int unsigned SWEEP_BASE = 32'h0_1000;
+  localparam int unsigned SWEEP_PITCH = 256;
+  localparam int unsigned SWEEP_SCALE = 2048;
+  localparam string DECISION_STATES [8] = '{"CAPTURED", "CHECK", "MULTIPLY", "DECIDE", "DIVIDE", "ADD", "FINISH", "HOLD"};
+  localparam string SHAPES [3] = '{"early", "yielding", "dropping"};
+
+  int reset_errors = 0;
+  int reset_points = 0;
+  int states_seen [string];
+
+  function automatic int slot_errors();
+    return yield_errors + phase_errors + position_errors + drop_errors + record_errors + timing_errors;
+  endfunction
+
+  // Pop one record and assert core_rst or clear alone after a number of edges
+  // The signal is high for one edge, which samples the state reached after edge_count edges
+  // from the pop. The scheduler must then be ready with no descriptor, and stay so with no pop.
+  task automatic interrupt_slot(input bit use_clear, input int edge_count, input int unsigned position,
+                                output bit held);
+    string name;
+    string state_name;
+    int bad_cycles = 0;
+
+    // pop the record
+    @(negedge core_clk);
+    rec_pos = 20'(position);
+    rec_verr = 20'($urandom);
+    rec_yaw = 16'($urandom);
+    rec_jitter = 24'($urandom);
+    out_pitch = 20'(SWEEP_PITCH);
+    phase_scale = 16'(SWEEP_SCALE);
+    line_index = 16'(ref_line);
+    pop = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    pop = 1'b0;
+    repeat (edge_count) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+
+    // assert the signal in the state reached
+    name = use_clear ? "clear" : "core_rst";
+    state_name = u_dut.state.name();
+    held = desc_valid;
+    states_seen[{name, " ", state_name}] = 1;
+    if (use_clear)
+      clear = 1'b1;
+    else
+      core_rst = 1'b1;
+    @(posedge core_clk);
+    #0.1;
+    clear = 1'b0;
+    core_rst = 1'b0;
+    reset_points++;
+
+    // watch for a stale descriptor
+    for (int i = 0; i <= decision_limit + 4; i++) begin
+      if (ready !== 1'b1 || desc_valid !== 1'b0) begin
+        if (bad_cycles == 0 && reset_errors < 20)
+          $display("sched: FAIL %s in %s, %0d edges after the pop, reads ready %b and desc_valid %b after %0d cycles",
+                   name, state_name, edge_count, ready, desc_valid, i);
+        bad_cycles++;
+      end
+      @(posedge core_clk);
+      #0.1;
+    end
+    if (bad_cycles > 0)
+      reset_errors++;
+
+    // release a stuck descriptor
+    if (desc_valid) begin
+      @(negedge core_clk);
+      issue = 1'b1;
+      @(negedge core_clk);
+      issue = 1'b0;
+    end
+  endtask
+
+  // Sweep core_rst and clear over every cycle of an early, a yielding and a dropping decision
+  // Each point starts a new swath, runs its empty slots up to the slot under test and stops
+  // that slot. The slots after a stop are compared with the rule, so a stale position or count
+  // also shows.
+  task automatic sweep_resets();
+    int unsigned positions [3];
+    int unsigned first_next;
+    int errors_before;
+    int holds;
+    bit held;
+    errors_before = slot_errors();
+    first_next = SWEEP_BASE + (TAPS - 1) * SWEEP_PITCH;
+    positions = '{SWEEP_BASE, first_next + SWEEP_PITCH / 2, first_next + 5 * SWEEP_PITCH + 7};
+
+    // start the first swath
+    @(negedge core_clk);
+    clear = 1'b1;
+    @(negedge core_clk);
+    clear = 1'b0;
+    ref_line = 0;
+    ref_next = 0;
+    ref_drops = 0;
+
+    // stop a slot at every edge of its decision and twice in HOLD
+    for (int use_clear = 0; use_clear < 2; use_clear++) begin
+      for (int shape = 0; shape < 3; shape++) begin
+        holds = 0;
+        for (int edge_count = 0; holds < 2 && edge_count <= decision_limit + 1; edge_count++) begin
+          if (shape > 0)
+            for (int line = 0; line < TAPS - 1; line++)
+              run_slot(SWEEP_BASE + line * SWEEP_PITCH, SWEEP_PITCH, SWEEP_SCALE);
+          interrupt_slot(use_clear[0], edge_count, positions[shape], held);
+          if (held)
+            holds++;
+          ref_line = 0;
+          ref_next = 0;
+          ref_drops = 0;
+        end
+        if (holds < 2) begin
+          reset_errors++;
+          $display("sched: FAIL %s slot reached no descriptor within %0d cycles", SHAPES[shape], decision_limit + 1);
+        end
+      end
+    end
+
+    // check the swath after the last point
+    for (int line = 0; line < TAPS + 1; line++)
+      run_slot(SWEEP_BASE + line * SWEEP_PITCH + (line >= TAPS - 1 ? SWEEP_PITCH / 2 : 0), SWEEP_PITCH, SWEEP_SCALE);
+    reset_errors += slot_errors() - errors_before;
+  endtask
+
   // Choose the swath settings
   int unsigned swath_pitch;
   int unsigned swath_step;
@@ -315,6 +446,7 @@ module dcr_resample_sched_tb;
   int          lines;
   bit          roaming;
   bit          pass;
+  string       missing;
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -384,6 +516,17 @@ module dcr_resample_sched_tb;
              single_slots, multi_slots, longest_drop_run, saturated_slots, zero_scale_slots);
     $display("FIGURE sched pop_to_desc_cycles yield %0d to %0d, one drop %0d to %0d, more drops %0d to %0d, worst %0d",
              least_normal, worst_normal, least_single, worst_single, least_multi, worst_multi, worst_cycles);
+
+    // stop slots with core_rst and clear alone
+    $display("sched: core_rst and clear alone in every cycle of a decision and in HOLD");
+    sweep_resets();
+    missing = "";
+    foreach (DECISION_STATES[i])
+      for (int use_clear = 0; use_clear < 2; use_clear++)
+        if (!states_seen.exists({use_clear ? "clear " : "core_rst ", DECISION_STATES[i]}))
+          missing = {missing, " ", use_clear ? "clear" : "core_rst", " in ", DECISION_STATES[i]};
+    $display("FIGURE sched reset_points %0d", reset_points);
+
     $display("CHECK sched_yield %s (%0d errors)", yield_errors == 0 ? "PASS" : "FAIL", yield_errors);
     $display("CHECK sched_phase %s (%0d errors)", phase_errors == 0 ? "PASS" : "FAIL", phase_errors);
     $display("CHECK sched_position %s (%0d errors)", position_errors == 0 ? "PASS" : "FAIL", position_errors);
@@ -399,6 +542,8 @@ module dcr_resample_sched_tb;
          && (single_slots > 0) && (multi_slots > 0)
          && (zero_scale_slots > 0) && (slot_count >= slots);
     $display("CHECK sched_coverage %s", pass ? "PASS" : "FAIL");
+    $display("CHECK sched_reset %s (%0d errors in %0d points%s)", reset_errors == 0 && missing == "" ? "PASS" : "FAIL",
+             reset_errors, reset_points, missing == "" ? "" : {", never reached:", missing});
     $finish;
   end
 

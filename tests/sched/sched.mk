@@ -1,7 +1,7 @@
 # Output line scheduler unit test
 
 SCHED_BUILD ?= build/sched
-SCHED_JOBS  ?= 2
+SCHED_JOBS  ?= 1
 
 .PHONY: sched-test
 
