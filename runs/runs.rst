@@ -180,4 +180,12 @@ TF24   dcr_top     function     n/a          n/a          n/a        n/a       n
 T26c   dcr_top     placement    -6.0 ps      n/a          7.5 ps     n/a       n/a    n/a                Eighth pass (netlist of 239b3ff, run R5: spread patch -123.1 ps, repaired with padding; densest bin 69.8%)
 T26d   dcr_top     routed       -79.4 ps     -2.86 ns     4.9 ps     0         0      n/a                Eighth pass (run D3: route step on R5, 12 rounds in 61 minutes; the stage's own extraction)
 TE2    dcr_top     equiv        n/a          n/a          n/a        n/a       n/a    n/a                Eighth pass (--only equiv on D3, installed as 6_final, against the RTL of 239b3ff: every register equal, so the pending equiv row was removed)
+S12    dcr_slice   routed       2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Ninth pass (make route-slice gds-slice slice-views from an empty build folder, 103 minutes; figures from SL12)
+SL12   dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Ninth pass (full run on S12, RTL of 239b3ff, bench of 0b2b835, -j 6, no --record: SIGNOFF PASS, record within 2% of SL11)
+SF1    dcr_slice   function     n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only coverage,mutants with test=bist_reset, beside an unfinished edit of the top bench: 99.6% and 99.5%, mutants 100%; SL12 repeats both on the bench of 0b2b835 with the same figures)
+TF25   dcr_top     function     n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only design,bench,coverage,mutants with the new resets check: 99.7% and 98.9%, mutants 28 of 30 and 16 of 20)
+SX1    dcr_slice   faults       n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only faults: the table fault caught by make slice-bist-reset-good, 58 s)
+TX1    dcr_top     faults       n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only faults: the scheduler fault caught by test=resets, 278 s)
+TB0    dcr_top     bench        n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only design,bench on commit 2e86c7b, -j 4, idle machine: runs took 55 s)
+TB1    dcr_top     bench        n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only design,bench on commit 0b2b835, -j 4, idle machine: runs took 58 s)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

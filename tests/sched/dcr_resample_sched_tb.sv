@@ -160,6 +160,16 @@ module dcr_resample_sched_tb;
     value = read_word;
   endtask
 
+  // Start a swath in the scheduler and the rule
+  task automatic start_swath();
+    clear = 1'b1;
+    @(negedge core_clk);
+    clear = 1'b0;
+    ref_line = 0;
+    ref_next = 0;
+    ref_drops = 0;
+  endtask
+
   // Run one slot and compare it with the rule
   task automatic run_slot(input int unsigned position, input int unsigned pitch, input int unsigned scale);
     int cycles = 0;
@@ -356,12 +366,7 @@ module dcr_resample_sched_tb;
 
     // start the first swath
     @(negedge core_clk);
-    clear = 1'b1;
-    @(negedge core_clk);
-    clear = 1'b0;
-    ref_line = 0;
-    ref_next = 0;
-    ref_drops = 0;
+    start_swath();
 
     // stop a slot at every edge of its decision and twice in HOLD
     for (int use_clear = 0; use_clear < 2; use_clear++) begin
@@ -480,13 +485,7 @@ module dcr_resample_sched_tb;
     @(negedge core_clk);
 
     while (slot_count < slots) begin
-      // start a swath
-      clear = 1'b1;
-      @(negedge core_clk);
-      clear = 1'b0;
-      ref_line = 0;
-      ref_next = 0;
-      ref_drops = 0;
+      start_swath();
       swath_count++;
       swath_pitch = choose_pitch();
       swath_step = choose_step(swath_pitch);

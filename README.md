@@ -4,12 +4,12 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is routed without a marker but misses setup by 79.4 ps at SS on its extraction (run D3). runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL11 from commit 8902152 (RTL of 95be00d), and the ECO's figures from runs P4, R5 and D3 on commits d771f8c to 5cc1446 (runs/eighth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
+The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is routed without a marker but misses setup by 79.4 ps at SS on its extraction (run D3). runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL12 from commit 0b2b835 and SL11 from commit 8902152 (RTL of 95be00d), and the ECO's figures from runs P4, R5 and D3 on commits d771f8c to 5cc1446 (runs/eighth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
 
-- The slice, S11, is built to GDS by `make gds-slice` and is **signed off** on the RTL of 95be00d: its full run SL11 with `--record` ends `SIGNOFF PASS dcr_slice` (28 checks passed; setup +3.2 ps at SS, hold +8.6 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean), as SL10 did on the RTL of be32c11. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL asks for a new slice run; SL12, on the RTL of 239b3ff, had not ended when this was written.
+- The slice is **signed off** on the current RTL. `make route-slice gds-slice slice-views` from an empty build folder (S12, 8 threads, 103 minutes) and its full run SL12 (commit 0b2b835, RTL of 239b3ff) end `SIGNOFF PASS dcr_slice` (30 checks passed, the record among them; setup +2.9 ps at SS, hold +7.7 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught). S12 is not bit for bit S11 (5,748.9 against 5,749.8 um2 of cells). SL11 on S11 (RTL of 95be00d, `--record`) passed 28 checks with setup +3.2 ps and hold +8.6 ps. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL or bench asks for a new slice run.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
 - The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco in flow/rtl_eco.mk, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, spreads the new cells over the top logic region, repairs them and routes the changed nets again; `make rtl-eco-install` then puts the routed patch in place of 6_final.*, which the GDS, sign-off, netlist simulations, layout checks and hand-off read. On the netlist of 239b3ff it copies 4,682 cells, sweeps 2,914, adds 61 flops and removes 83 (4,753 flops in the top). The patch (run P4, scripts of commit d771f8c) reads setup -123.1 ps at SS on placement parasitics, and the repair (run R5, commit 5cc1446) -6.0 ps on five product bits, hold +7.5 ps at FF, with the densest 10 um bin of the top logic region at 69.8% (T24's final database: 65.2%; both by `make bin-density`). The routes of the earlier repairs (D1 and D2) stopped on markers where their patches filled those bins to 91% and 83% (runs R1 and R3). The route step on R5 (run D3, 12 threads) ended with no marker after 12 detailed rounds in 61 minutes, and its extraction reads **setup -79.4 ps** (TNS -2.86 ns) at SS, every failing endpoint in the scheduler's division (product and triple), and hold +4.9 ps at FF; `make rtl-eco-install` has put it in place of 6_final.* in this build folder. It has no repair on its extraction yet, and no sign-off.
-- A `make signoff` from an empty build folder does not make D3: it builds the top from the current RTL through every stage of the flow. Such a run of commit 2e86c7b, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), and found no slice timing model for the top's TT corner, since the signoff target did not make the slice's views. The target now makes them, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read. No build of the top from an empty folder has been run in this project's runs.
+- A `make signoff` from an empty build folder does not make D3: it builds the top from the current RTL through every stage of the flow. Such a run of commit 2e86c7b, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), and found no slice timing model for the top's TT corner, since the signoff target did not make the slice's views. The target now makes them, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read. No build of the top from an empty folder has been run in this project's runs (runs/ninth_pass.rst).
 - On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, run K1).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no routed layout of the top carries the current RTL yet.
@@ -21,9 +21,9 @@ The table gives each target against what has been measured, with the run behind 
 | Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages; 550 cycles also at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot, and at the sensor's rate of 562.5 cycles a line the delay from a line's offer to its output grows by at most 9 cycles over 23 lines (RTL of b9f31c8: 568 and 569 cycles, growth 105 and 143) | bench `test=workload` and `test=swath` (cases drop_rate) on the RTL of 239b3ff (TF24), of 95be00d (SL11) and of be32c11 (TF23, SL10); before: the same bench on b9f31c8 |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of 239b3ff (and of be32c11 and b9f31c8) |
 | MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of 239b3ff (TF24), of 95be00d (SL11) and of be32c11 (TF23, SL10) and of b9f31c8 (SL9, TL9); on T24's final netlist (RTL of b9f31c8) with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, TF23, SL10, SL9, TL9, `make netsim-mbist` on T24 and S11 |
-| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of 239b3ff (TF24) and of be32c11 (TF23) as on b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid; the longest run (test=swath) takes about 20 s | bench runs on b9f31c8 and 67e6f7a, TF22, SL9 |
+| Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of 239b3ff (TF24) and of be32c11 (TF23) as on b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid. Since commit 0b2b835 the run test=resets also resets the core alone, and then starts a swath, while a decided slot waits behind a stalled output line, and compares every output line of the swaths that follow; since commit e1e668b the slice port bench's run test=bist_reset places a core reset in each of 12 cycles of a mismatching BIST read and requires the fail bits to stay 0. **The 40 s is not met**: the 12 runs take 58 s together at `-j 4` on an idle machine (TB1), and took 55 s on the bench of commit 2e86c7b (TB0); the longest runs are test=swath and test=resets at about 20 s each | bench runs on b9f31c8 and 67e6f7a, TF22, SL9, SL12, TB0, TB1 |
 | Coverage | 90% of lines and branches | pass on the RTL of 239b3ff (TF24: top 99.7% of lines and 98.9% of branches) and at both levels on the RTL of be32c11 (TF23: top 99.7% of lines and 99.0% of branches; SL10) and of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
-| Mutants | 26 of 30 and 14 of 20 | pass on the RTL of 239b3ff: top 28 of 30 and 16 of 20 in TF24, with TF23's survivors; pass at both levels on the RTL of be32c11: top 28 of 30 and 16 of 20 in TF23, with the survivors 22, 29, 90, 101, 108 and 109 (the scheduler's 91 is gone with its code), slice 100% in SL10. On the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
+| Mutants | 26 of 30 and 14 of 20 | pass on the RTL of 239b3ff: top 28 of 30 and 16 of 20 in TF24 and TF25 (bench of commit 0b2b835), with TF23's survivors; pass at both levels on the RTL of be32c11: top 28 of 30 and 16 of 20 in TF23, with the survivors 22, 29, 90, 101, 108 and 109 (the scheduler's 91 is gone with its code), slice 100% in SL10. On the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
 | Slice setup, every mode, SS, extracted | no negative slack | +3.2 ps in func and mbist, +4.65 ns in shift (S10 in SL6: +2.9 ps; first pass: -45.2 ps in SL3) | SL9 on S11 |
 | Slice hold, FF, extracted | no negative slack | +8.6 ps in every mode, +23.5 ps at SS, with the pixel inputs' 3% minimum outside (DR-29; S9: -4.0 ps on 9 pixel data inputs in SL4) | SL9 on S11 |
 | Slice clock | port registers within 30 ps of the mean | port skew 13.0 ps, latency 211.4 ps, skew 24.2 ps, slew 33.5 ps | SL9 on S11 |
@@ -108,6 +108,8 @@ make flat-timing slvt-share utilization keepout-gds   # the project's own layout
 make bin-density    # cell density of the top logic region in 10 um bins
 make slice-ports link-test link-swath-test reads sched-test   # unit benches of the slice ports, link stages, register reads and output line scheduler
 make held-start-proof   # proof that no slice holds a line start behind its west link stage
+make slice-bist-reset   # the slice's BIST fail bits across a core reset, at TAPS 6, 8 and 10, and on a table whose compare keeps its value through reset
+make signoff-inputs     # make signoff from an empty build folder makes every built file that sign-off reads
 make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top   # RTL ECO of the output line scheduler on T24's final database (7_1_rtl_patch, 7_2_rtl_repair, 7_rtl_eco)
 make rtl-eco-install   # put the routed patch in place of 6_final.odb, .def, .v and .spef (T24's kept as 6_final_base.*)
 make power-sources  # regenerate the top's bump feed points and compare them with the committed ones
@@ -120,11 +122,11 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the held line start proof (`make held-start-proof`), `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. A clean clone of commit 4f73a75 with an empty HOME, run beside one global route of a single thread, ended `15 passed, 0 failed` in about 25 minutes. The last timed run on an otherwise idle machine, from a clean clone of commit ba07c09, took 21 minutes (1,286 s) and ended the same; one from a clean clone of commit bc46ed9, at a lower priority beside the top's final stage of 6 threads, took 1,304 s and ended the same. CI on the landing of commit 31218b5 failed the top's function group: that commit's pending row `dcr_top:timing` named a group of checks instead of one check, so every top sign-off run stopped with `SIGNOFF ERROR`; commit bc46ed9 named the row's check (slack), and the row was removed once T24 met it. Earlier runs: CI on the landing of commit 06b1ba7 passed in 1,291 s, and a clean clone of commit 3b635dc passed in 1,580 s.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the slice's BIST reset test (`make slice-bist-reset`), the held line start proof (`make held-start-proof`), the check of the signoff target's inputs (`make signoff-inputs`), `signoff run --only lock,design,bench,coverage,mutants,faults` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. A clean clone of commit 4f73a75 with an empty HOME, run beside one global route of a single thread, ended `15 passed, 0 failed` in about 25 minutes. The last timed run on an otherwise idle machine, from a clean clone of commit ba07c09, took 21 minutes (1,286 s) and ended the same; one from a clean clone of commit bc46ed9, at a lower priority beside the top's final stage of 6 threads, took 1,304 s and ended the same. CI on the landing of commit 31218b5 failed the top's function group: that commit's pending row `dcr_top:timing` named a group of checks instead of one check, so every top sign-off run stopped with `SIGNOFF ERROR`; commit bc46ed9 named the row's check (slack), and the row was removed once T24 met it. A clean clone of commit 0b2b835 with an empty HOME, run beside the slice's full sign-off of 6 jobs, ended `17 passed, 0 failed` in 1,485 s. Earlier runs: CI on the landing of commit 06b1ba7 passed in 1,291 s, and a clean clone of commit 3b635dc passed in 1,580 s.
 
 ## Open items
 
-The slice is signed off on the RTL of 95be00d (SL11); its run on the current RTL (SL12) had not ended at this commit. The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8. In this build folder the top's 6_final.* is the routed RTL ECO D3, whose registers all equal the current RTL's netlist (run TE2, `--only equiv`), so the pending row for equiv is removed. `signoff/pending` holds one row, `dcr_top:slack`: D3's own extraction reads setup -79.4 ps (TNS -2.86 ns) at SS (run D3). The checks rtl and gatesim, and every other top check on layout, were not run on D3. What stays open:
+The slice is signed off on the current RTL (SL12). The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8. The routed RTL ECO D3 was installed as 6_final.* in the build folder of the eighth pass, which is not kept; its registers all equal the current RTL's netlist (run TE2, `--only equiv`). `signoff/pending` holds two rows. `dcr_top:slack` stands for D3's own extraction, which reads setup -79.4 ps (TNS -2.86 ns) at SS (run D3), and for a top built from an empty folder, which has not been timed in this project's runs. `dcr_top:record:cell_area_um2` stands for the difference between T24's recorded figures and a top built from an empty folder on the current RTL (5,564.1 um2 of cells against 5,358.7 um2 in a `make signoff` of commit 2e86c7b run outside this checkout); it is renewed by a sign-off run with `--record` once such a top passes. The checks rtl and gatesim, and every other top check on layout, were not run on D3. What stays open:
 
 - The top has no routed layout of the current RTL (239b3ff). The RTL ECO stages (flow/rtl_eco.mk; flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl and rtl_eco.tcl with rtl_eco.py) patch T24's final database to it: the repaired patch (run R5) reads setup -6.0 ps at SS on placement parasitics and hold +7.5 ps at FF. Its route (run D3) ended with no marker, and its extraction reads setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers, hold +4.9 ps at FF; the repair stage's placement parasitics read those paths 73 ps too well. What it needs next is a repair on D3's extraction with the patch's cells free, and a route of what that changes, as a scripted stage; none exists yet. After the route come `make rtl-eco-install`, the GDS (`make gds-top`), the slice's run SL12 on this RTL (the top's levels check needs the slice's run on the same RTL), the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks, the hand-off views and pin tables, none of which has been run on the current RTL. The stages run on a build folder that holds T24 (`make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top`); a build from empty makes a top of the current RTL through every stage of the flow instead. Of the stages' stops, the one on an undriven patched pin was seen to fail on the sixth pass's patch; the others (a cell with no place, no bin with room for a cell, no freed clock leaf for a new flop, a router marker, a chain over 1,200 flops, a clock pin over 64 ps) have not. The hold repair of the ECO puts about 95 buffers on T24's own link paths in link_pxi_south, which read under its 8 ps margin on placement parasitics though T24's extraction met hold there.
 
@@ -132,7 +134,7 @@ The slice is signed off on the RTL of 95be00d (SL11); its run on the current RTL
 - The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
 - Flat timing passes by 2.7 ps at SS on scan_in ports into the slices' first chain flops. The layout flow keeps 105 ps of margin on those inputs for the difference between flat timing and the top's timing with the slice models (DR-37), and 25 ps on the core_clk inputs (DR-33, DR-36).
 - The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193) in T24; the RTL of 239b3ff has 4,753 flops in the top, which the routed patch D3 hangs as 1,194, 1,194, 1,193 and 1,172. The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
-- Bench weaknesses: the kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the fifth pass's cases added about 30 MB of generated data to tests/cases, and the drop_rate cases 3.7 MB more (41 MB in all). The line period test with drops samples one image, one PHASE_SCALE (2048) and a stage at exactly 256 counts a line, pairs output line k with slot k + 7 (true only because every slot yields, which the generator checks), and allows 40 cycles of growth over 19 lines at the sensor's rate, so a design slower than the sensor by under about 2 cycles a line passes it; only the full-rate bound of 562 cycles catches that.
+- Bench weaknesses: at the top's ports the scheduler's reset and clear are checked only with a decided slot waiting in HOLD, since a reset in the middle of a decision cannot be placed from the ports; `make sched-test` places core_rst and clear alone at every edge of a decision. That check reads the scheduler's state names to confirm that every state was reached. The held slot needs a case that yields in every slot from 7 on and has at least 12 input lines (case basic), which the bench checks. The kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the fifth pass's cases added about 30 MB of generated data to tests/cases, and the drop_rate cases 3.7 MB more (41 MB in all). The line period test with drops samples one image, one PHASE_SCALE (2048) and a stage at exactly 256 counts a line, pairs output line k with slot k + 7 (true only because every slot yields, which the generator checks), and allows 40 cycles of growth over 19 lines at the sensor's rate, so a design slower than the sensor by under about 2 cycles a line passes it; only the full-rate bound of 562 cycles catches that.
 - The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.79 (VDD) and 0.74 (VSS) times sign-off's figure on T24 (TL9), and 0.75 to 0.88 times on T19g, so it ranks meshes but does not replace the top's ir check.
 - The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each; T24: one, at u_motion_fe.queue[2][50]); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found. The detailed route has left M4 spacing markers at u_slice_2's west edge (T20, T21, DR-39); the final stage's fence and mend of commits f162df8 and d58af0c have not yet run to their end on a layout.
 - The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passed hold at every slice pin, and flat timing of T19g and S10 passed hold (+7.5 ps at FF).
