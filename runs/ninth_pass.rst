@@ -40,7 +40,14 @@ runs/signoff.csv holds T24's figures (run TL9, RTL of b9f31c8). A build from an 
 does not make T24 or the RTL ECO D3. It runs every stage of the flow on the current RTL and
 makes a new top. That top has not been built or timed in this project's runs, since a full top
 build has taken 6 to 10 hours here. The row `dcr_top:record:cell_area_um2` in signoff/pending
-lists the difference. The reason of `dcr_top:slack` now covers both D3 and a clean build.
+lists the difference. The synthesis of the current RTL also differs from the record, so
+`dcr_top:record:synth_cells` is listed as well::
+
+    fail synth_cells: 30834, recorded as 28953 (within 579)
+
+The reason of `dcr_top:slack` now covers both D3 and a clean build. With S12's views in place,
+the top's synthesis (TR1) runs gatesim's items on the synthesized netlist at every corner,
+where the clean run of 2e86c7b had stopped on the missing TT model.
 
 Faults caught
 =============
@@ -93,6 +100,10 @@ TF25      top, --only design,bench,coverage,mutants                        99.7%
                                                                            28 of 30 and 16 of 20
 TB0, TB1  top, --only design,bench, -j 4, idle machine                     runs took 55 s (2e86c7b), 58 s
                                                                            (0b2b835)
+TR1       top, make synth-top, --only gatesim,size,crossings           synthesized-netlist gatesim items
+                                                                           pass; final netlist and crossings
+                                                                           need the top's layout
+TR2       top, --only size,record on TR1                                   synth_cells 30,834 against 28,953
 CI        bash .ci/run, clean clone of 0b2b835, empty HOME                  17 passed, 0 failed, 1,485 s
 ========  ===============================================================  ======================================
 

@@ -188,4 +188,6 @@ SX1    dcr_slice   faults       n/a          n/a          n/a        n/a       n
 TX1    dcr_top     faults       n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only faults: the scheduler fault caught by test=resets, 278 s)
 TB0    dcr_top     bench        n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only design,bench on commit 2e86c7b, -j 4, idle machine: runs took 55 s)
 TB1    dcr_top     bench        n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only design,bench on commit 0b2b835, -j 4, idle machine: runs took 58 s)
+TR1    dcr_top     synthesis    n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (make synth-top on commit 50aca6c with S12's views, then --only gatesim,size,crossings: gatesim's synthesized-netlist items pass with the slice's TT model, the final-netlist items and crossings stop on the missing top layout)
+TR2    dcr_top     record       n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only size,record on TR1's synthesis: synth_cells 30,834 against 28,953 recorded from T24's RTL)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -9,7 +9,7 @@ The RTL of commit be32c11 changed the output line scheduler, a module of the top
 - The slice is **signed off** on the current RTL. `make route-slice gds-slice slice-views` from an empty build folder (S12, 8 threads, 103 minutes) and its full run SL12 (commit 0b2b835, RTL of 239b3ff) end `SIGNOFF PASS dcr_slice` (30 checks passed, the record among them; setup +2.9 ps at SS, hold +7.7 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught). S12 is not bit for bit S11 (5,748.9 against 5,749.8 um2 of cells). SL11 on S11 (RTL of 95be00d, `--record`) passed 28 checks with setup +3.2 ps and hold +8.6 ps. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL or bench asks for a new slice run.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
 - The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco in flow/rtl_eco.mk, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, spreads the new cells over the top logic region, repairs them and routes the changed nets again; `make rtl-eco-install` then puts the routed patch in place of 6_final.*, which the GDS, sign-off, netlist simulations, layout checks and hand-off read. On the netlist of 239b3ff it copies 4,682 cells, sweeps 2,914, adds 61 flops and removes 83 (4,753 flops in the top). The patch (run P4, scripts of commit d771f8c) reads setup -123.1 ps at SS on placement parasitics, and the repair (run R5, commit 5cc1446) -6.0 ps on five product bits, hold +7.5 ps at FF, with the densest 10 um bin of the top logic region at 69.8% (T24's final database: 65.2%; both by `make bin-density`). The routes of the earlier repairs (D1 and D2) stopped on markers where their patches filled those bins to 91% and 83% (runs R1 and R3). The route step on R5 (run D3, 12 threads) ended with no marker after 12 detailed rounds in 61 minutes, and its extraction reads **setup -79.4 ps** (TNS -2.86 ns) at SS, every failing endpoint in the scheduler's division (product and triple), and hold +4.9 ps at FF; `make rtl-eco-install` has put it in place of 6_final.* in this build folder. It has no repair on its extraction yet, and no sign-off.
-- A `make signoff` from an empty build folder does not make D3: it builds the top from the current RTL through every stage of the flow. Such a run of commit 2e86c7b, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), and found no slice timing model for the top's TT corner, since the signoff target did not make the slice's views. The target now makes them, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read. No build of the top from an empty folder has been run in this project's runs (runs/ninth_pass.rst).
+- A `make signoff` from an empty build folder does not make D3: it builds the top from the current RTL through every stage of the flow. Such a run of commit 2e86c7b, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), as it fails the synthesis's 30,834 cells against T24's 28,953 (run TR2, pending row `dcr_top:record:synth_cells`), and found no slice timing model for the top's TT corner, since the signoff target did not make the slice's views. The target now makes them, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read. No build of the top from an empty folder has been run in this project's runs (runs/ninth_pass.rst).
 - On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, run K1).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no routed layout of the top carries the current RTL yet.
@@ -126,7 +126,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 ## Open items
 
-The slice is signed off on the current RTL (SL12). The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8. The routed RTL ECO D3 was installed as 6_final.* in the build folder of the eighth pass, which is not kept; its registers all equal the current RTL's netlist (run TE2, `--only equiv`). `signoff/pending` holds two rows. `dcr_top:slack` stands for D3's own extraction, which reads setup -79.4 ps (TNS -2.86 ns) at SS (run D3), and for a top built from an empty folder, which has not been timed in this project's runs. `dcr_top:record:cell_area_um2` stands for the difference between T24's recorded figures and a top built from an empty folder on the current RTL (5,564.1 um2 of cells against 5,358.7 um2 in a `make signoff` of commit 2e86c7b run outside this checkout); it is renewed by a sign-off run with `--record` once such a top passes. The checks rtl and gatesim, and every other top check on layout, were not run on D3. What stays open:
+The slice is signed off on the current RTL (SL12). The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8. The routed RTL ECO D3 was installed as 6_final.* in the build folder of the eighth pass, which is not kept; its registers all equal the current RTL's netlist (run TE2, `--only equiv`). `signoff/pending` holds three rows. `dcr_top:slack` stands for D3's own extraction, which reads setup -79.4 ps (TNS -2.86 ns) at SS (run D3), and for a top built from an empty folder, which has not been timed in this project's runs. `dcr_top:record:cell_area_um2` stands for the difference between T24's recorded figures and a top built from an empty folder on the current RTL (5,564.1 um2 of cells against 5,358.7 um2 in a `make signoff` of commit 2e86c7b run outside this checkout); it is renewed by a sign-off run with `--record` once such a top passes. `dcr_top:record:synth_cells` stands for the same on the synthesis, 30,834 cells against 28,953 (run TR2). The checks rtl and gatesim, and every other top check on layout, were not run on D3. What stays open:
 
 - The top has no routed layout of the current RTL (239b3ff). The RTL ECO stages (flow/rtl_eco.mk; flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl and rtl_eco.tcl with rtl_eco.py) patch T24's final database to it: the repaired patch (run R5) reads setup -6.0 ps at SS on placement parasitics and hold +7.5 ps at FF. Its route (run D3) ended with no marker, and its extraction reads setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers, hold +4.9 ps at FF; the repair stage's placement parasitics read those paths 73 ps too well. What it needs next is a repair on D3's extraction with the patch's cells free, and a route of what that changes, as a scripted stage; none exists yet. After the route come `make rtl-eco-install`, the GDS (`make gds-top`), the slice's run SL12 on this RTL (the top's levels check needs the slice's run on the same RTL), the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks, the hand-off views and pin tables, none of which has been run on the current RTL. The stages run on a build folder that holds T24 (`make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top`); a build from empty makes a top of the current RTL through every stage of the flow instead. Of the stages' stops, the one on an undriven patched pin was seen to fail on the sixth pass's patch; the others (a cell with no place, no bin with room for a cell, no freed clock leaf for a new flop, a router marker, a chain over 1,200 flops, a clock pin over 64 ps) have not. The hold repair of the ECO puts about 95 buffers on T24's own link paths in link_pxi_south, which read under its 8 ps margin on placement parasitics though T24's extraction met hold there.
 
