@@ -105,6 +105,7 @@ TR1       top, make synth-top, --only gatesim,size,crossings           synthesiz
                                                                            need the top's layout
 TR2       top, --only size,record on TR1                                   synth_cells 30,834 against 28,953
 CI        bash .ci/run, clean clone of 0b2b835, empty HOME                  17 passed, 0 failed, 1,485 s
+CI2       bash .ci/run, clean clone of 494e064, empty HOME, idle          17 passed, 0 failed, 1,420 s
 ========  ===============================================================  ======================================
 
 S12 is not bit for bit S11. It has 5,748.9 um2 of cells against 5,749.8 um2, and setup
