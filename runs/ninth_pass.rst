@@ -109,7 +109,9 @@ CI2       bash .ci/run, clean clone of 494e064, empty HOME, idle          17 pas
 ========  ===============================================================  ======================================
 
 S12 is not bit for bit S11. It has 5,748.9 um2 of cells against 5,749.8 um2, and setup
-+2.9 ps against +3.2 ps. The record check passes on it.
++2.9 ps against +3.2 ps. The record check passes on it. runs/dcr_slice_route.png, drawn again from S12's final
+database with `make runs/dcr_slice_route.png`, came out equal byte for byte to the committed
+picture, so it stands for S12 as well.
 
 Not done
 ========

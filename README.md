@@ -4,7 +4,7 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is routed without a marker but misses setup by 79.4 ps at SS on its extraction (run D3). runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL12 from commit 0b2b835 and SL11 from commit 8902152 (RTL of 95be00d), and the ECO's figures from runs P4, R5 and D3 on commits d771f8c to 5cc1446 (runs/eighth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
+The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is routed without a marker but misses setup by 79.4 ps at SS on its extraction (run D3). runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL12 from commit 0b2b835 and SL11 from commit 8902152 (RTL of 95be00d), the reset tests, faults, bench times and record figures of the ninth pass from runs on commits e1e668b to 494e064 (TF25, SX1, TX1, TB0, TB1, TR1, TR2 and CI, runs/ninth_pass.rst), and the ECO's figures from runs P4, R5 and D3 on commits d771f8c to 5cc1446 (runs/eighth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
 
 - The slice is **signed off** on the current RTL. `make route-slice gds-slice slice-views` from an empty build folder (S12, 8 threads, 103 minutes) and its full run SL12 (commit 0b2b835, RTL of 239b3ff) end `SIGNOFF PASS dcr_slice` (30 checks passed, the record among them; setup +2.9 ps at SS, hold +7.7 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught). S12 is not bit for bit S11 (5,748.9 against 5,749.8 um2 of cells). SL11 on S11 (RTL of 95be00d, `--record`) passed 28 checks with setup +3.2 ps and hold +8.6 ps. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL or bench asks for a new slice run.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
@@ -24,12 +24,12 @@ The table gives each target against what has been measured, with the run behind 
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of 239b3ff (TF24) and of be32c11 (TF23) as on b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid. Since commit 0b2b835 the run test=resets also resets the core alone, and then starts a swath, while a decided slot waits behind a stalled output line, and compares every output line of the swaths that follow; since commit e1e668b the slice port bench's run test=bist_reset places a core reset in each of 12 cycles of a mismatching BIST read and requires the fail bits to stay 0. **The 40 s is not met**: the 12 runs take 58 s together at `-j 4` on an idle machine (TB1), and took 55 s on the bench of commit 2e86c7b (TB0); the longest runs are test=swath and test=resets at about 20 s each | bench runs on b9f31c8 and 67e6f7a, TF22, SL9, SL12, TB0, TB1 |
 | Coverage | 90% of lines and branches | pass on the RTL of 239b3ff (TF24: top 99.7% of lines and 98.9% of branches) and at both levels on the RTL of be32c11 (TF23: top 99.7% of lines and 99.0% of branches; SL10) and of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
 | Mutants | 26 of 30 and 14 of 20 | pass on the RTL of 239b3ff: top 28 of 30 and 16 of 20 in TF24 and TF25 (bench of commit 0b2b835), with TF23's survivors; pass at both levels on the RTL of be32c11: top 28 of 30 and 16 of 20 in TF23, with the survivors 22, 29, 90, 101, 108 and 109 (the scheduler's 91 is gone with its code), slice 100% in SL10. On the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
-| Slice setup, every mode, SS, extracted | no negative slack | +3.2 ps in func and mbist, +4.65 ns in shift (S10 in SL6: +2.9 ps; first pass: -45.2 ps in SL3) | SL9 on S11 |
-| Slice hold, FF, extracted | no negative slack | +8.6 ps in every mode, +23.5 ps at SS, with the pixel inputs' 3% minimum outside (DR-29; S9: -4.0 ps on 9 pixel data inputs in SL4) | SL9 on S11 |
-| Slice clock | port registers within 30 ps of the mean | port skew 13.0 ps, latency 211.4 ps, skew 24.2 ps, slew 33.5 ps | SL9 on S11 |
+| Slice setup, every mode, SS, extracted | no negative slack | +2.9 ps in func and mbist (pxo_data[30] out of the skid), +4.65 ns in shift; S11 read +3.2 ps (S10 in SL6: +2.9 ps; first pass: -45.2 ps in SL3) | SL12 on S12, SL9 on S11 |
+| Slice hold, FF, extracted | no negative slack | +7.7 ps in every mode at FF (a bank's scan input), +24.8 ps at SS, with the pixel inputs' 3% minimum outside (DR-29); S11 read +8.6 ps (S9: -4.0 ps on 9 pixel data inputs in SL4) | SL12 on S12, SL9 on S11 |
+| Slice clock | port registers within 30 ps of the mean | port skew 13.0 ps at SS around a mean arrival of 211.4 ps, clock slew 40.2 ps at TT; S11: port skew 13.0 ps, latency 211.4 ps, skew 24.2 ps, slew 33.5 ps | SL12 on S12, SL9 on S11 |
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL9 on S11 |
-| Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL9 on S11 |
-| Slice power and static IR drop | drop at most 0.8%, with 1.5 mW in each bank and 1.0 mW in the table | 27.4 mW on the workload, 14.8 mW of it in the macros with each macro's shortfall added (estimate; 18.8 mW without it in SL7), drop 0.32% (2.26 mV) | SL9 on S11 |
+| Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL12 on S12, SL9 on S11 |
+| Slice power and static IR drop | drop at most 0.8%, with 1.5 mW in each bank and 1.0 mW in the table | 27.4 mW on the workload, 14.8 mW of it in the macros with each macro's shortfall added (estimate; 18.8 mW without it in SL7), drop 0.32% (2.26 mV), the same on S12 | SL9 on S11, SL12 on S12 |
 | Top setup, SS | no negative slack | +7.7 ps in func and mbist (u_kernel_sel.yaw_term[2][6]), +4.05 ns in shift. T22, the same RTL and placement before the trunk and placement-buffer fixes: -57.4 ps on its final extraction. T19g (RTL before the fifth pass): +2.25 ps (TL6) | TL9 on T24, T22's final stage, TL6 on T19g |
 | Top hold, FF | no negative slack | +6.1 ps in every mode at FF (g_link[2]'s slice_data[9]), +14.8 ps at TT, +28.5 ps at SS | TL9 on T24 |
 | Top routing, GDS, sign-off | full run, clean | T24: the ECO stage's route (second session), both routes of the final stage and the clock mend's route end with no marker; TL9 passes routing (no open, no short, no violation), drc (no marker in the judged rules on 398 of 1,989 windows) and lvs | TL9 on T24 |
