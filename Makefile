@@ -28,7 +28,6 @@ clean:
 # Implementation flows
 include flow/flow.mk
 include flow/top.mk
-include flow/rtl_eco.mk
 include flow/handoff.mk
 include flow/images.mk
 include flow/power.mk

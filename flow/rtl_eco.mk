@@ -1,7 +1,10 @@
 # RTL ECO of the output line scheduler on the top's final database, in three steps: the patch
-# (7_1_rtl_patch), its repair (7_2_rtl_repair) and its route (7_rtl_eco). The stages stand
-# outside the build's chain. rtl-eco-install then puts the routed patch in place of the final
-# stage's outputs, which it keeps as 6_final_base.*, and the patch reads those from then on.
+# (7_1_rtl_patch), its repair (7_2_rtl_repair) and its route (7_rtl_eco). rtl-eco-install then
+# puts the routed patch in place of the final stage's outputs, which it keeps as 6_final_base.*,
+# and the patch reads those from then on.
+# The top is now laid out on the current RTL by the build's own stages, and the Makefile does
+# not include this file. It patched layout T24 (RTL of b9f31c8) to the RTL of 239b3ff, and runs
+# at commit 15948e5, whose Makefile includes it, on a build folder that holds T24.
 
 RTL_ECO_BASE = $(if $(wildcard $(TOP_BUILD)/6_final_base.odb),$(TOP_BUILD)/6_final_base.odb,$(TOP_BUILD)/6_final.odb)
 
