@@ -4,7 +4,7 @@ Runs
 
 Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p and T11e trials, 3 in the
 T9b and T9r variants of T9's global route, 12 in the T9pad trial; T19 ran 6 up to its
-detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, T21 and T22 8, T23 4 and T24 6, the seventh pass's ECO stages 8 and its variants 4, the eighth pass's ECO stages 4 and its routes 12 to 14), at
+detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, T21 and T22 8, T23 4 and T24 6, the seventh pass's ECO stages 8 and its variants 4, the eighth pass's ECO stages 4 and its routes 12 to 14, T27 8), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -190,4 +190,12 @@ TB0    dcr_top     bench        n/a          n/a          n/a        n/a       n
 TB1    dcr_top     bench        n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only design,bench on commit 0b2b835, -j 4, idle machine: runs took 58 s)
 TR1    dcr_top     synthesis    n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (make synth-top on commit 50aca6c with S12's views, then --only gatesim,size,crossings: gatesim's synthesized-netlist items pass with the slice's TT model, the final-netlist items and crossings stop on the missing top layout)
 TR2    dcr_top     record       n/a          n/a          n/a        n/a       n/a    n/a                Ninth pass (--only size,record on TR1's synthesis: synth_cells 30,834 against 28,953 recorded from T24's RTL)
+T27    dcr_top     placement    0.7 ps       0.00 ns      13.2 ps    n/a       n/a    n/a                Tenth pass (make route-top gds-top on the RTL of 239b3ff, every stage from synthesis in this build folder, commit 15948e5)
+T27    dcr_top     clock tree   -30.5 ps     -0.32 ns     10.0 ps    n/a       n/a    n/a                Tenth pass (flow margins)
+T27    dcr_top     global rte   -60.6 ps     -1.99 ns     -6.1 ps    0         n/a    n/a                Tenth pass (flow margins)
+T27    dcr_top     GRT repair   -13.8 ps     -0.04 ns     -6.1 ps    0         n/a    n/a                Tenth pass (flow margins)
+T27    dcr_top     routed       -33.4 ps     -1.55 ns     -15.3 ps   0         6      n/a                Tenth pass (flow margins, before the ECO)
+T27    dcr_top     ECO repair   -30.4 ps     -0.20 ns     8.0 ps     0         n/a    n/a                Tenth pass (flow margins, ECO repair on the extraction; route's second session ended with 0 markers)
+T27    dcr_top     ECO routed   -53.3 ps     -1.09 ns     -0.4 ps    0         0      n/a                Tenth pass (final stage's extraction of the ECO route, its flat-timing margins)
+SL13   dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Tenth pass (full run on S12 at commit 15948e5, -j 4, into build/signoff/dcr_slice: SIGNOFF PASS, 30 checks, figures equal to SL12's)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

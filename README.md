@@ -4,12 +4,13 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. The slice's layout S11 does not change. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9), and the RTL ECO stages patch it to the current RTL; the patch of 239b3ff is routed without a marker but misses setup by 79.4 ps at SS on its extraction (run D3). runs/eighth_pass.rst, runs/seventh_pass.rst and runs/sixth_pass.rst record the runs of the ECO, and runs/fifth_pass.rst those of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL12 from commit 0b2b835 and SL11 from commit 8902152 (RTL of 95be00d), the reset tests, faults, bench times and record figures of the ninth pass from runs on commits e1e668b to 494e064 (TF25, SX1, TX1, TB0, TB1, TR1, TR2 and CI, runs/ninth_pass.rst), and the ECO's figures from runs P4, R5 and D3 on commits d771f8c to 5cc1446 (runs/eighth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8.
+The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9). The top is now laid out on the current RTL by the build's own stages from synthesis on, as `make signoff` builds it from an empty build folder (run T27, runs/tenth_pass.rst); at this commit T27 is routed and in its final stage, with no GDS or sign-off run yet. The RTL ECO that patched T24 to this RTL (runs P4, R5 and D3, runs/eighth_pass.rst) is no longer part of the build: its routed patch D3 missed setup by 79.4 ps at SS, and its database was lost with its build folder. runs/fifth_pass.rst records the runs of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL12 from commit 0b2b835, SL11 from commit 8902152 (RTL of 95be00d), the reset tests, faults, bench times and record figures of the ninth pass from runs on commits e1e668b to 494e064 (TF25, SX1, TX1, TB0, TB1, TR1, TR2 and CI, runs/ninth_pass.rst), and T27 and SL13 from runs on commit 15948e5 (runs/tenth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8, except where a row names T27.
 
-- The slice is **signed off** on the current RTL. `make route-slice gds-slice slice-views` from an empty build folder (S12, 8 threads, 103 minutes) and its full run SL12 (commit 0b2b835, RTL of 239b3ff) end `SIGNOFF PASS dcr_slice` (30 checks passed, the record among them; setup +2.9 ps at SS, hold +7.7 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught). S12 is not bit for bit S11 (5,748.9 against 5,749.8 um2 of cells). SL11 on S11 (RTL of 95be00d, `--record`) passed 28 checks with setup +3.2 ps and hold +8.6 ps. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL or bench asks for a new slice run.
+- The slice is **signed off** on the current RTL. `make route-slice gds-slice slice-views` from an empty build folder (S12, 8 threads, 103 minutes) and its full run SL12 (commit 0b2b835, RTL of 239b3ff) end `SIGNOFF PASS dcr_slice` (30 checks passed, the record among them; setup +2.9 ps at SS, hold +7.7 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught). SL13, the same full run on S12 at commit 15948e5 with `-j 4` into build/signoff/dcr_slice, where the top's levels check reads it, ended the same with every figure equal to SL12's. S12 is not bit for bit S11 (5,748.9 against 5,749.8 um2 of cells). SL11 on S11 (RTL of 95be00d, `--record`) passed 28 checks with setup +3.2 ps and hold +8.6 ps. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL or bench asks for a new slice run.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
-- The RTL ECO (stages 7_1_rtl_patch, 7_2_rtl_repair and 7_rtl_eco in flow/rtl_eco.mk, outside the build's chain) copies the scheduler's changed fan-in cones from the current synthesized netlist into T24's routed database, spreads the new cells over the top logic region, repairs them and routes the changed nets again; `make rtl-eco-install` then puts the routed patch in place of 6_final.*, which the GDS, sign-off, netlist simulations, layout checks and hand-off read. On the netlist of 239b3ff it copies 4,682 cells, sweeps 2,914, adds 61 flops and removes 83 (4,753 flops in the top). The patch (run P4, scripts of commit d771f8c) reads setup -123.1 ps at SS on placement parasitics, and the repair (run R5, commit 5cc1446) -6.0 ps on five product bits, hold +7.5 ps at FF, with the densest 10 um bin of the top logic region at 69.8% (T24's final database: 65.2%; both by `make bin-density`). The routes of the earlier repairs (D1 and D2) stopped on markers where their patches filled those bins to 91% and 83% (runs R1 and R3). The route step on R5 (run D3, 12 threads) ended with no marker after 12 detailed rounds in 61 minutes, and its extraction reads **setup -79.4 ps** (TNS -2.86 ns) at SS, every failing endpoint in the scheduler's division (product and triple), and hold +4.9 ps at FF; `make rtl-eco-install` has put it in place of 6_final.* in this build folder. It has no repair on its extraction yet, and no sign-off.
-- A `make signoff` from an empty build folder does not make D3: it builds the top from the current RTL through every stage of the flow. Such a run of commit 2e86c7b, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), as it fails the synthesis's 30,834 cells against T24's 28,953 (run TR2, pending row `dcr_top:record:synth_cells`), and found no slice timing model for the top's TT corner, since the signoff target did not make the slice's views. The target now makes them, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read. No build of the top from an empty folder has been run in this project's runs (runs/ninth_pass.rst).
+- T27 is the top of the current RTL, built by `make route-top gds-top` in a build folder that held only S12, its views and the top's synthesis (TR1), with the default 8 threads: every stage of the flow from synthesis on, as `make signoff` runs them from an empty build folder. Its synthesis has 30,834 cells and 4,753 flops, its four scan chains 1,189, 1,189, 1,189 and 1,186 flops, and its global route no overflow. Setup at SS reads +0.7 ps at placement (ideal clocks), -30.5 ps after the clock tree, -13.8 ps after the global route's repair, -33.4 ps on the detailed route's extraction (6 markers), -30.4 ps after the ECO stage's repair, whose route ended with no marker, and -53.3 ps on the final stage's first extraction with the flat-timing margins (+105 ps on the slices' scan inputs, +25 to +30 ps on pixel, pxo_ready and motion inputs), where T24 read -67.5 ps before its final stage ended at +7.7 ps. At this commit the final stage was routing its last ECO; its speed pass on sign-off's budgets, the clock mend stage, the GDS, the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks and the top's hand-off views had not run. The scheduler's division, on which D3 failed, is not among the worst endpoints of any stage of T27.
+- The RTL ECO stages (flow/rtl_eco.mk, flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl, rtl_eco.tcl, rtl_eco_scan.tcl and rtl_eco.py) stay in the tree but outside the build and CI: the Makefile no longer includes flow/rtl_eco.mk. They patched T24's final database to the RTL of 239b3ff and run at commit 15948e5, on a build folder that holds T24. Their last route, D3, ended with no marker and setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers; its registers all equal the current RTL's netlist (run TE2). T24's database cannot be rebuilt from the committed files, since T24 was built in a checkout of its own.
+- A `make signoff` of commit 2e86c7b from an empty build folder, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), as it fails the synthesis's 30,834 cells against T24's 28,953 (run TR2, pending row `dcr_top:record:synth_cells`). Both rows stand until a sign-off run with `--record` on a passing T27. That run also found no slice timing model for the top's TT corner; the signoff target now makes the slice's views, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read.
 - On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, run K1).
 
 The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no routed layout of the top carries the current RTL yet.
@@ -36,7 +37,7 @@ The table gives each target against what has been measured, with the run behind 
 | Top sign-off | SIGNOFF PASS | T24, run TL9 (the full run with `--record`): `SIGNOFF PASS dcr_top`, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable). TL8 on T24's final stage before the clock mend: `SIGNOFF FAIL` on clocks and levels. T19g (RTL before the fifth pass): TL6 and TLR1 `SIGNOFF PASS` | TL9 on T24 |
 | Top static IR drop | at most 2.2% from the bumps to the slice pins | 1.59% on VDD (11.2 mV) and 1.58% on VSS (11.0 mV), with each slice at the 27.42 mW of SL9 and the top's own cells at 13.9 mW (estimate, since the macro power rests on the abstract SRAM models); the estimate `make ir-estimate` had read 1.25% and 1.17% on T22's floorplan | TL9 on T24, IR3 |
 | Flat timing across both levels | no negative slack | T24's final netlist and SPEF with S11's, every slice copy by -path: setup +2.7 ps at SS in func and mbist (scan_in[36] into u_slice_4's first chain flop), +4.05 ns in shift, hold +8.3 ps at FF (**met**). T22 with S11: -57.4 ps (kernel_sel, then scan_in into the slices, DR-37); T19g with S10: -22.7 ps | `make flat-timing` on T24 and S11, on T22 and S11, on T19g and S10 |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,194 (core_clk) and 1,193 (360 ahb_clk flops, the lockup latch and 833 core_clk flops), 4,775 of the 4,800 places; all 68 chains pass the shift simulation on T24's final netlist with S11's | S11, T22's stitch stage (T24 keeps it), `make netsim-scan` on T24 and S11 |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,194 (core_clk) and 1,193 (360 ahb_clk flops, the lockup latch and 833 core_clk flops), 4,775 of the 4,800 places; all 68 chains pass the shift simulation on T24's final netlist with S11's. T27 (RTL of 239b3ff): top chains 1,189, 1,189, 1,189 and 1,186 (the last with 360 ahb_clk flops, the lockup latch and 826 core_clk flops), 4,753 flops; no shift simulation on T27 yet | S11, T22's stitch stage (T24 keeps it), `make netsim-scan` on T24 and S11, T27's stitch stage |
 | Four-state reset | no control output unknown after reset | none unknown on T24's final netlist with S11's (1,157 core_clk cycles, 3 reads checked) | `make netsim-reset` on T24 and S11 |
 | SLVT share | at most 25% of cells | 3.56% of the design (382,366 cells with 8 slices; the top's own cells 8.7%) | `make slvt-share` on S11 and T24 |
 | Utilization | 54% slice, 56% top logic region at floorplan | 54.35% and 55.98% at floorplan (within 0.5 points); after routing slice 57.0% and top region 52.4% | `make utilization` on S11 and T24 |
@@ -110,8 +111,6 @@ make slice-ports link-test link-swath-test reads sched-test   # unit benches of 
 make held-start-proof   # proof that no slice holds a line start behind its west link stage
 make slice-bist-reset   # the slice's BIST fail bits across a core reset, at TAPS 6, 8 and 10, and on a table whose compare keeps its value through reset
 make signoff-inputs     # make signoff from an empty build folder makes every built file that sign-off reads
-make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top   # RTL ECO of the output line scheduler on T24's final database (7_1_rtl_patch, 7_2_rtl_repair, 7_rtl_eco)
-make rtl-eco-install   # put the routed patch in place of 6_final.odb, .def, .v and .spef (T24's kept as 6_final_base.*)
 make power-sources  # regenerate the top's bump feed points and compare them with the committed ones
 make pin-tables handoff-verification timing-model-check   # hand-off records in runs/
 make signoff        # both sign-off runs and every own check (tests/run_signoff.sh)
@@ -126,14 +125,14 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 ## Open items
 
-The slice is signed off on the current RTL (SL12). The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8. The routed RTL ECO D3 was installed as 6_final.* in the build folder of the eighth pass, which is not kept; its registers all equal the current RTL's netlist (run TE2, `--only equiv`). `signoff/pending` holds three rows. `dcr_top:slack` stands for D3's own extraction, which reads setup -79.4 ps (TNS -2.86 ns) at SS (run D3), and for a top built from an empty folder, which has not been timed in this project's runs. `dcr_top:record:cell_area_um2` stands for the difference between T24's recorded figures and a top built from an empty folder on the current RTL (5,564.1 um2 of cells against 5,358.7 um2 in a `make signoff` of commit 2e86c7b run outside this checkout); it is renewed by a sign-off run with `--record` once such a top passes. `dcr_top:record:synth_cells` stands for the same on the synthesis, 30,834 cells against 28,953 (run TR2). The checks rtl and gatesim, and every other top check on layout, were not run on D3. What stays open:
+The slice is signed off on the current RTL (SL12, SL13). The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8, and T27, the top of the current RTL that the build's stages make, had not finished its final stage at this commit. `signoff/pending` holds three rows. `dcr_top:slack` stands for T27 until its final stage and sign-off run end (its last extraction, with the flat-timing margins, reads -53.3 ps at SS). `dcr_top:record:cell_area_um2` stands for the difference between T24's recorded figures and a top built from an empty folder on the current RTL (5,564.1 um2 of cells against 5,358.7 um2 in a `make signoff` of commit 2e86c7b run outside this checkout), and `dcr_top:record:synth_cells` for the same on the synthesis, 30,834 cells against 28,953 (run TR2); both are renewed by a sign-off run with `--record` once T27 passes. What stays open:
 
-- The top has no routed layout of the current RTL (239b3ff). The RTL ECO stages (flow/rtl_eco.mk; flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl and rtl_eco.tcl with rtl_eco.py) patch T24's final database to it: the repaired patch (run R5) reads setup -6.0 ps at SS on placement parasitics and hold +7.5 ps at FF. Its route (run D3) ended with no marker, and its extraction reads setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers, hold +4.9 ps at FF; the repair stage's placement parasitics read those paths 73 ps too well. What it needs next is a repair on D3's extraction with the patch's cells free, and a route of what that changes, as a scripted stage; none exists yet. After the route come `make rtl-eco-install`, the GDS (`make gds-top`), the slice's run SL12 on this RTL (the top's levels check needs the slice's run on the same RTL), the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks, the hand-off views and pin tables, none of which has been run on the current RTL. The stages run on a build folder that holds T24 (`make -o $PWD/build/dcr_top/6_final.odb rtl-eco-top`); a build from empty makes a top of the current RTL through every stage of the flow instead. Of the stages' stops, the one on an undriven patched pin was seen to fail on the sixth pass's patch; the others (a cell with no place, no bin with room for a cell, no freed clock leaf for a new flop, a router marker, a chain over 1,200 flops, a clock pin over 64 ps) have not. The hold repair of the ECO puts about 95 buffers on T24's own link paths in link_pxi_south, which read under its 8 ps margin on placement parasitics though T24's extraction met hold there.
+- T27 has to finish its final stage (`make route-top gds-top` goes on from the final stage's saved inputs), then the clock mend stage and the GDS; then come the top's sign-off with `--record`, flat timing across both levels, the four-state reset, MBIST and scan shift netlist simulations, the own layout checks, the top's hand-off views, the pin tables and runs/handoff.rst. Whether the final stage closes setup on T27 as it did on T24 (-67.5 ps before it, +7.7 ps after) is not known at this commit. The slice's hand-off views were written from S12 in this build folder, but its pin table and runs/handoff.rst wait for the top's.
 
 - The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). T24 is mended by the clock mend stage after the final stage; the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage. The clock mend stage's own timing report reads the constraints before the parasitics, so its port budgets differ from sign-off's: it read setup +37.7 ps and hold -1.2 ps at a slice's pixel input, where TL9 reads +7.7 ps and +6.1 ps.
 - The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
 - Flat timing passes by 2.7 ps at SS on scan_in ports into the slices' first chain flops. The layout flow keeps 105 ps of margin on those inputs for the difference between flat timing and the top's timing with the slice models (DR-37), and 25 ps on the core_clk inputs (DR-33, DR-36).
-- The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193) in T24; the RTL of 239b3ff has 4,753 flops in the top, which the routed patch D3 hangs as 1,194, 1,194, 1,193 and 1,172. The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
+- The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193) in T24; the RTL of 239b3ff has 4,753 flops in the top, which T27's stitch stage hangs as 1,189, 1,189, 1,189 and 1,186. The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
 - Bench weaknesses: at the top's ports the scheduler's reset and clear are checked only with a decided slot waiting in HOLD, since a reset in the middle of a decision cannot be placed from the ports; `make sched-test` places core_rst and clear alone at every edge of a decision. That check reads the scheduler's state names to confirm that every state was reached. The held slot needs a case that yields in every slot from 7 on and has at least 12 input lines (case basic), which the bench checks. The kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the fifth pass's cases added about 30 MB of generated data to tests/cases, and the drop_rate cases 3.7 MB more (41 MB in all). The line period test with drops samples one image, one PHASE_SCALE (2048) and a stage at exactly 256 counts a line, pairs output line k with slot k + 7 (true only because every slot yields, which the generator checks), and allows 40 cycles of growth over 19 lines at the sensor's rate, so a design slower than the sensor by under about 2 cycles a line passes it; only the full-rate bound of 562 cycles catches that.
 - The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.79 (VDD) and 0.74 (VSS) times sign-off's figure on T24 (TL9), and 0.75 to 0.88 times on T19g, so it ranks meshes but does not replace the top's ir check.
 - The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each; T24: one, at u_motion_fe.queue[2][50]); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found. The detailed route has left M4 spacing markers at u_slice_2's west edge (T20, T21, DR-39); the final stage's fence and mend of commits f162df8 and d58af0c have not yet run to their end on a layout.
