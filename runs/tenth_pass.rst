@@ -67,3 +67,10 @@ drop 0.32%.
 The slice's hand-off views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, and the SDC of
 each mode) were written from S12 into build/handoff/dcr_slice by the hand-off rules. The pin
 tables and runs/handoff.rst wait for the top's views.
+
+CI
+==
+
+`bash .ci/run` on a clean clone of commit b4bc0c3 (the Makefile without flow/rtl_eco.mk), with
+an empty HOME, at nice 5 beside T27's final stage of 8 threads, ended `17 passed, 0 failed` in
+1,594 s.

@@ -121,7 +121,7 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the slice's BIST reset test (`make slice-bist-reset`), the held line start proof (`make held-start-proof`), the check of the signoff target's inputs (`make signoff-inputs`), `signoff run --only lock,design,bench,coverage,mutants,faults` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. A clean clone of commit 4f73a75 with an empty HOME, run beside one global route of a single thread, ended `15 passed, 0 failed` in about 25 minutes. The last timed run on an otherwise idle machine, from a clean clone of commit ba07c09, took 21 minutes (1,286 s) and ended the same; one from a clean clone of commit bc46ed9, at a lower priority beside the top's final stage of 6 threads, took 1,304 s and ended the same. CI on the landing of commit 31218b5 failed the top's function group: that commit's pending row `dcr_top:timing` named a group of checks instead of one check, so every top sign-off run stopped with `SIGNOFF ERROR`; commit bc46ed9 named the row's check (slack), and the row was removed once T24 met it. A clean clone of commit 0b2b835 with an empty HOME, run beside the slice's full sign-off of 6 jobs, ended `17 passed, 0 failed` in 1,485 s, and one of commit 494e064 on an otherwise idle machine ended the same in 1,420 s. Earlier runs: CI on the landing of commit 06b1ba7 passed in 1,291 s, and a clean clone of commit 3b635dc passed in 1,580 s.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the slice's BIST reset test (`make slice-bist-reset`), the held line start proof (`make held-start-proof`), the check of the signoff target's inputs (`make signoff-inputs`), `signoff run --only lock,design,bench,coverage,mutants,faults` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. A clean clone of commit 4f73a75 with an empty HOME, run beside one global route of a single thread, ended `15 passed, 0 failed` in about 25 minutes. The last timed run on an otherwise idle machine, from a clean clone of commit ba07c09, took 21 minutes (1,286 s) and ended the same; one from a clean clone of commit bc46ed9, at a lower priority beside the top's final stage of 6 threads, took 1,304 s and ended the same. CI on the landing of commit 31218b5 failed the top's function group: that commit's pending row `dcr_top:timing` named a group of checks instead of one check, so every top sign-off run stopped with `SIGNOFF ERROR`; commit bc46ed9 named the row's check (slack), and the row was removed once T24 met it. A clean clone of commit 0b2b835 with an empty HOME, run beside the slice's full sign-off of 6 jobs, ended `17 passed, 0 failed` in 1,485 s, and one of commit 494e064 on an otherwise idle machine ended the same in 1,420 s. A clean clone of commit b4bc0c3, whose Makefile no longer includes the RTL ECO stages, with an empty HOME and beside the top's final stage of 8 threads, ended `17 passed, 0 failed` in 1,594 s. Earlier runs: CI on the landing of commit 06b1ba7 passed in 1,291 s, and a clean clone of commit 3b635dc passed in 1,580 s.
 
 ## Open items
 
