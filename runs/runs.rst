@@ -197,5 +197,6 @@ T27    dcr_top     GRT repair   -13.8 ps     -0.04 ns     -6.1 ps    0         n
 T27    dcr_top     routed       -33.4 ps     -1.55 ns     -15.3 ps   0         6      n/a                Tenth pass (flow margins, before the ECO)
 T27    dcr_top     ECO repair   -30.4 ps     -0.20 ns     8.0 ps     0         n/a    n/a                Tenth pass (flow margins, ECO repair on the extraction; route's second session ended with 0 markers)
 T27    dcr_top     ECO routed   -53.3 ps     -1.09 ns     -0.4 ps    0         0      n/a                Tenth pass (final stage's extraction of the ECO route, its flat-timing margins)
+T27    dcr_top     final        10.9 ps      0.00 ns      7.5 ps     0         0      n/a                Tenth pass (final stage's extraction on sign-off's budgets, speed pass swapped no cell; clock mend not ended at commit)
 SL13   dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Tenth pass (full run on S12 at commit 15948e5, -j 4, into build/signoff/dcr_slice: SIGNOFF PASS, 30 checks, figures equal to SL12's)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -47,12 +47,25 @@ final stage (6_0)     extracted, with the flat-timing margins (pixel inputs +30 
                       and motion inputs +25 ps, core scan inputs +105 ps): setup -53.3 ps (TNS
                       -1.09 ns) at SS, hold -0.4 ps at FF; its last ECO repaired hold to +8.0 ps
                       with 61 buffers, left setup at -53.3 ps (TNS -0.94 ns), and routed 317 nets
-                      again
+                      again; its second pass routed 25 nets with 0 violations left
+final stage, end      extracted, on sign-off's budgets: setup +10.9 ps at SS (worst endpoint
+                      u_resample_sched.product[14], then product[7] at +11.1 ps), TNS 0, hold
+                      +7.5 ps at FF; the speed pass found 44 endpoints under 2 ps with the
+                      flat-timing margins and no cell left to swap on their paths, and swapped
+                      none
+clock mend (6_final)  one buffer at u_ahb_rst_sync.stage[0], whose clock pin read 92.1 ps at SS,
+                      as on T24; 2 nets to route again; the stage had not ended at this record's
+                      commit
 ====================  ==========================================================================
 
-The scheduler's division, which failed D3 by 79.4 ps, is not among the worst endpoints of any
-stage of T27: at the global route repair its worst endpoint, next_position[11], has +5.4 ps
-where the worst of the stage is -13.8 ps on a slice scan_in input.
+The scheduler's division, which failed D3 by 79.4 ps, holds the worst endpoint of T27's final
+stage on sign-off's budgets (product[14], +10.9 ps), and is not among the failing endpoints of
+any earlier stage: at the global route repair the scheduler's worst endpoint, next_position[11],
+has +5.4 ps where the worst of the stage is -13.8 ps on a slice scan_in input.
+
+Not done at this record's commit: the clock mend stage's end, the GDS, the top's sign-off with
+`--record`, flat timing, the four-state reset, MBIST and scan shift netlist simulations, the own
+layout checks, the top's hand-off views, the pin tables, runs/handoff.rst and the top picture.
 
 Slice sign-off SL13
 ===================

@@ -4,11 +4,11 @@ This block is the stage-vibration deconvolution resampler of a TDI wafer-inspect
 
 ![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9). The top is now laid out on the current RTL by the build's own stages from synthesis on, as `make signoff` builds it from an empty build folder (run T27, runs/tenth_pass.rst); at this commit T27 is routed and in its final stage, with no GDS or sign-off run yet. The RTL ECO that patched T24 to this RTL (runs P4, R5 and D3, runs/eighth_pass.rst) is no longer part of the build: its routed patch D3 missed setup by 79.4 ps at SS, and its database was lost with its build folder. runs/fifth_pass.rst records the runs of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL12 from commit 0b2b835, SL11 from commit 8902152 (RTL of 95be00d), the reset tests, faults, bench times and record figures of the ninth pass from runs on commits e1e668b to 494e064 (TF25, SX1, TX1, TB0, TB1, TR1, TR2 and CI, runs/ninth_pass.rst), and T27 and SL13 from runs on commit 15948e5 (runs/tenth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8, except where a row names T27.
+The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9). The top is now laid out on the current RTL by the build's own stages from synthesis on, as `make signoff` builds it from an empty build folder (run T27, runs/tenth_pass.rst); at this commit T27's final stage has ended with setup +10.9 ps at SS and hold +7.5 ps at FF on its own extraction, and the clock mend stage, the GDS and the sign-off run had not ended. The RTL ECO that patched T24 to this RTL (runs P4, R5 and D3, runs/eighth_pass.rst) is no longer part of the build: its routed patch D3 missed setup by 79.4 ps at SS, and its database was lost with its build folder. runs/fifth_pass.rst records the runs of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL12 from commit 0b2b835, SL11 from commit 8902152 (RTL of 95be00d), the reset tests, faults, bench times and record figures of the ninth pass from runs on commits e1e668b to 494e064 (TF25, SX1, TX1, TB0, TB1, TR1, TR2 and CI, runs/ninth_pass.rst), and T27 and SL13 from runs on commit 15948e5 (runs/tenth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8, except where a row names T27.
 
 - The slice is **signed off** on the current RTL. `make route-slice gds-slice slice-views` from an empty build folder (S12, 8 threads, 103 minutes) and its full run SL12 (commit 0b2b835, RTL of 239b3ff) end `SIGNOFF PASS dcr_slice` (30 checks passed, the record among them; setup +2.9 ps at SS, hold +7.7 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught). SL13, the same full run on S12 at commit 15948e5 with `-j 4` into build/signoff/dcr_slice, where the top's levels check reads it, ended the same with every figure equal to SL12's. S12 is not bit for bit S11 (5,748.9 against 5,749.8 um2 of cells). SL11 on S11 (RTL of 95be00d, `--record`) passed 28 checks with setup +3.2 ps and hold +8.6 ps. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL or bench asks for a new slice run.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
-- T27 is the top of the current RTL, built by `make route-top gds-top` in a build folder that held only S12, its views and the top's synthesis (TR1), with the default 8 threads: every stage of the flow from synthesis on, as `make signoff` runs them from an empty build folder. Its synthesis has 30,834 cells and 4,753 flops, its four scan chains 1,189, 1,189, 1,189 and 1,186 flops, and its global route no overflow. Setup at SS reads +0.7 ps at placement (ideal clocks), -30.5 ps after the clock tree, -13.8 ps after the global route's repair, -33.4 ps on the detailed route's extraction (6 markers), -30.4 ps after the ECO stage's repair, whose route ended with no marker, and -53.3 ps on the final stage's first extraction with the flat-timing margins (+105 ps on the slices' scan inputs, +25 to +30 ps on pixel, pxo_ready and motion inputs), where T24 read -67.5 ps before its final stage ended at +7.7 ps. At this commit the final stage was routing its last ECO; its speed pass on sign-off's budgets, the clock mend stage, the GDS, the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks and the top's hand-off views had not run. The scheduler's division, on which D3 failed, is not among the worst endpoints of any stage of T27.
+- T27 is the top of the current RTL, built by `make route-top gds-top` in a build folder that held only S12, its views and the top's synthesis (TR1), with the default 8 threads: every stage of the flow from synthesis on, as `make signoff` runs them from an empty build folder. Its synthesis has 30,834 cells and 4,753 flops, its four scan chains 1,189, 1,189, 1,189 and 1,186 flops, and its global route no overflow. Setup at SS reads +0.7 ps at placement (ideal clocks), -30.5 ps after the clock tree, -13.8 ps after the global route's repair, -33.4 ps on the detailed route's extraction (6 markers), -30.4 ps after the ECO stage's repair, whose route ended with no marker, and -53.3 ps on the final stage's first extraction with the flat-timing margins (+105 ps on the slices' scan inputs, +25 to +30 ps on pixel, pxo_ready and motion inputs), where T24 read -67.5 ps. The final stage's extraction on sign-off's budgets reads **setup +10.9 ps** at SS (TNS 0, worst endpoint the scheduler's product[14]) and hold +7.5 ps at FF, where T24's read +7.7 ps and +7.0 ps; the stage's second route ended with no marker. At this commit the clock mend stage was routing its one buffer (at u_ahb_rst_sync.stage[0], 92.1 ps at SS, as on T24); its end, the GDS, the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks and the top's hand-off views had not run. The scheduler's division, on which D3 failed, holds the final stage's worst endpoint and fails at no stage of T27.
 - The RTL ECO stages (flow/rtl_eco.mk, flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl, rtl_eco.tcl, rtl_eco_scan.tcl and rtl_eco.py) stay in the tree but outside the build and CI: the Makefile no longer includes flow/rtl_eco.mk. They patched T24's final database to the RTL of 239b3ff and run at commit 15948e5, on a build folder that holds T24. Their last route, D3, ended with no marker and setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers; its registers all equal the current RTL's netlist (run TE2). T24's database cannot be rebuilt from the committed files, since T24 was built in a checkout of its own.
 - A `make signoff` of commit 2e86c7b from an empty build folder, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), as it fails the synthesis's 30,834 cells against T24's 28,953 (run TR2, pending row `dcr_top:record:synth_cells`). Both rows stand until a sign-off run with `--record` on a passing T27. That run also found no slice timing model for the top's TT corner; the signoff target now makes the slice's views, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read.
 - On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, run K1).
@@ -125,9 +125,9 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 ## Open items
 
-The slice is signed off on the current RTL (SL12, SL13). The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8, and T27, the top of the current RTL that the build's stages make, had not finished its final stage at this commit. `signoff/pending` holds three rows. `dcr_top:slack` stands for T27 until its final stage and sign-off run end (its last extraction, with the flat-timing margins, reads -53.3 ps at SS). `dcr_top:record:cell_area_um2` stands for the difference between T24's recorded figures and a top built from an empty folder on the current RTL (5,564.1 um2 of cells against 5,358.7 um2 in a `make signoff` of commit 2e86c7b run outside this checkout), and `dcr_top:record:synth_cells` for the same on the synthesis, 30,834 cells against 28,953 (run TR2); both are renewed by a sign-off run with `--record` once T27 passes. What stays open:
+The slice is signed off on the current RTL (SL12, SL13). The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8, and T27, the top of the current RTL that the build's stages make, had not finished its clock mend stage at this commit. `signoff/pending` holds three rows. `dcr_top:slack` stands for T27 until a sign-off run on it ends (its final stage's own extraction reads +10.9 ps at SS). `dcr_top:record:cell_area_um2` stands for the difference between T24's recorded figures and a top built from an empty folder on the current RTL (5,564.1 um2 of cells against 5,358.7 um2 in a `make signoff` of commit 2e86c7b run outside this checkout), and `dcr_top:record:synth_cells` for the same on the synthesis, 30,834 cells against 28,953 (run TR2); both are renewed by a sign-off run with `--record` once T27 passes. What stays open:
 
-- T27 has to finish its final stage (`make route-top gds-top` goes on from the final stage's saved inputs), then the clock mend stage and the GDS; then come the top's sign-off with `--record`, flat timing across both levels, the four-state reset, MBIST and scan shift netlist simulations, the own layout checks, the top's hand-off views, the pin tables and runs/handoff.rst. Whether the final stage closes setup on T27 as it did on T24 (-67.5 ps before it, +7.7 ps after) is not known at this commit. The slice's hand-off views were written from S12 in this build folder, but its pin table and runs/handoff.rst wait for the top's.
+- T27 has to finish its clock mend stage (`make route-top gds-top` goes on from the final stage's saved database) and the GDS; then come the top's sign-off with `--record`, flat timing across both levels, the four-state reset, MBIST and scan shift netlist simulations, the own layout checks, the top's hand-off views, the pin tables and runs/handoff.rst. The final stage's +10.9 ps is its own extraction's figure; sign-off extracts again and has not judged T27. The slice's hand-off views were written from S12 in this build folder, but its pin table and runs/handoff.rst wait for the top's.
 
 - The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). T24 is mended by the clock mend stage after the final stage; the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage. The clock mend stage's own timing report reads the constraints before the parasitics, so its port budgets differ from sign-off's: it read setup +37.7 ps and hold -1.2 ps at a slice's pixel input, where TL9 reads +7.7 ps and +6.1 ps.
 - The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
