@@ -67,6 +67,12 @@ Not done at this record's commit: the clock mend stage's end, the GDS, the top's
 `--record`, flat timing, the four-state reset, MBIST and scan shift netlist simulations, the own
 layout checks, the top's hand-off views, the pin tables, runs/handoff.rst and the top picture.
 
+runs/dcr_top_t27_final.png is T27's final stage (6_0_final.odb) drawn with wires by
+flow/scripts/top/save_image.tcl (TOP_IMAGE_WIRES=1), before the clock mend. runs/dcr_top_route.png
+is still T24's, since `make images` draws it from 6_final.odb, which T27 had not written.
+
+.. image:: dcr_top_t27_final.png
+
 Slice sign-off SL13
 ===================
 

@@ -8,7 +8,7 @@ The RTL of commit be32c11 changed the output line scheduler, a module of the top
 
 - The slice is **signed off** on the current RTL. `make route-slice gds-slice slice-views` from an empty build folder (S12, 8 threads, 103 minutes) and its full run SL12 (commit 0b2b835, RTL of 239b3ff) end `SIGNOFF PASS dcr_slice` (30 checks passed, the record among them; setup +2.9 ps at SS, hold +7.7 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught). SL13, the same full run on S12 at commit 15948e5 with `-j 4` into build/signoff/dcr_slice, where the top's levels check reads it, ended the same with every figure equal to SL12's. S12 is not bit for bit S11 (5,748.9 against 5,749.8 um2 of cells). SL11 on S11 (RTL of 95be00d, `--record`) passed 28 checks with setup +3.2 ps and hold +8.6 ps. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL or bench asks for a new slice run.
 - The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
-- T27 is the top of the current RTL, built by `make route-top gds-top` in a build folder that held only S12, its views and the top's synthesis (TR1), with the default 8 threads: every stage of the flow from synthesis on, as `make signoff` runs them from an empty build folder. Its synthesis has 30,834 cells and 4,753 flops, its four scan chains 1,189, 1,189, 1,189 and 1,186 flops, and its global route no overflow. Setup at SS reads +0.7 ps at placement (ideal clocks), -30.5 ps after the clock tree, -13.8 ps after the global route's repair, -33.4 ps on the detailed route's extraction (6 markers), -30.4 ps after the ECO stage's repair, whose route ended with no marker, and -53.3 ps on the final stage's first extraction with the flat-timing margins (+105 ps on the slices' scan inputs, +25 to +30 ps on pixel, pxo_ready and motion inputs), where T24 read -67.5 ps. The final stage's extraction on sign-off's budgets reads **setup +10.9 ps** at SS (TNS 0, worst endpoint the scheduler's product[14]) and hold +7.5 ps at FF, where T24's read +7.7 ps and +7.0 ps; the stage's second route ended with no marker. At this commit the clock mend stage was routing its one buffer (at u_ahb_rst_sync.stage[0], 92.1 ps at SS, as on T24); its end, the GDS, the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks and the top's hand-off views had not run. The scheduler's division, on which D3 failed, holds the final stage's worst endpoint and fails at no stage of T27.
+- T27 is the top of the current RTL, built by `make route-top gds-top` in a build folder that held only S12, its views and the top's synthesis (TR1), with the default 8 threads: every stage of the flow from synthesis on, as `make signoff` runs them from an empty build folder. Its synthesis has 30,834 cells and 4,753 flops, its four scan chains 1,189, 1,189, 1,189 and 1,186 flops, and its global route no overflow. Setup at SS reads +0.7 ps at placement (ideal clocks), -30.5 ps after the clock tree, -13.8 ps after the global route's repair, -33.4 ps on the detailed route's extraction (6 markers), -30.4 ps after the ECO stage's repair, whose route ended with no marker, and -53.3 ps on the final stage's first extraction with the flat-timing margins (+105 ps on the slices' scan inputs, +25 to +30 ps on pixel, pxo_ready and motion inputs), where T24 read -67.5 ps. The final stage's extraction on sign-off's budgets reads **setup +10.9 ps** at SS (TNS 0, worst endpoint the scheduler's product[14]) and hold +7.5 ps at FF, where T24's read +7.7 ps and +7.0 ps; the stage's second route ended with no marker. At this commit the clock mend stage was routing its one buffer (at u_ahb_rst_sync.stage[0], 92.1 ps at SS, as on T24); its end, the GDS, the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks and the top's hand-off views had not run. The scheduler's division, on which D3 failed, holds the final stage's worst endpoint and fails at no stage of T27. runs/dcr_top_t27_final.png draws T27's final stage; the picture at the head of this file is still T24's.
 - The RTL ECO stages (flow/rtl_eco.mk, flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl, rtl_eco.tcl, rtl_eco_scan.tcl and rtl_eco.py) stay in the tree but outside the build and CI: the Makefile no longer includes flow/rtl_eco.mk. They patched T24's final database to the RTL of 239b3ff and run at commit 15948e5, on a build folder that holds T24. Their last route, D3, ended with no marker and setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers; its registers all equal the current RTL's netlist (run TE2). T24's database cannot be rebuilt from the committed files, since T24 was built in a checkout of its own.
 - A `make signoff` of commit 2e86c7b from an empty build folder, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), as it fails the synthesis's 30,834 cells against T24's 28,953 (run TR2, pending row `dcr_top:record:synth_cells`). Both rows stand until a sign-off run with `--record` on a passing T27. That run also found no slice timing model for the top's TT corner; the signoff target now makes the slice's views, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read.
 - On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, run K1).
