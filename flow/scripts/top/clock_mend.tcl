@@ -13,6 +13,14 @@
 # and the database, DEF, netlist and SPEF are written as the final stage writes them. The
 # stage stops when a pin still reads over the limit or the route leaves a marker. On a layout
 # with no pin over the limit it writes the final stage's database again unchanged.
+#
+# First, the paths into the slices' core_rst_n pins get faster threshold-voltage flavours of
+# their cells until each pin has a margin of reset_margin over the slice timing models. The
+# models give that pin a scalar setup time, taken with an ideal input transition, while the
+# top's reset net reaches the far slices with a slew of about 110 ps at SS: flat timing of
+# T27 read -43.0 ps at u_slice_7's bank BIST flags behind that pin, where the models read
+# +11.8 ps, a difference of 54.8 ps. A flavour swap shares the cell's footprint and pins, so
+# it needs no new wire, and the input's SPEF still holds every net.
 
 set mend_script [file normalize [info script]]
 source [file join [file dirname $mend_script] setup.tcl]
@@ -52,6 +60,110 @@ proc clock_pins_over {block limit} {
     }
     return $over
 }
+
+# Faster flavours on the paths into the slices' reset pins
+set reset_margin 65.0
+set reset_hold_margin 5.0
+set reset_pins [get_pins u_slice_*/core_rst_n]
+if {[llength $reset_pins] != 8} {
+    error "found [llength $reset_pins] slice core_rst_n pins, against 8"
+}
+proc faster_twin {name} {
+    if {[string match *_ASAP7_75t_R $name]} {
+        return [string range $name 0 end-1]L
+    }
+    if {[string match *_ASAP7_75t_L $name]} {
+        return [string range $name 0 end-1]SL
+    }
+    return ""
+}
+proc worst_reset_slack {pins} {
+    set worst 1e9
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+proc cell_hold_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects $cell] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+puts [format "-- slice reset pins: worst setup slack %.1f ps at SS, margin %.1f ps" [worst_reset_slack $reset_pins] $reset_margin]
+set reset_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner slow -to $reset_pins -group_path_count 100 \
+        -endpoint_path_count 1 -slack_max $reset_margin]
+    if {![llength $ends]} {
+        break
+    }
+    set cells [dict create]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+                continue
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] != 1} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clock 1
+                }
+            }
+            if {$clock} {
+                continue
+            }
+            set name [get_property $cell ref_name]
+            set twin [faster_twin $name]
+            if {$twin ne "" && [get_lib_cells -quiet */$twin] ne ""} {
+                dict set cells [get_full_name $cell] [list $cell $name $twin]
+            }
+        }
+    }
+    if {![dict size $cells]} {
+        puts "-- reset round $round: [llength $ends] pins under the margin and no cell left to swap"
+        break
+    }
+    dict for {key item} $cells {
+        lassign $item cell name twin
+        replace_cell $cell $twin
+    }
+    # A swapped cell loses the annotation of its nets: read the parasitics again
+    read_spef [file rootname $::env(TOP_INPUT)].spef
+    set restored 0
+    dict for {key item} $cells {
+        lassign $item cell name twin
+        if {[cell_hold_slack $cell] < $reset_hold_margin} {
+            replace_cell $cell $name
+            incr restored
+        } else {
+            puts "-- reset swap: $key $name to $twin"
+            incr reset_swaps
+        }
+    }
+    if {$restored} {
+        read_spef [file rootname $::env(TOP_INPUT)].spef
+    }
+    puts [format "-- reset round %d: %d cells swapped, %d put back for hold; worst slice reset pin %.1f ps at SS, hold WNS %.1f ps at FF" \
+        $round [dict size $cells] $restored [worst_reset_slack $reset_pins] [sta::worst_slack -min -corner fast]]
+}
+puts [format "-- slice reset pins: %d swaps kept, worst setup slack %.1f ps at SS against the margin of %.1f ps" \
+    $reset_swaps [worst_reset_slack $reset_pins] $reset_margin]
 
 set over [clock_pins_over $block $slew_limit]
 puts "-- register clock pins over $slew_limit ps at the slow corner: [llength $over]"
