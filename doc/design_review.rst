@@ -17,7 +17,8 @@ layout T19g, DR-37 and DR-38 from flat timing and the netlist simulations of
 T20, and DR-39 from sign-off of T20 and the routes of T21. DR-40 to DR-43 came
 from tests at the top's ports, DR-44 from a check of the power configuration,
 DR-45 from the clock arrivals of the top layout T22, DR-46 from sign-off of T24,
-and DR-47 from tests of the line period at the top's ports.
+DR-47 from tests of the line period at the top's ports, and DR-48 from flat timing
+of the top layout T27.
 
 The table names the run or check that covers each case. Bench runs are named
 by their test (test=sensor and so on) and their case where one is fixed. The
@@ -362,6 +363,16 @@ DR-47  medium    A slot with two or more drops     The scheduler forms d x      
                  cycles against 562, and at the    after the pop, and one without a
                  sensor's rate each line waited    drop in 7.
                  longer than the one before.
+DR-48  medium    The slice model gives core_rst_n  The top's clock mend stage, on the  Flat timing of T28 with
+                 a scalar setup time, taken with   routed database, gives the cells    S12 (+30.1 ps on those
+                 an ideal input transition. The    on the paths into the slices'       paths, which failed on
+                 top's reset net reaches the east  core_rst_n pins faster threshold-   T27).
+                 column's slices with a slew of    voltage flavours until each pin
+                 110 ps at SS, which slows the     has 65 ps over the models (the
+                 slice's input buffer by about 45  54.8 ps of T27 and 10 ps more). A
+                 ps: flat timing of T27 read       flavour shares its footprint, so
+                 -43.0 ps behind slice 7's pin     no wire changes.
+                 where the top read +11.8 ps.
 =====  ========  ================================  ==================================  ==========================
 
 Severity is high for a fault that loses or corrupts data in normal operation,

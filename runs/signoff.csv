@@ -15,19 +15,21 @@ dcr_slice,setup_slack_ns,0.003182
 dcr_slice,synth_cells,40630
 dcr_slice,timed_endpoints,28050
 dcr_slice,wire_length_um,250580
+dcr_top,bench_drop_delay_growth,9
+dcr_top,bench_drop_line_cycles,550
 dcr_top,bench_line_cycles,550
 dcr_top,bench_mbist_cycles,2637
-dcr_top,cell_area_um2,5358.72
+dcr_top,cell_area_um2,5564.08
 dcr_top,core_area_um2,194985
 dcr_top,die_area_um2,195949
 dcr_top,die_aspect,1.29986
 dcr_top,excepted_endpoints,999
 dcr_top,exceptions,12
-dcr_top,hold_slack_ns,0.006067
+dcr_top,hold_slack_ns,0.006427
 dcr_top,max_delays_ns,4.889
 dcr_top,period_ns,0.889
-dcr_top,power_mw,233.248
-dcr_top,setup_slack_ns,0.007734
-dcr_top,synth_cells,28953
-dcr_top,timed_endpoints,33018
-dcr_top,wire_length_um,548446
+dcr_top,power_mw,233.207
+dcr_top,setup_slack_ns,0.010893
+dcr_top,synth_cells,30834
+dcr_top,timed_endpoints,32886
+dcr_top,wire_length_um,555319
