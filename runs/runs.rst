@@ -4,7 +4,7 @@ Runs
 
 Every run below was made on this checkout's flow with 8 threads (slice) or 6 threads (top, 8 from T7, 4 in the T8p and T11e trials, 3 in the
 T9b and T9r variants of T9's global route, 12 in the T9pad trial; T19 ran 6 up to its
-detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, T21 and T22 8, T23 4 and T24 6, the seventh pass's ECO stages 8 and its variants 4, the eighth pass's ECO stages 4 and its routes 12 to 14, T27 8), at
+detailed route and 12 from its extraction on, T19e's and T19g's final stages 8, T20 6 up to its ECO stage and 8 in its final stage, T21 and T22 8, T23 4 and T24 6, the seventh pass's ECO stages 8 and its variants 4, the eighth pass's ECO stages 4 and its routes 12 to 14, T27 and T28 8), at
 the slow corner SS (0.63 V, 100 C) for setup and the fast corner FF for hold (the hold column).
 Placement runs use ideal clocks and placement parasitics, and hold is not repaired before the
 clock tree, so their hold figures are for information. Clock tree runs use propagated clocks and
@@ -199,4 +199,10 @@ T27    dcr_top     ECO repair   -30.4 ps     -0.20 ns     8.0 ps     0         n
 T27    dcr_top     ECO routed   -53.3 ps     -1.09 ns     -0.4 ps    0         0      n/a                Tenth pass (final stage's extraction of the ECO route, its flat-timing margins)
 T27    dcr_top     final        10.9 ps      0.00 ns      7.5 ps     0         0      n/a                Tenth pass (final stage's extraction on sign-off's budgets, speed pass swapped no cell; clock mend not ended at commit)
 SL13   dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Tenth pass (full run on S12 at commit 15948e5, -j 4, into build/signoff/dcr_slice: SIGNOFF PASS, 30 checks, figures equal to SL12's)
+T27    dcr_top     clock mend   28.6 ps      0.00 ns      -5.0 ps    0         0      n/a                Tenth pass (clock mend stage at commit 9bc33dd, its own report, which reads the constraints before the parasitics; 1 buffer, 2 nets routed again)
+TL10   dcr_top     sign-off     11.8 ps      0.00 ns      n/a        n/a       n/a    n/a                Tenth pass (--record -j 5 on T27 at commit 9bc33dd: slack passed but for its pending row; stopped during drc once T28 replaced the database)
+FT27   both        flat         -43.0 ps     -1.70 ns     7.7 ps     n/a       n/a    n/a                Tenth pass (make flat-timing on T27 and S12: slice_rst_n into core_rst_n of slices 3 and 7, DR-48)
+T28    dcr_top     clock mend   10.9 ps      0.00 ns      7.5 ps     0         0      n/a                Tenth pass (T27 with the clock mend stage of commit d8d6b1f: 9 reset-path cells to faster flavours, worst slice reset pin +84.7 ps on the models)
+FT28   both        flat         2.5 ps       0.00 ns      7.7 ps     n/a       n/a    n/a                Tenth pass (make flat-timing on T28 and S12, commit d8d6b1f: scan_in[38] into u_slice_4; slice reset paths +30.1 ps)
+TL11   dcr_top     sign-off     10.9 ps      0.00 ns      6.4 ps     n/a       n/a    5,564 um2          Tenth pass (--record -j 7 on T28 at commit d8d6b1f: ended and renewed runs/signoff.csv; report and log lost unread, verdict not known)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

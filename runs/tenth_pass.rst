@@ -53,9 +53,11 @@ final stage, end      extracted, on sign-off's budgets: setup +10.9 ps at SS (wo
                       +7.5 ps at FF; the speed pass found 44 endpoints under 2 ps with the
                       flat-timing margins and no cell left to swap on their paths, and swapped
                       none
-clock mend (6_final)  one buffer at u_ahb_rst_sync.stage[0], whose clock pin read 92.1 ps at SS,
-                      as on T24; 2 nets to route again; the stage had not ended at this record's
-                      commit
+clock mend (6_final)  at commit 9bc33dd: one buffer at u_ahb_rst_sync.stage[0], whose clock
+                      pin read 92.1 ps at SS, as on T24, and 16.2 ps after; 2 nets routed
+                      again with 0 violations left; the stage's own report, which reads the
+                      constraints before the parasitics: setup +28.6 ps at SS, hold -5.0 ps
+                      at FF; GDS written
 ====================  ==========================================================================
 
 The scheduler's division, which failed D3 by 79.4 ps, holds the worst endpoint of T27's final
@@ -63,15 +65,72 @@ stage on sign-off's budgets (product[14], +10.9 ps), and is not among the failin
 any earlier stage: at the global route repair the scheduler's worst endpoint, next_position[11],
 has +5.4 ps where the worst of the stage is -13.8 ps on a slice scan_in input.
 
-Not done at this record's commit: the clock mend stage's end, the GDS, the top's sign-off with
-`--record`, flat timing, the four-state reset, MBIST and scan shift netlist simulations, the own
-layout checks, the top's hand-off views, the pin tables, runs/handoff.rst and the top picture.
+Sign-off TL10 and flat timing of T27
+====================================
 
-runs/dcr_top_t27_final.png is T27's final stage (6_0_final.odb) drawn with wires by
-flow/scripts/top/save_image.tcl (TOP_IMAGE_WIRES=1), before the clock mend. runs/dcr_top_route.png
-is still T24's, since `make images` draws it from 6_final.odb, which T27 had not written.
+TL10 is `signoff run signoff/dcr_top.toml --record -j 5` on T27 at commit 9bc33dd, started at
+02:48 UTC. Its timing read setup +11.8 ps at SS at the worst endpoint, the slices' core_rst_n
+pins behind slice_rst_n, hold positive in every mode, and every item of `slack` passed; the
+check failed only on its pending row `dcr_top:slack`, under which nothing failed. The top's
+database was replaced by T28's while its later checks ran, so TL10 is not a record of a whole
+run; its figures below were read before the replacement.
 
-.. image:: dcr_top_t27_final.png
+`make flat-timing` on T27 with S12 (commit 9bc33dd) failed: setup -43.0 ps (TNS -1.70 ns) at SS
+in func and mbist, hold +7.7 ps at FF. Every one of its 20 reported failing paths starts at the
+top's slice_rst_n register and crosses core_rst_n into slice 3 or slice 7, the slices of the
+east column, into their bank BIST flags, the FIFO's spare_free and the control's read state.
+The top read +11.8 ps and +12.1 ps at those two pins on the slice models. The models' setup
+time at core_rst_n is a scalar (91.4 ps rising, 89.0 ps falling), written from the slice with
+an ideal input transition, while the top's reset net reaches those pins with a slew of 110 ps at
+SS, which slows the slice's input buffer by about 45 ps. The other own checks passed on T27
+(`make netsim-reset netsim-mbist netsim-scan slvt-share utilization keepout-gds power-sources`),
+and were run again on T28.
+
+Top layout T28
+==============
+
+T28 is T27 with its clock mend stage run again by `make route-top gds-top` at commit d8d6b1f,
+whose clock mend script first gives the cells on the paths into the slices' core_rst_n pins a
+faster threshold-voltage flavour until each pin has 65 ps over the models (the 54.8 ps that
+flat timing of T27 read worse, and 10 ps more). No other stage ran again: its inputs' content
+was unchanged. A flavour shares the cell's footprint and pins, so the swaps need no new wire.
+
+- Reset paths: one round swapped 9 cells (slice_rst_n's register to SDFHx1 SLVT, 5 buffers and an
+  inverter LVT to SLVT, 3 buffers RVT to LVT), none put back for hold; the worst slice reset pin
+  went from +11.7 ps to +84.7 ps at SS on the models, hold +7.5 ps at FF.
+- Clock mend: the same buffer as on T27, 2 nets routed again with 0 violations left, the clock
+  pin at 16.2 ps at SS; the stage's own report: setup +10.9 ps at SS, hold +7.5 ps at FF.
+- Flat timing with S12 (`make flat-timing`, commit d8d6b1f): setup +2.5 ps at SS in func and
+  mbist (scan_in[38] into u_slice_4's first chain flop), +4.10 ns in shift, the slice reset
+  paths at +30.1 ps; hold +7.7 ps at FF (+26.6 ps at SS). **Met.**
+
+- Own checks on T28 with S12 (commit d8d6b1f): `make netsim-reset` passed (1,157 core_clk
+  cycles, 3 reads checked, no control output unknown), `make netsim-mbist` passed (2,623 cycles,
+  all 80 macros clear; the planted fault in bank 5 of slice 3 flags fail bit 35 alone), `make
+  netsim-scan` passed on all 68 chains (top chains 1,189, 1,189, 1,189 and 1,186 flops), `make
+  slvt-share` read 3.62% (384,094 cells with 8 slices, the top's own cells 9.5%), `make
+  utilization` 54.35% and 55.99% at floorplan and 56.98% and 52.29% after routing, `make
+  keepout-gds` found no shape below M8 in the keep-out, and `make power-sources` found the bump
+  feed points equal to the committed ones.
+- Hand-off: `make handoff HANDOFF_LABEL="layouts T28 and S12"` wrote the views of both levels,
+  the pin tables and runs/handoff.rst; `make handoff-verification-record` wrote
+  runs/handoff_verification.rst (10 passed, 0 failed) and `make timing-model-check` on FT28's
+  sessions wrote runs/timing_model.rst (the slice models read every input at SS 12.6 to 65.6 ps
+  better than flat timing, median 28.7 ps).
+
+Sign-off TL11 of T28
+====================
+
+TL11 is `signoff run signoff/dcr_top.toml --record -j 7` on T28 at commit d8d6b1f, with
+signoff/pending emptied, started at 04:46 UTC. When its log was last read, at 05:38 UTC, every
+check that had ended had passed, slack among them, and drc (129 of 398 windows), mutants,
+faults, levels, goals and record were still running. The run ended and its record renewed
+runs/signoff.csv: setup +10.9 ps at SS, hold +6.4 ps, 5,564.08 um2 of top cells, 30,834
+synthesis cells, 555,319 um of wire, 233.2 mW. Its report and log were lost with the machine
+before they were read again, so its verdict is not known, and TL11 is not a sign-off of T28.
+The figures of runs/signoff.csv are the record's only trace.
+
+.. image:: dcr_top_route.png
 
 Slice sign-off SL13
 ===================
