@@ -205,4 +205,5 @@ FT27   both        flat         -43.0 ps     -1.70 ns     7.7 ps     n/a       n
 T28    dcr_top     clock mend   10.9 ps      0.00 ns      7.5 ps     0         0      n/a                Tenth pass (T27 with the clock mend stage of commit d8d6b1f: 9 reset-path cells to faster flavours, worst slice reset pin +84.7 ps on the models)
 FT28   both        flat         2.5 ps       0.00 ns      7.7 ps     n/a       n/a    n/a                Tenth pass (make flat-timing on T28 and S12, commit d8d6b1f: scan_in[38] into u_slice_4; slice reset paths +30.1 ps)
 TL11   dcr_top     sign-off     10.9 ps      0.00 ns      6.4 ps     n/a       n/a    5,564 um2          Tenth pass (--record -j 7 on T28 at commit d8d6b1f: ended and renewed runs/signoff.csv; report and log lost unread, verdict not known)
+SL14   dcr_slice   sign-off     2.9 ps       0.00 ns      7.7 ps     0         0      5,749 um2          Tenth pass (full run -j 4 on C1's slice, S12 bit for bit, commit 6ba9107: SIGNOFF PASS, 29 checks, figures equal to SL12's; lock not applicable in the clone)
 =====  ==========  ===========  ===========  ===========  =========  ========  =====  =================  ======================================

@@ -146,9 +146,48 @@ The slice's hand-off views (GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, a
 each mode) were written from S12 into build/handoff/dcr_slice by the hand-off rules. The pin
 tables and runs/handoff.rst wait for the top's views.
 
+Clean build C1 and slice sign-off SL14
+======================================
+
+C1 is `make -j 2 signoff` in a clean clone of commit 6ba9107, whose build folder starts empty,
+started at 15:02 UTC on 2026-12-30 with the default 8 threads. Commit 6ba9107 holds the flow
+and RTL of d8d6b1f, with signoff/pending emptied and runs/signoff.csv as TL11 renewed it; the
+commits after it change only the README and runs/.
+
+- Slice: every stage to the GDS and the three views ended at 16:41 UTC (99 minutes).
+  Its final database is S12 bit for bit: 6_final.odb has the MD5 30d82ae04155 that
+  runs/handoff.rst gives for S12.
+- SL14 is `signoff run signoff/dcr_slice.toml -j 4 --out` a folder of its own, on C1's slice in
+  C1's clone, started at 16:49 UTC. It ended `SIGNOFF PASS dcr_slice: 29 passed; not
+  applicable: lock, frozen, antenna, rebuilt, levels` in 48 minutes, with setup +2.9 ps at
+  SS, hold +7.7 ps, 27.42 mW, 5,748.9 um2 of cells and 250,330 um of wire, every figure equal
+  to SL12's. The lock check does not apply in a clone outside this checkout, which has no
+  locked limits beside it; `signoff lock` in this checkout passes.
+- Top synthesis: 30,834 cells, 28,401 without buffers, 4,753 flops and 3,981.7 um2, as TR1.
+- Top stages: from 16:45 UTC. Every figure that each stage's log gives equals T27's above:
+  placement (legalized -40.0 ps, stage end +0.7 ps at SS and hold +13.2 ps at FF), 2,147 link
+  repeaters on 560 nets (+13.7 ps), chains of 1,189, 1,189, 1,189 and 1,186 flops, the clock
+  tree (-81.3 ps before repair, -30.5 ps and hold +10.0 ps after), the global route (-60.6 ps,
+  -13.8 ps after repair, overflow 0), the detailed route's rounds (21,283, 4,520, 3,129, 124, 14
+  and 6 violations; T27's record above leaves out the 3,129, as its log was not kept), its
+  extraction (-33.4 ps, hold -15.3 ps), the ECO stage (-30.4 ps, hold
+  +8.0 ps; its first route session stopped on DRT-1231 at u_core_regs.kernel_stage[77]'s SI pin,
+  the second ended with 0 violations at 20:07 UTC), and the final stage's first extraction
+  with the flat-timing margins (-53.3 ps, hold -0.4 ps; its last ECO +8.0 ps hold, 317 nets to
+  route again). At 20:15 UTC the final stage was routing; its end, the clock mend stage, the
+  GDS, the hand-off views, tests/run_signoff.sh (both sign-off runs and the own checks) and so
+  the verdict of C1 had not been reached.
+
 CI
 ==
 
 `bash .ci/run` on a clean clone of commit b4bc0c3 (the Makefile without flow/rtl_eco.mk), with
 an empty HOME, at nice 5 beside T27's final stage of 8 threads, ended `17 passed, 0 failed` in
 1,594 s.
+
+`bash .ci/run` on a clean clone of commit 9bc33dd with an empty HOME, beside T27's clock mend
+stage, ended `17 passed, 0 failed` in 1,674 s; CI on the landing of that commit failed at the
+slice's placement (place_slice) and then at both early checks, for want of the slice's views,
+and the lines of that failure were not seen here. CI on the landing of commit f4accd8 passed in
+1,496 s. A clean clone of commit 6ba9107 with an empty HOME, at nice 5 beside C1's slice stages,
+ended `17 passed, 0 failed` in 1,552 s.

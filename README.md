@@ -2,18 +2,19 @@
 
 This block is the stage-vibration deconvolution resampler of a TDI wafer-inspection image computer. It restores an 8,192-column swath: each of eight hardened partitions (`dcr_slice`, 1,024 columns, two 16-bit pixels a cycle) filters eight neighbouring lines with a per-zone inverse kernel, and the top (`dcr_top`) turns encoder and accelerometer samples into one kernel index per 64-column zone and resamples the swath to a uniform line pitch. Every pixel link is registered at both ends: a link stage beside the die-edge pins and port flops at the slice. It is built in ASAP7 for core_clk at 1.125 GHz (889 ps at SS, 0.63 V, 100 C), with an AHB-Lite register port on a 250 MHz fabric clock, memory BIST and scan.
 
-![dcr_top layout T24, final database after its clock mend stage (fifth pass), with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
+![dcr_top layout T28, final database after its clock mend stage, with the eight slices, the band, the edge columns and the monitor keep-out](runs/dcr_top_route.png)
 
-The RTL of commit be32c11 changed the output line scheduler, a module of the top, so that a slot with any number of drops is decided in a fixed number of cycles of its record's pop and the line period stays 550 cycles (DR-47). Commits 95be00d and 239b3ff shorten the scheduler's paths for the layout: the division's and the next position's sums are formed beside the compares that select them, and each quotient digit's multiple of OUT_PITCH is added a cycle after the digit, so a slot with drops is now decided in 19 cycles (7 without a drop), within the 24 cycles that leave the line period unchanged. **The top is not signed off on the current RTL.** Its layout T24 was signed off on the RTL of commit b9f31c8 (TL9). The top is now laid out on the current RTL by the build's own stages from synthesis on, as `make signoff` builds it from an empty build folder (run T27, runs/tenth_pass.rst); at this commit T27's final stage has ended with setup +10.9 ps at SS and hold +7.5 ps at FF on its own extraction, and the clock mend stage, the GDS and the sign-off run had not ended. The RTL ECO that patched T24 to this RTL (runs P4, R5 and D3, runs/eighth_pass.rst) is no longer part of the build: its routed patch D3 missed setup by 79.4 ps at SS, and its database was lost with its build folder. runs/fifth_pass.rst records the runs of T24. The RTL and bench figures of the current RTL come from runs on commits 239b3ff to 5cc1446, which carry it (TF24, K1, `make sched-test`), SL12 from commit 0b2b835, SL11 from commit 8902152 (RTL of 95be00d), the reset tests, faults, bench times and record figures of the ninth pass from runs on commits e1e668b to 494e064 (TF25, SX1, TX1, TB0, TB1, TR1, TR2 and CI, runs/ninth_pass.rst), and T27 and SL13 from runs on commit 15948e5 (runs/tenth_pass.rst). The top's layout figures in the table come from runs on commits b9f31c8 to b8badff, on the RTL of b9f31c8, except where a row names T27.
+The current RTL is that of commit 239b3ff. Its output line scheduler decides a slot 19 cycles after its record's pop with any number of drops (7 without a drop), so the line period is 550 cycles at every OUT_PITCH, drops included (DR-47). **The top is not signed off on the current RTL.**
 
-- The slice is **signed off** on the current RTL. `make route-slice gds-slice slice-views` from an empty build folder (S12, 8 threads, 103 minutes) and its full run SL12 (commit 0b2b835, RTL of 239b3ff) end `SIGNOFF PASS dcr_slice` (30 checks passed, the record among them; setup +2.9 ps at SS, hold +7.7 ps at FF, power 27.42 mW with the macro power added, static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught). SL13, the same full run on S12 at commit 15948e5 with `-j 4` into build/signoff/dcr_slice, where the top's levels check reads it, ended the same with every figure equal to SL12's. S12 is not bit for bit S11 (5,748.9 against 5,749.8 um2 of cells). SL11 on S11 (RTL of 95be00d, `--record`) passed 28 checks with setup +3.2 ps and hold +8.6 ps. The slice's bench runs inside the top's testbench with the top's RTL, so each change of the top's RTL or bench asks for a new slice run.
-- The top, T24, was **signed off on the RTL of b9f31c8**: its full run TL9 with `--record` ends `SIGNOFF PASS dcr_top` (29 checks passed; setup +7.7 ps at SS, hold +6.1 ps at FF, shift +4.05 ns; each slice at 27.42 mW, static drop 1.59% on VDD and 1.58% on VSS, no router marker, DRC and LVS clean). T24 ran with `TOP_THREADS=6` in a checkout of its own, from T22's placement at the link repeater stage with the flow of commit 73590fd, and its last stage is the clock mend of commit b8badff. Flat timing of T24 with S11 passed (setup +2.7 ps at SS, hold +8.3 ps at FF).
-- T27 is the top of the current RTL, built by `make route-top gds-top` in a build folder that held only S12, its views and the top's synthesis (TR1), with the default 8 threads: every stage of the flow from synthesis on, as `make signoff` runs them from an empty build folder. Its synthesis has 30,834 cells and 4,753 flops, its four scan chains 1,189, 1,189, 1,189 and 1,186 flops, and its global route no overflow. Setup at SS reads +0.7 ps at placement (ideal clocks), -30.5 ps after the clock tree, -13.8 ps after the global route's repair, -33.4 ps on the detailed route's extraction (6 markers), -30.4 ps after the ECO stage's repair, whose route ended with no marker, and -53.3 ps on the final stage's first extraction with the flat-timing margins (+105 ps on the slices' scan inputs, +25 to +30 ps on pixel, pxo_ready and motion inputs), where T24 read -67.5 ps. The final stage's extraction on sign-off's budgets reads **setup +10.9 ps** at SS (TNS 0, worst endpoint the scheduler's product[14]) and hold +7.5 ps at FF, where T24's read +7.7 ps and +7.0 ps; the stage's second route ended with no marker. At this commit the clock mend stage was routing its one buffer (at u_ahb_rst_sync.stage[0], 92.1 ps at SS, as on T24); its end, the GDS, the top's sign-off with `--record`, flat timing, the netlist simulations, the own layout checks and the top's hand-off views had not run. The scheduler's division, on which D3 failed, holds the final stage's worst endpoint and fails at no stage of T27. runs/dcr_top_t27_final.png draws T27's final stage; the picture at the head of this file is still T24's.
-- The RTL ECO stages (flow/rtl_eco.mk, flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl, rtl_eco.tcl, rtl_eco_scan.tcl and rtl_eco.py) stay in the tree but outside the build and CI: the Makefile no longer includes flow/rtl_eco.mk. They patched T24's final database to the RTL of 239b3ff and run at commit 15948e5, on a build folder that holds T24. Their last route, D3, ended with no marker and setup -79.4 ps (TNS -2.86 ns) at SS on the division's product and triple registers; its registers all equal the current RTL's netlist (run TE2). T24's database cannot be rebuilt from the committed files, since T24 was built in a checkout of its own.
-- A `make signoff` of commit 2e86c7b from an empty build folder, made outside this checkout, read 5,564.1 um2 of top cells against T24's 5,358.7 um2 in runs/signoff.csv, which the record check fails (pending row `dcr_top:record:cell_area_um2`), as it fails the synthesis's 30,834 cells against T24's 28,953 (run TR2, pending row `dcr_top:record:synth_cells`). Both rows stand until a sign-off run with `--record` on a passing T27. That run also found no slice timing model for the top's TT corner; the signoff target now makes the slice's views, and `make signoff-inputs`, run in CI, checks that it makes every built file that the sign-off configurations read.
-- On the RTL of 239b3ff the top's bench, coverage and mutants pass in sign-off (run TF24, `--only design,bench,coverage,mutants`: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, run K1).
+- **The slice is signed off** on the current RTL. S12, made by `make route-slice gds-slice slice-views` from an empty build folder (8 threads, 103 minutes), passes its full runs SL12 (commit 0b2b835, `--record`), SL13 (commit 15948e5) and SL14 (commit 6ba9107, on the slice of run C1 below, S12 bit for bit): `SIGNOFF PASS dcr_slice`, 30 checks passed (29 in SL14, whose lock check does not apply in a clone outside this checkout; `signoff lock` here passes), setup +2.9 ps at SS, hold +7.7 ps at FF, 27.42 mW with the macro power added (estimate), static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught.
+- The top's layout of the current RTL is **T28**: T27, made by the build's own stages from synthesis on with the default 8 threads (commit 15948e5), with the clock mend stage of commit d8d6b1f, which gives the cells on the paths into the slices' core_rst_n pins faster threshold-voltage flavours (DR-48). On T28 with S12, flat timing passes (FT28: setup +2.5 ps at SS, +4.10 ns in shift, hold +7.7 ps at FF), and so do the four-state reset, MBIST and scan shift netlist simulations and the own layout checks (runs/tenth_pass.rst). The hand-off views and runs/handoff.rst come from T28 and S12.
+- T28's sign-off run TL11 (`signoff run signoff/dcr_top.toml --record -j 7`, commit d8d6b1f) ended and renewed runs/signoff.csv: setup +10.9 ps at SS, hold +6.4 ps, 5,564.08 um2 of top cells. When its log was last read, every check that had ended had passed, slack among them, and drc, mutants, faults, levels, goals and record were still running. Its report and log were lost with the machine before its verdict was read, so **no sign-off verdict on T28 is known**.
+- A `make signoff` from a clean clone of commit 6ba9107 (run C1, `make -j 2 signoff`, 8 threads, started at 15:02 UTC on 2026-12-30) **had not ended at this commit**. Commit 6ba9107 holds the flow and RTL of T28's clock mend stage (d8d6b1f); the commits after it change only the README and runs/. C1's slice is S12 bit for bit (6_final.odb MD5 30d82ae04155, as in runs/handoff.rst), and SL14 on it ends with every figure equal to SL12's. Its top synthesis equals TR1's (30,834 cells), and at 20:15 UTC its top was in the final stage, with every figure of the stages before it (placement, link repeaters, scan chains, clock tree, global route, the detailed route's rounds, extraction, the ECO stage and its two route sessions, the first again stopped by DRT-1231 at the same pin) equal to T27's; the final and clock mend stages, the GDS, the hand-off views, both sign-off runs of C1 and its own checks had not ended. The last sign-off runs that ended with a read verdict are SL14 on the slice (commit 6ba9107) and TL9 on T24 at the top (RTL of b9f31c8).
+- The top's last signed-off layout is T24 (TL9, `SIGNOFF PASS dcr_top`, 29 checks), on the RTL of b9f31c8, whose scheduler takes 567 to 569 cycles a line when OUT_PITCH is under half the line pitch, against the limit of 562 (runs/fifth_pass.rst).
+- The RTL ECO stages that patched T24 to the current RTL (flow/rtl_eco.mk, flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl, rtl_eco.tcl, rtl_eco_scan.tcl and rtl_eco.py) stay in the tree but outside the build and CI: the Makefile does not include flow/rtl_eco.mk. They run at commit 15948e5, on a build folder that holds T24 (runs/eighth_pass.rst).
+- On the current RTL the top's bench, coverage and mutants pass in sign-off (TF24, TF25: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, K1).
 
-The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout rows, flat timing, scan, reset, SLVT and utilization come from T24, on the RTL of b9f31c8 before the scheduler change; no routed layout of the top carries the current RTL yet.
+The table gives each target against what has been measured, with the run behind each figure. Runs are listed in runs/runs.rst. The top's layout figures come from T28 and its runs (runs/tenth_pass.rst), except the static drop, which TL11's lost report held, and where a row names T24.
 
 ## Targets and results
 
@@ -21,7 +22,7 @@ The table gives each target against what has been measured, with the run behind 
 |---|---|---|---|
 | Sustained line period | at most 562 cycles a line | 550 cycles, with the link stages; 550 cycles also at OUT_PITCH 200, 100 and 1, with up to 1, 2 and 255 drops in a slot, and at the sensor's rate of 562.5 cycles a line the delay from a line's offer to its output grows by at most 9 cycles over 23 lines (RTL of b9f31c8: 568 and 569 cycles, growth 105 and 143) | bench `test=workload` and `test=swath` (cases drop_rate) on the RTL of 239b3ff (TF24), of 95be00d (SL11) and of be32c11 (TF23, SL10); before: the same bench on b9f31c8 |
 | Kernel update | at most 13 cycles at the farthest slice | 13 cycles, with the metric sum in carry-save form | `make kernel-loop` on the RTL of 239b3ff (and of be32c11 and b9f31c8) |
-| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of 239b3ff (TF24), of 95be00d (SL11) and of be32c11 (TF23, SL10) and of b9f31c8 (SL9, TL9); on T24's final netlist (RTL of b9f31c8) with S11's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, TF23, SL10, SL9, TL9, `make netsim-mbist` on T24 and S11 |
+| MBIST, 80 macros | within 30,000 cycles | 2,637 cycles on the RTL of 239b3ff (TF24), of 95be00d (SL11), of be32c11 (TF23, SL10) and of b9f31c8 (SL9, TL9); on T28's final netlist with S12's all 80 macros clear in 2,623 cycles, and a fault in bank 5 of slice 3 flags fail bit 35 alone | bench `test=mbist`, TF24, `make netsim-mbist` on T28 and S12 |
 | Bench | self-checking against the model, at most 12 runs under 40 s | 12 of 12 pass on the RTL of 239b3ff (TF24) and of be32c11 (TF23) as on b9f31c8, with a link-rule monitor on every pin, random ready patterns and valid gaps, the held-start run `test=pins`, every register written and read back, resets placed in each cycle of a register transfer and at their minimum lengths, ahb_hreadyout checked high through every bridge reset, KCOMMIT swept across slot starts and swaths across the encoder wrap and with the stage ahead of the output grid. Since commit 0b2b835 the run test=resets also resets the core alone, and then starts a swath, while a decided slot waits behind a stalled output line, and compares every output line of the swaths that follow; since commit e1e668b the slice port bench's run test=bist_reset places a core reset in each of 12 cycles of a mismatching BIST read and requires the fail bits to stay 0. **The 40 s is not met**: the 12 runs take 58 s together at `-j 4` on an idle machine (TB1), and took 55 s on the bench of commit 2e86c7b (TB0); the longest runs are test=swath and test=resets at about 20 s each | bench runs on b9f31c8 and 67e6f7a, TF22, SL9, SL12, TB0, TB1 |
 | Coverage | 90% of lines and branches | pass on the RTL of 239b3ff (TF24: top 99.7% of lines and 98.9% of branches) and at both levels on the RTL of be32c11 (TF23: top 99.7% of lines and 99.0% of branches; SL10) and of b9f31c8, one exclusion: top 99.7% of lines and 99.0% of branches with case many_drops (97.4% and 95.8% before it), slice 99.6% of lines and 99.5% of branches (98.4% of branches by the design's own bench alone) | TC22, SL9 |
 | Mutants | 26 of 30 and 14 of 20 | pass on the RTL of 239b3ff: top 28 of 30 and 16 of 20 in TF24 and TF25 (bench of commit 0b2b835), with TF23's survivors; pass at both levels on the RTL of be32c11: top 28 of 30 and 16 of 20 in TF23, with the survivors 22, 29, 90, 101, 108 and 109 (the scheduler's 91 is gone with its code), slice 100% in SL10. On the RTL of b9f31c8: top 28 of 30 and 15 of 20 (TF22, with case many_drops, which catches survivor 4 of the CI run), whose seven survivors (22, 29, 90, 91, 101, 108, 109) change no port of the top (runs/verification.rst, `make held-start-proof` for 29); slice 100% with the slice port bench and 96.7% and 95.0% by the design's own bench alone, which binds at a release | TF22, SL9 |
@@ -31,18 +32,18 @@ The table gives each target against what has been measured, with the run behind 
 | Slice electrical | Liberty slew limits | pass, with the SRAM clock gates upsized to x4 by the ECO stage | SL9 on S11 |
 | Slice routing, DRC, LVS | no error beyond a stock block's | no router marker, DRC and LVS pass (S9: 2 M4 spacing markers against the notch) | SL12 on S12, SL9 on S11 |
 | Slice power and static IR drop | drop at most 0.8%, with 1.5 mW in each bank and 1.0 mW in the table | 27.4 mW on the workload, 14.8 mW of it in the macros with each macro's shortfall added (estimate; 18.8 mW without it in SL7), drop 0.32% (2.26 mV), the same on S12 | SL9 on S11, SL12 on S12 |
-| Top setup, SS | no negative slack | +7.7 ps in func and mbist (u_kernel_sel.yaw_term[2][6]), +4.05 ns in shift. T22, the same RTL and placement before the trunk and placement-buffer fixes: -57.4 ps on its final extraction. T19g (RTL before the fifth pass): +2.25 ps (TL6) | TL9 on T24, T22's final stage, TL6 on T19g |
-| Top hold, FF | no negative slack | +6.1 ps in every mode at FF (g_link[2]'s slice_data[9]), +14.8 ps at TT, +28.5 ps at SS | TL9 on T24 |
-| Top routing, GDS, sign-off | full run, clean | T24: the ECO stage's route (second session), both routes of the final stage and the clock mend's route end with no marker; TL9 passes routing (no open, no short, no violation), drc (no marker in the judged rules on 398 of 1,989 windows) and lvs | TL9 on T24 |
-| Top sign-off | SIGNOFF PASS | T24, run TL9 (the full run with `--record`): `SIGNOFF PASS dcr_top`, 29 checks passed (frozen, antenna, rebuilt, faults and record not applicable). TL8 on T24's final stage before the clock mend: `SIGNOFF FAIL` on clocks and levels. T19g (RTL before the fifth pass): TL6 and TLR1 `SIGNOFF PASS` | TL9 on T24 |
-| Top static IR drop | at most 2.2% from the bumps to the slice pins | 1.59% on VDD (11.2 mV) and 1.58% on VSS (11.0 mV), with each slice at the 27.42 mW of SL9 and the top's own cells at 13.9 mW (estimate, since the macro power rests on the abstract SRAM models); the estimate `make ir-estimate` had read 1.25% and 1.17% on T22's floorplan | TL9 on T24, IR3 |
-| Flat timing across both levels | no negative slack | T24's final netlist and SPEF with S11's, every slice copy by -path: setup +2.7 ps at SS in func and mbist (scan_in[36] into u_slice_4's first chain flop), +4.05 ns in shift, hold +8.3 ps at FF (**met**). T22 with S11: -57.4 ps (kernel_sel, then scan_in into the slices, DR-37); T19g with S10: -22.7 ps | `make flat-timing` on T24 and S11, on T22 and S11, on T19g and S10 |
-| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,194 (core_clk) and 1,193 (360 ahb_clk flops, the lockup latch and 833 core_clk flops), 4,775 of the 4,800 places; all 68 chains pass the shift simulation on T24's final netlist with S11's. T27 (RTL of 239b3ff): top chains 1,189, 1,189, 1,189 and 1,186 (the last with 360 ahb_clk flops, the lockup latch and 826 core_clk flops), 4,753 flops; no shift simulation on T27 yet | S11, T22's stitch stage (T24 keeps it), `make netsim-scan` on T24 and S11, T27's stitch stage |
-| Four-state reset | no control output unknown after reset | none unknown on T24's final netlist with S11's (1,157 core_clk cycles, 3 reads checked) | `make netsim-reset` on T24 and S11 |
-| SLVT share | at most 25% of cells | 3.56% of the design (382,366 cells with 8 slices; the top's own cells 8.7%) | `make slvt-share` on S11 and T24 |
-| Utilization | 54% slice, 56% top logic region at floorplan | 54.35% and 55.98% at floorplan (within 0.5 points); after routing slice 57.0% and top region 52.4% | `make utilization` on S11 and T24 |
+| Top setup, SS | no negative slack | T28: +10.9 ps at SS in TL11's record (runs/signoff.csv), +10.9 ps on the final stage's own extraction (u_resample_sched.product[14]), +4.10 ns in shift (FT28). T24 (RTL of b9f31c8): +7.7 ps in func and mbist, +4.05 ns in shift (TL9) | TL11 and the final and clock mend stages on T28, FT28, TL9 on T24 |
+| Top hold, FF | no negative slack | T28: +6.4 ps in TL11's record, +7.5 ps on the clock mend stage's own extraction at FF. T24: +6.1 ps in every mode at FF (TL9) | TL11 and the clock mend stage on T28, TL9 on T24 |
+| Top routing, GDS, sign-off | full run, clean | T28: the ECO stage's route (second session), both routes of the final stage and the clock mend's route end with no marker, GDS written; TL11's routing and lvs had passed when its log was last read, its drc had not ended. T24: TL9 passes routing, drc (no marker in the judged rules on 398 of 1,989 windows) and lvs | T28's stages, TL11, TL9 on T24 |
+| Top sign-off | SIGNOFF PASS | **Not met on the current RTL.** T28: TL11 ended, its verdict lost unread (see the status above). T24 (RTL of b9f31c8), run TL9 with `--record`: `SIGNOFF PASS dcr_top`, 29 checks passed | TL11 on T28, TL9 on T24 |
+| Top static IR drop | at most 2.2% from the bumps to the slice pins | T28: TL11's ir had passed when its log was last read; its figures were lost with the report. T24: 1.59% on VDD (11.2 mV) and 1.58% on VSS (11.0 mV), with each slice at 27.42 mW and the top's own cells at 13.9 mW (estimate, since the macro power rests on the abstract SRAM models) | TL11 on T28, TL9 on T24 |
+| Flat timing across both levels | no negative slack | T28's final netlist and SPEF with S12's, every slice copy by -path: setup +2.5 ps at SS in func and mbist (scan_in[38] into u_slice_4's first chain flop), +4.10 ns in shift, the slice reset paths +30.1 ps, hold +7.7 ps at FF (**met**). T27, before the clock mend stage's Vt swaps: -43.0 ps (TNS -1.70 ns) behind slice_rst_n into core_rst_n of slices 3 and 7 (DR-48) | `make flat-timing` on T28 and S12 (FT28), on T27 and S12 (FT27) |
+| Scan | 8 chains a slice, 4 at the top, at most 1,200 flops, shift simulation | slice chains 531 and 532 flops; top chains 1,189, 1,189, 1,189 and 1,186 flops (the last with 360 ahb_clk flops, the lockup latch and 826 core_clk flops), 4,753 of the 4,800 places; all 68 chains pass the shift simulation on T28's final netlist with S12's | S12, T27's stitch stage (T28 keeps it), `make netsim-scan` on T28 and S12 |
+| Four-state reset | no control output unknown after reset | none unknown on T28's final netlist with S12's (1,157 core_clk cycles, 3 reads checked) | `make netsim-reset` on T28 and S12 |
+| SLVT share | at most 25% of cells | 3.62% of the design (384,094 cells with 8 slices; the top's own cells 9.5%) | `make slvt-share` on S12 and T28 |
+| Utilization | 54% slice, 56% top logic region at floorplan | 54.35% and 55.99% at floorplan (within 0.5 points); after routing slice 56.98% and top region 52.29% (top cells 5,564.1 um2) | `make utilization` on S12 and T28 |
 | Outline | 1.3:1, channels at most 12 um, top at most 197,000 um2, slice at most 19,700 um2 | 504.684 x 388.260 um (195,948 um2, 1.300:1), channels 11.964 and 11.976 um (whole sites), edge columns 10 um, band 24.6 um; slice 112.158 x 167.940 um (18,836 um2). First pass: 501.0 x 385.3 um with 6 um columns and an 8.1 um south channel | `make check-floorplan-top` on T19, S10 |
-| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | centre (126.198, 258.870) um against (126.171, 258.840); no shape below M8 inside it in the flat GDS | `make check-floorplan-top` on T19, `make keepout-gds` on T24 |
+| Keep-out | 55 x 55 um at W/4 and H/3 from the north edge, nothing below M8 | centre (126.198, 258.870) um against (126.171, 258.840); no shape below M8 inside it in the flat GDS | `make check-floorplan-top` on T19, `make keepout-gds` on T28 |
 
 Figures that rest on the abstract SRAM models (macro timing and power) are estimates.
 
@@ -121,22 +122,22 @@ Build outputs go to `build/`, which can be a link to a cache folder. Each OpenRO
 
 ## Test command
 
-CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the slice's BIST reset test (`make slice-bist-reset`), the held line start proof (`make held-start-proof`), the check of the signoff target's inputs (`make signoff-inputs`), `signoff run --only lock,design,bench,coverage,mutants,faults` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. A clean clone of commit 4f73a75 with an empty HOME, run beside one global route of a single thread, ended `15 passed, 0 failed` in about 25 minutes. The last timed run on an otherwise idle machine, from a clean clone of commit ba07c09, took 21 minutes (1,286 s) and ended the same; one from a clean clone of commit bc46ed9, at a lower priority beside the top's final stage of 6 threads, took 1,304 s and ended the same. CI on the landing of commit 31218b5 failed the top's function group: that commit's pending row `dcr_top:timing` named a group of checks instead of one check, so every top sign-off run stopped with `SIGNOFF ERROR`; commit bc46ed9 named the row's check (slack), and the row was removed once T24 met it. A clean clone of commit 0b2b835 with an empty HOME, run beside the slice's full sign-off of 6 jobs, ended `17 passed, 0 failed` in 1,485 s, and one of commit 494e064 on an otherwise idle machine ended the same in 1,420 s. A clean clone of commit b4bc0c3, whose Makefile no longer includes the RTL ECO stages, with an empty HOME and beside the top's final stage of 8 threads, ended `17 passed, 0 failed` in 1,594 s. Earlier runs: CI on the landing of commit 06b1ba7 passed in 1,291 s, and a clean clone of commit 3b635dc passed in 1,580 s.
+CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, the case comparison, the TAPS elaboration, the kernel loop probe, the unit benches of the slice ports, the link stages, the register reads and the output line scheduler (`make slice-ports link-test reads sched-test`), the slice's BIST reset test (`make slice-bist-reset`), the held line start proof (`make held-start-proof`), the check of the signoff target's inputs (`make signoff-inputs`), `signoff run --only lock,design,bench,coverage,mutants,faults` at both levels, the slice flow through placement with its placement checks (unconstrained endpoints, unmatched constraints, macro legality, supplies) and the floorplan check, the top synthesis, and `signoff run --early` at both levels. The placement check and the three view corners run side by side, and the slice's early check runs beside the top's synthesis. It ends with a line `N passed, N failed`. A clean clone of commit 6ba9107 with an empty HOME, at nice 5 beside the slice stages of run C1 (8 threads), ended `17 passed, 0 failed` in 1,552 s. A clean clone of commit 9bc33dd with an empty HOME ended `17 passed, 0 failed` in 1,674 s beside the top's clock mend stage, while CI on the landing of that commit failed at the slice's placement (`place_slice`), and then at both early checks for want of the slice's views; the cause is not known, since the lines of that failure were not seen here, and CI on the landing of commit f4accd8 passed in 1,496 s. Earlier: a clean clone of commit 494e064 on an otherwise idle machine ended `17 passed, 0 failed` in 1,420 s.
 
 ## Open items
 
-The slice is signed off on the current RTL (SL12, SL13). The top is not signed off on the current RTL: its only signed-off layout, T24, carries the RTL of b9f31c8, and T27, the top of the current RTL that the build's stages make, had not finished its clock mend stage at this commit. `signoff/pending` holds three rows. `dcr_top:slack` stands for T27 until a sign-off run on it ends (its final stage's own extraction reads +10.9 ps at SS). `dcr_top:record:cell_area_um2` stands for the difference between T24's recorded figures and a top built from an empty folder on the current RTL (5,564.1 um2 of cells against 5,358.7 um2 in a `make signoff` of commit 2e86c7b run outside this checkout), and `dcr_top:record:synth_cells` for the same on the synthesis, 30,834 cells against 28,953 (run TR2); both are renewed by a sign-off run with `--record` once T27 passes. What stays open:
+The slice is signed off on the current RTL (SL12, SL13, SL14). The top is not: no sign-off run on a top of the current RTL has an ended, read verdict of SIGNOFF PASS. `signoff/pending` is empty. What stays open:
 
-- T27 has to finish its clock mend stage (`make route-top gds-top` goes on from the final stage's saved database) and the GDS; then come the top's sign-off with `--record`, flat timing across both levels, the four-state reset, MBIST and scan shift netlist simulations, the own layout checks, the top's hand-off views, the pin tables and runs/handoff.rst. The final stage's +10.9 ps is its own extraction's figure; sign-off extracts again and has not judged T27. The slice's hand-off views were written from S12 in this build folder, but its pin table and runs/handoff.rst wait for the top's.
-
-- The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). T24 is mended by the clock mend stage after the final stage; the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage. The clock mend stage's own timing report reads the constraints before the parasitics, so its port budgets differ from sign-off's: it read setup +37.7 ps and hold -1.2 ps at a slice's pixel input, where TL9 reads +7.7 ps and +6.1 ps.
-- The top's figures above come from T24, built in a checkout of its own whose stamps were carried over to the flow of commit b8badff after each was checked against its inputs (runs/fifth_pass.rst). The hand-off views, the pin tables and the hand-off records in runs/handoff.rst still come from T19g and S10 and were not rebuilt on T24.
-- Flat timing passes by 2.7 ps at SS on scan_in ports into the slices' first chain flops. The layout flow keeps 105 ps of margin on those inputs for the difference between flat timing and the top's timing with the slice models (DR-37), and 25 ps on the core_clk inputs (DR-33, DR-36).
-- The top's four scan chains hold 4,775 flops of their 4,800 places (1,194, 1,194, 1,194 and 1,193) in T24; the RTL of 239b3ff has 4,753 flops in the top, which T27's stitch stage hangs as 1,189, 1,189, 1,189 and 1,186. The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
+- The top's sign-off on the current RTL. Run C1 has to end: `make signoff` in its clone goes on from the last stage that it saved, then runs tests/run_signoff.sh (both sign-off runs and the own checks). If C1's top is T28 bit for bit (6_final.odb MD5 4299ea164a0e in runs/handoff.rst), T28's figures above stand and C1's top sign-off is the verdict on T28; if not, the figures, flat timing, netlist simulations and hand-off views come from C1's layout. TL11's verdict on T28 is not known, since its report was lost unread; its figures in runs/signoff.csv are the record's only trace.
+- The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). The clock mend stage after the final stage mends the one clock pin that it leaves late (T28: one buffer at u_ahb_rst_sync.stage[0], 92.1 ps to 16.2 ps at SS); the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage.
+- The slice models give core_rst_n a scalar setup time taken with an ideal input transition, so the top reads the reset paths into the slices about 55 ps better than flat timing does (DR-48). The clock mend stage keeps 65 ps over the models at those pins; flat timing of T28 reads +30.1 ps there.
+- Flat timing passes by 2.5 ps at SS on scan_in ports into the slices' first chain flops. The layout flow keeps 105 ps of margin on those inputs for the difference between flat timing and the top's timing with the slice models (DR-37), and 25 to 30 ps on the core_clk inputs (DR-33, DR-36). `make timing-model-check` on FT28's sessions reads every slice input at SS 12.6 to 65.6 ps better on the models than in flat timing (median 28.7 ps, runs/timing_model.rst).
+- The top's four scan chains hold 4,753 flops of their 4,800 places (1,189, 1,189, 1,189 and 1,186). The scheduler's divisions already share the products' registers to fit; more top logic needs a fifth chain or a longer one, which the requirements set.
 - Bench weaknesses: at the top's ports the scheduler's reset and clear are checked only with a decided slot waiting in HOLD, since a reset in the middle of a decision cannot be placed from the ports; `make sched-test` places core_rst and clear alone at every edge of a decision. That check reads the scheduler's state names to confirm that every state was reached. The held slot needs a case that yields in every slot from 7 on and has at least 12 input lines (case basic), which the bench checks. The kernel-commit test takes the 16 cycles from a slot decision to its first east transfer as a constant measured once, and its must-be-newer rule applies only to commits at least 9 cycles before a line ends; slots left empty after a drop (an OUT_PITCH over two line pitches) are exercised by `make sched-test` only, not at the top's ports; the fifth pass's cases added about 30 MB of generated data to tests/cases, and the drop_rate cases 3.7 MB more (41 MB in all). The line period test with drops samples one image, one PHASE_SCALE (2048) and a stage at exactly 256 counts a line, pairs output line k with slot k + 7 (true only because every slot yields, which the generator checks), and allows 40 cycles of growth over 19 lines at the sensor's rate, so a design slower than the sensor by under about 2 cycles a line passes it; only the full-rate bound of 562 cycles catches that.
-- The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.79 (VDD) and 0.74 (VSS) times sign-off's figure on T24 (TL9), and 0.75 to 0.88 times on T19g, so it ranks meshes but does not replace the top's ir check.
-- The ECO stage's route sessions stop on DRT-1231 at scan-enable pins of u_motion_fe's flops (T19, T20 and T21: two sessions lost on T21, about 20 minutes each; T24: one, at u_motion_fe.queue[2][50]); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found. The detailed route has left M4 spacing markers at u_slice_2's west edge (T20, T21, DR-39); the final stage's fence and mend of commits f162df8 and d58af0c have not yet run to their end on a layout.
-- The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. TL6 passed hold at every slice pin, and flat timing of T19g and S10 passed hold (+7.5 ps at FF).
-- Seven top mutants survive in TF22 and TL9 on this commit's RTL: 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 91 (the scheduler's clear of desc_yield at CHECK, which CAPTURED has already made), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other six rest on the reasoning in runs/verification.rst. The slice's run SL9 kills 100% of its mutants with the slice port bench and 96.7% with the design's own bench alone.
-- Release 1.0 has not been made, and no clean `make signoff` from a fresh clone has ended. The one started on branch t21 was lost with its machine in its top's ECO stage; its slice had reproduced S10 exactly. S11 and T22 were built from an empty build folder in this checkout.
-- The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. The RTL ECO stage repeats the clock mend stage's route, marker count, fill, writes and clock pin check, and the final stage's net collection, and the scheduler's mutant sched_serial_drops is the scheduler of commit b9f31c8 as it stood. The top's clock mend stage repeats the final stage's locking, legalization and collection of the nets to route again, and the ECO stages' net collection, since sharing them would change those stages' scripts, which are their inputs. The top's final stage repeats the ECO stage's marker reading, padding and legalization steps, its marker mend repeats its own padding, legalization and net collection, and its final writes repeat those of the slice's final stage. The netlist simulation's behavioural cells repeat one model for each drive strength (SDFHx1 to SDFHx4, DLLx1 to DLLx3). The scheduler's unit bench script repeats the link benches' build and count steps, its mutant is the scheduler before the drop fix, and the trial mesh of tests/physical/ir_grid_trial.tcl repeats the mesh of power_grid.tcl with its widths and extra straps as settings; sharing that mesh would change power_grid.tcl, an input of the top's grid stage. Sharing them would change the slice's stage inputs and so rebuild the slice, and the top's shared setup script is an input of every top stage. The top's route stage reads a blockage's width with `dx`, which the database's box lacks (getDX); the line runs only with more than one blockage, which the current floorplan does not have.
+- The 12 bench runs take 58 s together at `-j 4` (TB1), against the 40 s that the requirements set.
+- The slice's drop stays 0.32% with the macro power added, because sign-off feeds it at its 82 M6 pin shapes, over which the macros draw their current. The top's estimate (`make ir-estimate`) read 0.79 (VDD) and 0.74 (VSS) times sign-off's figure on T24 (TL9), so it ranks meshes but does not replace the top's ir check.
+- The ECO stage's route sessions stop on DRT-1231 at scan-input or scan-enable pins of single flops (T27: u_core_regs.kernel_stage[77]'s SI pin; T24: u_motion_fe.queue[2][50]); each session routes the net of the pin that stopped the one before again, so the stage goes on, but the cause in the pin access is not found.
+- The slice's 3% minimum input delay on its pixel inputs (DR-29) rests on the link stages' clock to output and wire. Flat timing of T28 and S12 passes hold at every slice pin (+7.7 ps at FF).
+- Six top mutants survive on the current RTL (TF24, TF25): 22 (the coefficient table's write enable stuck at 1 in slice 5), 29 (a bit of the input packer's held data), 90 (line_sync's guard count), 101 (the last-zone test of the coefficient store), 108 (a bank's read-landed flag) and 109 (a zone bit of kernel_sel's stage 4). None changes a port of the top in functional use: 29 is proved unreachable behind the west link stage (`make held-start-proof`), the other five rest on the reasoning in runs/verification.rst. The slice kills 100% of its mutants with the slice port bench and 96.7% with the design's own bench alone (SL9).
+- Release 1.0 has not been made.
+- The ECO and routing scripts of both levels repeat their marker count, the grt, route and final scripts of the two levels repeat each other, and the top's ECO repeats the slice's legalization and rerouting steps. The RTL ECO stage repeats the clock mend stage's route, marker count, fill, writes and clock pin check, and the final stage's net collection, and the scheduler's mutant sched_serial_drops is the scheduler of commit b9f31c8 as it stood. The top's clock mend stage repeats the final stage's locking, legalization and collection of the nets to route again, the ECO stages' net collection and, in its reset pass, the speed pass's collection of the cells on a path, since sharing them would change those stages' scripts, which are their inputs. The top's final stage repeats the ECO stage's marker reading, padding and legalization steps, its marker mend repeats its own padding, legalization and net collection, and its final writes repeat those of the slice's final stage. The netlist simulation's behavioural cells repeat one model for each drive strength (SDFHx1 to SDFHx4, DLLx1 to DLLx3). The scheduler's unit bench script repeats the link benches' build and count steps, its mutant is the scheduler before the drop fix, and the trial mesh of tests/physical/ir_grid_trial.tcl repeats the mesh of power_grid.tcl with its widths and extra straps as settings; sharing that mesh would change power_grid.tcl, an input of the top's grid stage. Sharing them would change the slice's stage inputs and so rebuild the slice, and the top's shared setup script is an input of every top stage. The top's route stage reads a blockage's width with `dx`, which the database's box lacks (getDX); the line runs only with more than one blockage, which the current floorplan does not have.
