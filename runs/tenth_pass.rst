@@ -174,9 +174,12 @@ commits after it change only the README and runs/.
   +8.0 ps; its first route session stopped on DRT-1231 at u_core_regs.kernel_stage[77]'s SI pin,
   the second ended with 0 violations at 20:07 UTC), and the final stage's first extraction
   with the flat-timing margins (-53.3 ps, hold -0.4 ps; its last ECO +8.0 ps hold, 317 nets to
-  route again). At 20:15 UTC the final stage was routing; its end, the clock mend stage, the
-  GDS, the hand-off views, tests/run_signoff.sh (both sign-off runs and the own checks) and so
-  the verdict of C1 had not been reached.
+  route again), the final stage's end (+10.9 ps at SS, hold +7.5 ps, no cell swapped) and the
+  clock mend stage (9 reset-path swaps, worst slice reset pin +84.7 ps; one clock buffer, 2
+  nets routed again). The clock mend stage wrote 6_final.odb at 22:24 UTC with the MD5
+  4299ea164a0e that runs/handoff.rst gives for T28: C1's top is T28 bit for bit. C1's GDS,
+  hand-off views and tests/run_signoff.sh (both sign-off runs and the own checks), and so its
+  verdict, had not been reached at this record.
 
 CI
 ==

@@ -9,7 +9,7 @@ The current RTL is that of commit 239b3ff. Its output line scheduler decides a s
 - **The slice is signed off** on the current RTL. S12, made by `make route-slice gds-slice slice-views` from an empty build folder (8 threads, 103 minutes), passes its full runs SL12 (commit 0b2b835, `--record`), SL13 (commit 15948e5) and SL14 (commit 6ba9107, on the slice of run C1 below, S12 bit for bit): `SIGNOFF PASS dcr_slice`, 30 checks passed (29 in SL14, whose lock check does not apply in a clone outside this checkout; `signoff lock` here passes), setup +2.9 ps at SS, hold +7.7 ps at FF, 27.42 mW with the macro power added (estimate), static drop 0.32%, no router marker, DRC and LVS clean, the planted table fault caught.
 - The top's layout of the current RTL is **T28**: T27, made by the build's own stages from synthesis on with the default 8 threads (commit 15948e5), with the clock mend stage of commit d8d6b1f, which gives the cells on the paths into the slices' core_rst_n pins faster threshold-voltage flavours (DR-48). On T28 with S12, flat timing passes (FT28: setup +2.5 ps at SS, +4.10 ns in shift, hold +7.7 ps at FF), and so do the four-state reset, MBIST and scan shift netlist simulations and the own layout checks (runs/tenth_pass.rst). The hand-off views and runs/handoff.rst come from T28 and S12.
 - T28's sign-off run TL11 (`signoff run signoff/dcr_top.toml --record -j 7`, commit d8d6b1f) ended and renewed runs/signoff.csv: setup +10.9 ps at SS, hold +6.4 ps, 5,564.08 um2 of top cells. When its log was last read, every check that had ended had passed, slack among them, and drc, mutants, faults, levels, goals and record were still running. Its report and log were lost with the machine before its verdict was read, so **no sign-off verdict on T28 is known**.
-- A `make signoff` from a clean clone of commit 6ba9107 (run C1, `make -j 2 signoff`, 8 threads, started at 15:02 UTC on 2026-12-30) **had not ended at this commit**. Commit 6ba9107 holds the flow and RTL of T28's clock mend stage (d8d6b1f); the commits after it change only the README and runs/. C1's slice is S12 bit for bit (6_final.odb MD5 30d82ae04155, as in runs/handoff.rst), and SL14 on it ends with every figure equal to SL12's. Its top synthesis equals TR1's (30,834 cells), and at 20:15 UTC its top was in the final stage, with every figure of the stages before it (placement, link repeaters, scan chains, clock tree, global route, the detailed route's rounds, extraction, the ECO stage and its two route sessions, the first again stopped by DRT-1231 at the same pin) equal to T27's; the final and clock mend stages, the GDS, the hand-off views, both sign-off runs of C1 and its own checks had not ended. The last sign-off runs that ended with a read verdict are SL14 on the slice (commit 6ba9107) and TL9 on T24 at the top (RTL of b9f31c8).
+- A `make signoff` from a clean clone of commit 6ba9107 (run C1, `make -j 2 signoff`, 8 threads, started at 15:02 UTC on 2026-12-30) **had not ended at this commit**. Commit 6ba9107 holds the flow and RTL of T28's clock mend stage (d8d6b1f); the commits after it change only the README and runs/. C1's slice is S12 bit for bit (6_final.odb MD5 30d82ae04155, as in runs/handoff.rst), and SL14 on it ends with every figure equal to SL12's. Its top synthesis equals TR1's (30,834 cells), and its top's clock mend stage wrote 6_final.odb at 22:24 UTC with the MD5 4299ea164a0e that runs/handoff.rst gives for T28: **C1's top is T28 bit for bit**, every stage's figures equal to T27's and T28's. Its GDS, hand-off views, both sign-off runs and own checks had not ended at this commit. The last sign-off runs that ended with a read verdict are SL14 on the slice (commit 6ba9107) and TL9 on T24 at the top (RTL of b9f31c8).
 - The top's last signed-off layout is T24 (TL9, `SIGNOFF PASS dcr_top`, 29 checks), on the RTL of b9f31c8, whose scheduler takes 567 to 569 cycles a line when OUT_PITCH is under half the line pitch, against the limit of 562 (runs/fifth_pass.rst).
 - The RTL ECO stages that patched T24 to the current RTL (flow/rtl_eco.mk, flow/scripts/top/rtl_patch.tcl, rtl_repair.tcl, rtl_eco.tcl, rtl_eco_scan.tcl and rtl_eco.py) stay in the tree but outside the build and CI: the Makefile does not include flow/rtl_eco.mk. They run at commit 15948e5, on a build folder that holds T24 (runs/eighth_pass.rst).
 - On the current RTL the top's bench, coverage and mutants pass in sign-off (TF24, TF25: 16 of 16 bench items, `bench_line_cycles` 550, 550 with drops, MBIST 2,637 cycles, mutants 28 of 30 and 16 of 20), as do `make sched-test` (7 and 19 cycles) and `make kernel-loop` (13 cycles, K1).
@@ -128,7 +128,7 @@ CI runs `bash .ci/run`, which calls `make ci`. That runs the model self-test, th
 
 The slice is signed off on the current RTL (SL12, SL13, SL14). The top is not: no sign-off run on a top of the current RTL has an ended, read verdict of SIGNOFF PASS. `signoff/pending` is empty. What stays open:
 
-- The top's sign-off on the current RTL. Run C1 has to end: `make signoff` in its clone goes on from the last stage that it saved, then runs tests/run_signoff.sh (both sign-off runs and the own checks). If C1's top is T28 bit for bit (6_final.odb MD5 4299ea164a0e in runs/handoff.rst), T28's figures above stand and C1's top sign-off is the verdict on T28; if not, the figures, flat timing, netlist simulations and hand-off views come from C1's layout. TL11's verdict on T28 is not known, since its report was lost unread; its figures in runs/signoff.csv are the record's only trace.
+- The top's sign-off on the current RTL. Run C1 has to end: `make signoff` in its clone goes on from the last stage that it saved, then runs tests/run_signoff.sh (both sign-off runs and the own checks). C1's top is T28 bit for bit (6_final.odb MD5 4299ea164a0e), so T28's figures above stand and C1's top sign-off will be the verdict on T28. TL11's verdict on T28 is not known, since its report was lost unread; its figures in runs/signoff.csv are the record's only trace.
 - The clock tree stage's far-sink rule reads only nets that a leaf buffer drives (DR-46). The clock mend stage after the final stage mends the one clock pin that it leaves late (T28: one buffer at u_ahb_rst_sync.stage[0], 92.1 ps to 16.2 ps at SS); the rule itself is unchanged, since a change there rebuilds the top from its clock tree stage.
 - The slice models give core_rst_n a scalar setup time taken with an ideal input transition, so the top reads the reset paths into the slices about 55 ps better than flat timing does (DR-48). The clock mend stage keeps 65 ps over the models at those pins; flat timing of T28 reads +30.1 ps there.
 - Flat timing passes by 2.5 ps at SS on scan_in ports into the slices' first chain flops. The layout flow keeps 105 ps of margin on those inputs for the difference between flat timing and the top's timing with the slice models (DR-37), and 25 to 30 ps on the core_clk inputs (DR-33, DR-36). `make timing-model-check` on FT28's sessions reads every slice input at SS 12.6 to 65.6 ps better on the models than in flat timing (median 28.7 ps, runs/timing_model.rst).
